@@ -1,0 +1,198 @@
+Creek-MSE design review
+=======================
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan, each working concrete cases through it. A second
+reading of the plan and the requirements added cases S1 to S6. Every finding
+below was checked against the plan and the plan was fixed. The last column
+names the testbench run (``+test=NAME``), model or flow step that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The stream table was written twice per record on one write port, so at
+       one record a cycle the history write of record n and the line-state
+       write of record n-2 met on one edge and each lane ran at half rate.
+     - serious
+     - One full-width write per record at the allocation stage. Every younger
+       in-flight record of the same stream, skid registers included, takes its
+       entry from that write.
+     - pipeline model; ``contention`` (one stream back to back); ``workload``
+   * - R2
+     - At 19 bins or more, open lines plus bins of seven lines reach 256, both
+       lanes wait for a free line, no line fills and no bin leaves: deadlock.
+     - serious
+     - Full bins move to a burst queue at once. With fewer than 32 free lines
+       the oldest bin leaves as a short burst.
+     - message model; ``pool`` at 16 bins and at 24 (``make bins``)
+   * - R3
+     - A filter write-back from a stale read loses a pending insert: X and Y in
+       one row one cycle apart, Y's write overwrites X's.
+     - serious
+     - Each bank keeps the images of its last two row writes. The newest
+       matching image replaces the array data for the compare and the
+       write-back. A stalled record is never evaluated twice.
+     - pipeline model; ``contention`` (inserts 1, 2 and 3 cycles apart, one
+       lane and across lanes)
+   * - R4
+     - A flush during traffic gives a line two owners: a record in flight
+       writes slot 5 of a line that the flush closed and freed.
+     - serious
+     - A flush stops FIFO reads, waits until the lane pipelines and write
+       buffers are empty, closes every open line, empties every bin, then
+       resumes, with a busy bit.
+     - message model; ``flush``
+   * - R5
+     - Partial lines drain stale slots as valid records after a line is
+       reused.
+     - serious
+     - Each closed line carries its fill count, and the drain sends every slot
+       at or above it as zeros. The valid bit is under the SEC-DED code.
+     - ``flush`` (after reuse); ``ecc`` (valid-bit injection)
+   * - R6
+     - With slot number as bank, a lane sending round-robin writes one bank
+       for many cycles, and throughput falls to 1,615 to 1,730 records per
+       1,000 cycles.
+     - serious
+     - Slot s of line L goes to bank (s + L) mod 8, with four-entry write
+       buffers, and a drain read waits while a buffer is full.
+     - ``workload`` over 8 and 64 streams, goal 1,995
+   * - R7
+     - The drain can read a line whose earlier slot is still in a write
+       buffer.
+     - serious
+     - A line goes to the batcher only when none of its writes is buffered,
+       and returns to the free map only after its drain read.
+     - coalescer unit bench; ``pool`` (write port held low while lines close)
+   * - R8
+     - The FIFO read side's clock gate was enabled from a synchronizer's first
+       stage, leaving about 230 ps to resolve.
+     - serious
+     - The FIFO read side stays on the ungated clock. Later gates are enabled
+       from the last stage.
+     - sign-off crossings check; ``idle`` (first record after idle)
+   * - R9
+     - Synchronous reset does not reach flops behind a closed clock gate, so
+       ``wr_valid`` can come out of reset as 1.
+     - serious
+     - Every gate's enable is forced on in reset, and ``test_mode`` drives the
+       test enable. The minimum reset length counts the gate.
+     - RTL assertion on every gate; four-state reset simulation
+   * - R10
+     - A reset of mc_clk's domain alone resumes traffic with default
+       registers, so the first burst goes to region base 0.
+     - serious
+     - An mc-side enable that either reset clears. The hclk side replays every
+       register after the mc reset and then sets the enable.
+     - ``reset_mc`` (burst addresses after the reset)
+   * - R11
+     - The filter's address edge was missing from the latency table.
+     - serious
+     - Signature registered, then arbitration drives the macro address, then
+       the decision is registered, at most 8.2 cycles from the pin.
+     - RTL latency assertion; bench pin-to-credit measurement
+   * - R12
+     - Root gates at the clock pin break mc_clk skew, about 160 ps between
+       near and far units.
+     - serious
+     - One balanced trunk to a tap per unit with the unit's gate at the tap,
+       LVT or SLVT clock cells, clock wires on M5 and above.
+     - mc_clk skew and insertion report after the clock tree
+   * - R13
+     - Lane capture flops cannot meet 90 ps of insertion while balanced with
+       the FIFO gates.
+     - serious
+     - The capture flops get their own clock net at about 60 to 70 ps, data
+       arrives about 20 ps before the clock, hold buffers on capture to FIFO.
+     - per-lane skew report; hold at the fast corner
+   * - R14
+     - No grid layer joined M6 to M8, so the rails and macros could float.
+     - serious
+     - Vertical M7 straps with M6 to M8 vias, denser over the macro columns.
+     - sign-off grid and ir checks
+   * - M1
+     - A running hash of every record never repeats a signature, so the
+       filter never hits.
+     - minor
+     - The history is the fold of the previous line address only.
+     - ``contention`` (a repeated sequence hits)
+   * - M2
+     - A plain 1-in-N counter aliases with N streams sent round-robin.
+     - minor
+     - A per-lane LFSR, given exactly in the interface.
+     - ``throttle``
+   * - M3
+     - Two lines can close in one cycle, often for one row.
+     - minor
+     - The batcher takes both in lane order, and both may join one bin.
+     - batcher unit bench; ``workload``
+   * - M4
+     - A second AHB write during a transfer, a status read right after a
+       flush write, and counters wider than 32 bits.
+     - minor
+     - Held writes, ordered status reads, one snapshot.
+     - ``ahb``; ``flush``
+   * - M5
+     - A drain read issued as ``wr_ready`` falls can overwrite an unsent beat.
+     - minor
+     - Drain reads only against room in the egress, data held while stalled.
+     - ``pool``
+   * - M6
+     - The order of two lines with one metadata address, and the credit return
+       time that 16 credits need, were not given.
+     - minor
+     - Both are in the interface and the specification.
+     - ``pool`` (wrapped index); ``workload``
+   * - S1
+     - Streams that fill in step close 128 lines in 64 cycles, then open 128.
+       With bins holding lines until they leave, the pool runs dry and the rate
+       depends on the bin count.
+     - serious
+     - Lines opened together get consecutive metadata indices and fill whole
+       bins, full bins move to a 16-burst queue at once, and the oldest bin
+       leaves early below 32 free lines.
+     - ``pool`` (64 in-step streams per lane) at 8, 16 and 24 bins
+   * - S2
+     - Metadata indices hashed from signatures scatter lines over the region,
+       so eight-line bursts almost never form.
+     - serious
+     - The metadata index comes from a counter, so lines opened together share
+       rows.
+     - ``pool`` (mean burst length in a large region)
+   * - S3
+     - An asynchronously asserted reset reaches synchronous reset logic and
+       gate enables at different edges, so ``wr_valid`` can stay high while the
+       command is already cleared.
+     - serious
+     - Two ungated flops follow each reset synchronizer, and every
+       synchronous reset and gate enable comes from them.
+     - sign-off crossings check (reset scheme); four-state reset simulation
+   * - S4
+     - Gates and FIFO reads do not wait for the sweep after reset, so records
+       meet random table contents.
+     - serious
+     - A sweep-busy flag holds the swept units' gates open and blocks FIFO
+       reads until the sweep ends.
+     - ``reset_mc`` (records waiting during the sweep)
+   * - S5
+     - A lane reset alone can make the mc side read a stale record and return
+       an extra credit, because the reset and the pointer cross through
+       separate synchronizers.
+     - serious
+     - The FIFO is emptied by a handshake between its two sides before either
+       pointer clears, and the minimum reset lengths count it.
+     - message model; ``reset_lane``
+   * - S6
+     - Unused slots of a partial line keep old check bits, and never-written
+       slots report ECC errors from random contents.
+     - minor
+     - Slots at or above the fill count leave as 64 zeros, unchecked. Check
+       bits leave the block, always clean.
+     - ``flush``; ``ecc``

@@ -1,0 +1,464 @@
+Creek-MSE interface
+===================
+
+This page gives what you see at the ports and registers of ``creek_mse``,
+fully enough to build a model or a testbench from it. Where two requests can
+meet on one address or resource, it gives the outcome, or says that the order
+is free.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Timing at the pin
+   * - ``lane0_clk``, ``lane1_clk``
+     - in
+     - 1
+     -
+     - 1.0 GHz, forwarded with the lane
+   * - ``lane0_rst_n``, ``lane1_rst_n``
+     - in
+     - 1
+     - async
+     -
+   * - ``lane0_valid``, ``lane1_valid``
+     - in
+     - 1
+     - laneN_clk
+     - valid from 110 ps before to 110 ps after the rising edge
+   * - ``lane0_data``, ``lane1_data``
+     - in
+     - 48
+     - laneN_clk
+     - as the valid
+   * - ``lane0_credit``, ``lane1_credit``
+     - out
+     - 1
+     - mc_clk
+     - output delay 400 ps
+   * - ``wr_valid``
+     - out
+     - 1
+     - mc_clk
+     - output delay 450 ps
+   * - ``wr_data``
+     - out
+     - 256
+     - mc_clk
+     - output delay 450 ps
+   * - ``wr_cmd``
+     - out
+     - 40
+     - mc_clk
+     - output delay 450 ps
+   * - ``wr_ready``
+     - in
+     - 1
+     - mc_clk
+     - input delay 550 ps
+   * - ``sched_occupancy``
+     - in
+     - 7
+     - mc_clk
+     - input delay 500 ps
+   * - ``mc_clk``, ``mc_rst_n``
+     - in
+     - 1
+     -
+     - 1.0 GHz
+   * - ``hclk``, ``hresetn``
+     - in
+     - 1
+     -
+     - 500 MHz
+   * - ``hsel``, ``hwrite``, ``hready``
+     - in
+     - 1
+     - hclk
+     - input delay 900 ps
+   * - ``haddr``
+     - in
+     - 12
+     - hclk
+     - input delay 900 ps
+   * - ``htrans``
+     - in
+     - 2
+     - hclk
+     - input delay 900 ps
+   * - ``hsize``
+     - in
+     - 3
+     - hclk
+     - input delay 900 ps
+   * - ``hwdata``
+     - in
+     - 32
+     - hclk
+     - input delay 900 ps
+   * - ``hrdata``
+     - out
+     - 32
+     - hclk
+     - output delay 800 ps
+   * - ``hreadyout``, ``hresp``
+     - out
+     - 1
+     - hclk
+     - output delay 800 ps
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     -
+     - static in each mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8
+     - per chain
+     - 10 ns in ``shift``
+
+Every input is taken as driven by a ``BUFx4_ASAP7_75t_R`` and every output
+drives 4 fF. The lane budget holds at the pins and counts from the lane clock
+pin. The mc_clk and hclk budgets count from the mean clock arrival at the
+registers. ``scan_out`` is tied low in the RTL and driven by the chains after
+stitching. In ``func``, ``scan_en`` and ``test_mode`` are 0.
+
+Records and lanes
+-----------------
+
+A record is 48 bits: ``[41:0]`` is the line address and ``[47:42]`` the stream
+ID. The sender moves a record by holding ``laneN_valid`` high for one lane
+clock edge with the record on ``laneN_data``.
+
+The sender holds 16 credits per lane after a reset of that lane's FIFO, and
+sends a record only while it holds a credit. Each mc_clk cycle in which
+``laneN_credit`` is high returns one credit. A credit is returned for every
+record read from the FIFO, including records that the throttle drops. The
+credit pulse is registered one mc_clk cycle after the read. To sustain one
+record a cycle, the sender must be sending again within 10 mc_clk cycles of a
+credit. A record sent without a credit can overrun the FIFO, and its fate is
+undefined.
+
+Records of one lane keep their order. Records of the two lanes have no order
+between them except where this page gives one.
+
+Throttle
+--------
+
+The registered occupancy ``occ`` is ``sched_occupancy`` sampled at every mc_clk
+edge. Each lane has a 16-bit Fibonacci LFSR for the polynomial
+x^16 + x^14 + x^13 + x^11 + 1. Its feedback is
+``q[15] ^ q[13] ^ q[12] ^ q[10]`` and its next value ``{q[14:0], feedback}``.
+After ``mc_rst_n`` lane 0's LFSR holds ``16'hACE1`` and lane 1's ``16'h5A3C``.
+It advances exactly once for each record read from the lane's FIFO.
+
+With ``k = THROTTLE.shift`` and ``N = 2^k``, a record read at an mc_clk edge is
+dropped when all three hold: ``k`` is not 0, ``occ`` (its value before that
+edge) is greater than ``THROTTLE.level``, and ``q & (N - 1)`` (``q`` before the
+advance) is not 0. Otherwise it passes. So while the occupancy stays above the
+level, one record in about N of each lane passes. A dropped record counts in
+``THROTTLE_DROPS``, returns its credit, and changes neither the stream history
+nor the filter.
+
+Signature and duplicate filter
+------------------------------
+
+Every stream (64 per lane, lanes apart) has a 24-bit history, 0 after
+``mc_rst_n``. For a line address ``a`` the fold is
+``fold(a) = a[23:0] ^ {6'b0, a[41:24]}``. A record that passes the throttle
+sets its stream's history to the fold of its own address, whether it is kept
+or dropped by the filter.
+
+The signature of a record is the CRC-32 with polynomial ``0x04C11DB7``, initial
+value 0, no reflection and no final XOR, of the 72-bit message
+``{stream_id[5:0], address[41:0], history[23:0]}`` taken from its most
+significant bit, where the history is the stream's value before this record.
+Bits ``[2:0]`` of the signature choose the filter bank, bits ``[9:3]`` the row.
+A row holds two slots, newest first, and each slot stores ``sig[31:10]`` with a
+valid bit. All slots are empty after the sweep that follows ``mc_rst_n``.
+
+A record hits when its row holds a valid slot with the same ``sig[31:10]``. A
+hit drops the record, counts in ``FILTER_DROPS`` and leaves the row as it is. A
+miss keeps the record and writes its slot in front, so the older slot moves
+behind and the slot that was behind is lost.
+
+The filter takes each bank's requests one at a time in grant order, and every
+decision equals one taken against all earlier writes in that order.
+
+- Records of one lane are decided in their own order.
+- When both lanes' records want one bank in the same cycle, the bank's
+  priority lane goes first and the other follows in the next cycle. Each bank's
+  priority starts at lane 0 after ``mc_rst_n`` and passes to the other lane
+  after every cycle in which both lanes wanted that bank.
+- So when both lanes send a record with the same signature at the same time,
+  exactly one is kept and the other is dropped as a duplicate. Which lane keeps
+  it depends on the bank's priority and on the lanes' phase, and is free.
+
+Lines and slots
+---------------
+
+Each stream holds at most one open line. A kept record takes the next slot of
+its stream's open line, from slot 0 up. A stream with no open line opens one
+from the pool of 256 lines, and the line takes the next metadata index from a
+24-bit counter that starts at 0 after ``mc_rst_n``. When both lanes open a line
+in one cycle, lane 0 takes the lower index. A line closes when its eighth slot
+is written, or as a partial line during a flush.
+
+A slot is 64 bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``[47:0]``
+     - record
+   * - ``[48]``
+     - valid
+   * - ``[54:49]``
+     - Hamming check bits c0 to c5
+   * - ``[55]``
+     - overall parity p
+   * - ``[63:56]``
+     - zero
+
+The check bits cover bits 48 to 0 (d0 to d48). In the codeword, positions 1 to
+55, check bit ci stands at position 2^i and the data bits fill the other
+positions in increasing order (d0 at 3, d1 at 5, d2 at 6, d3 at 7, d4 at 9 and
+so on). ci is the XOR of the data bits whose position has bit i set, and p is
+the XOR of all data and check bits. The all-zero word is a valid codeword.
+
+On the way out each slot below the line's fill count is checked. A single
+error is corrected, counted in ``ECC_CORRECTED``, and the slot leaves with
+clean check bits. A double error is counted in ``ECC_UNCORRECTABLE`` and the
+slot leaves as 64 zeros. A slot at or above the fill count leaves as 64 zeros
+and is not checked. So every slot on ``wr_data`` is a clean codeword, and a
+reader takes a slot with valid 0 as empty.
+
+Write port and bursts
+---------------------
+
+The metadata line address of a line is ``REGION_BASE + (index mod
+2^REGION_SIZE)``, 36 bits, in units of 64 bytes. Its DRAM row is 2 KB, so the
+row tag is the address shifted right by 5. Closed lines are binned by row. A
+bin holds one row tag and up to eight lines in the order they arrived, and
+there are ``NUM_ROW_BINS`` bins. Up to two lines arrive in one cycle, lane 0's
+first, and both join one bin when they share a row.
+
+A burst is one bin's lines and leaves as one unit. A bin becomes a burst in
+these cases:
+
+- it holds eight lines (a full burst of 512 bytes);
+- a line arrives for a row that has no bin and no bin is free, so the oldest
+  bin leaves as a short burst;
+- fewer than 32 lines of the pool are free, so the oldest non-empty bin
+  leaves, one a cycle;
+- a flush is in progress.
+
+Bursts leave in the order they were formed, and the lines of a burst in the
+order they joined the bin. Two lines with one metadata address (which happens
+only when the index wraps in a small region) leave in the order they closed.
+
+Each line is two beats of 256 bits. Beat 0 carries slots 0 to 3 (slot s at
+bits ``[64s+63:64s]``) and beat 1 slots 4 to 7. ``wr_cmd`` is held for both
+beats of a line:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``[35:0]``
+     - metadata line address
+   * - ``[38:36]``
+     - position of the line in its burst, 0 to 7
+   * - ``[39]``
+     - last line of the burst
+
+A beat moves at an mc_clk edge where ``wr_valid`` and ``wr_ready`` are both
+high. ``wr_valid`` may drop between beats and between lines. While
+``wr_valid`` is high and ``wr_ready`` low, ``wr_data`` and ``wr_cmd`` hold.
+The drain reads a line only when the egress has room for both of its beats, so
+``wr_ready`` low never loses a beat.
+
+Registers
+---------
+
+The registers sit on a 32-bit AHB-Lite subordinate port on hclk, addressed by
+``haddr[11:0]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - ``0x000``
+     - ``ID``
+     - RO
+     - ``0x43524B01``
+     -
+   * - ``0x004``
+     - ``CTRL``
+     - RW
+     - 0
+     - ``[0]`` enable, ``[1]`` flush (write 1 to start, reads 0)
+   * - ``0x008``
+     - ``STATUS``
+     - RO
+     - 
+     - ``[0]`` flush busy, ``[1]`` enable active on the mc side, ``[2]`` sweep
+       busy, ``[3]`` register transfer busy
+   * - ``0x00C``
+     - ``THROTTLE``
+     - RW
+     - 0
+     - ``[6:0]`` level, ``[10:8]`` shift k
+   * - ``0x010``
+     - ``REGION_BASE_LO``
+     - RW
+     - 0
+     - metadata line address base ``[31:0]``
+   * - ``0x014``
+     - ``REGION_BASE_HI``
+     - RW
+     - 0
+     - ``[3:0]`` base ``[35:32]``
+   * - ``0x018``
+     - ``REGION_SIZE``
+     - RW
+     - 24
+     - ``[4:0]`` log2 of the region's lines, 5 to 24 (a write below 5 stores 5,
+       above 24 stores 24)
+   * - ``0x01C``
+     - ``SNAPSHOT``
+     - WO
+     -
+     - any write copies every counter into the snapshot
+   * - ``0x020``
+     - ``ECC_INJECT``
+     - RW
+     - 0
+     - ``[5:0]`` bit a, ``[13:8]`` bit b, ``[16]`` flip bit a, ``[17]`` flip
+       bits a and b
+   * - ``0x040 + 8i``
+     - counter i, low
+     - RO
+     - 0
+     - snapshot bits ``[31:0]``
+   * - ``0x044 + 8i``
+     - counter i, high
+     - RO
+     - 0
+     - snapshot bits ``[47:32]``
+
+The counters are 48 bits wide, live on the mc_clk side and are cleared by
+``mc_rst_n``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - i
+     - Counter
+     - Counts
+   * - 0
+     - ``RECORDS_IN0``
+     - records read from the lane 0 FIFO
+   * - 1
+     - ``RECORDS_IN1``
+     - records read from the lane 1 FIFO
+   * - 2
+     - ``THROTTLE_DROPS``
+     - records dropped by the throttle, both lanes
+   * - 3
+     - ``FILTER_DROPS``
+     - records dropped as duplicates, both lanes
+   * - 4
+     - ``LINES_OUT``
+     - lines sent on the write port
+   * - 5
+     - ``BURSTS_OUT``
+     - bursts sent on the write port
+   * - 6
+     - ``ECC_CORRECTED``
+     - slots with a corrected single error
+   * - 7
+     - ``ECC_UNCORRECTABLE``
+     - slots with a double error
+
+Accesses
+   Only word accesses (``hsize`` 2) to the addresses above are supported. Any
+   other access (a narrower size, an unlisted address, or a write to a
+   read-only register) gets the two-cycle ERROR response and has no effect.
+   Other accesses complete with no wait state, except in the cases below.
+
+Transfers to the mc_clk side
+   ``CTRL``, ``THROTTLE``, ``REGION_*`` and ``ECC_INJECT`` have a copy on the
+   mc_clk side, which a request and acknowledge handshake updates after each
+   write. A write to one of them while the previous transfer is in flight is
+   held with ``hreadyout`` low until that transfer is done. A read returns the
+   hclk side's value at once. ``SNAPSHOT`` holds ``hreadyout`` low until the
+   snapshot is taken, so a counter read after it returns the snapshot.
+
+Flush
+   Writing ``CTRL.flush`` as 1 starts a flush. ``STATUS.flush_busy`` reads 1 in
+   every read that follows that write, until every line that was open or
+   binned when the flush started has left the write port. FIFO reads wait
+   during the flush, and the records sent meanwhile wait in the FIFO. A second
+   flush write during a flush has no further effect.
+
+ECC injection
+   Setting ``ECC_INJECT[16]`` flips bit a of the next slot encoded after the
+   request reaches the mc_clk side, and ``ECC_INJECT[17]`` flips bits a and b.
+   The register clears both flags once the slot is written. Bit positions above
+   55 flip a bit that the code does not cover.
+
+Enable
+   FIFO reads, and so credit returns, wait for ``CTRL.enable``, for the end of
+   the sweep after ``mc_rst_n``, and for the end of any flush. Until then the
+   FIFO fills up to the sender's 16 credits. Set the region and the throttle
+   before the enable.
+
+Resets
+------
+
+Each clock has its own reset pin, asserted low asynchronously and released
+through a synchronizer in its own domain. No port accepts a transfer while the
+logic behind it is in reset.
+
+The minimum lengths and what each reset alone does are in the table below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Clears
+     - Survives
+   * - ``mc_rst_n``
+     - see below
+     - lane FIFOs (both sides), stream tables and filter (by the sweep), lines,
+       bins, egress, counters, mc-side register copies and the enable
+     - hclk-side registers, which are replayed to the mc side after the reset
+       with the enable last
+   * - ``laneN_rst_n``
+     - see below
+     - that lane's capture registers and FIFO (both sides)
+     - everything past the FIFO read, the other lane
+   * - ``hresetn``
+     - see below
+     - hclk-side registers, the mc-side enable
+     - lines, bins and counters; records already read finish normally
+
+During ``mc_rst_n`` both credits and ``wr_valid`` are 0. During ``hresetn``,
+``hreadyout`` is 1 and ``hresp`` 0. Records sent while a reset of their FIFO
+is asserted, or before it has completed, are lost, and the sender starts again
+with 16 credits.

@@ -1,0 +1,356 @@
+Creek-MSE specification
+=======================
+
+Creek-MSE is the metadata spill engine of a temporal prefetcher. It sits in the
+memory controller of a server processor and takes miss records from two
+die-to-die lanes. It drops the records it has seen recently, packs each stream's
+records into 64-byte lines and writes full lines to DRAM in 512-byte bursts that
+stay inside one DRAM row. The chip carries six copies, one per memory
+controller.
+
+The block is built flat in ASAP7 at 1.0 GHz with 18 SRAM macros and about
+48,000 placed standard cells. The top module is ``creek_mse``. Its sizing
+parameter is ``NUM_ROW_BINS`` (8 to 24), and throughput does not depend on it.
+What is seen at the ports and registers is given in :doc:`interface`. The
+review of this plan and its findings are in :doc:`design_review`, and the two
+protocol models in :doc:`protocol_models`.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Module
+     - Clock
+     - Macros
+   * - ``u_lane0``, ``u_lane1``
+     - ``lane_ingress``
+     - laneN_clk, mc_clk (ungated)
+     - none
+   * - ``u_stream0``, ``u_stream1``
+     - ``stream_state``
+     - gated mc_clk
+     - one ``fakeregfile_64x64`` each
+   * - ``u_filter``
+     - ``dedup_filter``
+     - gated mc_clk
+     - eight ``fakeregfile_128x64``
+   * - ``u_coal``
+     - ``coalescer``
+     - gated mc_clk
+     - eight ``fakeram_256x64``
+   * - ``u_batch``
+     - ``row_batcher``
+     - gated mc_clk
+     - none
+   * - ``u_egress``
+     - ``egress``
+     - gated mc_clk
+     - none
+   * - ``u_regs``
+     - ``ctrl_regs``
+     - hclk, gated mc_clk
+     - none
+   * - ``u_reset``
+     - ``reset_block``
+     - all four
+     - none
+
+Every macro sits behind a wrapper (``sram_rf_64x64``, ``sram_rf_128x64``,
+``sram_sp_256x64``), and so does every clock gate (``clock_gate``) and
+synchronizer (``sync_2ff``, ``reset_sync``). The kit ships no usable model of
+the two register-file macros, so the project has its own models of all three
+macros in ``model/macros``. They read synchronously, give the old data when a
+row is read and written at one edge, and are timed by the kit's typical-only
+Liberty (218 ps from clock to output, 50 ps setup and hold). Figures that rest
+on these views are estimates.
+
+Data path
+---------
+
+A record is 48 bits: bits 41 to 0 are the line address and bits 47 to 42 the
+stream ID. Each lane passes through the same stages, and the lanes meet only at
+the filter banks, the line allocator, the coalescer banks and the batcher.
+
+Capture and FIFO
+   The record and its valid are captured at the west pins by lane clock
+   registers beside the pins, and written into a 16-entry asynchronous FIFO on
+   the next lane edge. Each FIFO entry has its own clock gate. The mc_clk side
+   reads one entry a cycle and returns one credit for every entry read.
+
+Throttle
+   At the FIFO read, a record can be dropped when the scheduler's occupancy is
+   above the programmed level. The choice comes from a per-lane LFSR, so that
+   it does not alias with streams sent round-robin. The rule is exact and is
+   given in :doc:`interface`.
+
+Stream state
+   The stream ID reads the lane's 64x64 stream table. An entry holds the
+   stream's history, its open line, the fill count, an open flag and the
+   metadata index of the open line. The history is the fold of the stream's
+   previous line address, so a repeated sequence repeats its signatures. Every
+   record that passes the throttle changes it, hit or miss, so the next
+   signature never waits for a filter result.
+
+Signature and filter
+   A 32-bit signature (CRC-32 of the stream ID, the line address and the
+   history) is registered. Three bits choose the filter bank and seven the row.
+   Each row holds two signatures. Both lanes reach all eight banks through a
+   2x8 crossbar. In the cycle after the signature register, the bank bits are
+   arbitrated and the winner's row goes to the macro. When both lanes want one
+   bank, one waits a cycle and the bank's priority passes to the other lane.
+   In the next cycle the bank's data and the bypass are compared and the hit
+   decision is registered. A hit drops the record. A miss writes the row back
+   with the new signature in front. Each bank keeps the row images of its last
+   two writes, and on a row match the newest image replaces the array data, so
+   that no pending insert is lost. A record is evaluated once.
+
+Slot allocation and stream write
+   A surviving record takes the next slot of its stream's open line. A stream
+   without an open line first takes a free line from the 256-line free map,
+   which serves both lanes in one cycle. The new line takes its metadata index
+   from a counter, so lines opened together share DRAM rows. The stream entry
+   is written once per record, at this stage, with the new history and line
+   state. Every younger record of the same stream still in flight takes its
+   entry from this write.
+
+Coalescer
+   A slot is 64 bits: the record and a valid bit under seven SEC-DED check
+   bits. Slot s of line L goes to bank (s + L) mod 8 at row L, so a lane that
+   sends to many streams at equal fill counts spreads its writes over all
+   banks. Each bank has a write buffer of four entries. A drain read takes all
+   eight banks for one cycle, and it waits while any buffer is full. A line
+   goes to the batcher only when none of its writes is left in a buffer.
+
+Row batcher
+   A closed line carries its line number, metadata index and fill count. It is
+   binned by the DRAM row (2 KB, 32 lines) of its metadata address. A bin holds
+   a row tag and up to eight lines, and a full bin moves at once to a burst
+   queue of 16 bursts. The rules for short bursts keep the line pool from
+   running dry at every bin count from 8 to 24.
+
+Drain and egress
+   A line is read only when the egress has room for both of its beats. The
+   512 bits are registered beside the banks, rotated back by L, corrected and
+   re-encoded, and every slot at or above the fill count is cleared to zero.
+   The line returns to the free map after its read, and leaves as two 256-bit
+   beats with its command.
+
+Flush
+   A register write starts a flush. FIFO reads stop, the lane pipelines and
+   write buffers empty, every open line is closed as a partial line, every bin
+   leaves, and reads resume once all of it has left the write port.
+
+Pipeline and latency
+--------------------
+
+The stages from the lane pin to the filter decision are below. The lane clock
+and mc_clk have an unknown phase, so the first synchronizer stage captures the
+write pointer between 0.2 and 1.2 mc_clk cycles after the FIFO write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+     - Cycles from the pin, at most
+   * - lane E0
+     - record captured at the pins
+     - 0
+   * - lane E0 + 1
+     - FIFO entry and Gray write pointer written
+     - 1.0
+   * - mc
+     - first synchronizer stage
+     - 2.2
+   * - mc + 1
+     - second synchronizer stage, FIFO not empty
+     - 3.2
+   * - mc + 2 (S0)
+     - FIFO read register, throttle decision, credit registered
+     - 4.2
+   * - S1
+     - stream table address taken by the macro
+     - 5.2
+   * - S2
+     - history forwarding, hash, signature register
+     - 6.2
+   * - S3
+     - arbitration, filter row address taken by the macro
+     - 7.2
+   * - S4
+     - compare, bypass, hit decision registered
+     - 8.2
+   * - S5
+     - slot allocation, stream write, slot write request
+     - 9.2
+
+The decision is registered at most 8.2 mc_clk cycles after the pin, within the
+limit of 9 cycles that sizes the prefetcher's per-lane credit pool. No stage
+may be added ahead of the decision. An RTL assertion holds the four cycles from
+S0 to the decision for every record that was not held by bank contention, and
+the testbench measures the pin-to-credit part.
+
+Credit return time
+   The credit pulse leaves at S0 + 1, at most 5.2 cycles after the record's
+   pin edge. With 16 credits a lane sustains one record a cycle only if the
+   whole loop closes within 16 cycles, so the sender must be sending again
+   within 10 cycles of seeing a credit. The testbench's lane senders do so
+   within 3.
+
+Sustained rate
+   Two records a cycle fill a line every four cycles, so each coalescer bank
+   averages one write and one drain read every four cycles, and the write
+   port, at one line per two cycles, runs at half of its capacity.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period in ``func``
+     - Period in ``shift``
+     - Contents
+   * - ``mc_clk``
+     - 1.0 ns
+     - 10 ns
+     - everything but the items below
+   * - ``lane0_clk``, ``lane1_clk``
+     - 1.0 ns
+     - 10 ns
+     - pin capture registers, FIFO write side
+   * - ``hclk``
+     - 2.0 ns
+     - 10 ns
+     - AHB-Lite subordinate, register file
+
+The four clocks are asynchronous to each other. Signals cross only at these
+places: FIFO Gray pointers through two-stage synchronizers, FIFO words
+qualified by them, register writes from hclk to mc_clk by a request and
+acknowledge handshake with held data, counter snapshots from mc_clk to hclk by
+the same kind of handshake, and the resets.
+
+Each clock has its own reset, asserted asynchronously at the pin and released
+through a synchronizer in its own domain. Two ungated flops follow each
+synchronizer, and every synchronous reset and clock-gate enable is taken from
+them, so an asynchronous assertion never reaches synchronous logic directly.
+After ``mc_rst_n`` the filter and stream tables are cleared by a sweep of 128
+cycles, during which FIFO reads wait and the swept units' gates stay open.
+What each reset clears and its minimum length are in :doc:`interface`.
+
+In ``shift``, ``scan_en`` and ``test_mode`` are 1 and every clock runs at
+100 MHz. There are eight scan chains, and none mixes clocks: chains 0 to 4 on
+mc_clk, 5 on lane0_clk, 6 on lane1_clk and 7 on hclk. Flops are mapped
+without scan, swapped for scan flops after the floorplan and stitched by
+location after the first global placement. No chain ends on a synchronizer's
+first stage.
+
+Clock gating and idle power
+---------------------------
+
+Idle means the lanes are quiet, their forwarded clocks run and nothing is left
+to drain. Idle standard-cell power must be at most 15% of the sustained
+figure, so mc_clk is gated near its root. One balanced trunk runs from the
+``mc_clk`` pin to a tap for each unit, and each unit's clock gate sits at its
+tap, so every gated branch sees the same trunk and gate delay. The FIFO read
+side (read pointer, read register, throttle LFSR) stays on the ungated clock
+with the synchronizers. The later units' gates are enabled from the last
+synchronizer stage or from their own state, so no synchronizer's first stage
+feeds anything but its second. Each FIFO entry has its own gate on the lane
+side.
+
+Each gate's enable is forced on while its domain is in reset, and
+``test_mode`` drives the gates' test enable, so a synchronous reset reaches
+every gated flop. An assertion checks that every gate is open throughout reset.
+
+Each lane's capture registers have their own clock net from the lane clock
+pin, apart from the FIFO gates and not balanced with them, at about 60 to
+70 ps of insertion. Their data pins are delayed to arrive about 20 ps before
+the clock, and the capture-to-FIFO paths get hold buffers.
+
+Clock insertion budget
+   The mc_clk limit is 350 ps from the pin. The trunk to the farthest tap is
+   about 150 um of M5 and above with three LVT buffers (about 120 ps at SS),
+   the clock gate adds about 60 ps, and a leaf tree of two or three levels
+   about 120 ps, which leaves about 50 ps of margin. The skew limit of 80 ps
+   is met by balancing the taps, since every branch crosses one gate.
+
+Floorplan
+---------
+
+The die is a rectangle 1.3 times as tall as it is wide, sized from the first
+synthesis so that cells and macros fill 53% of the core. The macros take
+8,333 um2 (eight 256x64 at 702 um2, eight 128x64 at 281 um2 and two 64x64 at
+234 um2). With 6,000 to 7,000 um2 of cells the core is about 27,000 to
+29,000 um2, or about 145 by 190 um. Data flows from west to east.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Place
+     - Contents
+   * - Lane 0
+     - north-west, at the lane 0 pins
+     - capture registers, FIFO, stream-state macro facing east
+   * - Lane 1
+     - south-west, at the lane 1 pins
+     - the same for lane 1
+   * - Filter
+     - centre
+     - two columns of four banks, pins facing a shared channel that holds the
+       crossbar, compares and bypass
+   * - Coalescer
+     - east of the filter
+     - two columns of four banks, pins facing a shared channel that holds the
+       write buffers, drain registers and SEC-DED decoders
+   * - Egress
+     - strip along the east edge
+     - beat and command registers, burst sequencer
+   * - Control
+     - south centre
+     - AHB-Lite subordinate, registers, mc_clk and hclk entry
+   * - Batcher
+     - south-east
+     - bins and burst queue, next to the egress
+
+A filter column is four banks of 33.6 um, 134 um tall, and a coalescer column
+four banks of 42 um, 168 um tall, which sets the core's height at about
+190 um with room for the rows above and below. Macro pins sit on one edge on
+M4, so each macro is placed and oriented by query to face the logic it talks
+to. The 512-bit drain read is registered beside the banks before it crosses to
+the east edge on M5 to M7. Rows in gaps narrower than 14 um between macros get
+no taps, so such gaps carry placement blockages.
+
+Power grid and IR drop
+----------------------
+
+Signals route on M1 to M7. M8 and M9 carry only power. The grid has M1 and M2
+rails, vertical M5 and horizontal M6 straps, vertical M7 straps that join M6
+to M8 (denser over the macro columns, about a tenth of the M7 tracks), and a
+horizontal M8 and vertical M9 mesh fed at its M9 pins. Each macro's M4 supply
+pins are strapped from M5.
+
+Static IR drop must stay within 2.5% on each rail, counting 2.0 mW for each
+256x64, 2.5 mW for each 128x64 and 1.5 mW for each 64x64 macro, 39 mW in all.
+At the typical corner (0.7 V) the limit is 17.5 mV. A filter column draws
+10 mW from its macros alone in 8.4 by 134 um, about 14 mA, so the M7 straps
+over the columns are denser than elsewhere. The block is flat, so the whole
+2.5% is its own; a parent that feeds it must keep its own drop apart.
+
+Verification
+------------
+
+The reference model (``model/creek_mse_model.sv``) and the testbench are
+written from this specification and :doc:`interface`. The testbench runs a
+sustained workload that prints ``FIGURE records_per_kcycle N`` (records
+accepted per 1,000 mc_clk cycles over a steady window of at least 10,000
+cycles, both lanes sending round-robin over 64 and over 8 streams, the two
+records of each cycle in different filter banks, ``wr_ready`` high). The
+sign-off goal is at least 1,995. Other runs cover idle, contention, throttle,
+flush, ECC injection, line-pool pressure, AHB accesses and the resets, as
+listed in the testbench's own page.
