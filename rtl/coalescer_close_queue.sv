@@ -1,0 +1,117 @@
+// Coalescer close queue
+
+module coalescer_close_queue #(
+    parameter int DEPTH = 12
+) (
+    input  logic             clk,
+    input  logic             rst,
+    input  logic [1:0]       close_take,
+    input  logic [1:0][7:0]  close_line,
+    input  logic [1:0][23:0] close_index,
+    input  logic [1:0][3:0]  close_fill,
+    output logic             close_room,
+    output logic [1:0][7:0]  query_line,
+    input  logic [1:0]       query_blocked,
+    output logic [1:0]       line_valid,
+    output logic [1:0][7:0]  line_num,
+    output logic [1:0][23:0] line_index,
+    output logic [1:0][3:0]  line_fill,
+    input  logic             line_ready,
+    output logic             empty
+);
+
+    localparam int COUNT_BITS = $clog2(DEPTH + 1);
+
+    typedef struct packed {
+        logic [7:0]  line;
+        logic [23:0] index;
+        logic [3:0]  fill;
+    } close_t;
+
+    close_t                entry [DEPTH];
+    logic [COUNT_BITS-1:0] count;
+    close_t                arrival [2];
+
+    // Line up this cycle's closes, lane 0 first
+    always_comb begin
+        for (int lane = 0; lane < 2; lane++) begin
+            arrival[lane] = '{line: close_line[lane], index: close_index[lane], fill: close_fill[lane]};
+        end
+    end
+
+    // Release the oldest closes whose writes have all reached the banks
+    logic                  output_free;
+    logic [1:0]            release_line;
+    logic [1:0]            released;
+    logic [1:0]            arrived;
+    logic [COUNT_BITS-1:0] kept;
+    logic [COUNT_BITS-1:0] count_next;
+
+    assign query_line[0] = entry[0].line;
+    assign query_line[1] = entry[1].line;
+    assign output_free = line_valid == 2'b00 || line_ready;
+    assign release_line[0] = output_free && count != '0 && !query_blocked[0];
+    assign release_line[1] = release_line[0] && count >= COUNT_BITS'(2) && !query_blocked[1];
+    assign released = {1'b0, release_line[0]} + {1'b0, release_line[1]};
+    assign arrived = {1'b0, close_take[0]} + {1'b0, close_take[1]};
+    assign kept = count - COUNT_BITS'(released);
+    assign count_next = kept + COUNT_BITS'(arrived);
+
+    // Promise room for a close from each lane in the next cycle
+    assign close_room = count_next <= COUNT_BITS'(DEPTH - 2);
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            count <= '0;
+        end else begin
+            count <= count_next;
+        end
+    end
+
+    // Shift out the released closes and append the new ones
+    always_ff @(posedge clk) begin
+        for (int i = 0; i < DEPTH; i++) begin
+            if (released == 2'd1 && i + 1 < DEPTH) begin
+                entry[i] <= entry[i + 1];
+            end
+            if (released == 2'd2 && i + 2 < DEPTH) begin
+                entry[i] <= entry[i + 2];
+            end
+            if (close_take[0] && COUNT_BITS'(i) == kept) begin
+                entry[i] <= arrival[0];
+            end
+            if (close_take[1] && COUNT_BITS'(i) == kept + COUNT_BITS'(close_take[0])) begin
+                entry[i] <= arrival[1];
+            end
+        end
+    end
+
+    // Present the released lines to the batcher
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            line_valid <= 2'b00;
+        end else if (output_free) begin
+            line_valid <= release_line;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (output_free) begin
+            for (int slot = 0; slot < 2; slot++) begin
+                line_num[slot] <= entry[slot].line;
+                line_index[slot] <= entry[slot].index;
+                line_fill[slot] <= entry[slot].fill;
+            end
+        end
+    end
+
+    assign empty = count == '0 && line_valid == 2'b00;
+
+    always_ff @(posedge clk) begin
+        if (!rst) begin
+            assert (count_next <= COUNT_BITS'(DEPTH))
+                else $error("close queue overflow");
+        end
+    end
+
+endmodule
