@@ -1,0 +1,46 @@
+// Row batcher line store
+
+module batcher_store #(
+  parameter int NUM_BUFFERS = 32,
+  parameter int BUFFER_BITS = 6
+) (
+  input  logic                       clk,
+
+  input  logic [1:0]                 write_enable,
+  input  logic [1:0][BUFFER_BITS-1:0] write_buffer,
+  input  logic [1:0][2:0]            write_entry,
+  input  logic [1:0][15:0]           write_word,
+
+  input  logic [BUFFER_BITS-1:0]     read_buffer,
+  input  logic [2:0]                 read_entry,
+  output logic [15:0]                read_word
+);
+
+  localparam int NUM_WORDS = NUM_BUFFERS * 8;
+
+  logic [15:0] word_q [NUM_WORDS];
+  logic [1:0]  write_here [NUM_WORDS];
+
+  // Decode the two write ports
+  always_comb begin
+    for (int k = 0; k < NUM_WORDS; k++) begin
+      for (int port = 0; port < 2; port++) begin
+        write_here[k][port] = write_enable[port] & ({write_buffer[port], write_entry[port]} == (BUFFER_BITS + 3)'(k));
+      end
+    end
+  end
+
+  // Write lane 0 and lane 1 lines
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < NUM_WORDS; k++) begin
+      if (write_here[k][0]) begin
+        word_q[k] <= write_word[0];
+      end else if (write_here[k][1]) begin
+        word_q[k] <= write_word[1];
+      end
+    end
+  end
+
+  assign read_word = word_q[{read_buffer, read_entry}];
+
+endmodule
