@@ -1,0 +1,8 @@
++incdir+tests/cases
+model/creek_mse_model.sv
+tb/creek_mse_scoreboard.sv
+tb/creek_mse_tb_if.sv
+tb/creek_mse_tests.sv
+tb/creek_mse_lane_driver.sv
+tb/creek_mse_write_monitor.sv
+tb/creek_mse_tb.sv
