@@ -1,0 +1,129 @@
+include = "signoff/creek_mse.limits.toml"
+design = "design.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/creek_mse_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/creek_mse_shift.sdc"]
+
+# Layout folder and stage, build/flow and 14_final unless given with -D flow=FOLDER or -D layout=15_eco
+[vars]
+flow = "build/flow"
+layout = "14_final"
+
+[files]
+synth = "build/flow/synth/creek_mse.v"
+def = "$flow/$layout.def"
+gds = "$flow/$layout.gds"
+
+# Environment of every port
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# Shift mode keeps the functional port budgets
+[[timing.port]]
+name = ["lane0_valid", "lane0_data*", "lane1_valid", "lane1_data*"]
+modes = ["shift"]
+input_ns = [0.11, 0.89]
+
+[[timing.port]]
+name = ["lane0_credit", "lane1_credit"]
+modes = ["shift"]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["wr_valid", "wr_data*", "wr_cmd*"]
+modes = ["shift"]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "wr_ready"
+modes = ["shift"]
+input_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = ["hsel", "haddr*", "htrans*", "hwrite", "hsize*", "hwdata*", "hready"]
+modes = ["shift"]
+input_ns = [0.0, 0.9]
+
+[[timing.port]]
+name = ["hrdata*", "hreadyout", "hresp"]
+modes = ["shift"]
+output_ns = [0.0, 0.8]
+
+[[timing.port]]
+name = "sched_occupancy*"
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+
+# Scan ports, on the clock of their chain
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 0.2]
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 0.2]
+
+# SRAM macros: the kit's abstracts and typical-only timing, the project's own models
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib"
+model = ["model/macros/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib"
+model = ["model/macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib"
+model = ["model/macros/fakeram_256x64.v"]
+
+# Scan is stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["mc_rst_n", "lane0_rst_n", "lane1_rst_n", "hresetn"]
+reason = "each reset is asserted at its pin and released through its own synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset.u_sync_mc.hold2_q", "u_reset.u_sync_h.hold2_q"]
+reason = "the mc reset reaches the lane and register sides, and the hclk reset the mc side, through two-flop synchronizers"
+
+# Lane FIFOs
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane0.write_gray_q*", "u_lane1.write_gray_q*"]
+reason = "Gray write pointer of the lane FIFO"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane0.lane_state_q*", "u_lane1.lane_state_q*", "u_lane0.read_state_q*", "u_lane1.read_state_q*"]
+reason = "FIFO clear handshake between the lane and mc sides"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_lane0.g_entry*", "u_lane1.g_entry*"]
+reason = "FIFO words, read only after the synchronized write pointer shows them"
+
+# Lane capture registers
+[[timing.offset]]
+name = ["u_lane0.capture_*", "u_lane1.capture_*"]
+reason = "each lane's capture registers have their own clock net from the lane clock pin, apart from the FIFO gates, so that the pin budget holds at the pins"
