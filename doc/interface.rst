@@ -140,7 +140,9 @@ The sender holds 16 credits per lane after a reset of that lane's FIFO, and
 sends a record only while it holds a credit. Each mc_clk cycle in which
 ``laneN_credit`` is high returns one credit. A credit is returned for every
 record read from the FIFO, including records that the throttle drops. The
-credit pulse is registered one mc_clk cycle after the read. To sustain one
+credit pulse is registered at the edge that reads the entry, so it leaves
+between 3.2 and 4.2 mc_clk cycles after the record's pin edge when the FIFO
+was empty. To sustain one
 record a cycle, the sender must be sending again within 10 mc_clk cycles of a
 credit. A record sent without a credit can overrun the FIFO, and its fate is
 undefined.
@@ -261,6 +263,11 @@ these cases:
   leaves, one a cycle;
 - a flush is in progress.
 
+In one cycle the lane 0 line is placed first, then the lane 1 line, then at
+most one early or flush move of the oldest bin, which happens only when
+neither line made a bin leave. The oldest bin is the one opened earliest. A
+bin that the lane 0 line filled is free again for the lane 1 line.
+
 Bursts leave in the order they were formed, and the lines of a burst in the
 order they joined the bin. Two lines with one metadata address (which happens
 only when the index wraps in a small region) leave in the order they closed.
@@ -282,8 +289,9 @@ beats of a line:
      - last line of the burst
 
 A beat moves at an mc_clk edge where ``wr_valid`` and ``wr_ready`` are both
-high. ``wr_valid`` may drop between beats and between lines. While
-``wr_valid`` is high and ``wr_ready`` low, ``wr_data`` and ``wr_cmd`` hold.
+high. ``wr_valid`` may drop between beats and between lines, but once high it
+stays high until the beat moves. While ``wr_valid`` is high and ``wr_ready``
+low, ``wr_data`` and ``wr_cmd`` hold.
 The drain reads a line only when the egress has room for both of its beats, so
 ``wr_ready`` low never loses a beat.
 
@@ -386,7 +394,8 @@ The counters are 48 bits wide, live on the mc_clk side and are cleared by
      - lines sent on the write port
    * - 5
      - ``BURSTS_OUT``
-     - bursts sent on the write port
+     - bursts whose last line has left the batcher (equal to the bursts sent
+       once the write port is idle)
    * - 6
      - ``ECC_CORRECTED``
      - slots with a corrected single error
@@ -401,12 +410,16 @@ Accesses
    Other accesses complete with no wait state, except in the cases below.
 
 Transfers to the mc_clk side
-   ``CTRL``, ``THROTTLE``, ``REGION_*`` and ``ECC_INJECT`` have a copy on the
-   mc_clk side, which a request and acknowledge handshake updates after each
-   write. A write to one of them while the previous transfer is in flight is
-   held with ``hreadyout`` low until that transfer is done. A read returns the
-   hclk side's value at once. ``SNAPSHOT`` holds ``hreadyout`` low until the
-   snapshot is taken, so a counter read after it returns the snapshot.
+   ``CTRL``, ``THROTTLE``, ``REGION_*`` and ``ECC_INJECT`` have copies on the
+   mc_clk side. One request and acknowledge transfer carries all of them at
+   once, with flags for a flush, an ECC injection and a snapshot. A write to
+   one of these registers that finds no transfer started joins the next one
+   and completes with no wait state. A write that finds a transfer in flight
+   is held with ``hreadyout`` low until that transfer ends, at most 12 hclk
+   cycles. Writes reach the mc_clk side in order and none is lost. A read
+   returns the hclk side's value at once. ``SNAPSHOT`` holds ``hreadyout`` low
+   until the snapshot is taken, so a counter read after it returns the
+   snapshot. A read of ``SNAPSHOT`` returns 0.
 
 Flush
    Writing ``CTRL.flush`` as 1 starts a flush. ``STATUS.flush_busy`` reads 1 in
@@ -416,16 +429,23 @@ Flush
    flush write during a flush has no further effect.
 
 ECC injection
-   Setting ``ECC_INJECT[16]`` flips bit a of the next slot encoded after the
-   request reaches the mc_clk side, and ``ECC_INJECT[17]`` flips bits a and b.
-   The register clears both flags once the slot is written. Bit positions above
-   55 flip a bit that the code does not cover.
+   Setting ``ECC_INJECT[16]`` flips bit a of the next slot written into a
+   coalescer bank buffer after the request reaches the mc_clk side (lane 0's
+   slot first when both lanes write in one cycle), and ``ECC_INJECT[17]``
+   flips bits a and b. The register clears both flags once the slot is
+   written, and its bit fields keep their values. With ``[17]`` and a equal to b nothing is flipped. Bits 56 to 63
+   are not stored, so a flip there has no effect and counts nowhere. A
+   syndrome that points above position 55 is taken as a double error.
 
 Enable
    FIFO reads, and so credit returns, wait for ``CTRL.enable``, for the end of
    the sweep after ``mc_rst_n``, and for the end of any flush. Until then the
    FIFO fills up to the sender's 16 credits. Set the region and the throttle
-   before the enable.
+   before the enable. Change ``REGION_*`` only while no line is open or
+   binned, that is before the enable or after a flush with the enable off,
+   because a line takes its metadata address when it leaves the batcher.
+   ``THROTTLE`` may change at any time and applies to the records read after
+   the transfer reaches the mc_clk side.
 
 Resets
 ------
@@ -434,31 +454,55 @@ Each clock has its own reset pin, asserted low asynchronously and released
 through a synchronizer in its own domain. No port accepts a transfer while the
 logic behind it is in reset.
 
-The minimum lengths and what each reset alone does are in the table below.
+Every reset pin must stay low for at least 16 cycles of its own clock. That
+covers the synchronizer, the two flops after it, the clock gates and the
+handshake that empties a lane FIFO from both sides. Each reset alone does the
+following.
 
 .. list-table::
    :header-rows: 1
 
    * - Reset
-     - Minimum low time
      - Clears
      - Survives
+     - Ports usable again
    * - ``mc_rst_n``
-     - see below
-     - lane FIFOs (both sides), stream tables and filter (by the sweep), lines,
-       bins, egress, counters, mc-side register copies and the enable
-     - hclk-side registers, which are replayed to the mc side after the reset
-       with the enable last
+     - both lane FIFOs on both sides, read registers and LFSRs (reseeded),
+       stream tables and filter (by the sweep), lines, bins, burst queue,
+       egress, counters and snapshot, the mc-side register copies and the
+       enable, a pending ECC injection, a flush in progress
+     - the hclk-side registers, which are replayed to the mc side in one
+       transfer after the reset, enable included
+     - lanes from the 24th laneN_clk edge after ``mc_rst_n`` rises, with 16
+       credits; records then wait in the FIFO until the replayed enable and the
+       end of the sweep
    * - ``laneN_rst_n``
-     - see below
-     - that lane's capture registers and FIFO (both sides)
-     - everything past the FIFO read, the other lane
+     - that lane's capture registers and FIFO, on both sides
+     - records already read from the FIFO, which finish normally and return
+       their credits; the LFSR; the other lane
+     - from the 20th laneN_clk edge after ``laneN_rst_n`` rises, with 16
+       credits
    * - ``hresetn``
-     - see below
-     - hclk-side registers, the mc-side enable
-     - lines, bins and counters; records already read finish normally
+     - hclk-side registers and pending transfers; the mc-side enable, 2 to 3
+       mc_clk cycles later
+     - lines, bins, counters, the mc-side throttle and region copies; records
+       already read finish normally
+     - AHB transfers from the 6th hclk edge after ``hresetn`` rises
 
-During ``mc_rst_n`` both credits and ``wr_valid`` are 0. During ``hresetn``,
-``hreadyout`` is 1 and ``hresp`` 0. Records sent while a reset of their FIFO
-is asserted, or before it has completed, are lost, and the sender starts again
-with 16 credits.
+After ``hresetn`` alone nothing is replayed. The first write to any mc-side
+register carries every hclk-side register, so program the region and the
+throttle again before the enable.
+
+While a reset pin is low the sender may only spend the credits it still holds,
+and records sent then are lost, except that records sent in the first two lane
+cycles of a lane reset may still be delivered. From the release of the pin to
+the edge given above the sender must not send, because a record sent then can
+return an extra credit. During ``mc_rst_n`` both credits and ``wr_valid`` are
+0 from the third mc_clk edge. From the second hclk edge after ``hresetn``
+falls until it rises, ``hreadyout`` is 1 and ``hresp`` 0, and no transfer is
+taken. As AHB requires, a manager starts no transfer while ``hresetn`` is low.
+
+During a lane reset the FIFO entries' clock gates open only once the mc side
+has stopped reading. The entries hold no state that a reset must clear, and
+opening them earlier would let the capture register overwrite an entry that is
+still being read.

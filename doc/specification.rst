@@ -194,8 +194,8 @@ S0 to the decision for every record that was not held by bank contention, and
 the testbench measures the pin-to-credit part.
 
 Credit return time
-   The credit pulse leaves at S0 + 1, at most 5.2 cycles after the record's
-   pin edge. With 16 credits a lane sustains one record a cycle only if the
+   The credit pulse is registered with S0, at most 4.2 cycles after the
+   record's pin edge. With 16 credits a lane sustains one record a cycle only if the
    whole loop closes within 16 cycles, so the sender must be sending again
    within 10 cycles of seeing a credit. The testbench's lane senders do so
    within 3.
@@ -265,7 +265,11 @@ side.
 
 Each gate's enable is forced on while its domain is in reset, and
 ``test_mode`` drives the gates' test enable, so a synchronous reset reaches
-every gated flop. An assertion checks that every gate is open throughout reset.
+every gated flop. An assertion checks that every mc_clk gate is open
+throughout reset. The FIFO entry gates are the one exception: during a lane
+reset they open only once the mc side has stopped reading, because the entries
+hold no state that a reset must clear and opening them earlier would let the
+capture register overwrite an entry that is still being read.
 
 Each lane's capture registers have their own clock net from the lane clock
 pin, apart from the FIFO gates and not balanced with them, at about 60 to
