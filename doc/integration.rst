@@ -24,7 +24,7 @@ Hand-off views
      - ``make reports``
 
 The constraints are in picoseconds and femtofarads. They source the sign-off
-helper ``/opt/signoff/sdc.tcl`` for the port budgets that count from the mean
+procedure file ``/opt/signoff/sdc.tcl`` for the port budgets that count from the mean
 clock arrival, so keep that file on the search path or replace
 ``at_mean_arrival`` with the clock name and the arrival that the block's
 timing report gives.

@@ -350,7 +350,7 @@ package creek_mse_tests;
     endtask
 
     //--------------------------------------------------------------------
-    // Lane and flush helpers
+    // Lane and flush tasks
 
     task wait_mc(int unsigned cycles);
       repeat (cycles) @(posedge bus.mc_clk);
@@ -928,7 +928,7 @@ package creek_mse_tests;
       logic [63:0] corrected;
       record_entry entry;
       for (int unsigned s = 0; s < slot; s++) void'(board.push_new(0, 5));
-      wait_lanes_idle(500, "ecc lead records");
+      wait_lanes_idle(500, "ecc first records");
       reg_write_mc(ADDRESS_ECC_INJECT, {14'b0, request == 2, request == 1, 2'b0, 6'(bit_b), 2'b0, 6'(bit_a)});
       entry = board.make_record(0, 5, 8'hFF);
       word = encode_slot(entry.value);

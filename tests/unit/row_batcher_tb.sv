@@ -721,7 +721,7 @@ module row_batcher_tb #(
     end
   end
 
-  // Phase helpers
+  // Phase tasks
   task automatic set_region(input logic [35:0] base, input logic [4:0] size);
     region_base <= base;
     region_size <= size;
