@@ -155,3 +155,111 @@ ci:
 
 clean:
 	rm -rf $(FLOW_DIR)
+
+# Project checks of the current build, beside sign-off
+CHECK_DIR     ?= build/checks
+CHECK_THREADS ?= 4
+CHECK_CPUS    ?= 0-3
+CHECK_PIN     := taskset -c $(CHECK_CPUS)
+TIMER         ?= sta -no_init -exit
+KIT_MODELS    := $(PLATFORM_DIR)/verilog/stdcell
+MACRO_MODELS  := $(wildcard model/macros/*.v)
+CHECK_NETLIST := $(CHECK_DIR)/netlist/creek_mse.v
+CHECK_ENV      = CHECK_DIR=$(CHECK_DIR) CHECK_THREADS=$(CHECK_THREADS) FLOW_DIR=$(FLOW_DIR) \
+                 SIMULATE="$(SIMULATE)" SIMULATE_OPTIONS="$(SIMULATE_OPTIONS)" SIMULATE_NETLIST="$(SIMULATE_NETLIST)" \
+                 SIMULATE_RANDOM_START="$(SIMULATE_RANDOM_START)" TIMER="$(TIMER)" CLOCK_LIMITS="$(CLOCK_LIMITS)"
+REPORTS       := clock-report idle-power vt-share scan-shift reset-xcheck
+
+.PHONY: reports checks $(REPORTS) checks-fail-demo signoff
+
+# Simulation copy of the routed netlist
+# The kit models only its RVT cells in Verilog, so every flavour simulates as RVT.
+# Instances that share a net's name are renamed, because Verilog holds both in one namespace.
+$(CHECK_NETLIST): $(FLOW_DIR)/14_final.v
+	@mkdir -p $(@D)
+	@echo "checks: simulation copy of $<"
+	@sed -E 's/_ASAP7_75t_(L|SL) /_ASAP7_75t_R /' $< > $@.flavours
+	@awk 'FNR == NR { if ($$1 ~ /^(wire|input|output)$$/) { name = $$NF; sub(/;$$/, "", name); net[name] = 1 } next } \
+	     $$0 ~ /^ [A-Za-z0-9_]+ [^ ]+ +\(/ && ($$2 in net) { sub(" " $$2 " ", " " $$2 "_cell "); renamed++ } \
+	     { print } END { printf "checks: %d instances renamed apart from nets\n", renamed > "/dev/stderr" }' \
+	    $@.flavours $@.flavours > $@.tmp && mv $@.tmp $@
+	@rm -f $@.flavours
+$(CHECK_DIR)/netlist/creek_mse.f: $(CHECK_NETLIST) $(MACRO_MODELS)
+	@{ echo $(CHECK_NETLIST); printf '%s\n' $(MACRO_MODELS); \
+	   for model in $(KIT_MODELS)/asap7sc7p5t_*_RVT_TT_*.v $(KIT_MODELS)/empty.v; do echo "-v $$model"; done; } > $@
+$(CHECK_DIR)/rtl.f: $(RTL_LIST) $(MACRO_MODELS)
+	@mkdir -p $(@D)
+	@{ echo "-f $(RTL_LIST)"; printf '%s\n' $(MACRO_MODELS); echo "-v $(KIT_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v"; } > $@
+
+# Clock insertion and skew at the slow corner, the fast one for information, and the lane report
+clock-report: THREADS = $(CHECK_THREADS)
+clock-report:
+	@mkdir -p $(CHECK_DIR)
+	@$(CHECK_PIN) env $(CHECK_ENV) $(PLACE_ROUTE) scripts/clock_report.tcl 2>&1 | tee $(CHECK_DIR)/clock_report.log \
+	    | grep --line-buffered -E "^(clock|CLOCK)"; exit $${PIPESTATUS[0]}
+
+# Idle standard-cell power against the sustained workload at the typical corner
+idle-power: $(CHECK_DIR)/netlist/creek_mse.f
+	@$(CHECK_PIN) env $(CHECK_ENV) scripts/idle_power.sh $< $(FLOW_DIR)/14_final.v $(FLOW_DIR)/14_final.spef
+
+# SLVT share of the routed netlist
+vt-share:
+	@env $(CHECK_ENV) scripts/vt_share.sh $(FLOW_DIR)/14_final.v
+
+# Shift through every scan chain of the routed netlist
+scan-shift: $(CHECK_DIR)/netlist/creek_mse.f
+	@$(CHECK_PIN) env $(CHECK_ENV) scripts/scan_shift.sh $< $(FLOW_DIR)/scan_chains.txt
+
+# Control outputs after reset, in four states, on the source and the routed netlist
+reset-xcheck: $(CHECK_DIR)/rtl.f $(CHECK_DIR)/netlist/creek_mse.f
+	@$(CHECK_PIN) env $(CHECK_ENV) scripts/reset_xcheck.sh $^
+
+# Every check, each run even after another has failed
+reports:
+	@passed=0; failed=0; \
+	for check in $(REPORTS); do \
+	    echo "reports: $$check"; \
+	    if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "reports: $$check failed"; fi; \
+	done; \
+	echo "reports: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+checks: reports
+
+# Show each check failing on a bad input, in a folder of its own
+# A tighter skew limit, a tighter idle limit, a netlist one third SLVT, a chain cut at chain 3 position 1000,
+# and wr_valid forced unknown after reset.
+DEMO_DIR := $(CHECK_DIR)/demo
+checks-fail-demo: $(CHECK_DIR)/rtl.f $(CHECK_DIR)/netlist/creek_mse.f
+	@mkdir -p $(DEMO_DIR)
+	@flop=$$(awk '$$1 == 3 && $$3 == 1000 { gsub(/\\/, "", $$4); print $$4 }' $(FLOW_DIR)/scan_chains.txt); \
+	echo "demo: cutting chain 3 ahead of $$flop"; \
+	awk -v flop="$$flop" 'index($$0, " \\" flop " ") { found = 1 } found && /\.SI\(/ { sub(/\.SI\([^)]*\)/, ".SI(1\047b0)"); found = 0; cut = 1 } \
+	    { print } END { exit !cut }' $(CHECK_NETLIST) > $(DEMO_DIR)/cut_chain.v
+	@sed 's#^$(CHECK_NETLIST)$$#$(DEMO_DIR)/cut_chain.v#' $(CHECK_DIR)/netlist/creek_mse.f > $(DEMO_DIR)/cut_chain.f
+	@failed=0; \
+	demo() { echo "demo: $$1"; shift; if "$$@"; then echo "demo: passed, but should have failed"; failed=$$((failed + 1)); \
+	         else echo "demo: failed as it should"; fi; }; \
+	demo "skew limit of 20 ps" $(MAKE) --no-print-directory clock-report CHECK_DIR=$(DEMO_DIR) CLOCK_LIMITS="mc_skew_ps 20"; \
+	demo "one third SLVT" env CHECK_DIR=$(DEMO_DIR) scripts/vt_share.sh tests/cases/vt_share_slvt.v; \
+	demo "cut scan chain" $(CHECK_PIN) env $(CHECK_ENV) CHECK_DIR=$(DEMO_DIR) scripts/scan_shift.sh $(DEMO_DIR)/cut_chain.f $(FLOW_DIR)/scan_chains.txt; \
+	demo "wr_valid forced unknown" $(CHECK_PIN) env $(CHECK_ENV) CHECK_DIR=$(DEMO_DIR) RESET_SEEDS=1 RESET_PLUSARGS=+force_unknown=wr_valid \
+	    scripts/reset_xcheck.sh $(CHECK_DIR)/rtl.f; \
+	demo "idle limit of 1%" $(CHECK_PIN) env $(CHECK_ENV) CHECK_DIR=$(DEMO_DIR) IDLE_POWER_LIMIT_PCT=1 \
+	    scripts/idle_power.sh $(CHECK_DIR)/netlist/creek_mse.f $(FLOW_DIR)/14_final.v $(FLOW_DIR)/14_final.spef; \
+	echo "demo: $$failed checks passed a bad input"; \
+	test $$failed -eq 0
+
+# Full rebuild to GDS, sign-off, then the project's checks
+signoff:
+	@$(MAKE) --no-print-directory clean
+	@$(MAKE) --no-print-directory gds
+	@status=0; \
+	$(SIGNOFF) run signoff/creek_mse.toml || status=1; \
+	$(MAKE) --no-print-directory reports || status=1; \
+	exit $$status
+
+# Protocol models, outside CI
+.PHONY: model
+model:
+	scripts/run_models.sh
