@@ -130,8 +130,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/creek_mse_func.sdc",
-      "constraints/creek_mse_shift.sdc"
+      "constraints/creek_mse_func.sdc"
     ]
   },
   "goal": {

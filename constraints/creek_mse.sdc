@@ -80,10 +80,11 @@ set_output_delay {*}$h_outside -min 0 [get_ports {hrdata* hreadyout hresp}]
 # Scan chains
 # Chains 0 to 4 shift on mc_clk, 5 on lane0_clk, 6 on lane1_clk and 7 on hclk.
 foreach {chain clock} {0 mc_clk 1 mc_clk 2 mc_clk 3 mc_clk 4 mc_clk 5 lane0_clk 6 lane1_clk 7 hclk} {
-    set_input_delay -clock $clock -max 200 [get_ports "scan_in\[$chain\]"]
-    set_input_delay -clock $clock -min 0 [get_ports "scan_in\[$chain\]"]
-    set_output_delay -clock $clock -max 200 [get_ports "scan_out\[$chain\]"]
-    set_output_delay -clock $clock -min 0 [get_ports "scan_out\[$chain\]"]
+    set chain_outside [at_mean_arrival $clock]
+    set_input_delay {*}$chain_outside -max 200 [get_ports "scan_in\[$chain\]"]
+    set_input_delay {*}$chain_outside -min 0 [get_ports "scan_in\[$chain\]"]
+    set_output_delay {*}$chain_outside -max 200 [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$chain_outside -min 0 [get_ports "scan_out\[$chain\]"]
 }
 
 # Asynchronous resets

@@ -80,9 +80,11 @@ proc buffered_input {port} {
     if {[llength $loads] == 1 && [is_buffer [lindex $loads 0]]} {
         return [[[lindex $loads 0] findITerm Y] getNet]
     }
+    # Keep brackets out of the new names, since parasitics name a bus bit and an escaped name alike.
     set block [ord::get_db_block]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] "input_buffer_$port"]
-    set inner [odb::dbNet_create $block "net_buffered_$port"]
+    set plain [string map {[ _ ] {}} $port]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] "input_buffer_$plain"]
+    set inner [odb::dbNet_create $block "net_buffered_$plain"]
     foreach inst $loads {
         foreach iterm [$inst getITerms] {
             if {[$iterm getNet] eq $net && [$iterm isInputSignal]} {

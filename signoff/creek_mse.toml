@@ -127,3 +127,26 @@ reason = "FIFO words, read only after the synchronized write pointer shows them"
 [[timing.offset]]
 name = ["u_lane0.capture_*", "u_lane1.capture_*"]
 reason = "each lane's capture registers have their own clock net from the lane clock pin, apart from the FIFO gates, so that the pin budget holds at the pins"
+
+# Register transfers between hclk and mc_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_handshake.send_state_q*", "u_regs.u_handshake.acknowledge_q", "u_regs.u_flush.state_q*", "u_regs.u_mc_regs.ecc_pending_q", "u_regs.u_mc_regs.enable_q", "u_regs.u_mc_regs.sweep_busy_q"]
+reason = "request and acknowledge of the register transfer, and the status bits read on hclk, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_ahb.enable_q", "u_regs.u_ahb.throttle_level_q*", "u_regs.u_ahb.throttle_shift_q*", "u_regs.u_ahb.region_base_q*", "u_regs.u_ahb.region_size_q*", "u_regs.u_ahb.ecc_bit_a_q*", "u_regs.u_ahb.ecc_bit_b_q*", "u_regs.u_ahb.ecc_flip_a_q", "u_regs.u_ahb.ecc_flip_both_q", "u_regs.u_ahb.load_event_q", "u_regs.u_ahb.ecc_event_q", "u_regs.u_ahb.flush_event_q", "u_regs.u_ahb.snapshot_event_q"]
+reason = "register values and event flags held on hclk for the whole transfer; the mc side takes them only on the synchronized request"
+
+[[crossing]]
+scheme = "other"
+from = ["u_regs.u_counters.snapshot_q*"]
+to = ["hrdata*"]
+reason = "the snapshot registers change only while a SNAPSHOT write holds hreadyout low, so a counter read never samples them while they change"
+
+# AHB-Lite transfer type
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "the subordinate treats NONSEQ and SEQ transfers alike, so only htrans[1] tells a transfer from IDLE or BUSY"
