@@ -34,6 +34,13 @@ PLACE_ROUTE  = FLOW_DIR=$(FLOW_DIR) laypnr -threads $(THREADS) -no_splash -exit
 # Four-state simulation
 SIMULATE     = poppy sim
 
+# Simulation options of the project's checks: two threads and a fixed seed a run
+SIMULATE_OPTIONS      = --threads 2 --seed 1
+# A netlist with the kit's cell models runs without their timing checks
+SIMULATE_NETLIST      = -nospecify
+# Cells start in random known states instead of unknown ones; the seed follows
+SIMULATE_RANDOM_START = -initreg random:
+
 # Equivalence of a placed netlist with the source
 # The checker refuses inputs behind a link or in its working folder, so it runs in the real folder with its inputs one below.
 define EQUIVALENCE
