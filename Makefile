@@ -172,10 +172,10 @@ REPORTS       := clock-report idle-power vt-share scan-shift reset-xcheck
 
 .PHONY: reports checks $(REPORTS) checks-fail-demo signoff
 
-# Simulation copy of the routed netlist
+# Make simulation copies of the routed and the synthesized netlist
 # The kit models only its RVT cells in Verilog, so every flavour simulates as RVT.
 # Instances that share a net's name are renamed, because Verilog holds both in one namespace.
-$(CHECK_NETLIST): $(FLOW_DIR)/14_final.v
+define simulation_copy
 	@mkdir -p $(@D)
 	@echo "checks: simulation copy of $<"
 	@sed -E 's/_ASAP7_75t_(L|SL) /_ASAP7_75t_R /' $< > $@.flavours
@@ -184,25 +184,32 @@ $(CHECK_NETLIST): $(FLOW_DIR)/14_final.v
 	     { print } END { printf "checks: %d instances renamed apart from nets\n", renamed > "/dev/stderr" }' \
 	    $@.flavours $@.flavours > $@.tmp && mv $@.tmp $@
 	@rm -f $@.flavours
-$(CHECK_DIR)/netlist/creek_mse.f: $(CHECK_NETLIST) $(MACRO_MODELS)
-	@{ echo $(CHECK_NETLIST); printf '%s\n' $(MACRO_MODELS); \
+endef
+$(CHECK_NETLIST): $(FLOW_DIR)/14_final.v
+	$(simulation_copy)
+$(CHECK_DIR)/netlist/creek_mse_synth.v: $(SYNTH_DIR)/creek_mse.v
+	$(simulation_copy)
+
+# List each netlist with the macro and cell models, and the source with the macro and clock gate models
+$(CHECK_DIR)/netlist/%.f: $(CHECK_DIR)/netlist/%.v $(MACRO_MODELS)
+	@{ echo $<; printf '%s\n' $(MACRO_MODELS); \
 	   for model in $(KIT_MODELS)/asap7sc7p5t_*_RVT_TT_*.v $(KIT_MODELS)/empty.v; do echo "-v $$model"; done; } > $@
 $(CHECK_DIR)/rtl.f: $(RTL_LIST) $(MACRO_MODELS)
 	@mkdir -p $(@D)
 	@{ echo "-f $(RTL_LIST)"; printf '%s\n' $(MACRO_MODELS); echo "-v $(KIT_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v"; } > $@
 
-# Clock insertion and skew at the slow corner, the fast one for information, and the lane report
+# Measure clock insertion and skew at the slow corner, the fast one for information, and write the lane report
 clock-report: THREADS = $(CHECK_THREADS)
 clock-report:
 	@mkdir -p $(CHECK_DIR)
-	@$(CHECK_PIN) env $(CHECK_ENV) $(PLACE_ROUTE) scripts/clock_report.tcl 2>&1 | tee $(CHECK_DIR)/clock_report.log \
+	@$(CHECK_PIN) env $(CHECK_ENV) timeout 1800 env $(PLACE_ROUTE) scripts/clock_report.tcl 2>&1 | tee $(CHECK_DIR)/clock_report.log \
 	    | grep --line-buffered -E "^(clock|CLOCK)"; exit $${PIPESTATUS[0]}
 
-# Idle standard-cell power against the sustained workload at the typical corner
+# Compare idle standard-cell power with the sustained workload at the typical corner
 idle-power: $(CHECK_DIR)/netlist/creek_mse.f
 	@$(CHECK_PIN) env $(CHECK_ENV) scripts/idle_power.sh $< $(FLOW_DIR)/14_final.v $(FLOW_DIR)/14_final.spef
 
-# SLVT share of the routed netlist
+# Count the SLVT share of the routed netlist
 vt-share:
 	@env $(CHECK_ENV) scripts/vt_share.sh $(FLOW_DIR)/14_final.v
 
@@ -210,11 +217,11 @@ vt-share:
 scan-shift: $(CHECK_DIR)/netlist/creek_mse.f
 	@$(CHECK_PIN) env $(CHECK_ENV) scripts/scan_shift.sh $< $(FLOW_DIR)/scan_chains.txt
 
-# Control outputs after reset, in four states, on the source and the routed netlist
-reset-xcheck: $(CHECK_DIR)/rtl.f $(CHECK_DIR)/netlist/creek_mse.f
+# Check the control outputs after reset in four states, on the source, the routed and the synthesized netlist
+reset-xcheck: $(CHECK_DIR)/rtl.f $(CHECK_DIR)/netlist/creek_mse.f $(CHECK_DIR)/netlist/creek_mse_synth.f
 	@$(CHECK_PIN) env $(CHECK_ENV) scripts/reset_xcheck.sh $^
 
-# Every check, each run even after another has failed
+# Run every check, going on after one fails
 reports:
 	@passed=0; failed=0; \
 	for check in $(REPORTS); do \
@@ -238,19 +245,20 @@ checks-fail-demo: $(CHECK_DIR)/rtl.f $(CHECK_DIR)/netlist/creek_mse.f
 	    { print } END { exit !cut }' $(CHECK_NETLIST) > $(DEMO_DIR)/cut_chain.v
 	@sed 's#^$(CHECK_NETLIST)$$#$(DEMO_DIR)/cut_chain.v#' $(CHECK_DIR)/netlist/creek_mse.f > $(DEMO_DIR)/cut_chain.f
 	@failed=0; \
-	demo() { echo "demo: $$1"; shift; if "$$@"; then echo "demo: passed, but should have failed"; failed=$$((failed + 1)); \
-	         else echo "demo: failed as it should"; fi; }; \
-	demo "skew limit of 20 ps" $(MAKE) --no-print-directory clock-report CHECK_DIR=$(DEMO_DIR) CLOCK_LIMITS="mc_skew_ps 20"; \
-	demo "one third SLVT" env CHECK_DIR=$(DEMO_DIR) scripts/vt_share.sh tests/cases/vt_share_slvt.v; \
-	demo "cut scan chain" $(CHECK_PIN) env $(CHECK_ENV) CHECK_DIR=$(DEMO_DIR) scripts/scan_shift.sh $(DEMO_DIR)/cut_chain.f $(FLOW_DIR)/scan_chains.txt; \
-	demo "wr_valid forced unknown" $(CHECK_PIN) env $(CHECK_ENV) CHECK_DIR=$(DEMO_DIR) RESET_SEEDS=1 RESET_PLUSARGS=+force_unknown=wr_valid \
+	demo() { echo "demo: $$1"; miss=$$2; shift 2; "$$@" 2>&1 | tee $(DEMO_DIR)/last.log; \
+	         if [[ $${PIPESTATUS[0]} -ne 0 ]] && grep -q -- "$$miss" $(DEMO_DIR)/last.log; then echo "demo: failed as it should"; \
+	         else echo "demo: did not report the miss"; failed=$$((failed + 1)); fi; }; \
+	demo "skew limit of 20 ps" "skew .* MISS" $(MAKE) --no-print-directory clock-report CHECK_DIR=$(DEMO_DIR) CLOCK_LIMITS="mc_skew_ps 20"; \
+	demo "one third SLVT" "SLVT share .* MISS" env CHECK_DIR=$(DEMO_DIR) scripts/vt_share.sh tests/cases/vt_share_slvt.v; \
+	demo "cut scan chain" "chain 3 .* MISS" $(CHECK_PIN) env $(CHECK_ENV) CHECK_DIR=$(DEMO_DIR) scripts/scan_shift.sh $(DEMO_DIR)/cut_chain.f $(FLOW_DIR)/scan_chains.txt; \
+	demo "wr_valid forced unknown" "wr_valid unknown in" $(CHECK_PIN) env $(CHECK_ENV) CHECK_DIR=$(DEMO_DIR) RESET_SEEDS=1 RESET_PLUSARGS=+force_unknown=wr_valid \
 	    scripts/reset_xcheck.sh $(CHECK_DIR)/rtl.f; \
-	demo "idle limit of 1%" $(CHECK_PIN) env $(CHECK_ENV) CHECK_DIR=$(DEMO_DIR) IDLE_POWER_LIMIT_PCT=1 \
+	demo "idle limit of 1%" "limit 1% MISS" $(CHECK_PIN) env $(CHECK_ENV) CHECK_DIR=$(DEMO_DIR) IDLE_POWER_LIMIT_PCT=1 \
 	    scripts/idle_power.sh $(CHECK_DIR)/netlist/creek_mse.f $(FLOW_DIR)/14_final.v $(FLOW_DIR)/14_final.spef; \
-	echo "demo: $$failed checks passed a bad input"; \
+	echo "demo: $$failed checks did not report a miss on a bad input"; \
 	test $$failed -eq 0
 
-# Full rebuild to GDS, sign-off, then the project's checks
+# Rebuild from nothing to GDS, run sign-off, then the project's checks
 signoff:
 	@$(MAKE) --no-print-directory clean
 	@$(MAKE) --no-print-directory gds
