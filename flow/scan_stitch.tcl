@@ -150,6 +150,7 @@ if {$chain != 8} { error "flow: $chain chains planned, the ports hold 8" }
 
 # Stitch each chain from its scan input to its scan output
 set listing [open $build_dir/scan_chains.txt w]
+set output_gates {}
 dict for {chain entry} $chains {
     lassign $entry clock flops
     set previous [buffered_input "$scan_in_port\[$chain\]"]
@@ -161,8 +162,17 @@ dict for {chain entry} $chains {
         incr position
     }
 
-    # Move the scan output from its tie to the last flop
-    drive_output "$scan_out_port\[$chain\]" $previous
+    # Drive the scan output from the last flop through a gate on the scan enable
+    # The chains end on data flops with no reset, so the gate keeps the output at 0 in functional mode.
+    set gate [odb::dbInst_create $block [$db findMaster $scan_out_gate] "scan_out_gate_$chain"]
+    set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm Y] connect $gated
+    lassign [location [lindex $flops end]] gate_x gate_y
+    $gate setLocation [ord::microns_to_dbu $gate_x] [ord::microns_to_dbu $gate_y]
+    $gate setPlacementStatus PLACED
+    lappend output_gates $gate
+    drive_output "$scan_out_port\[$chain\]" $gated
     puts "flow: chain $chain on $clock holds [llength $flops] flops, ends at [[lindex $flops end] getName] [location [lindex $flops end]]"
 }
 close $listing
@@ -218,6 +228,7 @@ set leaves {}
 dict for {chain entry} $chains {
     foreach inst [lindex $entry 1] { lappend leaves [$inst findITerm SE] }
 }
+foreach gate $output_gates { lappend leaves [$gate findITerm B] }
 set level 0
 set loads $leaves
 while {[llength $loads] > $scan_enable_fanout} {

@@ -91,6 +91,7 @@ set place_density 0.60
 set scan_enable_port scan_en
 set scan_in_port scan_in
 set scan_out_port scan_out
+set scan_out_gate AND2x2_ASAP7_75t_R
 set scan_chains {mc_clk 5 lane0_clk 1 lane1_clk 1 hclk 1}
 
 # Keep SLVT for the clock tree and for late repair, where its share is counted.
