@@ -8,6 +8,9 @@ package creek_mse_scoreboard;
   localparam int unsigned LANE_CREDITS = 16;
   localparam int unsigned NUM_STREAM_KEYS = NUM_LANES * NUM_STREAMS;
 
+  // Records between a lane's FIFO read and its slot write, with margin
+  localparam int unsigned PIPELINE_RECORDS = 12;
+
   // One record sent on a lane
   class record_entry;
     logic [47:0] value;
@@ -26,6 +29,7 @@ package creek_mse_scoreboard;
     int unsigned throttle_level;
     bit corrected;
     int stream_index;
+    int read_index;
     bit seen;
   endclass
 
@@ -39,6 +43,7 @@ package creek_mse_scoreboard;
     longint unsigned offset;
     longint unsigned region;
     int unsigned region_size;
+    realtime out_ns;
   endclass
 
   // Identical records sent on both lanes, exactly as many kept as the model says
@@ -83,6 +88,7 @@ package creek_mse_scoreboard;
 
     // Lanes
     record_entry waiting [NUM_LANES][$];
+    realtime read_ns [NUM_LANES][$];
     int unsigned credits [NUM_LANES];
     bit lane_in_reset [NUM_LANES];
     int unsigned lane_resets [NUM_LANES];
@@ -101,6 +107,8 @@ package creek_mse_scoreboard;
     line_entry burst_lines [$];
     line_entry by_address [logic [35:0]];
     int unsigned offsets_seen [longint unsigned];
+    int unsigned row_lines [logic [30:0]];
+    int unsigned row_bursts [logic [30:0]];
     realtime flush_start_ns [$];
     realtime flush_end_ns [$];
     longint unsigned serial_next;
@@ -397,6 +405,7 @@ package creek_mse_scoreboard;
 
     function void note_sent(int unsigned lane, record_entry entry, realtime capture_ns, bit probe);
       entry.serial = serial_next++;
+      entry.read_index = -1;
       entry.capture_ns = capture_ns;
       entry.latency_probe = probe;
       waiting[lane].push_back(entry);
@@ -423,6 +432,8 @@ package creek_mse_scoreboard;
       end
       entry = waiting[lane].pop_front();
       entry.credit_ns = rise_ns;
+      entry.read_index = read_ns[lane].size();
+      read_ns[lane].push_back(rise_ns);
       if (entry.latency_probe) begin
         latency = (rise_ns - entry.capture_ns) / mc_period_ns;
         latency_count++;
@@ -537,6 +548,8 @@ package creek_mse_scoreboard;
       burst_lines.delete();
       by_address.delete();
       offsets_seen.delete();
+      row_lines.delete();
+      row_bursts.delete();
       flush_start_ns.delete();
       flush_end_ns.delete();
       used_signature.delete();
@@ -615,6 +628,7 @@ package creek_mse_scoreboard;
       problem = bursts.add_line(command);
       if (problem != "") fail($sformatf("line %h: %s", command.address, problem));
       if (command.last) bursts_out++;
+      count_row(row_tag(command.address), command.last);
       offset = region_offset(command.address);
       if (offset >= (64'd1 << region_size)) begin
         fail($sformatf("line address %h outside the region at %h of 2^%0d lines",
@@ -691,6 +705,7 @@ package creek_mse_scoreboard;
       line.offset = region_offset(command.address);
       line.region = region_changes;
       line.region_size = region_size;
+      line.out_ns = $realtime;
       mark_seen(entry);
       index = entry.stream_index;
 
@@ -745,6 +760,14 @@ package creek_mse_scoreboard;
       burst_lines.push_back(line);
     endfunction
 
+    // Count lines and bursts per row
+    function void count_row(logic [30:0] tag, bit last);
+      if (row_lines.exists(tag)) row_lines[tag]++;
+      else row_lines[tag] = 1;
+      if (!row_bursts.exists(tag)) row_bursts[tag] = 0;
+      if (last) row_bursts[tag]++;
+    endfunction
+
     function longint unsigned region_offset(logic [35:0] address);
       logic [35:0] difference;
       difference = address - region_base;
@@ -758,13 +781,58 @@ package creek_mse_scoreboard;
     endfunction
 
     // Whether line a surely closed after line b
+    // Full lines of one lane close in read order, and other pairs are compared by the window in
+    // which each can have closed.
     function bit closes_later(line_entry a, line_entry b);
       record_entry last_a;
       record_entry last_b;
       last_a = streams[a.stream][a.last_index];
       last_b = streams[b.stream][b.last_index];
-      if (last_a.lane == last_b.lane) return last_a.serial > last_b.serial;
-      return last_a.credit_ns > last_b.credit_ns + 200.0 * mc_period_ns;
+      if (last_a.lane == last_b.lane && a.fill == SLOTS_PER_LINE && b.fill == SLOTS_PER_LINE) begin
+        return last_a.serial > last_b.serial;
+      end
+      return close_earliest(a) > close_latest(b);
+    endfunction
+
+    // Find the flush running at a time
+    function int closing_flush(realtime ns);
+      foreach (flush_start_ns[i]) begin
+        realtime end_ns;
+        end_ns = (i < flush_end_ns.size()) ? flush_end_ns[i] : $realtime;
+        if (ns < end_ns) return i;
+      end
+      return -1;
+    endfunction
+
+    // Bound the close of a line from below
+    function realtime close_earliest(line_entry line);
+      record_entry last;
+      int flush_index;
+      last = streams[line.stream][line.last_index];
+      flush_index = closing_flush(last.credit_ns);
+      if (line.fill < SLOTS_PER_LINE && flush_index >= 0 && flush_start_ns[flush_index] > last.credit_ns) begin
+        return flush_start_ns[flush_index];
+      end
+      return last.credit_ns;
+    endfunction
+
+    // Bound the close of a line from above
+    function realtime close_latest(line_entry line);
+      record_entry last;
+      realtime latest;
+      int flush_index;
+      last = streams[line.stream][line.last_index];
+      latest = line.out_ns;
+      flush_index = closing_flush(last.credit_ns);
+      if (flush_index >= 0 && flush_index < flush_end_ns.size() && flush_end_ns[flush_index] < latest) begin
+        latest = flush_end_ns[flush_index];
+      end
+      if (line.fill == SLOTS_PER_LINE && last.read_index >= 0
+          && last.read_index + PIPELINE_RECORDS < read_ns[last.lane].size()
+          && read_ns[last.lane][last.read_index + PIPELINE_RECORDS] < latest) begin
+        latest = read_ns[last.lane][last.read_index + PIPELINE_RECORDS];
+      end
+      return latest;
     endfunction
 
     //------------------------------------------------------------------

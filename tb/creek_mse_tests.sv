@@ -418,6 +418,61 @@ package creek_mse_tests;
       board.stop_streaming(1);
     endfunction
 
+    // Queue round-robin records on one lane
+    function void queue_rounds(int unsigned lane, int unsigned first, int unsigned count, int unsigned rounds,
+                               int row_low = -1, int row_high = -1);
+      for (int unsigned round = 0; round < rounds; round++) begin
+        for (int unsigned sid = first; sid < first + count; sid++) begin
+          void'(board.push_new(lane, sid, 8'hFF, row_low, row_high));
+        end
+      end
+    endfunction
+
+    // Wait for the credits to stop
+    task wait_credits_stop(int unsigned quiet, int unsigned limit, string what);
+      longint unsigned last;
+      int unsigned still;
+      int unsigned cycles;
+      last = board.credited[0] + board.credited[1];
+      still = 0;
+      cycles = 0;
+      while (still < quiet) begin
+        @(posedge bus.mc_clk);
+        cycles++;
+        if (board.credited[0] + board.credited[1] != last) begin
+          last = board.credited[0] + board.credited[1];
+          still = 0;
+        end else begin
+          still++;
+        end
+        if (cycles >= limit) begin
+          board.fail($sformatf("%s: credits still flowing after %0d cycles", what, limit));
+          break;
+        end
+      end
+      progress($sformatf("%s: credits stopped with %0d and %0d records unread", what, board.waiting[0].size(),
+                         board.waiting[1].size()));
+    endtask
+
+    // Wait for lines to leave
+    task wait_lines_out(longint unsigned lines, int unsigned limit, string what);
+      int unsigned cycles;
+      cycles = 0;
+      while (board.lines_out < lines) begin
+        @(posedge bus.mc_clk);
+        cycles++;
+        if (cycles >= limit) begin
+          board.fail($sformatf("%s: %0d lines out after %0d cycles, expected %0d", what, board.lines_out, limit, lines));
+          break;
+        end
+      end
+    endtask
+
+    // Align the next index to a DRAM row
+    function logic [35:0] row_aligned_base(logic [35:0] base);
+      return base - 36'(board.lines_out % 32);
+    endfunction
+
     //--------------------------------------------------------------------
     // Resets
 
@@ -440,7 +495,9 @@ package creek_mse_tests;
       end
     endtask
 
-    task mc_reset(int unsigned cycles);
+    // Hold mc_rst_n, then queue a burst for the first allowed edge
+    task mc_reset(int unsigned cycles, bit exact = 0, int unsigned resume_burst = 0);
+      realtime assert_ns;
       board.lane_send_enable[0] = 0;
       board.lane_send_enable[1] = 0;
       board.mc_in_reset = 1;
@@ -448,15 +505,24 @@ package creek_mse_tests;
       board.lane_resets[0]++;
       board.lane_resets[1]++;
       bus.mc_rst_n = 1'b0;
+      assert_ns = $realtime;
       wait_mc(RESET_ASSERT_CYCLES);
       board.mc_quiet_ports = 1;
-      wait_mc(cycles > RESET_ASSERT_CYCLES ? cycles - RESET_ASSERT_CYCLES : 0);
-      #(mc_period_ns * board.random.below(100) / 100.0);
+      if (exact) begin
+        #(assert_ns + cycles * mc_period_ns - $realtime);
+      end else begin
+        wait_mc(cycles > RESET_ASSERT_CYCLES ? cycles - RESET_ASSERT_CYCLES : 0);
+        #(mc_period_ns * board.random.below(100) / 100.0);
+      end
       bus.mc_rst_n = 1'b1;
       board.mc_reset_done();
       board.throttle_level = register_shadow[ADDRESS_THROTTLE][6:0];
       board.throttle_shift = register_shadow[ADDRESS_THROTTLE][10:8];
       board.region_changed(region_base, region_size);
+      for (int unsigned i = 0; i < resume_burst; i++) begin
+        void'(board.push_new(0, 48 + i % 16));
+        void'(board.push_new(1, 48 + i % 16));
+      end
       fork
         begin
           wait_mc(MC_RESET_RELEASE_CYCLES);
@@ -468,18 +534,29 @@ package creek_mse_tests;
       join
     endtask
 
-    task lane_reset(int unsigned lane, int unsigned cycles, bit junk);
+    // Hold a lane reset as mc_reset does
+    // Junk starts at the third lane edge, because records sent in the first two cycles of a
+    // lane reset may still be delivered.
+    task lane_reset(int unsigned lane, int unsigned cycles, bit junk, bit exact = 0, int unsigned resume_burst = 0);
+      realtime assert_ns;
       board.lane_send_enable[lane] = 0;
       board.lane_reset_asserted(lane);
       board.lane_resets[lane]++;
       if (lane == 0) bus.lane0_rst_n = 1'b0;
       else bus.lane1_rst_n = 1'b0;
+      assert_ns = $realtime;
+      lane_edges(lane, 2);
       board.lane_junk[lane] = junk;
-      lane_edges(lane, cycles);
+      if (exact) begin
+        #(assert_ns + cycles * lane_period[lane] - $realtime);
+      end else begin
+        lane_edges(lane, cycles - 2);
+        #(lane_period[lane] * board.random.below(100) / 100.0);
+      end
       board.lane_junk[lane] = 0;
-      #(lane_period[lane] * board.random.below(100) / 100.0);
       if (lane == 0) bus.lane0_rst_n = 1'b1;
       else bus.lane1_rst_n = 1'b1;
+      for (int unsigned i = 0; i < resume_burst; i++) void'(board.push_new(lane, 48 + i % 16));
       lane_resume(lane, LANE_RESET_RESUME_EDGE);
     endtask
 
@@ -668,7 +745,7 @@ package creek_mse_tests;
     // Run: contention
 
     // Two records of lane 0 into one filter row, d records apart, then repeats
-    task row_inserts_one_lane(int unsigned distance, int unsigned bank, int unsigned row);
+    task row_inserts_one_lane(int unsigned distance, int unsigned bank, int unsigned row, output int unsigned spacing);
       record_entry prefix_a;
       record_entry record_a;
       record_entry prefix_b;
@@ -690,6 +767,8 @@ package creek_mse_tests;
       for (int unsigned i = 1; i < distance; i++) void'(board.push_new(0, 40 + i, ~(8'd1 << bank)));
       board.push(0, record_b);
       wait_lanes_idle(500, "row inserts");
+      spacing = decision_spacing(record_a, record_b);
+      progress($sformatf("one lane, %0d records apart: decisions %0d edges apart", distance, spacing));
 
       // Repeat both, still in the row
       board.push(0, board.make_fold_twin(0, prefix_a.value, bank));
@@ -716,8 +795,18 @@ package creek_mse_tests;
       end
     endfunction
 
+    // Count edges between two decisions in one bank
+    // Reads at one edge are decided one after the other.
+    function int unsigned decision_spacing(record_entry first, record_entry second);
+      real reads;
+      reads = (second.credit_ns - first.credit_ns) / mc_period_ns;
+      if (reads < 0.0) reads = -reads;
+      if (reads < 0.5) return 1;
+      return int'(reads);
+    endfunction
+
     // One record from each lane into one row, lane 1 a few of its cycles later
-    task row_inserts_two_lanes(int unsigned delay, int unsigned bank, int unsigned row);
+    task row_inserts_two_lanes(int unsigned delay, int unsigned bank, int unsigned row, output int unsigned spacing);
       record_entry prefix [2];
       record_entry record [2];
       int unsigned sid;
@@ -736,6 +825,8 @@ package creek_mse_tests;
       repeat (delay) @(posedge bus.lane1_clk);
       board.lane_send_enable[1] = 1;
       wait_lanes_idle(500, "row inserts from both lanes");
+      spacing = decision_spacing(record[0], record[1]);
+      progress($sformatf("both lanes, lane 1 %0d cycles later: decisions %0d edges apart", delay, spacing));
 
       // Repeat both, kept in the row whatever the grant order
       for (int unsigned lane = 0; lane < 2; lane++) begin
@@ -751,8 +842,78 @@ package creek_mse_tests;
       expect_model_hits(hits_before, 2, "two-lane row inserts");
     endtask
 
+    // Check the decision spacings
+    function void expect_spacings(bit spacings [int unsigned], string what);
+      if (!spacings.exists(1) || !spacings.exists(2)) begin
+        board.fail($sformatf("stimulus: %s row inserts were not decided both 1 and 2 edges apart", what));
+      end
+    endfunction
+
+    // Send one stream every distance records, lane 1 in the same banks
+    // Each lane keeps to its own filter rows, so that the grant order between the lanes
+    // changes no decision.
+    task stream_at_distance(int unsigned distance, int unsigned sid);
+      record_entry entry;
+      record_entry pair [2];
+      logic [23:0] saved;
+      logic [31:0] third;
+      bit found;
+      board.lane_send_enable[0] = 0;
+      board.lane_send_enable[1] = 0;
+
+      // Keep the alternating pair in lane 0's rows
+      pair[0] = board.make_record(0, sid, 8'hFF, 0, 95);
+      found = 0;
+      for (int unsigned attempt = 0; attempt < 64 && !found; attempt++) begin
+        saved = board.predicted_history[0][sid];
+        pair[1] = board.make_record(0, sid, 8'hFF, 0, 95);
+        third = signature(6'(sid), pair[0].value[41:0], fold(pair[1].value[41:0]));
+        found = int'(third[9:3]) <= 95 && !board.used_signature.exists(third);
+        if (!found) board.predicted_history[0][sid] = saved;
+      end
+      if (!found) board.fail("stimulus: no alternating pair in lane 0's rows");
+      board.used_signature[third] = 1;
+
+      // Queue the stream, fillers and rivals
+      for (int unsigned i = 0; i < 36; i++) begin
+        if (i < 16) entry = board.make_record(0, sid, 8'hFF, 0, 95);
+        else if (i < 18) entry = pair[i - 16];
+        else entry = board.make_copy(0, pair[i % 2].value);
+        board.push(0, entry);
+        void'(board.push_new(1, sid, 8'd1 << entry.predicted_signature[2:0], 96, 127));
+        for (int unsigned f = 1; f < distance; f++) begin
+          entry = board.make_record(0, sid + f, 8'hFF, 0, 95);
+          board.push(0, entry);
+          void'(board.push_new(1, sid + f, 8'd1 << entry.predicted_signature[2:0], 96, 127));
+        end
+      end
+      board.lane_send_enable[0] = 1;
+      board.lane_send_enable[1] = 1;
+    endtask
+
+    // Repeat eight inserts of one bank on consecutive edges, each of which must hit
+    task repeats_back_to_back(int unsigned bank);
+      record_entry prefix [8];
+      record_entry record [8];
+      longint unsigned hits_before;
+      hits_before = board.filter_drops;
+      for (int unsigned i = 0; i < 8; i++) prefix[i] = board.make_record(0, 32 + i, ~(8'd1 << bank));
+      for (int unsigned i = 0; i < 8; i++) record[i] = board.make_record(0, 32 + i, 8'd1 << bank);
+      foreach (prefix[i]) board.push(0, prefix[i]);
+      foreach (record[i]) board.push(0, record[i]);
+      wait_lanes_idle(500, "inserts back to back");
+
+      // Restore each history, then repeat the inserts one a cycle
+      foreach (prefix[i]) board.push(0, board.make_fold_twin(0, prefix[i].value, bank));
+      foreach (record[i]) board.push(0, board.make_copy(0, record[i].value));
+      wait_lanes_idle(500, "repeats back to back");
+      expect_model_hits(hits_before, 8, $sformatf("repeats back to back in bank %0d", bank));
+    endtask
+
     task run_contention();
       record_entry stream_records [$];
+      bit spacings [int unsigned];
+      int unsigned spacing;
       start_up(36'h0_8000_0000, 24);
 
       progress("identical records on both lanes at once");
@@ -776,15 +937,24 @@ package creek_mse_tests;
       board.lane_send_enable[1] = 1;
       wait_lanes_idle(2000, "pairs in one bank");
 
-      progress("inserts into one row from one lane, 1, 2 and 3 records apart");
-      for (int unsigned distance = 1; distance <= 3; distance++) begin
-        row_inserts_one_lane(distance, distance + 2, 17 + distance);
-      end
+      progress("repeats on consecutive edges in every bank");
+      for (int unsigned bank = 0; bank < 8; bank++) repeats_back_to_back(bank);
 
-      progress("inserts into one row from both lanes, 0 to 3 cycles apart");
-      for (int unsigned delay = 0; delay <= 3; delay++) begin
-        row_inserts_two_lanes(delay, 5, 40 + delay);
+      progress("inserts into one row from one lane, 1, 2 and 3 records apart");
+      spacings.delete();
+      for (int unsigned distance = 1; distance <= 3; distance++) begin
+        row_inserts_one_lane(distance, distance + 2, 17 + distance, spacing);
+        spacings[spacing] = 1;
       end
+      expect_spacings(spacings, "one lane");
+
+      progress("inserts into one row from both lanes, 0 to 5 cycles apart");
+      spacings.delete();
+      for (int unsigned delay = 0; delay <= 5; delay++) begin
+        row_inserts_two_lanes(delay, 5, 40 + delay, spacing);
+        spacings[spacing] = 1;
+      end
+      expect_spacings(spacings, "both lanes");
 
       progress("back-to-back records of one stream against the other lane in the same banks");
       board.lane_send_enable[0] = 0;
@@ -802,6 +972,23 @@ package creek_mse_tests;
       wait_lanes_idle(2000, "one stream back to back");
       foreach (stream_records[i]) board.push(0, board.make_copy(0, stream_records[i].value));
       wait_lanes_idle(2000, "one stream repeated");
+
+      progress("one stream at distances 1, 2 and 3 with alternating addresses, lane 1 in the same banks");
+      for (int unsigned distance = 1; distance <= 3; distance++) begin
+        stream_at_distance(distance, 22);
+        wait_lanes_idle(4000, "one stream at a distance");
+      end
+
+      progress("the same behind a stalled write port");
+      bus.wr_ready_mode = 1;
+      queue_rounds(0, 0, 16, 80, 0, 95);
+      queue_rounds(1, 0, 16, 80, 96, 127);
+      wait_credits_stop(200, 20000, "write port stalled");
+      for (int unsigned distance = 1; distance <= 3; distance++) stream_at_distance(distance, 26);
+      bus.wr_ready_mode = 2;
+      bus.wr_ready_percent = 30;
+      wait_lanes_idle(40000, "one stream at a distance, stalled");
+      bus.wr_ready_mode = 0;
 
       progress("alternating pair of addresses in one stream");
       begin
@@ -866,6 +1053,51 @@ package creek_mse_tests;
     //--------------------------------------------------------------------
     // Run: flush
 
+    // Flush with a record waiting for a line and two partial bins
+    task flush_with_pool_empty();
+      logic [35:0] base;
+      logic [31:0] status;
+      realtime start_ns;
+      progress("flush while a record waits for a free line and two bins are partial");
+      base = row_aligned_base(36'h0_0400_0000);
+      set_region(base, 24);
+      bus.wr_ready_mode = 1;
+
+      // Close three lines in each of two rows
+      queue_rounds(0, 0, 3, 8);
+      wait_lanes_idle(2000, "first row");
+      queue_rounds(0, 3, 29, 1);
+      wait_lanes_idle(2000, "first row open");
+      queue_rounds(1, 0, 3, 8);
+      wait_lanes_idle(2000, "second row");
+      queue_rounds(1, 3, 29, 1);
+      wait_lanes_idle(2000, "second row open");
+
+      // Fill the burst queue
+      queue_rounds(1, 32, 32, 32);
+      wait_lanes_idle(5000, "burst queue filled");
+      wait_mc(200);
+
+      // Ask 70 streams for a line with at most 67 free
+      queue_rounds(0, 0, 3, 1);
+      queue_rounds(0, 32, 32, 1);
+      queue_rounds(1, 0, 3, 1);
+      queue_rounds(1, 32, 32, 1);
+      queue_rounds(0, 3, 29, 2);
+      queue_rounds(1, 3, 29, 2);
+      wait_credits_stop(300, 5000, "pool empty");
+      if (board.waiting[0].size() + board.waiting[1].size() == 0) board.fail("stimulus: no record waits behind an empty pool");
+
+      // Flush behind the held port
+      flush_start("pool empty", start_ns);
+      wait_mc(400);
+      reg_read(ADDRESS_STATUS, status);
+      if (!status[0]) board.fail("flush_busy cleared while records wait for a free line");
+      bus.wr_ready_mode = 0;
+      flush_finish("pool empty", start_ns, 1);
+      wait_lanes_idle(5000, "pool empty");
+    endtask
+
     task run_flush();
       logic [31:0] status;
       realtime start_ns;
@@ -909,6 +1141,8 @@ package creek_mse_tests;
       if (!status[0]) board.fail("flush_busy cleared while lines were held by wr_ready");
       bus.wr_ready_mode = 0;
       flush_finish("held flush", start_ns, 1);
+
+      flush_with_pool_empty();
 
       progress("single lane flush");
       board.start_streaming(1, 0, 64, 8'hFF, 900);
@@ -976,6 +1210,93 @@ package creek_mse_tests;
     //--------------------------------------------------------------------
     // Run: line pool pressure
 
+    // Hold closed lines back in a 32-line region
+    task wrapped_lines_held();
+      realtime start_ns;
+      progress("32-line region: closed lines held back while more than 32 lines are open");
+      set_region(36'h0_0777_7760, 5);
+      bus.wr_ready_mode = 1;
+
+      // Open forty lines
+      queue_rounds(0, 0, 40, 1);
+      wait_lanes_idle(2000, "forty open lines");
+
+      // Close the later eight first
+      queue_rounds(0, 32, 8, 7);
+      wait_lanes_idle(2000, "later lines closed");
+
+      // Fill the batcher from lane 1
+      queue_rounds(1, 0, 16, 96);
+      wait_credits_stop(200, 20000, "batcher full");
+
+      // Close the earlier eight and flush
+      queue_rounds(0, 0, 8, 7);
+      wait_mc(300);
+      flush_start("held wrapped lines", start_ns);
+      wait_mc(300);
+      bus.wr_ready_mode = 0;
+      flush_finish("held wrapped lines", start_ns, 1);
+      wait_lanes_idle(20000, "held wrapped lines");
+      drain("held wrapped lines");
+    endtask
+
+    // Complete a bin while the burst queue is full
+    task bin_completed_on_full_queue();
+      logic [35:0] base;
+      logic [30:0] first_row;
+      longint unsigned lines_before;
+      progress("line completing a bin while the burst queue is full");
+      base = row_aligned_base(36'h0_0200_0000);
+      set_region(base, 24);
+      first_row = row_tag(base + 36'(board.lines_out));
+      bus.wr_ready_mode = 1;
+      lines_before = board.lines_out;
+
+      // Close seven lines of the first row
+      queue_rounds(0, 0, 8, 1);
+      wait_lanes_idle(2000, "first row opened");
+      queue_rounds(0, 0, 7, 7);
+      wait_lanes_idle(2000, "seven lines closed");
+      queue_rounds(0, 8, 24, 1);
+      wait_lanes_idle(2000, "first row held open");
+
+      // Fill the burst queue with later rows
+      queue_rounds(1, 0, 32, 32);
+      wait_lanes_idle(5000, "burst queue filled");
+      wait_mc(200);
+
+      // Complete the bin, then release the port
+      queue_rounds(0, 7, 1, 7);
+      wait_lanes_idle(2000, "bin completed");
+      wait_mc(300);
+      if (board.row_lines.exists(first_row)) board.fail("first row left while the burst queue was full");
+      bus.wr_ready_mode = 0;
+      wait_lines_out(lines_before + 136, 5000, "full queue drained");
+      if (!board.row_lines.exists(first_row) || board.row_lines[first_row] != 8 || board.row_bursts[first_row] != 1) begin
+        board.fail($sformatf("first row left as %0d lines in %0d bursts, expected one burst of 8",
+                             board.row_lines.exists(first_row) ? board.row_lines[first_row] : 0,
+                             board.row_bursts.exists(first_row) ? board.row_bursts[first_row] : 0));
+      end
+      drain("bin completed on a full queue");
+    endtask
+
+    // Close partial lines of more rows than bins
+    task lines_over_many_rows();
+      progress("partial lines over more rows than bins, closed together by both lanes");
+      board.start_streaming(1, 0, 8, 8'hFF);
+      for (int unsigned step = 0; step < 32; step++) begin
+        void'(board.push_new(0, step));
+        void'(board.push_new(1, 32 + step));
+        wait_mc(200);
+      end
+      board.stop_streaming(1);
+      wait_lanes_idle(5000, "lines over many rows");
+      queue_rounds(0, 0, 32, 7);
+      queue_rounds(1, 32, 32, 7);
+      wait_lanes_idle(5000, "lines over many rows closed");
+      drain("lines over many rows");
+    endtask
+
     task run_pool();
       longint unsigned lines_before;
       longint unsigned bursts_before;
@@ -1015,6 +1336,10 @@ package creek_mse_tests;
       stream_both(4, 8'hFF, 8'hFF, 8 * 50);
       wait_lanes_idle(20000, "small region");
       drain("small region");
+
+      wrapped_lines_held();
+      bin_completed_on_full_queue();
+      lines_over_many_rows();
 
       progress("large region: mean burst length with 64 streams per lane");
       set_region(36'hF_FF00_0000, 24);
@@ -1201,6 +1526,51 @@ package creek_mse_tests;
       wait_lanes_idle(2000, "lane reset sweep");
     endtask
 
+    // Reset a lane while it reads a burst, from a full FIFO when asked
+    task lane_reset_while_reading(int unsigned lane, int unsigned delay, bit full);
+      longint unsigned credited_then;
+      int unsigned cycles;
+      wait_lanes_idle(2000, "reset while reading");
+      if (full) set_enable(0);
+      board.lane_send_enable[lane] = 0;
+      for (int unsigned i = 0; i < LANE_CREDITS; i++) void'(board.push_new(lane, 16 + i));
+      credited_then = board.credited[lane];
+      board.lane_send_enable[lane] = 1;
+
+      // Fill the FIFO, then let the reads start
+      if (full) begin
+        while (board.queued[lane].size() != 0) @(posedge bus.mc_clk);
+        wait_mc(10);
+        reg_write(ADDRESS_CTRL, 32'h1);
+        register_shadow[ADDRESS_CTRL] = 32'h1;
+      end
+
+      // Reset a number of cycles after the first credit
+      cycles = 0;
+      while (board.credited[lane] == credited_then && cycles < 400) begin
+        @(posedge bus.mc_clk);
+        cycles++;
+      end
+      wait_mc(delay);
+      progress($sformatf("lane %0d reset %0d cycles into the reads, %0d records unread", lane, delay,
+                         board.waiting[lane].size()));
+      if (board.waiting[lane].size() == 0) board.fail("stimulus: no record waits as the lane reset asserts");
+      lane_reset(lane, LANE_RESET_MIN_CYCLES, 1, 1);
+      if (full) wait_status(1, 1, 200, "mc enable");
+      wait_mc(40);
+      for (int unsigned i = 0; i < LANE_CREDITS; i++) void'(board.push_new(lane, 16 + i));
+    endtask
+
+    // Reset a lane for exactly the minimum
+    task lane_reset_minimum(int unsigned lane, string what);
+      lane_reset(lane, LANE_RESET_MIN_CYCLES, 1, 1, LANE_CREDITS);
+      wait_lanes_idle(4000, what);
+      if (board.credited_since_reset[lane] < LANE_CREDITS) begin
+        board.fail($sformatf("%s: %0d credits after the reset for %0d records sent", what,
+                             board.credited_since_reset[lane], board.sent_since_reset[lane]));
+      end
+    endtask
+
     task run_reset_lane();
       start_up(36'h0_0000_4000, 24);
       board.lane_noise[0] = 1;
@@ -1232,6 +1602,21 @@ package creek_mse_tests;
       lane_reset_sweep(0);
       lane_reset_sweep(1);
 
+      progress("lane reset while the mc side reads, junk on the pins");
+      for (int unsigned step = 0; step < 12; step++) lane_reset_while_reading(step % 2, step % 6, step >= 6);
+      wait_lanes_idle(2000, "reset while reading");
+
+      progress("lane resets of exactly the minimum length, idle and in traffic");
+      for (int unsigned lane = 0; lane < 2; lane++) begin
+        lane_reset_minimum(lane, "minimum lane reset, idle");
+        stream_both(16, 8'hFF, 8'hFF);
+        wait_mc(500);
+        lane_reset(lane, LANE_RESET_MIN_CYCLES, 1, 1, LANE_CREDITS);
+        wait_mc(500);
+        stop_both();
+        wait_lanes_idle(4000, "minimum lane reset in traffic");
+      end
+
       progress("both lane resets together in traffic");
       stream_both(16, 8'hFF, 8'hFF);
       wait_mc(700);
@@ -1261,6 +1646,146 @@ package creek_mse_tests;
       stream_both(4, 8'hFF, 8'hFF, 16);
       wait_lanes_idle(4000, "handshake sweep traffic");
       flush("handshake sweep");
+    endtask
+
+    // Write a flush outside the model's flush record
+    task flush_write_only(string what);
+      ahb_ops.delete();
+      ahb_ops.push_back(ahb_op(1, ADDRESS_CTRL, {30'b0, 1'b1, register_shadow[ADDRESS_CTRL][0]}));
+      ahb_ops.push_back(ahb_op(0, ADDRESS_STATUS));
+      ahb_run();
+      if (ahb_ops[0].error || ahb_ops[1].error) board.fail($sformatf("%s: flush write or STATUS read answered ERROR", what));
+      if (ahb_ops[1].done && !ahb_ops[1].read_data[0]) board.fail($sformatf("%s: STATUS right after the flush write shows flush_busy 0", what));
+    endtask
+
+    // Check flush_busy and flush again after a cut flush
+    task after_flush_reset(string what);
+      logic [31:0] status;
+      wait_status(2, 0, 400, $sformatf("%s: sweep", what));
+      wait_status(1, 1, 400, $sformatf("%s: enable replay", what));
+      wait_handshake(what);
+      reg_read(ADDRESS_STATUS, status);
+      if (status[0]) board.fail($sformatf("%s: flush_busy reads 1 after the replay", what));
+      stream_both(8, 8'hFF, 8'hFF, 8 * 11);
+      wait_lanes_idle(4000, what);
+      flush(what);
+    endtask
+
+    // Open lane 0 lines a few to a row
+    task open_scattered_lines();
+      board.start_streaming(1, 0, 8, 8'hFF);
+      for (int unsigned sid = 0; sid < 64; sid++) begin
+        void'(board.push_new(0, sid));
+        wait_mc(40);
+      end
+      board.stop_streaming(1);
+      wait_lanes_idle(4000, "scattered lines");
+    endtask
+
+    // Cut a flush in each phase
+    task mc_reset_in_flush();
+      realtime start_ns;
+      logic [31:0] status;
+      longint unsigned credits_then;
+      longint unsigned lines_then;
+
+      progress("mc reset in a flush whose reads stopped behind a held write port");
+      bus.wr_ready_mode = 1;
+      stream_both(16, 8'hFF, 8'hFF, 16 * 8 * 2);
+      wait_lanes_idle(5000, "lines before the held flush");
+      flush_start("flush with reads stopped", start_ns);
+      wait_mc(100);
+      credits_then = board.credited[0] + board.credited[1];
+      void'(board.push_new(0, 1));
+      void'(board.push_new(1, 1));
+      wait_mc(100);
+      if (board.credited[0] + board.credited[1] != credits_then) board.fail("FIFO read while a flush waits");
+      reg_read(ADDRESS_STATUS, status);
+      if (!status[0]) board.fail("flush_busy 0 while the flush waits for the write port");
+      mc_reset(MC_RESET_MIN_CYCLES);
+      bus.wr_ready_mode = 0;
+      after_flush_reset("reset with flush reads stopped");
+
+      progress("mc reset in the close sweep of a flush");
+      open_scattered_lines();
+      flush_start("flush cut in its close sweep", start_ns);
+      wait_mc(60);
+      mc_reset(MC_RESET_MIN_CYCLES);
+      after_flush_reset("reset in the close sweep");
+
+      progress("mc reset while a flush moves its bins out");
+      open_scattered_lines();
+      lines_then = board.lines_out;
+      flush_start("flush cut while bins leave", start_ns);
+      wait_lines_out(lines_then + 12, 4000, "bins leaving");
+      mc_reset(MC_RESET_MIN_CYCLES);
+      after_flush_reset("reset while bins leave");
+
+      progress("mc reset while a flush drains into a held write port");
+      open_scattered_lines();
+      lines_then = board.lines_out;
+      flush_start("flush cut while draining", start_ns);
+      wait_lines_out(lines_then + 12, 4000, "draining");
+      bus.wr_ready_mode = 1;
+      wait_mc(200);
+      reg_read(ADDRESS_STATUS, status);
+      if (!status[0]) board.fail("flush_busy 0 while lines wait for the write port");
+      mc_reset(MC_RESET_MIN_CYCLES);
+      bus.wr_ready_mode = 0;
+      after_flush_reset("reset while draining");
+
+      progress("flush written during mc_rst_n");
+      fork
+        mc_reset(MC_RESET_MIN_CYCLES);
+        begin
+          wait (bus.mc_rst_n === 1'b0);
+          wait_mc(10);
+          flush_write_only("flush during mc_rst_n");
+        end
+      join
+      wait_status(0, 0, 400, "flush written during mc_rst_n");
+      after_flush_reset("flush written during mc_rst_n");
+
+      progress("flush written during the sweep");
+      mc_reset(MC_RESET_MIN_CYCLES);
+      flush_write_only("flush during the sweep");
+      wait_status(0, 0, 400, "flush written during the sweep");
+      after_flush_reset("flush written during the sweep");
+    endtask
+
+    // Assert mc_rst_n a few lane cycles after a lane reset ends, while the FIFO clear finishes
+    task mc_reset_after_lane_reset(int unsigned lane, int unsigned delay);
+      fork
+        lane_reset(lane, LANE_RESET_MIN_CYCLES, 0);
+        begin
+          if (lane == 0) wait (bus.lane0_rst_n === 1'b0);
+          else wait (bus.lane1_rst_n === 1'b0);
+          if (lane == 0) wait (bus.lane0_rst_n === 1'b1);
+          else wait (bus.lane1_rst_n === 1'b1);
+          lane_edges(lane, delay);
+          mc_reset(MC_RESET_MIN_CYCLES);
+        end
+      join
+      wait_status(2, 0, 400, "sweep after lane and mc resets");
+      wait_status(1, 1, 400, "enable replay after lane and mc resets");
+      for (int unsigned i = 0; i < LANE_CREDITS; i++) void'(board.push_new(lane, 48 + i));
+      wait_lanes_idle(4000, "mc reset after a lane reset");
+    endtask
+
+    // Reset the mc side for exactly the minimum
+    task mc_reset_minimum(string what);
+      mc_reset(MC_RESET_MIN_CYCLES, 1, LANE_CREDITS);
+      wait_status(2, 0, 400, $sformatf("%s: sweep", what));
+      wait_status(1, 1, 400, $sformatf("%s: enable replay", what));
+      for (int unsigned cycles = 0; cycles < 4000; cycles++) begin
+        if (board.credited_since_reset[0] >= LANE_CREDITS && board.credited_since_reset[1] >= LANE_CREDITS) break;
+        @(posedge bus.mc_clk);
+      end
+      for (int unsigned lane = 0; lane < 2; lane++) begin
+        if (board.credited_since_reset[lane] < LANE_CREDITS) begin
+          board.fail($sformatf("%s: %0d credits on lane %0d after the reset", what, board.credited_since_reset[lane], lane));
+        end
+      end
     endtask
 
     task run_reset_mc();
@@ -1357,6 +1882,20 @@ package creek_mse_tests;
         for (int unsigned i = 0; i < LANE_CREDITS; i++) void'(board.push_new(step % 2, i));
         wait_lanes_idle(4000, "FIFO transfer sweep");
       end
+      progress("mc resets of exactly the minimum length, idle and in traffic");
+      mc_reset_minimum("minimum mc reset, idle");
+      stream_both(16, 8'hFF, 8'hFF);
+      wait_mc(600);
+      mc_reset_minimum("minimum mc reset in traffic");
+      wait_mc(600);
+      stop_both();
+      wait_lanes_idle(4000, "minimum mc reset in traffic");
+      drain("minimum mc resets");
+
+      mc_reset_in_flush();
+
+      progress("mc reset 2 to 9 lane cycles after a lane reset ends");
+      for (int unsigned delay = 2; delay < 10; delay++) mc_reset_after_lane_reset(delay % 2, delay);
       drain("reset_mc");
       check_counters("reset_mc");
     endtask
