@@ -139,7 +139,7 @@ check-tools:
 
 # Sign-off checks that need only the sources
 signoff-quick:
-	$(SIGNOFF) run signoff/creek_mse.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/creek_mse.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
 # Continuous integration
 CI_STEPS ?= check-tools signoff-quick place equiv early check-floorplan
