@@ -161,6 +161,29 @@ foreach lane {0 1} {
     puts "flow: lane $lane capture clock has $groups buffers of up to $size registers"
 }
 
+# Delay each lane bit ahead of its capture register
+# The capture clock arrives 45 to 65 ps after the pin and the data about 20 ps after it, so one buffer
+# brings the data to about 20 ps ahead of the clock, well inside the 40 ps allowed.
+foreach lane {0 1} {
+    lassign [dict get $captures $lane] lane_net flops
+    foreach flop $flops {
+        set data_pin [$flop findITerm D]
+        set data_net [$data_pin getNet]
+        set delay_name "[string map {. _ \\ {} [ _ ] _ $ _} [$flop getName]]_delay"
+        set delay [odb::dbInst_create $block [$db findMaster $lane_data_delay] $delay_name]
+        set delayed_net [odb::dbNet_create $block ${delay_name}_net]
+        $data_pin disconnect
+        [$delay findITerm A] connect $data_net
+        [$delay findITerm Y] connect $delayed_net
+        $data_pin connect $delayed_net
+        place_at $delay {*}[location $flop]
+
+        # Keep the delay through repair, which would otherwise take it for a spare buffer
+        $delay setDoNotTouch 1
+    }
+    puts "flow: lane $lane data delayed by [llength $flops] $lane_data_delay cells"
+}
+
 # Legalize the tree
 detailed_placement
 check_placement -verbose

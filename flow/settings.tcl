@@ -122,6 +122,7 @@ set clock_gate_pattern u_cg_*
 set lane_capture_pattern {u_lane%d.capture_*}
 set lane_capture_leaf BUFx8_ASAP7_75t_L
 set lane_capture_group 16
+set lane_data_delay BUFx2_ASAP7_75t_R
 
 # Repair after the tree
 set hold_margin 10
