@@ -271,3 +271,8 @@ signoff:
 .PHONY: model
 model:
 	scripts/run_models.sh
+
+# Workload and line-pool runs at several bin counts, outside CI
+.PHONY: bins
+bins:
+	scripts/bin_sweep.sh 8 16 24
