@@ -276,3 +276,20 @@ model:
 .PHONY: bins
 bins:
 	scripts/bin_sweep.sh 8 16 24
+
+# Hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, DEF and constraints
+HANDOFF_DIR ?= build/handoff
+.PHONY: handoff
+handoff: $(final_db) $(FLOW_DIR)/$(GDS_SOURCE).gds
+	@mkdir -p $(HANDOFF_DIR) $(LOG_DIR)
+	@for corner in slow fast; do \
+	    HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) $(PLACE_ROUTE) flow/handoff.tcl > $(LOG_DIR)/handoff_$$corner.log 2>&1 \
+	        || { tail -20 $(LOG_DIR)/handoff_$$corner.log; exit 1; }; \
+	    grep "^handoff:" $(LOG_DIR)/handoff_$$corner.log; \
+	done
+	cp $(FLOW_DIR)/$(GDS_SOURCE).gds $(HANDOFF_DIR)/creek_mse.gds
+	cp $(FLOW_DIR)/14_final.v $(HANDOFF_DIR)/creek_mse.v
+	cp $(FLOW_DIR)/14_final.spef $(HANDOFF_DIR)/creek_mse.spef
+	cp $(FLOW_DIR)/14_final.def $(HANDOFF_DIR)/creek_mse.def
+	cp constraints/creek_mse.sdc constraints/creek_mse_func.sdc constraints/creek_mse_shift.sdc $(HANDOFF_DIR)/
+	@echo "handoff: views in $(HANDOFF_DIR)"

@@ -24,7 +24,10 @@ if {[info exists ::scan_controls_free] && $::scan_controls_free} {
 }
 
 # Environment of every port
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Timing views for a parent leave the drivers out, because the parent times its own.
+if {!([info exists ::timing_view] && $::timing_view)} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # On-chip variation
