@@ -41,6 +41,11 @@ module batcher_store #(
     end
   end
 
-  assign read_word = word_q[{read_buffer, read_entry}];
+  // Read the addressed word
+  // Addresses past the last buffer never occur, but the read gives zero there so that no value is left open.
+  logic [BUFFER_BITS+2:0] read_index;
+
+  assign read_index = {read_buffer, read_entry};
+  assign read_word = (int'(read_index) < NUM_WORDS) ? word_q[read_index] : '0;
 
 endmodule
