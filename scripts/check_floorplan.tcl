@@ -231,6 +231,9 @@ dict for {chain clock} $planned {
             set net [[$inst findITerm SI] getNet]
         } elseif {[string match BUF* $master]} {
             set net [[$inst findITerm A] getNet]
+        } elseif {[string match AND2* $master] && [string match scan_out_gate_* [$inst getName]]} {
+            # Pass the gate that holds the scan output at 0 outside shift
+            set net [[$inst findITerm A] getNet]
         } else {
             break
         }
