@@ -67,6 +67,8 @@ detail_route_db    := $(FLOW_DIR)/12_detail_route.odb
 fill_db            := $(FLOW_DIR)/13_fill.odb
 final_db           := $(FLOW_DIR)/14_final.odb
 eco_db             := $(FLOW_DIR)/15_eco.odb
+# The routed database that sign-off, the reports and the hand-off read
+FINAL_STAGE        ?= 15_eco
 $(eval $(call stage_rule,clock_tree,$(detail_place_db) flow/corners.tcl))
 $(eval $(call stage_rule,post_cts_repair,$(clock_tree_db) flow/corners.tcl))
 $(eval $(call stage_rule,global_route,$(post_cts_repair_db) flow/corners.tcl))
@@ -76,8 +78,8 @@ $(eval $(call stage_rule,final,$(fill_db) flow/corners.tcl))
 route: final
 
 # Timing of a routed stage in each mode, from its extracted parasitics
-ROUTE_TIMING_STAGE ?= 14_final
-route-timing: $(final_db)
+ROUTE_TIMING_STAGE ?= $(FINAL_STAGE)
+route-timing: $(FLOW_DIR)/$(FINAL_STAGE).odb
 	@mkdir -p $(LOG_DIR)
 	@for mode in func shift; do \
 	    TIMING_STAGE=$(ROUTE_TIMING_STAGE) TIMING_MODE=$$mode $(PLACE_ROUTE) flow/route_timing.tcl \
@@ -92,7 +94,7 @@ $(eval $(call stage_rule,eco,$(final_db) flow/corners.tcl))
 
 # Stream the routed layout and draw it
 PYTHON_EXE ?= python3
-GDS_SOURCE ?= 14_final
+GDS_SOURCE ?= $(FINAL_STAGE)
 gds: $(FLOW_DIR)/$(GDS_SOURCE).gds
 $(FLOW_DIR)/$(GDS_SOURCE).gds: $(FLOW_DIR)/$(GDS_SOURCE).odb scripts/gds_merge.py
 	@echo "layout: stream $(GDS_SOURCE)"
@@ -167,7 +169,8 @@ MACRO_MODELS  := $(wildcard model/macros/*.v)
 CHECK_NETLIST := $(CHECK_DIR)/netlist/creek_mse.v
 CHECK_ENV      = CHECK_DIR=$(CHECK_DIR) CHECK_THREADS=$(CHECK_THREADS) FLOW_DIR=$(FLOW_DIR) \
                  SIMULATE="$(SIMULATE)" SIMULATE_OPTIONS="$(SIMULATE_OPTIONS)" SIMULATE_NETLIST="$(SIMULATE_NETLIST)" \
-                 SIMULATE_RANDOM_START="$(SIMULATE_RANDOM_START)" TIMER="$(TIMER)" CLOCK_LIMITS="$(CLOCK_LIMITS)"
+                 SIMULATE_RANDOM_START="$(SIMULATE_RANDOM_START)" TIMER="$(TIMER)" CLOCK_LIMITS="$(CLOCK_LIMITS)" \
+                 CLOCK_STAGE=$(FINAL_STAGE)
 REPORTS       := clock-report idle-power vt-share scan-shift reset-xcheck
 
 .PHONY: reports checks $(REPORTS) checks-fail-demo signoff
@@ -185,7 +188,7 @@ define simulation_copy
 	    $@.flavours $@.flavours > $@.tmp && mv $@.tmp $@
 	@rm -f $@.flavours
 endef
-$(CHECK_NETLIST): $(FLOW_DIR)/14_final.v
+$(CHECK_NETLIST): $(FLOW_DIR)/$(FINAL_STAGE).v
 	$(simulation_copy)
 $(CHECK_DIR)/netlist/creek_mse_synth.v: $(SYNTH_DIR)/creek_mse.v
 	$(simulation_copy)
@@ -207,11 +210,11 @@ clock-report:
 
 # Compare idle standard-cell power with the sustained workload at the typical corner
 idle-power: $(CHECK_DIR)/netlist/creek_mse.f
-	@$(CHECK_PIN) env $(CHECK_ENV) scripts/idle_power.sh $< $(FLOW_DIR)/14_final.v $(FLOW_DIR)/14_final.spef
+	@$(CHECK_PIN) env $(CHECK_ENV) scripts/idle_power.sh $< $(FLOW_DIR)/$(FINAL_STAGE).v $(FLOW_DIR)/$(FINAL_STAGE).spef
 
 # Count the SLVT share of the routed netlist
 vt-share:
-	@env $(CHECK_ENV) scripts/vt_share.sh $(FLOW_DIR)/14_final.v
+	@env $(CHECK_ENV) scripts/vt_share.sh $(FLOW_DIR)/$(FINAL_STAGE).v
 
 # Shift through every scan chain of the routed netlist
 scan-shift: $(CHECK_DIR)/netlist/creek_mse.f
@@ -254,7 +257,7 @@ checks-fail-demo: $(CHECK_DIR)/rtl.f $(CHECK_DIR)/netlist/creek_mse.f
 	demo "wr_valid forced unknown" "wr_valid unknown in" $(CHECK_PIN) env $(CHECK_ENV) CHECK_DIR=$(DEMO_DIR) RESET_SEEDS=1 RESET_PLUSARGS=+force_unknown=wr_valid \
 	    scripts/reset_xcheck.sh $(CHECK_DIR)/rtl.f; \
 	demo "idle limit of 1%" "limit 1% MISS" $(CHECK_PIN) env $(CHECK_ENV) CHECK_DIR=$(DEMO_DIR) IDLE_POWER_LIMIT_PCT=1 \
-	    scripts/idle_power.sh $(CHECK_DIR)/netlist/creek_mse.f $(FLOW_DIR)/14_final.v $(FLOW_DIR)/14_final.spef; \
+	    scripts/idle_power.sh $(CHECK_DIR)/netlist/creek_mse.f $(FLOW_DIR)/$(FINAL_STAGE).v $(FLOW_DIR)/$(FINAL_STAGE).spef; \
 	echo "demo: $$failed checks did not report a miss on a bad input"; \
 	test $$failed -eq 0
 
@@ -280,16 +283,16 @@ bins:
 # Hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, DEF and constraints
 HANDOFF_DIR ?= build/handoff
 .PHONY: handoff
-handoff: $(final_db) $(FLOW_DIR)/$(GDS_SOURCE).gds
+handoff: $(FLOW_DIR)/$(FINAL_STAGE).odb $(FLOW_DIR)/$(GDS_SOURCE).gds
 	@mkdir -p $(HANDOFF_DIR) $(LOG_DIR)
 	@for corner in slow fast; do \
-	    HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) $(PLACE_ROUTE) flow/handoff.tcl > $(LOG_DIR)/handoff_$$corner.log 2>&1 \
+	    HANDOFF_CORNER=$$corner HANDOFF_STAGE=$(FINAL_STAGE) HANDOFF_DIR=$(HANDOFF_DIR) $(PLACE_ROUTE) flow/handoff.tcl > $(LOG_DIR)/handoff_$$corner.log 2>&1 \
 	        || { tail -20 $(LOG_DIR)/handoff_$$corner.log; exit 1; }; \
 	    grep "^handoff:" $(LOG_DIR)/handoff_$$corner.log; \
 	done
 	cp $(FLOW_DIR)/$(GDS_SOURCE).gds $(HANDOFF_DIR)/creek_mse.gds
-	cp $(FLOW_DIR)/14_final.v $(HANDOFF_DIR)/creek_mse.v
-	cp $(FLOW_DIR)/14_final.spef $(HANDOFF_DIR)/creek_mse.spef
-	cp $(FLOW_DIR)/14_final.def $(HANDOFF_DIR)/creek_mse.def
+	cp $(FLOW_DIR)/$(FINAL_STAGE).v $(HANDOFF_DIR)/creek_mse.v
+	cp $(FLOW_DIR)/$(FINAL_STAGE).spef $(HANDOFF_DIR)/creek_mse.spef
+	cp $(FLOW_DIR)/$(FINAL_STAGE).def $(HANDOFF_DIR)/creek_mse.def
 	cp constraints/creek_mse.sdc constraints/creek_mse_func.sdc constraints/creek_mse_shift.sdc $(HANDOFF_DIR)/
 	@echo "handoff: views in $(HANDOFF_DIR)"

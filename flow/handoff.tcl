@@ -12,14 +12,15 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
 set corner_libs [expr {$corner eq "slow" ? $slow_libs : $fast_libs}]
 foreach lib [concat $corner_libs $macro_libs] { read_liberty $lib }
-read_db $build_dir/14_final.odb
+set stage $::env(HANDOFF_STAGE)
+read_db $build_dir/$stage.odb
 
 # Read the constraints without port drivers and the routed parasitics
 # The parent times its own drivers, so the view must not count them into every arc.
 set ::clock_tree_built 1
 set ::timing_view 1
 read_sdc $func_sdc
-read_spef $build_dir/14_final.spef
+read_spef $build_dir/$stage.spef
 
 # Write the timing view, and the abstract once
 write_timing_model -library_name creek_mse_$corner $out_dir/creek_mse_$corner.lib

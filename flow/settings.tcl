@@ -127,6 +127,8 @@ set lane_data_delay BUFx2_ASAP7_75t_R
 # Repair after the tree
 set hold_margin 10
 set setup_margin 0
+# The ECO repairs to a margin, since the sign-off extraction can read a few ps worse than the router's.
+set eco_setup_margin 10
 
 # Routing
 set route_bottom_layer M2

@@ -9,10 +9,10 @@ sdc = ["constraints/creek_mse_func.sdc"]
 name = "shift"
 sdc = ["constraints/creek_mse_shift.sdc"]
 
-# Layout folder and stage, build/flow and 14_final unless given with -D flow=FOLDER or -D layout=15_eco
+# Layout folder and stage, build/flow and 15_eco unless given with -D flow=FOLDER or -D layout=14_final
 [vars]
 flow = "build/flow"
-layout = "14_final"
+layout = "15_eco"
 
 [files]
 synth = "build/flow/synth/creek_mse.v"
