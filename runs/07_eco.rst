@@ -46,3 +46,15 @@ too little to trust against the sign-off extraction, so the margin was set.
 The ECO stage is now part of ``make gds``, and a rebuild from a clean folder
 gave the same figures to the tenth of a picosecond. Sign-off, the reports and
 the hand-off read ``15_eco``.
+
+The fourth whole sign-off run, on that layout, ended::
+
+    SIGNOFF OPEN creek_mse (not signed off): 27 passed; open: mutants
+    figures: ... setup_slack_ns=0.009237 hold_slack_ns=0.013298 ... power_mw=142.28
+
+Sign-off's extraction read the worst setup path 1.6 ps worse than the flow's
+(+9.2 against +10.8 ps), inside the margin the ECO kept. The only open item
+is ``mutants`` (23 of 30 over all modules, 16 of 20 in control logic), which
+stands in ``signoff/pending``. Its figures are the README's, together with
+those of ``make reports`` on the same layout (``clock_report.txt``,
+``lane_skew_report.txt`` and ``idle_power.txt`` beside this file).
