@@ -29,7 +29,7 @@ The failures and what followed:
    * - sdc
      - ``scan_in[0] ... [-0.2471, -0.04715] ns against the mean clock arrival``
      - The scan ports were timed from their clock's edge, not its mean
-       arrival. They now use the same helper as the other ports.
+       arrival. They now use the same procedure as the other ports.
    * - crossings
      - ``939 crossings with no [[crossing]] entry``
      - The register transfer between hclk and mc_clk was not listed. Its
