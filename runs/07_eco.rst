@@ -58,3 +58,8 @@ is ``mutants`` (23 of 30 over all modules, 16 of 20 in control logic), which
 stands in ``signoff/pending``. Its figures are the README's, together with
 those of ``make reports`` on the same layout (``clock_report.txt``,
 ``lane_skew_report.txt`` and ``idle_power.txt`` beside this file).
+
+A ``make signoff`` run from an emptied flow folder then rebuilt every stage
+to GDS, ran the whole sign-off (``SIGNOFF OPEN``, 28 passed, the record check
+among them, mutants open) and the five own scripts (all passed), with the
+same figures.
