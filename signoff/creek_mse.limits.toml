@@ -81,3 +81,8 @@ input_ns = [0.0, 0.5]
 [[goal]]
 figure = "bench_records_per_kcycle"
 min = 1995
+
+# outline at RTL freeze: 166.3 x 214.9 um die, 1.3:1 tall, 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 35800
