@@ -8,9 +8,14 @@ records into 64-byte lines and writes full lines to DRAM in 512-byte bursts that
 stay inside one DRAM row. The chip carries six copies, one per memory
 controller.
 
-The block is built flat in ASAP7 at 1.0 GHz with 18 SRAM macros and about
-48,000 placed standard cells. The top module is ``creek_mse``. Its sizing
-parameter is ``NUM_ROW_BINS`` (8 to 24), and throughput does not depend on it.
+The block is built flat in ASAP7 at 1.0 GHz with 18 SRAM macros. The first
+estimate of its size was about 48,000 placed standard cells. The planned size,
+corrected after the first synthesis, is about 74,500 placed cells at
+``NUM_ROW_BINS`` = 8, its lowest accepted value. The difference is the
+buffering that the sustained rate needs: the coalescer's write buffers and
+close queue, the batcher's bins and burst queue, and the egress line
+registers. The top module is ``creek_mse``. Its sizing parameter is
+``NUM_ROW_BINS`` (8 to 24), and throughput does not depend on it.
 What is seen at the ports and registers is given in :doc:`interface`. The
 review of this plan and its findings are in :doc:`design_review`, and the two
 protocol models in :doc:`protocol_models`.
@@ -248,6 +253,23 @@ mc_clk, 5 on lane0_clk, 6 on lane1_clk and 7 on hclk. Flops are mapped
 without scan, swapped for scan flops after the floorplan and stitched by
 location after the first global placement. No chain ends on a synchronizer's
 first stage.
+
+Clock measures
+   The mc_clk insertion is the latest late arrival over every mc_clk sink at
+   the slow corner, counted from the ``mc_clk`` pin. The mc_clk skew is the
+   spread of clock arrival over the same sinks at the slow corner, taken
+   twice and the larger kept: once over the late arrivals and once over the
+   early arrivals. The sinks are every register clock pin on mc_clk and every
+   SRAM clock pin (the clock gates' own pins are not sinks). Both arrivals
+   include the 5% on-chip-variation derate of the constraints, so each spread
+   is the imbalance of the tree as timing sees it. The skew does not compare a
+   late arrival with an early one, because that difference is mostly the
+   derate applied twice to the trunk that every sink shares, which the setup
+   and hold analysis already counts and removes again by common-path credit.
+   The lane figures are measured the same way over each lane's 49 capture
+   registers. ``scripts/clock_report.tcl`` (``make reports``) measures them,
+   and the figures that other measures give are kept as notes in the
+   project's README.
 
 Clock gating and idle power
 ---------------------------
