@@ -136,11 +136,20 @@ module batcher_intake (
   assign busy = (occupancy_q != 2'd0) | (|pair_valid_q);
 
   // Check the ready promise
+  // The check waits for eight edges in reset, because a random start can hold
+  // rst low, or high for up to four edges, while the registers are random.
+`ifndef SYNTHESIS
+  logic [7:0] reset_history = 8'd0;
+  logic       reset_acted = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    reset_history <= {reset_history[6:0], rst};
+    reset_acted   <= reset_acted | (&reset_history);
+    if (!rst && reset_acted) begin
       assert (!(push && occupancy_q == 2'd2 && !pop))
         else $error("batcher_intake: pair taken with both entries full");
     end
   end
+`endif
 
 endmodule

@@ -107,11 +107,21 @@ module coalescer_close_queue #(
 
     assign empty = count == '0 && line_valid == 2'b00;
 
+    // Check the queue room
+    // The check waits for eight edges in reset, because a random start can hold
+    // rst low, or high for up to four edges, while the registers are random.
+`ifndef SYNTHESIS
+    logic [7:0] reset_history = 8'd0;
+    logic       reset_acted = 1'b0;
+
     always_ff @(posedge clk) begin
-        if (!rst) begin
+        reset_history <= {reset_history[6:0], rst};
+        reset_acted   <= reset_acted | (&reset_history);
+        if (!rst && reset_acted) begin
             assert (count_next <= COUNT_BITS'(DEPTH))
                 else $error("close queue overflow");
         end
     end
+`endif
 
 endmodule

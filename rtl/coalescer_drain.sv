@@ -218,11 +218,21 @@ module coalescer_drain (
 
     assign busy = request_valid || read_pending || capture_valid || check_valid || result_valid;
 
+    // Check the capture stages
+    // The check waits for eight edges in reset, because a random start can hold
+    // rst low, or high for up to four edges, while the registers are random.
+`ifndef SYNTHESIS
+    logic [7:0] reset_history = 8'd0;
+    logic       reset_acted = 1'b0;
+
     always_ff @(posedge clk) begin
-        if (!rst) begin
+        reset_history <= {reset_history[6:0], rst};
+        reset_acted   <= reset_acted | (&reset_history);
+        if (!rst && reset_acted) begin
             assert (!read_pending || !(capture_valid || (check_valid && !result_load)))
                 else $error("drain capture overrun");
         end
     end
+`endif
 
 endmodule

@@ -75,13 +75,22 @@ module coalescer_write_buffer (
     end
 
     // Check the room rules of the pushes
+    // The checks wait for eight edges in reset, because a random start can hold
+    // rst low, or high for up to four edges, while the registers are random.
+`ifndef SYNTHESIS
+    logic [7:0] reset_history = 8'd0;
+    logic       reset_acted = 1'b0;
+
     always_ff @(posedge clk) begin
-        if (!rst) begin
+        reset_history <= {reset_history[6:0], rst};
+        reset_acted   <= reset_acted | (&reset_history);
+        if (!rst && reset_acted) begin
             assert (count - {2'd0, pop} + {2'd0, push[0]} + {2'd0, push[1]} <= 3'(DEPTH))
                 else $error("write buffer overflow");
             assert (!pop || count != 3'd0)
                 else $error("write buffer underflow");
         end
     end
+`endif
 
 endmodule

@@ -510,10 +510,19 @@ module creek_mse #(
     assign gate_enable[6] = regs_active | rst_mc;
 
     // Check every gate open throughout reset
+    // As with the unit checks, this one waits for eight edges in reset, so
+    // that nothing is judged on a random start.
+`ifndef SYNTHESIS
+    logic [7:0] reset_history = 8'd0;
+    logic       reset_acted = 1'b0;
+
     always_ff @(posedge mc_clk) begin
-        if (rst_mc) begin
+        reset_history <= {reset_history[6:0], rst_mc};
+        reset_acted   <= reset_acted | (&reset_history);
+        if (rst_mc && reset_acted) begin
             assert (&gate_enable);
         end
     end
+`endif
 
 endmodule

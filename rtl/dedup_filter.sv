@@ -262,19 +262,30 @@ module dedup_filter (
 
     // Check grant exclusivity and decision latency
     // Written as immediate checks under a known low reset, so that an unknown reset before the
-    // first edges skips them.
+    // first edges skips them. They also wait for eight edges in reset, because a random start can
+    // hold rst low, or high for up to four edges, while the registers are random.
+`ifndef SYNTHESIS
+    logic [7:0] reset_history = 8'd0;
+    logic       reset_acted = 1'b0;
+
+    always_ff @(posedge clk) begin
+        reset_history <= {reset_history[6:0], rst};
+        reset_acted   <= reset_acted | (&reset_history);
+    end
+
     for (genvar lane = 0; lane < LANES; lane++) begin : g_check
         always_ff @(posedge clk) begin
-            if (!rst && !$past(rst) && !$past(rst, 2)) begin
+            if (!rst && !$past(rst) && !$past(rst, 2) && reset_acted) begin
                 assert (dec_valid[lane] == $past(sig_grant[lane], 2));
             end
         end
     end
 
     always_ff @(posedge clk) begin
-        if (!rst) begin
+        if (!rst && reset_acted) begin
             assert (!(sig_grant[0] && sig_grant[1] && sig_bank[0] == sig_bank[1]));
         end
     end
+`endif
 
 endmodule

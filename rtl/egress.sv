@@ -127,11 +127,20 @@ module egress (
   assign active = (held_q != 2'd0) | out_valid | count_line_q;
 
   // Check the room rule
+  // The check waits for eight edges in reset, because a random start can hold
+  // rst low, or high for up to four edges, while the registers are random.
+`ifndef SYNTHESIS
+  logic [7:0] reset_history = 8'd0;
+  logic       reset_acted = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    reset_history <= {reset_history[6:0], rst};
+    reset_acted   <= reset_acted | (&reset_history);
+    if (!rst && reset_acted) begin
       assert (!(out_valid && held_q == 2'd3 && !line_sent))
         else $error("egress: line arrived with every buffer full");
     end
   end
+`endif
 
 endmodule

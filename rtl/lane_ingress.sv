@@ -285,22 +285,35 @@ module lane_ingress #(
     // Check gates, reads and credits
     // A read must find between 1 and 16 written entries, and a credit
     // leaves only with a record read in the cycle before, so credits never
-    // outrun the records written.
+    // outrun the records written. Each side's checks wait for eight edges in
+    // its own reset, because a random start can hold the synchronized reset
+    // low, or high for up to four edges, while the registers are random.
+`ifndef SYNTHESIS
+    logic [7:0] lane_reset_history = 8'd0;
+    logic       lane_reset_acted = 1'b0;
+    logic [7:0] mc_reset_history = 8'd0;
+    logic       mc_reset_acted = 1'b0;
+
     always_ff @(posedge lane_clk) begin
-        if (rst_lane && stop_seen) begin
+        lane_reset_history <= {lane_reset_history[6:0], rst_lane};
+        lane_reset_acted   <= lane_reset_acted | (&lane_reset_history);
+        if (rst_lane && stop_seen && lane_reset_acted) begin
             assert (&entry_enable)
                 else $error("lane %0d: an entry gate is closed in reset after the reads stopped", LANE);
         end
     end
 
     always_ff @(posedge mc_clk) begin
-        if (!rst_mc) begin
+        mc_reset_history <= {mc_reset_history[6:0], rst_mc};
+        mc_reset_acted   <= mc_reset_acted | (&mc_reset_history);
+        if (!rst_mc && mc_reset_acted) begin
             assert (!read || (5'(gray_to_binary(write_gray_seen) - read_bin_q) inside {[5'd1 : 5'd16]}))
                 else $error("lane %0d: read beyond the written entries", LANE);
             assert (!credit_q || rec_valid_q || drop_q)
                 else $error("lane %0d: credit without a record read", LANE);
         end
     end
+`endif
 
     function automatic logic [4:0] gray_to_binary(input logic [4:0] gray);
         logic [4:0] binary;

@@ -620,13 +620,22 @@ module row_batcher #(
                 | ((|bin_valid_q) & early_wanted);
 
   // Check queue room and bin order
+  // The checks wait for eight edges in reset, because a random start can hold
+  // rst low, or high for up to four edges, while the registers are random.
+`ifndef SYNTHESIS
+  logic [7:0] reset_history = 8'd0;
+  logic       reset_acted = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    reset_history <= {reset_history[6:0], rst};
+    reset_acted   <= reset_acted | (&reset_history);
+    if (!rst && reset_acted) begin
       assert ({1'b0, queue_used} + 6'(move_count) <= 6'(QUEUE_DEPTH))
         else $error("row_batcher: burst queue overrun");
       assert (~(|bin_valid_q) || ((|oldest_first) && ((oldest_first & (oldest_first - bin_set_t'(1))) == '0)))
         else $error("row_batcher: no single oldest bin");
     end
   end
+`endif
 
 endmodule

@@ -440,9 +440,16 @@ module stream_state #(
 
     // Check the pipeline rules
     // A record taken straight into S1, moved on and granted at once must have its decision
-    // four cycles after the take.
+    // four cycles after the take. The checks wait for eight edges in reset, because a random
+    // start can hold rst low, or high for up to four edges, while the registers are random.
+`ifndef SYNTHESIS
+    logic [7:0] reset_history = 8'd0;
+    logic       reset_acted = 1'b0;
+
     always_ff @(posedge clk) begin
-        if (!rst) begin
+        reset_history <= {reset_history[6:0], rst};
+        reset_acted   <= reset_acted | (&reset_history);
+        if (!rst && reset_acted) begin
             assert (!($past(take & s1_free, 4) && $past(s1_move, 3) && $past(s2_leave, 2)) || dec_valid)
                 else $error("lane %0d: decision not four cycles after the take", LANE);
             assert (!dec_valid || decision_count < queue_count)
@@ -453,5 +460,6 @@ module stream_state #(
                 else $error("lane %0d: closed entry with a fill count", LANE);
         end
     end
+`endif
 
 endmodule
