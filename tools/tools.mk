@@ -40,6 +40,8 @@ SIMULATE_OPTIONS      = --threads 2 --seed 1
 SIMULATE_NETLIST      = -nospecify
 # Cells start in random known states instead of unknown ones; the seed follows
 SIMULATE_RANDOM_START = -initreg random:
+# Every register of the design's source starts in a random two-state value; the seed follows
+SIMULATE_TWO_STATE_START = --two-state-module $(TOP) --two-state=random:
 
 # Equivalence of a placed netlist with the source
 # The checker refuses inputs behind a link or in its working folder, so it runs in the real folder with its inputs one below.
