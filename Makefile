@@ -169,9 +169,10 @@ MACRO_MODELS  := $(wildcard model/macros/*.v)
 CHECK_NETLIST := $(CHECK_DIR)/netlist/creek_mse.v
 CHECK_ENV      = CHECK_DIR=$(CHECK_DIR) CHECK_THREADS=$(CHECK_THREADS) FLOW_DIR=$(FLOW_DIR) \
                  SIMULATE="$(SIMULATE)" SIMULATE_OPTIONS="$(SIMULATE_OPTIONS)" SIMULATE_NETLIST="$(SIMULATE_NETLIST)" \
-                 SIMULATE_RANDOM_START="$(SIMULATE_RANDOM_START)" TIMER="$(TIMER)" CLOCK_LIMITS="$(CLOCK_LIMITS)" \
+                 SIMULATE_RANDOM_START="$(SIMULATE_RANDOM_START)" SIMULATE_TWO_STATE_START="$(SIMULATE_TWO_STATE_START)" \
+                 TIMER="$(TIMER)" CLOCK_LIMITS="$(CLOCK_LIMITS)" \
                  CLOCK_STAGE=$(FINAL_STAGE)
-REPORTS       := clock-report idle-power vt-share scan-shift reset-xcheck
+REPORTS       := clock-report idle-power vt-share scan-shift reset-xcheck reset-random
 
 .PHONY: reports checks $(REPORTS) checks-fail-demo signoff
 
@@ -224,6 +225,10 @@ scan-shift: $(CHECK_DIR)/netlist/creek_mse.f
 reset-xcheck: $(CHECK_DIR)/rtl.f $(CHECK_DIR)/netlist/creek_mse.f $(CHECK_DIR)/netlist/creek_mse_synth.f
 	@$(CHECK_PIN) env $(CHECK_ENV) scripts/reset_xcheck.sh $^
 
+# Run the resets from a random two-state start of every register of the source
+reset-random: $(CHECK_DIR)/rtl.f
+	@$(CHECK_PIN) env $(CHECK_ENV) scripts/reset_random.sh $<
+
 # Run every check, going on after one fails
 reports:
 	@passed=0; failed=0; \
@@ -238,9 +243,9 @@ checks: reports
 
 # Show each check failing on a bad input, in a folder of its own
 # A tighter skew limit, a tighter idle limit, a netlist one third SLVT, a chain cut at chain 3 position 1000,
-# and wr_valid forced unknown after reset.
+# wr_valid forced unknown after reset, and the RTL assertions without their reset guards.
 DEMO_DIR := $(CHECK_DIR)/demo
-checks-fail-demo: $(CHECK_DIR)/rtl.f $(CHECK_DIR)/netlist/creek_mse.f
+checks-fail-demo: $(CHECK_DIR)/rtl.f $(CHECK_DIR)/netlist/creek_mse.f $(DEMO_DIR)/unguarded.f
 	@mkdir -p $(DEMO_DIR)
 	@flop=$$(awk '$$1 == 3 && $$3 == 1000 { gsub(/\\/, "", $$4); print $$4 }' $(FLOW_DIR)/scan_chains.txt); \
 	echo "demo: cutting chain 3 ahead of $$flop"; \
@@ -256,10 +261,22 @@ checks-fail-demo: $(CHECK_DIR)/rtl.f $(CHECK_DIR)/netlist/creek_mse.f
 	demo "cut scan chain" "chain 3 .* MISS" $(CHECK_PIN) env $(CHECK_ENV) CHECK_DIR=$(DEMO_DIR) scripts/scan_shift.sh $(DEMO_DIR)/cut_chain.f $(FLOW_DIR)/scan_chains.txt; \
 	demo "wr_valid forced unknown" "wr_valid unknown in" $(CHECK_PIN) env $(CHECK_ENV) CHECK_DIR=$(DEMO_DIR) RESET_SEEDS=1 RESET_PLUSARGS=+force_unknown=wr_valid \
 	    scripts/reset_xcheck.sh $(CHECK_DIR)/rtl.f; \
+	demo "RTL assertions without their reset guards" "unguarded/.*sv:[0-9]*:" $(CHECK_PIN) env $(CHECK_ENV) CHECK_DIR=$(DEMO_DIR) \
+	    RANDOM_SEEDS=1 RANDOM_RUNS=together scripts/reset_random.sh $(DEMO_DIR)/unguarded.f; \
 	demo "idle limit of 1%" "limit 1% MISS" $(CHECK_PIN) env $(CHECK_ENV) CHECK_DIR=$(DEMO_DIR) IDLE_POWER_LIMIT_PCT=1 \
 	    scripts/idle_power.sh $(CHECK_DIR)/netlist/creek_mse.f $(FLOW_DIR)/$(FINAL_STAGE).v $(FLOW_DIR)/$(FINAL_STAGE).spef; \
 	echo "demo: $$failed checks did not report a miss on a bad input"; \
 	test $$failed -eq 0
+
+# Copy the source with every assertion's reset guard taken out
+$(DEMO_DIR)/unguarded.f: $(RTL_LIST) $(shell grep -v -e '^\s*\#' -e '^\s*//' $(RTL_LIST) 2>/dev/null) $(CHECK_DIR)/rtl.f
+	@mkdir -p $(DEMO_DIR)/unguarded
+	@for file in $$(grep -v -e '^\s*\#' -e '^\s*//' $(RTL_LIST)); do \
+	    sed -E 's/ && (lane_|mc_)?reset_acted\b//' $$file > $(DEMO_DIR)/unguarded/$$(basename $$file); \
+	    echo $(DEMO_DIR)/unguarded/$$(basename $$file); \
+	done > $@.tmp
+	@! grep -q '&& *\(lane_\|mc_\)\?reset_acted' $(DEMO_DIR)/unguarded/*.sv
+	@grep -v -e '^-f ' $(CHECK_DIR)/rtl.f >> $@.tmp && mv $@.tmp $@
 
 # Rebuild from nothing to GDS, run sign-off, then the project's checks
 signoff:
