@@ -330,10 +330,9 @@ package reset_random_tests;
 
     task run_alone();
       reset_pin_t order [4];
-      int unsigned first;
       order = '{RESET_MC, RESET_LANE0, RESET_LANE1, RESET_AHB};
 
-      // Draw an order with hresetn ahead of mc_rst_n, because mc_rst_n replays whatever the hclk side holds
+      // Draw the order of the first resets
       for (int unsigned i = 3; i > 0; i--) begin
         int unsigned j;
         reset_pin_t swap;
@@ -341,15 +340,6 @@ package reset_random_tests;
         swap = order[i];
         order[i] = order[j];
         order[j] = swap;
-      end
-      foreach (order[i]) begin
-        if (order[i] == RESET_MC) first = i;
-      end
-      foreach (order[i]) begin
-        if (order[i] == RESET_AHB && i > first) begin
-          order[i] = RESET_MC;
-          order[first] = RESET_AHB;
-        end
       end
 
       random_run_in();
