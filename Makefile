@@ -23,7 +23,7 @@ global_place_db := $(FLOW_DIR)/6_global_place.odb
 scan_stitch_db  := $(FLOW_DIR)/7_scan_stitch.odb
 detail_place_db := $(FLOW_DIR)/8_detail_place.odb
 
-.PHONY: all synth place $(STAGES) equiv early timing check-floorplan check-tools signoff-quick ci clean \
+.PHONY: all synth place $(STAGES) equiv early timing check-floorplan check-floorplan-demo check-tools signoff-quick ci clean \
         route $(ROUTE_STAGES) route-timing eco gds picture
 
 all: place
@@ -132,6 +132,20 @@ early: $(detail_place_db)
 check-floorplan: $(detail_place_db)
 	$(PLACE_ROUTE) scripts/check_floorplan.tcl 2>&1 | tee $(LOG_DIR)/check_floorplan.log | grep -E "^(check|ok|miss)"; \
 	    exit $${PIPESTATUS[0]}
+
+# Show the floorplan check missing on a bad outline, one setting overridden at a time
+check-floorplan-demo: $(detail_place_db)
+	@mkdir -p $(LOG_DIR)
+	@failed=0; \
+	demo() { echo "demo: $$1=$$2"; env $$1=$$2 $(PLACE_ROUTE) scripts/check_floorplan.tcl > $(LOG_DIR)/check_floorplan_demo.log 2>&1; \
+	         status=$$?; grep "^miss" $(LOG_DIR)/check_floorplan_demo.log; \
+	         if [[ $$status -ne 0 ]] && grep -q "^miss.*$$3" $(LOG_DIR)/check_floorplan_demo.log; then echo "demo: failed as it should"; \
+	         else echo "demo: did not report the miss"; failed=$$((failed + 1)); fi; }; \
+	demo CHECK_ASPECT_RATIO 1.5 "times as tall as wide"; \
+	demo CHECK_TARGET_UTILIZATION 0.60 "starting utilization"; \
+	demo CHECK_DIE_WIDTH 170.0 "die area"; \
+	echo "demo: $$failed of 3 bad outlines passed the floorplan check"; \
+	test $$failed -eq 0
 
 # Installed tools
 check-tools:

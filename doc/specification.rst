@@ -286,11 +286,46 @@ Clock insertion budget
 Floorplan
 ---------
 
-The die is a rectangle 1.3 times as tall as it is wide, sized from the first
-synthesis so that cells and macros fill 53% of the core. The macros take
-8,333 um2 (eight 256x64 at 702 um2, eight 128x64 at 281 um2 and two 64x64 at
-234 um2). With 6,000 to 7,000 um2 of cells the core is about 27,000 to
-29,000 um2, or about 145 by 190 um. Data flows from west to east.
+The outline was frozen with the RTL and is fixed in the flow settings. Data
+flows from west to east. At the freeze the synthesized netlist held 9,700 um2
+of standard cells, and the macros take 8,333 um2 (eight 256x64 at 702 um2,
+eight 128x64 at 281 um2 and two 64x64 at 234 um2). Cells and macros fill 53%
+of the core, which is 1.3 times as tall as it is wide:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - Cells and macros
+     -
+     -
+     - 18,033
+   * - Core at 53%
+     - 161.78
+     - 210.31
+     - 34,025
+   * - Core on the grid
+     - 162.00
+     - 210.60
+     - 34,117
+   * - Die, 2.16 um margin
+     - 166.32
+     - 214.92
+     - 35,745
+
+The core width is rounded up to a whole 0.432 um, which is a multiple of both
+the site width and the M5 track pitch, and the height to a whole pair of
+0.27 um rows, so that the rails at top and bottom match. That leaves the
+netlist at 52.9% starting utilization. The die area must stay within the
+specification's limit of 35,800 um2. The floorplan check fails when the die or
+core differs from the fixed settings, when the die area exceeds the limit, when
+the aspect ratio is off by more than the grid rounding (0.007), or when the
+netlist's starting utilization is more than 1.5 points from 53%. 1.5 points is
+about 510 um2, 5% of the cells at the freeze, and a netlist that has moved
+further needs the outline derived again.
 
 .. list-table::
    :header-rows: 1
@@ -322,9 +357,9 @@ synthesis so that cells and macros fill 53% of the core. The macros take
      - south-east
      - bins and burst queue, next to the egress
 
-A filter column is four banks of 33.6 um, 134 um tall, and a coalescer column
-four banks of 42 um, 168 um tall, which sets the core's height at about
-190 um with room for the rows above and below. Macro pins sit on one edge on
+A filter column is four banks of 33.6 um, 134 um tall, and is centred in the
+core. A coalescer column is four banks of 42 um, 168 um tall, and sits against
+the north edge, which leaves a band of 42 um below it for the batcher. Macro pins sit on one edge on
 M4, so each macro is placed and oriented by query to face the logic it talks
 to. The 512-bit drain read is registered beside the banks before it crosses to
 the east edge on M5 to M7. Rows in gaps narrower than 14 um between macros get

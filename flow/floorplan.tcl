@@ -25,19 +25,15 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Size the core from the target utilization
-set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
-set core_width [expr {sqrt($core_area / $aspect_ratio)}]
-set core_height [expr {$core_width * $aspect_ratio}]
-set core_width [expr {ceil($core_width / $core_grid_x) * $core_grid_x}]
-set core_height [expr {ceil($core_height / (2 * $row_height)) * 2 * $row_height}]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "flow: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um (%.0f um2), die %.2f x %.2f um" \
-    $cell_area $macro_area $core_width $core_height [expr {$core_width * $core_height}] $die_width $die_height]
-puts [format "flow: starting utilization %.1f%%" [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+# Report the netlist's utilization of the frozen core
+puts [format "flow: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um (%.0f um2), die %.2f x %.2f um (%.0f um2)" \
+    $cell_area $macro_area $core_width $core_height [expr {$core_width * $core_height}] \
+    $die_width $die_height [expr {$die_width * $die_height}]]
+puts [format "flow: starting utilization %.1f%% against %.0f%%" \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] [expr {100.0 * $target_utilization}]]
 set figures [open $build_dir/floorplan_figures.txt w]
 puts $figures "cell_area $cell_area\nmacro_area $macro_area\ncore_width $core_width\ncore_height $core_height"
+puts $figures "die_width $die_width\ndie_height $die_height"
 close $figures
 
 # Make the die and rows

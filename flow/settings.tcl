@@ -29,9 +29,15 @@ set shift_sdc constraints/creek_mse_shift.sdc
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFLQN*}
 
 # Floorplan
+# The outline was frozen with the RTL and is no longer sized from the netlist.
+# Its targets stay here for the floorplan check.
 set target_utilization 0.53
 set aspect_ratio 1.3
 set core_margin 2.16
+set core_width 162.000
+set core_height 210.600
+set die_width 166.320
+set die_height 214.920
 set site_name asap7sc7p5t
 set row_height 0.27
 set site_width 0.054

@@ -5,6 +5,17 @@ source flow/stage.tcl
 set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "8_detail_place"}]
 set misses 0
 
+# Keep the frozen outline apart from the one read back
+# Each setting can be overridden from the environment, to see the check miss on a bad outline.
+foreach name {target_utilization aspect_ratio core_width core_height die_width die_height} {
+    set variable CHECK_[string toupper $name]
+    if {[info exists ::env($variable)]} {
+        set $name $::env($variable)
+        puts "check: $name set to [set $name] from $variable"
+    }
+    set fixed($name) [set $name]
+}
+
 proc judge {ok text} {
     global misses
     puts "[expr {$ok ? {ok  } : {miss}}]  $text"
@@ -26,15 +37,39 @@ set core_width [expr {$core_east - $core_west}]
 set core_height [expr {$core_north - $core_south}]
 puts "check: $stage, die [microns [$die dx]] x [microns [$die dy]] um, core $core_width x $core_height um"
 
-# Outline and starting utilization
+# Outline against the frozen settings and the specification's die-area limit
+set limits [read [open signoff/creek_mse.limits.toml]]
+if {![regexp {figure = "die_area_um2"\s+max = ([0-9.]+)} $limits -> die_limit]} {
+    error "check: no die_area_um2 limit in signoff/creek_mse.limits.toml"
+}
+set die_width_now [microns [$die dx]]
+set die_height_now [microns [$die dy]]
+set die_area [expr {$die_width_now * $die_height_now}]
+judge [expr {abs($die_width_now - $fixed(die_width)) < 0.001 && abs($die_height_now - $fixed(die_height)) < 0.001}] \
+    [format "die %.3f x %.3f um, fixed at %.3f x %.3f um" $die_width_now $die_height_now $fixed(die_width) $fixed(die_height)]
+judge [expr {abs($core_width - $fixed(core_width)) < 0.001 && abs($core_height - $fixed(core_height)) < 0.001}] \
+    [format "core %.3f x %.3f um, fixed at %.3f x %.3f um" $core_width $core_height $fixed(core_width) $fixed(core_height)]
+judge [expr {abs($core_west - $core_margin) < 0.001 && abs($die_width_now - $core_east - $core_margin) < 0.001 &&
+             abs($core_south - $core_margin) < 0.001 && abs($die_height_now - $core_north - $core_margin) < 0.001}] \
+    [format "core %.2f um inside the die on every side" $core_margin]
+set fixed_area [expr {$fixed(die_width) * $fixed(die_height)}]
+judge [expr {$die_area <= $die_limit && $fixed_area <= $die_limit}] \
+    [format "die area %.0f um2, fixed %.0f um2, limit %.0f um2" $die_area $fixed_area $die_limit]
+
+# Starting utilization of the netlist, within 1.5 points of the target
+# 1.5 points of the core is about 510 um2, 5% of the cells at freeze. A netlist that moved further
+# no longer fits the outline's derivation, and the outline must be derived again.
 set figures [dict create {*}[read [open $build_dir/floorplan_figures.txt]]]
-judge [expr {abs([dict get $figures core_width] - $core_width) < 0.01 && abs([dict get $figures core_height] - $core_height) < 0.01}] \
-    "core matches the floorplan's sizing"
 set start [expr {100.0 * ([dict get $figures cell_area] + [dict get $figures macro_area]) / ($core_width * $core_height)}]
-judge [expr {abs($start - 100.0 * $target_utilization) <= 1.5}] \
-    [format "starting utilization %.1f%% against %.0f%%" $start [expr {100.0 * $target_utilization}]]
+judge [expr {abs($start - 100.0 * $fixed(target_utilization)) <= 1.5}] \
+    [format "starting utilization %.1f%% against %.0f%% (%.0f um2 cells, %.0f um2 macros)" $start \
+        [expr {100.0 * $fixed(target_utilization)}] [dict get $figures cell_area] [dict get $figures macro_area]]
+
+# Aspect ratio, within the rounding of the core to the site grid and row pairs
 set aspect [expr {$core_height / $core_width}]
-judge [expr {abs($aspect - $aspect_ratio) <= 0.02}] [format "core is %.3f times as tall as wide, against %.1f" $aspect $aspect_ratio]
+set aspect_tolerance [expr {(2 * $row_height + $fixed(aspect_ratio) * $core_grid_x) / $core_width}]
+judge [expr {abs($aspect - $fixed(aspect_ratio)) <= $aspect_tolerance}] \
+    [format "core is %.3f times as tall as wide, against %.2f within %.3f" $aspect $fixed(aspect_ratio) $aspect_tolerance]
 
 # Utilization now
 set cell_area 0.0
