@@ -28,10 +28,23 @@ detail_place_db := $(FLOW_DIR)/8_detail_place.odb
 
 all: place
 
+# Content stamps
+# Each source a stage reads has a stamp holding its checksum, rewritten only when the checksum changes.
+# Stages depend on the stamps, so a fresh clone or a touched file rebuilds nothing, and an edit rebuilds from
+# the first stage that reads the file. Files under the flow folder are stage outputs and are taken as they are.
+STAMP_DIR := $(FLOW_DIR)/stamps
+stamped    = $(foreach file,$(1),$(if $(filter $(FLOW_DIR)/%,$(file)),$(file),$(STAMP_DIR)/$(file).sum))
+$(STAMP_DIR)/%.sum: % FORCE
+	@mkdir -p $(@D)
+	@sum=$$(sha256sum < $<); [[ -f $@ && "$$(< $@)" == "$$sum" ]] || echo "$$sum" > $@
+.PHONY: FORCE
+FORCE:
+
 # Synthesis
+SYNTH_SOURCES := $(RTL_LIST) $(shell grep -v -e '^\s*\#' -e '^\s*//' $(RTL_LIST) 2>/dev/null) tools/synth.tcl \
+                 constraints/creek_mse.sdc $(SYNTH_SDC)
 synth: $(SYNTH_DIR)/creek_mse.v
-$(SYNTH_DIR)/creek_mse.v: $(RTL_LIST) $(shell grep -v -e '^\s*\#' -e '^\s*//' $(RTL_LIST) 2>/dev/null) tools/synth.tcl \
-                          constraints/creek_mse.sdc $(SYNTH_SDC)
+$(SYNTH_DIR)/creek_mse.v: $(call stamped,$(SYNTH_SOURCES))
 	@mkdir -p $(SYNTH_DIR) $(LOG_DIR)
 	@echo "synthesis: $(RTL_LIST)"
 	@$(SYNTHESIZE) > $(LOG_DIR)/synth.log 2>&1 || { tail -20 $(LOG_DIR)/synth.log; exit 1; }
@@ -41,7 +54,7 @@ $(SYNTH_DIR)/creek_mse.v: $(RTL_LIST) $(shell grep -v -e '^\s*\#' -e '^\s*//' $(
 FLOW_SOURCES := flow/settings.tcl flow/stage.tcl constraints/creek_mse.sdc constraints/creek_mse_func.sdc
 define stage_rule
 $(1): $$($(1)_db)
-$$($(1)_db): flow/$(1).tcl $(2) $(FLOW_SOURCES)
+$$($(1)_db): $$(call stamped,flow/$(1).tcl $(2) $(FLOW_SOURCES))
 	@mkdir -p $(LOG_DIR)
 	@echo "layout: $(1)"
 	@start=$$$$(date +%s); \
@@ -96,7 +109,7 @@ $(eval $(call stage_rule,eco,$(final_db) flow/corners.tcl))
 PYTHON_EXE ?= python3
 GDS_SOURCE ?= $(FINAL_STAGE)
 gds: $(FLOW_DIR)/$(GDS_SOURCE).gds
-$(FLOW_DIR)/$(GDS_SOURCE).gds: $(FLOW_DIR)/$(GDS_SOURCE).odb scripts/gds_merge.py
+$(FLOW_DIR)/$(GDS_SOURCE).gds: $(call stamped,$(FLOW_DIR)/$(GDS_SOURCE).odb scripts/gds_merge.py)
 	@echo "layout: stream $(GDS_SOURCE)"
 	@$(PYTHON_EXE) scripts/gds_merge.py $(FLOW_DIR)/$(GDS_SOURCE).def $@ > $(LOG_DIR)/gds_merge.log 2>&1 \
 	    || { tail -20 $(LOG_DIR)/gds_merge.log; exit 1; }
