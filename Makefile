@@ -4,6 +4,7 @@ SHELL     := /bin/bash
 
 TOP       ?= creek_mse
 THREADS   ?= 8
+export THREADS
 RTL_LIST  ?= rtl/creek_mse.f
 FLOW_DIR  ?= build/flow
 SYNTH_DIR ?= $(FLOW_DIR)/synth
@@ -139,7 +140,7 @@ equiv: $(detail_place_db)
 
 # Constraints and taps of the placed design
 early: $(detail_place_db)
-	$(SIGNOFF) run signoff/creek_mse.toml --early $(FLOW_DIR)/8_detail_place.def
+	$(SIGNOFF) run signoff/creek_mse.toml -j $(THREADS) --early $(FLOW_DIR)/8_detail_place.def
 
 # Floorplan and scan targets
 check-floorplan: $(detail_place_db)
@@ -171,14 +172,37 @@ signoff-quick:
 	$(SIGNOFF) run signoff/creek_mse.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
 # Continuous integration
-CI_STEPS ?= check-tools signoff-quick place equiv early check-floorplan
+# The source checks and the flow chain run side by side with their own thread counts, 8 and 6 of the 15 cores.
+# Each step is counted, and a step that fails does not stop the others.
+CI_SOURCE_STEPS  ?= signoff-quick
+CI_FLOW_STEPS    ?= place equiv early check-floorplan
+CI_SOURCE_THREADS ?= 8
+CI_FLOW_THREADS   ?= 6
+CI_DIR           := build/ci
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	    echo "ci: $$step"; \
-	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	    else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	@mkdir -p $(CI_DIR)
+	@rm -f $(CI_DIR)/*.count
+	@ci_steps() { \
+	    name=$$1 threads=$$2; shift 2; passed=0; failed=0; \
+	    for step in "$$@"; do \
+	        echo "ci: $$step"; start=$$(date +%s); \
+	        if $(MAKE) --no-print-directory $$step THREADS=$$threads; then passed=$$((passed + 1)); \
+	        else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	        echo "ci: $$step took $$(( $$(date +%s) - start )) s"; \
+	    done; \
+	    echo "$$passed $$failed" > $(CI_DIR)/$$name.count; }; \
+	start=$$(date +%s); \
+	ci_steps tools 1 check-tools; \
+	ci_steps sources $(CI_SOURCE_THREADS) $(CI_SOURCE_STEPS) 2>&1 | tee $(CI_DIR)/sources.log | sed -u 's/^/[sources] /' & \
+	ci_steps flow $(CI_FLOW_THREADS) $(CI_FLOW_STEPS) 2>&1 | tee $(CI_DIR)/flow.log | sed -u 's/^/[flow] /' & \
+	wait; \
+	passed=0; failed=0; \
+	for name in tools sources flow; do \
+	    if [[ -f $(CI_DIR)/$$name.count ]]; then read -r ok bad < $(CI_DIR)/$$name.count; \
+	    else ok=0; bad=1; echo "ci: the $$name steps left no count"; fi; \
+	    passed=$$((passed + ok)); failed=$$((failed + bad)); \
 	done; \
+	echo "ci: took $$(( $$(date +%s) - start )) s"; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 

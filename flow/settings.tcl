@@ -6,7 +6,7 @@ set lib_dir $platform_dir/lib/NLDM
 set build_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
 set netlist $build_dir/synth/creek_mse.v
 set top creek_mse
-set thread_count 8
+set thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 
 # Libraries
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
