@@ -26,8 +26,11 @@ pin_group left [expr {$middle_y + 4}] [expr {$die_height - 4}] \
 pin_group left 4 [expr {$middle_y - 4}] \
     [concat lane1_credit [lrange [bus lane1_data 48] 24 47] lane1_valid lane1_clk lane1_rst_n [lrange [bus lane1_data 48] 0 23]]
 
-# Write port along the east edge
-pin_group right 4 [expr {$die_height - 4}] [concat wr_ready wr_valid [bus wr_cmd 40] [bus wr_data 256]]
+# Write port on the east edge beside the egress registers, wr_ready and wr_valid in its middle
+# wr_ready arrives 550 ps into the cycle and enables about 560 registers, which settle 55 to 120 um up the edge.
+# Left to the whole edge, the port was packed at 138 to 167 um, above them, so it is held to a window at their middle.
+pin_group right 70.5 100.5 \
+    [concat [lrange [bus wr_data 256] 0 127] wr_ready wr_valid [bus wr_cmd 40] [lrange [bus wr_data 256] 128 255]]
 
 # Scheduler occupancy, AHB-Lite and the main clock on the south edge, mc_clk at its middle
 pin_group bottom 10 30 [bus sched_occupancy 7]

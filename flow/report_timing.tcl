@@ -13,6 +13,12 @@ report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay max -group_path_count 1 -fields {fanout cap slew} -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
+# Report the worst path from wr_ready, which arrives late and enables the egress registers
+report_checks -path_delay max -from [get_ports wr_ready] -fields {fanout cap slew} -digits 1
+set ready_path [find_timing_paths -path_delay max -from [get_ports wr_ready]]
+puts [format "timing: %s wr_ready worst %.1f ps to %s" $mode [get_property $ready_path slack] \
+    [get_full_name [get_property $ready_path endpoint]]]
+
 # Summarize the setup slack and the cell mix
 set cells 0
 set slvt 0

@@ -26,4 +26,10 @@ foreach corner {slow fast} {
     report_checks -path_delay min -scenes $corner -group_path_count 3 -format end
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Report the worst path from wr_ready at the slow corner
+report_checks -path_delay max -scenes slow -from [get_ports wr_ready] -fields {fanout cap slew} -digits 1
+set ready_path [find_timing_paths -path_delay max -scenes slow -from [get_ports wr_ready]]
+puts [format "timing: %s %s wr_ready worst %.1f ps to %s" $stage $mode [get_property $ready_path slack] \
+    [get_full_name [get_property $ready_path endpoint]]]
 report_corners "$stage $mode"
