@@ -115,12 +115,19 @@ $(FLOW_DIR)/$(GDS_SOURCE).gds: $(call stamped,$(FLOW_DIR)/$(GDS_SOURCE).odb scri
 	@$(PYTHON_EXE) scripts/gds_merge.py $(FLOW_DIR)/$(GDS_SOURCE).def $@ > $(LOG_DIR)/gds_merge.log 2>&1 \
 	    || { tail -20 $(LOG_DIR)/gds_merge.log; exit 1; }
 	@grep "^gds:" $(LOG_DIR)/gds_merge.log
-picture: $(FLOW_DIR)/$(GDS_SOURCE).png
-$(FLOW_DIR)/$(GDS_SOURCE).png: $(FLOW_DIR)/$(GDS_SOURCE).odb scripts/layout_picture.tcl
-	@echo "layout: picture of $(GDS_SOURCE)"
-	@LAYOUT_DEF=$(FLOW_DIR)/$(GDS_SOURCE).def LAYOUT_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
-	    openroad -no_splash -exit scripts/layout_picture.tcl > $(LOG_DIR)/layout_picture.log 2>&1 \
-	    || { tail -20 $(LOG_DIR)/layout_picture.log; exit 1; }
+
+# Draw the routed and the placed layout by unit into runs/, with a small copy of the routed one for the README
+PICTURE_RUN ?= commit $(shell git rev-parse --short HEAD 2>/dev/null)
+picture: $(call stamped,$(FLOW_DIR)/$(GDS_SOURCE).odb $(detail_place_db))
+	@mkdir -p $(LOG_DIR)
+	@draw() { echo "layout: picture $$3 of $$1"; \
+	          PICTURE_WIRES=$$4 PICTURE_TITLE="$$1, $(PICTURE_RUN)" $(PYTHON_EXE) scripts/layout_picture.py \
+	              $(FLOW_DIR)/$$1.def $$2 $$3 >> $(LOG_DIR)/layout_picture.log 2>&1 || { tail -20 $(LOG_DIR)/layout_picture.log; exit 1; }; }; \
+	rm -f $(LOG_DIR)/layout_picture.log; \
+	draw $(GDS_SOURCE) runs/creek_mse_routed.png 1200 1 && \
+	draw 8_detail_place runs/creek_mse_placed.png 1200 0 && \
+	draw $(GDS_SOURCE) runs/creek_mse_layout.png 400 0
+	@grep "^picture: wrote" $(LOG_DIR)/layout_picture.log
 
 # Timing of the placed design in each mode
 timing: $(detail_place_db)
