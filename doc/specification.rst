@@ -365,6 +365,12 @@ to. The 512-bit drain read is registered beside the banks before it crosses to
 the east edge on M5 to M7. Rows in gaps narrower than 14 um between macros get
 no taps, so such gaps carry placement blockages.
 
+The write port's pins are held to 70.5 to 100.5 um up the east edge, level
+with the egress registers, with ``wr_ready`` and ``wr_valid`` in the middle of
+the data bits. ``wr_ready`` arrives 550 ps into the cycle and enables about
+560 of those registers, so its pin must sit among them rather than at one end
+of the strip.
+
 Power grid and IR drop
 ----------------------
 

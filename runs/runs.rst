@@ -82,6 +82,15 @@ Area is standard-cell area without macros, taps and fill.
      - 0
      - 0 (0)
      - 11,834
+   * - Write port beside the egress registers
+     - ``08_wr_ready_path.rst``
+     - sign-off slack and electrical
+     - +41.4
+     - 0
+     - +14.2
+     - 0
+     - 0
+     -
 
 The sustained workload run (``02_workload_throughput.rst``) decided the
 allocator's and close queue's depths and has no layout figures.
