@@ -319,13 +319,13 @@ of the core, which is 1.3 times as tall as it is wide:
 The core width is rounded up to a whole 0.432 um, which is a multiple of both
 the site width and the M5 track pitch, and the height to a whole pair of
 0.27 um rows, so that the rails at top and bottom match. That leaves the
-netlist at 52.9% starting utilization. The die area must stay within the
-specification's limit of 35,800 um2. The floorplan check fails when the die or
-core differs from the fixed settings, when the die area exceeds the limit, when
-the aspect ratio is off by more than the grid rounding (0.007), or when the
-netlist's starting utilization is more than 1.5 points from 53%. 1.5 points is
-about 510 um2, 5% of the cells at the freeze, and a netlist that has moved
-further needs the outline derived again.
+netlist at 52.9% starting utilization. The die area must not exceed
+35,800 um2. The floorplan check fails when the die or core differs from the
+fixed settings, when the die area exceeds that limit, when the aspect ratio is
+off by more than the grid rounding (0.007), or when the netlist's starting
+utilization is more than 1.5 points from 53%. 1.5 points is about 510 um2, 5%
+of the cells at the freeze, and a netlist that has moved further needs the
+outline derived again.
 
 .. list-table::
    :header-rows: 1
@@ -359,9 +359,9 @@ further needs the outline derived again.
 
 A filter column is four banks of 33.6 um, 134 um tall, and is centred in the
 core. A coalescer column is four banks of 42 um, 168 um tall, and sits against
-the north edge, which leaves a band of 42 um below it for the batcher. Macro pins sit on one edge on
-M4, so each macro is placed and oriented by query to face the logic it talks
-to. The 512-bit drain read is registered beside the banks before it crosses to
+the north edge, which leaves a band of 42 um below it for the batcher. Macro
+pins sit on one edge on M4, so each macro is placed and oriented by query to
+face the logic it talks to. The 512-bit drain read is registered beside the banks before it crosses to
 the east edge on M5 to M7. Rows in gaps narrower than 14 um between macros get
 no taps, so such gaps carry placement blockages.
 
