@@ -94,3 +94,41 @@ Area is standard-cell area without macros, taps and fill.
 
 The sustained workload run (``02_workload_throughput.rst``) decided the
 allocator's and close queue's depths and has no layout figures.
+
+The layout pictures (``creek_mse_routed.png`` of 15_eco and
+``creek_mse_placed.png`` of 8_detail_place at 1200 px, ``creek_mse_layout.png``
+at 400 px) were drawn by ``make picture`` from the ``make gds`` run of commit
+``51c9374`` (``08_wr_ready_path.rst``). Registers take the colour of their
+unit's instance name, and gates, which synthesis leaves without one, the unit
+most common among their neighbours.
+
+CI time
+-------
+
+``make ci`` was timed in a fresh clone of commit ``3dc1c13``, with an empty
+build folder, an empty ``HOME``, the machine's ``FLOW_HOME`` and a read-only
+copy of the lock beside the clone, as ``bash .ci/run``. The same clone of
+commit ``87e9a1e``, whose ``make ci`` ran the steps one after another at
+8 threads, gives the time before. Other jobs were running on the machine
+during both runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - CI
+     - Mutants check
+     - Early run
+     - Whole run
+   * - One step after another, 8 threads
+     - 257 s
+     - 151 s
+     - 7 min 29 s
+   * - Side by side, 8 and 6 threads
+     - 276 s
+     - 186 s
+     - 4 min 37 s
+
+Both ended with ``6 passed, 0 failed``, mutants open as before (1 of 2
+items). Side by side, the source checks took 278 s and the flow chain 240 s
+(placement 36 s, equivalence 17 s, early run 186 s, floorplan check 1 s), so
+the mutants check now sets the run's length.
