@@ -4,6 +4,7 @@ SHELL     := /bin/bash
 
 TOP       ?= creek_mse
 THREADS   ?= 8
+export THREADS
 RTL_LIST  ?= rtl/creek_mse.f
 FLOW_DIR  ?= build/flow
 SYNTH_DIR ?= $(FLOW_DIR)/synth
@@ -23,15 +24,28 @@ global_place_db := $(FLOW_DIR)/6_global_place.odb
 scan_stitch_db  := $(FLOW_DIR)/7_scan_stitch.odb
 detail_place_db := $(FLOW_DIR)/8_detail_place.odb
 
-.PHONY: all synth place $(STAGES) equiv early timing check-floorplan check-tools signoff-quick ci clean \
+.PHONY: all synth place $(STAGES) equiv early timing check-floorplan check-floorplan-demo check-tools signoff-quick ci clean \
         route $(ROUTE_STAGES) route-timing eco gds picture
 
 all: place
 
+# Content stamps
+# Each source a stage reads has a stamp holding its checksum, rewritten only when the checksum changes.
+# Stages depend on the stamps, so a fresh clone or a touched file rebuilds nothing, and an edit rebuilds from
+# the first stage that reads the file. Files under the flow folder are stage outputs and are taken as they are.
+STAMP_DIR := $(FLOW_DIR)/stamps
+stamped    = $(foreach file,$(1),$(if $(filter $(FLOW_DIR)/%,$(file)),$(file),$(STAMP_DIR)/$(file).sum))
+$(STAMP_DIR)/%.sum: % FORCE
+	@mkdir -p $(@D)
+	@sum=$$(sha256sum < $<); [[ -f $@ && "$$(< $@)" == "$$sum" ]] || echo "$$sum" > $@
+.PHONY: FORCE
+FORCE:
+
 # Synthesis
+SYNTH_SOURCES := $(RTL_LIST) $(shell grep -v -e '^\s*\#' -e '^\s*//' $(RTL_LIST) 2>/dev/null) tools/synth.tcl \
+                 constraints/creek_mse.sdc $(SYNTH_SDC)
 synth: $(SYNTH_DIR)/creek_mse.v
-$(SYNTH_DIR)/creek_mse.v: $(RTL_LIST) $(shell grep -v -e '^\s*\#' -e '^\s*//' $(RTL_LIST) 2>/dev/null) tools/synth.tcl \
-                          constraints/creek_mse.sdc $(SYNTH_SDC)
+$(SYNTH_DIR)/creek_mse.v: $(call stamped,$(SYNTH_SOURCES))
 	@mkdir -p $(SYNTH_DIR) $(LOG_DIR)
 	@echo "synthesis: $(RTL_LIST)"
 	@$(SYNTHESIZE) > $(LOG_DIR)/synth.log 2>&1 || { tail -20 $(LOG_DIR)/synth.log; exit 1; }
@@ -41,7 +55,7 @@ $(SYNTH_DIR)/creek_mse.v: $(RTL_LIST) $(shell grep -v -e '^\s*\#' -e '^\s*//' $(
 FLOW_SOURCES := flow/settings.tcl flow/stage.tcl constraints/creek_mse.sdc constraints/creek_mse_func.sdc
 define stage_rule
 $(1): $$($(1)_db)
-$$($(1)_db): flow/$(1).tcl $(2) $(FLOW_SOURCES)
+$$($(1)_db): $$(call stamped,flow/$(1).tcl $(2) $(FLOW_SOURCES))
 	@mkdir -p $(LOG_DIR)
 	@echo "layout: $(1)"
 	@start=$$$$(date +%s); \
@@ -96,17 +110,24 @@ $(eval $(call stage_rule,eco,$(final_db) flow/corners.tcl))
 PYTHON_EXE ?= python3
 GDS_SOURCE ?= $(FINAL_STAGE)
 gds: $(FLOW_DIR)/$(GDS_SOURCE).gds
-$(FLOW_DIR)/$(GDS_SOURCE).gds: $(FLOW_DIR)/$(GDS_SOURCE).odb scripts/gds_merge.py
+$(FLOW_DIR)/$(GDS_SOURCE).gds: $(call stamped,$(FLOW_DIR)/$(GDS_SOURCE).odb scripts/gds_merge.py)
 	@echo "layout: stream $(GDS_SOURCE)"
 	@$(PYTHON_EXE) scripts/gds_merge.py $(FLOW_DIR)/$(GDS_SOURCE).def $@ > $(LOG_DIR)/gds_merge.log 2>&1 \
 	    || { tail -20 $(LOG_DIR)/gds_merge.log; exit 1; }
 	@grep "^gds:" $(LOG_DIR)/gds_merge.log
-picture: $(FLOW_DIR)/$(GDS_SOURCE).png
-$(FLOW_DIR)/$(GDS_SOURCE).png: $(FLOW_DIR)/$(GDS_SOURCE).odb scripts/layout_picture.tcl
-	@echo "layout: picture of $(GDS_SOURCE)"
-	@LAYOUT_DEF=$(FLOW_DIR)/$(GDS_SOURCE).def LAYOUT_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
-	    openroad -no_splash -exit scripts/layout_picture.tcl > $(LOG_DIR)/layout_picture.log 2>&1 \
-	    || { tail -20 $(LOG_DIR)/layout_picture.log; exit 1; }
+
+# Draw the routed and the placed layout by unit into runs/, with a small copy of the routed one for the README
+PICTURE_RUN ?= commit $(shell git rev-parse --short HEAD 2>/dev/null)
+picture: $(call stamped,$(FLOW_DIR)/$(GDS_SOURCE).odb $(detail_place_db))
+	@mkdir -p $(LOG_DIR)
+	@draw() { echo "layout: picture $$3 of $$1"; \
+	          PICTURE_WIRES=$$4 PICTURE_TITLE="$$1, $(PICTURE_RUN)" $(PYTHON_EXE) scripts/layout_picture.py \
+	              $(FLOW_DIR)/$$1.def $$2 $$3 >> $(LOG_DIR)/layout_picture.log 2>&1 || { tail -20 $(LOG_DIR)/layout_picture.log; exit 1; }; }; \
+	rm -f $(LOG_DIR)/layout_picture.log; \
+	draw $(GDS_SOURCE) runs/creek_mse_routed.png 1200 1 && \
+	draw 8_detail_place runs/creek_mse_placed.png 1200 0 && \
+	draw $(GDS_SOURCE) runs/creek_mse_layout.png 400 0
+	@grep "^picture: wrote" $(LOG_DIR)/layout_picture.log
 
 # Timing of the placed design in each mode
 timing: $(detail_place_db)
@@ -126,12 +147,26 @@ equiv: $(detail_place_db)
 
 # Constraints and taps of the placed design
 early: $(detail_place_db)
-	$(SIGNOFF) run signoff/creek_mse.toml --early $(FLOW_DIR)/8_detail_place.def
+	$(SIGNOFF) run signoff/creek_mse.toml -j $(THREADS) --early $(FLOW_DIR)/8_detail_place.def
 
 # Floorplan and scan targets
 check-floorplan: $(detail_place_db)
 	$(PLACE_ROUTE) scripts/check_floorplan.tcl 2>&1 | tee $(LOG_DIR)/check_floorplan.log | grep -E "^(check|ok|miss)"; \
 	    exit $${PIPESTATUS[0]}
+
+# Show the floorplan check missing on a bad outline, one setting overridden at a time
+check-floorplan-demo: $(detail_place_db)
+	@mkdir -p $(LOG_DIR)
+	@failed=0; \
+	demo() { echo "demo: $$1=$$2"; env $$1=$$2 $(PLACE_ROUTE) scripts/check_floorplan.tcl > $(LOG_DIR)/check_floorplan_demo.log 2>&1; \
+	         status=$$?; grep "^miss" $(LOG_DIR)/check_floorplan_demo.log; \
+	         if [[ $$status -ne 0 ]] && grep -q "^miss.*$$3" $(LOG_DIR)/check_floorplan_demo.log; then echo "demo: failed as it should"; \
+	         else echo "demo: did not report the miss"; failed=$$((failed + 1)); fi; }; \
+	demo CHECK_ASPECT_RATIO 1.5 "times as tall as wide"; \
+	demo CHECK_TARGET_UTILIZATION 0.60 "starting utilization"; \
+	demo CHECK_DIE_WIDTH 170.0 "die area"; \
+	echo "demo: $$failed of 3 bad outlines passed the floorplan check"; \
+	test $$failed -eq 0
 
 # Installed tools
 check-tools:
@@ -144,14 +179,37 @@ signoff-quick:
 	$(SIGNOFF) run signoff/creek_mse.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
 # Continuous integration
-CI_STEPS ?= check-tools signoff-quick place equiv early check-floorplan
+# The source checks and the flow chain run side by side with their own thread counts, 8 and 6 of the 15 cores.
+# Each step is counted, and a step that fails does not stop the others.
+CI_SOURCE_STEPS  ?= signoff-quick
+CI_FLOW_STEPS    ?= place equiv early check-floorplan
+CI_SOURCE_THREADS ?= 8
+CI_FLOW_THREADS   ?= 6
+CI_DIR           := build/ci
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	    echo "ci: $$step"; \
-	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	    else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	@mkdir -p $(CI_DIR)
+	@rm -f $(CI_DIR)/*.count
+	@ci_steps() { \
+	    name=$$1 threads=$$2; shift 2; passed=0; failed=0; \
+	    for step in "$$@"; do \
+	        echo "ci: $$step"; start=$$(date +%s); \
+	        if $(MAKE) --no-print-directory $$step THREADS=$$threads; then passed=$$((passed + 1)); \
+	        else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	        echo "ci: $$step took $$(( $$(date +%s) - start )) s"; \
+	    done; \
+	    echo "$$passed $$failed" > $(CI_DIR)/$$name.count; }; \
+	start=$$(date +%s); \
+	ci_steps tools 1 check-tools; \
+	ci_steps sources $(CI_SOURCE_THREADS) $(CI_SOURCE_STEPS) 2>&1 | tee $(CI_DIR)/sources.log | sed -u 's/^/[sources] /' & \
+	ci_steps flow $(CI_FLOW_THREADS) $(CI_FLOW_STEPS) 2>&1 | tee $(CI_DIR)/flow.log | sed -u 's/^/[flow] /' & \
+	wait; \
+	passed=0; failed=0; \
+	for name in tools sources flow; do \
+	    if [[ -f $(CI_DIR)/$$name.count ]]; then read -r ok bad < $(CI_DIR)/$$name.count; \
+	    else ok=0; bad=1; echo "ci: the $$name steps left no count"; fi; \
+	    passed=$$((passed + ok)); failed=$$((failed + bad)); \
 	done; \
+	echo "ci: took $$(( $$(date +%s) - start )) s"; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
