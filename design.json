@@ -84,6 +84,7 @@
     "files": [
       "model/creek_mse_model.sv",
       "tb/creek_mse_scoreboard.sv",
+      "tb/creek_mse_gate_watch.sv",
       "tb/creek_mse_tb_if.sv",
       "tb/creek_mse_tests.sv",
       "tb/creek_mse_lane_driver.sv",

@@ -271,6 +271,60 @@ reset they open only once the mc side has stopped reading, because the entries
 hold no state that a reset must clear and opening them earlier would let the
 capture register overwrite an entry that is still being read.
 
+Every gate closes in idle, so in idle no gated flop is clocked. A gated
+clock passes the edge that follows a cycle with its enable high, and the last
+edge of each gate comes a fixed number of cycles after its unit's last work, as
+the table gives. The batcher's gate closes only once the bins are empty, which
+the flush that precedes idle ensures. Each register write opens the register
+gate for one edge, and a counter keeps it open while an increment or a carry
+out of its low twelve bits waits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Enable term
+     - Closes in idle
+     - Last gated edge
+   * - ``u_lane0`` and ``u_lane1``, ``g_entry[i].u_cg_entry`` (16 each)
+     - a write to entry i, or lane reset once reads have stopped
+     - yes
+     - 1 lane cycle after the lane edge that captures the record for entry i
+   * - ``u_cg_stream0``, ``u_cg_stream1``
+     - stream pipeline or FIFO read side busy, close step of a flush, sweep,
+       mc reset
+     - yes
+     - 1 cycle after the close step of the flush ends, 1 cycle before
+       ``flush_busy`` falls
+   * - ``u_cg_filter``
+     - signature, look-up, decision or table write in flight, sweep, mc reset
+     - yes
+     - 5 cycles after the last credit
+   * - ``u_cg_coal``
+     - line, slot, close or drain work, ECC injection, mc reset
+     - yes
+     - before the last write beat, once the last line has passed to the egress
+   * - ``u_cg_batch``
+     - lines arriving, bursts queued or leaving, bins held while an early
+       drain is wanted, mc reset
+     - yes, with the bins empty
+     - before the last write beat, once the last burst has passed to the drain
+   * - ``u_cg_egress``
+     - lines held or arriving, the line count pulse, mc reset
+     - yes
+     - 1 cycle after the last write beat
+   * - ``u_cg_regs``
+     - register transfer on the mc side, count pulse, waiting increment or
+       carry, mc reset
+     - yes
+     - 3 cycles after the last write beat, 7 after the last credit (a filter
+       drop is counted four cycles after its credit), 7 after the address
+       phase of the last register write
+
+Cycles are mc_clk cycles except for the FIFO entry gates, and each is counted
+from the mc_clk edge at which the write port or the credit shows the event.
+The idle run of the testbench checks every row.
+
 Each lane's capture registers have their own clock net from the lane clock
 pin, apart from the FIFO gates and not balanced with them, at about 60 to
 70 ps of insertion. Their data pins are delayed to arrive about 20 ps before

@@ -116,6 +116,19 @@ module creek_mse_tb;
     end
   end
 
+  // Note the last port activity for the clock gate check
+  always @(posedge bus.lane0_clk) if (bus.lane0_valid === 1'b1) creek_mse_gates::last_lane_ns[0] = $realtime;
+  always @(posedge bus.lane1_clk) if (bus.lane1_valid === 1'b1) creek_mse_gates::last_lane_ns[1] = $realtime;
+
+  always @(posedge bus.mc_clk) begin
+    if (bus.lane0_credit === 1'b1 || bus.lane1_credit === 1'b1) creek_mse_gates::last_credit_ns = $realtime;
+    if (bus.wr_valid === 1'b1) creek_mse_gates::last_beat_ns = $realtime;
+  end
+
+  always @(posedge bus.hclk) begin
+    if ((bus.hsel === 1'b1 && bus.htrans[1] === 1'b1) || bus.hreadyout !== 1'b1) creek_mse_gates::last_ahb_ns = $realtime;
+  end
+
   //--------------------------------------------------------------------
   // Clocks and main sequence
 

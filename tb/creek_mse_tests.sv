@@ -5,6 +5,7 @@
 package creek_mse_tests;
   import creek_mse_model::*;
   import creek_mse_scoreboard::*;
+  import creek_mse_gates::*;
 
   // Reset lengths and resume edges from the specification
   localparam int unsigned MC_RESET_MIN_CYCLES = 16;
@@ -16,6 +17,8 @@ package creek_mse_tests;
   localparam int unsigned RESET_ASSERT_CYCLES = 4;
   localparam int unsigned MC_RESET_RELEASE_CYCLES = 6;
   localparam real CREDIT_LATENCY_LIMIT = 4.2;
+  localparam int unsigned UNIT_GATES = 7;
+  localparam int unsigned LANE_ENTRIES = 16;
 
   // Register map
   localparam logic [11:0] ADDRESS_ID = 12'h000;
@@ -715,9 +718,84 @@ package creek_mse_tests;
     //--------------------------------------------------------------------
     // Run: idle
 
+    // Check the clock gates across an idle window
+    // Each gate's last edge may follow its own last work at the ports by at
+    // most the cycles of the specification's gate table, and no gate may
+    // pulse in the window.
+    function void check_gates_closed(longint unsigned edges_at_start [$]);
+      string label;
+      string reference;
+      realtime reference_ns;
+      realtime period_ns;
+      int unsigned allowed;
+      int unsigned open_gates;
+      if (gate_names.size() == 0) begin
+        progress("no clock gate cells in this netlist, gate check not run");
+        return;
+      end
+      if (gate_names.size() != UNIT_GATES + 2 * LANE_ENTRIES) begin
+        board.fail($sformatf("%0d clock gates found, expected %0d", gate_names.size(), UNIT_GATES + 2 * LANE_ENTRIES));
+      end
+      open_gates = 0;
+      foreach (gate_names[i]) begin
+        label = gate_label(i);
+        period_ns = mc_period_ns;
+        allowed = 0;
+        if (label_has(label, "u_lane0.") || label_has(label, "u_lane1.")) begin
+          reference = "the last record on its lane";
+          reference_ns = last_lane_ns[label_has(label, "u_lane1.")];
+          period_ns = lane_period[label_has(label, "u_lane1.")];
+          allowed = 1;
+        end else if (label_has(label, "u_cg_stream")) begin
+          reference = "the end of the flush";
+          reference_ns = board.flush_end_ns[board.flush_end_ns.size() - 1];
+        end else if (label_has(label, "u_cg_filter")) begin
+          reference = "the last credit";
+          reference_ns = last_credit_ns;
+          allowed = 5;
+        end else if (label_has(label, "u_cg_egress")) begin
+          reference = "the last write beat";
+          reference_ns = last_beat_ns;
+          allowed = 1;
+        end else if (label_has(label, "u_cg_regs")) begin
+          // Take the latest of the count and transfer limits
+          reference = "the last write beat";
+          reference_ns = last_beat_ns;
+          allowed = 3;
+          if (last_credit_ns + 7 * mc_period_ns > reference_ns + allowed * mc_period_ns) begin
+            reference = "the last credit";
+            reference_ns = last_credit_ns;
+            allowed = 7;
+          end
+          if (last_ahb_ns + 7 * mc_period_ns > reference_ns + allowed * mc_period_ns) begin
+            reference = "the last AHB transfer";
+            reference_ns = last_ahb_ns;
+            allowed = 7;
+          end
+        end else begin
+          reference = "the last write beat";
+          reference_ns = last_beat_ns;
+        end
+        if (gate_edges[i] != edges_at_start[i]) begin
+          board.fail($sformatf("%s: %0d gated clock edges in the idle window, the last at %0.1f ns", label,
+                               gate_edges[i] - edges_at_start[i], gate_last_ns[i]));
+          open_gates++;
+        end else if (gate_last_ns[i] > reference_ns + allowed * period_ns + 0.01) begin
+          board.fail($sformatf("%s: last gated clock edge %0.1f cycles after %s, limit %0d", label,
+                               (gate_last_ns[i] - reference_ns) / period_ns, reference, allowed));
+        end
+        if (!label_has(label, "g_entry")) begin
+          progress($sformatf("%s: last edge %0.1f cycles after %s (limit %0d)", label,
+                             (gate_last_ns[i] - reference_ns) / period_ns, reference, allowed));
+        end
+      end
+      progress($sformatf("%0d clock gates watched, %0d pulsed in the idle window", gate_names.size(), open_gates));
+    endfunction
+
     task run_idle();
       longint unsigned credits_before;
       longint unsigned valid_before;
+      longint unsigned edges_at_start [$];
       start_up(36'h0_0040_0000, 20);
       progress("traffic before the idle window");
       stream_both(16, 8'hFF, 8'hFF, 1500);
@@ -729,8 +807,10 @@ package creek_mse_tests;
       credits_before = board.credited[0] + board.credited[1];
       valid_before = board.valid_cycles;
       $display("FIGURE idle_start_ns %0d", longint'($realtime));
+      edges_at_start = gate_edges;
       wait_mc(5000);
       $display("FIGURE idle_end_ns %0d", longint'($realtime));
+      check_gates_closed(edges_at_start);
       if (board.credited[0] + board.credited[1] != credits_before) board.fail("credits returned in the idle window");
       if (board.valid_cycles != valid_before) board.fail("wr_valid high in the idle window");
 
