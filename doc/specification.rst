@@ -323,7 +323,7 @@ out of its low twelve bits waits.
 
 Cycles are mc_clk cycles except for the FIFO entry gates, and each is counted
 from the mc_clk edge at which the write port or the credit shows the event.
-The idle run of the testbench checks every row.
+The idle run of the gate testbench checks every row.
 
 Each lane's capture registers have their own clock net from the lane clock
 pin, apart from the FIFO gates and not balanced with them, at about 60 to

@@ -68,6 +68,3 @@ module creek_mse_gate_watch (
     gate_last_ns[index] = $realtime;
   end
 endmodule
-
-// Watch the kit clock gate cell, which stays one cell in the RTL and in the flattened netlist
-bind ICGx2_ASAP7_75t_R creek_mse_gate_watch u_gate_watch (.gated_clock(GCLK));

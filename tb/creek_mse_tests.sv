@@ -729,11 +729,12 @@ package creek_mse_tests;
       realtime period_ns;
       int unsigned allowed;
       int unsigned open_gates;
-      if (gate_names.size() == 0) begin
-        progress("no clock gate cells in this netlist, gate check not run");
+      int unsigned expected;
+      if (!$value$plusargs("clock_gates=%d", expected)) begin
+        progress("clock gates not watched in this bench, gate check not run");
         return;
       end
-      if (gate_names.size() != UNIT_GATES + 2 * LANE_ENTRIES) begin
+      if (expected != UNIT_GATES + 2 * LANE_ENTRIES || gate_names.size() != expected) begin
         board.fail($sformatf("%0d clock gates found, expected %0d", gate_names.size(), UNIT_GATES + 2 * LANE_ENTRIES));
       end
       open_gates = 0;
