@@ -1184,6 +1184,16 @@ package creek_mse_tests;
       realtime start_ns;
       start_up(36'h0_0000_2000, 24);
 
+      // Flush sixteen one-record lines right after reset
+      // Each bank's buffer then takes about two writes, all written back
+      // long before the flush closes their lines, so a close look-up that
+      // took a written-back entry for a pending one would hold a line for
+      // ever.
+      progress("sixteen one-record lines after reset, then a flush");
+      queue_rounds(0, 0, 16, 1);
+      wait_lanes_idle(2000, "one-record lines");
+      flush("one-record lines");
+
       progress("flush in mid-traffic on both lanes");
       stream_both(64, 8'hFF, 8'hFF, 0, 10);
       for (int unsigned i = 0; i < 4; i++) begin
@@ -1378,6 +1388,31 @@ package creek_mse_tests;
       drain("lines over many rows");
     endtask
 
+    // Flush with bin 3 older than a reopened bin 0
+    // The region starts nine lines before a row boundary. The first row
+    // leaves one full line in bin 0 and holds eight lines open, the next two
+    // rows leave seven full lines each in bins 1 and 2 and hold one line
+    // open, and one full line of the fourth row opens bin 3. The flush then
+    // closes the held lines in stream order: bins 1 and 2 fill and leave, bin
+    // 0 fills and leaves, and the last held line of the first row opens bin 0
+    // again, behind bin 3, so that the bin moves of the flush must take bin 3
+    // first.
+    task bin_three_before_zero();
+      logic [35:0] base;
+      progress("flush with the fourth row's bin 3 older than a reopened bin 0");
+      base = row_aligned_base(36'h0_0300_0000) + 36'd23;
+      set_region(base, 24);
+      queue_rounds(0, 50, 1, 8);
+      queue_rounds(0, 40, 8, 1);
+      queue_rounds(0, 33, 1, 1);
+      queue_rounds(0, 0, 31, 8);
+      queue_rounds(0, 34, 1, 1);
+      queue_rounds(0, 0, 31, 8);
+      queue_rounds(0, 0, 1, 8);
+      wait_lanes_idle(5000, "bin 3 before bin 0");
+      drain("bin 3 before bin 0");
+    endtask
+
     task run_pool();
       longint unsigned lines_before;
       longint unsigned bursts_before;
@@ -1421,6 +1456,7 @@ package creek_mse_tests;
       wrapped_lines_held();
       bin_completed_on_full_queue();
       lines_over_many_rows();
+      bin_three_before_zero();
 
       progress("large region: mean burst length with 64 streams per lane");
       set_region(36'hF_FF00_0000, 24);
