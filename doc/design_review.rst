@@ -196,3 +196,112 @@ names the testbench run (``+test=NAME``), model or flow step that covers it.
      - Slots at or above the fill count leave as 64 zeros, unchecked. Check
        bits leave the block, always clean.
      - ``flush``; ``ecc``
+
+Mutation survivors
+------------------
+
+The mutation check of the sign-off flow draws 30 mutants over all modules and
+20 in control logic. The findings below come from its survivors and are kept
+in the same form. M-numbers are the draw's mutant numbers in
+``mutants/mutants.csv`` of the run named in the text.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - A clock gate enable stuck open (M22, M26, M27, M104) keeps its unit
+       clocked in idle. Nothing at the ports changes, so no port check can
+       see it, and idle power rests on these gates.
+     - serious
+     - A gate testbench binds an edge counter into the kit's clock gate cell,
+       and its idle run checks each gate against the gate table of the
+       specification.
+     - gate bench ``+test=idle +clock_gates=39`` (extra bench, not counted at a
+       release)
+   * - T2
+     - No run had bins 3 and 0 as the two oldest when a bin moved, so an age
+       order that put bin 0 ahead of an older bin 3 (M2) went unseen.
+     - minor
+     - A pool case opens bin 3 with the fourth row of a region and then
+       reopens bin 0 behind it, so that the flush must move bin 3 first.
+     - ``pool`` (bin 3 before bin 0)
+   * - T3
+     - A close released while a write of its line is still in a slot queue or
+       a write buffer (M6, M10).
+     - none
+     - None. The line cannot be read before that write reaches its bank.
+     - ``flush`` (sixteen one-record lines, for a look-up that holds a line on
+       a stale entry)
+   * - T4
+     - With ``REGION_SIZE`` 21 or 22, a mask that kept bit 22 of the metadata
+       index (M0) would place lines outside the region.
+     - minor
+     - None in the logic. The index counter sets bit 22 only after 2^22 line
+       opens from an mc reset.
+     - not covered
+   * - T5
+     - The allocator's ready list and the close queue write an entry one place
+       above the kept entries when nothing arrives (M91, M95), and the
+       coalescer reports idle with writes still buffered (M97).
+     - none
+     - None. The extra entry lies outside the count and is overwritten before
+       it is counted, and a buffered write always has a close or a slot behind
+       it that keeps the coalescer's clock running.
+     - not visible at the ports
+
+T1. The gated clocks are internal, so the check needs the bind. The sign-off
+testbench may not reach inside the design, so the bind lives in an extra bench
+of the same files, which the mutation and coverage checks count but a release
+does not. At a release these four mutants are survivors again.
+
+T3. The close queue releases a close only when no slot queue entry and no
+write buffer entry holds its line. Suppose a faulty look-up releases the close
+at edge t while the last write of the line is at the head of a slot queue. The
+write enters its bank's buffer at t+1, because one push always fits. In a
+buffer of four entries it has at most three ahead, and each entry is written
+back in the next cycle without a drain read. Drain reads come at most every
+other cycle and never while a buffer is full, so the write reaches its bank by
+t+9. The released line passes the close output register, the batcher's intake,
+placement, bin and burst queue stages, the fetch and the drain request before
+its read, 11 cycles after the batcher takes it at the least (also the shortest
+seen in the twelve runs, with a temporary probe that is not part of the
+testbench), that is t+12 at the earliest. The look-up therefore has
+three cycles of slack, and no input sequence can make its loss visible. M10
+sits in the compare for the second close of a cycle: a stale entry that
+matches only delays that close by a cycle, until it becomes the head. On the
+head's compare the same fault would hold a line for as long as its bank takes
+no new write, which the flush case with sixteen one-record lines after reset
+exposes; a local copy of the RTL with the fault on the head's compare fails
+that run with ``STATUS`` flush busy never clearing. M6 forces bit 2 of the
+head entry's line in the lane 0 slot queue compare. It either releases early,
+as above, or delays a close while that queue holds a slot, which it drains in
+any case.
+
+T4. Bit k of the index mask is ``k < REGION_SIZE``. M0 turns the constant 22
+into 20, so the mask differs only for ``REGION_SIZE`` 21 and 22 and only in
+bit 22. A small region programmed over AHB does not help, because the index
+counter runs from an mc reset through all 24 bits whatever the region size.
+Setting bit 22 takes 2^22 line opens. A line returns to the pool only after
+it has left the write port as two beats, so 2^22 lines take at least 2^23
+mc_clk cycles (8.4 million), reached only with one-record lines flushed in
+groups of up to 128. Full lines at the sustained rate need 16.8 million. At
+the bench's speed of about 50,000 mc_clk cycles a second (169,000 cycles in
+3.3 s over the twelve runs) that is nearly three minutes, against the 40 s
+that all runs together may take, so the case is only long,
+not impossible, and is left to review.
+
+T5. M91 and M95 write the arriving value into the first free entry although
+nothing arrives, and the count does not move, so the entry is rewritten by the
+next real arrival before it is counted. M97 lets the coalescer report idle
+while a write buffer holds a slot of an open line. Its gate can then close
+with the slot buffered, but the slot is written back once the gate opens
+again, and the line cannot leave before that: its close keeps the gate open
+(``close_valid`` is part of the activity term) and the close look-up waits for
+the buffer. A flush passes its stop step early but closes the line in its
+close step in the same way.
