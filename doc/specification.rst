@@ -272,12 +272,12 @@ hold no state that a reset must clear and opening them earlier would let the
 capture register overwrite an entry that is still being read.
 
 Every gate closes in idle, so in idle no gated flop is clocked. A gated
-clock passes the edge that follows a cycle with its enable high, and the last
-edge of each gate comes a fixed number of cycles after its unit's last work, as
-the table gives. The batcher's gate closes only once the bins are empty, which
-the flush that precedes idle ensures. Each register write opens the register
-gate for one edge, and a counter keeps it open while an increment or a carry
-out of its low twelve bits waits.
+clock passes the edge that follows a cycle with its enable high, and each
+gate's last edge comes within the cycles that the table gives after its unit's
+last work. Bins that hold lines keep the batcher's gate open only while an
+early move is wanted (a flush, or fewer than 32 free lines). Each register
+write opens the register gate for one edge, and a counter keeps it open while
+an increment or a carry out of its low twelve bits waits.
 
 .. list-table::
    :header-rows: 1
@@ -294,7 +294,7 @@ out of its low twelve bits waits.
      - stream pipeline or FIFO read side busy, close step of a flush, sweep,
        mc reset
      - yes
-     - 1 cycle after the close step of the flush ends, 1 cycle before
+     - 1 cycle after the close step of the flush ends, so before
        ``flush_busy`` falls
    * - ``u_cg_filter``
      - signature, look-up, decision or table write in flight, sweep, mc reset
@@ -307,7 +307,7 @@ out of its low twelve bits waits.
    * - ``u_cg_batch``
      - lines arriving, bursts queued or leaving, bins held while an early
        drain is wanted, mc reset
-     - yes, with the bins empty
+     - yes
      - before the last write beat, once the last burst has passed to the drain
    * - ``u_cg_egress``
      - lines held or arriving, the line count pulse, mc reset
@@ -322,7 +322,7 @@ out of its low twelve bits waits.
        phase of the last register write
 
 Cycles are mc_clk cycles except for the FIFO entry gates, and each is counted
-from the mc_clk edge at which the write port or the credit shows the event.
+from the edge at which the port shows the event.
 The idle run of the gate testbench checks every row.
 
 Each lane's capture registers have their own clock net from the lane clock
