@@ -260,7 +260,7 @@ testbench may not reach inside the design, so the bind lives in an extra bench
 of the same files, which the mutation and coverage checks count but a release
 does not. At a release these four mutants are survivors again, and the draw
 over all modules falls from 27 to 24 of 30, below its bar of 26 (run
-``build/signoff/mut3``: 27 of 30 and 17 of 20 with the gate bench).
+``build/signoff/mut4``: 27 of 30 and 17 of 20 with the gate bench).
 
 T3. The close queue releases a close only when no slot queue entry and no
 write buffer entry holds its line. Suppose a faulty look-up releases the close
