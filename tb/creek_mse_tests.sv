@@ -5,6 +5,7 @@
 package creek_mse_tests;
   import creek_mse_model::*;
   import creek_mse_scoreboard::*;
+  import creek_mse_gates::*;
 
   // Reset lengths and resume edges from the specification
   localparam int unsigned MC_RESET_MIN_CYCLES = 16;
@@ -16,6 +17,8 @@ package creek_mse_tests;
   localparam int unsigned RESET_ASSERT_CYCLES = 4;
   localparam int unsigned MC_RESET_RELEASE_CYCLES = 6;
   localparam real CREDIT_LATENCY_LIMIT = 4.2;
+  localparam int unsigned UNIT_GATES = 7;
+  localparam int unsigned LANE_ENTRIES = 16;
 
   // Register map
   localparam logic [11:0] ADDRESS_ID = 12'h000;
@@ -715,9 +718,85 @@ package creek_mse_tests;
     //--------------------------------------------------------------------
     // Run: idle
 
+    // Check the clock gates across an idle window
+    // Each gate's last edge may follow its own last work at the ports by at
+    // most the cycles of the specification's gate table, and no gate may
+    // pulse in the window.
+    function void check_gates_closed(longint unsigned edges_at_start [$]);
+      string label;
+      string reference;
+      realtime reference_ns;
+      realtime period_ns;
+      int unsigned allowed;
+      int unsigned open_gates;
+      int unsigned expected;
+      if (!$value$plusargs("clock_gates=%d", expected)) begin
+        progress("clock gates not watched in this bench, gate check not run");
+        return;
+      end
+      if (expected != UNIT_GATES + 2 * LANE_ENTRIES || gate_names.size() != expected) begin
+        board.fail($sformatf("%0d clock gates found, expected %0d", gate_names.size(), UNIT_GATES + 2 * LANE_ENTRIES));
+      end
+      open_gates = 0;
+      foreach (gate_names[i]) begin
+        label = gate_label(i);
+        period_ns = mc_period_ns;
+        allowed = 0;
+        if (label_has(label, "u_lane0.") || label_has(label, "u_lane1.")) begin
+          reference = "the last record on its lane";
+          reference_ns = last_lane_ns[label_has(label, "u_lane1.")];
+          period_ns = lane_period[label_has(label, "u_lane1.")];
+          allowed = 1;
+        end else if (label_has(label, "u_cg_stream")) begin
+          reference = "the end of the flush";
+          reference_ns = board.flush_end_ns[board.flush_end_ns.size() - 1];
+        end else if (label_has(label, "u_cg_filter")) begin
+          reference = "the last credit";
+          reference_ns = last_credit_ns;
+          allowed = 5;
+        end else if (label_has(label, "u_cg_egress")) begin
+          reference = "the last write beat";
+          reference_ns = last_beat_ns;
+          allowed = 1;
+        end else if (label_has(label, "u_cg_regs")) begin
+          // Take the latest of the count and transfer limits
+          reference = "the last write beat";
+          reference_ns = last_beat_ns;
+          allowed = 3;
+          if (last_credit_ns + 7 * mc_period_ns > reference_ns + allowed * mc_period_ns) begin
+            reference = "the last credit";
+            reference_ns = last_credit_ns;
+            allowed = 7;
+          end
+          if (last_ahb_ns + 7 * mc_period_ns > reference_ns + allowed * mc_period_ns) begin
+            reference = "the last AHB transfer";
+            reference_ns = last_ahb_ns;
+            allowed = 7;
+          end
+        end else begin
+          reference = "the last write beat";
+          reference_ns = last_beat_ns;
+        end
+        if (gate_edges[i] != edges_at_start[i]) begin
+          board.fail($sformatf("%s: %0d gated clock edges in the idle window, the last at %0.1f ns", label,
+                               gate_edges[i] - edges_at_start[i], gate_last_ns[i]));
+          open_gates++;
+        end else if (gate_last_ns[i] > reference_ns + allowed * period_ns + 0.01) begin
+          board.fail($sformatf("%s: last gated clock edge %0.1f cycles after %s, limit %0d", label,
+                               (gate_last_ns[i] - reference_ns) / period_ns, reference, allowed));
+        end
+        if (!label_has(label, "g_entry")) begin
+          progress($sformatf("%s: last edge %0.1f cycles after %s (limit %0d)", label,
+                             (gate_last_ns[i] - reference_ns) / period_ns, reference, allowed));
+        end
+      end
+      progress($sformatf("%0d clock gates watched, %0d pulsed in the idle window", gate_names.size(), open_gates));
+    endfunction
+
     task run_idle();
       longint unsigned credits_before;
       longint unsigned valid_before;
+      longint unsigned edges_at_start [$];
       start_up(36'h0_0040_0000, 20);
       progress("traffic before the idle window");
       stream_both(16, 8'hFF, 8'hFF, 1500);
@@ -729,8 +808,10 @@ package creek_mse_tests;
       credits_before = board.credited[0] + board.credited[1];
       valid_before = board.valid_cycles;
       $display("FIGURE idle_start_ns %0d", longint'($realtime));
+      edges_at_start = gate_edges;
       wait_mc(5000);
       $display("FIGURE idle_end_ns %0d", longint'($realtime));
+      check_gates_closed(edges_at_start);
       if (board.credited[0] + board.credited[1] != credits_before) board.fail("credits returned in the idle window");
       if (board.valid_cycles != valid_before) board.fail("wr_valid high in the idle window");
 
@@ -1103,6 +1184,16 @@ package creek_mse_tests;
       realtime start_ns;
       start_up(36'h0_0000_2000, 24);
 
+      // Flush sixteen one-record lines right after reset
+      // Each bank's buffer then takes about two writes, all written back
+      // long before the flush closes their lines, so a close look-up that
+      // took a written-back entry for a pending one would hold a line for
+      // ever.
+      progress("sixteen one-record lines after reset, then a flush");
+      queue_rounds(0, 0, 16, 1);
+      wait_lanes_idle(2000, "one-record lines");
+      flush("one-record lines");
+
       progress("flush in mid-traffic on both lanes");
       stream_both(64, 8'hFF, 8'hFF, 0, 10);
       for (int unsigned i = 0; i < 4; i++) begin
@@ -1297,6 +1388,31 @@ package creek_mse_tests;
       drain("lines over many rows");
     endtask
 
+    // Flush with bin 3 older than a reopened bin 0
+    // The region starts nine lines before a row boundary. The first row
+    // leaves one full line in bin 0 and holds eight lines open, the next two
+    // rows leave seven full lines each in bins 1 and 2 and hold one line
+    // open, and one full line of the fourth row opens bin 3. The flush then
+    // closes the held lines in stream order: bins 1 and 2 fill and leave, bin
+    // 0 fills and leaves, and the last held line of the first row opens bin 0
+    // again, behind bin 3, so that the bin moves of the flush must take bin 3
+    // first.
+    task bin_three_before_zero();
+      logic [35:0] base;
+      progress("flush with the fourth row's bin 3 older than a reopened bin 0");
+      base = row_aligned_base(36'h0_0300_0000) + 36'd23;
+      set_region(base, 24);
+      queue_rounds(0, 50, 1, 8);
+      queue_rounds(0, 40, 8, 1);
+      queue_rounds(0, 33, 1, 1);
+      queue_rounds(0, 0, 31, 8);
+      queue_rounds(0, 34, 1, 1);
+      queue_rounds(0, 0, 31, 8);
+      queue_rounds(0, 0, 1, 8);
+      wait_lanes_idle(5000, "bin 3 before bin 0");
+      drain("bin 3 before bin 0");
+    endtask
+
     task run_pool();
       longint unsigned lines_before;
       longint unsigned bursts_before;
@@ -1340,6 +1456,7 @@ package creek_mse_tests;
       wrapped_lines_held();
       bin_completed_on_full_queue();
       lines_over_many_rows();
+      bin_three_before_zero();
 
       progress("large region: mean burst length with 64 streams per lane");
       set_region(36'hF_FF00_0000, 24);
