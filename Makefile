@@ -337,11 +337,13 @@ $(DEMO_DIR)/unguarded.f: $(RTL_LIST) $(shell grep -v -e '^\s*\#' -e '^\s*//' $(R
 	@grep -v -e '^-f ' $(CHECK_DIR)/rtl.f >> $@.tmp && mv $@.tmp $@
 
 # Rebuild from nothing to GDS, run sign-off, then the project's checks
+# Give SIGNOFF_OPTIONS="-j 8 --record" to renew runs/signoff.csv after a change that moves the figures
+SIGNOFF_OPTIONS ?= -j $(THREADS)
 signoff:
 	@$(MAKE) --no-print-directory clean
 	@$(MAKE) --no-print-directory gds
 	@status=0; \
-	$(SIGNOFF) run signoff/creek_mse.toml || status=1; \
+	$(SIGNOFF) run signoff/creek_mse.toml $(SIGNOFF_OPTIONS) || status=1; \
 	$(MAKE) --no-print-directory reports || status=1; \
 	exit $$status
 
