@@ -280,19 +280,76 @@ model:
 bins:
 	scripts/bin_sweep.sh 8 16 24
 
-# Hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, DEF and constraints
-HANDOFF_DIR ?= build/handoff
+# Hand-off views of the routed database, with the reports of the same layout
+# The kit has one set of extraction rules, so both corners' SPEF files hold the same extraction.
+HANDOFF_DIR     ?= build/handoff
+HANDOFF_LOGS    := $(HANDOFF_DIR)/logs
+HANDOFF_TIMER   ?= openroad -no_splash -exit -threads $(THREADS)
+HANDOFF_REPORTS := clock_report.txt lane_skew_report.txt idle_power.txt
+HANDOFF_VIEWS   := creek_mse.gds creek_mse.odb creek_mse.def creek_mse.lef creek_mse_slow.lib creek_mse_fast.lib \
+                   creek_mse.v creek_mse_slow.spef creek_mse_fast.spef creek_mse_func.sdc creek_mse_shift.sdc \
+                   $(HANDOFF_REPORTS) manifest.txt
 .PHONY: handoff
 handoff: $(FLOW_DIR)/$(FINAL_STAGE).odb $(FLOW_DIR)/$(GDS_SOURCE).gds
-	@mkdir -p $(HANDOFF_DIR) $(LOG_DIR)
-	@for corner in slow fast; do \
-	    HANDOFF_CORNER=$$corner HANDOFF_STAGE=$(FINAL_STAGE) HANDOFF_DIR=$(HANDOFF_DIR) $(PLACE_ROUTE) flow/handoff.tcl > $(LOG_DIR)/handoff_$$corner.log 2>&1 \
-	        || { tail -20 $(LOG_DIR)/handoff_$$corner.log; exit 1; }; \
-	    grep "^handoff:" $(LOG_DIR)/handoff_$$corner.log; \
+	@mkdir -p $(HANDOFF_LOGS)
+	@echo "handoff: views of $(FINAL_STAGE) into $(HANDOFF_DIR)"
+	@rm -f $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))
+	@for report in $(HANDOFF_REPORTS); do \
+	    [[ -s $(CHECK_DIR)/$$report && $(CHECK_DIR)/$$report -nt $(FLOW_DIR)/$(FINAL_STAGE).odb ]] \
+	        || { echo "handoff: $(CHECK_DIR)/$$report is missing or older than $(FINAL_STAGE), run make reports"; exit 1; }; \
 	done
-	cp $(FLOW_DIR)/$(GDS_SOURCE).gds $(HANDOFF_DIR)/creek_mse.gds
-	cp $(FLOW_DIR)/$(FINAL_STAGE).v $(HANDOFF_DIR)/creek_mse.v
-	cp $(FLOW_DIR)/$(FINAL_STAGE).spef $(HANDOFF_DIR)/creek_mse.spef
-	cp $(FLOW_DIR)/$(FINAL_STAGE).def $(HANDOFF_DIR)/creek_mse.def
-	cp constraints/creek_mse.sdc constraints/creek_mse_func.sdc constraints/creek_mse_shift.sdc $(HANDOFF_DIR)/
-	@echo "handoff: views in $(HANDOFF_DIR)"
+	@for corner in slow fast; do \
+	    echo "handoff: timing view at the $$corner corner"; \
+	    HANDOFF_CORNER=$$corner HANDOFF_STAGE=$(FINAL_STAGE) HANDOFF_DIR=$(HANDOFF_DIR) \
+	        HANDOFF_ARRIVALS=$(HANDOFF_LOGS)/arrivals_$$corner.txt $(PLACE_ROUTE) flow/handoff.tcl \
+	        > $(HANDOFF_LOGS)/views_$$corner.log 2>&1 || { tail -20 $(HANDOFF_LOGS)/views_$$corner.log; exit 1; }; \
+	    grep "^handoff:" $(HANDOFF_LOGS)/views_$$corner.log; \
+	done
+	@for corner in slow fast; do \
+	    $(PYTHON_EXE) scripts/handoff_lib.py $(HANDOFF_DIR)/creek_mse_$${corner}_raw.lib $(HANDOFF_LOGS)/arrivals_$$corner.txt \
+	        constraints/creek_mse.sdc $(HANDOFF_DIR)/creek_mse_$$corner.lib > $(HANDOFF_LOGS)/lib_$$corner.log 2>&1 \
+	        || { tail -20 $(HANDOFF_LOGS)/lib_$$corner.log; exit 1; }; \
+	    grep "^lib:" $(HANDOFF_LOGS)/lib_$$corner.log; \
+	done
+	@rm -f $(HANDOFF_DIR)/creek_mse_slow_raw.lib $(HANDOFF_DIR)/creek_mse_fast_raw.lib
+	@$(PYTHON_EXE) scripts/handoff_lef.py $(HANDOFF_DIR)/creek_mse_raw.lef $(FLOW_DIR)/$(FINAL_STAGE).def $(HANDOFF_DIR)/creek_mse.lef \
+	    > $(HANDOFF_LOGS)/lef.log 2>&1 || { tail -20 $(HANDOFF_LOGS)/lef.log; exit 1; }
+	@grep "^lef:" $(HANDOFF_LOGS)/lef.log
+	@rm -f $(HANDOFF_DIR)/creek_mse_raw.lef
+	@for mode in func shift; do \
+	    echo "handoff: self-contained $$mode constraints"; \
+	    HANDOFF_MODE=$$mode HANDOFF_STAGE=$(FINAL_STAGE) HANDOFF_SDC=$(HANDOFF_DIR)/creek_mse_$$mode.sdc THREADS=$(THREADS) \
+	        $(HANDOFF_TIMER) scripts/handoff_sdc.tcl > $(HANDOFF_LOGS)/sdc_$$mode.log 2>&1 \
+	        || { tail -20 $(HANDOFF_LOGS)/sdc_$$mode.log; exit 1; }; \
+	    grep "^handoff:" $(HANDOFF_LOGS)/sdc_$$mode.log; \
+	done
+	@echo "handoff: layout, netlist and parasitics"
+	@cp $(FLOW_DIR)/$(GDS_SOURCE).gds $(HANDOFF_DIR)/creek_mse.gds
+	@cp $(FLOW_DIR)/$(FINAL_STAGE).odb $(HANDOFF_DIR)/creek_mse.odb
+	@cp $(FLOW_DIR)/$(FINAL_STAGE).def $(HANDOFF_DIR)/creek_mse.def
+	@cp $(FLOW_DIR)/$(FINAL_STAGE).v $(HANDOFF_DIR)/creek_mse.v
+	@for corner in slow fast; do cp $(FLOW_DIR)/$(FINAL_STAGE).spef $(HANDOFF_DIR)/creek_mse_$$corner.spef; done
+	@echo "handoff: reports of the same layout from $(CHECK_DIR)"
+	@{ echo "# From $(CHECK_DIR)/clock_report.txt (make reports) on $(FINAL_STAGE): clock insertion and skew, static timing"; \
+	   cat $(CHECK_DIR)/clock_report.txt; } > $(HANDOFF_DIR)/clock_report.txt
+	@{ echo "# From $(CHECK_DIR)/lane_skew_report.txt (make reports) on $(FINAL_STAGE): static timing, no simulation window"; \
+	   cat $(CHECK_DIR)/lane_skew_report.txt; } > $(HANDOFF_DIR)/lane_skew_report.txt
+	@awk '{ window[$$1] = $$2 } END { printf "# From $(CHECK_DIR)/idle_power.txt (make reports) on $(FINAL_STAGE): typical corner, mW; " \
+	    "workload window %s to %s ns, idle window %s to %s ns\n", window["workload_from_ns"], window["workload_to_ns"], \
+	    window["idle_from_ns"], window["idle_to_ns"] }' $(CHECK_DIR)/idle_power.txt > $(HANDOFF_DIR)/idle_power.txt
+	@cat $(CHECK_DIR)/idle_power.txt >> $(HANDOFF_DIR)/idle_power.txt
+	@{ echo "# Creek-MSE hand-off views of $(FINAL_STAGE), written by make handoff"; \
+	   cd $(HANDOFF_DIR) && for view in $(filter-out manifest.txt,$(HANDOFF_VIEWS)); do \
+	       if [[ -s $$view ]]; then printf '%-24s %12d bytes  md5 %s\n' $$view $$(stat -c %s $$view) $$(md5sum < $$view | cut -c1-32); fi; \
+	   done; } > $(HANDOFF_DIR)/manifest.txt
+	@$(MAKE) --no-print-directory handoff-check
+
+# Check that every view is there and not empty
+.PHONY: handoff-check
+handoff-check:
+	@missing=0; \
+	for view in $(HANDOFF_VIEWS); do \
+	    [[ -s $(HANDOFF_DIR)/$$view ]] || { echo "handoff: $$view is missing or empty"; missing=$$((missing + 1)); }; \
+	done; \
+	test $$missing -eq 0 || { echo "handoff: $$missing views missing"; exit 1; }
+	@echo "handoff: $(words $(HANDOFF_VIEWS)) views in $(HANDOFF_DIR)"

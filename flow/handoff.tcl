@@ -3,16 +3,15 @@
 source flow/settings.tcl
 set corner $::env(HANDOFF_CORNER)
 set out_dir $::env(HANDOFF_DIR)
+set stage $::env(HANDOFF_STAGE)
 file mkdir $out_dir
 
 # Read one corner only
 # With both corners loaded the fast view takes the slow clock-to-output, which would hide hold at the parent.
-set_thread_count $thread_count
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
 set corner_libs [expr {$corner eq "slow" ? $slow_libs : $fast_libs}]
 foreach lib [concat $corner_libs $macro_libs] { read_liberty $lib }
-set stage $::env(HANDOFF_STAGE)
 read_db $build_dir/$stage.odb
 
 # Read the constraints without port drivers and the routed parasitics
@@ -22,10 +21,36 @@ set ::timing_view 1
 read_sdc $func_sdc
 read_spef $build_dir/$stage.spef
 
-# Write the timing view, and the abstract once
-write_timing_model -library_name creek_mse_$corner $out_dir/creek_mse_$corner.lib
-puts "handoff: wrote creek_mse_$corner.lib"
+# Write the timing view
+# Its delay arcs come without the derates, which are put in afterwards from the arrivals below.
+write_timing_model -library_name creek_mse_$corner $out_dir/creek_mse_${corner}_raw.lib
+puts "handoff: wrote creek_mse_${corner}_raw.lib"
+
+# Measure each output's arrival from each clock at the constraints' load, for the fix-up of the model
+# Paths under set_max_delay fall in their own group and are left out, since they ignore clock latency.
+set arrivals_file $::env(HANDOFF_ARRIVALS)
+set arrivals [open $arrivals_file w]
+puts $arrivals "# port clock side transition arrival_ps, $stage at the $corner corner"
+set measured 0
+foreach port [lsort [lmap port [all_outputs] { get_full_name $port }]] {
+    foreach clock [lmap clock [all_clocks] { get_name $clock }] {
+        foreach side {min max} {
+            foreach transition {rise fall} {
+                set ends [find_timing_paths -path_delay $side -${transition}_to [get_ports $port] \
+                    -group_path_count 1 -path_group $clock]
+                if {![llength $ends]} continue
+                puts $arrivals [format "%s %s %s %s %.3f" $port $clock $side $transition [get_property [lindex $ends 0] arrival]]
+                incr measured
+            }
+        }
+    }
+}
+close $arrivals
+puts "handoff: measured $measured output arrivals into [file tail $arrivals_file]"
+
+# Write the abstract once, every used layer blocked over the die
+# The supply pins and the obstructions above M7 are put right from the DEF afterwards.
 if {$corner eq "slow"} {
-    write_abstract_lef $out_dir/creek_mse.lef
-    puts "handoff: wrote creek_mse.lef"
+    write_abstract_lef -bloat_occupied_layers $out_dir/creek_mse_raw.lef
+    puts "handoff: wrote creek_mse_raw.lef"
 }

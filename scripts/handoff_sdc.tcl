@@ -1,0 +1,170 @@
+# Self-contained hand-off constraints
+
+source flow/settings.tcl
+set mode $::env(HANDOFF_MODE)
+set stage $::env(HANDOFF_STAGE)
+set out_file $::env(HANDOFF_SDC)
+set corners [expr {[info exists ::env(HANDOFF_CORNERS)] ? $::env(HANDOFF_CORNERS) : "slow fast"}]
+set source_sdc [expr {$mode eq "shift" ? $shift_sdc : $func_sdc}]
+set common_sdc [file join [file dirname $source_sdc] creek_mse.sdc]
+
+# Load the routed layout with its parasitics at each corner
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+define_corners {*}$corners
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
+foreach corner $corners {
+    set libs [expr {$corner eq "slow" ? $slow_libs : $fast_libs}]
+    foreach lib [concat $libs $macro_libs] { read_liberty -corner $corner $lib }
+}
+read_def $build_dir/$stage.def
+foreach corner $corners { read_spef -corner $corner $build_dir/$stage.spef }
+puts "handoff: $mode constraints on $stage at $corners"
+
+# Read the constraints once as sign-off does, keeping the reference that the mean-arrival helper gives each clock
+# The second reading takes the kept reference, since the helper measures every register again on each call.
+rename source ::real_source
+proc source {args} {
+    uplevel 1 [list ::real_source {*}$args]
+    if {[file tail [lindex $args end]] ne "sdc.tcl"} return
+    catch { rename ::measured_at_mean_arrival {} }
+    rename ::at_mean_arrival ::measured_at_mean_arrival
+    proc ::at_mean_arrival {clock} {
+        if {!$::recording} {
+            dict set ::mean_arrivals $clock [::measured_at_mean_arrival $clock]
+        }
+        dict get $::mean_arrivals $clock
+    }
+}
+set recording 0
+set mean_arrivals {}
+set ::clock_tree_built 1
+read_sdc $source_sdc
+
+# Measure each referenced clock's mean arrival at every corner, for the written file's header
+set means {}
+dict for {clock words} $mean_arrivals {
+    if {[llength $words] <= 2} continue
+    set times [lmap corner $corners { format "%.1f ps at %s" [mean_clock_arrival $clock $corner] $corner }]
+    lappend means "# $clock mean register arrival [join $times { and }], reference pin [get_full_name [lindex $words end]]"
+    puts "handoff: $clock mean arrival [join $times {, }]"
+}
+
+# Record every constraint of a second reading with its values
+# Object queries made by the constraint file itself come back as their own text, so the written file keeps
+# the source's patterns; queries from inside a procedure, such as the mean-arrival helper, still run.
+set sdc_commands {create_clock create_generated_clock set_clock_uncertainty set_clock_latency set_propagated_clock
+    set_clock_groups set_case_analysis set_driving_cell set_input_transition set_load set_timing_derate
+    set_input_delay set_output_delay set_max_delay set_min_delay set_false_path set_multicycle_path
+    set_disable_timing set_max_transition set_max_capacitance set_max_fanout}
+set query_commands {get_ports get_pins get_cells get_nets get_clocks get_lib_cells all_clocks all_inputs all_outputs}
+set recorded {}
+
+proc quoted {word} {
+    if {[regexp {^_[0-9a-f]+_p_Pin$} $word]} { return "\[get_pins [quoted [get_full_name $word]]\]" }
+    if {[regexp {^\[.*\]$} $word] || [string is double -strict $word] || [regexp {^[-A-Za-z0-9_./]+$} $word]} {
+        return $word
+    }
+    return "{$word}"
+}
+
+proc from_source {} {
+    for {set level [info frame]} {$level > 0} {incr level -1} {
+        set frame [info frame $level]
+        if {[dict get $frame type] eq "source" && [file tail [dict get $frame file]] eq [file tail $::common_sdc]} {
+            return [dict get $frame line]
+        }
+    }
+    return 0
+}
+
+foreach command $query_commands {
+    rename $command ::real_$command
+    proc $command {args} [string map [list @ $command] {
+        if {[info level] > 1} { return [::real_@ {*}$args] }
+        return "\[[join [concat @ [lmap word $args { quoted $word }]]]\]"
+    }]
+}
+foreach command $sdc_commands {
+    rename $command ::real_$command
+    proc $command {args} [string map [list @ $command] {
+        if {[info level] > 1} { return [::real_@ {*}$args] }
+        set line [from_source]
+        if {!$line} { error "handoff: @ outside [file tail $::common_sdc]" }
+        lappend ::recorded [list $line [join [concat @ [lmap word $args { quoted $word }]]]]
+    }]
+}
+set recording 1
+source $source_sdc
+rename source {}
+rename ::real_source source
+foreach command [concat $query_commands $sdc_commands] {
+    rename $command {}
+    rename ::real_$command $command
+}
+puts "handoff: recorded [llength $recorded] constraints"
+
+# Sort the comments of the common file
+# A heading stays where its section has a constraint, and a comment where a constraint follows it before the
+# next comment. Comments on the flow's own switches are left out, since the written file has no switches.
+set lines [split [read [open $common_sdc]] "\n"]
+set count [llength $lines]
+set used {}
+foreach entry $recorded { dict set used [lindex $entry 0] 1 }
+proc comment_at {index} { regexp {^\s*#} [lindex $::lines $index] }
+proc heading_at {index} {
+    expr {$index > 0 && [string index [lindex $::lines $index] 0] eq "#" && [string trim [lindex $::lines $index-1]] eq ""}
+}
+set segments {}
+for {set index 1} {$index < $count} {incr index} {
+    if {![comment_at $index]} continue
+    set first $index
+    while {$index + 1 < $count && [comment_at [expr {$index + 1}]]} { incr index }
+    if {[heading_at $first]} {
+        lappend segments [list $first $first 1]
+        if {$index > $first} { lappend segments [list [expr {$first + 1}] $index 0] }
+    } else {
+        lappend segments [list $first $index 0]
+    }
+}
+set kept {}
+foreach segment $segments {
+    lassign $segment first last heading
+    if {!$heading && [regexp {^\s*if .*::} [lindex $lines $last+1]]} continue
+    set reach $last
+    while {$reach + 1 < $count} {
+        set next [expr {$reach + 1}]
+        if {$heading ? [heading_at $next] : [comment_at $next]} break
+        incr reach
+    }
+    set found 0
+    for {set line [expr {$last + 2}]} {$line <= $reach + 1} {incr line} {
+        if {[dict exists $used $line]} { set found 1; break }
+    }
+    if {!$found} continue
+    for {set at $first} {$at <= $last} {incr at} {
+        dict set kept [expr {$at + 1}] [list $heading [string trimleft [lindex $lines $at]]]
+    }
+}
+
+# Write the constraints in the order they were read, each comment ahead of the first constraint below it
+set out [open $out_file w]
+puts $out "# Creek-MSE [expr {$mode eq "shift" ? "scan shift" : "functional"} ] mode, self-contained"
+puts $out "# Generated by scripts/handoff_sdc.tcl (make handoff) from [file tail $source_sdc] and [file tail $common_sdc] on the layout $stage."
+puts $out "# The reference pins are the registers nearest each clock's mean arrival in that layout at the [join $corners { and }] corners."
+foreach line $means { puts $out $line }
+set written 0
+foreach entry $recorded {
+    lassign $entry line text
+    foreach comment_line [lsort -integer [dict keys $kept]] {
+        if {$comment_line > $line} break
+        lassign [dict get $kept $comment_line] heading comment
+        if {$heading} { puts $out "" }
+        puts $out $comment
+        dict unset kept $comment_line
+    }
+    puts $out $text
+    incr written
+}
+close $out
+puts "handoff: wrote $written constraints to $out_file"
