@@ -1,0 +1,208 @@
+Hand-off views against the routed design
+========================================
+
+``make handoff`` built the views of ``15_eco``, the layout of the fourth whole
+sign-off run (run record *ECO on the routed database*), and
+``scripts/handoff_compare.sh`` compared each once with the routed design. The
+flat reference is the routed netlist with its SPEF in OpenROAD, the timer that
+sign-off uses, one corner a session, with the constraints read as sign-off
+reads them. A difference counts where it is over 0.5 ps and over 1% of the
+flat figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Size (bytes)
+   * - ``creek_mse.gds``
+     - 108,738,096
+   * - ``creek_mse.odb``
+     - 179,623,584
+   * - ``creek_mse.def``
+     - 95,660,828
+   * - ``creek_mse.lef``
+     - 82,057
+   * - ``creek_mse_slow.lib``, ``creek_mse_fast.lib``
+     - 1,288,692 and 1,320,761
+   * - ``creek_mse.v``
+     - 14,906,073
+   * - ``creek_mse_slow.spef``, ``creek_mse_fast.spef``
+     - 101,784,513 each, the same extraction
+   * - ``creek_mse_func.sdc``, ``creek_mse_shift.sdc``
+     - 10,934 and 11,025
+
+Abstract LEF
+------------
+
+The router's abstract gave the supply pins on the M9 straps only and blocked
+the implant layers and M8 and M9 as well. With full blockage on M1 to M7
+(``-bloat_occupied_layers``), ``scripts/handoff_lef.py`` now writes the supply
+pins from the DEF's M8 and M9 straps and keeps the blockage on M1 to M7 only.
+The pin check failed on the router's abstract and passes on the written one::
+
+    pins: MISS VDD has 8 shapes in the LEF, 19 straps in the DEF
+    pins: MISS VSS has 9 shapes in the LEF, 20 straps in the DEF
+    pins: 2 differences                      (router's abstract)
+
+    pins: 517 signal pins compared by name, direction, layer and rectangle
+    pins: VDD 11 straps on M8, 8 straps on M9, DEF pins on M9
+    pins: VSS 11 straps on M8, 9 straps on M9, DEF pins on M9
+    pins: 0 differences                      (written abstract)
+
+Constraints
+-----------
+
+``scripts/handoff_sdc.tcl`` reads each mode's constraints once as sign-off
+does, then reads them again with every constraint recorded and written out
+with its values, under the source's section comments. The references of the
+mean-arrival budgets are chosen with both corners loaded, one file a mode,
+while sign-off loads one corner a session and may pick another register near
+the mean. That is the whole difference:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup, project (ps)
+     - Setup, written (ps)
+     - Hold, project (ps)
+     - Hold, written (ps)
+   * - func, SS
+     - +8.94
+     - +8.90
+     - +41.41
+     - +41.41
+   * - func, FF
+     - +61.79
+     - +61.79
+     - +13.36
+     - +13.36
+   * - shift, SS
+     - +524.89
+     - +524.89
+     - +44.76
+     - +44.87
+   * - shift, FF
+     - +771.54
+     - +771.54
+     - +14.41
+     - +14.41
+
+Both readings time 32,392 endpoints with no negative slack, and neither file
+drew a warning. The largest difference is 0.11 ps. The worst func setup path
+at SS is the ``wr_ready`` path into the egress registers, whose budget counts
+from the mean ``mc_clk`` arrival, so the written file's reference register
+(``u_egress.slot_data_q[1][245]``) against sign-off's
+(``u_egress.upper_q[224]`` at SS alone) shows there as 0.04 ps.
+
+Timing model
+------------
+
+The model was timed in a wrapper that instantiates the Liberty cell, with the
+project's functional constraints without drivers, and the flat layout with
+the same constraints. Both count every port budget from the clock's edge at
+the pin, since the model has no register to refer to, and the wrapper has no
+derates on the model. Each port's worst setup and hold slack was compared.
+
+The first comparison showed every clock-to-output arc optimistic, late and
+early alike, and the clock tree arcs short of the flat latencies::
+
+    ports: slow lane0_credit setup flat  40.88 model  65.90 difference 25.02 ps OVER
+    ports: slow lane0_credit hold  flat 448.16 model 471.99 difference 23.83 ps OVER
+    ports: slow wr_data      setup flat  -9.64 model  15.45 difference 25.09 ps OVER
+
+The router writes the delay arcs of the model without the constraints'
+derates, while its setup and hold checks carry them (529.12 ps flat against
+504.10 in the model, and 529.12 / 1.05 = 503.9). ``scripts/handoff_lib.py``
+now scales the early arcs by 0.95 and the late ones by 1.05, clock tree arcs
+included. The late clock-to-output arcs then still read 0.4 to 1.1 ps over the
+flat arrival, also with no derates at all, so each of those tables is moved by
+what it misses against the arrival that ``flow/handoff.tcl`` measures at each
+output, for a clock with no slew and the constraints' 4 fF. The largest move
+was 0.95 ps.
+
+The table gives the largest difference of each kind, model minus flat slack in
+ps (a positive figure is optimistic), over every port of that kind.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Difference
+     - SS, router's model
+     - SS, derated and moved
+     - FF, router's model
+     - FF, derated and moved
+   * - Clock-to-output, setup
+     - +33.65 (``hrdata[0]``)
+     - -0.49 (``hrdata[6]``)
+     - +16.41 (``hrdata[2]``)
+     - -0.20 (``hreadyout``)
+   * - Clock-to-output, hold
+     - +23.83 (``lane0_credit``)
+     - -14.37 (``hrdata[29]``)
+     - +13.05 (``lane0_credit``)
+     - -7.88 (``hrdata[29]``)
+   * - Input setup
+     - -3.22 (``hwdata[4]``, 0.4%)
+     - -3.22
+     - -2.42 (``hwdata[4]``, 0.2%)
+     - -2.42
+   * - Input hold
+     - -15.93 (``haddr[5]``)
+     - -15.93
+     - -7.97 (``haddr[5]``)
+     - -7.97
+   * - ``mc_clk`` latest clock tree arc against the flat latency
+     - -14.21
+     - +0.09
+     - -8.87
+     - -0.04
+   * - ``mc_clk`` to ``hrdata`` crossing
+     - -234.81
+     - -260.75
+     - -141.47
+     - -155.33
+
+Two kinds of difference remain over the limit:
+
+- Hold on ``haddr``, ``hwrite``, ``hwdata`` and ``wr_ready``, and on
+  ``hrdata``, where the model is pessimistic by up to 15.9 ps. The model
+  agrees with the router's own flat timing within 0.19 ps at both
+  corners, so the difference lies between the two timers. On the worst path,
+  ``AO32x1_ASAP7_75t_R`` delays a falling input by 29.6 ps in the router's
+  timer and by 44.8 ps in OpenROAD, with the same slew and load: the cell has
+  a timing arc for each state of its side inputs, and the router's timer takes
+  a faster one of them for early delays than OpenROAD does. This was not
+  changed, because the faster arc is the safer choice for hold at the chip
+  level.
+- The ``mc_clk`` to ``hrdata`` crossing (``bounded``), which the block bounds
+  with ``-ignore_clock_latency``. A Liberty arc counts from the clock pin, so
+  the model counts the launching registers' ``mc_clk`` insertion into these
+  paths, 260.8 ps of pessimism at SS and 155.3 ps at FF. A Liberty model cannot
+  express the exception, so it stays.
+
+The input setup of ``hwdata`` differs by 3.2 ps, under 1% of its flat figure,
+and also lies between the two timers. Against the router's own flat timing
+(``ROUTER_TIMER`` given to the comparison), every port agrees within 0.19 ps
+at SS and 0.10 ps at FF, the crossing aside. The clock tree arcs of every
+clock now equal the flat ``report_clock_latency`` within 0.1 ps at both
+corners (``mc_clk`` 205.1 to 300.2 ps at SS, 123.7 to 185.5 ps at FF).
+
+OpenROAD's own ``write_timing_model`` was tried on the same layout at SS as a
+stand-in. It has no early arcs and was off by up to 384 ps in hold and 35 ps
+in setup (both on ``hrdata``), so the router's model stays.
+
+Not compared
+------------
+
+The GDS, the routed database and the netlist are copies of the files that
+sign-off read, and were not compared again. The two SPEF files are the same
+file (same checksum). The model covers the functional mode only, and shift
+mode has no model. With the scan controls held at 0, ``scan_out``,
+``scan_en``, ``test_mode`` and the unread ``htrans[0]`` are untimed in both
+views (11 ports), and the resets have no hold check (15 ports without one).
+``scan_in`` is timed at the first flop of each chain and agreed within
+0.11 ps. The wrapper comparison uses an
+ideal input slew and the constraints' 4 fF only, so the tables away from that
+point were not checked, and the SRAM paths inside the block rest on their
+typical-only views as in sign-off.
