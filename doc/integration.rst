@@ -1,74 +1,461 @@
-Creek-MSE integration notes
+Creek-MSE integration guide
 ===========================
 
-Creek-MSE is delivered as a hardened block with its RTL, its constraints for
-both modes, and the views that ``make`` builds from this repository. This page
-tells you what the block needs from the chip around it. The ports and
-registers are in :doc:`interface`.
+Creek-MSE is delivered as a hardened, flat ASAP7 block of 166.32 by 214.92 um
+that you place as a macro in the chip. This guide gives what the chip around
+it must provide: the views and how to build them, the pins, the clocks and
+resets, the port budgets, the scan chains and the supply. The ports and
+registers themselves are described in *Creek-MSE interface*.
 
-Hand-off views
---------------
+Every figure below names the run that made it. Unless a table says otherwise,
+the figures belong to the layout of the fourth whole sign-off run (run record
+*ECO on the routed database*), built as ``15_eco``. When the layout is
+rebuilt, rerun the commands of the next section and refresh each table from
+the file named in its source column.
+
+Views
+-----
+
+The views are built from the routed database that sign-off reads, never
+committed. Build them from a clean checkout in this order::
+
+    make gds        # synthesis, layout, ECO and GDS into build/flow
+    make reports    # clock, lane skew and idle-power reports into build/checks
+    make handoff    # the views below into build/handoff
+
+``make handoff`` prints each step, refuses reports older than the layout, and
+fails when any view is missing or empty. It ends by writing
+``manifest.txt`` with the size and checksum of every view.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
+   * - File in ``build/handoff``
+     - Contents
      - Made by
-   * - RTL
-     - ``rtl/creek_mse.f`` (file list, top ``creek_mse``)
-   * - Constraints
-     - ``constraints/creek_mse_func.sdc`` and ``constraints/creek_mse_shift.sdc``
-   * - Netlist, DEF, GDS, LEF, Liberty, SPEF
-     - ``make handoff``, written under ``build/handoff``
-   * - Per-lane skew report and idle-power measurement
-     - ``make reports``
+   * - ``creek_mse.gds``
+     - layout with the cells and SRAMs merged in
+     - the GDS merge of ``make gds``
+   * - ``creek_mse.odb``, ``creek_mse.def``
+     - routed database and DEF of the same layout
+     - the ECO stage
+   * - ``creek_mse.lef``
+     - abstract: outline, signal pins, supply pins on M8 and M9, M1 to M7
+       blocked over the whole block
+     - place and route, supply pins and obstructions rewritten by
+       ``scripts/handoff_lef.py``
+   * - ``creek_mse_slow.lib``, ``creek_mse_fast.lib``
+     - timing model of the functional mode at SS and at FF, one cell
+       ``creek_mse``
+     - place and route (``flow/handoff.tcl``), one corner per session, delay
+       arcs derated by ``scripts/handoff_lib.py``
+   * - ``creek_mse.v``
+     - routed netlist with the scan chains stitched
+     - the ECO stage
+   * - ``creek_mse_slow.spef``, ``creek_mse_fast.spef``
+     - parasitics of the routed wires
+     - the ECO stage's extraction
+   * - ``creek_mse_func.sdc``, ``creek_mse_shift.sdc``
+     - constraints of each mode, self-contained
+     - ``scripts/handoff_sdc.tcl``
+   * - ``clock_report.txt``, ``lane_skew_report.txt``, ``idle_power.txt``
+     - the reports of ``make reports`` on the same layout
+     - copied, with the windows they used in their first line
 
-The constraints are in picoseconds and femtofarads. They source the sign-off
-procedure file ``/opt/signoff/sdc.tcl`` for the port budgets that count from the mean
-clock arrival, so keep that file on the search path or replace
-``at_mean_arrival`` with the clock name and the arrival that the block's
-timing report gives.
+The kit has one set of extraction rules, so the two SPEF files are the same
+extraction under two names. The slow and fast corners differ only in the cell
+libraries. The SRAMs have a typical view only, which both corners use with a
+10% derate.
+
+The SDC files need no other file. Each value is written out, and the port
+budgets that the project's constraints count from the mean clock arrival
+name the register that was nearest that mean (``-reference_pin``). These
+registers belong to this layout, so take the SDC files from the same
+``make handoff`` run as the other views. The project's constraints in
+``constraints/`` stay the source, and the written files say so in their
+first lines.
+
+The timing model has no scan arcs, because it is written in the functional
+mode with ``scan_en`` and ``test_mode`` held at 0. Time shift mode on the flat
+netlist with its SPEF and ``creek_mse_shift.sdc``.
+
+Pins
+----
+
+Signal pins are 0.024 by 0.084 um rectangles on the edge, on a 0.096 um
+pitch. The lane interfaces face west, the write port faces east, the AHB
+port, ``sched_occupancy`` and ``mc_clk`` face south, and the test pins face
+north. Positions are in um from the block's origin, along the edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - Layer
+     - Pins, in order along the edge
+     - From
+     - To
+   * - West
+     - M4
+     - ``lane1_credit``, ``lane1_data[47:0]`` around ``lane1_valid``,
+       ``lane1_clk``, ``lane1_rst_n``
+     - 98.508
+     - 103.404
+   * - West
+     - M4
+     - ``lane0_data[47:0]`` around ``lane0_rst_n``, ``lane0_clk``,
+       ``lane0_valid``, then ``lane0_credit``
+     - 186.060
+     - 190.956
+   * - East
+     - M4
+     - ``wr_ready``, ``wr_valid``, ``wr_cmd[39:0]``, ``wr_data[255:0]``
+     - 138.540
+     - 167.052
+   * - South
+     - M5
+     - ``sched_occupancy[6:0]``
+     - 25.548
+     - 26.124
+   * - South
+     - M5
+     - ``hclk``, ``hresetn``, ``hsel``, ``hwrite``, ``hready``,
+       ``htrans[1:0]``, ``hsize[2:0]``, ``haddr[11:0]``, ``hwdata[31:0]``,
+       ``hreadyout``, ``hresp``, ``hrdata[31:0]``
+     - 34.092
+     - 42.444
+   * - South
+     - M5
+     - ``mc_rst_n``, ``mc_clk``
+     - 80.172
+     - 80.268
+   * - North
+     - M5
+     - ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - 66.156
+     - 67.788
+
+Source: ``scripts/handoff_pins.py`` on ``creek_mse.lef`` and
+``creek_mse.def``, which also checks that both files give the same names,
+directions, layers and rectangles.
+
+Route to the pins from outside the block in their own layer. The abstract
+blocks M1 to M7 over the whole block, so nothing of yours can cross it below
+M8.
 
 Clocks
 ------
 
-The four clocks are asynchronous to each other and every crossing inside the
-block is bounded by ``set_max_delay -ignore_clock_latency`` with the hold check
-removed. Do not put the block's clocks in a clock group at the chip level, as
-that would drop those bounds. ``lane0_clk`` and ``lane1_clk`` must arrive with
-their data from the die-to-die receiver. The lane budget is defined at the
-block's pins, so the receiver's own skew between each data bit and its clock
-must be kept within the window of 110 ps before and after the edge.
+The four clocks are asynchronous to each other. Every crossing inside the
+block is bounded by ``set_max_delay -ignore_clock_latency`` with its hold
+check removed, so do not put the block's clocks into a clock group at the chip
+level, which would drop those bounds.
 
-Resets and start-up
--------------------
+The insertion delay is the derated latency from the clock pin to the block's
+registers and SRAM clock pins, earliest early to latest late, for a rising
+edge at the pin with no slew. Your clock driver's own delay comes on top. The
+timing model carries the same figures, within 0.1 ps, as its clock tree arcs
+(``min_clock_tree_path`` and ``max_clock_tree_path``).
 
-Each reset pin must stay low for at least 16 cycles of its own clock. You can
-assert the resets in any order and release them in any order. After
-``mc_rst_n`` is released the block clears its tables in 128 mc_clk cycles.
-Program the registers in this order:
+.. list-table::
+   :header-rows: 1
 
-#. ``REGION_BASE_LO``, ``REGION_BASE_HI`` and ``REGION_SIZE``.
-#. ``THROTTLE``.
-#. ``CTRL.enable``.
+   * - Clock
+     - Period, func / shift
+     - Insertion at SS (ps)
+     - Insertion at FF (ps)
+     - Source
+   * - ``mc_clk``
+     - 1.0 / 10 ns
+     - 205.1 to 300.2
+     - 123.7 to 185.5
+     - flat timing in the run record *Hand-off views against the routed design*
+   * - ``hclk``
+     - 2.0 / 10 ns
+     - 43.4 to 52.9
+     - 27.5 to 34.1
+     - as above
+   * - ``lane0_clk``
+     - 1.0 / 10 ns
+     - 22.3 to 138.3
+     - 14.0 to 82.2
+     - as above
+   * - ``lane1_clk``
+     - 1.0 / 10 ns
+     - 21.8 to 140.2
+     - 13.5 to 82.9
+     - as above
 
-Records sent before the enable wait in the lane FIFOs, up to the sender's 16
-credits. After a reset of mc_clk's domain alone the block replays the
-registers and sets the enable again by itself.
+What your clock tree must do with each:
 
-Test
+- ``mc_clk`` and ``hclk``: the port budgets count from the mean arrival at the
+  block's registers, not from the pin. Balance your tree so that your
+  registers on these ports are clocked together with the block's registers,
+  which means reaching the block's clock pin earlier than your own registers
+  by the block's insertion delay. A tree builder that reads the model's clock
+  tree arcs does that. The header of each written SDC file gives the mean and
+  the register that stands for it. With the constraints' ``BUFx4_ASAP7_75t_R``
+  driving the clock pin, the mean is 242.5 ps at SS and 146.7 ps at FF for
+  ``mc_clk``, and 62.4 and 37.1 ps for ``hclk``.
+- ``lane0_clk`` and ``lane1_clk``: these are forwarded with their data from
+  the die-to-die receiver and are not part of your tree. Route each lane's
+  clock, valid and data as one matched group, because the lane budget holds at
+  the block's pins. The lane clock's spread inside the block is counted in the
+  model's setup and hold figures. The capture registers' own insertion and
+  skew are in ``lane_skew_report.txt`` and ``clock_report.txt``.
+
+Resets
+------
+
+Each clock has its own active-low reset pin, asserted asynchronously and
+released through a synchronizer in its own domain. You can assert and release
+them in any order. What each reset clears and when each port can be used again
+is given in *Creek-MSE interface*, section *Resets*. Hold the pins low for at
+least these times:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clock
+     - Minimum low
+     - At the functional period
+   * - ``mc_rst_n``
+     - ``mc_clk``
+     - 16 cycles
+     - 16 ns
+   * - ``lane0_rst_n``
+     - ``lane0_clk``
+     - 16 cycles
+     - 16 ns
+   * - ``lane1_rst_n``
+     - ``lane1_clk``
+     - 16 cycles
+     - 16 ns
+   * - ``hresetn``
+     - ``hclk``
+     - 16 cycles
+     - 32 ns
+
+The clocks must run while a reset is low. After ``mc_rst_n`` is released the
+block clears its tables in 128 mc_clk cycles. At start-up, program
+``REGION_BASE_LO``, ``REGION_BASE_HI`` and ``REGION_SIZE``, then ``THROTTLE``,
+then set ``CTRL.enable``. After a reset of mc_clk's domain alone the block
+replays the registers and sets the enable again by itself. The paths from the
+reset pins are bounded to 1.0 ns in both modes and have no hold check.
+
+Port budgets
+------------
+
+Budgets are in ps and follow ``constraints/creek_mse.sdc``. Every input is
+timed as driven by a ``BUFx4_ASAP7_75t_R`` and every output as driving 4 fF.
+An input delay is the time after the reference edge at which your data
+arrives, latest and earliest. An output delay is what your side takes from
+the pin to its capturing register, longest and shortest. "Pin" means the clock
+edge at the block's clock pin, "mean" the mean clock arrival at the block's
+registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Func, from
+     - Func, in or out delay
+     - Shift, from
+     - Shift, in or out delay
+   * - ``laneN_valid``, ``laneN_data``
+     - ``laneN_clk``
+     - pin
+     - in 890 / 110
+     - mean
+     - in 890 / 110
+   * - ``laneN_credit``
+     - ``mc_clk``
+     - mean
+     - out 400 / 0
+     - mean
+     - out 400 / 0
+   * - ``wr_valid``, ``wr_data``, ``wr_cmd``
+     - ``mc_clk``
+     - mean
+     - out 450 / 0
+     - mean
+     - out 450 / 0
+   * - ``wr_ready``
+     - ``mc_clk``
+     - mean
+     - in 550 / 0
+     - mean
+     - in 550 / 0
+   * - ``sched_occupancy``
+     - ``mc_clk``
+     - mean
+     - in 500 / 0
+     - mean
+     - in 500 / 0
+   * - ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``, ``hwdata``,
+       ``hready``
+     - ``hclk``
+     - mean
+     - in 900 / 0
+     - mean
+     - in 900 / 0
+   * - ``hrdata``, ``hreadyout``, ``hresp``
+     - ``hclk``
+     - mean
+     - out 800 / 0
+     - mean
+     - out 800 / 0
+   * - ``scan_in[N]``, ``scan_out[N]``
+     - the chain's clock
+     - mean
+     - 200 / 0
+     - mean
+     - 200 / 0
+
+The functional lane window is therefore 110 ps before to 110 ps after the lane
+clock edge at the pins, and the receiver's own skew between each bit and its
+clock must fit inside it. In ``func`` the scan controls are held at 0, and in
+``shift`` at 1. The uncertainty is 30 ps for setup and 8 ps for hold on every
+clock, with 5% derates on cells and nets (10% on the SRAMs).
+
+Scan
 ----
 
-In ``shift`` mode drive ``test_mode`` and ``scan_en`` to 1 and run every clock
-at 100 MHz. The eight chains are split by clock: chains 0 to 4 shift on
-mc_clk, 5 on lane0_clk, 6 on lane1_clk and 7 on hclk. Hold the four reset
-pins high while shifting, because the first two flops of each reset
-synchronizer have an asynchronous clear and are not on a chain.
+In ``shift`` mode drive ``test_mode`` and ``scan_en`` to 1, run every clock at
+100 MHz and hold the four reset pins high, because the first two flops of each
+reset synchronizer have an asynchronous clear and are not on a chain. The
+scan flops shift through their inverting output, so a chain of odd length
+delivers its input inverted at ``scan_out``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+     - Output
+   * - 0 to 4
+     - ``mc_clk``
+     - 2,708 each
+     - as shifted in
+   * - 5
+     - ``lane0_clk``
+     - 833
+     - inverted
+   * - 6
+     - ``lane1_clk``
+     - 833
+     - inverted
+   * - 7
+     - ``hclk``
+     - 91
+     - inverted
+
+Source: ``build/flow/scan_chains.txt`` of the layout, and the scan shift
+simulation of ``make reports`` (``scan_shift.txt``), which shifted through all
+eight chains of the routed netlist.
+
+Supply
+------
+
+The block has one supply pair, ``VDD`` and ``VSS``, at 0.7 V typical. Signals
+use M1 to M7, and M8 and M9 carry power only. The block's grid ends in a mesh
+of 1.6 um straps on a 20 um pitch, horizontal on M8 and vertical on M9, and
+the abstract gives every strap of that mesh as a supply pin. Your grid meets
+the block on M9 (or on M8 where your straps run horizontally), on these
+centres in um from the block's origin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - M9 straps (x)
+     - M8 straps (y)
+   * - ``VDD``
+     - 7.76 + 20k, k = 0 to 7
+     - 7.76 + 20k, k = 0 to 10
+   * - ``VSS``
+     - 4.16 + 20k, k = 0 to 8
+     - 4.16 + 20k, k = 0 to 10
+
+The M9 straps run from y = 2.151 to 212.769 um. Feed every M9 strap, because
+the block's own drop was measured with every M9 pin as a source.
+
+The static IR drop limit of the specification is 2.5% per rail, and the whole
+2.5% is the block's own share, because the block is flat and measured from its
+pins. Your grid must keep its own drop to the block's M9 pins on top of that.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Measured
+     - Source
+   * - Static IR drop per rail, typical corner
+     - 2.5%
+     - 1.94%
+     - fourth whole sign-off run (run record *ECO on the routed database*)
 
 Power
 -----
 
-The block has one supply pair, ``VDD`` and ``VSS``, fed from its M9 straps.
-Signals use M1 to M7, and M8 and M9 carry power only. The static IR drop limit
-of 2.5% is the block's own share, so a parent grid must hold its drop to the
-block's pins apart from it.
+.. list-table::
+   :header-rows: 1
+
+   * - Condition
+     - Standard cells (mW)
+     - SRAMs (mW)
+     - Source
+   * - Sustained workload, 2,975 to 23,975 ns of the testbench's workload run
+     - 28.24
+     - 77.82
+     - ``idle_power.txt`` of ``make reports``
+   * - Idle, 2,326 to 7,326 ns of the testbench's idle run
+     - 1.109
+     - 2.320
+     - as above
+   * - Whole block, the sign-off command's own figure (``power_mw``)
+     - 142.28 in all
+     -
+     - fourth whole sign-off run (``power_mw``)
+
+Both rows of ``idle_power.txt`` are at the typical corner with the routed
+parasitics, from the activity of the routed netlist in simulation. Idle
+standard-cell power is 3.93% of the workload's.
+
+Estimates
+---------
+
+The SRAMs (``fakeram_256x64``, ``fakeregfile_128x64`` and
+``fakeregfile_64x64``) come with a typical view only. Every path that starts or
+ends at an SRAM is timed from that view at every corner, with a 10% derate in
+place of the 5% of the cells, the SRAM power above is the view's, and the IR
+drop counts the fixed SRAM currents of the specification. Treat these figures
+as estimates until the SRAM views of the target memory compiler are in.
+
+How far the views agree with the layout
+---------------------------------------
+
+Each view was compared once with the routed design, in the run record
+*Hand-off views against the routed design*, which gives the figures:
+
+- The LEF's pins equal the DEF's in name, direction, layer and rectangle, and
+  its supply pins equal the M8 and M9 straps.
+- The written SDC files give the worst slacks of the project's constraints
+  within 0.11 ps, in both modes at both corners.
+- The timing model's setup figures and clock-to-output delays agree with flat
+  timing of the netlist and SPEF within 0.5 ps, or 1% where that is more
+  (``hwdata`` setup, 3.2 ps). Its clock tree arcs agree within 0.1 ps.
+- For hold the model is pessimistic by up to 16 ps on ``haddr``, ``hwrite``,
+  ``hwdata``, ``wr_ready`` and ``hrdata``, because the timer that wrote it
+  takes a faster state-dependent arc of some cells for early delays than
+  sign-off's timer does. Your hold repair may add buffers there that flat
+  timing would not need.
+- The paths that cross from ``mc_clk`` to ``hrdata`` are bounded inside the
+  block without clock latency, which a Liberty arc cannot express. The model
+  counts the ``mc_clk`` insertion into them (261 ps at SS, 155 ps at FF), so
+  time those crossings on the flat netlist if you need them exact.
+- The model has no shift-mode or scan arcs, as the Views section says.
