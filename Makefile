@@ -306,13 +306,13 @@ handoff: $(FLOW_DIR)/$(FINAL_STAGE).odb $(FLOW_DIR)/$(GDS_SOURCE).gds
 	    grep "^handoff:" $(HANDOFF_LOGS)/views_$$corner.log; \
 	done
 	@for corner in slow fast; do \
-	    $(PYTHON_EXE) scripts/handoff_lib.py $(HANDOFF_DIR)/creek_mse_$${corner}_raw.lib $(HANDOFF_LOGS)/arrivals_$$corner.txt \
+	    $(PYTHON_EXE) -B scripts/handoff_lib.py $(HANDOFF_DIR)/creek_mse_$${corner}_raw.lib $(HANDOFF_LOGS)/arrivals_$$corner.txt \
 	        constraints/creek_mse.sdc $(HANDOFF_DIR)/creek_mse_$$corner.lib > $(HANDOFF_LOGS)/lib_$$corner.log 2>&1 \
 	        || { tail -20 $(HANDOFF_LOGS)/lib_$$corner.log; exit 1; }; \
 	    grep "^lib:" $(HANDOFF_LOGS)/lib_$$corner.log; \
 	done
 	@rm -f $(HANDOFF_DIR)/creek_mse_slow_raw.lib $(HANDOFF_DIR)/creek_mse_fast_raw.lib
-	@$(PYTHON_EXE) scripts/handoff_lef.py $(HANDOFF_DIR)/creek_mse_raw.lef $(FLOW_DIR)/$(FINAL_STAGE).def $(HANDOFF_DIR)/creek_mse.lef \
+	@$(PYTHON_EXE) -B scripts/handoff_lef.py $(HANDOFF_DIR)/creek_mse_raw.lef $(FLOW_DIR)/$(FINAL_STAGE).def $(HANDOFF_DIR)/creek_mse.lef \
 	    > $(HANDOFF_LOGS)/lef.log 2>&1 || { tail -20 $(HANDOFF_LOGS)/lef.log; exit 1; }
 	@grep "^lef:" $(HANDOFF_LOGS)/lef.log
 	@rm -f $(HANDOFF_DIR)/creek_mse_raw.lef

@@ -26,7 +26,8 @@ read_spef $build_dir/$stage.spef
 write_timing_model -library_name creek_mse_$corner $out_dir/creek_mse_${corner}_raw.lib
 puts "handoff: wrote creek_mse_${corner}_raw.lib"
 
-# Measure each output's arrival from each clock at the constraints' load, for the fix-up of the model
+# Measure the output arrivals
+# The model is put right against them, at the constraints' load and a clock with no slew.
 # Paths under set_max_delay fall in their own group and are left out, since they ignore clock latency.
 set arrivals_file $::env(HANDOFF_ARRIVALS)
 set arrivals [open $arrivals_file w]

@@ -31,6 +31,14 @@ flat figure.
    * - ``creek_mse_func.sdc``, ``creek_mse_shift.sdc``
      - 10,934 and 11,025
 
+The whole ``make handoff`` took 5 minutes at 4 threads, most of it in the two
+constraint files. It refused to run with the reports missing (``handoff:
+build/no_reports/clock_report.txt is missing or older than 15_eco, run make
+reports``), and ``make handoff-check`` failed on a copy of the folder with an
+emptied view (``handoff: creek_mse_fast.lib is missing or empty``). The
+comparison script ends with an error while differences stand over the limit,
+as it did here, since the remaining ones below are kept.
+
 Abstract LEF
 ------------
 
@@ -38,16 +46,18 @@ The router's abstract gave the supply pins on the M9 straps only and blocked
 the implant layers and M8 and M9 as well. With full blockage on M1 to M7
 (``-bloat_occupied_layers``), ``scripts/handoff_lef.py`` now writes the supply
 pins from the DEF's M8 and M9 straps and keeps the blockage on M1 to M7 only.
-The pin check failed on the router's abstract and passes on the written one::
+The pin check failed on the router's abstract::
 
     pins: MISS VDD has 8 shapes in the LEF, 19 straps in the DEF
     pins: MISS VSS has 9 shapes in the LEF, 20 straps in the DEF
-    pins: 2 differences                      (router's abstract)
+    pins: 2 differences
+
+It passes on the written one::
 
     pins: 517 signal pins compared by name, direction, layer and rectangle
     pins: VDD 11 straps on M8, 8 straps on M9, DEF pins on M9
     pins: VSS 11 straps on M8, 9 straps on M9, DEF pins on M9
-    pins: 0 differences                      (written abstract)
+    pins: 0 differences
 
 Constraints
 -----------
@@ -107,9 +117,10 @@ derates on the model. Each port's worst setup and hold slack was compared.
 The first comparison showed every clock-to-output arc optimistic, late and
 early alike, and the clock tree arcs short of the flat latencies::
 
-    ports: slow lane0_credit setup flat  40.88 model  65.90 difference 25.02 ps OVER
-    ports: slow lane0_credit hold  flat 448.16 model 471.99 difference 23.83 ps OVER
-    ports: slow wr_data      setup flat  -9.64 model  15.45 difference 25.09 ps OVER
+    ports: slow lane0_credit     setup   flat     40.88 model     65.90 difference    25.02 ps at lane0_credit OVER
+    ports: slow lane0_credit     hold    flat    448.16 model    471.99 difference    23.83 ps at lane0_credit OVER
+    ports: slow wr_data          setup   flat     -9.64 model     15.45 difference    25.09 ps at wr_data[26] OVER
+    ports: slow 21 differences over 0.5 ps and 1.0%
 
 The router writes the delay arcs of the model without the constraints'
 derates, while its setup and hold checks carry them (529.12 ps flat against

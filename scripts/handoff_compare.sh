@@ -16,19 +16,19 @@ done
 mkdir -p "$out_dir"
 failed=0
 
-# Run one timer session in the background, its log in the comparison folder
+# Run a timer session in the background
 session() {
     local log=$1; shift
     ( env FLOW_DIR="$flow_dir" HANDOFF_STAGE="$stage" THREADS="$threads" "$@" > "$out_dir/$log.log" 2>&1 \
         || echo "compare: $log failed, see $out_dir/$log.log" ) &
 }
 
-# Compare the abstract's pins with the DEF
+# Compare the pins
 echo "compare: LEF pins against $stage.def"
-python3 scripts/handoff_pins.py "$views/creek_mse.lef" "$flow_dir/$stage.def" | tee "$out_dir/pins.txt" || failed=$((failed + 1))
+python3 -B scripts/handoff_pins.py "$views/creek_mse.lef" "$flow_dir/$stage.def" | tee "$out_dir/pins.txt" || failed=$((failed + 1))
 
-# Time the ports of the flat layout and of the model in the functional mode, at each corner
-python3 scripts/handoff_wrapper.py "$views/creek_mse.v" "$out_dir/creek_mse_wrapper.v" || exit 2
+# Time the ports, flat and model
+python3 -B scripts/handoff_wrapper.py "$views/creek_mse.v" "$out_dir/creek_mse_wrapper.v" || exit 2
 for corner in slow fast; do
     echo "compare: port timing at the $corner corner, flat and model"
     session ports_flat_$corner env HANDOFF_VIEW=flat HANDOFF_CORNER=$corner HANDOFF_REPORT="$out_dir/ports_flat_$corner.txt" \
@@ -42,7 +42,7 @@ for corner in slow fast; do
 done
 wait
 
-# Time both modes at both corners with the project's constraints and with the written ones
+# Time both constraint files in each mode
 for mode in func shift; do
     for corner in slow fast; do
         echo "compare: $mode constraints at the $corner corner, project and written"
@@ -56,12 +56,12 @@ done
 
 # Sum up
 for corner in slow fast; do
-    python3 scripts/handoff_port_diff.py "$out_dir/ports_flat_$corner.txt" "$out_dir/ports_model_$corner.txt" $corner \
+    python3 -B scripts/handoff_port_diff.py "$out_dir/ports_flat_$corner.txt" "$out_dir/ports_model_$corner.txt" $corner \
         | tee "$out_dir/ports_$corner.txt" || failed=$((failed + 1))
 done
 if [[ -n $router_timer ]]; then
     for corner in slow fast; do
-        python3 scripts/handoff_port_diff.py "$out_dir/ports_router_$corner.txt" "$out_dir/ports_model_$corner.txt" $corner \
+        python3 -B scripts/handoff_port_diff.py "$out_dir/ports_router_$corner.txt" "$out_dir/ports_model_$corner.txt" $corner \
             | tee "$out_dir/ports_router_diff_$corner.txt" || true
     done
 fi

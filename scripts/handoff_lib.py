@@ -52,7 +52,7 @@ def main(raw_path, arrivals_path, sdc_path, out_path):
             re.finditer(r'pin\("([^"]+)"\) \{[^{}]*?\n\s*capacitance : (' + NUMBER + ');', text)]
     print(f"lib: {raw_path}, derates {early} early and {late} late, {load} fF on each output")
 
-    # Derate every delay arc, and move each clock-to-output table onto the measured arrival at the constraints' load
+    # Derate and move the delay tables
     # The model's delay arcs come without the constraints' derates, while its checks carry them. Its late
     # clock-to-output arcs also read up to about 1 ps over the routed block's arrival, so each table is shifted
     # by what it misses at a clock with no slew and the constraints' load.

@@ -8,7 +8,7 @@ set out_file $::env(HANDOFF_REPORT)
 set corner_libs [expr {$corner eq "slow" ? $slow_libs : $fast_libs}]
 if {[info commands set_thread_count] ne ""} { set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}] }
 
-# Load the flat layout with its parasitics, or a wrapper around the timing model
+# Load the flat layout or the model
 if {$view eq "flat"} {
     read_lef $tech_lef
     foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
@@ -22,9 +22,8 @@ if {$view eq "flat"} {
 }
 puts "ports: $view view at the $corner corner"
 
-# Read the functional constraints without drivers, every port against its clock's edge at the pin
-# The model has no register to refer to, so the mean-arrival reference is replaced by the plain clock in both
-# views, and the comparison sees the same boundary.
+# Read the constraints without drivers
+# The model has no register to refer to, so both views count every port budget from the clock's edge at the pin.
 rename source ::real_source
 proc source {args} {
     uplevel 1 [list ::real_source {*}$args]
@@ -38,14 +37,15 @@ read_sdc $func_sdc
 rename source {}
 rename ::real_source source
 
-# Take the derates off the model, since its arcs already carry those of the block
+# Take the derates off the model
+# Its arcs already carry those of the block.
 if {$view eq "model"} {
     unset_timing_derate
 }
 
-# Report the worst setup and hold slack at every port, and the worst bounded path
-# The clocked paths and the paths under set_max_delay or to asynchronous pins stand apart, since the crossings ignore clock latency,
-# which a model cannot.
+# Report the worst slacks of every port
+# Paths under set_max_delay or to asynchronous pins stand apart, since the crossings ignore clock latency, which a
+# model cannot.
 proc worst_slack {from_or_to port side groups} {
     set ends [find_timing_paths $from_or_to $port -path_delay $side -group_path_count 1 -endpoint_path_count 1 \
         -unique_paths_to_endpoint -path_group $groups]
@@ -71,5 +71,5 @@ foreach name [lsort -dictionary [lmap port [get_ports *] { get_full_name $port }
 close $out
 puts "ports: $timed ports written to $out_file"
 
-# Report the clock latencies, which the model gives as clock tree arcs
+# Report the clock latencies
 report_clock_latency
