@@ -22,7 +22,7 @@ foreach corner $corners { read_spef -corner $corner $build_dir/$stage.spef }
 puts "handoff: $mode constraints on $stage at $corners"
 
 # Read the constraints as sign-off does
-# The mean-arrival helper measures every register on each call, so its answer for each clock is kept for the
+# at_mean_arrival measures every register on each call, so its answer for each clock is kept for the
 # second reading.
 rename source ::real_source
 proc source {args} {
@@ -53,7 +53,7 @@ dict for {clock words} $mean_arrivals {
 
 # Record a second reading
 # Object queries made by the constraint file itself come back as their own text, so the written file keeps
-# the source's patterns; queries from inside a procedure, such as the mean-arrival helper, still run.
+# the source's patterns; queries from inside a procedure, such as at_mean_arrival, still run.
 set sdc_commands {create_clock create_generated_clock set_clock_uncertainty set_clock_latency set_propagated_clock
     set_clock_groups set_case_analysis set_driving_cell set_input_transition set_load set_timing_derate
     set_input_delay set_output_delay set_max_delay set_min_delay set_false_path set_multicycle_path
