@@ -31,7 +31,7 @@ flat figure.
    * - ``creek_mse_func.sdc``, ``creek_mse_shift.sdc``
      - 10,934 and 11,025
 
-The whole ``make handoff`` took 5 minutes at 4 threads, most of it in the two
+The whole ``make handoff`` took about 6 minutes at 4 threads, most of it in the two
 constraint files. It refused to run with the reports missing (``handoff:
 build/no_reports/clock_report.txt is missing or older than 15_eco, run make
 reports``), and ``make handoff-check`` failed on a copy of the folder with an
