@@ -1,6 +1,7 @@
 +incdir+tests/cases
 model/creek_mse_model.sv
 tb/creek_mse_scoreboard.sv
+tb/creek_mse_gate_watch.sv
 tb/creek_mse_tb_if.sv
 tb/creek_mse_tests.sv
 tb/creek_mse_lane_driver.sv
