@@ -4,16 +4,16 @@ creek_mse,bench_idle_start_ns,2326
 creek_mse,bench_records_per_kcycle,2000
 creek_mse,bench_workload_end_ns,23975
 creek_mse,bench_workload_start_ns,2975
-creek_mse,cell_area_um2,11834.1
+creek_mse,cell_area_um2,11776.3
 creek_mse,core_area_um2,34117.2
 creek_mse,die_area_um2,35745.5
 creek_mse,excepted_endpoints,2460
 creek_mse,exceptions,16
-creek_mse,hold_slack_ns,0.013298
+creek_mse,hold_slack_ns,0.014183
 creek_mse,max_delays_ns,3
 creek_mse,period_ns,1
-creek_mse,power_mw,142.279
-creek_mse,setup_slack_ns,0.009237
-creek_mse,synth_cells,63389
+creek_mse,power_mw,142.018
+creek_mse,setup_slack_ns,0.041416
+creek_mse,synth_cells,63382
 creek_mse,timed_endpoints,64340
-creek_mse,wire_length_um,565681
+creek_mse,wire_length_um,551421
