@@ -91,6 +91,24 @@ Area is standard-cell area without macros, taps and fill.
      - 0
      - 0
      -
+   * - Clean make signoff, first (own scripts 5 of 6)
+     - ``10_clean_signoff.rst``
+     - sign-off
+     - +41.4
+     - 0
+     - +14.2
+     - 0
+     - 0 (0)
+     - 11,776
+   * - Clean make signoff, second
+     - ``10_clean_signoff.rst``, README
+     - sign-off
+     - +41.4
+     - 0
+     - +14.2
+     - 0
+     - 0 (0)
+     - 11,776
 
 The sustained workload run (``02_workload_throughput.rst``) decided the
 allocator's and close queue's depths and has no layout figures.
