@@ -259,8 +259,12 @@ T1. The gated clocks are internal, so the check needs the bind. The sign-off
 testbench may not reach inside the design, so the bind lives in an extra bench
 of the same files, which the mutation and coverage checks count but a release
 does not. At a release these four mutants are survivors again, and the draw
-over all modules falls from 27 to 24 of 30, below its bar of 26 (run
-``build/signoff/mut4``: 27 of 30 and 17 of 20 with the gate bench).
+over all modules falls from 27 to 24 of 30, below its bar of 26. The clean
+``make signoff`` run of commit ``8ea1632`` caught 27 of 30 and 17 of 20 with
+the gate bench (run record *Clean sign-off at the frozen outline*). The
+sign-off command's own proof, which would set a power-only enable aside as
+changing no output, did not settle these mutants within its time limit on
+this design, also with ``patience = 4``.
 
 T3. The close queue releases a close only when no slot queue entry and no
 write buffer entry holds its line. Suppose a faulty look-up releases the close
