@@ -217,3 +217,182 @@ views (11 ports), and the resets have no hold check (15 ports without one).
 ideal input slew and the constraints' 4 fF only, so the tables away from that
 point were not checked, and the SRAM paths inside the block rest on their
 typical-only views as in sign-off.
+
+Final layout
+------------
+
+The sections above record the first comparison, on the layout of the fourth
+whole sign-off run. After the write port moved (run record *The wr_ready
+path*), ``make handoff`` built the views again from ``15_eco`` of the clean
+``make signoff`` run of commit ``8ea1632`` (run record *Clean sign-off at the
+frozen outline*) in 283 s, and ``scripts/handoff_compare.sh`` was run once on
+them. ``FLOW_DIR`` and ``HANDOFF_DIR`` named that run's ``build/flow`` and
+``build/handoff``, every session had one thread, and ``ROUTER_TIMER`` gave the
+router's own timer as in the first comparison. The scripts were not changed.
+The comparison ended with an error on the port timing at both corners::
+
+    ports: slow 6 differences over 0.5 ps and 1.0%
+    ports: fast 5 differences over 0.5 ps and 1.0%
+    compare: 2 comparisons with differences
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - First comparison (bytes)
+     - Final layout (bytes)
+   * - ``creek_mse.gds``
+     - 108,738,096
+     - 108,358,414
+   * - ``creek_mse.odb``
+     - 179,623,584
+     - 177,637,172
+   * - ``creek_mse.def``
+     - 95,660,828
+     - 95,228,707
+   * - ``creek_mse.lef``
+     - 82,057
+     - 81,465
+   * - ``creek_mse_slow.lib``, ``creek_mse_fast.lib``
+     - 1,288,692 and 1,320,761
+     - 1,371,821 and 1,436,657
+   * - ``creek_mse.v``
+     - 14,906,073
+     - 14,700,691
+   * - ``creek_mse_slow.spef``, ``creek_mse_fast.spef``
+     - 101,784,513 each
+     - 99,134,756 each, the same checksum
+   * - ``creek_mse_func.sdc``, ``creek_mse_shift.sdc``
+     - 10,934 and 11,025
+     - 11,284 and 10,904
+
+The pin check passed as before (517 signal pins, VDD on 11 M8 and 8 M9
+straps, VSS on 11 and 9, 0 differences). The write port's 298 pins now lie
+from 71.916 to 100.428 um up the east edge, with ``wr_ready``, ``wr_valid``
+and ``wr_cmd`` between the two halves of ``wr_data``. Every other pin, the
+outline and the supply straps are where the first comparison found them,
+apart from the north test pins (96.300 to 97.932 um), ``sched_occupancy``
+(24.972 to 25.548 um) and the lane 0 group (187.980 to 192.876 um), which the
+pin placer moved.
+
+Both constraint readings time 32,393 endpoints with no negative slack, and
+the written files drew no warning that the project's did not:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup, project (ps)
+     - Setup, written (ps)
+     - Hold, project (ps)
+     - Hold, written (ps)
+   * - func, SS
+     - +40.90
+     - +41.36
+     - +40.93
+     - +40.93
+   * - func, FF
+     - +61.67
+     - +61.67
+     - +15.26
+     - +15.26
+   * - shift, SS
+     - +535.60
+     - +535.60
+     - +50.46
+     - +50.56
+   * - shift, FF
+     - +781.35
+     - +781.35
+     - +16.18
+     - +16.14
+
+The largest difference is 0.46 ps, against 0.11 ps in the first comparison,
+and is still the reference of the mean ``mc_clk`` arrival. The worst func
+setup path at SS in both readings runs from ``wr_ready`` into
+``u_egress.port_data_q[89]``, whose input delay counts from that reference
+(``u_coal.g_bank[2].u_buffer.entry_row[0][4]`` in the written file). Note that
+the project reading here gives +40.90 ps, while the sign-off run recorded
++41.4 ps as the worst setup of this layout. That difference was not looked
+into, and may come from the same choice of reference register.
+
+The model table gives the largest difference of each kind, model minus flat
+slack in ps, for the derated and moved model of each layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Difference
+     - SS, first
+     - SS, final
+     - FF, first
+     - FF, final
+   * - Clock-to-output, setup
+     - -0.49 (``hrdata[6]``)
+     - -0.64 (``hreadyout``)
+     - -0.20 (``hreadyout``)
+     - -0.20 (``hrdata[18]``)
+   * - Clock-to-output, hold
+     - -14.37 (``hrdata[29]``)
+     - -21.60 (``hrdata[13]``)
+     - -7.88 (``hrdata[29]``)
+     - -8.01 (``hrdata[29]``)
+   * - Input setup
+     - -3.22 (``hwdata[4]``, 0.4%)
+     - -6.09 (``hwdata[4]``, 0.7%)
+     - -2.42 (``hwdata[4]``, 0.2%)
+     - -3.98 (``hwdata[4]``, 0.4%)
+   * - Input setup, ``wr_ready``
+     - -0.29
+     - -5.54 (1.7%)
+     - -0.01
+     - -2.85 (0.8%)
+   * - Input hold
+     - -15.93 (``haddr[5]``)
+     - -16.02 (``haddr[5]``)
+     - -7.97 (``haddr[5]``)
+     - -8.05 (``haddr[5]``)
+   * - ``mc_clk`` latest clock tree arc against the flat latency
+     - +0.09
+     - +0.11
+     - -0.04
+     - +0.06
+   * - ``mc_clk`` to ``hrdata`` crossing
+     - -260.75
+     - -273.03
+     - -155.33
+     - -169.76
+   * - Any port against the router's flat timing, the crossing aside
+     - 0.19
+     - 0.19
+     - 0.10
+     - 0.09
+
+The differences over the limit are these:
+
+- Hold on ``haddr``, ``hwrite``, ``hwdata`` and ``hrdata`` (``wr_ready`` no
+  longer), pessimistic by up to 21.6 ps at SS and 8.1 ps at FF. The cause is
+  the one above. On the worst output path, to ``hrdata[13]``,
+  ``AO332x1_ASAP7_75t_R`` gives its falling output in 49.4 ps in the router's
+  timer and in 70.5 ps in OpenROAD.
+- Setup on ``wr_ready`` at SS, 5.5 ps pessimistic (1.7% of +328.19 ps). This is
+  new, and it is the same cause with the sign reversed for late delays. The
+  path is the one that moved the write port, and its last
+  ``OA332x1_ASAP7_75t_L`` gives its falling output in 53.2 ps in the router's
+  timer and in 47.9 ps in OpenROAD. The model agrees with the router's own flat
+  timing on ``wr_ready`` within 0.01 ps, so the model is right for its timer.
+- The ``mc_clk`` to ``hrdata`` crossing, 273.0 ps pessimistic at SS and
+  169.8 ps at FF, as above. At FF the crossing of ``hrdata[6]`` now reads
+  11.6 ps under that port's ``hclk`` setup slack in the model, and the
+  comparison takes a port's setup as the worse of both, so it also shows as a
+  setup difference there (``hrdata[6]``, -11.56 ps). Its ``hclk`` path alone
+  agrees within 0.05 ps.
+
+The clock tree arcs equal the flat ``report_clock_latency`` within 0.11 ps at
+both corners (``mc_clk`` 214.9 to 310.3 ps at SS and 128.6 to 197.5 ps at
+FF). Building the slow model, ``scripts/handoff_lib.py`` moved the
+clock-to-output tables by up to 4.84 ps onto the routed arrivals, against
+0.95 ps on the first layout (0.54 ps at FF). The port that needed it was not
+identified, since the raw model is not kept, and the moved model agrees with
+flat timing as the table shows. Nothing listed under *Not compared* was
+compared this time either.
