@@ -8,10 +8,11 @@ resets, the port budgets, the scan chains and the supply. The ports and
 registers themselves are described in *Creek-MSE interface*.
 
 Every figure below names the run that made it. Unless a table says otherwise,
-the figures belong to the layout of the fourth whole sign-off run (run record
-*ECO on the routed database*), built as ``15_eco``. When the layout is
-rebuilt, rerun the commands of the next section and refresh each table from
-the file named in its source column.
+the figures belong to the layout of the clean ``make signoff`` run of commit
+``8ea1632`` (run record *Clean sign-off at the frozen outline*), built as
+``15_eco``, and to the views that ``make handoff`` built from it. When the
+layout is rebuilt, rerun the commands of the next section and refresh each
+table from the file named in its source column.
 
 Views
 -----
@@ -105,18 +106,19 @@ north. Positions are in um from the block's origin, along the edge.
      - M4
      - ``lane0_data[47:0]`` around ``lane0_rst_n``, ``lane0_clk``,
        ``lane0_valid``, then ``lane0_credit``
-     - 186.060
-     - 190.956
+     - 187.980
+     - 192.876
    * - East
      - M4
-     - ``wr_ready``, ``wr_valid``, ``wr_cmd[39:0]``, ``wr_data[255:0]``
-     - 138.540
-     - 167.052
+     - ``wr_data[255:0]`` around ``wr_ready``, ``wr_valid``,
+       ``wr_cmd[39:0]``
+     - 71.916
+     - 100.428
    * - South
      - M5
      - ``sched_occupancy[6:0]``
+     - 24.972
      - 25.548
-     - 26.124
    * - South
      - M5
      - ``hclk``, ``hresetn``, ``hsel``, ``hwrite``, ``hready``,
@@ -132,12 +134,14 @@ north. Positions are in um from the block's origin, along the edge.
    * - North
      - M5
      - ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
-     - 66.156
-     - 67.788
+     - 96.300
+     - 97.932
 
-Source: ``scripts/handoff_pins.py`` on ``creek_mse.lef`` and
-``creek_mse.def``, which also checks that both files give the same names,
-directions, layers and rectangles.
+Source: pin centres in the ``creek_mse.lef`` that ``make handoff`` built from
+the clean ``make signoff`` run of commit ``8ea1632`` (run record *Clean
+sign-off at the frozen outline*). ``scripts/handoff_pins.py`` found the same
+names, directions, layers and rectangles in ``creek_mse.def`` (run record
+*Hand-off views against the routed design*, section *Final layout*).
 
 Route to the pins from outside the block in their own layer. The abstract
 blocks M1 to M7 over the whole block, so nothing of yours can cross it below
@@ -154,7 +158,7 @@ level, which would drop those bounds.
 The insertion delay is the derated latency from the clock pin to the block's
 registers and SRAM clock pins, earliest early to latest late, for a rising
 edge at the pin with no slew. Your clock driver's own delay comes on top. The
-timing model carries the same figures, within 0.1 ps, as its clock tree arcs
+timing model carries the same figures, within 0.11 ps, as its clock tree arcs
 (``min_clock_tree_path`` and ``max_clock_tree_path``).
 
 .. list-table::
@@ -167,23 +171,25 @@ timing model carries the same figures, within 0.1 ps, as its clock tree arcs
      - Source
    * - ``mc_clk``
      - 1.0 / 10 ns
-     - 205.1 to 300.2
-     - 123.7 to 185.5
-     - flat timing in the run record *Hand-off views against the routed design*
+     - 214.9 to 310.3
+     - 128.6 to 197.5
+     - flat timing of the clean ``make signoff`` run of commit ``8ea1632``, in
+       the run record *Hand-off views against the routed design*, section
+       *Final layout*
    * - ``hclk``
      - 2.0 / 10 ns
-     - 43.4 to 52.9
-     - 27.5 to 34.1
+     - 45.2 to 55.8
+     - 28.7 to 35.8
      - as above
    * - ``lane0_clk``
      - 1.0 / 10 ns
-     - 22.3 to 138.3
-     - 14.0 to 82.2
+     - 22.1 to 135.7
+     - 13.7 to 80.9
      - as above
    * - ``lane1_clk``
      - 1.0 / 10 ns
-     - 21.8 to 140.2
-     - 13.5 to 82.9
+     - 22.3 to 142.3
+     - 13.9 to 83.8
      - as above
 
 What your clock tree must do with each:
@@ -195,8 +201,9 @@ What your clock tree must do with each:
   by the block's insertion delay. A tree builder that reads the model's clock
   tree arcs does that. The header of each written SDC file gives the mean and
   the register that stands for it. With the constraints' ``BUFx4_ASAP7_75t_R``
-  driving the clock pin, the mean is 242.5 ps at SS and 146.7 ps at FF for
-  ``mc_clk``, and 62.4 and 37.1 ps for ``hclk``.
+  driving the clock pin, the mean is 252.7 ps at SS and 153.3 ps at FF for
+  ``mc_clk``, and 66.1 and 39.1 ps for ``hclk`` (``creek_mse_func.sdc`` built
+  from the clean ``make signoff`` run of commit ``8ea1632``).
 - ``lane0_clk`` and ``lane1_clk``: these are forwarded with their data from
   the die-to-die receiver and are not part of your tree. Route each lane's
   clock, valid and data as one matched group, because the lane budget holds at
@@ -353,9 +360,10 @@ delivers its input inverted at ``scan_out``.
      - 91
      - inverted
 
-Source: ``build/flow/scan_chains.txt`` of the layout, and the scan shift
-simulation of ``make reports`` (``scan_shift.txt``), which shifted through all
-eight chains of the routed netlist.
+Source: ``build/flow/scan_chains.txt`` of the clean ``make signoff`` run of
+commit ``8ea1632`` (run record *Clean sign-off at the frozen outline*), and
+the scan shift simulation of its ``make reports`` (``scan_shift.txt``), which
+shifted through all eight chains of the routed netlist.
 
 Supply
 ------
@@ -396,8 +404,9 @@ pins. Your grid must keep its own drop to the block's M9 pins on top of that.
      - Source
    * - Static IR drop per rail, typical corner
      - 2.5%
-     - 1.94%
-     - fourth whole sign-off run (run record *ECO on the routed database*)
+     - 2.14%
+     - clean ``make signoff`` run of commit ``8ea1632`` (run record *Clean
+       sign-off at the frozen outline*)
 
 Power
 -----
@@ -410,21 +419,23 @@ Power
      - SRAMs (mW)
      - Source
    * - Sustained workload, 2,975 to 23,975 ns of the testbench's workload run
-     - 28.24
+     - 27.97
      - 77.82
-     - ``idle_power.txt`` of ``make reports``
+     - ``idle_power.txt`` of the ``make reports`` step of the clean
+       ``make signoff`` run of commit ``8ea1632`` (run record *Clean sign-off
+       at the frozen outline*)
    * - Idle, 2,326 to 7,326 ns of the testbench's idle run
-     - 1.109
+     - 1.120
      - 2.320
      - as above
    * - Whole block, the sign-off command's own figure (``power_mw``)
-     - 142.28 in all
+     - 142.02 in all
      -
-     - fourth whole sign-off run (``power_mw``)
+     - the same run's sign-off (``power_mw``)
 
 Both rows of ``idle_power.txt`` are at the typical corner with the routed
 parasitics, from the activity of the routed netlist in simulation. Idle
-standard-cell power is 3.93% of the workload's.
+standard-cell power is 4.00% of the workload's.
 
 Estimates
 ---------
@@ -439,23 +450,25 @@ as estimates until the SRAM views of the target memory compiler are in.
 How far the views agree with the layout
 ---------------------------------------
 
-Each view was compared once with the routed design, in the run record
-*Hand-off views against the routed design*, which gives the figures:
+The views of the clean ``make signoff`` run of commit ``8ea1632`` were
+compared with its routed design in the run record *Hand-off views against the
+routed design*, section *Final layout*, which gives the figures:
 
 - The LEF's pins equal the DEF's in name, direction, layer and rectangle, and
   its supply pins equal the M8 and M9 straps.
 - The written SDC files give the worst slacks of the project's constraints
-  within 0.11 ps, in both modes at both corners.
+  within 0.46 ps, in both modes at both corners.
 - The timing model's setup figures and clock-to-output delays agree with flat
   timing of the netlist and SPEF within 0.5 ps, or 1% where that is more
-  (``hwdata`` setup, 3.2 ps). Its clock tree arcs agree within 0.1 ps.
-- For hold the model is pessimistic by up to 16 ps on ``haddr``, ``hwrite``,
-  ``hwdata``, ``wr_ready`` and ``hrdata``, because the timer that wrote it
-  takes a faster state-dependent arc of some cells for early delays than
-  sign-off's timer does. Your hold repair may add buffers there that flat
-  timing would not need.
+  (``hwdata`` setup, 6.1 ps), ``wr_ready`` setup aside. Its clock tree arcs
+  agree within 0.11 ps.
+- The timer that wrote the model takes another state-dependent arc of some
+  cells than sign-off's timer does. For hold the model is pessimistic by up
+  to 22 ps on ``haddr``, ``hwrite``, ``hwdata`` and ``hrdata``, so your hold
+  repair may add buffers there that flat timing would not need. For setup it
+  is pessimistic by 5.5 ps on ``wr_ready`` at SS (1.7%).
 - The paths that cross from ``mc_clk`` to ``hrdata`` are bounded inside the
   block without clock latency, which a Liberty arc cannot express. The model
-  counts the ``mc_clk`` insertion into them (261 ps at SS, 155 ps at FF), so
+  counts the ``mc_clk`` insertion into them (273 ps at SS, 170 ps at FF), so
   time those crossings on the flat netlist if you need them exact.
 - The model has no shift-mode or scan arcs, as the Views section says.
