@@ -392,7 +392,10 @@ The clock tree arcs equal the flat ``report_clock_latency`` within 0.11 ps at
 both corners (``mc_clk`` 214.9 to 310.3 ps at SS and 128.6 to 197.5 ps at
 FF). Building the slow model, ``scripts/handoff_lib.py`` moved the
 clock-to-output tables by up to 4.84 ps onto the routed arrivals, against
-0.95 ps on the first layout (0.54 ps at FF). The port that needed it was not
-identified, since the raw model is not kept, and the moved model agrees with
-flat timing as the table shows. Nothing listed under *Not compared* was
-compared this time either.
+0.95 ps on the first layout (0.54 ps at FF). The slow timing view was written
+once more from the same layout to find that table, and gave the same arrivals
+and, after the script, the same model. Only the early falling arc of
+``hrdata[4]`` was moved by more than 0.95 ps, because once derated it read
+4.8 ps under the router's own early arrival. That port's hold is set by its
+rising arc, which was moved by 0.05 ps, and agrees with both flat timers within
+0.07 ps. Nothing listed under *Not compared* was compared this time either.
