@@ -308,8 +308,8 @@ the written files drew no warning that the project's did not:
      - +16.14
 
 The largest difference is 0.46 ps, against 0.11 ps in the first comparison,
-and is still the reference of the mean ``mc_clk`` arrival. The worst func
-setup path at SS in both readings runs from ``wr_ready`` into
+and again comes from the reference register of the mean ``mc_clk`` arrival.
+The worst func setup path at SS in both readings runs from ``wr_ready`` into
 ``u_egress.port_data_q[89]``, whose input delay counts from that reference
 (``u_coal.g_bank[2].u_buffer.entry_row[0][4]`` in the written file). Note that
 the project reading here gives +40.90 ps, while the sign-off run recorded
@@ -372,12 +372,14 @@ The differences over the limit are these:
 
 - Hold on ``haddr``, ``hwrite``, ``hwdata`` and ``hrdata`` (``wr_ready`` no
   longer), pessimistic by up to 21.6 ps at SS and 8.1 ps at FF. The cause is
-  the one above. On the worst output path, to ``hrdata[13]``,
+  the one that the first comparison found between the timers. On the worst
+  output path, to ``hrdata[13]``,
   ``AO332x1_ASAP7_75t_R`` gives its falling output in 49.4 ps in the router's
   timer and in 70.5 ps in OpenROAD.
 - Setup on ``wr_ready`` at SS, 5.5 ps pessimistic (1.7% of +328.19 ps). This is
   new, and it is the same cause with the sign reversed for late delays. The
-  path is the one that moved the write port, and its last
+  path runs into the egress enables that the write port's window was made
+  for, and its last
   ``OA332x1_ASAP7_75t_L`` gives its falling output in 53.2 ps in the router's
   timer and in 47.9 ps in OpenROAD. The model agrees with the router's own flat
   timing on ``wr_ready`` within 0.01 ps, so the model is right for its timer.
