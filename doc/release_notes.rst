@@ -5,7 +5,13 @@ Release 1.0 is the first hand-off of Creek-MSE, the metadata spill engine of
 the temporal prefetcher, as a flat ASAP7 block for the memory controller. It
 is built at full size, 73,903 placed cells and 18 SRAMs in a die of 166.32 by
 214.92 um, at 1.0 GHz on mc_clk and the two lane clocks and 500 MHz on hclk.
-The tag ``v1.0`` marks it.
+The tag ``v1.0`` marks it. Its views and its release run were built from
+commit ``8ea1632``, and the tagged commit adds only documents and run
+records to that tree.
+
+Release 1.0 is signed off by ``make signoff`` (SIGNOFF PASS), and its release
+run ends in SIGNOFF FAIL on one check, the mutants bar over all modules
+(run record *Release 1.0 run*).
 
 Contents
 --------
@@ -60,8 +66,10 @@ What is closed
 - The worst setup path, ``wr_ready`` into the egress register enables, was
   fixed at its cause by placing the write port beside those registers, and
   no longer needs the ECO stage (``runs/08_wr_ready_path.rst``).
-- The hand-off views were each compared once with the routed design
-  (``runs/09_handoff_views.rst``).
+- The hand-off views were each compared with the routed design, and the
+  LEF pins, the written SDC files (within 0.46 ps) and the model's clock
+  arcs (within 0.11 ps) agree with it (``runs/09_handoff_views.rst``,
+  section *Final layout*).
 
 What is open
 ------------
@@ -72,21 +80,27 @@ What is open
    * - Item
      - Figure
      - Cause
-   * - Release run
-     - RELEASE_FIGURE
-     - RELEASE_CAUSE
+   * - Release run: mutants over all modules
+     - 24 of 30 caught, bar 26 (27 of 30 outside a release)
+     - A release counts only the sign-off testbench, which may not reach
+       inside the design. Three mutants hold a clock-gate enable open, which
+       changes no output, so only the gate testbench sees them, and the sign-off
+       command's proof that would set them aside is stopped at its time limit.
+       Three attempts are in the run record *Release 1.0 run*.
    * - Size against the first estimate
      - 73,903 placed cells against about 48,000
      - The buffering that the sustained rate needs (coalescer write buffers
        and close queue, batcher bins and burst queue, egress lines). The
        specification's corrected planned size is about 74,500.
    * - Liberty model against flat timing
-     - hold up to 15.9 ps pessimistic on AHB inputs, ``wr_ready`` and
-       ``hrdata``, and 261 ps (SS) on the ``mc_clk`` to ``hrdata`` crossing
-     - The first is a state-dependent arc that the two timers read
-       differently, the second a crossing bounded with
-       ``-ignore_clock_latency``, which a Liberty arc cannot express. Both
-       err on the safe side.
+     - hold up to 21.6 ps pessimistic on the AHB inputs and ``hrdata``,
+       setup 5.5 ps pessimistic on ``wr_ready`` at SS (1.7%), and 273 ps at
+       SS on the ``mc_clk`` to ``hrdata`` crossing
+     - The model is written by the place-and-route tool's timer, which reads
+       some cells' arcs differently from the timer that sign-off uses (the
+       model equals that tool's own flat timing), and the crossing is bounded
+       with ``-ignore_clock_latency``, which a Liberty arc cannot express.
+       Every difference errs on the safe side.
    * - Mutation survivors
      - index bit 22 of the region mask (M0), two close look-ups (M6, M10),
        and in control logic the allocator's and close queue's entry writes

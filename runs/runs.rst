@@ -109,9 +109,20 @@ Area is standard-cell area without macros, taps and fill.
      - 0
      - 0 (0)
      - 11,776
+   * - Release run, mutants open
+     - ``11_release.rst``, README
+     - sign-off, release
+     - +41.4
+     - 0
+     - +14.2
+     - 0
+     - 0 (0)
+     - 11,776
 
 The sustained workload run (``02_workload_throughput.rst``) decided the
-allocator's and close queue's depths and has no layout figures.
+allocator's and close queue's depths and has no layout figures, and the
+hand-off view comparisons (``09_handoff_views.rst``) read the layouts of the
+fourth whole sign-off and of the clean sign-off without changing them.
 
 The layout pictures (``creek_mse_routed.png`` of 15_eco and
 ``creek_mse_placed.png`` of 8_detail_place at 1200 px, ``creek_mse_layout.png``
