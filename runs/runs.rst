@@ -164,7 +164,6 @@ After the gate testbench joined the mutants check, the same run in a fresh
 clone of commit ``2b1855f`` took 4 min 18 s (258 s): the source checks 258 s,
 with mutants 2 of 2 items passed, and the flow chain 250 s (placement 31 s,
 equivalence 18 s, early run 195 s, floorplan check 2 s). It ended with
-``6 passed, 0 failed``, with only the machine's other idle processes beside
-it. Side by side, the source checks took 278 s and the flow chain 240 s
+``6 passed, 0 failed``, with no other run of the project on the machine. Side by side, the source checks took 278 s and the flow chain 240 s
 (placement 36 s, equivalence 17 s, early run 186 s, floorplan check 1 s), so
 the mutants check now sets the run's length.
