@@ -8,6 +8,9 @@ views=${HANDOFF_DIR:-build/handoff}
 out_dir=${COMPARE_DIR:-$views/compare}
 threads=${THREADS:-1}
 timer="openroad -no_splash -exit -threads $threads"
+# The model is calibrated at no input slew and the constraints' load, so the ports are also timed at a second point
+second_slew=${SECOND_SLEW:-40}
+second_load=${SECOND_LOAD:-12}
 # The router's own timer, when given, times the flat layout too, to tell the model's error from the timers' differences
 router_timer=${ROUTER_TIMER:-}
 for view in creek_mse.lef creek_mse_slow.lib creek_mse_fast.lib creek_mse.v creek_mse_func.sdc creek_mse_shift.sdc; do
@@ -35,6 +38,12 @@ for corner in slow fast; do
         $timer scripts/handoff_port_timing.tcl
     session ports_model_$corner env HANDOFF_VIEW=model HANDOFF_CORNER=$corner HANDOFF_REPORT="$out_dir/ports_model_$corner.txt" \
         HANDOFF_LIB="$views/creek_mse_$corner.lib" HANDOFF_WRAPPER="$out_dir/creek_mse_wrapper.v" sta -no_init -exit scripts/handoff_port_timing.tcl
+    echo "compare: port timing at the $corner corner with $second_slew ps input slew and $second_load fF loads, flat and model"
+    session ports_flat_second_$corner env HANDOFF_VIEW=flat HANDOFF_CORNER=$corner HANDOFF_REPORT="$out_dir/ports_flat_second_$corner.txt" \
+        HANDOFF_INPUT_SLEW=$second_slew HANDOFF_OUTPUT_LOAD=$second_load $timer scripts/handoff_port_timing.tcl
+    session ports_model_second_$corner env HANDOFF_VIEW=model HANDOFF_CORNER=$corner HANDOFF_REPORT="$out_dir/ports_model_second_$corner.txt" \
+        HANDOFF_INPUT_SLEW=$second_slew HANDOFF_OUTPUT_LOAD=$second_load HANDOFF_LIB="$views/creek_mse_$corner.lib" \
+        HANDOFF_WRAPPER="$out_dir/creek_mse_wrapper.v" sta -no_init -exit scripts/handoff_port_timing.tcl
     if [[ -n $router_timer ]]; then
         session ports_router_$corner env HANDOFF_VIEW=flat HANDOFF_CORNER=$corner HANDOFF_REPORT="$out_dir/ports_router_$corner.txt" \
             $router_timer scripts/handoff_port_timing.tcl
@@ -58,6 +67,8 @@ done
 for corner in slow fast; do
     python3 -B scripts/handoff_port_diff.py "$out_dir/ports_flat_$corner.txt" "$out_dir/ports_model_$corner.txt" $corner \
         | tee "$out_dir/ports_$corner.txt" || failed=$((failed + 1))
+    python3 -B scripts/handoff_port_diff.py "$out_dir/ports_flat_second_$corner.txt" "$out_dir/ports_model_second_$corner.txt" "$corner second" \
+        | tee "$out_dir/ports_second_$corner.txt" || failed=$((failed + 1))
 done
 if [[ -n $router_timer ]]; then
     for corner in slow fast; do

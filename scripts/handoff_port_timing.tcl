@@ -37,6 +37,15 @@ read_sdc $func_sdc
 rename source {}
 rename ::real_source source
 
+# Move off the calibration point when asked
+# The model's tables are moved onto the flat block at no input slew and the constraints' load, so only another
+# slew and load show whether the rest of each table follows the block.
+if {[info exists ::env(HANDOFF_INPUT_SLEW)]} {
+    set_input_transition $::env(HANDOFF_INPUT_SLEW) [all_inputs -no_clocks]
+    set_load $::env(HANDOFF_OUTPUT_LOAD) [all_outputs]
+    puts "ports: $::env(HANDOFF_INPUT_SLEW) ps on the data inputs, $::env(HANDOFF_OUTPUT_LOAD) fF on the outputs"
+}
+
 # Take the derates off the model
 # Its arcs already carry those of the block.
 if {$view eq "model"} {
