@@ -359,6 +359,7 @@ bins:
 
 # Hand-off views of the routed database, with the reports of the same layout
 # The kit has one set of extraction rules, so both corners' SPEF files hold the same extraction.
+# The timing views' tables are moved onto the flat block's port timing in the sign-off timer, one corner a session.
 HANDOFF_DIR     ?= build/handoff
 HANDOFF_LOGS    := $(HANDOFF_DIR)/logs
 HANDOFF_TIMER   ?= openroad -no_splash -exit -threads $(THREADS)
@@ -377,13 +378,19 @@ handoff: $(FLOW_DIR)/$(FINAL_STAGE).odb $(FLOW_DIR)/$(GDS_SOURCE).gds
 	done
 	@for corner in slow fast; do \
 	    echo "handoff: timing view at the $$corner corner"; \
-	    HANDOFF_CORNER=$$corner HANDOFF_STAGE=$(FINAL_STAGE) HANDOFF_DIR=$(HANDOFF_DIR) \
-	        HANDOFF_ARRIVALS=$(HANDOFF_LOGS)/arrivals_$$corner.txt $(PLACE_ROUTE) flow/handoff.tcl \
+	    HANDOFF_CORNER=$$corner HANDOFF_STAGE=$(FINAL_STAGE) HANDOFF_DIR=$(HANDOFF_DIR) $(PLACE_ROUTE) flow/handoff.tcl \
 	        > $(HANDOFF_LOGS)/views_$$corner.log 2>&1 || { tail -20 $(HANDOFF_LOGS)/views_$$corner.log; exit 1; }; \
 	    grep "^handoff:" $(HANDOFF_LOGS)/views_$$corner.log; \
 	done
 	@for corner in slow fast; do \
-	    $(PYTHON_EXE) -B scripts/handoff_lib.py $(HANDOFF_DIR)/creek_mse_$${corner}_raw.lib $(HANDOFF_LOGS)/arrivals_$$corner.txt \
+	    echo "handoff: flat port limits at the $$corner corner"; \
+	    FLOW_DIR=$(FLOW_DIR) HANDOFF_CORNER=$$corner HANDOFF_STAGE=$(FINAL_STAGE) HANDOFF_LIMITS=$(HANDOFF_LOGS)/limits_$$corner.txt \
+	        $(HANDOFF_TIMER) scripts/handoff_port_limits.tcl > $(HANDOFF_LOGS)/limits_$$corner.log 2>&1 \
+	        || { tail -20 $(HANDOFF_LOGS)/limits_$$corner.log; exit 1; }; \
+	    grep "^limits:" $(HANDOFF_LOGS)/limits_$$corner.log; \
+	done
+	@for corner in slow fast; do \
+	    $(PYTHON_EXE) -B scripts/handoff_lib.py $(HANDOFF_DIR)/creek_mse_$${corner}_raw.lib $(HANDOFF_LOGS)/limits_$$corner.txt \
 	        constraints/creek_mse.sdc $(HANDOFF_DIR)/creek_mse_$$corner.lib > $(HANDOFF_LOGS)/lib_$$corner.log 2>&1 \
 	        || { tail -20 $(HANDOFF_LOGS)/lib_$$corner.log; exit 1; }; \
 	    grep "^lib:" $(HANDOFF_LOGS)/lib_$$corner.log; \

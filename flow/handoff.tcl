@@ -22,32 +22,10 @@ read_sdc $func_sdc
 read_spef $build_dir/$stage.spef
 
 # Write the timing view
-# Its delay arcs come without the derates, which are put in afterwards from the arrivals below.
+# Its delay arcs come without the derates, and its tables follow this timer's reading of the cells, so both are
+# put right afterwards from the flat block timed by the sign-off timer.
 write_timing_model -library_name creek_mse_$corner $out_dir/creek_mse_${corner}_raw.lib
 puts "handoff: wrote creek_mse_${corner}_raw.lib"
-
-# Measure the output arrivals
-# The model is put right against them, at the constraints' load and a clock with no slew.
-# Paths under set_max_delay fall in their own group and are left out, since they ignore clock latency.
-set arrivals_file $::env(HANDOFF_ARRIVALS)
-set arrivals [open $arrivals_file w]
-puts $arrivals "# port clock side transition arrival_ps, $stage at the $corner corner"
-set measured 0
-foreach port [lsort [lmap port [all_outputs] { get_full_name $port }]] {
-    foreach clock [lmap clock [all_clocks] { get_name $clock }] {
-        foreach side {min max} {
-            foreach transition {rise fall} {
-                set ends [find_timing_paths -path_delay $side -${transition}_to [get_ports $port] \
-                    -group_path_count 1 -path_group $clock]
-                if {![llength $ends]} continue
-                puts $arrivals [format "%s %s %s %s %.3f" $port $clock $side $transition [get_property [lindex $ends 0] arrival]]
-                incr measured
-            }
-        }
-    }
-}
-close $arrivals
-puts "handoff: measured $measured output arrivals into [file tail $arrivals_file]"
 
 # Write the abstract once, every used layer blocked over the die
 # The supply pins and the obstructions above M7 are put right from the DEF afterwards.
