@@ -49,7 +49,8 @@ fails when any view is missing or empty. It ends by writing
      - timing model of the functional mode at SS and at FF, one cell
        ``creek_mse``
      - place and route (``flow/handoff.tcl``), one corner per session, delay
-       arcs derated by ``scripts/handoff_lib.py``
+       arcs derated and every table moved onto flat OpenROAD timing
+       (``scripts/handoff_port_limits.tcl``) by ``scripts/handoff_lib.py``
    * - ``creek_mse.v``
      - routed netlist with the scan chains stitched
      - the ECO stage
@@ -452,21 +453,28 @@ How far the views agree with the layout
 
 The views of the clean ``make signoff`` run of commit ``8ea1632`` were
 compared with its routed design in the run record *Hand-off views against the
-routed design*, section *Final layout*, which gives the figures:
+routed design*, section *Final layout*, which gives the figures. The timing
+model was then built again with the calibration of the third item below and
+compared in that section's subsection *Model calibrated on the sign-off
+timer*:
 
 - The LEF's pins equal the DEF's in name, direction, layer and rectangle, and
   its supply pins equal the M8 and M9 straps.
 - The written SDC files give the worst slacks of the project's constraints
   within 0.46 ps, in both modes at both corners.
-- The timing model's setup figures and clock-to-output delays agree with flat
-  timing of the netlist and SPEF within 0.5 ps, or 1% where that is more
-  (``hwdata`` setup, 6.1 ps), ``wr_ready`` setup aside. Its clock tree arcs
-  agree within 0.11 ps.
-- The timer that wrote the model takes another state-dependent arc of some
-  cells than sign-off's timer does. For hold the model is pessimistic by up
-  to 22 ps on ``haddr``, ``hwrite``, ``hwdata`` and ``hrdata``, so your hold
-  repair may add buffers there that flat timing would not need. For setup it
-  is pessimistic by 5.5 ps on ``wr_ready`` at SS (1.7%).
+- The timing model is calibrated on flat timing of the routed netlist and SPEF
+  in OpenROAD, the timer that sign-off uses. Each setup, hold and
+  clock-to-output table is moved onto that timing with no slew on the ports
+  and the constraints' 4 fF on the outputs, where the model then agrees within
+  0.05 ps. Because that point is the calibration's own, the ports were also
+  timed with 40 ps of slew on the data inputs and 12 fF on the outputs. There
+  the inputs agree within 0.1 ps and the outputs within 0.78 ps, the largest
+  being pessimistic setup on ``wr_cmd`` and ``wr_data`` at SS. Its clock tree
+  arcs agree within 0.11 ps.
+- Away from the calibration point each table keeps the shape that the timer
+  which wrote the model gave it, and that timer reads some cells'
+  state-dependent arcs differently from sign-off's timer. Expect the model to
+  drift from flat timing as your slews and loads move far from those above.
 - The paths that cross from ``mc_clk`` to ``hrdata`` are bounded inside the
   block without clock latency, which a Liberty arc cannot express. The model
   counts the ``mc_clk`` insertion into them (273 ps at SS, 170 ps at FF), so

@@ -401,3 +401,132 @@ and, after the script, the same model. Only the early falling arc of
 4.8 ps under the router's own early arrival. That port's hold is set by its
 rising arc, which was moved by 0.05 ps, and agrees with both flat timers within
 0.07 ps. Nothing listed under *Not compared* was compared this time either.
+
+Model calibrated on the sign-off timer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The differences above came from the timer that writes the model. Its tables
+follow the router's reading of the cells, and the model equalled the router's
+own flat timing, while sign-off and the chip top time with OpenROAD. On
+``hrdata[13]`` the router gave an early falling arrival of 343.07 ps and
+OpenROAD 364.68 ps, the 21.6 ps of the hold difference.
+
+``make handoff`` now times the flat routed netlist and SPEF in OpenROAD after
+it has written the raw views, one corner a session, with the constraints read
+without ``set_driving_cell`` and every port budget counted from the clock's
+edge at the pin, as the comparison reads them
+(``scripts/handoff_port_limits.tcl``). For each input and clock it records the
+setup and hold figure that the model needs with no slew on the clock and the
+data, which is the data path less the capture clock's insertion plus the
+register's check. For each output and clock it records the early and late
+arrival at the constraints' 4 fF. ``scripts/handoff_lib.py`` then shifts every
+setup, hold and clock-to-output table so that it gives that figure at the
+reference point, and the rest of each table keeps the router's shape. The
+router's own arrivals are no longer measured. Paths under ``set_max_delay`` are
+left out as before, so the eight setup tables of the four resets keep the
+router's figures, and the ``mc_clk`` to ``hrdata`` crossing is unchanged.
+
+Note that the model is now calibrated on OpenROAD at the reference point, so
+the comparison at that point checks the calibration and is no longer an
+independent test of the model. It still catches a wrong shift or a table read
+at the wrong entry, but a difference between the timers can no longer show
+there. ``scripts/handoff_compare.sh`` therefore also times the ports at a
+second point, 40 ps of slew on every data input and 12 fF on every output,
+where the model reads other entries of its tables (the clocks keep no slew).
+
+``make handoff`` of commit ``d013f07`` was run on the same layout, with
+``-o`` on ``15_eco.odb`` and ``15_eco.gds`` so that nothing under the layout's
+folder was built again, ``CHECK_DIR`` on that run's reports and 6 threads. It
+took 8 min 52 s. Every view has the checksum of the earlier build except the
+two Liberty files and the three reports, whose header line names the other
+reports folder::
+
+    limits: 660 input checks and 1332 output arrivals into limits_slow.txt
+    lib: derated 738 arcs, moved 1332 delay tables by up to 21.77 ps and 660 check tables by up to 16.02 ps, 0 flat figures unused, into build/handoff/creek_mse_slow.lib
+    lib: derated 738 arcs, moved 1332 delay tables by up to 11.03 ps and 660 check tables by up to 8.05 ps, 0 flat figures unused, into build/handoff/creek_mse_fast.lib
+
+The comparison was then run with one thread a session on at most six cores.
+The figures before are those of the comparison above, and at the second point
+the model written before was timed against the same flat sessions. Each cell
+gives the largest model minus flat slack in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Difference
+     - SS, before
+     - SS, after
+     - FF, before
+     - FF, after
+   * - Input hold, reference point
+     - -16.02 (``haddr[5]``)
+     - +0.01
+     - -8.05 (``haddr[5]``)
+     - +0.01
+   * - Input setup, reference point
+     - -6.09 (``hwdata[4]``)
+     - +0.05 (``mc_rst_n``)
+     - -3.98 (``hwdata[4]``)
+     - +0.03 (``mc_rst_n``)
+   * - ``wr_ready`` setup, reference point
+     - -5.54 (1.7%)
+     - 0.00
+     - -2.85
+     - 0.00
+   * - Clock-to-output hold, reference point
+     - -21.60 (``hrdata[13]``)
+     - +0.01
+     - -8.01 (``hrdata[29]``)
+     - -0.01
+   * - Clock-to-output setup, reference point
+     - -0.64 (``hreadyout``)
+     - -0.01
+     - -0.20 (``hrdata[18]``)
+     - +0.01
+   * - Inputs, second point
+     - -16.02 (``haddr[5]`` hold)
+     - +0.04
+     - -8.09 (``haddr[5]`` hold)
+     - -0.10
+   * - Outputs, second point
+     - -21.64 (``hrdata[13]`` hold)
+     - -0.78 (``wr_data[235]`` setup)
+     - -8.02 (``hrdata[29]`` hold)
+     - -0.41 (``wr_cmd[32]`` setup)
+   * - Over both limits, reference point
+     - 6
+     - 1
+     - 5
+     - 2
+   * - Over both limits, second point
+     - 8
+     - 3
+     - 5
+     - 2
+
+The differences left over the limit are these:
+
+- The ``mc_clk`` to ``hrdata`` crossing at both points and corners
+  (-273.03 ps at SS and -169.76 ps at FF at the reference point), and at FF
+  the ``hrdata[6]`` setup that it sets (-11.56 ps). A Liberty arc cannot
+  express the exception, as above.
+- At the second point at SS, setup on ``wr_cmd`` (-0.70 ps at ``wr_cmd[7]``)
+  and ``wr_data`` (-0.78 ps at ``wr_data[235]``), pessimistic on slacks of
+  about 10 and 33 ps. The model written before missed them by 0.73 and
+  0.85 ps, so they come from the slope of the clock-to-output tables against
+  load, which the calibration does not touch. At FF the same ports stay under
+  0.41 ps.
+
+The comparison took 10 min and ended with an error, since these are kept::
+
+    ports: slow 1 differences over 0.5 ps and 1.0%
+    ports: slow second 3 differences over 0.5 ps and 1.0%
+    ports: fast 2 differences over 0.5 ps and 1.0%
+    ports: fast second 2 differences over 0.5 ps and 1.0%
+    compare: 4 comparisons with differences
+
+The pin check and the eight constraint sessions gave the same results as the
+comparison above, to the last figure. The flat port timing at the reference
+point also equalled that comparison's. Only the second point checked the
+tables away from the reference, and no other slew or load was tried. The
+router's own timer was not run this time.
