@@ -5,9 +5,10 @@ Release 1.0 is the first hand-off of Creek-MSE, the metadata spill engine of
 the temporal prefetcher, as a flat ASAP7 block for the memory controller. It
 is built at full size, 73,903 placed cells and 18 SRAMs in a die of 166.32 by
 214.92 um, at 1.0 GHz on mc_clk and the two lane clocks and 500 MHz on hclk.
-The tag ``v1.0`` marks it. Its views and its release run were built from
-commit ``8ea1632``, and the tagged commit adds only documents and run
-records to that tree.
+The tag ``v1.0`` marks it. Its layout and its release run come from
+commit ``8ea1632``. The tagged commit adds documents, run records and the
+calibration of the timing models on the sign-off timer, which the release run
+does not read, and its ``make handoff`` built the views from that layout.
 
 Release 1.0 is signed off by ``make signoff`` (SIGNOFF PASS), and its release
 run ends in SIGNOFF FAIL on one check, the mutants bar over all modules
@@ -93,14 +94,13 @@ What is open
        and close queue, batcher bins and burst queue, egress lines). The
        specification's corrected planned size is about 74,500.
    * - Liberty model against flat timing
-     - hold up to 21.6 ps pessimistic on the AHB inputs and ``hrdata``,
-       setup 5.5 ps pessimistic on ``wr_ready`` at SS (1.7%), and 273 ps at
-       SS on the ``mc_clk`` to ``hrdata`` crossing
-     - The model is written by the place-and-route tool's timer, which reads
-       some cells' arcs differently from the timer that sign-off uses (the
-       model equals that tool's own flat timing), and the crossing is bounded
-       with ``-ignore_clock_latency``, which a Liberty arc cannot express.
-       Every difference errs on the safe side.
+     - 273 ps at SS (170 ps at FF) pessimistic on the ``mc_clk`` to
+       ``hrdata`` crossing, and at the second comparison point (40 ps input
+       slew, 12 fF) up to 0.78 ps on ``wr_cmd`` and ``wr_data`` setup at SS
+     - The crossing is bounded with ``-ignore_clock_latency``, which a
+       Liberty arc cannot express. The model is calibrated on the sign-off
+       timer at the reference point only, so away from it the tables keep the
+       place-and-route tool's slope against load. Both err on the safe side.
    * - Mutation survivors
      - index bit 22 of the region mask (M0), two close look-ups (M6, M10),
        and in control logic the allocator's and close queue's entry writes
