@@ -168,6 +168,60 @@ level, one record in about N of each lane passes. A dropped record counts in
 ``THROTTLE_DROPS``, returns its credit, and changes neither the stream history
 nor the filter.
 
+The rule above is release 1.0's. Release 1.1 adds a release level, so that the
+sampling does not switch on and off at the scheduler's rate while the
+occupancy moves by a few entries around the level. With ``L =
+THROTTLE.level`` and ``h = THROTTLE.hysteresis``, the release level is ``R =
+L - h`` when ``h`` is less than ``L``, and 0 otherwise. One engaged state
+serves both lanes. At every mc_clk edge the throttle is engaged when ``occ`` is
+greater than ``L``, or when it was engaged at the edge before and ``occ`` is
+greater than ``R``. Otherwise it is released. In release 1.1 a record read at
+an mc_clk edge is dropped when ``k`` is not 0, the throttle is engaged at that
+edge, and ``q & (N - 1)`` is not 0. The LFSRs, counters and credits are those
+of release 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case (release 1.1)
+     - Outcome
+   * - ``h`` is 0
+     - ``R`` equals ``L``, so the throttle is engaged exactly when ``occ`` is
+       greater than ``L``, and every record is dropped or passed as in release
+       1.0, cycle for cycle. Software written for release 1.0, which writes 0
+       to the unused bits, sees no change.
+   * - ``occ`` rises above ``L``
+     - Engaged at that edge.
+   * - ``occ`` falls to ``R + 1`` up to ``L`` while engaged
+     - Still engaged.
+   * - ``occ`` falls to ``R`` or below
+     - Released at that edge. It engages again only once ``occ`` is greater
+       than ``L``.
+   * - ``h`` equal to ``L`` or greater
+     - ``R`` is 0, so once engaged the throttle stays engaged until ``occ`` is
+       0.
+   * - ``L`` is 127
+     - ``occ`` never exceeds it, so the throttle never engages.
+   * - ``k`` is 0
+     - No record is dropped, but the engaged state still follows ``occ``, so
+       a later write of a ``k`` other than 0 drops from the first read after
+       it reaches the mc_clk side if the throttle is still engaged.
+   * - ``THROTTLE`` written while engaged
+     - ``L``, ``k`` and ``h`` change together at the edge that loads the
+       mc-side copies. The engaged state is kept, and from the next edge on it
+       follows the new ``L`` and ``R``. So raising ``L`` above ``occ`` keeps
+       the throttle engaged while ``occ`` is above the new ``R``, and writing
+       ``h`` as 0 releases it at the first edge where ``occ`` is not above
+       the new ``L``.
+   * - ``mc_rst_n`` while engaged
+     - Released, and the mc-side copies of ``L``, ``k`` and ``h`` read 0 until
+       the replay after the reset. The throttle engages again only once
+       ``occ`` is greater than the replayed ``L``.
+   * - ``hresetn`` or ``laneN_rst_n`` while engaged
+     - The engaged state and the mc-side copies are kept, and the throttle
+       goes on with the values it had. After ``hresetn`` the hclk-side
+       ``THROTTLE`` reads 0 until it is written again.
+
 Signature and duplicate filter
 ------------------------------
 
@@ -329,7 +383,8 @@ The registers sit on a 32-bit AHB-Lite subordinate port on hclk, addressed by
      - ``THROTTLE``
      - RW
      - 0
-     - ``[6:0]`` level, ``[10:8]`` shift k
+     - ``[6:0]`` level, ``[10:8]`` shift k, ``[22:16]`` hysteresis (release
+       1.1; in release 1.0 these bits read 0 and ignore writes)
    * - ``0x010``
      - ``REGION_BASE_LO``
      - RW
@@ -445,7 +500,8 @@ Enable
    binned, that is before the enable or after a flush with the enable off,
    because a line takes its metadata address when it leaves the batcher.
    ``THROTTLE`` may change at any time and applies to the records read after
-   the transfer reaches the mc_clk side.
+   the transfer reaches the mc_clk side. In release 1.1 its hysteresis field
+   crosses in the same transfer as its level and shift.
 
 Resets
 ------
@@ -470,7 +526,8 @@ following.
      - both lane FIFOs on both sides, read registers and LFSRs (reseeded),
        stream tables and filter (by the sweep), lines, bins, burst queue,
        egress, counters and snapshot, the mc-side register copies and the
-       enable, a pending ECC injection, a flush in progress
+       enable, the throttle's engaged state (release 1.1), a pending ECC
+       injection, a flush in progress
      - the hclk-side registers, which are replayed to the mc side in one
        transfer after the reset, enable included
      - lanes from the 24th laneN_clk edge after ``mc_rst_n`` rises, with 16
@@ -479,14 +536,16 @@ following.
    * - ``laneN_rst_n``
      - that lane's capture registers and FIFO, on both sides
      - records already read from the FIFO, which finish normally and return
-       their credits; the LFSR; the other lane
+       their credits; the LFSR; the throttle's engaged state (release 1.1);
+       the other lane
      - from the 20th laneN_clk edge after ``laneN_rst_n`` rises, with 16
        credits
    * - ``hresetn``
      - hclk-side registers and pending transfers; the mc-side enable, 2 to 3
        mc_clk cycles later
-     - lines, bins, counters, the mc-side throttle and region copies; records
-       already read finish normally
+     - lines, bins, counters, the mc-side throttle and region copies, the
+       throttle's engaged state (release 1.1); records already read finish
+       normally
      - AHB transfers from the 6th hclk edge after ``hresetn`` rises
 
 After ``hresetn`` alone nothing is replayed. The first write to any mc-side

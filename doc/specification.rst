@@ -88,8 +88,10 @@ Capture and FIFO
 Throttle
    At the FIFO read, a record can be dropped when the scheduler's occupancy is
    above the programmed level. The choice comes from a per-lane LFSR, so that
-   it does not alias with streams sent round-robin. The rule is exact and is
-   given in :doc:`interface`.
+   it does not alias with streams sent round-robin. From release 1.1 the
+   throttle also has a release level below the programmed one, and stays
+   engaged until the occupancy falls to it. The rule is exact and is given in
+   :doc:`interface`.
 
 Stream state
    The stream ID reads the lane's 64x64 stream table. An entry holds the
@@ -475,3 +477,45 @@ records of each cycle in different filter banks, ``wr_ready`` high). The
 sign-off goal is at least 1,995. Other runs cover idle, contention, throttle,
 flush, ECC injection, line-pool pressure, AHB accesses and the resets, as
 listed in the testbench's own page.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the throttle's release level (``THROTTLE.hysteresis``, see
+:doc:`interface`, section *Throttle*). It is made as a functional ECO on the
+routed database of release 1.0. The 1.0 RTL, scripts and layout stay as they
+are, and the change is kept as patches that are applied to a copy of the
+sources.
+
+The change touches three places.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Change
+     - New flops
+   * - ``u_regs.u_ahb`` (hclk)
+     - ``throttle_hysteresis_q``, written and read with ``THROTTLE``
+     - 7
+   * - ``u_regs.u_mc_regs`` (gated mc_clk of the registers, and mc_clk)
+     - the mc-side copy ``throttle_hysteresis_q``, loaded by the same transfer
+       as the level; the release level, taken from the two copies; the
+       engaged state ``throttle_held_q`` on the ungated clock, cleared by the
+       mc reset
+     - 8
+   * - ``u_lane0``, ``u_lane1``
+     - the engaged decision from the lane's own registered occupancy, the
+       level, the release level and the engaged state; lane 0's decision is
+       the next engaged state
+     - 0
+
+The engaged state is one flop for both lanes. Each lane registers its own copy
+of ``sched_occupancy`` from the same pin at the same edge, so both lanes
+decide alike from the first edge after a reset.
+
+The registers whose next state changes are the 15 new flops, ``rec_valid_q``
+and ``drop_q`` of each lane, and the read data ``hrdata[22:16]``. Nothing else
+changes function, so the ECO rebuilds only the logic cones of these endpoints
+from the patched netlist and removes the 1.0 gates that no longer drive
+anything.
