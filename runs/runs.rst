@@ -122,7 +122,10 @@ Area is standard-cell area without macros, taps and fill.
 The sustained workload run (``02_workload_throughput.rst``) decided the
 allocator's and close queue's depths and has no layout figures, and the
 hand-off view comparisons (``09_handoff_views.rst``) read the layouts of the
-fourth whole sign-off and of the clean sign-off without changing them.
+fourth whole sign-off and of the clean sign-off without changing them. So does
+the static IR drop analysis (``12_ir_drop.rst``), which compares the clean
+sign-off layout with a rebuild of commit ``ab373cb``, and its drop map
+``ir_drop_map.png`` is drawn by ``scripts/ir_drop_map.py``.
 
 The layout pictures (``creek_mse_routed.png`` of 15_eco and
 ``creek_mse_placed.png`` of 8_detail_place at 1200 px, ``creek_mse_layout.png``
