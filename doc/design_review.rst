@@ -197,6 +197,109 @@ names the testbench run (``+test=NAME``), model or flow step that covers it.
        bits leave the block, always clean.
      - ``flush``; ``ecc``
 
+Release 1.1: release level
+--------------------------
+
+The release level was reviewed before its RTL by a reader who had not written
+it and had only the requirements, the change request and the written change
+(interface and specification). The reader worked occupancy sequences, register
+writes and resets through it cycle by cycle. E11 was found at the first
+placement of the ECO. Every finding was fixed in the specification, and in
+the RTL where it says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - After ``mc_rst_n`` the mc-side copies are 0 until the replay, so with
+       ``occ`` above 0 the engaged state set itself. With level 40,
+       hysteresis 8 and ``occ`` steady at 35, it stayed engaged after the
+       replay, and both lanes' first records were dropped where the reset
+       row predicts that they pass. The same held at every start-up.
+     - serious
+     - The engaged decision needs a shift other than 0, so a throttle that is
+       off is released. With hysteresis 0 the drops are those of 1.0.
+     - ``reset_mc`` (busy occupancy through the reset and the replay);
+       ``throttle`` (shift written 0 while engaged)
+   * - E2
+     - The written change did not say whether a lane reset touches lane 0's
+       occupancy copy or decision. If it did, a lane 0 reset would release
+       the shared state and lane 1 would stop dropping.
+     - serious
+     - Specified that the occupancy registers have no reset and the decision
+       depends on no lane reset, which is how the RTL is built.
+     - ``reset_lane`` (lane 0 reset while engaged, lane 1 streaming)
+   * - E3
+     - The change said nothing of scan: whether the 15 flops join a chain,
+       and which chain lengths and output polarities integration then sees.
+     - serious
+     - The flops are scan flops and join chain 7 (98 flops) and chain 0
+       (2,716 flops) after their nearest neighbours. The integration guide
+       gives the new lengths.
+     - ``make reports`` on the ECO layout (scan shift of every chain)
+   * - E4
+     - ``hrdata[22:16]`` was listed as registers, but the read data is
+       combinational from the registers to the port, and its cone carries the
+       mc_clk to ``hrdata`` crossing of the counter bits.
+     - minor
+     - Named as output ports. The crossing is timed again on the ECO layout.
+     - ECO sign-off run (``slack``, ``crossings``)
+   * - E5
+     - The change named neither the ECO's sign-off configuration nor its
+       tests, so release 1.1 could not be judged.
+     - minor
+     - Named in the specification, section *Release 1.1*.
+     - ECO sign-off run
+   * - E6
+     - The row for level 127 said the throttle never engages, but an
+       engagement held when 127 is written stays until ``occ`` falls to the
+       new release level.
+     - minor
+     - Row reworded.
+     - ``throttle`` (level raised while engaged)
+   * - E7
+     - At the edge that loads new copies, "the engaged state is kept" gave two
+       readings of the record read at that edge.
+     - minor
+     - Specified that the loading edge still decides with the old values.
+     - ``throttle`` (THROTTLE written while engaged)
+   * - E8
+     - Without an equation, a testbench could take the engaged state of the
+       edge before for the record read at an edge, one cycle off.
+     - minor
+     - The rule is given as an equation on the values before each edge.
+     - ``throttle`` (scoreboard against the reference model)
+   * - E9
+     - No page said what unused register bits read, or that software must
+       write them as 0, on which the compatibility of 1.0 software rests.
+     - minor
+     - Unused bits read 0, ignore writes and must be written as 0.
+     - ``ahb`` (THROTTLE read back with every bit written)
+   * - E10
+     - The outcome of an ``hresetn`` that falls while a transfer is on its way
+       was not given.
+     - minor
+     - Specified for every release: the mc-side copies can take old, new,
+       zero or mixed values, which only records read before the mc-side
+       enable clears can meet.
+     - ``make reset-random`` (``hresetn`` swept across a register transfer)
+   * - E11
+     - The release level was a subtraction between the mc-side copies and the
+       lanes' compare. At the first placement of the ECO the path from the
+       hysteresis copy to ``u_lane0.rec_valid_q`` missed the slow corner by
+       85 ps, through a ripple of five full adders.
+     - serious
+     - The mc side holds the release level, worked out at the transfer from
+       the hclk side's values, so the lanes compare with a register. The path
+       then had 166 ps of slack at placement.
+     - ECO sign-off run (``slack``)
+
 Mutation survivors
 ------------------
 

@@ -173,12 +173,19 @@ sampling does not switch on and off at the scheduler's rate while the
 occupancy moves by a few entries around the level. With ``L =
 THROTTLE.level`` and ``h = THROTTLE.hysteresis``, the release level is ``R =
 L - h`` when ``h`` is less than ``L``, and 0 otherwise. One engaged state
-serves both lanes. At every mc_clk edge the throttle is engaged when ``occ`` is
-greater than ``L``, or when it was engaged at the edge before and ``occ`` is
-greater than ``R``. Otherwise it is released. In release 1.1 a record read at
-an mc_clk edge is dropped when ``k`` is not 0, the throttle is engaged at that
-edge, and ``q & (N - 1)`` is not 0. The LFSRs, counters and credits are those
-of release 1.0.
+``held`` serves both lanes. At each mc_clk edge ``t``, with ``occ``, ``k``,
+``L``, ``R`` and ``held`` taken as they are before that edge, the throttle is
+engaged when
+
+``E(t) = (k != 0) and (occ > L or (held and occ > R))``
+
+and ``held`` takes the value of ``E(t)`` at that edge. A record read at edge
+``t`` is dropped when ``E(t)`` holds and ``q & (N - 1)`` is not 0. The LFSRs,
+counters and credits are those of release 1.0. In release 1.0 the rule is
+the same with ``held`` always 0. ``held`` is 0 after ``mc_rst_n`` and is
+cleared by no other reset. Each lane registers ``sched_occupancy`` at every
+mc_clk edge without a reset, so the two lanes' copies of ``occ`` are equal
+from the first edge on, and lane 0's ``E(t)`` is the one that ``held`` takes.
 
 .. list-table::
    :header-rows: 1
@@ -186,10 +193,10 @@ of release 1.0.
    * - Case (release 1.1)
      - Outcome
    * - ``h`` is 0
-     - ``R`` equals ``L``, so the throttle is engaged exactly when ``occ`` is
-       greater than ``L``, and every record is dropped or passed as in release
-       1.0, cycle for cycle. Software written for release 1.0, which writes 0
-       to the unused bits, sees no change.
+     - ``R`` equals ``L``, so ``E(t)`` is ``k != 0 and occ > L``, and every
+       record is dropped or passed as in release 1.0, cycle for cycle.
+       Software written for release 1.0 writes 0 to the bits that this page
+       lists as unused, and so sees no change.
    * - ``occ`` rises above ``L``
      - Engaged at that edge.
    * - ``occ`` falls to ``R + 1`` up to ``L`` while engaged
@@ -201,26 +208,33 @@ of release 1.0.
      - ``R`` is 0, so once engaged the throttle stays engaged until ``occ`` is
        0.
    * - ``L`` is 127
-     - ``occ`` never exceeds it, so the throttle never engages.
+     - ``occ`` never exceeds it, so a released throttle never engages. A
+       throttle that was engaged when ``L`` was written as 127 stays engaged
+       until ``occ`` falls to the new ``R``.
    * - ``k`` is 0
-     - No record is dropped, but the engaged state still follows ``occ``, so
-       a later write of a ``k`` other than 0 drops from the first read after
-       it reaches the mc_clk side if the throttle is still engaged.
+     - No record is dropped and the throttle is released. After a later write
+       of a ``k`` other than 0 it engages only once ``occ`` is greater than
+       ``L``.
    * - ``THROTTLE`` written while engaged
-     - ``L``, ``k`` and ``h`` change together at the edge that loads the
-       mc-side copies. The engaged state is kept, and from the next edge on it
-       follows the new ``L`` and ``R``. So raising ``L`` above ``occ`` keeps
-       the throttle engaged while ``occ`` is above the new ``R``, and writing
-       ``h`` as 0 releases it at the first edge where ``occ`` is not above
-       the new ``L``.
+     - ``L``, ``k`` and ``R`` change together at the edge that loads the
+       mc-side copies. At that edge ``E(t)`` still uses the old values, and
+       from the next edge on the new ones, with ``held`` as that edge left
+       it. So raising ``L`` above ``occ`` keeps the throttle engaged while
+       ``occ`` is above the new ``R``, and writing ``h`` as 0 releases it at
+       the first edge where ``occ`` is not above the new ``L``.
    * - ``mc_rst_n`` while engaged
-     - Released, and the mc-side copies of ``L``, ``k`` and ``h`` read 0 until
-       the replay after the reset. The throttle engages again only once
-       ``occ`` is greater than the replayed ``L``.
-   * - ``hresetn`` or ``laneN_rst_n`` while engaged
-     - The engaged state and the mc-side copies are kept, and the throttle
-       goes on with the values it had. After ``hresetn`` the hclk-side
-       ``THROTTLE`` reads 0 until it is written again.
+     - Released. The mc-side copies read 0 until the replay after the reset,
+       so ``k`` is 0 and the throttle stays released until the replay. It
+       engages again only once ``occ`` is greater than the replayed ``L``.
+   * - ``laneN_rst_n`` while engaged
+     - ``held``, both copies of ``occ`` and the mc-side copies are kept, so
+       the other lane goes on dropping as before, and so does this lane once
+       its FIFO delivers records again.
+   * - ``hresetn`` while engaged
+     - ``held`` and the mc-side copies are kept and go on following ``occ``,
+       but FIFO reads wait for the enable, which only the next transfer sets,
+       with every register's new value. The hclk-side ``THROTTLE`` reads 0
+       until it is written again.
 
 Signature and duplicate filter
 ------------------------------
@@ -459,6 +473,10 @@ The counters are 48 bits wide, live on the mc_clk side and are cleared by
      - slots with a double error
 
 Accesses
+   Bits that no field above names read 0 and ignore writes. Write them as 0,
+   because a later release can give them a meaning, as release 1.1 did with
+   ``THROTTLE[22:16]``.
+
    Only word accesses (``hsize`` 2) to the addresses above are supported. Any
    other access (a narrower size, an unlisted address, or a write to a
    read-only register) gets the two-cycle ERROR response and has no effect.
@@ -501,7 +519,12 @@ Enable
    because a line takes its metadata address when it leaves the batcher.
    ``THROTTLE`` may change at any time and applies to the records read after
    the transfer reaches the mc_clk side. In release 1.1 its hysteresis field
-   crosses in the same transfer as its level and shift.
+   crosses in the same transfer as its level and shift. An ``hresetn`` that
+   falls while a transfer is on its way can leave the mc-side copies with the
+   old values, the new ones, zeros or a mix of them, in every release. Only
+   records read before the mc-side enable clears, 2 to 3 mc_clk cycles after
+   ``hresetn`` falls, can meet these values. After that the reads wait for
+   the next transfer, which carries every register again.
 
 Resets
 ------

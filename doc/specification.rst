@@ -484,8 +484,8 @@ Release 1.1
 Release 1.1 adds the throttle's release level (``THROTTLE.hysteresis``, see
 :doc:`interface`, section *Throttle*). It is made as a functional ECO on the
 routed database of release 1.0. The 1.0 RTL, scripts and layout stay as they
-are, and the change is kept as patches that are applied to a copy of the
-sources.
+are, and the change is kept as patches in ``eco/`` that ``make`` applies to a
+copy of the sources in ``build/eco/src``.
 
 The change touches three places.
 
@@ -499,23 +499,68 @@ The change touches three places.
      - ``throttle_hysteresis_q``, written and read with ``THROTTLE``
      - 7
    * - ``u_regs.u_mc_regs`` (gated mc_clk of the registers, and mc_clk)
-     - the mc-side copy ``throttle_hysteresis_q``, loaded by the same transfer
-       as the level; the release level, taken from the two copies; the
-       engaged state ``throttle_held_q`` on the ungated clock, cleared by the
-       mc reset
+     - ``throttle_release_q``, the release level, loaded by the same transfer
+       as the level and worked out from the hclk side's level and hysteresis;
+       the engaged state ``throttle_held_q`` on the ungated clock, cleared by
+       the mc reset
      - 8
    * - ``u_lane0``, ``u_lane1``
      - the engaged decision from the lane's own registered occupancy, the
-       level, the release level and the engaged state; lane 0's decision is
-       the next engaged state
+       shift, the level, the release level and the engaged state; lane 0's
+       decision is the next engaged state
      - 0
 
-The engaged state is one flop for both lanes. Each lane registers its own copy
-of ``sched_occupancy`` from the same pin at the same edge, so both lanes
-decide alike from the first edge after a reset.
+The mc side holds the release level itself rather than a copy of the
+hysteresis. A subtraction between the copies and the lanes' compare put a
+ripple chain into the drop path, which missed the slow corner by 85 ps at
+placement. The release level is worked out on the hclk side's values, which
+the transfer holds steady, and lands at the same edge as the level, so the
+behaviour is the same and the lanes compare with a register as in 1.0. The
+subtraction lies on the hclk to mc_clk crossing, whose 1,000 ps bound leaves
+it about 230 ps.
 
-The registers whose next state changes are the 15 new flops, ``rec_valid_q``
-and ``drop_q`` of each lane, and the read data ``hrdata[22:16]``. Nothing else
-changes function, so the ECO rebuilds only the logic cones of these endpoints
-from the patched netlist and removes the 1.0 gates that no longer drive
-anything.
+The engaged state is one flop for both lanes. Each lane registers its own copy
+of ``sched_occupancy`` from the same pin at the same edge without a reset, so
+both lanes decide alike and no lane reset changes the decision.
+
+The endpoints whose next state changes are the 15 new flops, ``rec_valid_q``
+and ``drop_q`` of each lane, and the output ports ``hrdata[22:16]``, whose
+read multiplexer is combinational. Nothing else changes function, so the ECO
+rebuilds only the logic cones of these endpoints (listed in
+``eco/endpoints.txt``) from the patched netlist and removes the 1.0 gates
+that no longer drive anything. The cones of the patched netlist hold 273
+cells. With the 15 flops and a few repair buffers, the ECO must add at most
+300 cells, remove at most 80 gates, move no cell of 1.0 and reroute at most
+700 nets. The sign-off configuration of the ECO holds it to these figures.
+
+The ECO runs in two stages on the 1.0 database (``15_eco``).
+
+``16_eco_patch``
+   Copies the cones into the database, finding every register, port and
+   buffer by name, and connects the endpoints. It sweeps the 1.0 gates left
+   without loads, places each new cell at the centre of its driver and loads,
+   and legalizes the new cells alone with every 1.0 cell locked. New flops are
+   clocked from the leaf net of the nearest 1.0 flop on the same clock, and
+   join the scan chain of that flop right after it. The repair then sizes the
+   new cells and buffers the nets that the change joined, with every other
+   cell and net held. Nets that gained or lost a pin lose their wires and are
+   routed again globally.
+
+``17_eco_route``
+   Routes the unwired nets in detail, fills the gaps, extracts the parasitics
+   and writes the database, netlist, DEF and SPEF. ``make eco-gds`` streams
+   the GDS.
+
+The new flops are scan flops, as every other flop of 1.0 that is not a
+synchronizer's first stage. The seven hclk flops join chain 7, which grows
+from 91 to 98 flops. The eight mc_clk flops join the chain that passes
+``u_regs``, chain 0, which grows from 2,708 to 2,716 flops. Every other chain
+keeps its length. The chains still shift in inverted form at each flop, so
+chain 7's output is no longer the inverse of its input, and chain 0's output
+stays as it was.
+
+The ECO has its own sign-off configuration
+(``signoff/creek_mse_eco1.toml``) with the locked limits of 1.0, the
+patched sources and the 1.0 layout as its frozen start. The directed cases of
+the release level run in the testbench's ``throttle``, ``ahb``,
+``reset_mc`` and ``reset_lane`` runs, as the testbench's own page lists.
