@@ -8,11 +8,12 @@ spef=${3:?give its extracted parasitics}
 limit=${IDLE_POWER_LIMIT_PCT:-15}
 out_dir=${CHECK_DIR:-build/checks}
 work=$out_dir/power
-for file in "$file_list" "$netlist" "$spef" tb/creek_mse_tb.f tests/cases/power_window.sv scripts/idle_power.tcl; do
+source_dir=${SOURCE_DIR:-.}
+for file in "$file_list" "$netlist" "$spef" $source_dir/tb/creek_mse_tb.f $source_dir/tests/cases/power_window.sv scripts/idle_power.tcl; do
     [[ -r $file ]] || { echo "power: cannot read $file"; exit 2; }
 done
 mkdir -p "$work"
-bench="-f tb/creek_mse_tb.f +incdir+tb +incdir+tests/cases"
+bench="-f $source_dir/tb/creek_mse_tb.f +incdir+$source_dir/tb +incdir+$source_dir/tests/cases"
 
 # Print a figure from a log
 figure() {
@@ -42,7 +43,7 @@ for run in workload idle; do
     from=$(figure "$work/$run.log" ${run}_start_ns)
     to=$(figure "$work/$run.log" ${run}_end_ns)
     echo "power: $run window $from to $to ns, dumping it"
-    timeout 1800 $SIMULATE $SIMULATE_NETLIST -f "$file_list" $bench tests/cases/power_window.sv --top power_window \
+    timeout 1800 $SIMULATE $SIMULATE_NETLIST -f "$file_list" $bench $source_dir/tests/cases/power_window.sv --top power_window \
         $SIMULATE_OPTIONS +test=$run +dump_from_ns=$from +dump_to_ns=$to +dump_file=$work/$run.vcd \
         > "$work/${run}_dump.log" 2>&1 || { tail -5 "$work/${run}_dump.log"; echo "power: the $run dump did not finish"; exit 2; }
     passed "$work/${run}_dump.log"

@@ -8,7 +8,7 @@ runs=${RANDOM_RUNS:-together alone transfer clear}
 out_dir=${CHECK_DIR:-build/checks}
 simulate=${SIMULATE:?give the simulator command}
 two_state=${SIMULATE_TWO_STATE_START:?give the random two-state start option}
-bench_list=tests/reset/reset_random_tb.f
+bench_list=${SOURCE_DIR:-.}/tests/reset/reset_random_tb.f
 for file in "$rtl_list" $bench_list $(grep -v '^+' $bench_list); do
     [[ -r $file ]] || { echo "reset-random: cannot read $file"; exit 2; }
 done

@@ -8,7 +8,7 @@ synth_list=${3:-}
 seeds=${RESET_SEEDS:-1 2 3 4}
 extra=${RESET_PLUSARGS:-}
 out_dir=${CHECK_DIR:-build/checks}
-for file in "$rtl_list" $netlist_list $synth_list tests/reset/reset_xcheck_tb.sv; do
+for file in "$rtl_list" $netlist_list $synth_list ${SOURCE_DIR:-.}/tests/reset/reset_xcheck_tb.sv; do
     [[ -r $file ]] || { echo "reset: cannot read $file"; exit 2; }
 done
 mkdir -p "$out_dir/reset"
@@ -44,9 +44,9 @@ run_case() {
 
 # Check the source from an unknown start
 echo "reset: source from an unknown state, all resets, then mc_rst_n alone at seeded times"
-run_case rtl_all $SIMULATE -f "$rtl_list" tests/reset/reset_xcheck_tb.sv --top reset_xcheck_tb $SIMULATE_OPTIONS +case=all
+run_case rtl_all $SIMULATE -f "$rtl_list" ${SOURCE_DIR:-.}/tests/reset/reset_xcheck_tb.sv --top reset_xcheck_tb $SIMULATE_OPTIONS +case=all
 for seed in $seeds; do
-    run_case rtl_mc_after_all_$seed $SIMULATE -f "$rtl_list" tests/reset/reset_xcheck_tb.sv --top reset_xcheck_tb \
+    run_case rtl_mc_after_all_$seed $SIMULATE -f "$rtl_list" ${SOURCE_DIR:-.}/tests/reset/reset_xcheck_tb.sv --top reset_xcheck_tb \
         $SIMULATE_OPTIONS +case=mc_after_all +seed=$seed
 done
 
@@ -56,11 +56,11 @@ for entry in "routed:$netlist_list" "synth:$synth_list"; do
     list=${entry#*:}
     [[ -n $list ]] || continue
     echo "reset: $list from an unknown state, then from random cell states"
-    run_case ${name}_all $SIMULATE $SIMULATE_NETLIST -f "$list" tests/reset/reset_xcheck_tb.sv --top reset_xcheck_tb \
+    run_case ${name}_all $SIMULATE $SIMULATE_NETLIST -f "$list" ${SOURCE_DIR:-.}/tests/reset/reset_xcheck_tb.sv --top reset_xcheck_tb \
         $SIMULATE_OPTIONS +case=all
     for seed in $seeds; do
         run_case ${name}_mc_from_start_$seed $SIMULATE $SIMULATE_NETLIST $SIMULATE_RANDOM_START$seed -f "$list" \
-            tests/reset/reset_xcheck_tb.sv --top reset_xcheck_tb $SIMULATE_OPTIONS +case=mc_from_start +seed=$seed
+            ${SOURCE_DIR:-.}/tests/reset/reset_xcheck_tb.sv --top reset_xcheck_tb $SIMULATE_OPTIONS +case=mc_from_start +seed=$seed
     done
 done
 

@@ -6,7 +6,7 @@ file_list=${1:?give the netlist file list}
 chains=${2:?give the scan stitch listing}
 out_dir=${CHECK_DIR:-build/checks}
 log=$out_dir/scan_shift.log
-for file in "$file_list" "$chains" tests/scan/scan_shift_tb.sv; do
+for file in "$file_list" "$chains" ${SOURCE_DIR:-.}/tests/scan/scan_shift_tb.sv; do
     [[ -r $file ]] || { echo "scan: cannot read $file"; exit 2; }
 done
 mkdir -p "$out_dir"
@@ -24,7 +24,7 @@ echo "scan: chain lengths from $chains: $lengths"
 # Shift through every chain at 100 MHz on all four clocks
 start=$(date +%s)
 echo "scan: simulating $file_list in four states"
-if ! timeout 1800 $SIMULATE $SIMULATE_NETLIST -f "$file_list" tests/scan/scan_shift_tb.sv --top scan_shift_tb \
+if ! timeout 1800 $SIMULATE $SIMULATE_NETLIST -f "$file_list" ${SOURCE_DIR:-.}/tests/scan/scan_shift_tb.sv --top scan_shift_tb \
         $SIMULATE_OPTIONS $lengths > "$log" 2>&1; then
     tail -20 "$log"
     echo "scan: the simulation did not finish, see $log"
