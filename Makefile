@@ -178,10 +178,15 @@ check-tools:
 signoff-quick:
 	$(SIGNOFF) run signoff/creek_mse.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
+# Sign-off checks of the ECO that need only the patched sources
+.PHONY: eco-signoff-quick
+eco-signoff-quick: eco-source
+	$(SIGNOFF) run signoff/creek_mse_eco1.toml -j $(THREADS) --only lock,design,bench --out build/signoff/ci_eco
+
 # Continuous integration
 # The source checks and the flow chain run side by side with their own thread counts, 8 and 6 of the 15 cores.
 # Each step is counted, and a step that fails does not stop the others.
-CI_SOURCE_STEPS  ?= signoff-quick
+CI_SOURCE_STEPS  ?= signoff-quick eco-signoff-quick
 CI_FLOW_STEPS    ?= place equiv early check-floorplan
 CI_SOURCE_THREADS ?= 8
 CI_FLOW_THREADS   ?= 6
@@ -214,7 +219,7 @@ ci:
 	test $$failed -eq 0
 
 clean:
-	rm -rf $(FLOW_DIR)
+	rm -rf $(FLOW_DIR) build/eco
 
 # Project checks of the current build, beside sign-off
 CHECK_DIR     ?= build/checks
@@ -225,7 +230,8 @@ TIMER         ?= sta -no_init -exit
 KIT_MODELS    := $(PLATFORM_DIR)/verilog/stdcell
 MACRO_MODELS  := $(wildcard model/macros/*.v)
 CHECK_NETLIST := $(CHECK_DIR)/netlist/creek_mse.v
-CHECK_ENV      = CHECK_DIR=$(CHECK_DIR) CHECK_THREADS=$(CHECK_THREADS) FLOW_DIR=$(FLOW_DIR) \
+SOURCE_DIR    ?= .
+CHECK_ENV      = CHECK_DIR=$(CHECK_DIR) CHECK_THREADS=$(CHECK_THREADS) FLOW_DIR=$(FLOW_DIR) SOURCE_DIR=$(SOURCE_DIR) \
                  SIMULATE="$(SIMULATE)" SIMULATE_OPTIONS="$(SIMULATE_OPTIONS)" SIMULATE_NETLIST="$(SIMULATE_NETLIST)" \
                  SIMULATE_RANDOM_START="$(SIMULATE_RANDOM_START)" SIMULATE_TWO_STATE_START="$(SIMULATE_TWO_STATE_START)" \
                  TIMER="$(TIMER)" CLOCK_LIMITS="$(CLOCK_LIMITS)" \
@@ -338,13 +344,24 @@ $(DEMO_DIR)/unguarded.f: $(RTL_LIST) $(shell grep -v -e '^\s*\#' -e '^\s*//' $(R
 
 # Rebuild from nothing to GDS, run sign-off, then the project's checks
 # Give SIGNOFF_OPTIONS="-j 8 --record" to renew runs/signoff.csv after a change that moves the figures
+# Release 1.0 is rebuilt and judged first, then its ECO, release 1.1, on the 1.0 database.
+# The 1.0 reports run beside the ECO's sign-off run, on their own four cores, and print when both are done.
 SIGNOFF_OPTIONS ?= -j $(THREADS)
+# Give ECO_SIGNOFF_OPTIONS="-j 8 --record" to record the ECO's figures alone
+ECO_SIGNOFF_OPTIONS ?= $(SIGNOFF_OPTIONS)
 signoff:
 	@$(MAKE) --no-print-directory clean
 	@$(MAKE) --no-print-directory gds
+	@$(MAKE) --no-print-directory eco-gds
 	@status=0; \
 	$(SIGNOFF) run signoff/creek_mse.toml $(SIGNOFF_OPTIONS) || status=1; \
-	$(MAKE) --no-print-directory reports || status=1; \
+	mkdir -p $(CHECK_DIR); \
+	$(MAKE) --no-print-directory reports > $(CHECK_DIR)/reports.log 2>&1 & reports=$$!; \
+	$(SIGNOFF) run signoff/creek_mse_eco1.toml $(ECO_SIGNOFF_OPTIONS) || status=1; \
+	wait $$reports || status=1; \
+	echo "signoff: reports of release 1.0"; cat $(CHECK_DIR)/reports.log; \
+	echo "signoff: reports of release 1.1"; \
+	$(MAKE) --no-print-directory eco-reports || status=1; \
 	exit $$status
 
 # Protocol models, outside CI
@@ -367,8 +384,11 @@ HANDOFF_REPORTS := clock_report.txt lane_skew_report.txt idle_power.txt
 HANDOFF_VIEWS   := creek_mse.gds creek_mse.odb creek_mse.def creek_mse.lef creek_mse_slow.lib creek_mse_fast.lib \
                    creek_mse.v creek_mse_slow.spef creek_mse_fast.spef creek_mse_func.sdc creek_mse_shift.sdc \
                    $(HANDOFF_REPORTS) manifest.txt
-.PHONY: handoff
-handoff: $(FLOW_DIR)/$(FINAL_STAGE).odb $(FLOW_DIR)/$(GDS_SOURCE).gds
+.PHONY: handoff handoff-views
+handoff: handoff-views
+	@$(MAKE) --no-print-directory eco-handoff
+
+handoff-views: $(FLOW_DIR)/$(FINAL_STAGE).odb $(FLOW_DIR)/$(GDS_SOURCE).gds
 	@mkdir -p $(HANDOFF_LOGS)
 	@echo "handoff: views of $(FINAL_STAGE) into $(HANDOFF_DIR)"
 	@rm -f $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))
@@ -437,3 +457,98 @@ handoff-check:
 	done; \
 	test $$missing -eq 0 || { echo "handoff: $$missing views missing"; exit 1; }
 	@echo "handoff: $(words $(HANDOFF_VIEWS)) views in $(HANDOFF_DIR)"
+
+# Release 1.1: the release level as a functional ECO on the routed 1.0 database
+# The patches in eco/ are applied to a copy of the sources, which is synthesized with the 1.0 settings. That
+# netlist is the reference of the ECO, whose cones the patch stage copies into the 1.0 database.
+ECO_DIR        := build/eco
+ECO_SRC        := $(ECO_DIR)/src
+ECO_FLOW_DIR   := $(ECO_DIR)/flow
+ECO_SYNTH_DIR  := $(ECO_DIR)/synth
+ECO_PATCHES    := eco/rtl.patch $(wildcard eco/model.patch eco/tb.patch eco/tests.patch)
+ECO_COPIED     := rtl model tb tests design.json
+ECO_SOURCES    := $(shell find $(ECO_COPIED) -type f 2>/dev/null | sort)
+ECO_STAGE_SOURCES := flow/settings.tcl flow/stage.tcl flow/corners.tcl flow/eco_settings.tcl \
+                  constraints/creek_mse.sdc constraints/creek_mse_func.sdc
+ECO_LEFS       := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                  $(foreach m,fakeram_256x64 fakeregfile_64x64 fakeregfile_128x64,$(PLATFORM_DIR)/lef/$(m).lef)
+ECO_FINAL      := 17_eco_route
+.PHONY: eco-source eco-synth eco-patch eco-route eco-gds eco-signoff
+
+# The checks and views of the ECO run in a second make with the ECO's folders, which must not define these rules again
+ifndef ECO_SUBMAKE
+
+# Copy the sources and apply the patches, with the design description pointing at the copy
+eco-source: $(ECO_DIR)/design.json
+$(ECO_DIR)/design.json: $(call stamped,$(ECO_PATCHES) $(ECO_SOURCES))
+	@echo "eco: applying $(ECO_PATCHES) to a copy of $(ECO_COPIED)"
+	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	@cp -r $(ECO_COPIED) $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do \
+	    patch -p1 --no-backup-if-mismatch --forward -s -d $(ECO_SRC) < $$patch || { echo "eco: $$patch does not apply"; exit 1; }; \
+	done
+	@sed -E 's#^(rtl/)#$(ECO_SRC)/\1#' $(ECO_SRC)/rtl/creek_mse.f > $(ECO_DIR)/creek_mse.f
+	@sed -E 's#"(rtl|model|tb|tests)/#"$(ECO_SRC)/\1/#' $(ECO_SRC)/design.json > $@
+	@find $(ECO_SRC)/tb $(ECO_SRC)/tests -name '*.f' -exec sed -E -i 's#^(\+incdir\+)?((model|tb|tests)/)#\1$(ECO_SRC)/\2#' {} +
+	@echo "eco: patched sources in $(ECO_SRC)"
+
+# Synthesize the patched copy with the 1.0 settings
+eco-synth: $(ECO_SYNTH_DIR)/creek_mse.v
+$(ECO_SYNTH_DIR)/creek_mse.v: RTL_LIST = $(ECO_DIR)/creek_mse.f
+$(ECO_SYNTH_DIR)/creek_mse.v: SYNTH_DIR = $(ECO_SYNTH_DIR)
+$(ECO_SYNTH_DIR)/creek_mse.v: $(call stamped,$(ECO_DIR)/design.json tools/synth.tcl constraints/creek_mse.sdc $(SYNTH_SDC))
+	@mkdir -p $(ECO_SYNTH_DIR) $(LOG_DIR)
+	@echo "synthesis: $(RTL_LIST)"
+	@$(SYNTHESIZE) > $(LOG_DIR)/eco_synth.log 2>&1 || { tail -20 $(LOG_DIR)/eco_synth.log; exit 1; }
+	@grep -E "^(cells|registers|area|worst slack)" $(LOG_DIR)/eco_synth.log
+
+# Take the changed cones from the patched netlist, and patch, place and route them into the 1.0 database
+$(ECO_FLOW_DIR)/patch_cones.tcl: $(call stamped,$(ECO_SYNTH_DIR)/creek_mse.v eco/endpoints.txt scripts/eco_cones.py)
+	@mkdir -p $(@D)
+	@$(PYTHON_EXE) -B scripts/eco_cones.py $(ECO_SYNTH_DIR)/creek_mse.v eco/endpoints.txt $(ECO_LEFS) > $@.tmp && mv $@.tmp $@
+define eco_stage_rule
+$(ECO_FLOW_DIR)/$(1).odb: $(2) $$(call stamped,flow/$(3).tcl $(ECO_STAGE_SOURCES))
+	@mkdir -p $(ECO_FLOW_DIR) $(LOG_DIR)
+	@echo "layout: $(1)"
+	@start=$$$$(date +%s); \
+	ECO_FLOW_DIR=$(ECO_FLOW_DIR) $$(PLACE_ROUTE) flow/$(3).tcl > $(LOG_DIR)/$(3).log 2>&1 || { tail -20 $(LOG_DIR)/$(3).log; exit 1; }; \
+	grep -E "^flow: (added|removed|the repair|[0-9]+ (nets|antenna|routing))" $(LOG_DIR)/$(3).log; \
+	echo "layout: $(1) took $$$$(( $$$$(date +%s) - start )) s"
+endef
+$(eval $(call eco_stage_rule,16_eco_patch,$(call stamped,$(ECO_FLOW_DIR)/patch_cones.tcl) $(eco_db),eco_patch))
+$(eval $(call eco_stage_rule,17_eco_route,$(ECO_FLOW_DIR)/16_eco_patch.odb,eco_route))
+eco-patch: $(ECO_FLOW_DIR)/16_eco_patch.odb
+eco-route: $(ECO_FLOW_DIR)/$(ECO_FINAL).odb
+
+# Stream the ECO layout
+eco-gds: $(ECO_FLOW_DIR)/$(ECO_FINAL).gds
+$(ECO_FLOW_DIR)/$(ECO_FINAL).gds: $(ECO_FLOW_DIR)/$(ECO_FINAL).odb $(call stamped,scripts/gds_merge.py)
+	@echo "layout: stream $(ECO_FINAL)"
+	@$(PYTHON_EXE) scripts/gds_merge.py $(ECO_FLOW_DIR)/$(ECO_FINAL).def $@ > $(LOG_DIR)/eco_gds_merge.log 2>&1 \
+	    || { tail -20 $(LOG_DIR)/eco_gds_merge.log; exit 1; }
+	@grep "^gds:" $(LOG_DIR)/eco_gds_merge.log
+
+endif
+
+# Own checks and hand-off views of the ECO layout, with the patched sources and benches
+ECO_VARIABLES := FLOW_DIR=$(ECO_FLOW_DIR) FINAL_STAGE=$(ECO_FINAL) GDS_SOURCE=$(ECO_FINAL) SYNTH_DIR=$(ECO_SYNTH_DIR) \
+                 RTL_LIST=$(ECO_DIR)/creek_mse.f SOURCE_DIR=$(ECO_SRC) CHECK_DIR=$(ECO_DIR)/checks ECO_SUBMAKE=1
+.PHONY: eco-reports eco-handoff
+eco-reports: $(ECO_FLOW_DIR)/$(ECO_FINAL).odb
+	@$(MAKE) --no-print-directory reports $(ECO_VARIABLES)
+eco-handoff: $(ECO_FLOW_DIR)/$(ECO_FINAL).gds
+	@$(MAKE) --no-print-directory handoff-views $(ECO_VARIABLES) HANDOFF_DIR=$(ECO_DIR)/handoff
+
+# Draw the ECO layout with the cells that it adds to 1.0 marked, and a small copy for the README
+.PHONY: eco-picture
+eco-picture: $(ECO_FLOW_DIR)/$(ECO_FINAL).odb
+	@mkdir -p $(LOG_DIR)
+	@rm -f $(LOG_DIR)/eco_layout_picture.log
+	@for size in 1200 400; do \
+	    picture=runs/creek_mse_eco_$$([[ $$size == 1200 ]] && echo routed || echo layout).png; \
+	    echo "layout: picture $$size of $(ECO_FINAL)"; \
+	    PICTURE_START=$(FLOW_DIR)/$(FINAL_STAGE).def PICTURE_TITLE="$(ECO_FINAL), $(PICTURE_RUN)" $(PYTHON_EXE) scripts/layout_picture.py \
+	        $(ECO_FLOW_DIR)/$(ECO_FINAL).def $$picture $$size >> $(LOG_DIR)/eco_layout_picture.log 2>&1 \
+	        || { tail -20 $(LOG_DIR)/eco_layout_picture.log; exit 1; }; \
+	done
+	@grep "^picture: wrote\|added" $(LOG_DIR)/eco_layout_picture.log
