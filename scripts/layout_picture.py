@@ -19,6 +19,7 @@ UNITS = [
     ("reset", "u_reset", 0xbcbd22),
 ]
 OTHER_COLOUR = 0xbdbdbd
+ADDED_COLOUR = 0x000000
 MACRO_COLOUR = 0x202020
 WIRE_COLOUR = 0xe4e4e4
 UNIT_PATTERN = re.compile(r"^(%s)(?=[._\\]|$)" % "|".join(f"(?P<{name}>{prefix})" for name, prefix, _ in UNITS))
@@ -120,6 +121,8 @@ def main():
     def_file, picture, width = sys.argv[1], sys.argv[2], int(sys.argv[3])
     title = os.environ.get("PICTURE_TITLE", "")
     draw_wires = os.environ.get("PICTURE_WIRES", "0") == "1"
+    # With the DEF of an earlier layout, every cell that it lacks is marked, fill aside
+    start_def = os.environ.get("PICTURE_START", "")
     # A picture under 600 px wide gets short macro labels, a key to them and no title, to stay readable
     short = width < 600
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
@@ -137,6 +140,10 @@ def main():
     macro_layer = layout.layer(22, 0)
     label_layer = layout.layer(23, 0)
     die_layer = layout.layer(24, 0)
+    added_layer = layout.layer(25, 0)
+    start_names = None
+    if start_def:
+        start_names = {name for name, *_ in read_components(start_def)[2]}
 
     # Copy the routing on M2 to M7, to be drawn faintly under the cells
     if draw_wires:
@@ -186,6 +193,13 @@ def main():
         unit = units.get(name)
         top.shapes(layers[unit] if unit else other_layer).insert(box)
         counts[unit or "other"] += 1
+        # Mark a new cell with a ring much larger than the cell, so that a single gate shows at this scale
+        if start_names is not None and name not in start_names:
+            ring = die_height // 150
+            centre = box.center()
+            outer = db.Box(centre.x - ring, centre.y - ring, centre.x + ring, centre.y + ring)
+            top.shapes(added_layer).insert(db.Region(outer) - db.Region(outer.enlarged(-ring // 3)))
+            counts["added"] = counts.get("added", 0) + 1
     top.shapes(die_layer).insert(db.Box(*die))
 
     # Put a legend to the east of the die
@@ -195,6 +209,8 @@ def main():
     entries = [(unit, layers[unit]) for unit, _, _ in UNITS] + [("other cells", other_layer)]
     if draw_wires:
         entries.append(("wiring", wire_layer))
+    if start_names is not None:
+        entries.append((f"added, {counts.get('added', 0)} cells", added_layer))
     for index, (label, layer) in enumerate(entries):
         y = die[3] - (index + 1) * row
         top.shapes(layer).insert(db.Box(legend_x, y, legend_x + swatch, y + swatch))
@@ -218,7 +234,7 @@ def main():
     view.clear_layers()
     styles = [(layers[unit], colour, 0) for unit, _, colour in UNITS]
     styles += [(other_layer, OTHER_COLOUR, 0), (macro_layer, MACRO_COLOUR, 1), (label_layer, MACRO_COLOUR, 0),
-               (die_layer, MACRO_COLOUR, 1)]
+               (die_layer, MACRO_COLOUR, 1), (added_layer, ADDED_COLOUR, 0)]
     if draw_wires:
         styles.insert(0, (wire_layer, WIRE_COLOUR, 0))
     for layer, colour, hollow in styles:
