@@ -422,7 +422,7 @@ handoff-views: $(FLOW_DIR)/$(FINAL_STAGE).odb $(FLOW_DIR)/$(GDS_SOURCE).gds
 	@rm -f $(HANDOFF_DIR)/creek_mse_raw.lef
 	@for mode in func shift; do \
 	    echo "handoff: self-contained $$mode constraints"; \
-	    HANDOFF_MODE=$$mode HANDOFF_STAGE=$(FINAL_STAGE) HANDOFF_SDC=$(HANDOFF_DIR)/creek_mse_$$mode.sdc THREADS=$(THREADS) \
+	    FLOW_DIR=$(FLOW_DIR) HANDOFF_MODE=$$mode HANDOFF_STAGE=$(FINAL_STAGE) HANDOFF_SDC=$(HANDOFF_DIR)/creek_mse_$$mode.sdc THREADS=$(THREADS) \
 	        $(HANDOFF_TIMER) scripts/handoff_sdc.tcl > $(HANDOFF_LOGS)/sdc_$$mode.log 2>&1 \
 	        || { tail -20 $(HANDOFF_LOGS)/sdc_$$mode.log; exit 1; }; \
 	    grep "^handoff:" $(HANDOFF_LOGS)/sdc_$$mode.log; \
