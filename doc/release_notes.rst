@@ -66,10 +66,10 @@ What is closed
   control logic.
 - The worst setup path, ``wr_ready`` into the egress register enables, was
   fixed at its cause by placing the write port beside those registers, and
-  no longer needs the ECO stage (``runs/08_wr_ready_path.rst``).
+  no longer needs the ECO stage (run record *The wr_ready path*).
 - The hand-off views were each compared with the routed design, and the
   LEF pins, the written SDC files (within 0.46 ps) and the model's clock
-  arcs (within 0.11 ps) agree with it (``runs/09_handoff_views.rst``,
+  arcs (within 0.11 ps) agree with it (run record *Hand-off views against the routed design*,
   section *Final layout*).
 
 What is open

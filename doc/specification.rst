@@ -16,9 +16,9 @@ buffering that the sustained rate needs: the coalescer's write buffers and
 close queue, the batcher's bins and burst queue, and the egress line
 registers. The top module is ``creek_mse``. Its sizing parameter is
 ``NUM_ROW_BINS`` (8 to 24), and throughput does not depend on it.
-What is seen at the ports and registers is given in :doc:`interface`. The
-review of this plan and its findings are in :doc:`design_review`, and the two
-protocol models in :doc:`protocol_models`.
+What is seen at the ports and registers is given in *Creek-MSE interface*. The
+review of this plan and its findings are in *Creek-MSE design review*, and the two
+protocol models in *Protocol models*.
 
 Units
 -----
@@ -91,7 +91,7 @@ Throttle
    it does not alias with streams sent round-robin. From release 1.1 the
    throttle also has a release level below the programmed one, and stays
    engaged until the occupancy falls to it. The rule is exact and is given in
-   :doc:`interface`.
+   *Creek-MSE interface*.
 
 Stream state
    The stream ID reads the lane's 64x64 stream table. An entry holds the
@@ -247,7 +247,7 @@ synchronizer, and every synchronous reset and clock-gate enable is taken from
 them, so an asynchronous assertion never reaches synchronous logic directly.
 After ``mc_rst_n`` the filter and stream tables are cleared by a sweep of 128
 cycles, during which FIFO reads wait and the swept units' gates stay open.
-What each reset clears and its minimum length are in :doc:`interface`.
+What each reset clears and its minimum length are in *Creek-MSE interface*.
 
 In ``shift``, ``scan_en`` and ``test_mode`` are 1 and every clock runs at
 100 MHz. There are eight scan chains, and none mixes clocks: chains 0 to 4 on
@@ -469,7 +469,7 @@ Verification
 ------------
 
 The reference model (``model/creek_mse_model.sv``) and the testbench are
-written from this specification and :doc:`interface`. The testbench runs a
+written from this specification and *Creek-MSE interface*. The testbench runs a
 sustained workload that prints ``FIGURE records_per_kcycle N`` (records
 accepted per 1,000 mc_clk cycles over a steady window of at least 10,000
 cycles, both lanes sending round-robin over 64 and over 8 streams, the two
@@ -482,7 +482,7 @@ Release 1.1
 -----------
 
 Release 1.1 adds the throttle's release level (``THROTTLE.hysteresis``, see
-:doc:`interface`, section *Throttle*). It is made as a functional ECO on the
+*Creek-MSE interface*, section *Throttle*). It is made as a functional ECO on the
 routed database of release 1.0. The 1.0 RTL, scripts and layout stay as they
 are, and the change is kept as patches in ``eco/`` that ``make`` applies to a
 copy of the sources in ``build/eco/src``.

@@ -30,7 +30,7 @@ pipelines with about 3,300 each. The buffering that the sustained rate needs
 (a burst queue of 16 and three egress lines) sets most of the excess, not the
 bin count.
 
-After the changes recorded in ``02_workload_throughput.rst`` the netlist has
+After the changes recorded in the run record *Sustained workload below the goal* the netlist has
 63,389 cells, and the routed block 71,937 placed cells (run
-``04_first_signoff.rst``). The specification's estimate of 48,000 is missed by
+run record *First whole sign-off run*). The specification's estimate of 48,000 is missed by
 that margin, and the README lists it.

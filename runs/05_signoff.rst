@@ -1,7 +1,7 @@
 Second and third whole sign-off runs
 ====================================
 
-The second run, on a layout built after the fixes of ``04_first_signoff.rst``,
+The second run, on a layout built after the fixes of the run record *First whole sign-off run*,
 passed 27 checks and failed only ``mutants`` (22 of 30 caught). Parasitics,
 power and IR drop now ran::
 

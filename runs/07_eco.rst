@@ -1,7 +1,7 @@
 ECO on the routed database
 ==========================
 
-After the line-store read was defined (``06_equivalence.rst``), the rebuilt
+After the line-store read was defined (run record *Equivalence check undecided at 8 bins*), the rebuilt
 layout missed setup at SS by less than a picosecond::
 
     timing: 14_final func slow setup worst -0.8 ps tns -0.8 ps

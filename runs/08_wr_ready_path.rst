@@ -4,7 +4,7 @@ The wr_ready path
 After the line-store read was defined, the worst setup path of the layout ran
 from ``wr_ready`` into the enables of the egress port registers
 (``port_data_q``, ``upper_q``, ``port_cmd_q``, 552 flops), and 14_final
-missed by 0.8 ps (``07_eco.rst``). This run looked for its cause at placement
+missed by 0.8 ps (run record *ECO on the routed database*). This run looked for its cause at placement
 and after the global route, and moved the write port's pins to remove it.
 
 Cause
@@ -90,7 +90,7 @@ Results
 -------
 
 Both columns come from ``make gds`` at 8 threads. Before is commit ``ab373cb``,
-which rebuilt the layout of ``07_eco.rst`` to the same figures. After is commit
+which rebuilt the layout of the run record *ECO on the routed database* to the same figures. After is commit
 ``51c9374``. Slack is in ps at the slow corner (setup) and at the fast corner
 (hold), in the flow's own timing, and the enables are the worst path from
 ``wr_ready`` to each register group at placement.
@@ -140,7 +140,7 @@ Its worst setup path at SS is now a lane capture register
    :header-rows: 1
 
    * - Sign-off, worst over both modes
-     - Fourth whole run (``07_eco.rst``)
+     - Fourth whole run (run record *ECO on the routed database*)
      - This layout, slack and electrical only
    * - Setup at SS
      - +9.2

@@ -3,7 +3,7 @@ Clean sign-off at the frozen outline
 
 Two ``make signoff`` runs were made, each in a fresh clone with an empty build
 folder, after the outline was fixed in the flow settings, the write port was
-moved beside the egress registers (``08_wr_ready_path.rst``), the gate
+moved beside the egress registers (run record *The wr_ready path*), the gate
 testbench and the directed pool and flush cases were added, and the
 random-start reset runs joined ``make reports``.
 
@@ -44,7 +44,7 @@ all modules and 17 of 20 in control logic, with the gate testbench counted
    :header-rows: 1
 
    * - Figure
-     - Fourth whole sign-off (``07_eco.rst``)
+     - Fourth whole sign-off (run record *ECO on the routed database*)
      - Clean sign-off, ``8ea1632``
    * - Verdict
      - SIGNOFF OPEN, mutants

@@ -1,17 +1,17 @@
 Release 1.0 run
 ===============
 
-After the second clean ``make signoff`` (``10_clean_signoff.rst``), the same
+After the second clean ``make signoff`` (run record *Clean sign-off at the frozen outline*), the same
 clone of commit ``8ea1632`` ran ``make handoff`` and then
 ``signoff run signoff/creek_mse.toml --release -j 8``.
 
 ``make handoff`` built the 15 views of the layout and the reports in 283 s
 and ended with ``rc 0``. After the timing models were calibrated on the
-sign-off timer (``09_handoff_views.rst``, section *Model calibrated on the
+sign-off timer (run record *Hand-off views against the routed design*, section *Model calibrated on the
 sign-off timer*), the same clone, updated to commit ``de7d2ae``, ran
 ``make handoff`` again in 532 s with ``rc 0``. Synthesis and layout were not
 redone, because none of their inputs had changed. The views were compared with the routed design in
-the section *Final layout* of ``09_handoff_views.rst``.
+the section *Final layout* of the run record *Hand-off views against the routed design*.
 
 The release run ended::
 

@@ -20,7 +20,7 @@ Area is standard-cell area without macros, taps and fill.
      - DRC
      - Cell area (um2)
    * - First synthesis
-     - ``01_first_synthesis.rst``
+     - *First synthesis and the bin count*
      - synthesis
      -
      -
@@ -29,7 +29,7 @@ Area is standard-cell area without macros, taps and fill.
      -
      - 9,328 at 8 bins
    * - First route
-     - ``03_first_route.rst``
+     - *First routed layout*
      - GDS
      - +46.7
      - 0
@@ -38,7 +38,7 @@ Area is standard-cell area without macros, taps and fill.
      - 6
      -
    * - First whole sign-off
-     - ``04_first_signoff.rst``
+     - *First whole sign-off run*
      - sign-off
      - +47.8
      - 0
@@ -47,7 +47,7 @@ Area is standard-cell area without macros, taps and fill.
      - 0 (0)
      - 11,651
    * - Second whole sign-off
-     - ``05_signoff.rst``
+     - *Second and third whole sign-off runs*
      - sign-off
      - +43.0
      - 0
@@ -56,7 +56,7 @@ Area is standard-cell area without macros, taps and fill.
      - 0 (0)
      - 11,626
    * - Third whole sign-off
-     - ``05_signoff.rst``
+     - *Second and third whole sign-off runs*
      - sign-off
      - +42.8
      - 0
@@ -65,7 +65,7 @@ Area is standard-cell area without macros, taps and fill.
      - 0 (0)
      - 11,600
    * - Rebuild with the store read defined
-     - ``07_eco.rst``
+     - *ECO on the routed database*
      - route
      - -0.8
      - -0.8
@@ -74,7 +74,7 @@ Area is standard-cell area without macros, taps and fill.
      - 0
      -
    * - Fourth whole sign-off, after the ECO
-     - ``07_eco.rst``, README
+     - *ECO on the routed database*, README
      - sign-off
      - +9.2
      - 0
@@ -83,7 +83,7 @@ Area is standard-cell area without macros, taps and fill.
      - 0 (0)
      - 11,834
    * - Write port beside the egress registers
-     - ``08_wr_ready_path.rst``
+     - *The wr_ready path*
      - sign-off slack and electrical
      - +41.4
      - 0
@@ -92,7 +92,7 @@ Area is standard-cell area without macros, taps and fill.
      - 0
      -
    * - Clean make signoff, first (own scripts 5 of 6)
-     - ``10_clean_signoff.rst``
+     - *Clean sign-off at the frozen outline*
      - sign-off
      - +41.4
      - 0
@@ -101,7 +101,7 @@ Area is standard-cell area without macros, taps and fill.
      - 0 (0)
      - 11,776
    * - Clean make signoff, second
-     - ``10_clean_signoff.rst``, README
+     - *Clean sign-off at the frozen outline*, README
      - sign-off
      - +41.4
      - 0
@@ -110,7 +110,7 @@ Area is standard-cell area without macros, taps and fill.
      - 0 (0)
      - 11,776
    * - Release run, mutants open
-     - ``11_release.rst``, README
+     - *Release 1.0 run*, README
      - sign-off, release
      - +41.4
      - 0
@@ -119,18 +119,18 @@ Area is standard-cell area without macros, taps and fill.
      - 0 (0)
      - 11,776
 
-The sustained workload run (``02_workload_throughput.rst``) decided the
+The sustained workload run (run record *Sustained workload below the goal*) decided the
 allocator's and close queue's depths and has no layout figures, and the
-hand-off view comparisons (``09_handoff_views.rst``) read the layouts of the
+hand-off view comparisons (run record *Hand-off views against the routed design*) read the layouts of the
 fourth whole sign-off and of the clean sign-off without changing them. So does
-the static IR drop analysis (``12_ir_drop.rst``), which compares the clean
+the static IR drop analysis (run record *Static IR drop after the write port move*), which compares the clean
 sign-off layout with a rebuild of commit ``ab373cb``, and its drop map
 ``ir_drop_map.png`` is drawn by ``scripts/ir_drop_map.py``.
 
 The layout pictures (``creek_mse_routed.png`` of 15_eco and
 ``creek_mse_placed.png`` of 8_detail_place at 1200 px, ``creek_mse_layout.png``
 at 400 px) were drawn by ``make picture`` from the ``make gds`` run of commit
-``51c9374`` (``08_wr_ready_path.rst``). Registers take the colour of their
+``51c9374`` (run record *The wr_ready path*). Registers take the colour of their
 unit's instance name, and gates, which synthesis leaves without one, the unit
 most common among their neighbours.
 
