@@ -17,3 +17,21 @@ creek_mse,setup_slack_ns,0.041416
 creek_mse,synth_cells,63382
 creek_mse,timed_endpoints,64340
 creek_mse,wire_length_um,551421
+creek_mse-eco1,bench_idle_end_ns,7326
+creek_mse-eco1,bench_idle_start_ns,2326
+creek_mse-eco1,bench_records_per_kcycle,2000
+creek_mse-eco1,bench_workload_end_ns,23975
+creek_mse-eco1,bench_workload_start_ns,2975
+creek_mse-eco1,cell_area_um2,11799.7
+creek_mse-eco1,core_area_um2,34117.2
+creek_mse-eco1,die_area_um2,35745.5
+creek_mse-eco1,excepted_endpoints,2488
+creek_mse-eco1,exceptions,16
+creek_mse-eco1,hold_slack_ns,0.014183
+creek_mse-eco1,max_delays_ns,3
+creek_mse-eco1,period_ns,1
+creek_mse-eco1,power_mw,142.045
+creek_mse-eco1,setup_slack_ns,0.039916
+creek_mse-eco1,synth_cells,63466
+creek_mse-eco1,timed_endpoints,64400
+creek_mse-eco1,wire_length_um,553351
