@@ -414,3 +414,17 @@ again, and the line cannot leave before that: its close keeps the gate open
 (``close_valid`` is part of the activity term) and the close look-up waits for
 the buffer. A flush passes its stop step early but closes the line in its
 close step in the same way.
+
+Release 1.1. The mutation check of the ECO configuration draws its mutants
+from the patched sources, so its draw differs from 1.0's in a few places. In
+the clean ``make signoff`` run of commit ``5f2f439`` (run record *ECO of
+release 1.1*) two mutants of the draw over all modules lie in the release
+level: M18 holds bit 0 of ``throttle_release_q`` at 0 and is caught by
+``throttle``, and M100 forces the ``THROTTLE`` write match of
+``throttle_hysteresis_q`` and is caught by ``ahb``. The clock-gate enable
+mutants are M23, M26 and M27 over all modules and M105 in control logic,
+caught by the gate bench alone, as in T1. The run caught 27 of 30 over all
+modules with the gate bench (24 of 30 by the sign-off testbench alone) and
+17 of 20 in control logic, and left six survivors with the same numbers and
+the same changes as 1.0's, M0, M6, M10, M91, M95 and M97, which T3 to T5
+answer.
