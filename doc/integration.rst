@@ -480,3 +480,85 @@ timer*:
   counts the ``mc_clk`` insertion into them (273 ps at SS, 170 ps at FF), so
   time those crossings on the flat netlist if you need them exact.
 - The model has no shift-mode or scan arcs, as the Views section says.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the throttle's release level, ``THROTTLE.hysteresis`` in
+bits 22 to 16 of ``THROTTLE`` (*Creek-MSE interface*, sections *Registers*
+and *Throttle*), as a functional ECO on the routed database of release 1.0.
+Software written for 1.0 writes 0 to those bits and sees the block of 1.0,
+cycle for cycle. The figures below come from the clean ``make signoff`` run of
+commit ``5f2f439`` and the ``make handoff`` run in the same clone (run record
+*ECO of release 1.1*). Everything the sections above give for 1.0 holds for
+1.1 unless this section says otherwise.
+
+Views. ``make handoff`` writes the views of 1.1 into ``build/eco/handoff``,
+beside those of 1.0 in ``build/handoff``, with the same files and the same
+``manifest.txt``. They come from the ECO's routed database
+(``17_eco_route``) and the own reports of ``make reports`` on it
+(``build/eco/checks``). Take all views of one release from one
+``make handoff`` run.
+
+Unchanged. The outline, every pin's name, direction, layer and rectangle, the
+supply pins and the blockages: the two LEF files of that run are the same
+file. The frozen check of the ECO's sign-off held ports, pins, pin order,
+outline and the place of every 1.0 cell. The port budgets of the constraints,
+the resets, the supply and the mc_clk and lane clock figures are those of
+1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0
+     - 1.1
+     - Source
+   * - ``hclk`` insertion at SS, model clock tree arcs
+     - 45.2 to 55.8 ps
+     - 45.4 to 57.5 ps
+     - ``creek_mse_slow.lib`` of each ``make handoff``
+   * - ``hclk`` insertion at FF, model clock tree arcs
+     - 28.6 to 35.8 ps
+     - 28.7 to 37.0 ps
+     - ``creek_mse_fast.lib`` of each ``make handoff``
+   * - ``hclk`` mean register arrival, SS and FF
+     - 66.1 and 39.1 ps
+     - 66.9 and 39.6 ps
+     - header of each ``creek_mse_func.sdc``
+   * - ``mc_clk`` insertion at SS, model clock tree arcs
+     - 214.8 to 310.4 ps
+     - 214.8 to 310.5 ps
+     - as above
+   * - Scan chain 0 (``mc_clk``)
+     - 2,708 flops, as shifted in
+     - 2,716 flops, as shifted in
+     - ``scan_chains.txt`` of each layout, and the scan shift run of each
+       ``make reports``
+   * - Scan chain 7 (``hclk``)
+     - 91 flops, inverted
+     - 98 flops, as shifted in
+     - as above
+   * - Static IR drop per rail
+     - 2.14%
+     - 2.14%
+     - each sign-off run
+   * - Workload power, standard cells and SRAMs
+     - 27.97 and 77.82 mW
+     - 28.00 and 77.82 mW
+     - ``idle_power.txt`` of each ``make reports``
+   * - Idle power, standard cells and SRAMs
+     - 1.120 and 2.320 mW
+     - 1.127 and 2.320 mW
+     - as above
+   * - Whole block, sign-off figure
+     - 142.02 mW
+     - 142.04 mW
+     - each sign-off run
+
+The reference pins in the header of the written SDC files name other
+registers in 1.1, because the seven new ``hclk`` registers moved the mean
+arrival, so take the SDC files of 1.1 from its own ``make handoff``. Chains 1
+to 6 keep their lengths and polarities. Because chain 7 now has an even
+length, a test program written for 1.0 that expects chain 7 to invert must
+change for 1.1.
