@@ -1,5 +1,133 @@
-Creek-MSE 1.0 release notes
-===========================
+Creek-MSE release notes
+=======================
+
+Creek-MSE is the metadata spill engine of the temporal prefetcher, a flat
+ASAP7 block for the memory controller. Each release below names its commit,
+because tags do not travel with a branch; the tags ``v1.0`` and ``v1.1`` mark
+the same commits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Version
+     - Release commit
+     - Layout and sign-off figures from
+     - Normal run (``make signoff``)
+     - Release run (``signoff run --release``)
+   * - 1.0
+     - ``95b444e`` (``v1.0``)
+     - ``8ea1632``, rebuilt with the same figures at ``5f2f439``
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF FAIL, mutants: 24 of 30 over all modules, bar 26
+   * - 1.1
+     - @COMMIT11@ (``v1.1``)
+     - ``5f2f439``
+     - SIGNOFF PASS, 29 checks
+     - @RELEASE11@
+
+Release 1.1
+-----------
+
+Release 1.1 is the first change after the hand-off of 1.0. It adds the
+throttle's release level: the 7-bit field ``THROTTLE.hysteresis`` (bits 22 to
+16, reset 0). The throttle engages at an mc_clk edge where the registered
+occupancy is above ``THROTTLE.level`` and stays engaged while the occupancy
+is above the release level, ``level - hysteresis`` floored at 0; one engaged
+state serves both lanes and is cleared by ``mc_rst_n`` (*Creek-MSE
+interface*, section *Throttle*). With ``hysteresis`` 0 the block behaves as
+1.0, cycle for cycle, so software written for 1.0, which writes 0 to the
+unused bits, sees no change.
+
+It is built as a functional ECO on the routed 1.0 database, and 1.0 stays
+buildable and signed off beside it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Where
+   * - The change, as patches on the 1.0 RTL, reference model, testbench and
+       tests, and the endpoints whose next state it alters
+     - ``eco/``, applied by ``make`` to a copy in ``build/eco/src``
+   * - The ECO stages: the patch (cones copied in by name, dead gates swept,
+       new cells placed beside their logic, clocks and scan joined, repair
+       where the change reaches) and the route (touched nets, fill,
+       database, netlist, DEF, SPEF), and the GDS
+     - ``flow/eco_patch.tcl``, ``flow/eco_route.tcl``,
+       ``flow/eco_settings.tcl``, ``make eco-gds``
+   * - Sign-off configuration of the ECO, with the locked limits and the 1.0
+       routed database as its frozen start
+     - ``signoff/creek_mse_eco1.toml``
+   * - Specification of the change, its cell and flop counts and its scan
+       placement
+     - *Creek-MSE specification*, section *Release 1.1*
+   * - Review of the change before its RTL, findings E1 to E11
+     - *Creek-MSE design review*, section *Release 1.1: release level*
+   * - Integration of 1.1
+     - *Creek-MSE integration guide*, section *Release 1.1*
+
+The hand-off views of 1.1 are built beside those of 1.0::
+
+    make signoff    # clean rebuild of both releases, both sign-off runs,
+                    # both sets of own scripts
+    make handoff    # views of 1.0 into build/handoff, of 1.1 into
+                    # build/eco/handoff
+
+What is closed in 1.1
+~~~~~~~~~~~~~~~~~~~~~
+
+- The clean ``make signoff`` of commit ``5f2f439`` ends in SIGNOFF PASS with
+  29 checks on the ECO configuration, and on the 1.0 configuration with every
+  figure of 1.0 again (run record *ECO of release 1.1*).
+- The frozen check holds the ECO to the 1.0 routed database: ports, pins,
+  their order, the outline, the place of every 1.0 cell, the macros
+  included, and the clock tree, apart from the 15 new clock sinks and the 72
+  removed gates named under ``except``. The ECO adds 294 cells (goal 300),
+  moves none (goal 0), removes 72 (goal 80) and reroutes 618 nets
+  (goal 700).
+- Timing in both modes at SS and FF: setup +39.9 ps (1.0: +41.4 ps, the same
+  ``wr_ready`` path), hold +14.2 ps, as in 1.0. Equivalence with the patched
+  RTL's synthesized netlist, LVS, DRC (0 and 0), crossings with the new
+  field, and 2.14% IR drop pass.
+- The testbench keeps its twelve runs and its sustained workload figure of
+  2,000 records per 1,000 cycles, and its ``throttle``, ``ahb``,
+  ``reset_mc`` and ``reset_lane`` runs hold the directed release-level
+  cases. The mutation check on the patched design catches 27 of 30 and 17 of
+  20, and two of its mutants lie in the release level, both caught.
+- The own scripts pass on the ECO layout: mc_clk insertion 322.2 ps and skew
+  58.6 ps, lanes as in 1.0, idle power 4.03%, 0% SLVT, all eight chains
+  shift (chain 0 of 2,716 and chain 7 of 98 flops), 15 four-state and 16
+  random-start reset runs.
+
+What is open in 1.1
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Cause
+   * - Release run: mutants over all modules
+     - 24 of 30 by the sign-off testbench alone, bar 26 (27 of 30 outside a
+       release)
+     - As in 1.0: the clock-gate enable mutants (M23, M26 and M27 in the
+       patched draw) change no output, and the sign-off command's proof that
+       would set them aside stops at a fixed CPU limit. The row
+       ``creek_mse-eco1:mutants:all`` in ``signoff/pending`` gives the
+       reason, starting with ``tool:``, and the gate testbench stands in
+       (run record *Release 1.1 run*).
+   * - Size against the first estimate
+     - 74,125 placed cells against about 48,000
+     - As in 1.0.
+   * - Every other open item of 1.0
+     - as below
+     - The ECO changes none of them. The Liberty models of 1.1 are built
+       with the same calibration and were not compared with flat timing
+       again, as 1.0's were.
+
+Release 1.0
+-----------
 
 Release 1.0 is the first hand-off of Creek-MSE, the metadata spill engine of
 the temporal prefetcher, as a flat ASAP7 block for the memory controller. It
@@ -12,10 +140,14 @@ does not read, and its ``make handoff`` built the views from that layout.
 
 Release 1.0 is signed off by ``make signoff`` (SIGNOFF PASS), and its release
 run ends in SIGNOFF FAIL on one check, the mutants bar over all modules
-(run record *Release 1.0 run*).
+(run record *Release 1.0 run*). That item now stands in ``signoff/pending``
+as the row ``creek_mse:mutants:all``, whose reason starts with ``tool:``: a
+normal run keeps SIGNOFF PASS with a note that nothing fails under the row,
+and the release run lists the item with the row's reason (run record
+*Release 1.1 run*).
 
 Contents
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -49,7 +181,7 @@ The hand-off views are built from the checkout, not shipped in it::
                     # and the clock, lane-skew and idle-power reports
 
 What is closed
---------------
+~~~~~~~~~~~~~~
 
 - The whole sign-off run of a clean ``make signoff`` (commit ``8ea1632``)
   ends in SIGNOFF PASS with 29 checks passed, at the frozen outline of
@@ -73,7 +205,7 @@ What is closed
   section *Final layout*).
 
 What is open
-------------
+~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1

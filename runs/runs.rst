@@ -118,6 +118,33 @@ Area is standard-cell area without macros, taps and fill.
      - 0
      - 0 (0)
      - 11,776
+   * - Clean make signoff, both releases, 1.0
+     - *ECO of release 1.1*
+     - sign-off
+     - +41.4
+     - 0
+     - +14.2
+     - 0
+     - 0 (0)
+     - 11,776
+   * - Clean make signoff, both releases, 1.1 ECO
+     - *ECO of release 1.1*, README
+     - sign-off
+     - +39.9
+     - 0
+     - +14.2
+     -
+     - 0 (0)
+     - 11,800
+   * - Release runs of 1.1 and 1.0, mutants open
+     - *Release 1.1 run*, README
+     - sign-off, release
+     - +39.9 and +41.4
+     - 0
+     - +14.2
+     -
+     - 0 (0)
+     - 11,800 and 11,776
 
 The sustained workload run (run record *Sustained workload below the goal*) decided the
 allocator's and close queue's depths and has no layout figures, and the
@@ -125,14 +152,19 @@ hand-off view comparisons (run record *Hand-off views against the routed design*
 fourth whole sign-off and of the clean sign-off without changing them. So does
 the static IR drop analysis (run record *Static IR drop after the write port move*), which compares the clean
 sign-off layout with a rebuild of commit ``ab373cb``, and its drop map
-``ir_drop_map.png`` is drawn by ``scripts/ir_drop_map.py``.
+``ir_drop_map.png`` is drawn by ``scripts/ir_drop_map.py``. The ECO of
+release 1.1 routes only the nets that it touched, so it has no global
+overflow figure of its own.
 
 The layout pictures (``creek_mse_routed.png`` of 15_eco and
 ``creek_mse_placed.png`` of 8_detail_place at 1200 px, ``creek_mse_layout.png``
 at 400 px) were drawn by ``make picture`` from the ``make gds`` run of commit
 ``51c9374`` (run record *The wr_ready path*). Registers take the colour of their
 unit's instance name, and gates, which synthesis leaves without one, the unit
-most common among their neighbours.
+most common among their neighbours. The pictures of the ECO layout
+(``creek_mse_eco_routed.png`` at 1200 px, ``creek_mse_eco_layout.png`` at
+400 px) were drawn by ``make eco-picture`` from the clean ``make signoff``
+run of commit ``5f2f439``, with the cells that the ECO added drawn in black.
 
 CI time
 -------
@@ -170,3 +202,12 @@ equivalence 18 s, early run 195 s, floorplan check 2 s). It ended with
 ``6 passed, 0 failed``, with no other run of the project on the machine. Side by side, the source checks took 278 s and the flow chain 240 s
 (placement 36 s, equivalence 17 s, early run 186 s, floorplan check 1 s), so
 the mutants check now sets the run's length.
+
+With the ECO configuration's lock, design and bench checks added (the patch
+is applied first), ``.ci/run`` ran in a fresh clone of commit ``42d7ba6``,
+with an empty build folder and an environment holding only ``PATH`` and an
+empty ``HOME``, while a whole ``make signoff`` of both releases ran on 8 of
+the machine's cores. It took 6 min 24 s (384 s) and ended with
+``7 passed, 0 failed``: the source checks 360 s, the ECO's checks 24 s after
+them, and the flow chain (placement 45 s, equivalence 23 s, early run 283 s,
+floorplan check 1 s) beside them.
