@@ -367,7 +367,12 @@ over all modules falls from 27 to 24 of 30, below its bar of 26. The clean
 the gate bench (run record *Clean sign-off at the frozen outline*). The
 sign-off command's own proof, which would set a power-only enable aside as
 changing no output, did not settle these mutants within its time limit on
-this design, also with ``patience = 4``.
+this design, also with ``patience = 4``. In the release runs of signoff 1.6d (run record
+*Release 1.1 run*) the same proof ends in seconds with a counterexample for
+each of them, from its own start of all-zero registers with free inputs. The
+counterexamples were not read, so whether a legal run from reset can show an
+output change is not proved either way; the statement above that nothing at
+the ports changes rests on the testbench's twelve runs and on reasoning.
 
 T3. The close queue releases a close only when no slot queue entry and no
 write buffer entry holds its line. Suppose a faulty look-up releases the close
