@@ -18,12 +18,14 @@ the same commits.
      - ``95b444e`` (``v1.0``)
      - ``8ea1632``, rebuilt with the same figures at ``5f2f439``
      - SIGNOFF PASS, 29 checks
-     - SIGNOFF FAIL, mutants: 24 of 30 over all modules, bar 26
+     - SIGNOFF FAIL, mutants: 24 of 30 over all modules, bar 26; open under
+       its ``tool:`` row since commit ``0ba9057``
    * - 1.1
-     - @COMMIT11@ (``v1.1``)
+     - the commit tagged ``v1.1``, whose message starts with "Release 1.1"
      - ``5f2f439``
      - SIGNOFF PASS, 29 checks
-     - @RELEASE11@
+     - SIGNOFF FAIL, mutants: 24 of 30 over all modules, bar 26, open
+       under its ``tool:`` row
 
 Release 1.1
 -----------
@@ -112,8 +114,10 @@ What is open in 1.1
      - 24 of 30 by the sign-off testbench alone, bar 26 (27 of 30 outside a
        release)
      - As in 1.0: the clock-gate enable mutants (M23, M26 and M27 in the
-       patched draw) change no output, and the sign-off command's proof that
-       would set them aside stops at a fixed CPU limit. The row
+       patched draw) show no output change in the sign-off testbench, and the
+       sign-off command's proof that would set them aside ends with a
+       counterexample from its own all-zero start with free inputs, which
+       was not read further. The row
        ``creek_mse-eco1:mutants:all`` in ``signoff/pending`` gives the
        reason, starting with ``tool:``, and the gate testbench stands in
        (run record *Release 1.1 run*).
