@@ -21,7 +21,7 @@ the same commits.
      - SIGNOFF FAIL, mutants: 24 of 30 over all modules, bar 26; open under
        its ``tool:`` row since commit ``0ba9057``
    * - 1.1
-     - the commit tagged ``v1.1``, whose message starts with "Release 1.1"
+     - ``9ffff66`` (``v1.1``)
      - ``5f2f439``
      - SIGNOFF PASS, 29 checks
      - SIGNOFF FAIL, mutants: 24 of 30 over all modules, bar 26, open
