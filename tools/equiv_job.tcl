@@ -1,7 +1,7 @@
 #!/usr/bin/env tclsh
 # Equivalence job for eqcheck
 
-lassign $argv top libraries threads
+lassign $argv top libraries threads registers
 set quoted [join [lmap lib $libraries { format "'%s'" $lib }] ", "]
 
 puts "input_paths:"
@@ -10,7 +10,12 @@ puts "  - \['in/placed.v', 'in/reference.v.boxes'\]"
 puts "verilog_design1_top: '$top'"
 puts "verilog_design2_top: '$top'"
 puts "liberty_files: \[$quoted\]"
-puts "mode: replace"
+# Free registers: the candidate's outputs and macro pins from any power-up, one way. Paired: register by register.
+if {$registers eq "paired"} {
+    puts "registers: paired"
+} else {
+    puts "mode: replace"
+}
 puts "golden_x: free"
 puts "coarse_cells: true"
 puts "clock: \['mc_clk', 'lane0_clk', 'lane1_clk', 'hclk'\]"

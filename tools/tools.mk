@@ -34,6 +34,9 @@ PLACE_ROUTE  = FLOW_DIR=$(FLOW_DIR) laypnr -threads $(THREADS) -no_splash -exit
 # Four-state simulation
 SIMULATE     = poppy sim
 
+# Two-state builds of the testbench, with Verilator's options
+VERILATE     = poppy verilate
+
 # Simulation options of the project's checks: two threads and a fixed seed a run
 SIMULATE_OPTIONS      = --threads 2 --seed 1
 # A netlist with the kit's cell models runs without their timing checks
@@ -51,6 +54,6 @@ define EQUIVALENCE
 	    --threads $(THREADS) -o $(EQUIV_DIR)/in/reference.v -f $(RTL_LIST)
 	tools/strip_scan_outputs.tcl $(EQUIV_NETLIST) $(EQUIV_DIR)/in/placed.v
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
-	tools/equiv_job.tcl $(TOP) "$(FLOW_LIBS) $(MACRO_LIBS)" $(THREADS) > $(EQUIV_DIR)/job.yaml
+	tools/equiv_job.tcl $(TOP) "$(FLOW_LIBS) $(MACRO_LIBS)" $(THREADS) $(EQUIV_REGISTERS) > $(EQUIV_DIR)/job.yaml
 	cd "$$(realpath $(EQUIV_DIR))" && eqcheck --config job.yaml
 endef
