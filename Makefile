@@ -141,9 +141,34 @@ timing: $(detail_place_db)
 # Equivalence of the placed netlist with the source
 EQUIV_DIR     ?= $(FLOW_DIR)/equiv
 EQUIV_NETLIST ?= $(FLOW_DIR)/8_detail_place.v
+EQUIV_REGISTERS ?= free
 equiv: $(detail_place_db)
 	@echo "equivalence: $(EQUIV_NETLIST) against $(RTL_LIST)"
 	$(EQUIVALENCE)
+
+# Equivalence of the synthesized netlist with the source, the netlist that the sign-off command's RTL check reads;
+# give SYNTH_DIR=build/eco/synth RTL_LIST=build/eco/creek_mse.f for release 1.1, and EQUIV_SYNTH_REGISTERS=paired
+# for a register-by-register claim
+EQUIV_SYNTH_REGISTERS ?= free
+.PHONY: equiv-synth
+equiv-synth: $(call stamped,$(SYNTH_DIR)/creek_mse.v)
+	@$(MAKE) --no-print-directory equiv-run EQUIV_NETLIST=$(SYNTH_DIR)/creek_mse.v EQUIV_REGISTERS=$(EQUIV_SYNTH_REGISTERS) \
+	    EQUIV_DIR=$(dir $(SYNTH_DIR))equiv_synth
+.PHONY: equiv-run
+equiv-run:
+	@echo "equivalence: $(EQUIV_NETLIST) against $(RTL_LIST), registers $(EQUIV_REGISTERS)"
+	$(EQUIVALENCE)
+
+# Mutants beside the RTL in every testbench run, from a mutants folder of a sign-off run
+# Give LOCKSTEP_MUTANTS the numbers, and LOCKSTEP_ROOT=build/eco/src for the draw of release 1.1.
+LOCKSTEP_DIR     ?= build/signoff/creek_mse/mutants
+LOCKSTEP_ROOT    ?= .
+LOCKSTEP_MUTANTS ?= 22 26 27 104 3
+LOCKSTEP_OUT     ?= build/lockstep
+.PHONY: mutant-lockstep
+mutant-lockstep:
+	$(PYTHON_EXE) -B scripts/mutant_lockstep.py --mutants $(LOCKSTEP_DIR) --root $(LOCKSTEP_ROOT) \
+	    --out $(LOCKSTEP_OUT) --jobs $(THREADS) --verilate "$(VERILATE)" $(LOCKSTEP_MUTANTS)
 
 # Constraints and taps of the placed design
 early: $(detail_place_db)

@@ -1,0 +1,162 @@
+#!/usr/bin/env python3
+"""Mutant lockstep runs"""
+import argparse
+import concurrent.futures
+import csv
+import json
+import pathlib
+import re
+import shutil
+import subprocess
+import sys
+
+HERE = pathlib.Path(__file__).resolve().parent.parent
+
+
+def build(args, out):
+    root = pathlib.Path(args.root).resolve()
+    design = json.loads((root / "design.json").read_text())
+    mutants = pathlib.Path(args.mutants).resolve()
+    src = out / "src"
+    src.mkdir(parents=True, exist_ok=True)
+    rtl = []
+    for f in design["files"]:
+        path = root / f
+        if path.name == "creek_mse.sv":
+            text = path.read_text()
+            renamed, n = re.subn(r"^module creek_mse\b", "module creek_mse_ref", text, flags=re.M)
+            if n != 1:
+                sys.exit(f"lockstep: no module creek_mse in {path}")
+            (src / "creek_mse_ref.sv").write_text(renamed)
+            rtl.append(src / "creek_mse_ref.sv")
+        else:
+            rtl.append(path)
+    text = (mutants / "mutated.v").read_text()
+    renamed, n = re.subn(r"^module creek_mse\(", "module creek_mse_mut(", text, flags=re.M)
+    if n != 1:
+        sys.exit("lockstep: no module creek_mse in mutated.v")
+    (src / "creek_mse_mut.v").write_text(renamed)
+    models = mutants / "bench0" / "models.sv"
+    if not models.is_file():
+        sys.exit(f"lockstep: {models} is missing")
+    # The models file includes the macro models by the path of the run that wrote it
+    text = re.sub(r'`include "[^"]*/(model/macros/[^"/]+)"', lambda m: f'`include "{root / m.group(1)}"',
+                  models.read_text())
+    models = src / "models.sv"
+    models.write_text(text)
+    bench = [root / f for f in design["bench"]["files"]]
+    inc = [root / d for d in design["bench"].get("inc", [])] + [root / "model", root / "tb", root / "rtl", root]
+    cmd = args.verilate.split() + ["--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint",
+           "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY",
+           "-DFUNCTIONAL", "-DUNIT_DELAY=", "--x-initial", "unique", "--x-assign", "unique",
+           "--top-module", design["bench"]["top"], "-o", "bench", "--Mdir", str(out / "obj"),
+           "-j", str(args.jobs), "-O1"]
+    cmd += [f"-I{d}" for d in inc]
+    cmd += [str(models)] + [str(f) for f in rtl] + [str(src / "creek_mse_mut.v"),
+            str(HERE / "tests" / "mutants" / "creek_mse_lockstep.sv")] + [str(f) for f in bench]
+    (out / "build.cmd").write_text(" ".join(cmd) + "\n")
+    with open(out / "build.log", "w") as log:
+        rc = subprocess.run(cmd, stdout=log, stderr=subprocess.STDOUT, cwd=root).returncode
+    if rc != 0:
+        sys.exit(f"lockstep: the build failed, see {out / 'build.log'}")
+    return root, design
+
+
+def run_one(binary, root, out, number, plusargs, start):
+    name = plusargs.replace("+", "").replace(" ", ",")
+    log = out / "runs" / f"{number}_{name}_start{start}.log"
+    cmd = [str(binary), "+verilator+seed+1", f"+verilator+rand+reset+{start}"] + plusargs.split() + [
+        "+period_ns=1", f"+signoff_mutant={number}"]
+    try:
+        res = subprocess.run(cmd, cwd=root, capture_output=True, text=True, timeout=120)
+        text = res.stdout + res.stderr
+        rc = res.returncode
+    except subprocess.TimeoutExpired as exc:
+        text = (exc.stdout or b"").decode(errors="replace") if isinstance(exc.stdout, bytes) else (exc.stdout or "")
+        rc = "timeout"
+    log.write_text(" ".join(cmd) + "\n" + text)
+    lines = text.splitlines()
+    summary = [l for l in lines if l.startswith("LOCKSTEP SUMMARY")]
+    verdict = "pass" if rc == 0 and "BENCH PASS" in lines and "BENCH FAIL" not in text else "fail"
+    if rc == "timeout" or not summary:
+        return dict(mutant=number, run=name, start=start, bench="error", ports="", gates="", first="",
+                    note=f"rc {rc}, no summary")
+    diffs = [l for l in lines if l.startswith("LOCKSTEP DIFF")]
+    gates = " ".join(re.sub(r"LOCKSTEP GATE (\S+) gave (\d+) edges, (\d+) in the reference", r"\1:\2/\3", l)
+                     for l in lines if l.startswith("LOCKSTEP GATE"))
+    ports = [re.match(r"LOCKSTEP DIFF (\S+)", l).group(1) for l in diffs]
+    first = diffs[0][len("LOCKSTEP DIFF "):] if diffs else ""
+    judged = re.search(r"over (\d+) judged edges(.*)", summary[0])
+    note = judged.group(2).strip() if judged else "unparsed summary"
+    if judged and int(judged.group(1)) == 0:
+        note = "nothing judged"
+    return dict(mutant=number, run=name, start=start, bench=verdict, ports=" ".join(ports), gates=gates,
+                first=first, note=note)
+
+
+def main():
+    ap = argparse.ArgumentParser()
+    ap.add_argument("--mutants", required=True)
+    ap.add_argument("--root", required=True)
+    ap.add_argument("--out", required=True)
+    ap.add_argument("--jobs", type=int, default=4)
+    ap.add_argument("--starts", default="0,1")
+    ap.add_argument("--verilate", default="verilator")
+    ap.add_argument("numbers", nargs="+")
+    args = ap.parse_args()
+    out = pathlib.Path(args.out).resolve()
+    if out.exists():
+        shutil.rmtree(out)
+    (out / "runs").mkdir(parents=True)
+    print(f"lockstep: building the testbench with the mutated netlist of {args.mutants}", flush=True)
+    root, design = build(args, out)
+    # The number that turns no mutant on is the unmutated control
+    chosen = re.search(r"chosen = (\d+);", (out / "src" / "creek_mse_mut.v").read_text())
+    if not chosen:
+        sys.exit("lockstep: mutated.v gives no number for the unmutated netlist")
+    control = chosen.group(1)
+    if control not in args.numbers:
+        args.numbers.insert(0, control)
+    binary = out / "obj" / "bench"
+    jobs = []
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        for number in args.numbers:
+            for plusargs in design["bench"]["plusargs"]:
+                for start in args.starts.split(","):
+                    jobs.append(pool.submit(run_one, binary, root, out, number, plusargs, start))
+        rows = []
+        for j in jobs:
+            rows.append(j.result())
+            if len(rows) % 12 == 0:
+                print(f"lockstep: {len(rows)} of {len(jobs)} runs", flush=True)
+    # A difference that the unmutated netlist shows in the same run is not the mutant's
+    base = {(r["run"], r["start"]): r for r in rows if r["mutant"] == control}
+    for r in rows:
+        c = base.get((r["run"], r["start"]))
+        r["as_control"] = ""
+        if r["mutant"] != control and c and r["ports"] and r["first"] == c["first"] and r["ports"] == c["ports"]:
+            r["as_control"], r["ports"] = r["ports"], ""
+    with open(out / "lockstep.csv", "w", newline="") as f:
+        w = csv.DictWriter(f, fieldnames=["mutant", "run", "start", "bench", "ports", "as_control", "gates", "first",
+                                          "note"])
+        w.writeheader()
+        w.writerows(rows)
+    errors = 0
+    for number in args.numbers:
+        mine = [r for r in rows if r["mutant"] == number]
+        bad = [r for r in mine if r["bench"] == "error" or r["note"]]
+        errors += len(bad)
+        differ = [r for r in mine if r["ports"]]
+        failed = [r for r in mine if r["bench"] == "fail"]
+        ports = sorted({p for r in differ for p in r["ports"].split()})
+        same = [r for r in mine if r["as_control"]]
+        gated = sorted({g.split(":")[0] for r in mine for g in r["gates"].split()})
+        print(f"mutant {number}{' (unmutated control)' if number == control else ''}: {len(mine)} runs, {len(failed)} failed by the testbench, "
+              f"{len(differ)} with an output difference ({', '.join(ports) or 'none'}), "
+              f"{len(same)} with only the control's difference, {len(bad)} not judged, "
+              f"gated clock edges differing in {sum(1 for r in mine if r['gates'])} runs ({', '.join(gated) or 'none'})")
+    sys.exit(1 if errors else 0)
+
+
+if __name__ == "__main__":
+    main()
