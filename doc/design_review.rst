@@ -326,7 +326,8 @@ in the same form. M-numbers are the draw's mutant numbers in
        and its idle run checks each gate against the gate table of the
        specification.
      - gate bench ``+test=idle +clock_gates=39`` (extra bench, not counted at a
-       release)
+       release); no port difference in the lockstep runs (run record
+       *Clock-gate mutants at a release*)
    * - T2
      - No run had bins 3 and 0 as the two oldest when a bin moved, so an age
        order that put bin 0 ahead of an older bin 3 (M2) went unseen.
@@ -364,15 +365,65 @@ of the same files, which the mutation and coverage checks count but a release
 does not. At a release these four mutants are survivors again, and the draw
 over all modules falls from 27 to 24 of 30, below its bar of 26. The clean
 ``make signoff`` run of commit ``8ea1632`` caught 27 of 30 and 17 of 20 with
-the gate bench (run record *Clean sign-off at the frozen outline*). The
-sign-off command's own proof, which would set a power-only enable aside as
-changing no output, did not settle these mutants within its time limit on
-this design, also with ``patience = 4``. In the release runs of signoff 1.6d (run record
-*Release 1.1 run*) the same proof ends in seconds with a counterexample for
-each of them, from its own start of all-zero registers with free inputs. The
-counterexamples were not read, so whether a legal run from reset can show an
-output change is not proved either way; the statement above that nothing at
-the ports changes rests on the testbench's twelve runs and on reasoning.
+the gate bench (run record *Clean sign-off at the frozen outline*).
+
+The sign-off command's proof that would set such a mutant aside stops at its
+fixed CPU limit of 20 s in every release run. Rerun without the limit on the
+models that it writes, it ends within about a minute with a counterexample of
+one frame for each mutant, and the run record *Clock-gate mutants at a
+release* replays each one. The table gives the class of each mutant of both
+draws. Class 1 would be a run from reset, keeping to the protocols of
+*Creek-MSE interface*, that shows the same output difference. Class 2 is a
+counterexample that needs something no legal run has.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 26 10 30
+
+   * - Mutant (1.0, 1.1)
+     - Output that differs
+     - Start and inputs
+     - Class
+     - What the counterexample needs
+   * - M22 and M104, M23 and M105
+     - the enable pin of the ``u_cg_stream1`` gate cell, in frame 0
+     - all-zero registers, the reference's enable at 0 (no record, no
+       sweep, no flush, no reset), free inputs
+     - 2
+     - the proof's clock relation: the gate cell is cut out, its enable is
+       compared as an output and the clock of the registers behind it is a
+       free input, so the enable changes nothing else in the model
+   * - M26 and M27, both draws
+     - the enable pin of the ``u_cg_regs`` gate cell, in frame 0
+     - all-zero registers, every input at 0 in 1.1's counterexample
+     - 2
+     - the same clock relation
+
+The enable pin is not a port, so no testbench check at the ports can see the
+difference itself. Whether the extra edges change a port was settled as
+follows. In the lockstep runs of the same record, which run each mutant beside
+the RTL in every run of the sign-off testbench from two starts, the gated
+clock gains edges in all 24 runs and no output port differs in any cycle,
+while the caught mutant M3 differs at six ports in all 24. The RTL gives the
+reason. With ``u_cg_regs`` closed, ``apply``, ``counting`` and ``rst_mc``
+are 0, so the mc-side register copies and the snapshot load nothing, every
+``increment_q`` and ``carry_q`` is 0 (each is a term of ``counting``), and
+``low_q`` and ``high_q`` add zero. This holds from any state, and in 1.1 the
+new ``throttle_release_q`` loads only with the other copies. With
+``u_cg_stream1`` closed, the skid, S1, S2 and queue registers load nothing,
+the stream table's read and write enables are low, and the registers that
+load on every edge (``rec_ready``, ``queue_room``, ``decision_hit``,
+``count_filter_drop``, ``flush_phase``) reload their own values. That rests
+on three facts that hold from reset: the filter returns one decision per
+grant, two edges later, so no decision is pending with the queue empty;
+``queue_room`` always equals the inverse of the queue count's top bit; and
+``ctrl_flush`` holds ``flush_close`` until both streams are done. From an
+all-zero start ``queue_room`` and ``rec_ready`` do change on the first closed
+edges, before the reset synchronizer's own pulse clears them, so a proof from
+zeros with the gate modelled would still need that pulse. The class 2 reason
+is therefore supported, and the ``tool:`` rows name it, with the gate testbench
+as the own check that stands in. That no legal run shows a port difference
+rests on the lockstep runs and on this reading of the RTL, not on a proof.
 
 T3. The close queue releases a close only when no slot queue entry and no
 write buffer entry holds its line. Suppose a faulty look-up releases the close

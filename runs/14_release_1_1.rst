@@ -120,3 +120,12 @@ so after this pair it was widened to "within 4 s"; nothing else changed.
 So release 1.1, like 1.0, is signed off by its normal run and stays open at
 a release on the one item that its ``tool:`` row names, with the gate
 testbench as the own check that stands in.
+
+Correction
+----------
+
+The frame numbers in *What the proof did* are those of a second model of the
+command's (``spread`` in its files), not of its output proof. In both pairs
+the output proof was stopped at its CPU limit of 20 s, and its log is empty.
+The run record *Clock-gate mutants at a release* reads the proof's own
+counterexamples and gives the rows their present reason.

@@ -1,0 +1,208 @@
+Clock-gate mutants at a release
+===============================
+
+Each release run ends on one item, the mutants bar over all modules, with
+four mutants of each draw that hold a clock gate's enable at 1 among the
+survivors. This record reads what the sign-off command's proof did with each
+of them, replays its counterexamples, and runs each mutant beside the RTL in
+the sign-off testbench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Mutant
+     - Draw
+     - Held open
+   * - 1.0, 1.1
+     - M22, M23
+     - all
+     - ``gate_enable[1]``, the ``u_cg_stream1`` gate (``stream1_active |
+       lane1_fifo_active | rst_mc`` stuck at 1)
+   * - 1.0, 1.1
+     - M104, M105
+     - control
+     - ``u_stream1.active`` stuck at 1, so the same gate
+   * - 1.0, 1.1
+     - M26, M26
+     - all
+     - ``u_regs.active``, the ``u_cg_regs`` gate (``counting`` stuck at 1)
+   * - 1.0, 1.1
+     - M27, M27
+     - all
+     - ``u_regs.u_counters.counting`` (``carry_q[7]`` stuck at 1), the same
+       gate
+
+Release runs with the proof models kept
+---------------------------------------
+
+A release run cannot be cut down to one check: ``signoff run --release
+--only mutants`` stops at once with ``SIGNOFF ERROR: a release runs every
+check: drop --only``. So both release runs were run whole at commit
+``7dd8783``, one after the other at 8 threads, with
+``scripts/keep_proof_files.sh`` copying the proof models out of the mutants
+folder as they appeared, since the command deletes them when it ends. A
+process listing taken once a second recorded each proof step and its CPU time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Time
+     - Verdict
+     - Mutants
+   * - ``creek_mse``
+     - 1,782 s
+     - SIGNOFF FAIL, 28 passed, failed: mutants
+     - 24 of 30 caught (2 others proved equivalent), listed under the row
+   * - ``creek_mse-eco1``
+     - 1,898 s
+     - SIGNOFF FAIL, 29 passed, failed: mutants
+     - the same
+
+Every other check passed, the record check 20 of 20 in both.
+
+What the command's proof did
+----------------------------
+
+For each clock-gate mutant the command ran three steps, each as a separate
+process with its log in ``mutants/proofs``:
+
+1. A combinational check of its output miter (``dsat`` after ``&lcorr``),
+   about 11 to 17 s of CPU, which did not show the outputs equal.
+2. A second model, named ``spread`` in the command's files and without signal
+   names, checked with ``pdr``. Its property failed in frame 0 for the
+   ``u_cg_stream1`` mutants, frame 16 (1.1: 32) for M26 and frame 12 (1.1:
+   14) for M27.
+3. The sequential proof of the output miter (``dprove``), under a fixed CPU
+   limit of 20 s (``prlimit --cpu=20``). Every one of the eight was stopped at
+   19 to 20 s of CPU, and its log is empty.
+
+So the proof that would set these mutants aside did not end in either
+release run, in signoff 1.6d as at release 1.0. The frame numbers that the
+earlier rows and the run record *Release 1.1 run* gave as an output
+difference are those of step 2, not of the output proof.
+
+Counterexamples
+---------------
+
+``scripts/mutant_proof_replay.py`` reruns step 3 on the kept models with the
+command's own script from ``proofN.log.cmd``, without the CPU limit, and
+writes the counterexample (``write_cex``). It then evaluates the
+counterexample's frames on the reference and the mutant model with a
+SAT-based replay in Yosys (``sat -seq``, registers set to zero) and lists every
+compared point that differs, with the named registers and mutant cells in its
+cone::
+
+    mutant 22: Output 0 of miter "proof_proof_miter" was asserted in frame 0. Networks are not equivalent.
+    mutant 22: counterexample of 1 frame(s) from all-zero registers, 11 free inputs at 1
+    mutant 22: seen[347] differs in frame 0; its cone holds $mutant22, u_stream1.sweep_busy, u_reset.u_sync_mc.hold2_q, ...
+    mutant 26: counterexample of 1 frame(s) from all-zero registers, 3 free inputs at 1
+    mutant 26: seen[352] differs in frame 0; its cone holds $mutant26, $mutant27, u_reset.u_sync_mc.hold2_q, ...
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant (1.0, 1.1)
+     - Proof without the limit
+     - Counterexample
+     - Compared point that differs
+   * - M22, M23
+     - not equivalent, 56 and 66 s
+     - 1 frame, all-zero registers
+     - ``seen[347]``, the enable pin of the ``u_cg_stream1`` gate cell
+   * - M104, M105
+     - not equivalent, 48 and 69 s
+     - the same as M22's
+     - ``seen[347]``
+   * - M26, M26
+     - not equivalent, 50 and 63 s
+     - 1 frame, all-zero registers (1.1: every input at 0)
+     - ``seen[352]``, the enable pin of the ``u_cg_regs`` gate cell
+   * - M27, M27
+     - not equivalent, 51 and 56 s
+     - the same as M26's
+     - ``seen[352]``
+
+The proof model has 1,553 compared points. The first 333 are the outputs
+(``seen[0]`` is the register behind ``lane0_credit``), and ``seen[346]`` to
+``seen[352]`` are the enable pins of the seven clock gate cells, from
+``u_cg_stream0`` to ``u_cg_regs``, found by tracing each point's driver in
+the command's ``proof.json``. The model cuts every clock gate cell out: its
+enable is compared as an output, and its gated clock enters as a free input
+of its own, apart from ``mc_clk`` (``u_stream1``'s registers take their clock
+from ``free[1283]``, those of ``mc_clk`` from ``free[102]``). A mutant that
+holds an enable at 1 therefore differs at that pin in the first frame, from
+all-zero registers, whatever the registers behind the gate do. No other
+compared point differs in these counterexamples, no output among them. The
+caught mutant M3 (``u_egress.held_q[0]`` stuck at 1), replayed the same way as
+a bad input, also differs first at an enable pin, ``seen[351]`` of the
+``u_cg_egress`` gate.
+
+With the seven enable pins left out of both models, the same proof finds all
+four 1.0 mutants equivalent in about 40 s. That says nothing about the
+design, because in this model the gated registers' clock does not depend on
+the enable, and it was not used.
+
+Lockstep runs
+-------------
+
+``scripts/mutant_lockstep.py`` builds the sign-off testbench with
+``tests/mutants/creek_mse_lockstep.sv`` in place of the design's top. That
+module holds the RTL and the command's netlist with every drawn mutant
+(``mutants/mutated.v``, chosen by ``+signoff_mutant``) on the same inputs, and
+the testbench sees only the RTL, so its stimulus keeps to the protocols
+whatever the mutant does. From the moment each reset has been asserted and
+released, it compares every output port of the two copies 10 ps after each
+rising edge of any clock, valid or not, and counts the edges of each gated
+clock in both. Each of the twelve runs ran from an all-zero and an all-one
+start (``+verilator+rand+reset+0`` and ``+1``), 24 runs a mutant, built by the
+simulator (``make mutant-lockstep``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant (1.0, 1.1)
+     - Runs with a port difference
+     - Runs with extra gated clock edges
+   * - none (unmutated control)
+     - 0 of 24, 0 of 24
+     - 0, 0
+   * - M22, M23
+     - 0 of 24, 0 of 24
+     - 24, 24 (``u_cg_stream1``)
+   * - M104, M105
+     - 0 of 24, 0 of 24
+     - 24, 24 (``u_cg_stream1``)
+   * - M26, M26
+     - 0 of 24, 0 of 24
+     - 24, 24 (``u_cg_regs``)
+   * - M27, M27
+     - 0 of 24, 0 of 24
+     - 24, 24 (``u_cg_regs``)
+   * - M3, M3 (caught, as a bad input)
+     - 24 of 24, 24 of 24 (``hrdata``, both credits, ``wr_cmd``,
+       ``wr_data``, ``wr_valid``)
+     - 24, 24 (all seven gates)
+
+So in every legal run the mutant's own difference, extra edges on the gated
+clock, is there from reset, and no port differs in any cycle. A first build
+with Verilator alone also showed a difference in the unmutated control, on
+``hreadyout`` for 14 edges at 6,515 ns of the ``reset_ahb`` run from either
+start, where ``hresetn`` is asserted. The simulator's build does not show it.
+The script takes a difference that the control shows in the same run as the
+control's, and none remained for any mutant.
+
+Result
+------
+
+Each counterexample needs the proof's own clock relation: a gate cell whose
+enable is compared as an output while the clock behind it is free. No port
+differs in it, and none in the 24 lockstep runs of each mutant. Reading the
+RTL gives the reason (design review, finding T1): behind ``u_cg_regs`` every
+register holds on an edge taken with the enable low, from any state, and
+behind ``u_cg_stream1`` every register and the stream table's SRAM hold in
+every state that reset reaches. So all eight are class 2 in the design
+review's table, the ``tool:`` rows stay with this reason, and no testbench
+check was added. That no legal run shows a port difference rests on the
+lockstep runs and the RTL reading, not on a proof with the gate modelled.
