@@ -500,6 +500,16 @@ beside those of 1.0 in ``build/handoff``, with the same files and the same
 (``build/eco/checks``). Take all views of one release from one
 ``make handoff`` run.
 
+Comparison. Each view of 1.1 was compared once with the ECO's routed design,
+as those of 1.0 were (run record *Hand-off views against the routed design*,
+section *Release 1.1*). The LEF pins agree with the DEF, the written SDC files
+time as the project's within 0.78 ps, and the Liberty models agree with flat
+timing of the ECO layout within 0.05 ps at SS and 0.03 ps at FF at the
+reference point and within 0.78 ps at 40 ps of input slew and 12 fF. The
+``mc_clk`` to ``hrdata`` crossing stays 273 ps (SS) and 170 ps (FF)
+pessimistic in the model, as in 1.0, so budget that crossing from the
+constraints, not from the model.
+
 Unchanged. The outline, every pin's name, direction, layer and rectangle, the
 supply pins and the blockages: the two LEF files of that run are the same
 file. The frozen check of the ECO's sign-off held ports, pins, pin order,

@@ -114,21 +114,24 @@ What is open in 1.1
      - 24 of 30 by the sign-off testbench alone, bar 26 (27 of 30 outside a
        release)
      - As in 1.0: the clock-gate enable mutants (M23, M26 and M27 in the
-       patched draw) show no output change in the sign-off testbench, and the
-       sign-off command's proof that would set them aside ends with a
-       counterexample from its own all-zero start with free inputs, which
-       was not read further. The row
-       ``creek_mse-eco1:mutants:all`` in ``signoff/pending`` gives the
-       reason, starting with ``tool:``, and the gate testbench stands in
-       (run record *Release 1.1 run*).
+       patched draw) change no port in any lockstep run beside the RTL, and
+       the sign-off command's proof that would set them aside stops at its
+       CPU limit. Without the limit its counterexample differs only at the
+       clock gate cell's enable pin, which the proof compares while it
+       leaves the gated clock free. The row ``creek_mse-eco1:mutants:all``
+       in ``signoff/pending`` gives the reason, starting with ``tool:``, and
+       the gate testbench stands in (run record *Clock-gate mutants at a
+       release*).
    * - Size against the first estimate
      - 74,125 placed cells against about 48,000
      - As in 1.0.
    * - Every other open item of 1.0
      - as below
-     - The ECO changes none of them. The Liberty models of 1.1 are built
-       with the same calibration and were not compared with flat timing
-       again, as 1.0's were.
+     - The ECO changes none of them. The Liberty models of 1.1 are
+       calibrated on the ECO layout by the same scripts, and their
+       comparison with its flat timing leaves the differences of 1.0 (run
+       record *Hand-off views against the routed design*, section *Release
+       1.1*).
 
 Release 1.0
 -----------
@@ -221,9 +224,11 @@ What is open
      - 24 of 30 caught, bar 26 (27 of 30 outside a release)
      - A release counts only the sign-off testbench, which may not reach
        inside the design. Three mutants hold a clock-gate enable open, which
-       changes no output, so only the gate testbench sees them, and the sign-off
-       command's proof that would set them aside is stopped at its time limit.
-       Three attempts are in the run record *Release 1.0 run*.
+       changes no port, so only the gate testbench sees them. The sign-off
+       command's proof that would set them aside stops at its time limit, and
+       without the limit it can only report the gate cell's enable pin,
+       which it compares as an output (run records *Release 1.0 run* and
+       *Clock-gate mutants at a release*).
    * - Size against the first estimate
      - 73,903 placed cells against about 48,000
      - The buffering that the sustained rate needs (coalescer write buffers

@@ -530,3 +530,96 @@ comparison above, to the last figure. The flat port timing at the reference
 point also equalled that comparison's. Only the second point checked the
 tables away from the reference, and no other slew or load was tried. The
 router's own timer was not run this time.
+
+Release 1.1
+-----------
+
+The views of 1.1 come from the ECO's routed database (``17_eco_route``) in
+``make handoff`` of the clean run of commit ``5f2f439`` (run record *ECO of
+release 1.1*). Their Liberty models were calibrated in that run on the flat
+timing of the ECO layout, by the same scripts as 1.0's (the ``limits`` logs
+read ``17_eco_route.def``). ``scripts/handoff_compare.sh`` compared them once
+with the ECO layout, unchanged, with ``HANDOFF_STAGE=17_eco_route``,
+``FLOW_DIR=build/eco/flow``, ``HANDOFF_DIR=build/eco/handoff`` and one thread
+a session, in 640 s::
+
+    ports: slow 1 differences over 0.5 ps and 1.0%
+    ports: slow second 3 differences over 0.5 ps and 1.0%
+    ports: fast 1 differences over 0.5 ps and 1.0%
+    ports: fast second 1 differences over 0.5 ps and 1.0%
+    compare: 4 comparisons with differences
+
+The pin check passed as in 1.0: the same outline, 517 signal pins by name,
+direction, layer and rectangle, and the same supply straps, with 0
+differences. Both constraint readings time 32,423 endpoints with no negative
+slack:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup, project (ps)
+     - Setup, written (ps)
+     - Hold, project (ps)
+     - Hold, written (ps)
+   * - func, SS
+     - +40.52
+     - +41.30
+     - +40.93
+     - +40.93
+   * - func, FF
+     - +61.67
+     - +61.67
+     - +15.23
+     - +15.26
+   * - shift, SS
+     - +543.38
+     - +543.38
+     - +49.46
+     - +49.25
+   * - shift, FF
+     - +785.36
+     - +785.36
+     - +15.23
+     - +15.30
+
+The largest difference is 0.78 ps, on the func setup at SS, against 0.46 ps
+for 1.0, and it has the cause found there: the reference register of the mean
+``mc_clk`` arrival, which the new ``hclk`` registers of 1.1 moved. The
+sign-off run of the ECO layout recorded +39.9 ps for that setup.
+
+The model table gives the largest difference, model minus flat slack in ps,
+at each point:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Difference
+     - SS, 1.0
+     - SS, 1.1
+     - FF, 1.0
+     - FF, 1.1
+   * - Any port, reference point, the crossing aside
+     - +0.05 (``mc_rst_n``)
+     - +0.05 (``mc_rst_n``)
+     - -11.56 (``hrdata[6]``, set by the crossing)
+     - +0.03 (``mc_rst_n``)
+   * - Any port, second point, the crossing aside
+     - -0.78 (``wr_data[235]``)
+     - -0.78 (``wr_data[235]``)
+     - -0.41 (``wr_cmd[32]``)
+     - -0.41 (``wr_cmd[32]``)
+   * - ``mc_clk`` to ``hrdata`` crossing, reference point
+     - -273.03
+     - -273.33
+     - -169.76
+     - -169.55
+
+The differences over the limit are the ones that 1.0 keeps: the crossing at
+both corners and points, which a Liberty arc cannot express, and at the
+second point at SS the setup of ``wr_cmd[7]`` (-0.70 ps on +9.66 ps) and
+``wr_data[235]`` (-0.78 ps on +32.87 ps), from the slope of the clock-to-output
+tables against load. At FF the crossing no longer sets the setup figure of an
+``hrdata`` port, so only the crossing itself is over. No view needed
+calibrating again. Nothing listed under *Not compared* was compared for 1.1
+either, and the clock tree arcs were not compared separately.
