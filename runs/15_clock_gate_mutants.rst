@@ -92,13 +92,13 @@ writes the counterexample (``write_cex``). It then evaluates the
 counterexample's frames on the reference and the mutant model with a
 SAT-based replay in Yosys (``sat -seq``, registers set to zero) and lists every
 compared point that differs, with the named registers and mutant cells in its
-cone::
+cone (``runs/mutant_proof_replay.txt``). Each proof ended within about 70 s::
 
     mutant 22: Output 0 of miter "proof_proof_miter" was asserted in frame 0. Networks are not equivalent.
     mutant 22: counterexample of 1 frame(s) from all-zero registers, 11 free inputs at 1
-    mutant 22: seen[347] differs in frame 0; its cone holds $mutant22, u_stream1.sweep_busy, u_reset.u_sync_mc.hold2_q, ...
+    mutant 22: seen[347] differs in frame 0; its cone holds $mutant104, $mutant134, $mutant22, ..., u_stream1.sweep_busy
     mutant 26: counterexample of 1 frame(s) from all-zero registers, 3 free inputs at 1
-    mutant 26: seen[352] differs in frame 0; its cone holds $mutant26, $mutant27, u_reset.u_sync_mc.hold2_q, ...
+    mutant 26: seen[352] differs in frame 0; its cone holds $mutant26, $mutant27, ..., u_reset.u_sync_mc.hold2_q
 
 .. list-table::
    :header-rows: 1
@@ -108,19 +108,19 @@ cone::
      - Counterexample
      - Compared point that differs
    * - M22, M23
-     - not equivalent, 56 and 66 s
+     - not equivalent
      - 1 frame, all-zero registers
      - ``seen[347]``, the enable pin of the ``u_cg_stream1`` gate cell
    * - M104, M105
-     - not equivalent, 48 and 69 s
+     - not equivalent
      - the same as M22's
      - ``seen[347]``
    * - M26, M26
-     - not equivalent, 50 and 63 s
+     - not equivalent
      - 1 frame, all-zero registers (1.1: every input at 0)
      - ``seen[352]``, the enable pin of the ``u_cg_regs`` gate cell
    * - M27, M27
-     - not equivalent, 51 and 56 s
+     - not equivalent
      - the same as M26's
      - ``seen[352]``
 
@@ -157,7 +157,8 @@ released, it compares every output port of the two copies 10 ps after each
 rising edge of any clock, valid or not, and counts the edges of each gated
 clock in both. Each of the twelve runs ran from an all-zero and an all-one
 start (``+verilator+rand+reset+0`` and ``+1``), 24 runs a mutant, built by the
-simulator (``make mutant-lockstep``).
+simulator (``make mutant-lockstep``, summary in
+``runs/mutant_lockstep_summary.txt``).
 
 .. list-table::
    :header-rows: 1
