@@ -538,7 +538,9 @@ The views of 1.1 come from the ECO's routed database (``17_eco_route``) in
 ``make handoff`` of the clean run of commit ``5f2f439`` (run record *ECO of
 release 1.1*). Their Liberty models were calibrated in that run on the flat
 timing of the ECO layout, by the same scripts as 1.0's (the ``limits`` logs
-read ``17_eco_route.def``). ``scripts/handoff_compare.sh`` compared them once
+read ``17_eco_route.def``). Each timing view was written in a session of its
+own corner, as for 1.0: the session of the fast view read the FF libraries
+alone. ``scripts/handoff_compare.sh`` compared them once
 with the ECO layout, unchanged, with ``HANDOFF_STAGE=17_eco_route``,
 ``FLOW_DIR=build/eco/flow``, ``HANDOFF_DIR=build/eco/handoff`` and one thread
 a session, in 640 s::
