@@ -165,10 +165,11 @@ LOCKSTEP_DIR     ?= build/signoff/creek_mse/mutants
 LOCKSTEP_ROOT    ?= .
 LOCKSTEP_MUTANTS ?= 22 26 27 104 3
 LOCKSTEP_OUT     ?= build/lockstep
+LOCKSTEP_SEEDS   ?=
 .PHONY: mutant-lockstep
 mutant-lockstep:
 	$(PYTHON_EXE) -B scripts/mutant_lockstep.py --mutants $(LOCKSTEP_DIR) --root $(LOCKSTEP_ROOT) \
-	    --out $(LOCKSTEP_OUT) --jobs $(THREADS) --verilate "$(VERILATE)" $(LOCKSTEP_MUTANTS)
+	    --out $(LOCKSTEP_OUT) --jobs $(THREADS) --verilate "$(VERILATE)" --seeds "$(LOCKSTEP_SEEDS)" $(LOCKSTEP_MUTANTS)
 
 # Constraints and taps of the placed design
 early: $(detail_place_db)

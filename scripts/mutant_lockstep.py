@@ -102,6 +102,7 @@ def main():
     ap.add_argument("--jobs", type=int, default=4)
     ap.add_argument("--starts", default="0,1")
     ap.add_argument("--verilate", default="verilator")
+    ap.add_argument("--seeds", default="", help="extra +seed values, each repeating every run")
     ap.add_argument("numbers", nargs="+")
     args = ap.parse_args()
     out = pathlib.Path(args.out).resolve()
@@ -121,7 +122,9 @@ def main():
     jobs = []
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         for number in args.numbers:
-            for plusargs in design["bench"]["plusargs"]:
+            runs = list(design["bench"]["plusargs"])
+            runs += [f"{p} +seed={seed}" for seed in args.seeds.split(",") if seed for p in design["bench"]["plusargs"]]
+            for plusargs in runs:
                 for start in args.starts.split(","):
                     jobs.append(pool.submit(run_one, binary, root, out, number, plusargs, start))
         rows = []
