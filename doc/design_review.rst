@@ -403,8 +403,8 @@ The enable pin is not a port, so no testbench check at the ports can see the
 difference itself. Whether the extra edges change a port was settled as
 follows. In the lockstep runs of the same record, which run each mutant beside
 the RTL in every run of the sign-off testbench from two starts, the gated
-clock gains edges in all 24 runs and no output port differs in any cycle,
-while the caught mutant M3 differs at six ports in all 24. The RTL gives the
+clock gains edges in all 72 runs and no output port differs in any cycle,
+while the caught mutant M3 differs at six ports in all 72. The RTL gives the
 reason. With ``u_cg_regs`` closed, ``apply``, ``counting`` and ``rst_mc``
 are 0, so the mc-side register copies and the snapshot load nothing, every
 ``increment_q`` and ``carry_q`` is 0 (each is a term of ``counting``), and

@@ -155,9 +155,10 @@ the testbench sees only the RTL, so its stimulus keeps to the protocols
 whatever the mutant does. From the moment each reset has been asserted and
 released, it compares every output port of the two copies 10 ps after each
 rising edge of any clock, valid or not, and counts the edges of each gated
-clock in both. Each of the twelve runs ran from an all-zero and an all-one
-start (``+verilator+rand+reset+0`` and ``+1``), 24 runs a mutant, built by the
-simulator (``make mutant-lockstep``, summary in
+clock in both. Each of the twelve runs ran with its default seed and with
+``+seed=2`` and ``+seed=3``, each from an all-zero and an all-one start
+(``+verilator+rand+reset+0`` and ``+1``), 72 runs a mutant, built by the
+simulator (``make mutant-lockstep LOCKSTEP_SEEDS=2,3``, summary in
 ``runs/mutant_lockstep_summary.txt``).
 
 .. list-table::
@@ -167,24 +168,24 @@ simulator (``make mutant-lockstep``, summary in
      - Runs with a port difference
      - Runs with extra gated clock edges
    * - none (unmutated control)
-     - 0 of 24, 0 of 24
+     - 0 of 72, 0 of 72
      - 0, 0
    * - M22, M23
-     - 0 of 24, 0 of 24
-     - 24, 24 (``u_cg_stream1``)
+     - 0 of 72, 0 of 72
+     - 72, 72 (``u_cg_stream1``)
    * - M104, M105
-     - 0 of 24, 0 of 24
-     - 24, 24 (``u_cg_stream1``)
+     - 0 of 72, 0 of 72
+     - 72, 72 (``u_cg_stream1``)
    * - M26, M26
-     - 0 of 24, 0 of 24
-     - 24, 24 (``u_cg_regs``)
+     - 0 of 72, 0 of 72
+     - 72, 72 (``u_cg_regs``)
    * - M27, M27
-     - 0 of 24, 0 of 24
-     - 24, 24 (``u_cg_regs``)
+     - 0 of 72, 0 of 72
+     - 72, 72 (``u_cg_regs``)
    * - M3, M3 (caught, as a bad input)
-     - 24 of 24, 24 of 24 (``hrdata``, both credits, ``wr_cmd``,
+     - 72 of 72, 72 of 72 (``hrdata``, both credits, ``wr_cmd``,
        ``wr_data``, ``wr_valid``)
-     - 24, 24 (all seven gates)
+     - 72, 72 (all seven gates)
 
 So in every legal run the mutant's own difference, extra edges on the gated
 clock, is there from reset, and no port differs in any cycle. A first build
@@ -194,12 +195,20 @@ start, where ``hresetn`` is asserted. The simulator's build does not show it.
 The script takes a difference that the control shows in the same run as the
 control's, and none remained for any mutant.
 
+The testbench itself failed in two of the 72 runs of every row, the unmutated
+control's included: the ``contention`` run with ``+seed=2``, from both starts.
+The testbench sees only the RTL, so this is a failure of the released RTL or
+of the testbench with that seed, not of a mutant. The plain testbench shows it
+too: ``contention`` fails with seeds 2, 4, 5, 6 and 7 and passes with 1, 3 and
+8, and the other eleven runs pass with seeds 1 to 8 (section *Contention run
+with other seeds* below).
+
 Result
 ------
 
 Each counterexample needs the proof's own clock relation: a gate cell whose
 enable is compared as an output while the clock behind it is free. No port
-differs in it, and none in the 24 lockstep runs of each mutant. Reading the
+differs in it, and none in the 72 lockstep runs of each mutant. Reading the
 RTL gives the reason (design review, finding T1): behind ``u_cg_regs`` every
 register holds on an edge taken with the enable low, from any state, and
 behind ``u_cg_stream1`` every register and the stream table's SRAM hold in
