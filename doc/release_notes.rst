@@ -19,13 +19,15 @@ the same commits.
      - ``8ea1632``, rebuilt with the same figures at ``5f2f439``
      - SIGNOFF PASS, 29 checks
      - SIGNOFF FAIL, mutants: 24 of 30 over all modules, bar 26; open under
-       its ``tool:`` row since commit ``0ba9057``
+       its ``tool:`` row since commit ``0ba9057``, last run at ``02f4f5b``
+       with the row's present reason
    * - 1.1
      - ``9ffff66`` (``v1.1``)
      - ``5f2f439``
      - SIGNOFF PASS, 29 checks
      - SIGNOFF FAIL, mutants: 24 of 30 over all modules, bar 26, open
-       under its ``tool:`` row
+       under its ``tool:`` row, last run at ``02f4f5b`` with the row's present
+       reason
 
 Release 1.1
 -----------
@@ -124,6 +126,9 @@ What is open in 1.1
        release*).
    * - Size against the first estimate
      - 74,125 placed cells against about 48,000
+     - As in 1.0.
+   * - Testbench seeds
+     - ``contention`` fails with ``+seed`` 2, 4, 5, 6 and 7
      - As in 1.0.
    * - Every other open item of 1.0
      - as below
@@ -229,6 +234,13 @@ What is open
        without the limit it can only report the gate cell's enable pin,
        which it compares as an output (run records *Release 1.0 run* and
        *Clock-gate mutants at a release*).
+   * - Testbench seeds
+     - ``contention`` fails with ``+seed`` 2, 4, 5, 6 and 7 and passes with its
+       default seed; at 63, 77, 101 and 117 its stimulus checks fail
+     - A fault in the scoreboard, not in the design: a stream can hold one
+       record value twice, and the line check then matches a line that leaves
+       early, as the interface allows, to the wrong record. The fix is known
+       and not applied (``tb/README.rst``, section *Known misses*).
    * - Size against the first estimate
      - 73,903 placed cells against about 48,000
      - The buffering that the sustained rate needs (coalescer write buffers

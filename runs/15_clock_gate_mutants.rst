@@ -216,3 +216,103 @@ every state that reset reaches. So all eight are class 2 in the design
 review's table, the ``tool:`` rows stay with this reason, and no testbench
 check was added. That no legal run shows a port difference rests on the
 lockstep runs and the RTL reading, not on a proof with the gate modelled.
+
+Contention run with other seeds
+-------------------------------
+
+The plain testbench of 1.0, as the sign-off command built it, was run with
+``+seed=1`` to ``+seed=8`` for every run. Only ``contention`` fails, with
+seeds 2, 4, 5, 6 and 7 (21 to 24 errors), and it passes with its default
+seed and with 1, 3 and 8::
+
+    [1415500] ERROR line 080000022 slot 1 holds 91200000739c, not the next record of lane 0 stream 36
+    [8820500] ERROR line 08000001a slot 6 repeats record 912000005b4e
+    [8871500] ERROR contention: 36 records missing in all
+
+A debug copy of the testbench with probes in the stream unit and the
+scoreboard, outside the repository, found the fault in the testbench, not in
+the RTL. The design decides, places and writes every record of seed 2 as the
+model does, and its counters equal the model's (365 records filtered). Two
+things meet:
+
+- In the back-to-back repeats of that run, ``make_fold_twin`` starts its
+  search at ``j = -1`` (``tb/creek_mse_scoreboard.sv``, line 317), which gives
+  back the prefix record itself as its twin. So one stream holds the same
+  record value twice, eight records apart, and both are kept, since their
+  histories differ.
+- A later line of that stream leaves the write port before an earlier one,
+  which *Creek-MSE interface*, section *Write port and bursts*, allows for
+  lines in different DRAM rows. Stream 36's line at ``0x1a`` waits in a row
+  bin that cannot fill until the final flush, while its line at ``0x22``
+  leaves at 1,415 ns.
+
+``check_stream_line`` (lines 691 to 694) then matches slot 0 of the early
+line to the first unseen record of that value, the wrong one, and every other
+error follows. The default seed meets the same out-of-order exit, but there
+the late line starts with a value that occurs once, so it passes by the
+values drawn, not by the clock phases.
+
+The debug copy passed ``contention`` at seeds 1 to 40 with either fix: match
+slot 0 to the unseen record whose stream continues with the rest of the
+line, or start the twin search at ``j = 0``. With the first, the twelve runs
+also passed at their default seeds. Up to seed 120, four seeds still fail on
+the testbench's own stimulus checks, whichever fix is in: at seeds 77, 101 and
+117 ``make_record`` puts three of the eight inserts meant for separate filter
+rows into one row, and at seed 63 a check that two lanes' inserts were decided
+both 1 and 2 edges apart depends on the clock phases. Neither fix was applied,
+so the sign-off testbench and every figure of both releases stay as they
+were. These are listed as testbench misses in the testbench's notes, the
+README and the release notes.
+
+Release runs at the commit of the result
+----------------------------------------
+
+With the rows worded as above, both release runs were run again at commit
+``02f4f5b`` in a clone of it beside the lock, on the same built layouts, one
+after the other at 8 threads. Later commits change records, documents, the
+probe's script and its make target, none of them read by a check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Time
+     - Verdict
+     - Mutants at the release
+   * - ``creek_mse``
+     - 1,459 s
+     - SIGNOFF FAIL, 28 passed, failed: mutants
+     - 24 of 30 (bar 26), 16 of 20 in control logic, listed as open under
+       ``creek_mse:mutants:all``
+   * - ``creek_mse-eco1``
+     - 2,228 s
+     - SIGNOFF FAIL, 29 passed, failed: mutants
+     - the same figures, open under ``creek_mse-eco1:mutants:all``
+
+Each run listed the failed item with the row's new reason, and every other
+check passed, among them the record check (20 of 20) and, for 1.1, the frozen
+check (7 of 7) and the goals (6 of 6). The normal runs of the function checks
+at the same commit (``--only mutants,bench,coverage,gatesim``, 6 threads,
+each with its own ``--out``) passed for both configurations, the testbench
+being unchanged:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - 1.0
+     - 1.1
+   * - Mutants with the gate testbench, all and control logic
+     - 27 of 30, 17 of 20
+     - 27 of 30, 17 of 20
+   * - Mutants by the sign-off testbench alone
+     - 24 of 30, 16 of 20
+     - 24 of 30, 16 of 20
+   * - Coverage, lines and branches
+     - 1,177 of 1,177, 532 of 535
+     - 1,187 of 1,187, 536 of 539
+   * - Testbench and netlist simulation
+     - 18 of 18, 24 of 24
+     - 18 of 18, 24 of 24
+
+Each normal run gave the note that nothing fails under its pending row.

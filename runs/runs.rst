@@ -154,6 +154,15 @@ Area is standard-cell area without macros, taps and fill.
      -
      - 0 (0)
      - 11,776 and 11,800
+   * - Release runs of 1.0 and 1.1 at commit 02f4f5b, mutants open
+     - *Clock-gate mutants at a release*
+     - sign-off, release
+     - +41.4 and +39.9
+     - 0
+     - +14.2
+     -
+     - 0 (0)
+     - 11,776 and 11,800
 
 The sustained workload run (run record *Sustained workload below the goal*) decided the
 allocator's and close queue's depths and has no layout figures, and the
