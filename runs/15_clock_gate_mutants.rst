@@ -87,7 +87,7 @@ Counterexamples
 ---------------
 
 ``scripts/mutant_proof_replay.py`` reruns step 3 on the kept models with the
-command's own script from ``proofN.log.cmd``, without the CPU limit, and
+ABC script that the command's ``proofN.log.cmd`` gives, without the CPU limit, and
 writes the counterexample (``write_cex``). It then evaluates the
 counterexample's frames on the reference and the mutant model with a
 SAT-based replay in Yosys (``sat -seq``, registers set to zero) and lists every
@@ -98,7 +98,7 @@ cone (``runs/mutant_proof_replay.txt``). Each proof ended within about 70 s::
     mutant 22: counterexample of 1 frame(s) from all-zero registers, 11 free inputs at 1
     mutant 22: seen[347] differs in frame 0; its cone holds $mutant104, $mutant134, $mutant22, ..., u_stream1.sweep_busy
     mutant 26: counterexample of 1 frame(s) from all-zero registers, 3 free inputs at 1
-    mutant 26: seen[352] differs in frame 0; its cone holds $mutant26, $mutant27, ..., u_reset.u_sync_mc.hold2_q
+    mutant 26: seen[352] differs in frame 0; its cone holds $mutant121, $mutant26, $mutant27, ..., u_reset.u_sync_mc.hold2_q
 
 .. list-table::
    :header-rows: 1
