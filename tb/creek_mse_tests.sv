@@ -991,6 +991,66 @@ package creek_mse_tests;
       expect_model_hits(hits_before, 8, $sformatf("repeats back to back in bank %0d", bank));
     endtask
 
+    // One stream holding one value twice, with its later line leaving first
+    // The line that starts with the first copy is the only line of the last bin of its DRAM row, so it
+    // waits for the next flush, while the eight lines behind it fill a bin of the next row and leave.
+    task repeated_value_out_of_order();
+      record_entry entry;
+      record_entry first;
+      record_entry again;
+      int unsigned fillers;
+      int unsigned key;
+      longint unsigned lines_before;
+      realtime first_out_ns;
+      realtime again_out_ns;
+
+      // Bring the next index to the last line of a row
+      flush("before the repeated value");
+      fillers = 31 - int'(board.lines_out % 32);
+      for (int unsigned sid = 0; sid < fillers; sid++) void'(board.push_new(1, sid));
+      wait_lanes_idle(500, "row fillers");
+      flush("row fillers");
+      progress($sformatf("%0d one-record lines put the next index at %0d", fillers, board.lines_out % 32));
+
+      // Send nine lines of one stream, the second starting with the value of the first
+      lines_before = board.lines_out;
+      for (int unsigned i = 0; i < 72; i++) begin
+        if (i == 8) begin
+          entry = board.make_copy(0, first.value);
+          if (board.used_signature.exists(entry.predicted_signature)) begin
+            board.fail("stimulus: the repeated value would hit in the filter");
+          end
+          board.used_signature[entry.predicted_signature] = 1;
+          board.push(0, entry);
+          again = entry;
+        end else begin
+          entry = board.push_new(0, 47);
+          if (i == 0) first = entry;
+        end
+      end
+      wait_lanes_idle(1000, "repeated value");
+      wait_lines_out(lines_before + 8, 2000, "repeated value");
+
+      // The first line must still wait, and leave with the flush
+      key = board.stream_key(0, 47);
+      first_out_ns = -1.0;
+      again_out_ns = -1.0;
+      foreach (board.stream_lines[key][i]) begin
+        if (board.stream_lines[key][i].first_index == first.stream_index) first_out_ns = board.stream_lines[key][i].out_ns;
+      end
+      if (first_out_ns >= 0.0 || first.stream_index < 0) board.fail("stimulus: the line of the first copy did not wait");
+      flush("repeated value");
+      foreach (board.stream_lines[key][i]) begin
+        if (board.stream_lines[key][i].first_index == first.stream_index) first_out_ns = board.stream_lines[key][i].out_ns;
+        if (board.stream_lines[key][i].first_index == again.stream_index) again_out_ns = board.stream_lines[key][i].out_ns;
+      end
+      if (first.stream_index < 0 || again.stream_index < 0 || first_out_ns < 0.0 || again_out_ns < 0.0
+          || again_out_ns >= first_out_ns) begin
+        board.fail("stimulus: the line of the repeated value did not leave before the line of the first copy");
+      end
+      progress($sformatf("lines of the two copies left at %0.1f and %0.1f ns", again_out_ns, first_out_ns));
+    endtask
+
     task run_contention();
       record_entry stream_records [$];
       bit spacings [int unsigned];
@@ -1085,6 +1145,9 @@ package creek_mse_tests;
         end
       end
       wait_lanes_idle(2000, "alternating pair");
+
+      progress("one stream holding one value twice, its later line leaving first");
+      repeated_value_out_of_order();
 
       progress("random traffic in shared banks");
       stream_both(32, 8'hFF, 8'hFF, 3000);
