@@ -674,6 +674,32 @@ package creek_mse_scoreboard;
       end
     endfunction
 
+    // Whether the records after one in its stream fill the rest of a line
+    function bit line_continues(record_entry first, logic [47:0] values [8], bit nonzero [8], int unsigned fill);
+      int unsigned key;
+      int index;
+      key = stream_key(first.lane, first.sid);
+      index = first.stream_index;
+      for (int unsigned s = 1; s < fill; s++) begin
+        int next;
+        next = index + 1;
+        if (!nonzero[s]) begin
+          if (next < streams[key].size() && streams[key][next].uncorrectable) begin
+            index = next;
+            continue;
+          end
+          return 0;
+        end
+        while (next < streams[key].size() && streams[key][next].value != values[s]
+               && streams[key][next].optional && !streams[key][next].seen) begin
+          next++;
+        end
+        if (next >= streams[key].size() || streams[key][next].value != values[s] || streams[key][next].seen) return 0;
+        index = next;
+      end
+      return 1;
+    endfunction
+
     // Check a line of one stream
     function void check_stream_line(logic [47:0] values [8], bit nonzero [8], int unsigned fill,
                                     line_command_t command);
@@ -688,8 +714,15 @@ package creek_mse_scoreboard;
         else fail($sformatf("line %h holds unknown record %h", command.address, values[0]));
         return;
       end
+      // Take the unseen record of that value whose stream goes on with the rest of the line
+      // A stream can hold one value twice, and its later line can leave first.
       candidates = by_value[values[0]];
       entry = null;
+      foreach (candidates[i]) begin
+        if (entry == null && !candidates[i].seen && line_continues(candidates[i], values, nonzero, fill)) begin
+          entry = candidates[i];
+        end
+      end
       foreach (candidates[i]) begin
         if (entry == null && !candidates[i].seen) entry = candidates[i];
       end
