@@ -314,10 +314,9 @@ package creek_mse_scoreboard;
       logic [47:0] twin;
       int unsigned sid;
       sid = int'(value[47:42]);
-      for (int j = -1; j < 18; j++) begin
+      for (int unsigned j = 0; j < 18; j++) begin
         logic [31:0] sig;
-        twin = value;
-        if (j >= 0) twin = value ^ ((48'd1 << (24 + j)) | (48'd1 << j));
+        twin = value ^ ((48'd1 << (24 + j)) | (48'd1 << j));
         sig = signature(twin[47:42], twin[41:0], predicted_history[lane][sid]);
         if (sig[2:0] != 3'(avoid_bank) && !used_signature.exists(sig)) begin
           entry = make_copy(lane, twin);
@@ -326,7 +325,7 @@ package creek_mse_scoreboard;
         end
       end
       fail("stimulus: no fold twin found");
-      return make_copy(lane, value);
+      return make_copy(lane, twin);
     endfunction
 
     function void push(int unsigned lane, record_entry entry);
