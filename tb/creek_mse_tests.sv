@@ -979,7 +979,8 @@ package creek_mse_tests;
       longint unsigned hits_before;
       hits_before = board.filter_drops;
       for (int unsigned i = 0; i < 8; i++) prefix[i] = board.make_record(0, 32 + i, ~(8'd1 << bank));
-      for (int unsigned i = 0; i < 8; i++) record[i] = board.make_record(0, 32 + i, 8'd1 << bank);
+      // Give each insert rows of its own, because a third insert into a row evicts the first
+      for (int unsigned i = 0; i < 8; i++) record[i] = board.make_record(0, 32 + i, 8'd1 << bank, 16 * i, 16 * i + 15);
       foreach (prefix[i]) board.push(0, prefix[i]);
       foreach (record[i]) board.push(0, record[i]);
       wait_lanes_idle(500, "inserts back to back");
