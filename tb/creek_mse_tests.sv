@@ -1096,6 +1096,13 @@ package creek_mse_tests;
         row_inserts_two_lanes(delay, 5, 40 + delay, spacing);
         spacings[spacing] = 1;
       end
+
+      // Repeat lane 1 two and three cycles later until both spacings are seen
+      // Which spacing a delay gives depends on the clock phases, and lane 1 drifts against mc_clk.
+      for (int unsigned round = 0; round < 24 && !(spacings.exists(1) && spacings.exists(2)); round++) begin
+        row_inserts_two_lanes(2 + round % 2, 5, 42 + round % 2, spacing);
+        spacings[spacing] = 1;
+      end
       expect_spacings(spacings, "both lanes");
 
       progress("back-to-back records of one stream against the other lane in the same banks");
