@@ -216,7 +216,7 @@ package creek_mse_scoreboard;
       foreach (predicted_history[l, s]) predicted_history[l][s] = '0;
       latency_min = 1.0e9;
       latency_max = 0.0;
-      latency_limit = 4.2;
+      latency_limit = 3.2;
       serial_next = 1;
       credit_return_cycles = 2;
     endfunction
@@ -419,6 +419,12 @@ package creek_mse_scoreboard;
       junk[value] = 1;
     endfunction
 
+    // Limit of a probe's pin to credit latency in mc_clk cycles
+    // The FIFO write takes one lane cycle after the pin edge, and the limit counts mc_clk cycles from there.
+    function real latency_bound(int unsigned lane);
+      return latency_limit + lane_period_ns[lane] / mc_period_ns;
+    endfunction
+
     // A credit pulse seen on laneN_credit, one record read from the FIFO
     function void note_credit(int unsigned lane, realtime rise_ns);
       record_entry entry;
@@ -439,8 +445,8 @@ package creek_mse_scoreboard;
         latency_sum += latency;
         if (latency < latency_min) latency_min = latency;
         if (latency > latency_max) latency_max = latency;
-        if (latency > latency_limit) begin
-          fail($sformatf("lane %0d pin to credit %0.2f cycles, limit %0.1f", lane, latency, latency_limit));
+        if (latency > latency_bound(lane)) begin
+          fail($sformatf("lane %0d pin to credit %0.2f cycles, limit %0.2f", lane, latency, latency_bound(lane)));
         end
       end
       process_read(lane, entry, 0);

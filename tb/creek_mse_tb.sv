@@ -86,6 +86,14 @@ module creek_mse_tb;
   int unsigned stretch_left = 0;
   creek_mse_test test;
 
+  function automatic realtime slowest_cycle_ns();
+    realtime slowest;
+    slowest = mc_period_ns;
+    if (hclk_period_ns / 2.0 > slowest) slowest = hclk_period_ns / 2.0;
+    foreach (lane_period[lane]) if (lane_period[lane] > slowest) slowest = lane_period[lane];
+    return slowest;
+  endfunction
+
   // Drive the scheduler inputs on mc_clk
   always @(posedge bus.mc_clk) begin
     if (board != null) begin
@@ -160,17 +168,26 @@ module creek_mse_tb;
     bus.ahb_in_reset = 0;
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    if (!$value$plusargs("period_ns=%f", mc_period_ns)) mc_period_ns = 1.0;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 0;
       for (int i = 0; i < test_name.len(); i++) seed = seed * 31 + longint'(test_name[i]);
     end
-    hclk_period_ns = 2.0 * mc_period_ns;
+
+    // Take each clock's period, mc_clk's from +period_ns unless +mc_period_ns is given
+    // The sign-off command appends +period_ns to every run, so +mc_period_ns must win over it.
+    if (!$value$plusargs("mc_period_ns=%f", mc_period_ns) && !$value$plusargs("period_ns=%f", mc_period_ns)) begin
+      mc_period_ns = 1.0;
+    end
+    if (!$value$plusargs("hclk_period_ns=%f", hclk_period_ns)) hclk_period_ns = 2.0 * mc_period_ns;
+    if (!$value$plusargs("lane0_period_ns=%f", lane_period[0])) lane_period[0] = mc_period_ns;
+    if (!$value$plusargs("lane1_period_ns=%f", lane_period[1])) begin
+      lane_period[1] = (test_name == "workload" || test_name == "idle") ? lane_period[0] : 0.998 * lane_period[0];
+    end
+
+    // Start both lanes at random phases within one lane 0 cycle
     board = new(seed, mc_period_ns);
-    lane_period[0] = mc_period_ns;
-    lane_period[1] = (test_name == "workload" || test_name == "idle") ? mc_period_ns : 0.998 * mc_period_ns;
-    lane_phase[0] = mc_period_ns * board.random.below(1000) / 1000.0;
-    lane_phase[1] = mc_period_ns * board.random.below(1000) / 1000.0;
+    lane_phase[0] = lane_period[0] * board.random.below(1000) / 1000.0;
+    lane_phase[1] = lane_period[0] * board.random.below(1000) / 1000.0;
     board.lane_period_ns[0] = lane_period[0];
     board.lane_period_ns[1] = lane_period[1];
     board.lane_noise[0] = test_name != "workload" && test_name != "idle";
@@ -179,12 +196,13 @@ module creek_mse_tb;
              test_name, seed, mc_period_ns, lane_period[0], lane_period[1], lane_phase[0], lane_phase[1], hclk_period_ns);
     clocks_running = 1;
 
+    // Count the watchdog in cycles of the slowest clock, hclk at half its period
     case (test_name)
       "workload": watchdog_ns = 60000.0;
       "pool": watchdog_ns = 120000.0;
       default: watchdog_ns = 80000.0;
     endcase
-    watchdog_ns = watchdog_ns * mc_period_ns;
+    watchdog_ns = watchdog_ns * slowest_cycle_ns();
     fork
       begin
         #(watchdog_ns);
@@ -194,13 +212,13 @@ module creek_mse_tb;
       end
     join_none
 
-    test = new(bus, test_name, mc_period_ns, lane_period[0], lane_period[1]);
+    test = new(bus, test_name, mc_period_ns, lane_period[0], lane_period[1], hclk_period_ns);
     test.run();
 
     if (board.latency_count != 0) begin
-      $display("pin to credit latency: min %0.2f, mean %0.2f, max %0.2f mc_clk cycles over %0d probes (limit %0.1f)",
+      $display("pin to credit latency: min %0.2f, mean %0.2f, max %0.2f mc_clk cycles over %0d probes (limit %0.1f and %0.1f)",
                board.latency_min, board.latency_sum / board.latency_count, board.latency_max, board.latency_count,
-               board.latency_limit);
+               board.latency_bound(0), board.latency_bound(1));
     end
     $display("%s: %s", test_name, board.optional_summary());
     $display("%s: %0d records sent, %0d lines and %0d bursts written, %0d mc_clk cycles, %0d errors",

@@ -16,7 +16,7 @@ package creek_mse_tests;
   localparam int unsigned AHB_RESET_RESUME_EDGE = 6;
   localparam int unsigned RESET_ASSERT_CYCLES = 4;
   localparam int unsigned MC_RESET_RELEASE_CYCLES = 6;
-  localparam real CREDIT_LATENCY_LIMIT = 4.2;
+  localparam real CREDIT_LATENCY_LIMIT = 3.2;
   localparam int unsigned UNIT_GATES = 7;
   localparam int unsigned LANE_ENTRIES = 16;
 
@@ -76,11 +76,11 @@ package creek_mse_tests;
     ahb_op_t ahb_ops [$];
 
     function new(virtual creek_mse_tb_if bus_handle, string name, realtime mc_period, realtime lane0_period,
-                 realtime lane1_period);
+                 realtime lane1_period, realtime hclk_period);
       bus = bus_handle;
       test_name = name;
       mc_period_ns = mc_period;
-      hclk_period_ns = 2.0 * mc_period;
+      hclk_period_ns = hclk_period;
       lane_period[0] = lane0_period;
       lane_period[1] = lane1_period;
       region_base = '0;
@@ -359,10 +359,19 @@ package creek_mse_tests;
       repeat (cycles) @(posedge bus.mc_clk);
     endtask
 
+    // Stretch a bound in mc_clk cycles on lane traffic to as many cycles of a slower lane clock
+    function int unsigned lane_bound(int unsigned cycles);
+      realtime slowest;
+      slowest = lane_period[0] > lane_period[1] ? lane_period[0] : lane_period[1];
+      if (slowest <= mc_period_ns) return cycles;
+      return int'($ceil(cycles * slowest / mc_period_ns));
+    endfunction
+
     // Wait until every lane has sent and been credited everything
     task wait_lanes_idle(int unsigned limit, string what);
       int unsigned cycles;
       cycles = 0;
+      limit = lane_bound(limit);
       forever begin
         @(posedge bus.mc_clk);
         if (!board.lane_has_work(0) && !board.lane_has_work(1)
@@ -439,6 +448,7 @@ package creek_mse_tests;
       last = board.credited[0] + board.credited[1];
       still = 0;
       cycles = 0;
+      limit = lane_bound(limit);
       while (still < quiet) begin
         @(posedge bus.mc_clk);
         cycles++;
@@ -588,18 +598,26 @@ package creek_mse_tests;
     // Bring the block up from power-on with every reset asserted
     task start_up(logic [35:0] base, int unsigned size, bit configure = 1);
       int unsigned longest;
+      realtime longest_ns;
       realtime delays [4];
       bus.mc_rst_n = 1'b0;
       bus.hresetn = 1'b0;
       bus.lane0_rst_n = 1'b0;
       bus.lane1_rst_n = 1'b0;
       board.mc_in_reset = 1;
-      longest = MC_RESET_MIN_CYCLES;
-      if (LANE_RESET_MIN_CYCLES > longest) longest = LANE_RESET_MIN_CYCLES;
-      if (2 * AHB_RESET_MIN_CYCLES > longest) longest = 2 * AHB_RESET_MIN_CYCLES;
+
+      // Hold every reset for its minimum in its own clock, counted in mc_clk cycles
+      longest_ns = MC_RESET_MIN_CYCLES * mc_period_ns;
+      if (LANE_RESET_MIN_CYCLES * lane_period[0] > longest_ns) longest_ns = LANE_RESET_MIN_CYCLES * lane_period[0];
+      if (LANE_RESET_MIN_CYCLES * lane_period[1] > longest_ns) longest_ns = LANE_RESET_MIN_CYCLES * lane_period[1];
+      if (AHB_RESET_MIN_CYCLES * hclk_period_ns > longest_ns) longest_ns = AHB_RESET_MIN_CYCLES * hclk_period_ns;
+      longest = int'($ceil(longest_ns / mc_period_ns));
 
       // Check the ports from the fourth edge of each clock in reset
-      wait_mc(2 * RESET_ASSERT_CYCLES);
+      fork
+        wait_mc(2 * RESET_ASSERT_CYCLES);
+        repeat (RESET_ASSERT_CYCLES) @(posedge bus.hclk);
+      join
       board.check_outputs = 1;
       board.mc_quiet_ports = 1;
       bus.ahb_in_reset = 1;

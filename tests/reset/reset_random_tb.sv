@@ -182,17 +182,21 @@ module reset_random_tb;
     bus.ahb_in_reset = 0;
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "together";
-    if (!$value$plusargs("period_ns=%f", mc_period_ns)) mc_period_ns = 1.0;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 0;
       for (int i = 0; i < test_name.len(); i++) seed = seed * 31 + longint'(test_name[i]);
     end
-    hclk_period_ns = 2.0 * mc_period_ns;
+
+    // Take each clock's period as the main testbench does
+    if (!$value$plusargs("mc_period_ns=%f", mc_period_ns) && !$value$plusargs("period_ns=%f", mc_period_ns)) begin
+      mc_period_ns = 1.0;
+    end
+    if (!$value$plusargs("hclk_period_ns=%f", hclk_period_ns)) hclk_period_ns = 2.0 * mc_period_ns;
+    if (!$value$plusargs("lane0_period_ns=%f", lane_period[0])) lane_period[0] = mc_period_ns;
+    if (!$value$plusargs("lane1_period_ns=%f", lane_period[1])) lane_period[1] = 0.998 * lane_period[0];
     board = new(seed, mc_period_ns);
-    lane_period[0] = mc_period_ns;
-    lane_period[1] = 0.998 * mc_period_ns;
-    lane_phase[0] = mc_period_ns * board.random.below(1000) / 1000.0;
-    lane_phase[1] = mc_period_ns * board.random.below(1000) / 1000.0;
+    lane_phase[0] = lane_period[0] * board.random.below(1000) / 1000.0;
+    lane_phase[1] = lane_period[0] * board.random.below(1000) / 1000.0;
     board.lane_period_ns[0] = lane_period[0];
     board.lane_period_ns[1] = lane_period[1];
     board.lane_noise[0] = 1;
@@ -201,7 +205,10 @@ module reset_random_tb;
              test_name, seed, mc_period_ns, lane_period[0], lane_period[1], lane_phase[0], lane_phase[1], hclk_period_ns);
     clocks_running = 1;
 
+    // Count the watchdog in cycles of the slowest clock, hclk at half its period
     watchdog_ns = 2000000.0 * mc_period_ns;
+    if (1000000.0 * hclk_period_ns > watchdog_ns) watchdog_ns = 1000000.0 * hclk_period_ns;
+    foreach (lane_period[lane]) if (2000000.0 * lane_period[lane] > watchdog_ns) watchdog_ns = 2000000.0 * lane_period[lane];
     fork
       begin
         #(watchdog_ns);
@@ -211,7 +218,7 @@ module reset_random_tb;
       end
     join_none
 
-    test = new(bus, test_name, mc_period_ns, lane_period[0], lane_period[1]);
+    test = new(bus, test_name, mc_period_ns, lane_period[0], lane_period[1], hclk_period_ns);
     test.run_random();
 
     $display("%s: %s", test_name, board.optional_summary());

@@ -34,8 +34,8 @@ package reset_random_tests;
     int unsigned start_cycles;
 
     function new(virtual creek_mse_tb_if bus_handle, string name, realtime mc_period, realtime lane0_period,
-                 realtime lane1_period);
-      super.new(bus_handle, name, mc_period, lane0_period, lane1_period);
+                 realtime lane1_period, realtime hclk_period);
+      super.new(bus_handle, name, mc_period, lane0_period, lane1_period, hclk_period);
       throttle_level_set = 0;
       throttle_shift_set = 0;
 
@@ -90,6 +90,12 @@ package reset_random_tests;
     task off_edge(reset_pin_t pin);
       off_edges(pin == RESET_MC, pin == RESET_LANE0, pin == RESET_LANE1, pin == RESET_AHB);
     endtask
+
+    // Step a sweep by half an mc_clk cycle, longer where the other side is slower than at the default clocks
+    // A sweep across a crossing must span the other side's stages too. Give hclk at half its period.
+    function realtime sweep_step(realtime other_ns);
+      return (other_ns > mc_period_ns ? other_ns : mc_period_ns) / 2.0;
+    endfunction
 
     //--------------------------------------------------------------------
     // Resets from the random start, outside the scoreboard
@@ -405,7 +411,7 @@ package reset_random_tests;
         reg_write(ADDRESS_BASE_LO, base[31:0]);
         begin
           @(posedge bus.hclk iff (bus.hsel === 1'b1 && bus.htrans[1] === 1'b1 && bus.hwrite === 1'b1));
-          #(step * mc_period_ns / 2.0 + 0.013);
+          #(step * sweep_step(hclk_period_ns / 2.0) + 0.013);
           pulse(pin);
         end
       join
@@ -477,7 +483,7 @@ package reset_random_tests;
       fork
         mc_reset(MC_RESET_MIN_CYCLES, 1);
         begin
-          #(step * mc_period_ns / 2.0 + 0.013);
+          #(step * sweep_step(lane_period[lane]) + 0.013);
           off_edge(lane == 0 ? RESET_LANE0 : RESET_LANE1);
           landing_probe = lane == 0 ? "clear0" : "clear1";
           lane_reset(lane, LANE_RESET_MIN_CYCLES, 1, 1);
