@@ -1106,6 +1106,13 @@ package creek_mse_tests;
         row_inserts_one_lane(distance, distance + 2, 17 + distance, spacing);
         spacings[spacing] = 1;
       end
+
+      // Repeat the inserts one and two records apart until both spacings are seen
+      // Records of a lane slower than mc_clk are read more than one edge apart, by as many edges as the phases give.
+      for (int unsigned round = 0; round < 24 && !(spacings.exists(1) && spacings.exists(2)); round++) begin
+        row_inserts_one_lane(1 + round % 2, 3 + round % 2, 18 + round % 2, spacing);
+        spacings[spacing] = 1;
+      end
       expect_spacings(spacings, "one lane");
 
       progress("inserts into one row from both lanes, 0 to 5 cycles apart");
