@@ -319,6 +319,16 @@ reset-xcheck: $(CHECK_DIR)/rtl.f $(CHECK_DIR)/netlist/creek_mse.f $(CHECK_DIR)/n
 reset-random: $(CHECK_DIR)/rtl.f
 	@$(CHECK_PIN) env $(CHECK_ENV) scripts/reset_random.sh $<
 
+# Run the sign-off testbench runs in the simulator, with BENCH_PLUSARGS before the appended +period_ns
+# Give the clocks of another speed grade there, for example BENCH_PLUSARGS="+mc_period_ns=0.833 +hclk_period_ns=2.0".
+BENCH_PLUSARGS ?=
+BENCH_JOBS     ?= 3
+BENCH_OUT      ?= $(CHECK_DIR)/bench
+.PHONY: bench-runs
+bench-runs: $(CHECK_DIR)/rtl.f
+	@env $(CHECK_ENV) BENCH_OUT=$(BENCH_OUT) BENCH_JOBS=$(BENCH_JOBS) BENCH_PLUSARGS="$(BENCH_PLUSARGS)" \
+	    scripts/bench_runs.sh $<
+
 # Run every check, going on after one fails
 reports:
 	@passed=0; failed=0; \

@@ -5,6 +5,7 @@ set -uo pipefail
 rtl_list=${1:?give the RTL file list}
 seeds=${RANDOM_SEEDS:-1 2 3 4}
 runs=${RANDOM_RUNS:-together alone transfer clear}
+plusargs=${RANDOM_PLUSARGS:-}
 out_dir=${CHECK_DIR:-build/checks}
 simulate=${SIMULATE:?give the simulator command}
 two_state=${SIMULATE_TWO_STATE_START:?give the random two-state start option}
@@ -28,7 +29,7 @@ run_case() {
     local start=$(date +%s)
     local status=0
     timeout 600 $simulate -f "$rtl_list" -f $bench_list --top reset_random_tb ${SIMULATE_OPTIONS:-} \
-        $two_state$seed +test=$run +seed=$seed > "$log" 2>&1 || status=$?
+        $two_state$seed +test=$run +seed=$seed $plusargs > "$log" 2>&1 || status=$?
     if [[ $status -eq 124 ]]; then
         echo "reset-random: $name timed out, see $log"
         exit 2
@@ -53,7 +54,7 @@ run_case() {
 }
 
 # Run every case at every seed
-echo "reset-random: runs $runs at two-state seeds $seeds"
+echo "reset-random: runs $runs at two-state seeds $seeds${plusargs:+ with $plusargs}"
 for seed in $seeds; do
     for run in $runs; do
         run_case "$run" "$seed"
