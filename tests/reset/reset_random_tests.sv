@@ -91,10 +91,11 @@ package reset_random_tests;
       off_edges(pin == RESET_MC, pin == RESET_LANE0, pin == RESET_LANE1, pin == RESET_AHB);
     endtask
 
-    // Step a sweep by half an mc_clk cycle, longer where the other side is slower than at the default clocks
+    // Lengthen a sweep of half mc_clk cycles where the other side is slower than at the default clocks
     // A sweep across a crossing must span the other side's stages too. Give hclk at half its period.
-    function realtime sweep_step(realtime other_ns);
-      return (other_ns > mc_period_ns ? other_ns : mc_period_ns) / 2.0;
+    function int unsigned sweep_steps(int unsigned steps, realtime other_ns);
+      if (other_ns <= mc_period_ns) return steps;
+      return int'($ceil(steps * other_ns / mc_period_ns));
     endfunction
 
     //--------------------------------------------------------------------
@@ -411,7 +412,7 @@ package reset_random_tests;
         reg_write(ADDRESS_BASE_LO, base[31:0]);
         begin
           @(posedge bus.hclk iff (bus.hsel === 1'b1 && bus.htrans[1] === 1'b1 && bus.hwrite === 1'b1));
-          #(step * sweep_step(hclk_period_ns / 2.0) + 0.013);
+          #(step * mc_period_ns / 2.0 + 0.013);
           pulse(pin);
         end
       join
@@ -431,7 +432,9 @@ package reset_random_tests;
       for (int unsigned pin = 0; pin < 4; pin++) begin
         progress($sformatf("%s swept across a register transfer", pin_name(reset_pin_t'(pin))));
         landing_probe = "transfer";
-        for (int unsigned step = 0; step < TRANSFER_STEPS; step++) transfer_step(reset_pin_t'(pin), step);
+        for (int unsigned step = 0; step < sweep_steps(TRANSFER_STEPS, hclk_period_ns / 2.0); step++) begin
+          transfer_step(reset_pin_t'(pin), step);
+        end
         landing_probe = "";
         check_landings("transfer", pin_name(reset_pin_t'(pin)), phases);
         drain($sformatf("%s transfer sweep", pin_name(reset_pin_t'(pin))));
@@ -483,7 +486,7 @@ package reset_random_tests;
       fork
         mc_reset(MC_RESET_MIN_CYCLES, 1);
         begin
-          #(step * sweep_step(lane_period[lane]) + 0.013);
+          #(step * mc_period_ns / 2.0 + 0.013);
           off_edge(lane == 0 ? RESET_LANE0 : RESET_LANE1);
           landing_probe = lane == 0 ? "clear0" : "clear1";
           lane_reset(lane, LANE_RESET_MIN_CYCLES, 1, 1);
@@ -525,7 +528,7 @@ package reset_random_tests;
       landed.delete();
       for (int unsigned lane = 0; lane < 2; lane++) begin
         progress($sformatf("lane %0d's reset swept across the clear that mc_rst_n starts", lane));
-        for (int unsigned step = 0; step < CLEAR_STEPS; step++) mc_clear_step(lane, step);
+        for (int unsigned step = 0; step < sweep_steps(CLEAR_STEPS, lane_period[lane]); step++) mc_clear_step(lane, step);
         check_landings(lane == 0 ? "clear0" : "clear1", pin_name(lane == 0 ? RESET_LANE0 : RESET_LANE1), after_mc);
       end
       print_landings();
