@@ -1,0 +1,267 @@
+Clock periods per domain
+========================
+
+The testbench now takes the period of each of its four clocks from a plusarg
+of its own, so that a faster mc_clk grade can run while the lanes and hclk
+keep their periods. At the default clocks the twelve sign-off runs keep their
+clocks and results. At two sets of clocks of a 1.2 GHz grade they show one
+rate limit and two known testbench faults. The RTL is that of release 1.0
+(``rtl/`` and ``model/`` are unchanged since the release commit ``95b444e``),
+synthesized and timed at 1.0 GHz, so these are functional runs only. The runs
+below used the testbench at commit ``aaffd6c``.
+
+Plusargs
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusarg
+     - Default
+   * - ``+mc_period_ns``
+     - ``+period_ns``, else 1.0
+   * - ``+lane0_period_ns``
+     - the mc_clk period
+   * - ``+lane1_period_ns``
+     - lane 0's times 0.998, except in the workload and idle runs
+   * - ``+hclk_period_ns``
+     - twice the mc_clk period
+
+The sign-off command appends ``+period_ns`` with the first clock's period to
+every run, so ``+mc_period_ns`` takes precedence over it. The random-start
+reset top reads the same plusargs.
+
+What changed
+------------
+
+Each place that timed one domain by another clock's period was moved to the
+right clock, read from *Creek-MSE interface* and the specification's
+*Pipeline and latency* and *Clock gating and idle power* sections.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Before
+     - Now
+   * - hclk period in the runs (AHB drive delay, hresetn hold)
+     - twice the mc_clk period, whatever hclk ran at
+     - the hclk period
+   * - Reset hold at start-up
+     - 32 mc_clk cycles, taken as 16 hclk cycles
+     - 16 cycles of each clock, the longest counted in mc_clk cycles
+   * - Port checks at start-up
+     - from the 8th mc_clk edge, taken as the 4th hclk edge
+     - from the later of the two
+   * - Pin-to-credit limit
+     - 4.2 mc_clk cycles
+     - one lane cycle to the FIFO write and 3.2 mc_clk cycles, per lane
+   * - Lane traffic limits (``wait_lanes_idle``, ``wait_credits_stop``)
+     - mc_clk cycles
+     - stretched by the lane to mc_clk period ratio where it exceeds 1
+   * - Watchdog
+     - mc_clk cycles
+     - cycles of the slowest clock, hclk at half its period
+   * - Lane phases
+     - drawn within one mc_clk cycle
+     - drawn within one lane 0 cycle
+   * - One-lane decision spacing in ``contention``
+     - one pass of inserts 1, 2 and 3 records apart
+     - repeated at 1 and 2 records apart, at most 24 times, until both
+       spacings are seen
+   * - Random-start sweeps across a transfer and the clear after mc_rst_n
+     - 56 and 80 steps of half an mc_clk cycle
+     - more steps where hclk or the lane is slower than at the defaults
+
+The rest was already in its own domain and stays as it was. Credits are
+counted on mc_clk and their rise taken one mc_clk cycle back, because
+``laneN_credit`` is an mc_clk output and each mc_clk cycle with it high
+returns one credit. The sender gets a credit back two mc_clk cycles after it
+sees it and sends at its next lane edge. The throttle's occupancy is sampled on
+mc_clk, and the scoreboard's ``occupancy_driven_by`` and ``occupancy_near``
+count mc_clk cycles back from the credit. Decision spacings, flush, write port
+and drain waits count mc_clk cycles, and lane resets, the 20th and 24th resume
+edges and the lane clock gates count lane edges.
+
+At the default clocks the twelve runs print the same lines as before in the
+simulator, apart from the latency line, which now gives the limit of each lane
+(``limit 4.2 and 4.2``). The sign-off command's bench check passed 18 of 18
+items with the same figures as the release (``bench_records_per_kcycle=2000``,
+``bench_workload_start_ns=2975``, ``bench_idle_start_ns=2326``), and ``make
+reset-random`` passed 16 of 16 runs.
+
+Runs
+----
+
+Each set ran with ``make bench-runs``, which adds ``+period_ns=1.0`` last as
+the sign-off command does:
+
+.. code-block:: sh
+
+   make bench-runs BENCH_OUT=build/runs/default
+   make bench-runs BENCH_OUT=build/runs/grade_a \
+     BENCH_PLUSARGS="+mc_period_ns=0.833 +lane0_period_ns=0.833 +hclk_period_ns=2.0"
+   make bench-runs BENCH_OUT=build/runs/grade_b \
+     BENCH_PLUSARGS="+mc_period_ns=0.833 +lane0_period_ns=1.0 +hclk_period_ns=2.0"
+
+Lane 1 takes its default, 0.2% fast except in the workload and idle runs. The
+simulator rounds each half period to 1 ps, so mc_clk ran at 0.834 ns, and in
+the grade clocks lane 0 at 0.834 ns and lane 1 at 0.832 ns. Every run used its
+default seed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Default clocks
+     - Grade clocks: mc_clk and lanes 0.833 ns, hclk 2.0 ns
+     - Slow lanes: mc_clk 0.833 ns, lanes 1.0 ns, hclk 2.0 ns
+   * - ``workload``
+     - PASS, 2,000 records per 1,000 cycles, latency at most 3.59
+     - PASS, 2,000, latency at most 3.60
+     - FAIL, 1,668, latency at most 4.16 (limit 4.4)
+   * - ``idle``
+     - PASS, latency at most 3.80
+     - PASS, latency at most 3.81
+     - PASS, latency at most 4.20 (limit 4.4)
+   * - ``contention``
+     - PASS
+     - FAIL, 24 errors
+     - FAIL, 25 errors
+   * - ``throttle``
+     - PASS
+     - PASS
+     - PASS
+   * - ``flush``
+     - PASS
+     - PASS
+     - PASS
+   * - ``ecc``
+     - PASS
+     - PASS
+     - PASS
+   * - ``pool``
+     - PASS
+     - PASS
+     - PASS
+   * - ``ahb``
+     - PASS
+     - PASS
+     - PASS
+   * - ``reset_lane``
+     - PASS
+     - PASS
+     - PASS
+   * - ``reset_mc``
+     - PASS
+     - PASS
+     - PASS
+   * - ``reset_ahb``
+     - PASS
+     - PASS
+     - PASS
+   * - ``reset_all``
+     - PASS
+     - PASS
+     - PASS
+
+Latencies are pin to credit in mc_clk cycles. In the throttle run the
+occupancy driven two cycles before the credit explained every read near an
+occupancy change at all three sets of clocks (317, 312 and 286 reads). The
+sign-off command's Verilator build of the testbench, run with the same
+plusargs, gave the same verdicts and first errors.
+
+Failures and their causes
+-------------------------
+
+``workload`` with the slow lanes is a real rate limit. Each lane sends one
+record a lane cycle, so both lanes deliver at most 2,000 x 0.834 / 1.0 = 1,668
+records per 1,000 mc_clk cycles, which both windows measured exactly::
+
+    workload: senders held without credit in 0 and 0 lane cycles of the window
+    workload: window 1, 64 streams: 1668.0 records per 1000 cycles
+    ERROR sustained rate 1668.0 records per 1000 cycles, goal 1995
+
+The senders never waited for a credit, so the block took every record that
+the lanes could send. The goal of 1,995 records per 1,000 mc_clk cycles
+cannot be met by lanes at 1.0 ns under an mc_clk of 0.833 ns.
+
+``contention`` fails at both sets of grade clocks on the scoreboard fault
+that *Creek-MSE testbench*, section *Known misses*, lists for seeds 2 and 4 to
+7. The back-to-back repeats put one value twice into streams 32 to 39, and at
+these clocks a later line of each of those streams leaves before an earlier
+one. ``check_stream_line`` matches its first slot to the earlier record of
+that value::
+
+    ERROR line 080000022 slot 1 holds 912000007e17, not the next record of lane 0 stream 36
+    ERROR line 08000001a slot 6 repeats record 9120000050f3
+
+This is the testbench's fault, not a clock assumption, and its fix is being
+made apart from this change. With the slow lanes the run also fails its
+two-lane spacing check. Lane 1 at 0 to 5 of its cycles behind lane 0 gave
+decisions 1, 1, 1, 3, 4 and 6 edges apart, and 2 was never seen::
+
+    contention: both lanes, lane 1 3 cycles later: decisions 3 edges apart
+    ERROR stimulus: both lanes row inserts were not decided both 1 and 2 edges apart
+
+That check depends on the clock phases, as at seed 63, and its fix (repeating
+the inserts until both spacings are seen) is part of the same separate change.
+
+Before the one-lane repeat was added, the slow lanes also failed the one-lane
+spacing check. Inserts one, two and three records apart were read 1, 3 and 4
+edges apart, because a lane at 1.0 ns spaces its records by 1.2 mc_clk
+cycles. The repeat saw 2 edges at its first round (one record apart). Its
+bound still fails the run. With lane 0 at 2.0 ns, where one lane can never be
+read on consecutive edges, the run stopped after 24 rounds with ``ERROR
+stimulus: one lane row inserts were not decided both 1 and 2 edges apart``.
+
+As a trial, this branch was merged in a scratch folder with the branch that
+fixes the scoreboard and the two-lane spacing, at its commit ``7a46d74``.
+The merge had no conflict. There the twelve runs passed at the default and
+the grade clocks, and with the slow lanes every run but ``workload`` (1,668)
+passed. The two-lane repeat saw 2 edges at its first round. That merge is not
+committed, so the runs must be repeated on the merged commit.
+
+Random-start reset runs
+-----------------------
+
+``make reset-random`` with ``RANDOM_PLUSARGS`` set to each set's plusargs ran
+the 16 runs (four cases, two-state seeds 1 to 4) at both sets of grade
+clocks. It is not part of the sign-off bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clocks
+     - Passed
+     - Failed
+   * - Default
+     - 16
+     - 0
+   * - Grade clocks
+     - 13
+     - ``transfer`` seed 4, ``clear`` seeds 2 and 4
+   * - Slow lanes
+     - 15
+     - ``transfer`` seed 4
+
+Each failure is the landing check alone, with no other error in the run::
+
+    ERROR sweep never asserted lane0_rst_n in transfer phase release seen
+    ERROR sweep never asserted lane1_rst_n in clear1 phase request/arm
+
+Those two phases last less than a cycle and are met only once or twice in a
+sweep even at the default clocks. There the phase of mc_clk against hclk and
+lane 0 is fixed, and at other clocks it moves from one step to the next, so
+a sweep of half-cycle steps can miss them. This is a limit of the sweep, not
+a fault of the design. It is not fixed here. A sweep that repeats with an
+offset until every phase is met would remove it.
+
+Gate bench and what was not run
+-------------------------------
+
+The gate bench (``+test=idle +clock_gates=39`` with
+``tests/gates/creek_mse_gate_bind.sv``) passed in the simulator at the default
+clocks and at both sets of grade clocks, with 39 gates watched and none pulsing
+in the idle window. No seed other than each run's own was run at the grade
+clocks.
