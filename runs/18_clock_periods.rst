@@ -187,8 +187,8 @@ the lanes could send. The goal of 1,995 records per 1,000 mc_clk cycles
 cannot be met by lanes at 1.0 ns under an mc_clk of 0.833 ns.
 
 ``contention`` fails at both sets of grade clocks on the scoreboard fault
-that *Creek-MSE testbench*, section *Known misses*, lists for seeds 2 and 4 to
-7. The back-to-back repeats put one value twice into streams 32 to 39, and at
+that *Creek-MSE testbench*, section *Known misses*, listed for seeds 2 and 4
+to 7 when this change began. The back-to-back repeats put one value twice into streams 32 to 39, and at
 these clocks a later line of each of those streams leaves before an earlier
 one. ``check_stream_line`` matches its first slot to the earlier record of
 that value::
@@ -216,11 +216,12 @@ read on consecutive edges, the run stopped after 24 rounds with ``ERROR
 stimulus: one lane row inserts were not decided both 1 and 2 edges apart``.
 
 As a trial, this branch was merged in a scratch folder with the branch that
-fixes the scoreboard and the two-lane spacing, at its commit ``7a46d74``.
-The merge had no conflict. There the twelve runs passed at the default and
-the grade clocks, and with the slow lanes every run but ``workload`` (1,668)
-passed. The two-lane repeat saw 2 edges at its first round. That merge is not
-committed, so the runs must be repeated on the merged commit.
+fixes the scoreboard and the two-lane spacing, at its commits ``7a46d74`` and
+later ``247161e``. Neither merge had a conflict. In both the twelve runs
+passed at the default and the grade clocks, and with the slow lanes every run
+but ``workload`` (1,668) passed. The two-lane repeat saw 2 edges at its first
+round. ``make reset-random`` passed 16 of 16 runs on the second merge. The
+merges are not committed, so the runs must be repeated on the merged commit.
 
 Random-start reset runs
 -----------------------
