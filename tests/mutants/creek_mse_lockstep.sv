@@ -52,26 +52,57 @@ module creek_mse #(
     logic [366:0] ref_out;
     logic [366:0] mut_out;
 
+    // Delay every input but the clocks by 1 ps
+    // The testbench drives hresetn and the idle bus in the time step of an
+    // hclk edge, and a simulator may order that write between the flops of one
+    // copy and those of the other. Delayed, the change reaches both copies at
+    // the next edge, as it would reach a flop with a hold time.
+    logic         late_lane0_rst_n, late_lane0_valid, late_lane1_rst_n, late_lane1_valid;
+    logic [47:0]  late_lane0_data, late_lane1_data;
+    logic         late_mc_rst_n, late_wr_ready;
+    logic [6:0]   late_sched_occupancy;
+    logic         late_hresetn, late_hsel, late_hwrite, late_hready;
+    logic [11:0]  late_haddr;
+    logic [1:0]   late_htrans;
+    logic [2:0]   late_hsize;
+    logic [31:0]  late_hwdata;
+    logic         late_scan_en, late_test_mode;
+    logic [7:0]   late_scan_in;
+
+    assign #0.001 {late_lane0_rst_n, late_lane0_valid, late_lane0_data, late_lane1_rst_n, late_lane1_valid,
+                   late_lane1_data, late_mc_rst_n, late_wr_ready, late_sched_occupancy, late_hresetn, late_hsel,
+                   late_haddr, late_htrans, late_hwrite, late_hsize, late_hwdata, late_hready, late_scan_en,
+                   late_test_mode, late_scan_in}
+                = {lane0_rst_n, lane0_valid, lane0_data, lane1_rst_n, lane1_valid, lane1_data, mc_rst_n, wr_ready,
+                   sched_occupancy, hresetn, hsel, haddr, htrans, hwrite, hsize, hwdata, hready, scan_en, test_mode,
+                   scan_in};
+
     creek_mse_ref #(.NUM_ROW_BINS(NUM_ROW_BINS)) u_ref (
-        .lane0_clk, .lane0_rst_n, .lane0_valid, .lane0_data, .lane0_credit (ref_out[0]),
-        .lane1_clk, .lane1_rst_n, .lane1_valid, .lane1_data, .lane1_credit (ref_out[1]),
-        .mc_clk, .mc_rst_n,
-        .wr_valid (ref_out[2]), .wr_ready, .wr_data (ref_out[258:3]), .wr_cmd (ref_out[298:259]),
-        .sched_occupancy,
-        .hclk, .hresetn, .hsel, .haddr, .htrans, .hwrite, .hsize, .hwdata, .hready,
+        .lane0_clk, .lane0_rst_n (late_lane0_rst_n), .lane0_valid (late_lane0_valid), .lane0_data (late_lane0_data),
+        .lane0_credit (ref_out[0]),
+        .lane1_clk, .lane1_rst_n (late_lane1_rst_n), .lane1_valid (late_lane1_valid), .lane1_data (late_lane1_data),
+        .lane1_credit (ref_out[1]),
+        .mc_clk, .mc_rst_n (late_mc_rst_n),
+        .wr_valid (ref_out[2]), .wr_ready (late_wr_ready), .wr_data (ref_out[258:3]), .wr_cmd (ref_out[298:259]),
+        .sched_occupancy (late_sched_occupancy),
+        .hclk, .hresetn (late_hresetn), .hsel (late_hsel), .haddr (late_haddr), .htrans (late_htrans),
+        .hwrite (late_hwrite), .hsize (late_hsize), .hwdata (late_hwdata), .hready (late_hready),
         .hrdata (ref_out[330:299]), .hreadyout (ref_out[331]), .hresp (ref_out[332]),
-        .scan_en, .test_mode, .scan_in, .scan_out (ref_out[340:333])
+        .scan_en (late_scan_en), .test_mode (late_test_mode), .scan_in (late_scan_in), .scan_out (ref_out[340:333])
     );
 
     creek_mse_mut u_mut (
-        .lane0_clk, .lane0_rst_n, .lane0_valid, .lane0_data, .lane0_credit (mut_out[0]),
-        .lane1_clk, .lane1_rst_n, .lane1_valid, .lane1_data, .lane1_credit (mut_out[1]),
-        .mc_clk, .mc_rst_n,
-        .wr_valid (mut_out[2]), .wr_ready, .wr_data (mut_out[258:3]), .wr_cmd (mut_out[298:259]),
-        .sched_occupancy,
-        .hclk, .hresetn, .hsel, .haddr, .htrans, .hwrite, .hsize, .hwdata, .hready,
+        .lane0_clk, .lane0_rst_n (late_lane0_rst_n), .lane0_valid (late_lane0_valid), .lane0_data (late_lane0_data),
+        .lane0_credit (mut_out[0]),
+        .lane1_clk, .lane1_rst_n (late_lane1_rst_n), .lane1_valid (late_lane1_valid), .lane1_data (late_lane1_data),
+        .lane1_credit (mut_out[1]),
+        .mc_clk, .mc_rst_n (late_mc_rst_n),
+        .wr_valid (mut_out[2]), .wr_ready (late_wr_ready), .wr_data (mut_out[258:3]), .wr_cmd (mut_out[298:259]),
+        .sched_occupancy (late_sched_occupancy),
+        .hclk, .hresetn (late_hresetn), .hsel (late_hsel), .haddr (late_haddr), .htrans (late_htrans),
+        .hwrite (late_hwrite), .hsize (late_hsize), .hwdata (late_hwdata), .hready (late_hready),
         .hrdata (mut_out[330:299]), .hreadyout (mut_out[331]), .hresp (mut_out[332]),
-        .scan_en, .test_mode, .scan_in, .scan_out (mut_out[340:333])
+        .scan_en (late_scan_en), .test_mode (late_test_mode), .scan_in (late_scan_in), .scan_out (mut_out[340:333])
     );
 
     assign ref_out[366:341] = '0;
@@ -101,7 +132,8 @@ module creek_mse #(
     logic [3:0] reset_done = '0;
     assign resets = {lane1_rst_n, lane0_rst_n, hresetn, mc_rst_n};
     time        reset_changed = 0;
-    always @(mc_rst_n or hresetn or lane0_rst_n or lane1_rst_n) reset_changed = $time;
+    always @(posedge mc_rst_n or negedge mc_rst_n or posedge hresetn or negedge hresetn or posedge lane0_rst_n
+           or negedge lane0_rst_n or posedge lane1_rst_n or negedge lane1_rst_n) reset_changed = $time;
 
     logic [PORTS-1:0] differed = '0;
     int               edges = 0;
