@@ -192,6 +192,9 @@ clock, is there from reset, and no port differs in any cycle. A first build
 with Verilator alone also showed a difference in the unmutated control, on
 ``hreadyout`` for 14 edges at 6,515 ns of the ``reset_ahb`` run from either
 start, where ``hresetn`` is asserted. The simulator's build does not show it.
+The run record *AHB reset race in the lockstep probe* traces it to a race
+between the testbench's stimulus and the two copies at an hclk edge, not to the
+design, and the probe now removes it.
 The script takes a difference that the control shows in the same run as the
 control's, and none remained for any mutant.
 

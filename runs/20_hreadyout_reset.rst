@@ -1,0 +1,215 @@
+AHB reset race in the lockstep probe
+====================================
+
+The AHB port answers from ``ctrl_ahb``, where ``hreadyout`` is
+``rst_h | (!error_first_q & !hold)`` and ``rst_h`` is ``hold2_q`` of the
+``u_reset.u_sync_h`` synchronizer. The release flops of that synchronizer clear
+at the ``hresetn`` pin, and ``hold1_q`` and ``hold2_q`` take the assertion on
+the next two hclk edges. So ``rst_h`` is 1 from the second hclk edge after
+``hresetn`` falls, and ``hreadyout`` is 1 and ``hresp`` 0 from then on. This is
+what *Creek-MSE interface*, section *Resets*, requires. Before that edge a write
+that is held (a ``SNAPSHOT`` write, or a write behind a transfer in flight) keeps
+``hreadyout`` low, which the interface allows.
+
+The run record *Clock-gate mutants at a release* noted a difference on
+``hreadyout`` in the unmutated control of ``reset_ahb`` while ``hresetn`` is
+asserted. It was seen in a build with Verilator alone and not in the
+simulator's build. This record finds the cause in the testbench's stimulus
+together with the probe. The design is not involved, and the probe is now
+fixed.
+
+Reproduction
+------------
+
+A mutants folder was made at commit ``132fcbc`` with ``signoff run
+signoff/creek_mse.toml -j 4 --only mutants --out build/signoff/mutants`` (PASS,
+345 s). It has the draw of the releases: M3, M22, M26, M27 and M104 carry the
+changes that the earlier record lists. The probe's second copy is
+``mutated.v`` of that folder, the sign-off command's own Yosys reading of the
+RTL with every drawn mutant behind ``+signoff_mutant``. Number 150 turns none on.
+The netlist holds no library flops. A register with an asynchronous clear is written
+as ``always @(posedge hclk, negedge hresetn)``. The clock gate is the only
+library cell, modelled from its Liberty view, and the SRAMs take the project's
+macro models.
+
+``make mutant-lockstep LOCKSTEP_DIR=build/signoff/mutants/mutants THREADS=4``
+was run with ``VERILATE=verilator`` and with the simulator's build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build, unmutated control
+     - Runs with a port difference
+     - Runs with extra gated clock edges
+   * - Verilator, default seeds
+     - 2 of 24 (``reset_ahb`` from both starts, ``hreadyout``, 14 edges)
+     - 2 (``u_cg_regs``, 3,170 against 3,168)
+   * - Verilator, ``LOCKSTEP_SEEDS=2,3``
+     - 6 of 72 (``reset_ahb`` at every seed, both starts)
+     - 6 (``u_cg_regs``)
+   * - Simulator, default seeds
+     - 0 of 24
+     - 0
+
+::
+
+    LOCKSTEP DIFF hreadyout at 6515000 ps on hclk: ref 1 mut 0 (wr_valid 0, hsel 0, htrans 00, resets 1101 since 0 ps)
+    LOCKSTEP PORT hreadyout differed at 14 edges
+    LOCKSTEP GATE u_cg_regs gave 3170 edges, 3168 in the reference
+
+The ``since 0 ps`` came from the probe's note of the last reset change, which
+did not update in Verilator. It now triggers on the reset pins' edges.
+
+Where the copies part
+---------------------
+
+A debug copy of the probe, kept outside the repository, printed the
+synchronizer and ``ctrl_ahb`` registers of both copies 10 ps after each hclk
+edge. In ``mutated.v`` these are anonymous, so they were found from
+``assign hreadyout = _06341_ | _04492_;`` backwards. The difference lies in the
+sweep *hresetn swept across a snapshot*, steps 0 and 1, where ``hresetn`` falls
+on the hclk edges at 6,513 and 6,687 ns. From the Verilator build::
+
+     6513.01 ns  ref: access 0 write 0 index 2 hold 0 hold2_q 0 hreadyout 1   mut: access 0 write 0 hold 0 hold2_q 0 hreadyout 1
+     6515.01 ns  ref: access 1 write 0 index 7 hold 0 hold2_q 0 hreadyout 1   mut: access 1 write 1 hold 1 hold2_q 0 hreadyout 0
+     6517.01 ns  ref: access 0 write 0 index 7 hold 0 hold2_q 1 hreadyout 1   mut: access 0 write 0 hold 0 hold2_q 1 hreadyout 1
+     6687.01 ns  ref: access 1 write 0 index 7 hold 0 hold2_q 0 hreadyout 1   mut: access 1 write 1 hold 1 hold2_q 0 hreadyout 0
+     6689.01 ns  ref: access 0 write 0 index 7 hold 0 hold2_q 0 hreadyout 1   mut: access 0 write 0 hold 0 hold2_q 0 hreadyout 1
+
+The synchronizer agrees at every edge. Only the transfer taken at the edge
+differs. The RTL took the ``SNAPSHOT`` access (index 7) as a read, and the
+netlist took it as the write it was, so it held ``hreadyout`` low until
+``rst_h`` rose. Each window is one hclk cycle, or seven edges of the four
+clocks, and the two give the 14 edges. The simulator's build took no transfer
+at those edges in either copy::
+
+     6515.01 ns  ref: access 0 write 0 index 7 hold 0 hold2_q 0 hreadyout 1   mut: access 0 write 0 hold 0 hold2_q 0 hreadyout 1
+     6687.01 ns  ref: access 0 write 0 index 7 hold 0 hold2_q 0 hreadyout 1   mut: access 0 write 0 hold 0 hold2_q 0 hreadyout 1
+
+The sweep *hresetn swept across a register handshake* meets the same race at
+3,827 and 4,085 ns, with ``THROTTLE`` (index 3). At 4,085 ns the netlist
+committed a write that the RTL took as a read. Its transfer reached the mc
+side, and the apply opened ``u_cg_regs`` for one extra edge at 4,091.5 ns. The
+second extra edge, at 6,693.5 ns, follows the ``SNAPSHOT`` write of step 1. No
+port shows either, because ``hresetn`` clears the hclk-side registers and the
+test writes ``THROTTLE`` again after each step.
+
+Cause
+-----
+
+The testbench changes AHB inputs in the time step of an hclk edge:
+
+- ``ahb_reset`` (``tb/creek_mse_tests.sv``) drives ``hresetn`` low and the bus
+  idle right after ``@(posedge bus.hclk)``, and both sweeps call it so.
+- ``ahb_run`` drives the bus idle at the edge at which it finds ``hresetn``
+  low.
+- At step 0 of each sweep, ``ahb_run`` presents its address phase 0.5 ns after
+  the edge at which ``hresetn`` fell. It is then taken away at the next edge.
+
+A flop that samples at that edge can see either value, and the order is the
+simulator's choice. Verilator's build gave ``access_q`` the old ``hsel`` and
+``htrans`` in both copies, but gave ``write_q`` the new ``hwrite`` in the RTL
+and the old one in the netlist, so the RTL copy mixed the two. The simulator's
+build put the testbench's write first in both copies, so they agreed by the
+order alone. So the cause is a race between the testbench's stimulus and the two
+copies. It is not a reset modelled differently:
+
+- The release flops clear at the pin in both copies, and ``hold1_q`` and
+  ``hold2_q`` agree at every edge, in both builds.
+- Both starts (``+verilator+rand+reset+0`` and ``+1``) give the same
+  difference 6.5 us after power-on, and both builds use the same
+  ``--x-initial unique`` options.
+- No clock gate lies on hclk, and the hclk side stays on the ungated clock.
+
+The synthesized netlist maps the synchronizer the same way. In
+``14_final.v`` of the 1.0 layout, ``release1_q`` and ``release2_q`` are
+``DFFASRHQNx1_ASAP7_75t_R`` with ``RESETN`` from ``hresetn`` through the input
+buffer ``input14`` and ``SETN`` tied high. ``hold1_q`` and ``hold2_q`` are
+``SDFHx1_ASAP7_75t_R``, with no reset. In the kit's model
+(``asap7sc7p5t_SEQ_RVT_TT_220101.v``), the primitive ``altos_dff_sr_0`` clears
+the flop at the level of ``RESETN`` whatever the clock does (row
+``? ? ? 1 0 ? : ? : 1``, which sets the inverted state to 1). That is the RTL's
+asynchronous clear. The probe does not use this netlist, and gate-level
+simulation of it passed in both release runs.
+
+Fix
+---
+
+The probe now delays every input but the clocks by 1 ps in front of both
+copies (``tests/mutants/creek_mse_lockstep.sv``, commit ``cf0a20a``). A change
+made in the time step of an edge then reaches both copies at the next edge,
+as it reaches a flop with a hold time. The testbench still sees the RTL copy
+and its outputs at the same edges. From the fixed Verilator build::
+
+     6515.01 ns  ref: access 1 write 1 index 7 hold 1 hold2_q 0 hreadyout 0   mut: access 1 write 1 hold 1 hold2_q 0 hreadyout 0
+     6517.01 ns  ref: access 1 write 1 index 7 hold 1 hold2_q 1 hreadyout 1   mut: access 1 write 1 hold 1 hold2_q 1 hreadyout 1
+     6689.01 ns  ref: access 1 write 1 index 7 hold 1 hold2_q 0 hreadyout 0   mut: access 1 write 1 hold 1 hold2_q 0 hreadyout 0
+     6691.01 ns  ref: access 1 write 1 index 7 hold 1 hold2_q 1 hreadyout 1   mut: access 1 write 1 hold 1 hold2_q 1 hreadyout 1
+
+Both copies now hold the write and raise ``hreadyout`` on the second hclk edge
+after ``hresetn`` falls, 1 ps after 6,513 and 6,687 ns. After ``hresetn`` rises
+at 6,546 ns, ``rst_h`` falls on the fourth hclk edge (6,553 ns), and the first
+transfer is taken on the sixth (6,557 ns). The simulator's build of the fixed
+probe gives the same lines, edge for edge, and the control agrees in both
+builds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run of the fixed probe
+     - Control
+     - M22, M104
+     - M26, M27
+     - M3 (caught)
+   * - Verilator, default seeds
+     - 0 of 24, no gate difference
+     - 0 of 24, ``u_cg_stream1`` in 24
+     - 0 of 24, ``u_cg_regs`` in 24
+     - 24 of 24 (``hrdata``, both credits, ``wr_cmd``, ``wr_data``,
+       ``wr_valid``)
+   * - Verilator, ``LOCKSTEP_SEEDS=2,3``
+     - 0 of 72, no gate difference
+     - not run
+     - not run
+     - not run
+   * - Simulator, default seeds
+     - 0 of 24, no gate difference
+     - 0 of 24, ``u_cg_stream1`` in 24
+     - 0 of 24, ``u_cg_regs`` in 24
+     - 24 of 24, the same ports
+
+With ``LOCKSTEP_SEEDS=2,3`` the testbench failed ``contention`` with ``+seed=2``
+from both starts, as the earlier record lists. As a bad input, a copy of
+``mutated.v`` with the reset term taken out of ``hreadyout`` (``assign
+hreadyout = _04492_;``) was run as the control in both builds. It differs in
+``reset_ahb`` from both starts, first on the second edge after the fall, and in
+no other run::
+
+    LOCKSTEP DIFF hreadyout at 6517000 ps on hclk: ref 1 mut 0 (wr_valid 0, hsel 0, htrans 00, resets 1101 since 6513000 ps)
+    LOCKSTEP PORT hreadyout differed at 35 edges
+
+Result
+------
+
+The RTL and the netlist both do what *Creek-MSE interface* says
+``hreadyout`` does during and right after an AHB reset, and no RTL-to-netlist
+difference was found. The difference came from a race of the testbench's
+stimulus, which the probe now removes. The figures of the earlier record came
+from the simulator's build, where the control showed no difference, and the
+fixed probe gives the same rows at the default seeds. The release-1.1 draw, and
+the mutants with ``LOCKSTEP_SEEDS=2,3``, were not run again with the fixed
+probe.
+
+The testbench was not changed. Three points about it remain, none of them a
+design fault:
+
+- ``ahb_reset`` and the early return in ``ahb_run`` change the bus and
+  ``hresetn`` in the time step of an hclk edge, against the testbench's own
+  rule of driving a quarter period after the edge. In the Verilator build of
+  the probe, the RTL copy took the last transfer with mixed values (a write
+  taken as a read). The sign-off command also builds with Verilator and can
+  do the same. The run passes either way.
+- At step 0 of both sweeps, ``ahb_run`` starts a transfer while ``hresetn`` is
+  low. *Creek-MSE interface* rules this out for a manager.
+- The check *AHB response during hresetn* starts on the fourth hclk edge of a
+  reset, not the second. The bad netlist above passes the testbench.
