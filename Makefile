@@ -138,6 +138,23 @@ timing: $(detail_place_db)
 	    grep "^timing:" $(LOG_DIR)/timing_$$mode.log; \
 	done
 
+# Setup slack survey of the routed layout at the slow corner, timed in the open timer as sign-off times it
+# It reads the stage's DEF and rebuilds nothing. Give FLOW_DIR to survey a layout built elsewhere.
+SURVEY_DIR     ?= build/survey
+SURVEY_THREADS ?= 4
+SURVEY_PERIODS ?= 833 909
+SURVEY_TIMER   ?= openroad -no_splash -exit -threads $(SURVEY_THREADS)
+.PHONY: slack-survey
+slack-survey:
+	@mkdir -p $(SURVEY_DIR)
+	@echo "survey: $(FLOW_DIR)/$(FINAL_STAGE).def into $(SURVEY_DIR)"
+	@FLOW_DIR=$(FLOW_DIR) THREADS=$(SURVEY_THREADS) SURVEY_STAGE=$(FINAL_STAGE) SURVEY_DIR=$(SURVEY_DIR) \
+	    SURVEY_PERIODS="$(SURVEY_PERIODS)" $(SURVEY_TIMER) scripts/slack_survey.tcl 2>&1 \
+	    | tee $(SURVEY_DIR)/slack_survey.log | grep --line-buffered "^survey:"; \
+	    status=$${PIPESTATUS[0]}; \
+	    if [[ $$status -ne 0 ]] || ! grep -q "^survey: wrote" $(SURVEY_DIR)/slack_survey.log; then \
+	        grep -E "^(Error|\[ERROR)" $(SURVEY_DIR)/slack_survey.log | tail -5; echo "survey: failed"; exit 1; fi
+
 # Equivalence of the placed netlist with the source
 EQUIV_DIR     ?= $(FLOW_DIR)/equiv
 EQUIV_NETLIST ?= $(FLOW_DIR)/8_detail_place.v
