@@ -288,7 +288,7 @@ proc describe_path {title start end start_name} {
             set launch [format "clock to output %.1f" $launch_delay]
         }
         set check [expr {$output_delay > 0 ? [format "output delay %.1f" $output_delay] : [format "setup %.1f" $setup]}]
-        out [format "      launch clock %.1f, capture clock %.1f, skew %+.1f with %.1f back for the shared tree, uncertainty %.1f, %s" \
+        out [format "      launch clock %.1f, capture clock %.1f, skew %+.1f with %.1f back for the common clock path, uncertainty %.1f, %s" \
             $launch_clock $capture_latency [expr {$capture_latency + $reconvergence - $launch_clock}] $reconvergence $uncertainty $check]
         out [format "      %s, %d cells %.1f, of which %d buffers or inverters %.1f and %d hold buffers %.1f, wires %.1f" \
             $launch $levels $cell_sum $buffers $buffer_delay $hold_buffers $hold_delay $wire_sum]
@@ -301,7 +301,7 @@ proc describe_path {title start end start_name} {
 set paths_file [open $out_dir/slack_survey_paths.txt w]
 puts $paths_file "# Written by scripts/slack_survey.tcl: worst setup paths of each group under $need ps, $stage, slow corner"
 out "Worst paths of each group by endpoint name, with the start names of the whole group, ps"
-out "(clock to output is the launch cell's delay, skew the capture clock less the launch clock, and the pessimism of their shared tree given back)"
+out "(clock to output is the launch cell's delay, skew the capture clock less the launch clock, with the pessimism of their common clock path given back)"
 dict for {key group} $groups {
     lassign $key unit kind
     out [format "  %s, %s: %d endpoints under %d ps" $unit $kind [dict get $group under_tight] $need]
