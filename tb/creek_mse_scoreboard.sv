@@ -592,8 +592,9 @@ package creek_mse_scoreboard;
       flush_start_ns.push_back(start_ns);
     endfunction
 
+    // Drop the end of a flush that mc_rst_n cut, because its start went with the reset
     function void flush_ended(realtime end_ns);
-      flush_end_ns.push_back(end_ns);
+      if (flush_end_ns.size() < flush_start_ns.size()) flush_end_ns.push_back(end_ns);
     endfunction
 
     //------------------------------------------------------------------

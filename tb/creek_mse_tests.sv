@@ -74,6 +74,7 @@ package creek_mse_tests;
     logic [31:0] register_shadow [logic [11:0]];
     longint unsigned counter_values [8];
     ahb_op_t ahb_ops [$];
+    bit ahb_reset_due;
 
     function new(virtual creek_mse_tb_if bus_handle, string name, realtime mc_period, realtime lane0_period,
                  realtime lane1_period, realtime hclk_period);
@@ -85,6 +86,7 @@ package creek_mse_tests;
       lane_period[1] = lane1_period;
       region_base = '0;
       region_size = 24;
+      ahb_reset_due = 0;
     endfunction
 
     function string counter_name(int unsigned counter);
@@ -150,19 +152,31 @@ package creek_mse_tests;
       #(hclk_period_ns / 4.0);
     endtask
 
+    // Start no transfer while a reset is due or under way, and resume at the first allowed edge
+    task ahb_wait_reset();
+      if (!ahb_reset_due) return;
+      wait (!ahb_reset_due);
+      ahb_edge();
+      ahb_drive_delay();
+    endtask
+
     // Run the queued transfers back to back
+    // A reset ends the run at the next drive point. The data of a write whose address phase was
+    // taken at the edge before still goes out, because the transfer started before the reset.
     task ahb_run();
       int address_phase;
       int data_phase;
       int next;
       int unsigned guard;
       bit ready;
+      bit in_reset;
       address_phase = -1;
       data_phase = -1;
       next = 0;
       guard = 0;
       ahb_edge();
       ahb_drive_delay();
+      ahb_wait_reset();
       if (ahb_ops.size() != 0) begin
         ahb_drive_address(0);
         address_phase = 0;
@@ -171,17 +185,15 @@ package creek_mse_tests;
       while (address_phase >= 0 || data_phase >= 0) begin
         ahb_edge();
         ready = bus.hreadyout === 1'b1;
+        in_reset = bus.hresetn !== 1'b1;
         guard++;
-        if (bus.hresetn !== 1'b1) begin
-          ahb_drive_idle();
-          return;
-        end
         if (guard > AHB_WAIT_LIMIT) begin
           board.fail($sformatf("AHB transfer to %h not answered in %0d cycles", ahb_ops[data_phase >= 0 ? data_phase : 0].address, AHB_WAIT_LIMIT));
+          ahb_drive_delay();
           ahb_drive_idle();
           return;
         end
-        if (data_phase >= 0) begin
+        if (data_phase >= 0 && !in_reset) begin
           if (!ready) begin
             ahb_ops[data_phase].waits++;
             if (bus.hresp === 1'b1) ahb_ops[data_phase].error_first = 1;
@@ -199,7 +211,8 @@ package creek_mse_tests;
           end
         end
         ahb_drive_delay();
-        if (bus.hresetn !== 1'b1) begin
+        if (ahb_reset_due) begin
+          if (ready && !in_reset && address_phase >= 0) bus.hwdata = ahb_ops[address_phase].data;
           ahb_drive_idle();
           return;
         end
@@ -573,17 +586,26 @@ package creek_mse_tests;
       lane_resume(lane, LANE_RESET_RESUME_EDGE);
     endtask
 
+    // Hold hresetn from a quarter period after the next hclk edge, for the given cycles and part of one more
+    // The reset is due from that edge on, so the manager starts nothing at the fall.
     task ahb_reset(int unsigned cycles);
+      ahb_edge();
+      ahb_reset_due = 1;
+      ahb_drive_delay();
       bus.hresetn = 1'b0;
       ahb_drive_idle();
-      repeat (RESET_ASSERT_CYCLES) @(posedge bus.hclk);
+
+      repeat (RESET_ASSERT_CYCLES) ahb_edge();
       bus.ahb_in_reset = 1;
-      repeat (cycles > RESET_ASSERT_CYCLES ? cycles - RESET_ASSERT_CYCLES : 0) @(posedge bus.hclk);
-      #(hclk_period_ns * board.random.below(100) / 100.0);
+      repeat (cycles - RESET_ASSERT_CYCLES) ahb_edge();
+
+      // Release between a quarter and three quarters of a period after an edge
+      #(hclk_period_ns * (25 + board.random.below(50)) / 100.0);
       bus.ahb_in_reset = 0;
       bus.hresetn = 1'b1;
-      repeat (AHB_RESET_RESUME_EDGE - 2) @(posedge bus.hclk);
+      repeat (AHB_RESET_RESUME_EDGE - 2) ahb_edge();
       reset_shadow();
+      ahb_reset_due = 0;
     endtask
 
     function void reset_shadow();
@@ -2150,12 +2172,14 @@ package creek_mse_tests;
       drain("hresetn in traffic");
       check_counters("hresetn in traffic");
 
+      // Let hresetn fall 0 to 9 cycles after the write would drive its address phase
+      // At step 0 the reset is due before the address phase, so the manager holds the write until it ends.
       progress("hresetn swept across a register handshake");
       for (int unsigned step = 0; step < 10; step++) begin
         fork
           reg_write(ADDRESS_THROTTLE, {21'b0, 3'd0, 1'b0, 7'(step)});
           begin
-            repeat (1 + step) @(posedge bus.hclk);
+            repeat (step) @(posedge bus.hclk);
             ahb_reset(AHB_RESET_MIN_CYCLES);
           end
         join
@@ -2173,7 +2197,7 @@ package creek_mse_tests;
         fork
           ahb_single(1, ADDRESS_SNAPSHOT, 32'h0, 3'd2, unused, error, waits);
           begin
-            repeat (1 + step) @(posedge bus.hclk);
+            repeat (step) @(posedge bus.hclk);
             ahb_reset(AHB_RESET_MIN_CYCLES);
           end
         join

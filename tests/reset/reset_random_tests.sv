@@ -208,6 +208,7 @@ package reset_random_tests;
     // Hold hresetn for exactly the minimum, then wait for the first allowed transfer
     task ahb_reset_exact();
       realtime assert_ns;
+      ahb_reset_due = 1;
       bus.hresetn = 1'b0;
       assert_ns = $realtime;
       ahb_drive_idle();
@@ -218,6 +219,7 @@ package reset_random_tests;
       bus.hresetn = 1'b1;
       repeat (AHB_RESET_RESUME_EDGE - 2) @(posedge bus.hclk);
       reset_shadow();
+      ahb_reset_due = 0;
     endtask
 
     task pulse(reset_pin_t pin);
