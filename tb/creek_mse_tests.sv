@@ -14,6 +14,7 @@ package creek_mse_tests;
   localparam int unsigned LANE_RESET_RESUME_EDGE = 20;
   localparam int unsigned MC_RESET_RESUME_EDGE = 24;
   localparam int unsigned AHB_RESET_RESUME_EDGE = 6;
+  localparam int unsigned AHB_QUIET_EDGE = 2;
   localparam int unsigned RESET_ASSERT_CYCLES = 4;
   localparam int unsigned MC_RESET_RELEASE_CYCLES = 6;
   localparam real CREDIT_LATENCY_LIMIT = 3.2;
@@ -595,9 +596,13 @@ package creek_mse_tests;
       bus.hresetn = 1'b0;
       ahb_drive_idle();
 
-      repeat (RESET_ASSERT_CYCLES) ahb_edge();
+      // Check the response from the second edge after the fall
+      // The check samples at the edges, so the flag is raised off the second edge, and the third
+      // edge is the first to see the response that the second edge set.
+      repeat (AHB_QUIET_EDGE) ahb_edge();
+      ahb_drive_delay();
       bus.ahb_in_reset = 1;
-      repeat (cycles - RESET_ASSERT_CYCLES) ahb_edge();
+      repeat (cycles - AHB_QUIET_EDGE) ahb_edge();
 
       // Release between a quarter and three quarters of a period after an edge
       #(hclk_period_ns * (25 + board.random.below(50)) / 100.0);

@@ -14,9 +14,8 @@ package reset_random_tests;
     RESET_AHB   = 3
   } reset_pin_t;
 
-  // Last edge of a reset after which the ports may still move, from the interface page
+  // Last edge of mc_rst_n after which the ports may still move, from the interface page
   localparam int unsigned MC_QUIET_EDGE = 3;
-  localparam int unsigned AHB_QUIET_EDGE = 2;
 
   // Sweep lengths in half cycles of the clock that times them
   localparam int unsigned TRANSFER_STEPS = 56;
@@ -212,7 +211,8 @@ package reset_random_tests;
       bus.hresetn = 1'b0;
       assert_ns = $realtime;
       ahb_drive_idle();
-      repeat (RESET_ASSERT_CYCLES) @(posedge bus.hclk);
+      repeat (AHB_QUIET_EDGE) ahb_edge();
+      ahb_drive_delay();
       bus.ahb_in_reset = 1;
       #(assert_ns + AHB_RESET_MIN_CYCLES * hclk_period_ns - $realtime);
       bus.ahb_in_reset = 0;
