@@ -22,6 +22,9 @@ package reset_random_tests;
   localparam int unsigned CLEAR_STEPS = 80;
   localparam int unsigned CLEAR_TAIL_FIRST = 33;
 
+  // Passes of one sweep at most, each with its steps shifted by a part of a step
+  localparam int unsigned SWEEP_PASSES = 8;
+
   // Handshake phases met by the swept resets, filled by the bench top
   string landing_probe = "";
   int unsigned landed [string];
@@ -287,6 +290,35 @@ package reset_random_tests;
       check_counters(what);
     endtask
 
+    // List the phases of the handshake in which a sweep has not yet asserted its reset
+    function string missing_landings(string probe, string pin, string phases []);
+      string missing;
+      missing = "";
+      foreach (phases[i]) begin
+        if (!landed.exists({probe, ": ", pin, " in ", phases[i]})) missing = {missing, missing == "" ? "" : ", ", phases[i]};
+      end
+      return missing;
+    endfunction
+
+    // Shift the steps of a pass by 0, 1/2, 1/4, 3/4, 1/8 and so on of a step, each between the shifts before it
+    function real pass_offset(int unsigned pass);
+      real offset;
+      real weight;
+      offset = 0.0;
+      weight = 0.5;
+      for (int unsigned rest = pass; rest != 0; rest = rest >> 1) begin
+        if (rest[0]) offset += weight;
+        weight /= 2.0;
+      end
+      return offset;
+    endfunction
+
+    // Say why a sweep runs again and by how much its steps move
+    function void announce_pass(string probe, string pin, string phases [], int unsigned pass);
+      progress($sformatf("%s in %s: pass %0d of at most %0d, steps shifted by %0.3f of a step, not yet met: %s", pin,
+                         probe, pass + 1, SWEEP_PASSES, pass_offset(pass), missing_landings(probe, pin, phases)));
+    endfunction
+
     // Fail where a sweep never asserted its reset in a phase of the handshake
     function void check_landings(string probe, string pin, string phases []);
       foreach (phases[i]) begin
@@ -399,10 +431,10 @@ package reset_random_tests;
     // Run: each reset swept across a register transfer
 
     // Write REGION_BASE_LO and assert a reset a number of mc half cycles after its address phase
-    task transfer_step(reset_pin_t pin, int unsigned step);
+    task transfer_step(reset_pin_t pin, int unsigned step, real offset);
       logic [35:0] base;
       string what;
-      what = $sformatf("%s %0d half cycles into a transfer", pin_name(pin), step);
+      what = $sformatf("%s %0.3f half cycles into a transfer", pin_name(pin), step + offset);
       base = {region_base[35:32], 32'h0100_0000 + 32'(pin) * 32'h0100_0000 + 32'(step) * 32'h1_0000};
       wait_lanes_idle(4000, what);
       if (pin != RESET_AHB) begin
@@ -414,7 +446,7 @@ package reset_random_tests;
         reg_write(ADDRESS_BASE_LO, base[31:0]);
         begin
           @(posedge bus.hclk iff (bus.hsel === 1'b1 && bus.htrans[1] === 1'b1 && bus.hwrite === 1'b1));
-          #(step * mc_period_ns / 2.0 + 0.013);
+          #((step + offset) * mc_period_ns / 2.0 + 0.013);
           pulse(pin);
         end
       join
@@ -432,15 +464,24 @@ package reset_random_tests;
       phases = '{"idle", "request sent", "request seen", "request, acknowledged", "request, acknowledge seen",
                  "release sent", "release seen", "acknowledge falling"};
       for (int unsigned pin = 0; pin < 4; pin++) begin
-        progress($sformatf("%s swept across a register transfer", pin_name(reset_pin_t'(pin))));
-        landing_probe = "transfer";
-        for (int unsigned step = 0; step < sweep_steps(TRANSFER_STEPS, hclk_period_ns / 2.0); step++) begin
-          transfer_step(reset_pin_t'(pin), step);
+        string name;
+        name = pin_name(reset_pin_t'(pin));
+        progress($sformatf("%s swept across a register transfer", name));
+
+        // Sweep again with shifted steps while a phase is missing
+        // Some phases last less than a cycle, and where the clocks are not in a fixed ratio one
+        // pass of half-cycle steps can miss them.
+        for (int unsigned pass = 0; pass < SWEEP_PASSES && missing_landings("transfer", name, phases) != ""; pass++) begin
+          if (pass > 0) announce_pass("transfer", name, phases, pass);
+          landing_probe = "transfer";
+          for (int unsigned step = 0; step < sweep_steps(TRANSFER_STEPS, hclk_period_ns / 2.0); step++) begin
+            transfer_step(reset_pin_t'(pin), step, pass_offset(pass));
+          end
+          landing_probe = "";
         end
-        landing_probe = "";
-        check_landings("transfer", pin_name(reset_pin_t'(pin)), phases);
-        drain($sformatf("%s transfer sweep", pin_name(reset_pin_t'(pin))));
-        check_counters($sformatf("%s transfer sweep", pin_name(reset_pin_t'(pin))));
+        check_landings("transfer", name, phases);
+        drain($sformatf("%s transfer sweep", name));
+        check_counters($sformatf("%s transfer sweep", name));
       end
       print_landings();
       traffic("traffic after the transfer sweeps");
@@ -450,9 +491,9 @@ package reset_random_tests;
     // Run: each reset swept across a FIFO clear
 
     // Reset a lane with records moving and assert a second reset a number of half cycles later
-    task clear_step(int unsigned lane, reset_pin_t second, int unsigned step);
+    task clear_step(int unsigned lane, reset_pin_t second, int unsigned step, real offset);
       string what;
-      what = $sformatf("%s %0d half cycles into a lane %0d clear", pin_name(second), step, lane);
+      what = $sformatf("%s %0.3f half cycles into a lane %0d clear", pin_name(second), step + offset, lane);
       wait_lanes_idle(4000, what);
       for (int unsigned i = 0; i < 8; i++) void'(board.push_new(lane, 32 + i));
       lane_edges(lane, 3);
@@ -461,7 +502,7 @@ package reset_random_tests;
       fork
         lane_reset(lane, LANE_RESET_MIN_CYCLES, 1, 1);
         begin
-          #(step * lane_period[lane] / 2.0 + 0.013);
+          #((step + offset) * lane_period[lane] / 2.0 + 0.013);
           landing_probe = lane == 0 ? "clear0" : "clear1";
           pulse(second);
         end
@@ -472,9 +513,9 @@ package reset_random_tests;
     endtask
 
     // Reset mc_clk's domain, whose reset clears both FIFOs, and assert a lane reset a number of half cycles later
-    task mc_clear_step(int unsigned lane, int unsigned step);
+    task mc_clear_step(int unsigned lane, int unsigned step, real offset);
       string what;
-      what = $sformatf("lane %0d reset %0d half cycles into an mc_rst_n clear", lane, step);
+      what = $sformatf("lane %0d reset %0.3f half cycles into an mc_rst_n clear", lane, step + offset);
       wait_lanes_idle(4000, what);
 
       // Send every record before mc_rst_n, so that none is in flight when the lane reset lands
@@ -488,7 +529,7 @@ package reset_random_tests;
       fork
         mc_reset(MC_RESET_MIN_CYCLES, 1);
         begin
-          #(step * mc_period_ns / 2.0 + 0.013);
+          #((step + offset) * mc_period_ns / 2.0 + 0.013);
           off_edge(lane == 0 ? RESET_LANE0 : RESET_LANE1);
           landing_probe = lane == 0 ? "clear0" : "clear1";
           lane_reset(lane, LANE_RESET_MIN_CYCLES, 1, 1);
@@ -497,6 +538,17 @@ package reset_random_tests;
       landing_probe = "";
       recover(RESET_MC, what);
       lanes_full_round(what);
+    endtask
+
+    // Sweep a second reset across a lane clear from the given step, in more passes while a phase is missing
+    task clear_sweep(int unsigned lane, reset_pin_t second, int unsigned first_step, string phases []);
+      string probe;
+      probe = lane == 0 ? "clear0" : "clear1";
+      for (int unsigned pass = 0; pass < SWEEP_PASSES && missing_landings(probe, pin_name(second), phases) != ""; pass++) begin
+        if (pass > 0) announce_pass(probe, pin_name(second), phases, pass);
+        for (int unsigned step = first_step; step < CLEAR_STEPS; step++) clear_step(lane, second, step, pass_offset(pass));
+      end
+      check_landings(probe, pin_name(second), phases);
     endtask
 
     task run_clear();
@@ -515,23 +567,26 @@ package reset_random_tests;
         same = lane == 0 ? RESET_LANE0 : RESET_LANE1;
         other = lane == 0 ? RESET_LANE1 : RESET_LANE0;
         progress($sformatf("mc_rst_n, lane %0d's reset again, the other lane's reset and hresetn swept across a lane %0d clear", lane, lane));
-        for (int unsigned step = 0; step < CLEAR_STEPS; step++) clear_step(lane, RESET_MC, step);
-        for (int unsigned step = CLEAR_TAIL_FIRST; step < CLEAR_STEPS; step++) clear_step(lane, same, step);
-        for (int unsigned step = 0; step < CLEAR_STEPS; step++) clear_step(lane, other, step);
-        for (int unsigned step = 0; step < CLEAR_STEPS; step++) clear_step(lane, RESET_AHB, step);
-        check_landings(lane == 0 ? "clear0" : "clear1", "mc_rst_n", during);
-        check_landings(lane == 0 ? "clear0" : "clear1", pin_name(same), tail);
-        check_landings(lane == 0 ? "clear0" : "clear1", pin_name(other), during);
-        check_landings(lane == 0 ? "clear0" : "clear1", "hresetn", during);
+        clear_sweep(lane, RESET_MC, 0, during);
+        clear_sweep(lane, same, CLEAR_TAIL_FIRST, tail);
+        clear_sweep(lane, other, 0, during);
+        clear_sweep(lane, RESET_AHB, 0, during);
         drain($sformatf("lane %0d clear sweeps", lane));
         check_counters($sformatf("lane %0d clear sweeps", lane));
       end
       print_landings();
       landed.delete();
       for (int unsigned lane = 0; lane < 2; lane++) begin
+        string probe;
+        string pin;
+        probe = lane == 0 ? "clear0" : "clear1";
+        pin = pin_name(lane == 0 ? RESET_LANE0 : RESET_LANE1);
         progress($sformatf("lane %0d's reset swept across the clear that mc_rst_n starts", lane));
-        for (int unsigned step = 0; step < sweep_steps(CLEAR_STEPS, lane_period[lane]); step++) mc_clear_step(lane, step);
-        check_landings(lane == 0 ? "clear0" : "clear1", pin_name(lane == 0 ? RESET_LANE0 : RESET_LANE1), after_mc);
+        for (int unsigned pass = 0; pass < SWEEP_PASSES && missing_landings(probe, pin, after_mc) != ""; pass++) begin
+          if (pass > 0) announce_pass(probe, pin, after_mc, pass);
+          for (int unsigned step = 0; step < sweep_steps(CLEAR_STEPS, lane_period[lane]); step++) mc_clear_step(lane, step, pass_offset(pass));
+        end
+        check_landings(probe, pin, after_mc);
       end
       print_landings();
       traffic("traffic after the clear sweeps");
