@@ -200,8 +200,8 @@ fixed probe gives the same rows at the default seeds. The release-1.1 draw, and
 the mutants with ``LOCKSTEP_SEEDS=2,3``, were not run again with the fixed
 probe.
 
-The testbench was not changed. Three points about it remain, none of them a
-design fault:
+Three points about the testbench were found, none of them a design fault.
+The section below fixes them.
 
 - ``ahb_reset`` and the early return in ``ahb_run`` change the bus and
   ``hresetn`` in the time step of an hclk edge, against the testbench's own
@@ -213,3 +213,96 @@ design fault:
   low. *Creek-MSE interface* rules this out for a manager.
 - The check *AHB response during hresetn* starts on the fourth hclk edge of a
   reset, not the second. The bad netlist above passes the testbench.
+
+Testbench fixes
+---------------
+
+The three points are fixed in ``tb/creek_mse_tests.sv`` (commits ``c206ee7``
+and ``6273dcf``):
+
+- ``ahb_reset`` waits for the next hclk edge and lets ``hresetn`` fall a
+  quarter period after it, when the manager drives the bus, and releases it a
+  quarter to three quarters of a period after an edge. A transfer that a
+  reset cuts is left at the manager's next drive point, a quarter period
+  after the edge, instead of at the edge.
+- The reset is due from the edge before the fall, and the manager starts no
+  address phase while it is due. It still drives the data of a write whose
+  address phase was taken at that edge, and its next address phase is taken
+  at the 6th hclk edge after ``hresetn`` rises. At step 0 of both sweeps the
+  write now goes out after the reset. ``hresetn`` still falls a quarter
+  period after the edge at which it fell before, so steps 1 and later land it
+  in the data phase and in the handshake as before.
+- The flag of *AHB response during hresetn* is raised a quarter period after
+  the second hclk edge after the fall. The check samples at each edge, so the
+  third edge is the first to see the response that the second edge set,
+  which is where the interface's guarantee starts. The random-start top's
+  reset in traffic (``ahb_reset_exact``) does the same. At power-on, where
+  ``hresetn`` starts low and never falls, the check still starts at the
+  fourth edge.
+
+With the reset now waited out, a STATUS poll of the flush that ``reset_all``
+cuts with every reset ends after mc_rst_n has cleared the flush's start from
+the scoreboard. The scoreboard now drops such an end, which would otherwise
+pair with the next flush's start.
+
+A new mutants folder (same command, PASS, 322 s, 27 of 30 and 17 of 20
+caught) gave the same ``mutated.v`` names, and its copy with ``assign
+hreadyout = _04492_;`` was built as the testbench's design in Verilator, as
+the sign-off command builds the mutant bench. The testbench now fails it in
+``reset_ahb`` at steps 1 to 4 of the snapshot sweep, on the third hclk edge
+after each fall (``hresetn`` falls at 6,721.5, 6,897.5, 7,075.5 and
+7,255.5 ns), and in no other run::
+
+    [6727000] ERROR AHB response during hresetn
+    [6903000] ERROR AHB response during hresetn
+    [7081000] ERROR AHB response during hresetn
+    [7261000] ERROR AHB response during hresetn
+    BENCH FAIL
+
+An RTL copy with ``hreadyout`` written as ``!error_first_q & !hold`` fails the
+same way in the simulator and in Verilator. Both copies were kept outside the
+repository.
+
+The probe of commit ``2e71913^``, without the 1 ps input delay, now shows no
+difference either, so the race is gone at its cause and not only in the
+probe.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Before (commit ``85ddcc3``)
+     - After
+   * - AHB inputs and ``hresetn`` at an hclk edge
+     - ``hresetn`` falls and the bus goes idle in the time step of the edge
+     - every change a quarter period or more after the edge
+   * - Step 0 of both sweeps
+     - address phase driven 0.5 ns after ``hresetn`` fell
+     - no address phase until the 6th edge after the release
+   * - *AHB response during hresetn*
+     - from the 4th edge after the fall
+     - from the 2nd edge after the fall, sampled from the 3rd
+   * - ``reset_ahb`` on the netlist copy without ``_06341_``, Verilator,
+       starts 0 and 1
+     - ``BENCH PASS``
+     - ``BENCH FAIL``, 4 errors; the other 11 runs pass
+   * - ``reset_ahb`` on the RTL copy, simulator and Verilator starts 0 to 2
+     - ``BENCH PASS``
+     - ``BENCH FAIL``, 4 errors, and at every ``+seed`` from 1 to 60
+   * - Unmutated control of the probe without the input delay, Verilator,
+       default seeds
+     - 2 of 24 (``hreadyout`` in ``reset_ahb``), ``u_cg_regs`` in 2
+     - 0 of 24, no gate difference
+   * - Unmutated control of the fixed probe, default seeds
+     - 0 of 24 in both builds (table above)
+     - 0 of 24 in both builds, no gate difference
+   * - Twelve runs on the RTL
+     - pass
+     - pass in the simulator, in Verilator from starts 0 to 2, in the
+       netlist build from starts 0 and 1, and in the sign-off bench (18 of
+       18 items, 20 s, the runs 2.3 s)
+
+The release 1.1 sources that ``make eco-source`` makes still take every
+patch, and their sign-off bench passed 18 of 18 items. The control was not
+run with ``LOCKSTEP_SEEDS=2,3``, and gate-level simulation of the layouts
+with the new testbench was not run.
