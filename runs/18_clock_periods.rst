@@ -255,8 +255,52 @@ Those two phases last less than a cycle and are met only once or twice in a
 sweep even at the default clocks. There the phase of mc_clk against hclk and
 lane 0 is fixed, and at other clocks it moves from one step to the next, so
 a sweep of half-cycle steps can miss them. This is a limit of the sweep, not
-a fault of the design. It is not fixed here. A sweep that repeats with an
-offset until every phase is met would remove it.
+a fault of the design.
+
+Repeated sweeps
+~~~~~~~~~~~~~~~
+
+The sweeps now repeat (commit ``42e4106``). A sweep that has not met every
+phase of its handshake runs again with each step shifted by part of a step,
+first 1/2 and then 1/4, 3/4, 1/8 and so on, so that each pass falls between
+the earlier ones. The run prints each further pass with the phases still
+missing, and after eight passes a phase that was never met fails the run as
+before. The landing check and its phases are unchanged. The same ``make
+reset-random`` runs, with ``CHECK_DIR=build/checks_default``,
+``build/checks_grade_a`` and ``build/checks_grade_b``, gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clocks
+     - Before (commit ``85ddcc3``)
+     - After
+   * - Default
+     - 16 of 16
+     - 16 of 16, every sweep in one pass
+   * - Grade clocks
+     - 13 of 16, ``transfer`` seed 4, ``clear`` seeds 2 and 4 failed
+     - 16 of 16, those three with a second pass
+   * - Slow lanes
+     - 15 of 16, ``transfer`` seed 4 failed
+     - 16 of 16, that one with a second pass
+
+The second passes met the missing phases::
+
+    [43293500] transfer: lane0_rst_n in transfer: pass 2 of at most 8, steps shifted by 0.500 of a step, not yet met: release seen
+    [162039945] clear: lane1_rst_n in clear1: pass 2 of at most 8, steps shifted by 0.500 of a step, not yet met: request/arm
+
+The transfer and clear runs were also run at two-state seeds 1 to 16 for each
+set of clocks, 32 runs a set, and all passed. At the default clocks no sweep
+took a second pass. The grade clocks took a second pass in 7 runs and a third
+in one (``clear`` seed 11, ``request/arm``), and the slow lanes took a second
+pass in 3 runs. The phases that took more passes were ``release seen``,
+``release sent`` and ``request seen`` of the transfer and ``request/arm`` of
+the clear after mc_rst_n.
+
+With the bound set to one pass in a copy of the runs outside the repository,
+the grade clocks failed as before, so the check still fails a sweep that
+misses a phase.
 
 Gate bench and what was not run
 -------------------------------
