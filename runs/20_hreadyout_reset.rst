@@ -303,6 +303,7 @@ probe.
        18 items, 20 s, the runs 2.3 s)
 
 The release 1.1 sources that ``make eco-source`` makes still take every
-patch, and their sign-off bench passed 18 of 18 items. The control was not
-run with ``LOCKSTEP_SEEDS=2,3``, and gate-level simulation of the layouts
-with the new testbench was not run.
+patch, and their sign-off bench passed 18 of 18 items. The sign-off
+command's gate-level check passed 24 of 24 items (340 s) on copies of the
+synthesized netlist and the ``15_eco`` layout of the main build. The control
+was not run with ``LOCKSTEP_SEEDS=2,3``.

@@ -602,7 +602,7 @@ package creek_mse_tests;
       repeat (AHB_QUIET_EDGE) ahb_edge();
       ahb_drive_delay();
       bus.ahb_in_reset = 1;
-      repeat (cycles - AHB_QUIET_EDGE) ahb_edge();
+      repeat (cycles > AHB_QUIET_EDGE ? cycles - AHB_QUIET_EDGE : 0) ahb_edge();
 
       // Release between a quarter and three quarters of a period after an edge
       #(hclk_period_ns * (25 + board.random.below(50)) / 100.0);
