@@ -188,6 +188,23 @@ mutant-lockstep:
 	$(PYTHON_EXE) -B scripts/mutant_lockstep.py --mutants $(LOCKSTEP_DIR) --root $(LOCKSTEP_ROOT) \
 	    --out $(LOCKSTEP_OUT) --jobs $(THREADS) --verilate "$(VERILATE)" --seeds "$(LOCKSTEP_SEEDS)" $(LOCKSTEP_MUTANTS)
 
+# Every testbench run over a range of seeds, outside CI
+# SEEDS takes a range or a list (2,4-7). JOBS runs go side by side, each on SEEDS_THREADS simulation threads.
+# SEEDS_RUNS keeps only the runs whose plusargs hold one of its words (test=contention).
+SEEDS_FROM    ?= 1
+SEEDS_TO      ?= 120
+SEEDS         ?= $(SEEDS_FROM)-$(SEEDS_TO)
+SEEDS_RUNS    ?=
+SEEDS_THREADS ?= 1
+SEEDS_TIMEOUT ?= 120
+SEEDS_OUT     ?= build/seeds
+JOBS          ?= 4
+.PHONY: seeds
+seeds:
+	@$(PYTHON_EXE) -B scripts/seed_regression.py --root . --out $(SEEDS_OUT) --verilate "$(VERILATE)" \
+	    --library $(KIT_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v --seeds "$(SEEDS)" --runs "$(SEEDS_RUNS)" \
+	    --jobs $(JOBS) --threads $(SEEDS_THREADS) --timeout $(SEEDS_TIMEOUT)
+
 # Constraints and taps of the placed design
 early: $(detail_place_db)
 	$(SIGNOFF) run signoff/creek_mse.toml -j $(THREADS) --early $(FLOW_DIR)/8_detail_place.def
