@@ -1,0 +1,179 @@
+Testbench seed regression
+=========================
+
+Each sign-off run draws its traffic and clock phases from one default seed,
+so a testbench fault that shows only with other values can pass every
+sign-off. ``make seeds`` runs the twelve runs of the sign-off testbench over a
+range of ``+seed`` values and fails on any seed that does not pass. This record
+is a draft. It gives the check, its failure on a bad input and the results at
+commit ``132fcbc``, before the testbench is repaired. The final results, at
+the commit of the repaired testbench, go into the last section.
+
+The check
+---------
+
+``scripts/seed_regression.py`` builds the testbench once, with the design and
+bench files, the macro models and the bench settings of ``design.json``, in
+the simulator's two-state mode (``VERILATE``, with the sign-off bench build's
+options and ``--threads 1``). It then runs the binary once for each run and
+seed, from the project root, in the sign-off order of arguments
+(``+verilator+seed+1``, the seed, the run's plusargs, ``+period_ns`` of the
+first clock), so registers start at zero as in the sign-off runs. The seed goes
+ahead of the run's own words, because the bench takes the first match of a
+plusarg.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Default
+     - Meaning
+   * - ``SEEDS_FROM``, ``SEEDS_TO``
+     - 1, 120
+     - the seed range
+   * - ``SEEDS``
+     - ``1-120``
+     - the range or a list such as ``2,4-7``, in place of the two above
+   * - ``SEEDS_RUNS``
+     - all twelve
+     - only the runs whose plusargs hold one of these words
+       (``test=contention``)
+   * - ``JOBS``, ``SEEDS_THREADS``
+     - 4, 1
+     - runs side by side, and simulation threads of each run
+   * - ``SEEDS_TIMEOUT``
+     - 120 s
+     - wall time a run may take
+   * - ``SEEDS_OUT``
+     - ``build/seeds``
+     - summary, one line a run in ``results.csv``, and every log
+
+A run passes only when it exits with 0 and its last line before the
+simulator's closing report is ``BENCH PASS``. It fails when it prints
+``BENCH FAIL``, an ``ERROR`` line of the scoreboard or the simulator's
+``%Error`` or ``%Fatal`` (which an RTL assertion gives), when it is killed by a
+signal, exits with another code or prints nothing, and when it has not ended
+after the time-out. It also fails when the bench's first line does not report
+the seed given, so a run that ignored ``+seed`` cannot pass as a repeat of its
+default. Jobs are capped at the cores that the process may use, divided by the
+threads of a run. Each failure is printed as it comes, with its first error
+line, and a progress line every 10 s. The target exits with 1 when any run
+fails, and with 2 when the bench cannot be built or a seed range cannot be
+read.
+
+Seen failing on a bad input
+---------------------------
+
+The present scoreboard at seed 2 is the bad input (run record *Clock-gate
+mutants at a release*, section *Contention run with other seeds*). ``make seeds
+SEEDS=2 SEEDS_OUT=build/seeds_demo`` at commit ``4f468dc``, whose testbench,
+model and design are those of ``132fcbc``, exited with 1::
+
+    seeds: FAIL test=contention seed 2: [1415500] ERROR line 080000022 slot 1 holds 91200000739c, not the next record of lane 0 stream 36
+    test=contention      1       0       1  2
+    12 runs, 11 passed, 1 failed
+
+The run's log holds 24 errors, the same as in the earlier record, and begins
+and ends::
+
+    [1415500] ERROR line 080000022 slot 1 holds 91200000739c, not the next record of lane 0 stream 36
+    [1417500] ERROR line 080000023 slot 1 holds 952800007dd5, not the next record of lane 0 stream 37
+    [8820500] ERROR line 08000001a slot 6 repeats record 912000005b4e
+    [8851500] ERROR contention: 36 records missing in all
+    contention: 10172 records sent, 1265 lines and 160 bursts written, 8985 mc_clk cycles, 24 errors
+    BENCH FAIL
+
+The time-out was shown failing too. With ``SEEDS=1 SEEDS_RUNS=test=workload
+SEEDS_TIMEOUT=0.3`` the workload run, which takes about 0.7 s, was stopped and
+reported as ``timed out after 0.3 s``, and the target exited with 1. The other
+verdicts (a signal, another exit code, no output, a last line other than
+``BENCH PASS``, an unreported seed) were checked on made-up outputs of the
+judging function only.
+
+Time
+----
+
+The build takes about 1 s. The 1,440 runs of seeds 1 to 120 took:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Jobs of one thread
+     - Wall time
+     - Machine load (1 min) from other jobs
+   * - 1
+     - 367 s
+     - about 7
+   * - 4
+     - 104 s
+     - about 7
+   * - 4
+     - 168 s
+     - about 11
+
+A run takes 0.26 s on average (0.29 s with four jobs). The workload run is the longest, at 0.67 s on
+average and 0.89 s at most, then the pool run at 0.57 s, so the time-out of
+120 s only catches a hang.
+
+Results at commit 132fcbc
+-------------------------
+
+``make seeds JOBS=4`` at commit ``4f468dc`` (the same testbench, model and
+design as ``132fcbc``) exited with 1. Eleven runs passed at all 120 seeds, and
+``contention`` failed at 45 of them. The same 45 seeds failed in the 1-job
+run and in a second 4-job run. The summary is in
+``runs/seed_regression_132fcbc.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Seeds failed of 120
+     - First error line
+     - Cause
+   * - ``contention``
+     - 41: 2, 4 to 7, 10, 11, 20, 31, 34, 36, 39, 44 to 46, 50, 53 to 55,
+       62, 65, 68, 72, 73, 76, 82, 84, 85, 92, 94, 97 to 99, 104, 105,
+       110 to 114, 118
+     - ``ERROR line 080000022 slot 1 holds ..., not the next record of lane
+       0 stream 36`` (stream 37 and line ``080000023`` at seeds 46, 50, 72,
+       76, 85 and 105)
+     - the scoreboard's line matching, after ``make_fold_twin`` returned the
+       prefix record as its twin
+   * - ``contention``
+     - 3: 77, 101, 117
+     - ``ERROR stimulus: repeats back to back in bank 6 gave 5 hits in the
+       model, built for 8`` (banks 5 and 2 at 101 and 117)
+     - ``make_record`` put inserts meant for separate filter rows into one
+       row
+   * - ``contention``
+     - 1: 63
+     - ``ERROR stimulus: both lanes row inserts were not decided both 1 and 2
+       edges apart``
+     - the check of the two lanes' decision spacing depends on the clock
+       phases
+   * - the other eleven
+     - none
+     -
+     -
+
+Seeds 1 to 8 give the earlier record's result (2, 4, 5, 6 and 7 fail). Every
+scoreboard failure begins between 1,407 and 1,420 ns at slot 1 of line
+``0x22`` or ``0x23`` of lane 0, stream 36 or 37, which leaves the write port
+ahead of an earlier line of its stream. That is the out-of-order exit that the
+earlier record traced, and each such run ends with records reported missing. The four stimulus
+failures each print that one error and no scoreboard error. All 45 are faults
+of the testbench, known and not yet fixed, and stay listed as misses in the
+testbench's notes.
+
+Not run: the regression used the simulator's two-state build only, not the
+sign-off command's Verilator build, whose result over seeds 1 to 8 the earlier
+record gives and which agrees with this one there.
+
+At the commit of the repaired testbench
+---------------------------------------
+
+This section holds the final record: ``make seeds`` over seeds 1 to 120 at
+least, at the commit of the repaired testbench, with its time and every seed
+that still fails, listed with its cause. It is filled in when that testbench
+is merged, and until then this record claims no result for it.
