@@ -166,6 +166,17 @@ failures each print that one error and no scoreboard error. All 45 are faults
 of the testbench, known and not yet fixed, and stay listed as misses in the
 testbench's notes.
 
+Seeds 121 to 1000 were run the same way at commit ``bf9c14d``, again with the
+testbench of ``132fcbc``, as 10,560 runs in 976 s at 4 jobs
+(``runs/seed_regression_132fcbc_121_1000.txt``). The eleven other runs passed
+at every seed, and ``contention`` failed at 293 of the 880 with the same three
+first error lines and no other: 259 in the scoreboard's line matching, 29 in
+``make_record`` (seeds 151, 182, 190, 299, 322, 356, 363, 382, 406, 425, 442,
+446, 482, 496, 540, 565, 606, 621, 764, 770, 798, 804, 884, 898, 901, 974,
+981, 991 and 998) and 5 in the decision spacing check (seeds 237, 261, 311,
+353 and 822). These seeds are the ones to watch in the repaired testbench's
+run beyond 120.
+
 Not run: the regression used the simulator's two-state build only, not the
 sign-off command's Verilator build, whose result over seeds 1 to 8 the earlier
 record gives and which agrees with this one there.
