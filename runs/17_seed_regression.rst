@@ -53,13 +53,13 @@ simulator's closing report is ``BENCH PASS``. It fails when it prints
 ``BENCH FAIL``, an ``ERROR`` line of the scoreboard or the simulator's
 ``%Error`` or ``%Fatal`` (which an RTL assertion gives), when it is killed by a
 signal, exits with another code or prints nothing, and when it has not ended
-after the time-out. It also fails when the bench's first line does not report
-the seed given, so a run that ignored ``+seed`` cannot pass as a repeat of its
+after the time-out. It also fails when the bench does not report the seed
+given, so a run that ignored ``+seed`` cannot pass as a repeat of its
 default. Jobs are capped at the cores that the process may use, divided by the
 threads of a run. Each failure is printed as it comes, with its first error
-line, and a progress line every 10 s. The target exits with 1 when any run
+line, and a progress line every 10 s. The script exits with 1 when any run
 fails, and with 2 when the bench cannot be built or a seed range cannot be
-read.
+read, and make then stops with an error.
 
 Seen failing on a bad input
 ---------------------------
@@ -67,14 +67,14 @@ Seen failing on a bad input
 The present scoreboard at seed 2 is the bad input (run record *Clock-gate
 mutants at a release*, section *Contention run with other seeds*). ``make seeds
 SEEDS=2 SEEDS_OUT=build/seeds_demo`` at commit ``4f468dc``, whose testbench,
-model and design are those of ``132fcbc``, exited with 1::
+model and design are those of ``132fcbc``, failed with the script's exit
+code 1::
 
     seeds: FAIL test=contention seed 2: [1415500] ERROR line 080000022 slot 1 holds 91200000739c, not the next record of lane 0 stream 36
     test=contention      1       0       1  2
     12 runs, 11 passed, 1 failed
 
-The run's log holds 24 errors, the same as in the earlier record, and begins
-and ends::
+The run's log holds 24 errors, as in the earlier record. Among its lines::
 
     [1415500] ERROR line 080000022 slot 1 holds 91200000739c, not the next record of lane 0 stream 36
     [1417500] ERROR line 080000023 slot 1 holds 952800007dd5, not the next record of lane 0 stream 37
@@ -85,7 +85,7 @@ and ends::
 
 The time-out was shown failing too. With ``SEEDS=1 SEEDS_RUNS=test=workload
 SEEDS_TIMEOUT=0.3`` the workload run, which takes about 0.7 s, was stopped and
-reported as ``timed out after 0.3 s``, and the target exited with 1. The other
+reported as ``timed out after 0.3 s``, and the script exited with 1. The other
 verdicts (a signal, another exit code, no output, a last line other than
 ``BENCH PASS``, an unreported seed) were checked on made-up outputs of the
 judging function only.
@@ -100,29 +100,41 @@ The build takes about 1 s. The 1,440 runs of seeds 1 to 120 took:
 
    * - Jobs of one thread
      - Wall time
-     - Machine load (1 min) from other jobs
+     - Run time of all runs
+     - Machine load at the end (1 min, these jobs included)
    * - 1
      - 367 s
-     - about 7
+     - 367 s
+     - 6.9
    * - 4
      - 104 s
-     - about 7
+     - 416 s
+     - 7.2
    * - 4
      - 168 s
-     - about 11
+     - 671 s
+     - 11.5
+   * - 6
+     - 93 s
+     - 557 s
+     - 13.4
 
-A run takes 0.26 s on average (0.29 s with four jobs). The workload run is the longest, at 0.67 s on
-average and 0.89 s at most, then the pool run at 0.57 s, so the time-out of
-120 s only catches a hang.
+Other jobs ran on the machine during every run, so the runs slow down as it
+fills: four jobs gave 3.5 times the speed of one, and six jobs, at a busier
+time, gave little more than four.
+
+A run takes 0.26 s on average alone and 0.29 s beside three others. The
+workload run is the longest, at 0.67 s on average and 0.89 s at most, then
+the pool run at 0.57 s, so the time-out of 120 s only catches a hang.
 
 Results at commit 132fcbc
 -------------------------
 
 ``make seeds JOBS=4`` at commit ``4f468dc`` (the same testbench, model and
-design as ``132fcbc``) exited with 1. Eleven runs passed at all 120 seeds, and
-``contention`` failed at 45 of them. The same 45 seeds failed in the 1-job
-run and in a second 4-job run. The summary is in
-``runs/seed_regression_132fcbc.txt``.
+design as ``132fcbc``) failed. Eleven runs passed at all 120 seeds, and
+``contention`` failed at 45 of the 120. The same 45 seeds failed in every
+run of the table above, of which the 6-job run was at commit ``2e2d824`` with
+the same testbench. The summary is in ``runs/seed_regression_132fcbc.txt``.
 
 .. list-table::
    :header-rows: 1
@@ -161,8 +173,8 @@ Seeds 1 to 8 give the earlier record's result (2, 4, 5, 6 and 7 fail). Every
 scoreboard failure begins between 1,407 and 1,420 ns at slot 1 of line
 ``0x22`` or ``0x23`` of lane 0, stream 36 or 37, which leaves the write port
 ahead of an earlier line of its stream. That is the out-of-order exit that the
-earlier record traced, and each such run ends with records reported missing. The four stimulus
-failures each print that one error and no scoreboard error. All 45 are faults
+earlier record traced, and each such run ends with records reported missing.
+The four stimulus failures each print that one error and no scoreboard error. All 45 are faults
 of the testbench, known and not yet fixed, and stay listed as misses in the
 testbench's notes.
 
@@ -170,7 +182,7 @@ Seeds 121 to 1000 were run the same way at commit ``bf9c14d``, again with the
 testbench of ``132fcbc``, as 10,560 runs in 976 s at 4 jobs
 (``runs/seed_regression_132fcbc_121_1000.txt``). The eleven other runs passed
 at every seed, and ``contention`` failed at 293 of the 880 with the same three
-first error lines and no other: 259 in the scoreboard's line matching, 29 in
+kinds of first error line and no other: 259 in the scoreboard's line matching, 29 in
 ``make_record`` (seeds 151, 182, 190, 299, 322, 356, 363, 382, 406, 425, 442,
 446, 482, 496, 540, 565, 606, 621, 764, 770, 798, 804, 884, 898, 901, 974,
 981, 991 and 998) and 5 in the decision spacing check (seeds 237, 261, 311,
