@@ -23,30 +23,32 @@ module creek_mse_lane_driver #(
     idle_cycles = 0;
   end
 
-  // Send on the lane clock
+  // Send on the lane clock, driving a quarter lane period after the edge
   always @(posedge lane_clk) begin
     record_entry entry;
     logic [47:0] noise;
+    realtime drive_delay_ns;
     entry = null;
+    drive_delay_ns = board == null ? 0.0 : board.lane_period_ns[LANE] / 4.0;
     if (board == null) begin
-      valid <= 1'b0;
+      valid <= #(drive_delay_ns) 1'b0;
     end else if (board.lane_junk[LANE]) begin
       noise = {board.random.next(), board.random.next()};
       board.note_junk(noise);
-      valid <= 1'b1;
-      data <= noise;
+      valid <= #(drive_delay_ns) 1'b1;
+      data <= #(drive_delay_ns) noise;
     end else begin
       if (board.lane_send_enable[LANE] && board.credits[LANE] == 0 && board.lane_has_work(LANE)) board.starved[LANE]++;
       if (board.lane_send_enable[LANE] && board.credits[LANE] != 0) entry = board.next_to_send(LANE);
       if (entry != null) begin
         board.note_sent(LANE, entry, $realtime + board.lane_period_ns[LANE],
                         board.latency_probing && idle_cycles >= 24 && board.waiting[LANE].size() == 0);
-        valid <= 1'b1;
-        data <= entry.value;
+        valid <= #(drive_delay_ns) 1'b1;
+        data <= #(drive_delay_ns) entry.value;
         idle_cycles = 0;
       end else begin
-        valid <= 1'b0;
-        if (board.lane_noise[LANE]) data <= {board.random.next(), board.random.next()};
+        valid <= #(drive_delay_ns) 1'b0;
+        if (board.lane_noise[LANE]) data <= #(drive_delay_ns) {board.random.next(), board.random.next()};
         if (idle_cycles < 1000) idle_cycles++;
       end
     end

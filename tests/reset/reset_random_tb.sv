@@ -133,14 +133,14 @@ module reset_random_tb;
   bit clocks_running = 1'b0;
   reset_random_test test;
 
-  // Drive the scheduler inputs on mc_clk
+  // Drive the scheduler inputs a quarter mc_clk period after each edge, as the main testbench does
   always @(posedge bus.mc_clk) begin
     if (board != null) begin
       board.mc_cycle++;
-      bus.sched_occupancy <= 7'(bus.occupancy_target);
+      bus.sched_occupancy <= #(mc_period_ns / 4.0) 7'(bus.occupancy_target);
       board.note_occupancy(bus.occupancy_target);
-      if (bus.wr_ready_mode == 2) bus.wr_ready <= board.random.below(100) < bus.wr_ready_percent;
-      else bus.wr_ready <= bus.wr_ready_mode == 0;
+      if (bus.wr_ready_mode == 2) bus.wr_ready <= #(mc_period_ns / 4.0) board.random.below(100) < bus.wr_ready_percent;
+      else bus.wr_ready <= #(mc_period_ns / 4.0) bus.wr_ready_mode == 0;
     end
   end
 
