@@ -527,7 +527,7 @@ index c786956..5127046 100644
            board.fail($sformatf("%s: counter %s is %0d, expected %0d", what, counter_name(i), counter_values[i], expected[i]));
          end
 @@ -518,9 +520,10 @@ package creek_mse_tests;
-         #(mc_period_ns * board.random.below(100) / 100.0);
+         #(mc_period_ns * (25 + board.random.below(50)) / 100.0);
        end
        bus.mc_rst_n = 1'b1;
 +      board.throttle.programmed = throttle_setting(register_shadow[ADDRESS_THROTTLE][6:0],

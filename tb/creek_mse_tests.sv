@@ -15,11 +15,19 @@ package creek_mse_tests;
   localparam int unsigned MC_RESET_RESUME_EDGE = 24;
   localparam int unsigned AHB_RESET_RESUME_EDGE = 6;
   localparam int unsigned AHB_QUIET_EDGE = 2;
+  localparam int unsigned MC_QUIET_EDGE = 3;
   localparam int unsigned RESET_ASSERT_CYCLES = 4;
   localparam int unsigned MC_RESET_RELEASE_CYCLES = 6;
   localparam real CREDIT_LATENCY_LIMIT = 3.2;
   localparam int unsigned UNIT_GATES = 7;
   localparam int unsigned LANE_ENTRIES = 16;
+
+  // Clocks as the reset tasks number them
+  localparam int unsigned CLOCK_MC = 0;
+  localparam int unsigned CLOCK_LANE0 = 1;
+  localparam int unsigned CLOCK_LANE1 = 2;
+  localparam int unsigned CLOCK_AHB = 3;
+  localparam real EDGE_GUARD_NS = 0.02;
 
   // Register map
   localparam logic [11:0] ADDRESS_ID = 12'h000;
@@ -76,6 +84,7 @@ package creek_mse_tests;
     longint unsigned counter_values [8];
     ahb_op_t ahb_ops [$];
     bit ahb_reset_due;
+    realtime last_edge [4];
 
     function new(virtual creek_mse_tb_if bus_handle, string name, realtime mc_period, realtime lane0_period,
                  realtime lane1_period, realtime hclk_period);
@@ -503,6 +512,71 @@ package creek_mse_tests;
     //--------------------------------------------------------------------
     // Resets
 
+    // Note the last rising edge of each clock
+    task track_edges();
+      fork
+        forever @(posedge bus.mc_clk) last_edge[CLOCK_MC] = $realtime;
+        forever @(posedge bus.lane0_clk) last_edge[CLOCK_LANE0] = $realtime;
+        forever @(posedge bus.lane1_clk) last_edge[CLOCK_LANE1] = $realtime;
+        forever @(posedge bus.hclk) last_edge[CLOCK_AHB] = $realtime;
+      join_none
+    endtask
+
+    function realtime clock_period(int unsigned clock);
+      case (clock)
+        CLOCK_MC: return mc_period_ns;
+        CLOCK_LANE0: return lane_period[0];
+        CLOCK_LANE1: return lane_period[1];
+        default: return hclk_period_ns;
+      endcase
+    endfunction
+
+    function logic clock_level(int unsigned clock);
+      case (clock)
+        CLOCK_MC: return bus.mc_clk;
+        CLOCK_LANE0: return bus.lane0_clk;
+        CLOCK_LANE1: return bus.lane1_clk;
+        default: return bus.hclk;
+      endcase
+    endfunction
+
+    task clock_edge(int unsigned clock);
+      case (clock)
+        CLOCK_MC: @(posedge bus.mc_clk);
+        CLOCK_LANE0: @(posedge bus.lane0_clk);
+        CLOCK_LANE1: @(posedge bus.lane1_clk);
+        default: @(posedge bus.hclk);
+      endcase
+    endtask
+
+    function bit clock_near_edge(int unsigned clock);
+      realtime since;
+      since = $realtime - last_edge[clock];
+      return since < EDGE_GUARD_NS || clock_period(clock) - since < EDGE_GUARD_NS;
+    endfunction
+
+    // Move a reset change off the edges of the clock that samples it
+    // A change in the time step of an edge races the flops, and Verilator's builds can order it either
+    // way. A change due at an edge waits a quarter period, and one within 20 ps of an edge moves 20 ps
+    // past it, so that swept steps keep their places. An edge not yet noted shows as the clock high.
+    task clear_of_edge(int unsigned clock);
+      realtime since;
+      since = $realtime - last_edge[clock];
+      if (since == 0.0 || (clock_level(clock) === 1'b1 && since > clock_period(clock) / 2.0)) begin
+        #(clock_period(clock) / 4.0);
+        return;
+      end
+      while (clock_near_edge(clock)) #0.005;
+    endtask
+
+    // Wait out an exact hold, releasing at the assertion's phase after its last edge
+    // Counting the edges keeps the release as far from an edge as the assertion was, where the
+    // simulators round each half period to the picosecond.
+    task hold_edges(int unsigned clock, int unsigned edges, realtime phase_ns);
+      repeat (edges) clock_edge(clock);
+      #(phase_ns);
+    endtask
+
     task lane_edges(int unsigned lane, int unsigned count);
       for (int unsigned i = 0; i < count; i++) begin
         if (lane == 0) @(posedge bus.lane0_clk);
@@ -524,7 +598,8 @@ package creek_mse_tests;
 
     // Hold mc_rst_n, then queue a burst for the first allowed edge
     task mc_reset(int unsigned cycles, bit exact = 0, int unsigned resume_burst = 0);
-      realtime assert_ns;
+      realtime phase_ns;
+      clear_of_edge(CLOCK_MC);
       board.lane_send_enable[0] = 0;
       board.lane_send_enable[1] = 0;
       board.mc_in_reset = 1;
@@ -532,14 +607,21 @@ package creek_mse_tests;
       board.lane_resets[0]++;
       board.lane_resets[1]++;
       bus.mc_rst_n = 1'b0;
-      assert_ns = $realtime;
-      wait_mc(RESET_ASSERT_CYCLES);
+      phase_ns = $realtime - last_edge[CLOCK_MC];
+
+      // Check the ports from the third edge after the fall
+      // The check samples at the edges, so the flag is raised off the third edge, and the fourth
+      // edge is the first to see the credits and wr_valid that the third edge set.
+      wait_mc(MC_QUIET_EDGE);
+      #(mc_period_ns / 4.0);
       board.mc_quiet_ports = 1;
+
+      // Release an exact hold at the assertion's phase, a longer one a quarter to three quarters of a period after an edge
       if (exact) begin
-        #(assert_ns + cycles * mc_period_ns - $realtime);
+        hold_edges(CLOCK_MC, cycles - MC_QUIET_EDGE, phase_ns);
       end else begin
-        wait_mc(cycles > RESET_ASSERT_CYCLES ? cycles - RESET_ASSERT_CYCLES : 0);
-        #(mc_period_ns * board.random.below(100) / 100.0);
+        wait_mc(cycles > MC_QUIET_EDGE ? cycles - MC_QUIET_EDGE : 0);
+        #(mc_period_ns * (25 + board.random.below(50)) / 100.0);
       end
       bus.mc_rst_n = 1'b1;
       board.mc_reset_done();
@@ -562,23 +644,27 @@ package creek_mse_tests;
     endtask
 
     // Hold a lane reset as mc_reset does
-    // Junk starts at the third lane edge, because records sent in the first two cycles of a
-    // lane reset may still be delivered.
+    // Junk is first sampled at the third lane edge, because records sent in the first two cycles of
+    // a lane reset may still be delivered. The sender takes the flag at the second edge.
     task lane_reset(int unsigned lane, int unsigned cycles, bit junk, bit exact = 0, int unsigned resume_burst = 0);
-      realtime assert_ns;
+      int unsigned clock;
+      realtime phase_ns;
+      clock = lane == 0 ? CLOCK_LANE0 : CLOCK_LANE1;
+      clear_of_edge(clock);
       board.lane_send_enable[lane] = 0;
       board.lane_reset_asserted(lane);
       board.lane_resets[lane]++;
       if (lane == 0) bus.lane0_rst_n = 1'b0;
       else bus.lane1_rst_n = 1'b0;
-      assert_ns = $realtime;
-      lane_edges(lane, 2);
+      phase_ns = $realtime - last_edge[clock];
+      lane_edges(lane, 1);
+      #(lane_period[lane] / 4.0);
       board.lane_junk[lane] = junk;
       if (exact) begin
-        #(assert_ns + cycles * lane_period[lane] - $realtime);
+        hold_edges(clock, cycles - 1, phase_ns);
       end else begin
-        lane_edges(lane, cycles - 2);
-        #(lane_period[lane] * board.random.below(100) / 100.0);
+        lane_edges(lane, cycles - 1);
+        #(lane_period[lane] * (25 + board.random.below(50)) / 100.0);
       end
       board.lane_junk[lane] = 0;
       if (lane == 0) bus.lane0_rst_n = 1'b1;
@@ -650,7 +736,7 @@ package creek_mse_tests;
       bus.ahb_in_reset = 1;
       wait_mc(longest + 2 - 2 * RESET_ASSERT_CYCLES);
 
-      // Release in random order
+      // Release in random order, each off its own clock's edges
       delays[0] = mc_period_ns * board.random.below(300) / 100.0;
       delays[1] = mc_period_ns * board.random.below(300) / 100.0;
       delays[2] = mc_period_ns * board.random.below(300) / 100.0;
@@ -658,16 +744,26 @@ package creek_mse_tests;
       fork
         begin
           #(delays[0]);
+          clear_of_edge(CLOCK_MC);
           board.mc_quiet_ports = 0;
           bus.mc_rst_n = 1'b1;
         end
         begin
           #(delays[1]);
+          clear_of_edge(CLOCK_AHB);
           bus.ahb_in_reset = 0;
           bus.hresetn = 1'b1;
         end
-        #(delays[2]) bus.lane0_rst_n = 1'b1;
-        #(delays[3]) bus.lane1_rst_n = 1'b1;
+        begin
+          #(delays[2]);
+          clear_of_edge(CLOCK_LANE0);
+          bus.lane0_rst_n = 1'b1;
+        end
+        begin
+          #(delays[3]);
+          clear_of_edge(CLOCK_LANE1);
+          bus.lane1_rst_n = 1'b1;
+        end
       join
       wait_mc(MC_RESET_RESUME_EDGE + 2);
       board.mc_in_reset = 0;
@@ -2269,6 +2365,7 @@ package creek_mse_tests;
     endtask
 
     task run();
+      track_edges();
       case (test_name)
         "workload": run_workload();
         "idle": run_idle();

@@ -14,9 +14,6 @@ package reset_random_tests;
     RESET_AHB   = 3
   } reset_pin_t;
 
-  // Last edge of mc_rst_n after which the ports may still move, from the interface page
-  localparam int unsigned MC_QUIET_EDGE = 3;
-
   // Sweep lengths in half cycles of the clock that times them
   localparam int unsigned TRANSFER_STEPS = 56;
   localparam int unsigned CLEAR_STEPS = 80;
@@ -32,7 +29,6 @@ package reset_random_tests;
   class reset_random_test extends creek_mse_test;
     int unsigned throttle_level_set;
     int unsigned throttle_shift_set;
-    realtime last_edge [4];
     int unsigned start_cycles;
 
     function new(virtual creek_mse_tb_if bus_handle, string name, realtime mc_period, realtime lane0_period,
@@ -57,31 +53,11 @@ package reset_random_tests;
     //--------------------------------------------------------------------
     // Reset timing
 
-    function realtime period_of(reset_pin_t pin);
-      case (pin)
-        RESET_MC: return mc_period_ns;
-        RESET_LANE0: return lane_period[0];
-        RESET_LANE1: return lane_period[1];
-        default: return hclk_period_ns;
-      endcase
-    endfunction
-
-    task track_edges();
-      fork
-        forever @(posedge bus.mc_clk) last_edge[RESET_MC] = $realtime;
-        forever @(posedge bus.lane0_clk) last_edge[RESET_LANE0] = $realtime;
-        forever @(posedge bus.lane1_clk) last_edge[RESET_LANE1] = $realtime;
-        forever @(posedge bus.hclk) last_edge[RESET_AHB] = $realtime;
-      join_none
-    endtask
-
     // Move a reset assertion 20 ps or more away from its own clock's edges
     // An assertion in the time step of an edge leaves it to the order of events whether that
     // edge is in reset, which the bench's edge counts cannot follow.
     function bit near_edge(reset_pin_t pin);
-      realtime since;
-      since = $realtime - last_edge[pin];
-      return since < 0.02 || period_of(pin) - since < 0.02;
+      return clock_near_edge(pin);
     endfunction
 
     task off_edges(bit mc, bit lane0, bit lane1, bit ahb);
@@ -132,34 +108,36 @@ package reset_random_tests;
 
     // Assert the chosen resets at one instant and release each after exactly its minimum
     task hold_exact(bit mc, bit lane0, bit lane1, bit ahb);
+      realtime phase_ns [4];
       off_edges(mc, lane0, lane1, ahb);
       if (mc) bus.mc_rst_n = 1'b0;
       if (lane0) bus.lane0_rst_n = 1'b0;
       if (lane1) bus.lane1_rst_n = 1'b0;
       if (ahb) bus.hresetn = 1'b0;
+      foreach (phase_ns[clock]) phase_ns[clock] = $realtime - last_edge[clock];
       fork
         if (mc) begin
           fork
             watch_mc_quiet();
             begin
-              #((start_cycles != 0 ? start_cycles : MC_RESET_MIN_CYCLES) * mc_period_ns);
+              hold_edges(CLOCK_MC, start_cycles != 0 ? start_cycles : MC_RESET_MIN_CYCLES, phase_ns[CLOCK_MC]);
               bus.mc_rst_n = 1'b1;
             end
           join
         end
         if (lane0) begin
-          #((start_cycles != 0 ? start_cycles : LANE_RESET_MIN_CYCLES) * lane_period[0]);
+          hold_edges(CLOCK_LANE0, start_cycles != 0 ? start_cycles : LANE_RESET_MIN_CYCLES, phase_ns[CLOCK_LANE0]);
           bus.lane0_rst_n = 1'b1;
         end
         if (lane1) begin
-          #((start_cycles != 0 ? start_cycles : LANE_RESET_MIN_CYCLES) * lane_period[1]);
+          hold_edges(CLOCK_LANE1, start_cycles != 0 ? start_cycles : LANE_RESET_MIN_CYCLES, phase_ns[CLOCK_LANE1]);
           bus.lane1_rst_n = 1'b1;
         end
         if (ahb) begin
           fork
             watch_ahb_quiet();
             begin
-              #((start_cycles != 0 ? start_cycles : AHB_RESET_MIN_CYCLES) * hclk_period_ns);
+              hold_edges(CLOCK_AHB, start_cycles != 0 ? start_cycles : AHB_RESET_MIN_CYCLES, phase_ns[CLOCK_AHB]);
               bus.hresetn = 1'b1;
             end
           join
@@ -209,15 +187,16 @@ package reset_random_tests;
 
     // Hold hresetn for exactly the minimum, then wait for the first allowed transfer
     task ahb_reset_exact();
-      realtime assert_ns;
+      realtime phase_ns;
+      clear_of_edge(CLOCK_AHB);
       ahb_reset_due = 1;
       bus.hresetn = 1'b0;
-      assert_ns = $realtime;
+      phase_ns = $realtime - last_edge[CLOCK_AHB];
       ahb_drive_idle();
       repeat (AHB_QUIET_EDGE) ahb_edge();
       ahb_drive_delay();
       bus.ahb_in_reset = 1;
-      #(assert_ns + AHB_RESET_MIN_CYCLES * hclk_period_ns - $realtime);
+      hold_edges(CLOCK_AHB, AHB_RESET_MIN_CYCLES - AHB_QUIET_EDGE, phase_ns);
       bus.ahb_in_reset = 0;
       bus.hresetn = 1'b1;
       repeat (AHB_RESET_RESUME_EDGE - 2) @(posedge bus.hclk);
