@@ -726,11 +726,12 @@ package creek_mse_tests;
       if (AHB_RESET_MIN_CYCLES * hclk_period_ns > longest_ns) longest_ns = AHB_RESET_MIN_CYCLES * hclk_period_ns;
       longest = int'($ceil(longest_ns / mc_period_ns));
 
-      // Check the ports from the fourth edge of each clock in reset
+      // Check the ports once the eighth mc_clk edge and the fourth hclk edge have passed
       fork
         wait_mc(2 * RESET_ASSERT_CYCLES);
         repeat (RESET_ASSERT_CYCLES) @(posedge bus.hclk);
       join
+      #(mc_period_ns / 4.0);
       board.check_outputs = 1;
       board.mc_quiet_ports = 1;
       bus.ahb_in_reset = 1;
