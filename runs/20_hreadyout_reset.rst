@@ -307,3 +307,141 @@ patch, and their sign-off bench passed 18 of 18 items. The sign-off
 command's gate-level check passed 24 of 24 items (340 s) on copies of the
 synthesized netlist and the ``15_eco`` layout of the main build. The control
 was not run with ``LOCKSTEP_SEEDS=2,3``.
+
+Reset edges and the mc_rst_n port check
+---------------------------------------
+
+The same race remained at the other reset pins. ``mc_reset`` and
+``lane_reset`` (``tb/creek_mse_tests.sv``) drove the pin low as they were
+called, and most calls follow ``wait_mc`` or a wait on the lane clock, so
+``mc_rst_n`` fell in the time step of an mc_clk edge (in traffic, in the
+handshake and snapshot sweeps, in every flush cut and in ``reset_all``). An
+exact hold was released a whole number of nominal periods later, on an edge
+again, and a longer one 0 to 0.99 of a period after an edge, so on the edge
+in one draw of 100. Every pin is sampled only by its own clock (``reset_sync``
+clears at the pin and retimes on that clock), so only that clock's edges
+matter. A search of the testbench for other inputs changed in the time step
+of the edge that samples them found these:
+
+- ``start_up`` released the four resets 0 to 2.99 mc_clk periods after an
+  mc_clk edge in steps of 1/100. ``mc_rst_n`` rose on an mc_clk edge where the
+  draw was a multiple of 100, ``hresetn`` on an hclk edge for some of those
+  draws, and the lane resets at any phase.
+- The lane senders drove ``laneN_valid`` and ``laneN_data``, and the top drove
+  ``sched_occupancy`` and ``wr_ready``, with nonblocking writes at the edge
+  that samples them.
+- ``lane_reset`` raised the junk flag in the time step of the second lane
+  edge, so the first junk sample was the third or the fourth edge, by the
+  order of events.
+- The random-start top released its exact holds 16 nominal periods after the
+  assertion. With mc_clk at 0.833 ns, simulated at 0.834 ns, that came 16 ps
+  early, as close as 4 ps to an edge.
+
+The check of the credits and ``wr_valid`` during mc_rst_n was raised in the
+time step of the fourth mc_clk edge after the fall. *Creek-MSE interface*,
+section *Resets*, gives both credits and ``wr_valid`` as 0 from the third
+mc_clk edge, which a check that samples at the edges first sees at the
+fourth. Whether the fourth edge's sample was checked depended on the order of
+the reset task and the monitors. The simulator and Verilator both ran the
+task first, so the fourth edge was checked in both, but only by that order.
+
+Fix
+~~~
+
+The reset tasks now change every pin off its own clock's edges
+(commits ``3c07c9c``, ``33874d6`` and ``ed1c1aa``):
+
+- A reset called at an edge of its own clock falls a quarter period after it.
+  One due within 20 ps of an edge, as in the half-cycle sweeps across a FIFO
+  transfer, moves 20 ps past it, so the sweeps keep their steps.
+- An exact hold counts 16 edges of its clock and is released at the phase of
+  its assertion after the last of them, in both tops. A longer hold is
+  released a quarter to three quarters of a period after an edge, and so are
+  the resets at power-on.
+- The lane senders and the scheduler inputs change a quarter period of their
+  clock after the edge. The design still takes each value at the next edge.
+- The junk flag is raised a quarter lane period after the first edge, so the
+  sender drives junk from the second edge and the design first samples it at
+  the third, the first edge the interface allows.
+- The flag of the mc_rst_n port check is raised a quarter period after the
+  third mc_clk edge, so the fourth edge is the first sample checked, in every
+  build. The power-on checks start a quarter period after their edges too.
+
+The bad design is a copy of the RTL outside the repository
+(``build/bad_rtl``) in which ``lane_ingress`` clears ``credit_q`` from a copy
+of ``rst_mc`` one mc_clk cycle late. A read taken at the third edge then
+returns its credit at the fourth. The testbench fails it in ``reset_mc`` and
+``reset_all`` and in no other run, in the simulator and in Verilator, for
+example at the mc reset in traffic (``mc_rst_n`` falls at 1,761.75 ns, a
+quarter period after the edge at which it fell before)::
+
+    [1765500] ERROR lane0_credit high during mc reset
+    [1765500] ERROR lane1_credit high during mc reset
+    [4347500] ERROR lane1_credit high during mc reset
+    BENCH FAIL
+
+The testbench of ``0a6f38d`` fails the copy too, in the same two runs,
+because both builds checked the fourth edge by the order of events.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Before (commit ``0a6f38d``)
+     - After
+   * - ``mc_rst_n`` and lane resets at the assertion
+     - in the time step of an edge after a wait on the clock
+     - a quarter period after it, or 20 ps or more from it in a sweep
+   * - Exact holds
+     - 16 nominal periods, on an edge, or 4 ps from one at 0.833 ns
+     - the assertion's phase after the 16th edge
+   * - Other releases, and those at power-on
+     - 0 to 0.99 of a period after an edge, and on it in 1 of 100 draws
+     - a quarter to three quarters of a period after an edge
+   * - Lane senders, ``sched_occupancy`` and ``wr_ready``
+     - nonblocking writes at the sampling edge
+     - a quarter period after it
+   * - Credits and ``wr_valid`` during mc_rst_n
+     - flag raised at the 4th edge, 4th sample checked by the order of events
+     - flag raised off the 3rd edge, 4th sample checked
+   * - Bad copy, ``reset_mc`` and ``reset_all``, simulator
+     - ``BENCH FAIL``, 8 and 8 errors
+     - ``BENCH FAIL``, 7 and 6 errors; the other 10 runs pass
+   * - Bad copy, ``reset_mc`` and ``reset_all``, Verilator
+     - ``BENCH FAIL``, 8 and 8 errors
+     - ``BENCH FAIL``, 7 and 7 errors
+   * - RTL, twelve runs, simulator, default and both grade clocks
+     - 12, 12 and 11 of 12 (workload at 1,668 with the lanes at 1.0 ns)
+     - the same
+   * - RTL, ``contention`` and the four reset runs at ``+seed=1`` to 40
+     - not run
+     - 200 of 200 at the default clocks in both builds, and at the 0.833 ns
+       lanes in Verilator; with the lanes at 1.0 ns, 191 of 200 in Verilator
+       (``contention`` at 9 seeds)
+   * - ``make reset-random``, default and both grade clocks
+     - not run
+     - 16 of 16 each
+   * - Sign-off bench, release 1.0 and the release 1.1 sources
+     - not run
+     - PASS, 18 of 18 items each
+   * - ``contention`` at ``+seed=1`` to 40, lanes at 1.0 ns
+     - fails at 8 seeds in both builds
+     - fails at 10 seeds in the simulator and 9 in Verilator
+
+Two points remain. The runs set the testbench's own flags
+(``lane_send_enable``, ``wr_ready_mode``, ``occupancy_target``) in the time
+step of an edge at which the senders and the scheduler process read them, so
+the order of events decides which edge takes a new setting. No input of the
+design changes at an edge any more, and the scoreboard follows what was
+sent, so either order passes. The traffic is no longer identical between the
+builds, though. ``contention`` at ``+seed=1`` ran 9,559 mc_clk cycles in the
+simulator and 9,621 in Verilator, where the testbench of ``0a6f38d`` ran
+9,559 in both. Keeping the senders' choice and their drive in separate
+processes did not bring the builds together, so the shorter form was kept.
+Reproduce a failure in the build that showed it.
+
+``contention`` fails with the lanes at 1.0 ns and mc_clk at 0.834 ns at about
+one seed in four, with ``line ... mixes paired records`` and ``record ... not
+written out``, before the change as after it (seeds 4, 6, 22, 26, 29, 31, 36
+and 40 before, in both builds). Its default seed passes, and the cause was not
+looked into here.
