@@ -1221,6 +1221,11 @@ package creek_mse_tests;
       board.lane_send_enable[1] = 1;
       wait_lanes_idle(2000, "pairs in one bank");
 
+      // Close the lines of the pairs before streams 6 and 7 carry other records
+      // Either lane may keep each pair, so a lane can be left with a partial line of pairs, which the
+      // next records of its stream would fill.
+      flush("pairs in one bank");
+
       progress("repeats on consecutive edges in every bank");
       for (int unsigned bank = 0; bank < 8; bank++) repeats_back_to_back(bank);
 
