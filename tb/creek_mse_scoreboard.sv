@@ -703,6 +703,19 @@ package creek_mse_scoreboard;
         if (next >= streams[key].size() || streams[key][next].value != values[s] || streams[key][next].seen) return 0;
         index = next;
       end
+
+      // Reject a partial line that the tiling check would fail
+      // A short line of a value held twice fits both copies, and only the one read before a flush can end it.
+      if (fill < SLOTS_PER_LINE) begin
+        int next;
+        bit next_exists;
+        next = index + 1;
+        while (next < streams[key].size() && streams[key][next].optional && !streams[key][next].seen) next++;
+        next_exists = next < streams[key].size();
+        if (!flush_between(streams[key][index].credit_ns, next_exists ? streams[key][next].credit_ns : 0.0, next_exists)) begin
+          return 0;
+        end
+      end
       return 1;
     endfunction
 
