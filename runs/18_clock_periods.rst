@@ -310,3 +310,109 @@ The gate bench (``+test=idle +clock_gates=39`` with
 clocks and at both sets of grade clocks, with 39 gates watched and none pulsing
 in the idle window. No seed other than each run's own was run at the grade
 clocks.
+
+Contention with slow lanes
+--------------------------
+
+With mc_clk at 0.833 ns, the lanes at 1.0 ns (lane 1 0.2% fast) and hclk at
+2.0 ns, ``contention`` of commit ``256780c`` failed at 10 of ``+seed=1`` to
+``+seed=40`` (4, 6, 22, 26, 28, 29, 31, 32, 36 and 40) in the simulator. At
+seed 4 the first errors were::
+
+    [5171217] ERROR line 080000016 mixes paired records with slot 7 = 1a3000001901
+    [5172885] ERROR line 080000012 mixes paired records with slot 1 = 18300001100a
+    [5191500] ERROR before the repeated value: record 18300001100a of lane 0 stream 6 read at 2738440 not written out
+
+The design does what *Creek-MSE interface* asks. The second part of the run
+sends 32 identical pairs into bank 4, 16 on stream 6 and 16 on stream 7, and
+unlike the first part it did not flush after them. Which lane keeps each pair
+is free (section *Signature and duplicate filter*), and the kept copy takes
+the next slot of the open line of its own lane's stream (section *Lines and
+slots*). At the default clocks lane 1 kept all 32 pairs at seeds 4 and 6, so
+both streams left two full lines. With the lanes slower than mc_clk the two
+copies are no longer read at a fixed offset, and the lane that keeps a pair
+changes within the 16 pairs of a stream. A partial line of pairs then stays
+open, and the next records of that lane's stream 6 or 7, sent much later,
+fill it. ``check_pair_line`` requires a line that starts with a pair to hold
+pairs only, so it failed, and the records it left unmarked were reported
+missing at every later check.
+
+A local copy of the testbench that printed the slot writes of streams 6 and
+7 inside the design (not committed, because the bench must stay at the
+ports) showed at seed 4 that lane 0 kept the first pair of stream 6 and lane
+1 the other 15 and all of stream 7::
+
+    [550857] DBGSLOT lane 0 line 28 slot 0 record 183000001a7f
+    [554193] DBGSLOT lane 1 line 32 slot 0 record 18300000246c
+    [600897] DBGSLOT lane 1 line 36 slot 6 record 183000010a85
+    [2743443] DBGSLOT lane 0 line 28 slot 1 record 18300001100a
+    [2743443] DBGSLOT lane 1 line 36 slot 7 record 1a3000001901
+
+Every line held records of one lane and one stream, in their order, so no
+records of two lanes were mixed. At seed 6 the split was the other way round,
+one pair of stream 6 on lane 1 and the rest on lane 0. Commit ``18737e2``
+flushes after the pairs in one bank, as after the first part, which closes
+the partial lines of pairs and checks that exactly one copy of each pair was
+written.
+
+With that flush, seeds 1 to 40 passed, but seeds 89, 91 and 94 of 41 to 200
+failed on a second fault::
+
+    [5864271] ERROR line 08000003f slot 5 repeats record 40800000af0f
+    [9581409] ERROR contention: lane 0 stream 16 line at 080000043 starts at record 21, expected 16
+
+Lane 0 stream 16, used by the repeated one-lane row inserts, holds
+``40800000af0f`` at its records 21 and 24. Record 24 was its last, and its
+one-record line ``080000043`` left with the next flush, ahead of the full
+line of records 16 to 23 at ``08000003f``, which waited in the bin of another
+DRAM row. The matcher gave the one-record line the earlier copy, record 21,
+although no flush lies between records 21 and 22, which the tiling check
+requires of a short line. Commit ``9e03bea`` applies that rule when slot 0 is
+matched, so a short line takes only a copy that a flush can end. A copy that
+the rule rejects would have failed the tiling check at the next drain, so no
+check is loosened. Before the flush these seeds failed on the pairs and
+showed no such error. The flush moves the later phases in time, and that can
+decide which of the two lines leaves first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Before (commit ``256780c``)
+     - After (commit ``9e03bea``)
+   * - ``contention``, slow lanes, seeds 1 to 40, simulator
+     - 10 fail
+     - all pass
+   * - ``contention``, slow lanes, seeds 41 to 200, simulator
+     - not run (89, 91 and 94 failed at ``18737e2``)
+     - all pass
+   * - ``contention``, slow lanes, seeds 1 to 120, two-state build
+     - not run
+     - all pass
+   * - ``contention``, mc_clk and lanes at 0.833 ns, seeds 1 to 120, simulator
+     - not run
+     - all pass
+   * - ``contention``, default clocks, seeds 1 to 120, simulator
+     - not run
+     - all pass
+   * - ``make seeds SEEDS=1-120 JOBS=3``, default clocks
+     - not run
+     - 1,440 of 1,440
+   * - ``make bench-runs``, default clocks
+     - not run
+     - 12 of 12
+   * - ``make bench-runs``, slow lanes, ``+seed=4``
+     - not run
+     - 11 of 12, ``workload`` at 1,668 as above
+   * - Sign-off bench (``--only bench``)
+     - not run
+     - 18 of 18, ``bench_records_per_kcycle=2000``
+   * - ``make eco-source``
+     - not run
+     - the four patches apply
+
+The sign-off bench gave the release figures (``bench_workload_start_ns=2975``,
+``bench_idle_start_ns=2326``). The random-start reset runs, the gate bench,
+coverage, the mutants and the ECO's own bench were not run. The added flush
+changes the stimulus of ``contention`` after the pairs, so the mutants'
+figures for it can move and must be taken again.
