@@ -443,5 +443,6 @@ Reproduce a failure in the build that showed it.
 ``contention`` fails with the lanes at 1.0 ns and mc_clk at 0.834 ns at about
 one seed in four, with ``line ... mixes paired records`` and ``record ... not
 written out``, before the change as after it (seeds 4, 6, 22, 26, 29, 31, 36
-and 40 before, in both builds). Its default seed passes, and the cause was not
-looked into here.
+and 40 before, in both builds). Its default seed passes. The cause, two
+testbench faults, and their fixes are in the run record *Clock periods per
+domain*, section *Contention with slow lanes*.
