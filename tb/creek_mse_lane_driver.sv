@@ -16,6 +16,8 @@ module creek_mse_lane_driver #(
 
   int unsigned idle_cycles;
   longint unsigned credit_due [$];
+  int unsigned credits_returned;
+  realtime credits_returned_ns = -1.0;
 
   initial begin
     valid = 1'b0;
@@ -28,6 +30,7 @@ module creek_mse_lane_driver #(
     record_entry entry;
     logic [47:0] noise;
     realtime drive_delay_ns;
+    int unsigned usable;
     entry = null;
     drive_delay_ns = board == null ? 0.0 : board.lane_period_ns[LANE] / 4.0;
     if (board == null) begin
@@ -38,8 +41,13 @@ module creek_mse_lane_driver #(
       valid <= #(drive_delay_ns) 1'b1;
       data <= #(drive_delay_ns) noise;
     end else begin
-      if (board.lane_send_enable[LANE] && board.credits[LANE] == 0 && board.lane_has_work(LANE)) board.starved[LANE]++;
-      if (board.lane_send_enable[LANE] && board.credits[LANE] != 0) entry = board.next_to_send(LANE);
+      // Leave out the credits handed back in this time step
+      // The credit process can run before or after the sender when an mc_clk edge meets a lane edge,
+      // and the builds order them differently, so such a credit is used from the next lane edge.
+      usable = board.credits[LANE];
+      if (credits_returned_ns == $realtime) usable = usable > credits_returned ? usable - credits_returned : 0;
+      if (board.lane_send_enable[LANE] && usable == 0 && board.lane_has_work(LANE)) board.starved[LANE]++;
+      if (board.lane_send_enable[LANE] && usable != 0) entry = board.next_to_send(LANE);
       if (entry != null) begin
         board.note_sent(LANE, entry, $realtime + board.lane_period_ns[LANE],
                         board.latency_probing && idle_cycles >= 24 && board.waiting[LANE].size() == 0);
@@ -67,6 +75,9 @@ module creek_mse_lane_driver #(
       while (credit_due.size() != 0 && credit_due[0] <= board.mc_cycle) begin
         void'(credit_due.pop_front());
         board.credits[LANE]++;
+        if (credits_returned_ns != $realtime) credits_returned = 0;
+        credits_returned_ns = $realtime;
+        credits_returned++;
         if (board.credits[LANE] > LANE_CREDITS) begin
           board.fail($sformatf("lane %0d holds %0d credits, more than %0d", LANE, board.credits[LANE], LANE_CREDITS));
           board.credits[LANE] = LANE_CREDITS;

@@ -95,23 +95,25 @@ module creek_mse_tb;
   endfunction
 
   // Drive the scheduler inputs a quarter mc_clk period after each edge
-  // A change in the time step of the edge would race the design's flops, in Verilator's build as well.
+  // The settings are read and the draws taken at that point too, because the runs change the
+  // settings and draw from the same generator in the time step of an edge.
   always @(posedge bus.mc_clk) begin
     if (board != null) begin
       board.mc_cycle++;
-      bus.sched_occupancy <= #(mc_period_ns / 4.0) 7'(bus.occupancy_target);
+      #(mc_period_ns / 4.0);
+      bus.sched_occupancy <= 7'(bus.occupancy_target);
       board.note_occupancy(bus.occupancy_target);
       case (bus.wr_ready_mode)
-        0: bus.wr_ready <= #(mc_period_ns / 4.0) 1'b1;
-        1: bus.wr_ready <= #(mc_period_ns / 4.0) 1'b0;
-        2: bus.wr_ready <= #(mc_period_ns / 4.0) board.random.below(100) < bus.wr_ready_percent;
+        0: bus.wr_ready <= 1'b1;
+        1: bus.wr_ready <= 1'b0;
+        2: bus.wr_ready <= board.random.below(100) < bus.wr_ready_percent;
         default: begin
           if (stretch_left == 0) begin
             stretch_high = !stretch_high;
             stretch_left = stretch_high ? board.random.range(40, 300) : board.random.range(200, 900);
           end
           stretch_left--;
-          bus.wr_ready <= #(mc_period_ns / 4.0) stretch_high;
+          bus.wr_ready <= stretch_high;
         end
       endcase
     end

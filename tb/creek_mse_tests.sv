@@ -153,6 +153,7 @@ package creek_mse_tests;
     endtask
 
     task ahb_edge();
+      step_past_edge(CLOCK_AHB);
       @(posedge bus.hclk);
     endtask
 
@@ -160,6 +161,7 @@ package creek_mse_tests;
     // nonblocking write from a task races the design's flops in some simulators
     task ahb_drive_delay();
       #(hclk_period_ns / 4.0);
+      step_past_lane_edges();
     endtask
 
     // Start no transfer while a reset is due or under way, and resume at the first allowed edge
@@ -288,7 +290,7 @@ package creek_mse_tests;
           board.fail($sformatf("%s: STATUS bit %0d stayed %0d", what, bit_index, !value));
           break;
         end
-        repeat (4) @(posedge bus.hclk);
+        repeat (4) ahb_edge();
       end
     endtask
 
@@ -379,7 +381,10 @@ package creek_mse_tests;
     // Lane and flush tasks
 
     task wait_mc(int unsigned cycles);
+      if (cycles == 0) return;
+      step_past_edge(CLOCK_MC);
       repeat (cycles) @(posedge bus.mc_clk);
+      step_past_lane_edges();
     endtask
 
     // Stretch a bound in mc_clk cycles on lane traffic to as many cycles of a slower lane clock
@@ -396,7 +401,7 @@ package creek_mse_tests;
       cycles = 0;
       limit = lane_bound(limit);
       forever begin
-        @(posedge bus.mc_clk);
+        mc_edge_settled();
         if (!board.lane_has_work(0) && !board.lane_has_work(1)
             && board.waiting[0].size() == 0 && board.waiting[1].size() == 0) break;
         cycles++;
@@ -473,7 +478,7 @@ package creek_mse_tests;
       cycles = 0;
       limit = lane_bound(limit);
       while (still < quiet) begin
-        @(posedge bus.mc_clk);
+        mc_edge_settled();
         cycles++;
         if (board.credited[0] + board.credited[1] != last) begin
           last = board.credited[0] + board.credited[1];
@@ -495,7 +500,7 @@ package creek_mse_tests;
       int unsigned cycles;
       cycles = 0;
       while (board.lines_out < lines) begin
-        @(posedge bus.mc_clk);
+        mc_edge_settled();
         cycles++;
         if (cycles >= limit) begin
           board.fail($sformatf("%s: %0d lines out after %0d cycles, expected %0d", what, board.lines_out, limit, lines));
@@ -541,6 +546,7 @@ package creek_mse_tests;
     endfunction
 
     task clock_edge(int unsigned clock);
+      step_past_edge(clock);
       case (clock)
         CLOCK_MC: @(posedge bus.mc_clk);
         CLOCK_LANE0: @(posedge bus.lane0_clk);
@@ -554,6 +560,22 @@ package creek_mse_tests;
       since = $realtime - last_edge[clock];
       return since < EDGE_GUARD_NS || clock_period(clock) - since < EDGE_GUARD_NS;
     endfunction
+
+    // Step 1 ps past an edge of the clock that falls in this time step
+    // An edge wait started in the time step of an edge may or may not see it, by the order of
+    // events, so such an edge is left out and the wait counts from the next one.
+    task step_past_edge(int unsigned clock);
+      realtime since;
+      since = $realtime - last_edge[clock];
+      if (since < 0.0005 || clock_period(clock) - since < 0.0005) #0.001;
+    endtask
+
+    // Step past a lane edge in this time step before touching what the senders read
+    // The senders also draw from the board's generator, so a draw of the runs must not share their time step.
+    task step_past_lane_edges();
+      step_past_edge(CLOCK_LANE0);
+      step_past_edge(CLOCK_LANE1);
+    endtask
 
     // Move a reset change off the edges of the clock that samples it
     // A change in the time step of an edge races the flops, and Verilator's builds can order it either
@@ -577,7 +599,30 @@ package creek_mse_tests;
       #(phase_ns);
     endtask
 
+    // Step off the edges of both lane clocks before changing what the senders read there
+    // A change at a lane edge that follows an mc_clk edge or a wait on that lane clock could be
+    // taken at that edge or at the next one, by the order of events.
+    task clear_of_lane_edges();
+      while (clock_near_edge(CLOCK_LANE0) || clock_near_edge(CLOCK_LANE1)) #0.005;
+    endtask
+
+    // Wait for an mc_clk edge and read the board 20 ps after it
+    // The monitors update the board at the edge, and the builds order them differently against the runs.
+    task mc_edge_settled();
+      step_past_edge(CLOCK_MC);
+      @(posedge bus.mc_clk);
+      #(EDGE_GUARD_NS);
+      clear_of_lane_edges();
+    endtask
+
+    // Wait for a lane edge and read the board 1 ps after it, once the sender has taken its record
+    task lane_edge_settled(int unsigned lane);
+      lane_edges(lane, 1);
+      #0.001;
+    endtask
+
     task lane_edges(int unsigned lane, int unsigned count);
+      if (count != 0) step_past_edge(lane == 0 ? CLOCK_LANE0 : CLOCK_LANE1);
       for (int unsigned i = 0; i < count; i++) begin
         if (lane == 0) @(posedge bus.lane0_clk);
         else @(posedge bus.lane1_clk);
@@ -1045,7 +1090,8 @@ package creek_mse_tests;
       board.push(0, record[0]);
       board.push(1, prefix[1]);
       board.push(1, record[1]);
-      repeat (delay) @(posedge bus.lane1_clk);
+      lane_edges(1, delay);
+      clear_of_lane_edges();
       board.lane_send_enable[1] = 1;
       wait_lanes_idle(500, "row inserts from both lanes");
       spacing = decision_spacing(record[0], record[1]);
@@ -1206,7 +1252,8 @@ package creek_mse_tests;
         board.lane_send_enable[1] = 0;
         for (int unsigned i = 0; i < 24; i++) board.push_pair(i % 6, 8'hFF);
         board.lane_send_enable[0] = 1;
-        repeat (round) @(posedge bus.lane1_clk);
+        lane_edges(1, round);
+        clear_of_lane_edges();
         board.lane_send_enable[1] = 1;
         wait_lanes_idle(2000, "pairs");
       end
@@ -1856,8 +1903,7 @@ package creek_mse_tests;
         wait_lanes_idle(2000, "lane reset sweep");
         void'(board.push_new(lane, 30 + step % 4));
         while (board.queued[lane].size() != 0) begin
-          if (lane == 0) @(posedge bus.lane0_clk);
-          else @(posedge bus.lane1_clk);
+          lane_edge_settled(lane);
         end
         #(lane_period[lane] * 0.5 * step + 0.01);
         lane_reset(lane, LANE_RESET_MIN_CYCLES, 0);
@@ -1881,7 +1927,7 @@ package creek_mse_tests;
 
       // Fill the FIFO, then let the reads start
       if (full) begin
-        while (board.queued[lane].size() != 0) @(posedge bus.mc_clk);
+        while (board.queued[lane].size() != 0) mc_edge_settled();
         wait_mc(10);
         reg_write(ADDRESS_CTRL, 32'h1);
         register_shadow[ADDRESS_CTRL] = 32'h1;
@@ -1890,7 +1936,7 @@ package creek_mse_tests;
       // Reset a number of cycles after the first credit
       cycles = 0;
       while (board.credited[lane] == credited_then && cycles < 400) begin
-        @(posedge bus.mc_clk);
+        mc_edge_settled();
         cycles++;
       end
       wait_mc(delay);
@@ -2121,7 +2167,7 @@ package creek_mse_tests;
       wait_status(1, 1, 400, $sformatf("%s: enable replay", what));
       for (int unsigned cycles = 0; cycles < 4000; cycles++) begin
         if (board.credited_since_reset[0] >= LANE_CREDITS && board.credited_since_reset[1] >= LANE_CREDITS) break;
-        @(posedge bus.mc_clk);
+        mc_edge_settled();
       end
       for (int unsigned lane = 0; lane < 2; lane++) begin
         if (board.credited_since_reset[lane] < LANE_CREDITS) begin
@@ -2213,8 +2259,7 @@ package creek_mse_tests;
       for (int unsigned step = 0; step < 12; step++) begin
         void'(board.push_new(step % 2, 50));
         while (board.queued[step % 2].size() != 0) begin
-          if (step % 2 == 0) @(posedge bus.lane0_clk);
-          else @(posedge bus.lane1_clk);
+          lane_edge_settled(step % 2);
         end
         #(mc_period_ns * 0.5 * step + 0.01);
         mc_reset(MC_RESET_MIN_CYCLES);
