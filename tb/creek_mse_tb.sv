@@ -96,11 +96,13 @@ module creek_mse_tb;
 
   // Drive the scheduler inputs a quarter mc_clk period after each edge
   // The settings are read and the draws taken at that point too, because the runs change the
-  // settings and draw from the same generator in the time step of an edge.
+  // settings and draw from the same generator in the time step of an edge. The delay is rounded
+  // down to the picosecond, because the scoreboard takes an occupancy noted up to a quarter
+  // period after an edge as driven by that edge (0.834 ns would give 209 ps).
   always @(posedge bus.mc_clk) begin
     if (board != null) begin
       board.mc_cycle++;
-      #(mc_period_ns / 4.0);
+      #($floor(mc_period_ns * 250.0 + 0.000001) / 1000.0);
       bus.sched_occupancy <= 7'(bus.occupancy_target);
       board.note_occupancy(bus.occupancy_target);
       case (bus.wr_ready_mode)
