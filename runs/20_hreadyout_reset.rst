@@ -446,3 +446,126 @@ written out``, before the change as after it (seeds 4, 6, 22, 26, 29, 31, 36
 and 40 before, in both builds). Its default seed passes. The cause, two
 testbench faults, and their fixes are in the run record *Clock periods per
 domain*, section *Contention with slow lanes*.
+
+Testbench settings and shared state off the edges
+-------------------------------------------------
+
+With every input of the design off its clock's edges, the traffic of one seed
+still differed between the simulator and the sign-off command's Verilator
+build (``verilator --binary --timing``), because the testbench processes
+share settings, the board and one random generator, and some of them met in
+one time step. The runs were compared at ``+seed=1`` to 5, from the line that
+gives the seed to ``BENCH PASS``. Only 16 of the 60 logs matched at the default
+clocks, for example::
+
+    simulator  contention: 10260 records sent, 1288 lines and 163 bursts written, 9559 mc_clk cycles, 0 errors
+    Verilator  contention: 10260 records sent, 1288 lines and 163 bursts written, 9621 mc_clk cycles, 0 errors
+
+A trace of every send and every scheduler drive showed where the two builds
+first parted. Every such place in ``tb/creek_mse_tests.sv``,
+``tb/creek_mse_tb.sv`` and ``tb/creek_mse_lane_driver.sv`` is listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Written by
+     - Read by
+     - Change
+   * - ``occupancy_target``, ``wr_ready_mode``, ``wr_ready_percent``
+     - runs, after an mc_clk wait
+     - scheduler process, at the mc_clk edge
+     - the scheduler reads them at its drive point, a quarter period after the
+       edge rounded down to the picosecond
+   * - the board's random generator
+     - runs, scheduler process (``wr_ready_mode`` 2 and 3), senders (records
+       and noise)
+     - the same
+     - the scheduler draws at its drive point, and the runs step 1 ps past a
+       lane edge in their time step after every mc_clk wait and AHB drive point
+   * - ``lane_send_enable``, the lane queues and streams, ``latency_probing``
+     - runs, after an mc_clk wait, an AHB transfer or a wait on lane 1
+     - senders, at the lane edge
+     - the same 1 ps step, and lane 1 in ``contention`` is enabled at least
+       20 ps from a lane edge
+   * - ``credits``
+     - credit process, at the mc_clk edge
+     - sender, at the lane edge
+     - a credit handed back in the sender's time step is used from its next edge
+   * - ``waiting``, ``queued``, ``credited``, ``credited_since_reset``,
+       ``lines_out``
+     - credit processes and write port monitor at the mc_clk edge, senders at
+       the lane edge
+     - the runs' polling loops, at the same edges
+     - the loops read 20 ps after an mc_clk edge and 1 ps after a lane edge
+   * - ``lane_in_reset``, ``credits`` and ``waiting`` in ``lane_reset`` and
+       ``lane_resume``, ``lane_send_enable`` in ``mc_reset``
+     - reset tasks, off their own clock's edge
+     - credit processes at the mc_clk edge, senders at the lane edge
+     - the tasks step 1 ps past the other clock's edge in their time step
+   * - start of an edge wait (``wait_mc``, ``lane_edges``, ``clock_edge``,
+       ``ahb_edge``)
+     - runs
+     - the wait itself
+     - a wait started in the time step of that clock's edge steps 1 ps past it
+       first, so the edge is never counted
+
+``lane_junk``, ``mc_quiet_ports``, ``check_outputs`` and ``ahb_in_reset`` were
+already written a quarter period after an edge. The first form of the change
+noted the occupancy 209 ps after an mc_clk edge at 0.834 ns, later than the
+quarter period within which the scoreboard counts a note as driven by that
+edge, and ``throttle`` failed at every seed with the lanes at 1.0 ns::
+
+    [4941033] ERROR line 00000026a slot 7 holds 3c78000ef3a6, not the next record of lane 0 stream 15
+
+Rounding the delay down to the picosecond fixed it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Before (commit ``256780c``)
+     - After
+   * - Logs that match, simulator and sign-off Verilator build, twelve runs
+       at ``+seed=1`` to 5, default clocks
+     - 16 of 60
+     - 60 of 60
+   * - The same, mc_clk and lane 0 at 0.833 ns, hclk at 2.0 ns
+     - 27 of 60
+     - 60 of 60
+   * - The same, mc_clk at 0.834 ns, lane 0 at 1.0 ns, hclk at 2.0 ns
+     - 30 of 60
+     - 60 of 60
+   * - ``contention``, ``pool`` and ``reset_all`` at ``+seed=1``, mc_clk
+       cycles, simulator and Verilator
+     - 9,559 and 9,621, 27,509 and 28,253, 12,997 and 14,273
+     - 9,515, 29,619 and 13,389 in both
+   * - ``make bench-runs``, default and 0.833 ns clocks
+     - 12 and 12 of 12
+     - 12 and 12 of 12
+   * - Sign-off bench, release 1.0 and the release 1.1 sources
+     - PASS, 18 of 18 items
+     - PASS, 18 of 18 items, and its twelve logs match the simulator's
+   * - ``make reset-random``
+     - 16 of 16
+     - 16 of 16
+   * - ``make seeds SEEDS=1-120``
+     - not run
+     - 1,440 of 1,440
+   * - Late-credit copy of the RTL, ``reset_mc`` and ``reset_all``
+     - ``BENCH FAIL``, 7 and 6 errors in the simulator, 7 and 7 in Verilator
+     - ``BENCH FAIL``, 8 and 7 errors, the same log in both builds, and the other
+       10 runs pass
+   * - mc_clk at 0.834 ns, lane 0 at 1.0 ns, ``+seed=1`` to 5
+     - ``workload`` fails at 5 seeds, ``contention`` at seed 4, in the
+       simulator
+     - ``workload`` fails at 5 seeds, ``contention`` at seed 2, in both builds
+
+The build of ``make seeds`` (``VERILATE`` in ``tools/tools.mk``) matched the
+simulator in 55 of the 60 logs before the change and in all 60 after it.
+Processes of different clocks that meet in one time step, such as the two
+senders or a sender and the scheduler process in ``wr_ready_mode`` 2, still
+draw in an order that a build could take differently, although none of the
+compared logs showed it. The contention failures at
+0.834 ns with the lanes at 1.0 ns remain and were not looked into. The
+gate-level runs of the sign-off command were not repeated.
