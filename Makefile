@@ -191,10 +191,12 @@ mutant-lockstep:
 # Every testbench run over a range of seeds, outside CI
 # SEEDS takes a range or a list (2,4-7). JOBS runs go side by side, each on SEEDS_THREADS simulation threads.
 # SEEDS_RUNS keeps only the runs whose plusargs hold one of its words (test=contention).
+# SEEDS_PLUSARGS goes ahead of every run's own words, for other clocks (+mc_period_ns=0.833).
 SEEDS_FROM    ?= 1
 SEEDS_TO      ?= 120
 SEEDS         ?= $(SEEDS_FROM)-$(SEEDS_TO)
 SEEDS_RUNS    ?=
+SEEDS_PLUSARGS ?=
 SEEDS_THREADS ?= 1
 SEEDS_TIMEOUT ?= 120
 SEEDS_OUT     ?= build/seeds
@@ -203,6 +205,7 @@ JOBS          ?= 4
 seeds:
 	@$(PYTHON_EXE) -B scripts/seed_regression.py --root . --out $(SEEDS_OUT) --verilate "$(VERILATE)" \
 	    --library $(KIT_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v --seeds "$(SEEDS)" --runs "$(SEEDS_RUNS)" \
+	    --plusargs "$(SEEDS_PLUSARGS)" \
 	    --jobs $(JOBS) --threads $(SEEDS_THREADS) --timeout $(SEEDS_TIMEOUT)
 
 # Constraints and taps of the placed design

@@ -567,5 +567,8 @@ Processes of different clocks that meet in one time step, such as the two
 senders or a sender and the scheduler process in ``wr_ready_mode`` 2, still
 draw in an order that a build could take differently, although none of the
 compared logs showed it. The contention failures at
-0.834 ns with the lanes at 1.0 ns remain and were not looked into. The
-gate-level runs of the sign-off command were not repeated.
+0.834 ns with the lanes at 1.0 ns came from two testbench faults, fixed as the
+run record *Clock periods per domain*, section *Contention with slow lanes*,
+describes; with both changes in, ``contention`` passed at those clocks at
+seeds 1 to 200 (``make seeds SEEDS_PLUSARGS=...``, commit ``47161a3``). The
+gate-level runs of the sign-off command were not repeated here.

@@ -107,11 +107,11 @@ def run_name(plusargs):
     return ",".join(w.lstrip("+") for w in plusargs.split())
 
 
-def run_one(binary, root, logs, plusargs, seed, period, timeout):
+def run_one(binary, root, logs, plusargs, extra, seed, period, timeout):
     name = run_name(plusargs)
     log = logs / f"{re.sub(r'[=,]', '_', name)}_seed{seed}.log"
     # A bench takes the first match of a plusarg, so the seed goes ahead of the run's own words
-    cmd = [str(binary), "+verilator+seed+1", f"+seed={seed}"] + plusargs.split() + [f"+period_ns={period:g}"]
+    cmd = [str(binary), "+verilator+seed+1", f"+seed={seed}"] + extra.split() + plusargs.split() + [f"+period_ns={period:g}"]
     start = time.monotonic()
     try:
         res = subprocess.run(cmd, cwd=root, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, timeout=timeout)
@@ -134,6 +134,7 @@ def main():
     ap.add_argument("--library", action="append", default=[], help="cell models, modules taken only where used")
     ap.add_argument("--seeds", default="1-120")
     ap.add_argument("--runs", default="", help="only the runs whose plusargs contain one of these words")
+    ap.add_argument("--plusargs", default="", help="words added to every run ahead of its own, such as clock periods")
     ap.add_argument("--jobs", type=int, default=4)
     ap.add_argument("--threads", type=int, default=1, help="simulation threads of each run")
     ap.add_argument("--timeout", type=float, default=120.0, help="seconds a run may take")
@@ -177,7 +178,7 @@ def main():
     failed = 0
     shown = start
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        jobs = [pool.submit(run_one, binary, root, logs, plusargs, seed, period, args.timeout)
+        jobs = [pool.submit(run_one, binary, root, logs, plusargs, args.plusargs, seed, period, args.timeout)
                 for seed in seeds for plusargs in runs]
         for job in concurrent.futures.as_completed(jobs):
             row = job.result()
@@ -203,6 +204,7 @@ def main():
     summary = ["Seed regression, written by scripts/seed_regression.py",
                f"commit {commit}, seeds {args.seeds}, {count(len(runs), 'run')}, {count(args.jobs, 'job')} of "
                f"{count(args.threads, 'simulation thread')}, time-out {args.timeout:g} s a run",
+               f"added plusargs: {args.plusargs or 'none'}",
                f"build {build_seconds:.0f} s, {count(total, 'run')} in {run_seconds:.0f} s, "
                f"{sum(float(r['seconds']) for r in rows):.0f} s of run time in all",
                "",
