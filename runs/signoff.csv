@@ -2,8 +2,8 @@ name,figure,value
 creek_mse,bench_idle_end_ns,7326
 creek_mse,bench_idle_start_ns,2326
 creek_mse,bench_records_per_kcycle,2000
-creek_mse,bench_workload_end_ns,23975
-creek_mse,bench_workload_start_ns,2975
+creek_mse,bench_workload_end_ns,23971
+creek_mse,bench_workload_start_ns,2971
 creek_mse,cell_area_um2,11776.3
 creek_mse,core_area_um2,34117.2
 creek_mse,die_area_um2,35745.5
@@ -20,8 +20,8 @@ creek_mse,wire_length_um,551421
 creek_mse-eco1,bench_idle_end_ns,7326
 creek_mse-eco1,bench_idle_start_ns,2326
 creek_mse-eco1,bench_records_per_kcycle,2000
-creek_mse-eco1,bench_workload_end_ns,23975
-creek_mse-eco1,bench_workload_start_ns,2975
+creek_mse-eco1,bench_workload_end_ns,23971
+creek_mse-eco1,bench_workload_start_ns,2971
 creek_mse-eco1,cell_area_um2,11799.7
 creek_mse-eco1,core_area_um2,34117.2
 creek_mse-eco1,die_area_um2,35745.5
