@@ -12,22 +12,37 @@ the same commits.
    * - Version
      - Release commit
      - Layout and sign-off figures from
+     - Function figures from (testbench of)
      - Normal run (``make signoff``)
      - Release run (``signoff run --release``)
    * - 1.0
      - ``95b444e`` (``v1.0``)
      - ``8ea1632``, rebuilt with the same figures at ``5f2f439``
-     - SIGNOFF PASS, 29 checks
+     - ``f6b9f3c``
+     - SIGNOFF PASS, 29 checks (``5f2f439``); function checks pass at
+       ``f6b9f3c``
      - SIGNOFF FAIL, mutants: 24 of 30 over all modules, bar 26; open under
-       its ``tool:`` row since commit ``0ba9057``, last run at ``02f4f5b``
-       with the row's present reason
+       its ``tool:`` row since commit ``0ba9057``, last run at ``f6b9f3c``
+       with the repaired testbench
    * - 1.1
      - ``9ffff66`` (``v1.1``)
      - ``5f2f439``
-     - SIGNOFF PASS, 29 checks
+     - ``f6b9f3c``
+     - SIGNOFF PASS, 29 checks (``5f2f439``); function checks pass at
+       ``f6b9f3c``
      - SIGNOFF FAIL, mutants: 24 of 30 over all modules, bar 26, open
-       under its ``tool:`` row, last run at ``02f4f5b`` with the row's present
-       reason
+       under its ``tool:`` row, last run at ``4d09be9`` with the repaired
+       testbench
+
+The testbench was repaired after both releases, and its last change is
+commit ``f6b9f3c``. The design, the flow and the layouts of 1.0 and 1.1 did
+not change. A rebuild from an empty build folder at commit ``132fcbc`` gave
+layouts whose sign-off timing equals the recorded figures to the last digit,
+and the later commits touch only the testbench, scripts and records. The
+function figures of both releases (testbench, coverage, mutants, netlist
+simulation) now come from the repaired testbench and are the same as before,
+but for the workload window, which starts and ends 4 ns earlier (run record
+*Release runs with the repaired testbench*).
 
 Release 1.1
 -----------
@@ -127,9 +142,6 @@ What is open in 1.1
    * - Size against the first estimate
      - 74,125 placed cells against about 48,000
      - As in 1.0.
-   * - Testbench seeds
-     - ``contention`` fails with ``+seed`` 2, 4, 5, 6 and 7
-     - As in 1.0.
    * - Every other open item of 1.0
      - as below
      - The ECO changes none of them. The Liberty models of 1.1 are
@@ -208,6 +220,12 @@ What is closed
 - The testbench sustains 2,000 records per 1,000 mc_clk cycles. With the gate
   testbench the mutation check catches 27 of 30 mutants and 17 of 20 in
   control logic.
+- The repaired testbench passes its twelve runs at seeds 1 to 1000, where
+  the released one failed ``contention`` at 338 of them through scoreboard and
+  stimulus faults, not design faults (run records *Contention scoreboard and
+  stimulus repair* and *Testbench seed regression*). It drives every input
+  off its clock's edges and takes a period for each clock, so the simulator
+  and Verilator run the same traffic.
 - The worst setup path, ``wr_ready`` into the egress register enables, was
   fixed at its cause by placing the write port beside those registers, and
   no longer needs the ECO stage (run record *The wr_ready path*).
@@ -234,13 +252,6 @@ What is open
        without the limit it can only report the gate cell's enable pin,
        which it compares as an output (run records *Release 1.0 run* and
        *Clock-gate mutants at a release*).
-   * - Testbench seeds
-     - ``contention`` fails with ``+seed`` 2, 4, 5, 6 and 7 and passes with its
-       default seed; at 63, 77, 101 and 117 its stimulus checks fail
-     - A fault in the scoreboard, not in the design: a stream can hold one
-       record value twice, and the line check then matches a line that leaves
-       early, as the interface allows, to the wrong record. The fix is known
-       and not applied (``tb/README.rst``, section *Known misses*).
    * - Size against the first estimate
      - 73,903 placed cells against about 48,000
      - The buffering that the sustained rate needs (coalescer write buffers

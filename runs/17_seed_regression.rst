@@ -5,9 +5,9 @@ Each sign-off run draws its traffic and clock phases from one default seed,
 so a testbench fault that shows only with other values can pass every
 sign-off. ``make seeds`` runs the twelve runs of the sign-off testbench over a
 range of ``+seed`` values and fails on any seed that does not pass. This record
-is a draft. It gives the check, its failure on a bad input and the results at
-commit ``132fcbc``, before the testbench is repaired. The final results, at
-the commit of the repaired testbench, go into the last section.
+gives the check, its failure on a bad input, the results at commit
+``132fcbc`` before the testbench was repaired, and in its last section the
+results at the commit of the repaired testbench.
 
 The check
 ---------
@@ -175,8 +175,8 @@ scoreboard failure begins between 1,407 and 1,420 ns at slot 1 of line
 ahead of an earlier line of its stream. That is the out-of-order exit that the
 earlier record traced, and each such run ends with records reported missing.
 The four stimulus failures each print that one error and no scoreboard error. All 45 are faults
-of the testbench, known and not yet fixed, and stay listed as misses in the
-testbench's notes.
+of the testbench, which were listed as misses in the testbench's notes at that
+commit and are fixed since (last section).
 
 Seeds 121 to 1000 were run the same way at commit ``bf9c14d``, again with the
 testbench of ``132fcbc``, as 10,560 runs in 976 s at 4 jobs
@@ -196,7 +196,48 @@ record gives and which agrees with this one there.
 At the commit of the repaired testbench
 ---------------------------------------
 
-This section holds the final record: ``make seeds`` over seeds 1 to 120 at
-least, at the commit of the repaired testbench, with its time and every seed
-that still fails, listed with its cause. It is filled in when that testbench
-is merged, and until then this record claims no result for it.
+The testbench was repaired in several steps: the scoreboard's line matching,
+the fold twin, ``make_record`` and the two-lane spacing check (run record
+*Contention scoreboard and stimulus repair*), then stimulus kept off the
+clock edges and the contention flush with slow lanes (run records *AHB reset
+race in the lockstep probe* and *Clock periods per domain*). Its last change
+is commit ``f6b9f3c``, which also gave ``make seeds`` its ``SEEDS_PLUSARGS``.
+
+``make seeds SEEDS=1-1000 JOBS=3`` at ``f6b9f3c`` passed: 12,000 runs, none
+failed, in 1,550 s beside a release run of the sign-off command at 8 threads
+(``runs/seed_regression_f6b9f3c.txt``). So every seed that failed at
+``132fcbc``, the 45 below 121 and the 293 from 121 to 1000, now passes, and
+no seed is left as a listed miss at the default clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Testbench
+     - Seeds
+     - Runs
+     - Failed
+   * - ``132fcbc`` (released)
+     - 1 to 1000
+     - 12,000
+     - 338, all ``contention``
+   * - ``122ae20`` (scoreboard and stimulus repair)
+     - 1 to 120
+     - 1,440
+     - 0
+   * - ``f6b9f3c`` (final)
+     - 1 to 1000
+     - 12,000
+     - 0
+
+With the clocks of a 1.2 GHz grade whose lanes stay at 1.0 ns
+(``SEEDS_PLUSARGS="+mc_period_ns=0.833 +lane0_period_ns=1.0
++hclk_period_ns=2.0"``, seeds 1 to 200, the testbench of ``f6b9f3c``), eleven
+runs passed at every seed and ``workload`` failed at all 200 with ``sustained
+rate 1668.0 records per 1000 cycles, goal 1995``. That is the lanes' rate
+at those clocks, not a fault (run record *Clock periods per domain*), and it
+stays a listed miss of those clocks in the testbench's notes.
+
+The regression uses the two-state build of the simulator. The sign-off
+command's Verilator build gives the same log as the simulator's four-state
+build for the twelve runs at seeds 1 to 5 (run record *AHB reset race in the
+lockstep probe*), but it was not run over the whole range.
