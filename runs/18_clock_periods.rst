@@ -416,3 +416,33 @@ The sign-off bench gave the release figures (``bench_workload_start_ns=2975``,
 coverage, the mutants and the ECO's own bench were not run. The added flush
 changes the stimulus of ``contention`` after the pairs, so the mutants'
 figures for it can move and must be taken again.
+
+At the final testbench
+----------------------
+
+The two grade clock sets were run again on the final testbench, whose last
+change is commit ``f6b9f3c`` (its ``tb/``, ``tests/`` and ``model/`` equal
+those of ``47161a3``, where the twelve runs were taken), with the RTL of
+release 1.0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clocks (mc_clk, lane 0, hclk in ns)
+     - ``make bench-runs``
+     - ``make reset-random``
+   * - 1.0, 1.0, 2.0 (default)
+     - 12 of 12, 2,000 records per 1,000 cycles
+     - 16 of 16
+   * - 0.833, 0.833, 2.0
+     - 12 of 12, 2,000
+     - 16 of 16
+   * - 0.833, 1.0, 2.0
+     - 11 of 12, ``workload`` at 1,668 (the lanes' rate)
+     - 16 of 16
+
+``make seeds`` at the third set over seeds 1 to 200 gave the same picture:
+eleven runs passed at every seed and ``workload`` failed at every seed at
+1,668 (run record *Testbench seed regression*). The normal sign-off function
+checks at ``f6b9f3c`` pass for both releases, with the mutants' figures
+unchanged (run record *Release runs with the repaired testbench*).
