@@ -163,11 +163,23 @@ Area is standard-cell area without macros, taps and fill.
      -
      - 0 (0)
      - 11,776 and 11,800
+   * - Release runs of 1.0 and 1.1 with the repaired testbench, layouts
+       rebuilt at 132fcbc, mutants open
+     - *Release runs with the repaired testbench*
+     - sign-off, release
+     - +41.4 and +39.9
+     - 0
+     - +14.2
+     -
+     - 0 (0)
+     - 11,776 and 11,800
 
 The sustained workload run (run record *Sustained workload below the goal*) decided the
 allocator's and close queue's depths and has no layout figures, and the
 hand-off view comparisons (run record *Hand-off views against the routed design*) read the layouts of the
 fourth whole sign-off and of the clean sign-off without changing them. So does
+the slack survey (run record *Slack survey of the 1.0 layout at the slow
+corner*), which times the rebuilt 1.0 layout against shorter periods, and
 the static IR drop analysis (run record *Static IR drop after the write port move*), which compares the clean
 sign-off layout with a rebuild of commit ``ab373cb``, and its drop map
 ``ir_drop_map.png`` is drawn by ``scripts/ir_drop_map.py``. The ECO of
