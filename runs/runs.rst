@@ -241,3 +241,11 @@ the machine's cores. It took 6 min 24 s (384 s) and ended with
 ``7 passed, 0 failed``: the source checks 360 s, the ECO's checks 24 s after
 them, and the flow chain (placement 45 s, equivalence 23 s, early run 283 s,
 floorplan check 1 s) beside them.
+
+On another machine of the same kind, a fresh clone of commit ``315ea68`` (the
+repaired testbench) ran ``.ci/run`` with only ``PATH`` set, with no other
+run of the project on the machine, in 4 min 9 s (249 s) and ended with
+``7 passed, 0 failed``: the source checks 230 s, the ECO's checks 19 s, and
+the flow chain (placement 25 s, equivalence 15 s, early run 135 s, floorplan
+check 1 s) beside them. The earlier figures of 6 min 9 s at ``dc2f8ed``
+came from the machine before it, so the two machines' times are not compared.
