@@ -55,22 +55,22 @@ Fix
 
    * - Commit
      - Change
-   * - ``3645cb6``
+   * - ``4f3021e``
      - The directed case below, added to ``contention`` before the fix, so
        that it fails with the matcher as it was.
-   * - ``d4d9120``
+   * - ``dc8c31a``
      - ``check_stream_line`` matches slot 0 to the unseen record of its value
        whose stream goes on with the rest of the line (``line_continues``,
        which walks the stream by the same rules as the check). Where several
        do, the earliest is taken. Where none does, the first unseen record is
        taken as before, and the walk reports the slot that differs.
-   * - ``1b36961``
+   * - ``2d0733e``
      - ``make_fold_twin`` starts its search at the first bit pair, so it gives
        another address with the prefix's fold and never the prefix itself.
-   * - ``ad1661d``
+   * - ``44ff729``
      - The eight inserts of the back-to-back repeats ask ``make_record`` for
        rows 16i to 16i+15 of their bank, one range each.
-   * - ``7a46d74``
+   * - ``c5b33b8``
      - After the delays 0 to 5, the two-lane inserts are repeated with lane 1
        two and three cycles later in turn, at most 24 times, until the
        decisions were seen both 1 and 2 edges apart. Each pass takes about 100
@@ -94,7 +94,7 @@ as a burst. The run checks that the first line has not left when those eight
 are out, and that after the flush the line starting with the second copy
 left before the line starting with the first.
 
-At the default seed, with the matcher as it was (commit ``3645cb6``), the
+At the default seed, with the matcher as it was (commit ``4f3021e``), the
 simulator and its two-state build both ended in the same way::
 
     [5983500] ERROR line 080000200 slot 1 holds bd780000954f, not the next record of lane 0 stream 47
@@ -102,7 +102,7 @@ simulator and its two-state build both ended in the same way::
     contention: 10260 records sent, 1288 lines and 163 bursts written, 9713 mc_clk cycles, 22 errors
     BENCH FAIL
 
-With the fixed matcher (commit ``d4d9120`` and later)::
+With the fixed matcher (commit ``dc8c31a`` and later)::
 
     [5883500] contention: 16 one-record lines put the next index at 31
     [6165500] contention: lines of the two copies left at 5983.5 and 6151.5 ns
@@ -138,7 +138,7 @@ each run and seed. It is a local script, not part of the repository.
 
    * - Check
      - Before (commit ``132fcbc``)
-     - After (commit ``7a46d74``)
+     - After (commit ``c5b33b8``)
    * - ``contention`` at the default seed
      - pass, 8,851 mc_clk cycles
      - pass, 9,713 mc_clk cycles, with the directed case

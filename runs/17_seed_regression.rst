@@ -66,8 +66,8 @@ Seen failing on a bad input
 
 The present scoreboard at seed 2 is the bad input (run record *Clock-gate
 mutants at a release*, section *Contention run with other seeds*). ``make seeds
-SEEDS=2 SEEDS_OUT=build/seeds_demo`` at commit ``4f468dc``, whose testbench,
-model and design are those of ``132fcbc``, failed with the script's exit
+SEEDS=2 SEEDS_OUT=build/seeds_demo``, with the script as committed here
+on the testbench, model and design of ``132fcbc``, failed with the script's exit
 code 1::
 
     seeds: FAIL test=contention seed 2: [1415500] ERROR line 080000022 slot 1 holds 91200000739c, not the next record of lane 0 stream 36
@@ -130,11 +130,10 @@ the pool run at 0.57 s, so the time-out of 120 s only catches a hang.
 Results at commit 132fcbc
 -------------------------
 
-``make seeds JOBS=4`` at commit ``4f468dc`` (the same testbench, model and
-design as ``132fcbc``) failed. Eleven runs passed at all 120 seeds, and
+``make seeds JOBS=4``, with the script on the testbench, model and design of
+``132fcbc``, failed. Eleven runs passed at all 120 seeds, and
 ``contention`` failed at 45 of the 120. The same 45 seeds failed in every
-run of the table above, of which the 6-job run was at commit ``2e2d824`` with
-the same testbench. The summary is in ``runs/seed_regression_132fcbc.txt``.
+run of the table above, all with that testbench. The summary is in ``runs/seed_regression_132fcbc.txt``.
 
 .. list-table::
    :header-rows: 1
@@ -178,8 +177,8 @@ The four stimulus failures each print that one error and no scoreboard error. Al
 of the testbench, which were listed as misses in the testbench's notes at that
 commit and are fixed since (last section).
 
-Seeds 121 to 1000 were run the same way at commit ``bf9c14d``, again with the
-testbench of ``132fcbc``, as 10,560 runs in 976 s at 4 jobs
+Seeds 121 to 1000 were run the same way, again with the testbench of
+``132fcbc``, as 10,560 runs in 976 s at 4 jobs
 (``runs/seed_regression_132fcbc_121_1000.txt``). The eleven other runs passed
 at every seed, and ``contention`` failed at 293 of the 880 with the same three
 kinds of first error line and no other: 259 in the scoreboard's line matching, 29 in
@@ -236,6 +235,10 @@ runs passed at every seed and ``workload`` failed at all 200 with ``sustained
 rate 1668.0 records per 1000 cycles, goal 1995``. That is the lanes' rate
 at those clocks, not a fault (run record *Clock periods per domain*), and it
 stays a listed miss of those clocks in the testbench's notes.
+
+The summaries of ``132fcbc`` name the commit of the script on which they
+ran, a development commit on top of ``132fcbc`` that is not in this history;
+its testbench, model and design are those of ``132fcbc``.
 
 The regression uses the two-state build of the simulator. The sign-off
 command's Verilator build gives the same log as the simulator's four-state

@@ -8,7 +8,7 @@ clocks and results. At two sets of clocks of a 1.2 GHz grade they show one
 rate limit and two known testbench faults. The RTL is that of release 1.0
 (``rtl/`` and ``model/`` are unchanged since the release commit ``95b444e``),
 synthesized and timed at 1.0 GHz, so these are functional runs only. The runs
-below used the testbench at commit ``aaffd6c``.
+below used the testbench at commit ``ebcce31``.
 
 Plusargs
 --------
@@ -215,13 +215,14 @@ bound still fails the run. With lane 0 at 2.0 ns, where one lane can never be
 read on consecutive edges, the run stopped after 24 rounds with ``ERROR
 stimulus: one lane row inserts were not decided both 1 and 2 edges apart``.
 
-As a trial, this branch was merged in a scratch folder with the branch that
-fixes the scoreboard and the two-lane spacing, at its commits ``7a46d74`` and
-later ``247161e``. Neither merge had a conflict. In both the twelve runs
+As a trial, these changes were merged in a scratch folder with the
+scoreboard and two-lane spacing repair, at its commits ``c5b33b8`` and later
+``90289af``. Neither merge had a conflict. In both the twelve runs
 passed at the default and the grade clocks, and with the slow lanes every run
 but ``workload`` (1,668) passed. The two-lane repeat saw 2 edges at its first
 round. ``make reset-random`` passed 16 of 16 runs on the second merge. The
-merges are not committed, so the runs must be repeated on the merged commit.
+trial merges were not committed, and the runs were repeated on the merged
+testbench (section *At the final testbench*).
 
 Random-start reset runs
 -----------------------
@@ -260,7 +261,7 @@ a fault of the design.
 Repeated sweeps
 ~~~~~~~~~~~~~~~
 
-The sweeps now repeat (commit ``42e4106``). A sweep that has not met every
+The sweeps now repeat (commit ``767e9b8``). A sweep that has not met every
 phase of its handshake runs again with each step shifted by part of a step,
 first 1/2 and then 1/4, 3/4, 1/8 and so on, so that each pass falls between
 the earlier ones. The run prints each further pass with the phases still
@@ -350,7 +351,7 @@ ports) showed at seed 4 that lane 0 kept the first pair of stream 6 and lane
 
 Every line held records of one lane and one stream, in their order, so no
 records of two lanes were mixed. At seed 6 the split was the other way round,
-one pair of stream 6 on lane 1 and the rest on lane 0. Commit ``18737e2``
+one pair of stream 6 on lane 1 and the rest on lane 0. Commit ``73d8e46``
 flushes after the pairs in one bank, as after the first part, which closes
 the partial lines of pairs and checks that exactly one copy of each pair was
 written.
@@ -367,7 +368,7 @@ one-record line ``080000043`` left with the next flush, ahead of the full
 line of records 16 to 23 at ``08000003f``, which waited in the bin of another
 DRAM row. The matcher gave the one-record line the earlier copy, record 21,
 although no flush lies between records 21 and 22, which the tiling check
-requires of a short line. Commit ``9e03bea`` applies that rule when slot 0 is
+requires of a short line. Commit ``3cd07e1`` applies that rule when slot 0 is
 matched, so a short line takes only a copy that a flush can end. A copy that
 the rule rejects would have failed the tiling check at the next drain, so no
 check is loosened. Before the flush these seeds failed on the pairs and
@@ -379,12 +380,12 @@ decide which of the two lines leaves first.
 
    * - Check
      - Before (commit ``256780c``)
-     - After (commit ``9e03bea``)
+     - After (commit ``3cd07e1``)
    * - ``contention``, slow lanes, seeds 1 to 40, simulator
      - 10 fail
      - all pass
    * - ``contention``, slow lanes, seeds 41 to 200, simulator
-     - not run (89, 91 and 94 failed at ``18737e2``)
+     - not run (89, 91 and 94 failed at ``73d8e46``)
      - all pass
    * - ``contention``, slow lanes, seeds 1 to 120, two-state build
      - not run

@@ -136,7 +136,7 @@ Fix
 ---
 
 The probe now delays every input but the clocks by 1 ps in front of both
-copies (``tests/mutants/creek_mse_lockstep.sv``, commit ``cf0a20a``). A change
+copies (``tests/mutants/creek_mse_lockstep.sv``, commit ``2e71913``). A change
 made in the time step of an edge then reaches both copies at the next edge,
 as it reaches a flop with a hold time. The testbench still sees the RTL copy
 and its outputs at the same edges. From the fixed Verilator build::
@@ -217,8 +217,8 @@ The section below fixes them.
 Testbench fixes
 ---------------
 
-The three points are fixed in ``tb/creek_mse_tests.sv`` (commits ``c206ee7``
-and ``6273dcf``):
+The three points are fixed in ``tb/creek_mse_tests.sv`` (commits ``19217f2``
+and ``64363dc``):
 
 - ``ahb_reset`` waits for the next hclk edge and lets ``hresetn`` fall a
   quarter period after it, when the manager drives the bus, and releases it a
@@ -349,7 +349,7 @@ Fix
 ~~~
 
 The reset tasks now change every pin off its own clock's edges
-(commits ``3c07c9c``, ``33874d6`` and ``ed1c1aa``):
+(commits ``aa417e9``, ``1339d5d`` and ``f429be1``):
 
 - A reset called at an edge of its own clock falls a quarter period after it.
   One due within 20 ps of an edge, as in the half-cycle sweeps across a FIFO
