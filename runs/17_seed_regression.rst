@@ -243,4 +243,8 @@ its testbench, model and design are those of ``132fcbc``.
 The regression uses the two-state build of the simulator. The sign-off
 command's Verilator build gives the same log as the simulator's four-state
 build for the twelve runs at seeds 1 to 5 (run record *AHB reset race in the
-lockstep probe*), but it was not run over the whole range.
+lockstep probe*). The regression's build was also made with Verilator itself
+in place of the simulator (``make seeds VERILATE=verilator SEEDS=1-200
+JOBS=3`` at commit ``b216b78``, whose testbench is that of ``f6b9f3c``): the
+2,400 runs passed, in 326 s with the build, beside a whole sign-off run.
+Seeds 201 to 1000 were not run in that build.
