@@ -17,19 +17,19 @@ the same commits.
      - Release run (``signoff run --release``)
    * - 1.0
      - ``95b444e`` (``v1.0``)
-     - ``8ea1632``, rebuilt with the same figures at ``5f2f439``
+     - ``8ea1632``, rebuilt with the same figures at ``5f2f439`` and
+       ``b216b78``
      - ``f6b9f3c``
-     - SIGNOFF PASS, 29 checks (``5f2f439``); function checks pass at
-       ``f6b9f3c``
+     - SIGNOFF PASS, 29 checks, at ``b216b78`` (and ``5f2f439``)
      - SIGNOFF FAIL, mutants: 24 of 30 over all modules, bar 26; open under
        its ``tool:`` row since commit ``0ba9057``, last run at ``f6b9f3c``
        with the repaired testbench
    * - 1.1
      - ``9ffff66`` (``v1.1``)
-     - ``5f2f439``
+     - ``5f2f439``, and again ``b216b78``
      - ``f6b9f3c``
-     - SIGNOFF PASS, 29 checks (``5f2f439``); function checks pass at
-       ``f6b9f3c``
+     - SIGNOFF PASS, 30 checks, at ``b216b78`` (29 at ``5f2f439``, whose
+       record check had no figures yet)
      - SIGNOFF FAIL, mutants: 24 of 30 over all modules, bar 26, open
        under its ``tool:`` row, last run at ``4d09be9`` with the repaired
        testbench
@@ -41,8 +41,10 @@ layouts whose sign-off timing equals the recorded figures to the last digit,
 and the later commits touch only the testbench, scripts and records. The
 function figures of both releases (testbench, coverage, mutants, netlist
 simulation) now come from the repaired testbench and are the same as before,
-but for the workload window, which starts and ends 4 ns earlier (run record
-*Release runs with the repaired testbench*).
+but for the workload window, which starts and ends 4 ns earlier. A clean
+``make signoff`` at commit ``b216b78`` ended in SIGNOFF PASS on both
+configurations with the repaired testbench (run record *Release runs with the
+repaired testbench*).
 
 Release 1.1
 -----------

@@ -146,8 +146,29 @@ The control agrees with the RTL at the new seeds, so the probe works with the
 repaired testbench, and the clock-gate mutants still change no port. The
 draw of 1.1 was not run through the probe again.
 
-Not run
--------
+Whole normal run
+----------------
 
-A whole clean ``make signoff`` was not run at these commits. The layout
-checks of both releases ran inside the release runs above.
+A clean ``make signoff`` at commit ``b216b78`` (the testbench of
+``f6b9f3c``) removed the build, rebuilt both layouts, ran the whole sign-off
+run of each configuration and both sets of own scripts, in 3,002 s at
+8 threads, with the seed regression in Verilator beside it on 3 cores:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Own scripts
+   * - ``creek_mse``
+     - SIGNOFF PASS, 29 passed, record 20 of 20
+     - 6 of 6
+   * - ``creek_mse-eco1``
+     - SIGNOFF PASS, 30 passed, frozen 7 of 7, goals 6 of 6, record 20 of 20
+     - 6 of 6
+
+Every recorded figure came again within rounding but power, 142.03 mW
+against the recorded 142.02 mW for 1.0 (142.06 against 142.05 for 1.1), whose
+activity window is the workload window that moved 4 ns. The own scripts gave
+the recorded clock figures (mc_clk insertion 322.2 ps and skew 58.6 ps at
+SS). The verdict lines are in ``runs/signoff_summary_b216b78.txt``.
