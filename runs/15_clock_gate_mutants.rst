@@ -265,7 +265,8 @@ rows into one row, and at seed 63 a check that two lanes' inserts were decided
 both 1 and 2 edges apart depends on the clock phases. Neither fix was applied,
 so the sign-off testbench and every figure of both releases stay as they
 were. These are listed as testbench misses in the testbench's notes, the
-README and the release notes.
+README and the release notes. The repair came later and is recorded in the run record
+*Contention scoreboard and stimulus repair*.
 
 Release runs at the commit of the result
 ----------------------------------------
