@@ -36,8 +36,14 @@ foreach line [split [string trim [read [open $rtl_list]]] \n] {
     if {$line eq "" || [string match "#*" $line] || [string match "//*" $line]} continue
     lappend sources $line
 }
+
+# Pass the defines of a speed grade, none for a release
+set defines {}
+if {[info exists env(DEFINES)]} {
+    foreach name $env(DEFINES) { lappend defines -define $name }
+}
 puts "synth: reading [llength $sources] sources for $top"
-read_rtl -top $top -ignore_assertions {*}$sources
+read_rtl -top $top -ignore_assertions {*}$defines {*}$sources
 link_design $top
 read_sdc -read_dir /opt/signoff $sdc_file
 

@@ -24,7 +24,7 @@ DONT_USE    ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFLQN*
 TOOL_COMMANDS := gatesyn laypnr eqcheck poppy
 
 # Synthesis
-SYNTHESIZE   = TOP=$(TOP) RTL_LIST=$(RTL_LIST) SYNTH_DIR=$(SYNTH_DIR) SYNTH_SDC=$(SYNTH_SDC) \
+SYNTHESIZE   = TOP=$(TOP) RTL_LIST=$(RTL_LIST) SYNTH_DIR=$(SYNTH_DIR) SYNTH_SDC=$(SYNTH_SDC) DEFINES="$(DEFINES)" \
                THREADS=$(THREADS) CELL_LIBS="$(CELL_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" DONT_USE="$(DONT_USE)" \
                gatesyn tools/synth.tcl
 
@@ -50,7 +50,7 @@ SIMULATE_TWO_STATE_START = --two-state-module $(TOP) --two-state=random:
 # The checker refuses inputs behind a link or in its working folder, so it runs in the real folder with its inputs one below.
 define EQUIVALENCE
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
-	gatesyn ref --top $(TOP) $(foreach lib,$(CELL_LIBS) $(MACRO_LIBS),--lib $(lib)) --remove-port scan_out \
+	gatesyn ref --top $(TOP) $(foreach lib,$(CELL_LIBS) $(MACRO_LIBS),--lib $(lib)) $(foreach name,$(DEFINES),-D $(name)) --remove-port scan_out \
 	    --threads $(THREADS) -o $(EQUIV_DIR)/in/reference.v -f $(RTL_LIST)
 	tools/strip_scan_outputs.tcl $(EQUIV_NETLIST) $(EQUIV_DIR)/in/placed.v
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
