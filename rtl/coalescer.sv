@@ -49,6 +49,9 @@ module coalescer (
     output logic [3:0]       count_ecc_corrected,
     output logic [3:0]       count_ecc_uncorrectable,
 
+`ifdef CREEK_MSE_G12
+    output logic             lines_open,
+`endif
     output logic             idle,
     output logic             active
 );
@@ -78,7 +81,11 @@ module coalescer (
     logic                  close_room;
     logic [LANES-1:0]      head_valid;
     logic [7:0]            head_line [LANES];
+`ifdef CREEK_MSE_G12
+    logic [2:0]            queue_bank [LANES];
+`else
     logic [2:0]            head_num [LANES];
+`endif
     logic [47:0]           head_record [LANES];
     logic [LANES-1:0]      push_slot;
     logic [1:0][7:0]       close_query;
@@ -97,7 +104,11 @@ module coalescer (
             .slot_ready  (slot_ready[lane]),
             .head_valid  (head_valid[lane]),
             .head_line   (head_line[lane]),
+`ifdef CREEK_MSE_G12
+            .head_bank   (queue_bank[lane]),
+`else
             .head_num    (head_num[lane]),
+`endif
             .head_record (head_record[lane]),
             .pop         (push_slot[lane]),
             .query_line  (close_query),
@@ -164,7 +175,11 @@ module coalescer (
 
         assign head_word[lane] = clean_word ^ (inject_lane[lane] ? inject_mask[55:0] : 56'd0);
         assign head_row[lane] = head_line[lane];
+`ifdef CREEK_MSE_G12
+        assign head_bank[lane] = queue_bank[lane];
+`else
         assign head_bank[lane] = head_line[lane][2:0] + head_num[lane];
+`endif
     end
 
     // Bank buffer state
@@ -264,6 +279,28 @@ module coalescer (
         .line_ready    (line_ready),
         .empty         (close_empty)
     );
+`ifdef CREEK_MSE_G12
+
+    // Count the lines that the streams hold open
+    // A flush can close any of them without notice, so the clock gate stays open through the
+    // flush's close step only while one is open.
+    logic [7:0] open_count;
+    logic [1:0] opened;
+    logic [1:0] closed;
+
+    assign opened = {1'b0, alloc_grant[0]} + {1'b0, alloc_grant[1]};
+    assign closed = {1'b0, close_take[0]} + {1'b0, close_take[1]};
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            open_count <= 8'd0;
+        end else begin
+            open_count <= open_count + 8'(opened) - 8'(closed);
+        end
+    end
+
+    assign lines_open = open_count != 8'd0;
+`endif
 
     // Drain reads and the decode pipeline
     logic drain_busy;
@@ -304,5 +341,54 @@ module coalescer (
     assign active = !idle || queue_busy != '0 || allocator_busy || ecc_inject_done
                  || alloc_req != '0 || slot_valid != '0 || close_valid != '0
                  || drain_valid || ecc_inject_request;
+`ifdef CREEK_MSE_G12
+
+    // Check that no released line has a write left in a slot queue or write buffer
+    // A line counts as released from the cycle its release is registered until the batcher
+    // takes it. The checks wait for eight edges in reset, because a random start can hold
+    // rst low, or high for up to four edges, while the registers are random.
+`ifndef SYNTHESIS
+    logic [7:0]      reset_history = 8'd0;
+    logic            reset_acted = 1'b0;
+    logic [3:0]      check_valid;
+    logic [3:0][7:0] check_line;
+
+    assign check_valid = {line_valid, u_closes.release_line};
+    assign check_line = {line_num, u_closes.entry[1].line, u_closes.entry[0].line};
+
+    always_ff @(posedge clk) begin
+        reset_history <= {reset_history[6:0], rst};
+        reset_acted   <= reset_acted | (&reset_history);
+    end
+
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_queue_check
+        always_ff @(posedge clk) begin
+            if (!rst && reset_acted) begin
+                for (int k = 0; k < 4; k++) begin
+                    for (int e = 0; e < 2; e++) begin
+                        assert (!(check_valid[k] && e < int'(g_lane[lane].u_queue.count)
+                                  && g_lane[lane].u_queue.entry_line[e] == check_line[k]))
+                            else $error("line %0d released with a write in the lane %0d slot queue", check_line[k], lane);
+                    end
+                end
+            end
+        end
+    end
+
+    for (genvar b = 0; b < BANKS; b++) begin : g_buffer_check
+        always_ff @(posedge clk) begin
+            if (!rst && reset_acted) begin
+                for (int k = 0; k < 4; k++) begin
+                    for (int e = 0; e < 4; e++) begin
+                        assert (!(check_valid[k] && g_bank[b].u_buffer.entry_valid[e]
+                                  && g_bank[b].u_buffer.entry_row[e] == check_line[k]))
+                            else $error("line %0d released with a write in the bank %0d write buffer", check_line[k], b);
+                    end
+                end
+            end
+        end
+    end
+`endif
+`endif
 
 endmodule

@@ -40,6 +40,46 @@ module coalescer_close_queue #(
     end
 
     // Release the oldest closes whose writes have all reached the banks
+`ifdef CREEK_MSE_G12
+    // Register the release and shift it out a cycle later
+    // The decision is formed for the two entries that will head the queue once the pending
+    // release has shifted out. Querying the heads as they stand would release the pending
+    // line again, and then the line behind it while its writes may still be buffered.
+    logic                  output_free;
+    logic [1:0]            release_line;
+    logic [1:0]            release_next;
+    logic                  release_load;
+    logic [1:0]            pending;
+    logic [COUNT_BITS-1:0] remaining;
+    logic [1:0]            released;
+    logic [1:0]            arrived;
+    logic [COUNT_BITS-1:0] kept;
+    logic [COUNT_BITS-1:0] count_next;
+
+    assign pending = {1'b0, release_line[0]} + {1'b0, release_line[1]};
+    assign remaining = count - COUNT_BITS'(pending);
+    assign query_line[0] = release_line[1] ? entry[2].line : release_line[0] ? entry[1].line : entry[0].line;
+    assign query_line[1] = release_line[1] ? entry[3].line : release_line[0] ? entry[2].line : entry[1].line;
+    assign release_next[0] = remaining != '0 && !query_blocked[0];
+    assign release_next[1] = release_next[0] && remaining >= COUNT_BITS'(2) && !query_blocked[1];
+
+    // Load a new decision as the pending one leaves
+    assign output_free = line_valid == 2'b00 || line_ready;
+    assign release_load = release_line == 2'b00 || output_free;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            release_line <= 2'b00;
+        end else if (release_load) begin
+            release_line <= release_next;
+        end
+    end
+
+    assign released = output_free ? pending : 2'd0;
+    assign arrived = {1'b0, close_take[0]} + {1'b0, close_take[1]};
+    assign kept = count - COUNT_BITS'(released);
+    assign count_next = kept + COUNT_BITS'(arrived);
+`else
     logic                  output_free;
     logic [1:0]            release_line;
     logic [1:0]            released;
@@ -56,6 +96,7 @@ module coalescer_close_queue #(
     assign arrived = {1'b0, close_take[0]} + {1'b0, close_take[1]};
     assign kept = count - COUNT_BITS'(released);
     assign count_next = kept + COUNT_BITS'(arrived);
+`endif
 
     // Promise room for a close from each lane in the next cycle
     assign close_room = count_next <= COUNT_BITS'(DEPTH - 2);
@@ -105,7 +146,11 @@ module coalescer_close_queue #(
         end
     end
 
+`ifdef CREEK_MSE_G12
+    assign empty = count == '0 && release_line == 2'b00 && line_valid == 2'b00;
+`else
     assign empty = count == '0 && line_valid == 2'b00;
+`endif
 
     // Check the queue room
     // The check waits for eight edges in reset, because a random start can hold

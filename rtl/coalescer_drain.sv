@@ -99,7 +99,14 @@ module coalescer_drain (
     // Register the bank outputs beside the banks
     // Bits 63 to 56 of a slot are written as zero and never read back.
     logic [55:0] capture_word [BANKS];
+`ifdef CREEK_MSE_G12
+    // Keep a copy of the rotation beside each bank column
+    // Copy 0 serves banks 0 to 3 and result words 0 to 3, copy 1 the upper four of each. The
+    // copies always match and are kept apart on purpose, to split the load.
+    logic [2:0]  capture_rotation [2];
+`else
     logic [2:0]  capture_rotation;
+`endif
     logic [3:0]  capture_fill;
     logic [39:0] capture_cmd;
 
@@ -111,7 +118,12 @@ module coalescer_drain (
 
     always_ff @(posedge clk) begin
         if (read_pending) begin
+`ifdef CREEK_MSE_G12
+            capture_rotation[0] <= read_rotation;
+            capture_rotation[1] <= read_rotation;
+`else
             capture_rotation <= read_rotation;
+`endif
             capture_fill <= read_fill;
             capture_cmd <= read_cmd;
         end
@@ -151,7 +163,11 @@ module coalescer_drain (
         logic        slot_corrected;
         logic        slot_uncorrectable;
 
+`ifdef CREEK_MSE_G12
+        assign slot = 3'(b) - capture_rotation[b / 4];
+`else
         assign slot = 3'(b) - capture_rotation;
+`endif
         assign below_fill = {1'b0, slot} < capture_fill;
 
         secded_correct u_correct (
@@ -173,7 +189,11 @@ module coalescer_drain (
 
     always_comb begin
         for (int s = 0; s < BANKS; s++) begin
+`ifdef CREEK_MSE_G12
+            slot_word[s] = clean_word[3'(s) + capture_rotation[s / 4]];
+`else
             slot_word[s] = clean_word[3'(s) + capture_rotation];
+`endif
         end
     end
 

@@ -11,7 +11,11 @@ module coalescer_slot_queue (
     output logic            slot_ready,
     output logic            head_valid,
     output logic [7:0]      head_line,
+`ifdef CREEK_MSE_G12
+    output logic [2:0]      head_bank,
+`else
     output logic [2:0]      head_num,
+`endif
     output logic [47:0]     head_record,
     input  logic            pop,
     input  logic [1:0][7:0] query_line,
@@ -21,7 +25,11 @@ module coalescer_slot_queue (
 
     logic [1:0]  count;
     logic [7:0]  entry_line [2];
+`ifdef CREEK_MSE_G12
+    logic [2:0]  entry_bank [2];
+`else
     logic [2:0]  entry_num [2];
+`endif
     logic [47:0] entry_record [2];
     logic        enter;
     logic [1:0]  after_pop;
@@ -46,6 +54,21 @@ module coalescer_slot_queue (
     end
 
     // Move the second entry to the head and write behind the kept ones
+`ifdef CREEK_MSE_G12
+    // Work out the bank on entry, so that it leaves the queue with the slot
+    always_ff @(posedge clk) begin
+        if (pop) begin
+            entry_line[0] <= entry_line[1];
+            entry_bank[0] <= entry_bank[1];
+            entry_record[0] <= entry_record[1];
+        end
+        if (enter) begin
+            entry_line[after_pop[0]] <= slot_line;
+            entry_bank[after_pop[0]] <= slot_line[2:0] + slot_num;
+            entry_record[after_pop[0]] <= slot_record;
+        end
+    end
+`else
     always_ff @(posedge clk) begin
         if (pop) begin
             entry_line[0] <= entry_line[1];
@@ -58,10 +81,15 @@ module coalescer_slot_queue (
             entry_record[after_pop[0]] <= slot_record;
         end
     end
+`endif
 
     assign head_valid = count != 2'd0;
     assign head_line = entry_line[0];
+`ifdef CREEK_MSE_G12
+    assign head_bank = entry_bank[0];
+`else
     assign head_num = entry_num[0];
+`endif
     assign head_record = entry_record[0];
 
     // Look for slots of the queried lines
@@ -72,6 +100,10 @@ module coalescer_slot_queue (
         end
     end
 
+`ifdef CREEK_MSE_G12
+    assign busy = head_valid || !slot_ready;
+`else
     assign busy = head_valid || slot_ready != ready_next;
+`endif
 
 endmodule

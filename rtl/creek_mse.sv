@@ -362,6 +362,9 @@ module creek_mse #(
     logic [3:0]       drain_fill;
     logic [39:0]      drain_cmd;
     logic             drain_ready;
+`ifdef CREEK_MSE_G12
+    logic             coal_lines_open;
+`endif
 
     // Decoded lines into the egress
     logic         out_valid;
@@ -407,6 +410,9 @@ module creek_mse #(
         .ecc_inject_done         (ecc_inject_done),
         .count_ecc_corrected     (count_ecc_corrected),
         .count_ecc_uncorrectable (count_ecc_uncorrectable),
+`ifdef CREEK_MSE_G12
+        .lines_open              (coal_lines_open),
+`endif
         .idle                    (coal_idle),
         .active                  (coal_active)
     );
@@ -500,11 +506,28 @@ module creek_mse #(
         .active                  (regs_active)
     );
 
+`ifdef CREEK_MSE_G12
+    // Register the coalescer gate's enable a cycle ahead
+    // A record held in a stream pipeline, a busy batcher and a flush's close step with a line
+    // open each come at least a cycle before their work reaches the coalescer. The injection
+    // request is a register of its own and still opens the gate directly.
+    logic coal_gate_q;
+
+    always_ff @(posedge mc_clk) begin
+        coal_gate_q <= coal_active | ~stream0_idle | ~stream1_idle | (flush_close & coal_lines_open)
+                     | batch_active | rst_mc;
+    end
+
+`endif
     // Open the gates for work, the sweep and reset
     assign gate_enable[0] = stream0_active | lane0_fifo_active | rst_mc | sweep_busy;
     assign gate_enable[1] = stream1_active | lane1_fifo_active | rst_mc | sweep_busy;
     assign gate_enable[2] = filter_active | rst_mc | sweep_busy;
+`ifdef CREEK_MSE_G12
+    assign gate_enable[3] = coal_gate_q | ecc_inject_request | rst_mc;
+`else
     assign gate_enable[3] = coal_active | ecc_inject_request | rst_mc;
+`endif
     assign gate_enable[4] = batch_active | rst_mc;
     assign gate_enable[5] = egress_active | rst_mc;
     assign gate_enable[6] = regs_active | rst_mc;
@@ -522,6 +545,13 @@ module creek_mse #(
         if (rst_mc && reset_acted) begin
             assert (&gate_enable);
         end
+`ifdef CREEK_MSE_G12
+        // Check the coalescer gate open in every cycle of coalescer work
+        if (!rst_mc && reset_acted) begin
+            assert (!coal_active || gate_enable[3])
+                else $error("coalescer clock gate closed while the coalescer works");
+        end
+`endif
     end
 `endif
 

@@ -55,11 +55,30 @@ module coalescer_tb;
     logic [3:0]       count_ecc_uncorrectable;
     logic             idle;
     logic             active;
+`ifdef CREEK_MSE_G12
+    logic             lines_open;
+`endif
 
     // Gate the unit's clock by its own activity, as its clock gate will
     logic gate_enable;
     logic unit_clk;
 
+`ifdef CREEK_MSE_G12
+    // Take the unit's activity a cycle late, as the registered enable does
+    // The work presented in the same cycle stands for the stream pipelines and the batcher,
+    // whose activity opens the gate a cycle ahead of their work.
+    logic active_before = 1'b1;
+
+    initial begin
+        gate_enable = 1'b1;
+        forever begin
+            @(negedge clk);
+            gate_enable = active_before || rst || alloc_req != '0 || slot_valid != '0 || close_valid != '0
+                       || drain_valid || ecc_inject_request;
+            active_before = active || rst;
+        end
+    end
+`else
     initial begin
         gate_enable = 1'b1;
         forever begin
@@ -67,6 +86,7 @@ module coalescer_tb;
             gate_enable = active || rst;
         end
     end
+`endif
 
     assign unit_clk = clk && gate_enable;
 
@@ -108,6 +128,9 @@ module coalescer_tb;
         .ecc_inject_done         (ecc_inject_done),
         .count_ecc_corrected     (count_ecc_corrected),
         .count_ecc_uncorrectable (count_ecc_uncorrectable),
+`ifdef CREEK_MSE_G12
+        .lines_open              (lines_open),
+`endif
         .idle                    (idle),
         .active                  (active)
     );
@@ -118,6 +141,8 @@ module coalescer_tb;
     logic [7:0]       ram_address [BANKS];
     logic [63:0]      ram_write_data [BANKS];
     logic [2:0]       buffer_count [BANKS];
+    logic [3:0]       buffer_valid [BANKS];
+    logic [7:0]       buffer_row [BANKS][4];
 
     for (genvar b = 0; b < BANKS; b++) begin : g_probe
         assign ram_enable[b] = dut.g_bank[b].u_ram.enable;
@@ -125,7 +150,22 @@ module coalescer_tb;
         assign ram_address[b] = dut.g_bank[b].u_ram.address;
         assign ram_write_data[b] = dut.g_bank[b].u_ram.write_data;
         assign buffer_count[b] = dut.g_bank[b].u_buffer.count;
+        assign buffer_valid[b] = dut.g_bank[b].u_buffer.entry_valid;
+        assign buffer_row[b] = dut.g_bank[b].u_buffer.entry_row;
     end
+
+    // Probe the close queue
+    logic [1:0] release_line;
+    logic [3:0] close_count;
+    logic [7:0] close_second;
+    logic       drain_busy;
+    logic [1:0] head_valid;
+
+    assign release_line = dut.u_closes.release_line;
+    assign head_valid = dut.head_valid;
+    assign close_count = dut.u_closes.count;
+    assign close_second = dut.u_closes.entry[1].line;
+    assign drain_busy = dut.u_drain.busy;
 
     // Error reporting
     int errors = 0;
@@ -213,9 +253,17 @@ module coalescer_tb;
     longint injections_asked = 0;
     longint injections_done = 0;
     longint injections_seen = 0;
+    longint behind_buffered = 0;
+    longint behind_full = 0;
+    longint two_line_handovers = 0;
+    longint two_line_releases = 0;
+    longint release_alone = 0;
+    longint release_before = 0;
+    logic [1:0] release_waited = 2'b00;
+    logic [1:0] release_sent = 2'b00;
 
     // Lane stimulus
-    typedef enum int {PICK_RANDOM, PICK_ROUND_ROBIN, PICK_SAME_BANK} pick_t;
+    typedef enum int {PICK_RANDOM, PICK_ROUND_ROBIN, PICK_SAME_BANK, PICK_PRIME} pick_t;
 
     bit          stream_open [LANES][STREAMS];
     logic [7:0]  stream_line [LANES][STREAMS];
@@ -231,6 +279,9 @@ module coalescer_tb;
     int          send_percent = 100;
     int          close_percent = 0;
     int          target_bank = 0;
+    bit [1:0]    close_lanes = 2'b11;
+    bit          close_latest = 1'b0;
+    int          latest_stream [LANES] = '{0, 0};
 
     // Batcher and egress stimulus
     int          pending [$];
@@ -270,8 +321,37 @@ module coalescer_tb;
                 end
                 return start;
             end
+            PICK_PRIME: begin
+                for (int k = 0; k < stream_count; k++) begin
+                    if (!stream_open[lane][k] || ((int'(stream_line[lane][k]) + stream_fill[lane][k]) % BANKS) != target_bank) begin
+                        return k;
+                    end
+                end
+                return -1;
+            end
             default: return $urandom_range(stream_count - 1);
         endcase
+    endfunction
+
+    // Count the lines granted and not yet closed
+    function automatic int open_lines();
+        int total = 0;
+        for (int line = 0; line < LINES; line++) begin
+            total += int'(owned[line] && !closed[line]);
+        end
+        return total;
+    endfunction
+
+    // Tell whether every stream of the round waits at the target bank
+    function automatic bit primed();
+        for (int lane = 0; lane < LANES; lane++) begin
+            for (int k = 0; k < stream_count; k++) begin
+                if (!stream_open[lane][k] || ((int'(stream_line[lane][k]) + stream_fill[lane][k]) % BANKS) != target_bank) begin
+                    return 1'b0;
+                end
+            end
+        end
+        return 1'b1;
     endfunction
 
     // Plan the lanes, the batcher, the egress room and injections
@@ -288,7 +368,13 @@ module coalescer_tb;
             planned_stream[lane] = -1;
             planned_close[lane] = 1'b0;
             if (sending && slot_ready[lane] && chance(send_percent)) begin
-                if (chance(close_percent)) begin
+                if (close_lanes[lane] && close_latest && chance(close_percent)) begin
+                    int s = latest_stream[lane];
+                    if (stream_open[lane][s] && stream_fill[lane][s] != 0) begin
+                        planned_close[lane] = 1'b1;
+                        planned_stream[lane] = s;
+                    end
+                end else if (close_lanes[lane] && chance(close_percent)) begin
                     int start = $urandom_range(stream_count - 1);
                     for (int k = 0; k < stream_count && !planned_close[lane]; k++) begin
                         int s = (start + k) % stream_count;
@@ -300,7 +386,7 @@ module coalescer_tb;
                 end
                 if (!planned_close[lane]) begin
                     planned_stream[lane] = choose_stream(lane);
-                    alloc_req[lane] = !stream_open[lane][planned_stream[lane]];
+                    alloc_req[lane] = planned_stream[lane] >= 0 && !stream_open[lane][planned_stream[lane]];
                 end
             end
         end
@@ -362,6 +448,7 @@ module coalescer_tb;
             slot_num[lane] = 3'(stream_fill[lane][s]);
             slot_record[lane] = {6'(s), $urandom, 10'($urandom)};
             stream_fill[lane][s]++;
+            latest_stream[lane] = s;
             if (stream_fill[lane][s] == 8) begin
                 close_valid[lane] = 1'b1;
                 close_line[lane] = stream_line[lane][s];
@@ -378,8 +465,70 @@ module coalescer_tb;
         end
     endtask
 
+    // Count the close queue's cases
+    // A head released while the next line still has a buffered write is the case that a
+    // registered release must not mistake for a second release of the head.
+    function automatic void sample_closes();
+        bit buffered = 1'b0;
+        bit full = 1'b0;
+        for (int b = 0; b < BANKS; b++) begin
+            for (int e = 0; e < 4; e++) begin
+                if (buffer_valid[b][e] && buffer_row[b][e] == close_second) begin
+                    buffered = 1'b1;
+                    full = full || buffer_count[b] == 3'd4;
+                end
+            end
+        end
+        if (release_line == 2'b01 && close_count >= 4'd2 && buffered) begin
+            behind_buffered++;
+            if (full) begin
+                behind_full++;
+            end
+        end
+        if (line_valid == 2'b11 && line_ready) begin
+            two_line_handovers++;
+        end
+`ifdef CREEK_MSE_G12
+        if (release_line == 2'b11) begin
+            two_line_releases++;
+        end
+        if (release_line != 2'b00 && line_valid == 2'b00 && head_valid == '0 && !drain_busy
+            && buffer_count.sum() with (int'(item)) == 0) begin
+            release_alone++;
+        end
+`endif
+    endfunction
+
     // Check what the unit shows just before the edge, then take in the edge's transfers
     task automatic check_edge();
+        // Hold off idle while a closed line waits for the batcher or a write is buffered, as a flush relies on it
+        if (idle && close_order.size() != 0) begin
+            fail($sformatf("idle with line %0d closed and not handed over", close_order[0]));
+        end
+        for (int b = 0; b < BANKS; b++) begin
+            if (idle && buffer_count[b] != 3'd0) begin
+                fail($sformatf("idle with %0d writes in the bank %0d buffer", buffer_count[b], b));
+            end
+        end
+        sample_closes();
+
+`ifdef CREEK_MSE_G12
+        // Hand over a registered release at the next edge, or hold it until the batcher is ready
+        if (release_waited != 2'b00 && release_line != release_waited) begin
+            fail($sformatf("release register changed from %b to %b while the batcher was not ready", release_waited, release_line));
+        end
+        if (line_valid != release_sent) begin
+            fail($sformatf("lines %b presented after the release register held %b", line_valid, release_sent));
+        end
+        release_waited = line_valid != 2'b00 && !line_ready ? release_line : 2'b00;
+        release_sent = line_valid != 2'b00 && !line_ready ? line_valid : release_line;
+
+        // Tell whether a line is open, which keeps the clock gate open through a flush
+        if (lines_open != (open_lines() != 0)) begin
+            fail($sformatf("open lines shown as %0d with %0d open", lines_open, open_lines()));
+        end
+`endif
+
         // Count free lines
         if (free_count != 9'(LINES - owned_count)) begin
             fail($sformatf("free count %0d, expected %0d", free_count, LINES - owned_count));
@@ -636,6 +785,33 @@ module coalescer_tb;
                  collisions, corrected_seen, uncorrectable_seen, injections_asked);
     endtask
 
+    // Name every close queue case that was never reached
+    function automatic void check_close_cases();
+        string missing = "";
+        if (behind_full == 0) begin
+            missing = {missing, ", head released with the next line's write in a full buffer"};
+        end
+        if (two_line_handovers == 0) begin
+            missing = {missing, ", two lines handed over in one cycle"};
+        end
+`ifdef CREEK_MSE_G12
+        if (two_line_releases == 0) begin
+            missing = {missing, ", two lines released in one cycle"};
+        end
+        if (release_alone == release_before) begin
+            missing = {missing, ", flush close waiting in the release register alone"};
+        end
+`endif
+        if (missing != "") begin
+            fail($sformatf("close queue cases never reached: %s", missing.substr(2, missing.len() - 1)));
+        end
+    endfunction
+
+    task automatic report_closes();
+        $display("[%0d] closes: head released with the next line buffered %0d (full buffer %0d), two-line handovers %0d, two-line releases %0d, release alone %0d",
+                 cycle, behind_buffered, behind_full, two_line_handovers, two_line_releases, release_alone);
+    endtask
+
     // Measure slot writes per 1,000 cycles over a steady window
     task automatic measure(int streams);
         longint start;
@@ -661,10 +837,10 @@ module coalescer_tb;
     endtask
 
     // Close every open line, then drain all lines
-    task automatic drain_all();
+    task automatic drain_all(int ready_percent);
         int waited = 0;
         sending = 1'b0;
-        line_ready_percent = 100;
+        line_ready_percent = ready_percent;
         drain_hold = 1'b0;
         drain_percent = 100;
         wr_ready_percent = 100;
@@ -711,8 +887,9 @@ module coalescer_tb;
             end
         end
 
+        // Hold reset for ten edges, since the unit's assertions arm only after eight
         $display("coalescer bench: reset");
-        repeat (4) @(posedge clk);
+        repeat (10) @(posedge clk);
         #1;
         rst = 1'b0;
         run(10);
@@ -752,6 +929,39 @@ module coalescer_tb;
             run(1250);
         end
         report("collisions");
+        report_closes();
+
+        // Close lines right behind their last write into a full buffer
+        // Each round first brings six streams of each lane to the target bank, then both lanes
+        // write them there at once. Lane 0 closes each line in the cycle after its write, so
+        // that the line closed before it is done while its own write waits in the full buffer.
+        $display("coalescer bench: back-to-back closes behind a full write buffer");
+        stream_count = 6;
+        send_percent = 100;
+        close_percent = 100;
+        inject_percent = 0;
+        for (int round = 0; round < 64; round++) begin
+            int waited;
+            waited = 0;
+            target_bank = round % BANKS;
+            pick = PICK_PRIME;
+            close_lanes = 2'b00;
+            while (!primed() && waited < 200) begin
+                run(1);
+                waited++;
+            end
+            if (!primed()) begin
+                fail($sformatf("streams not brought to bank %0d", target_bank));
+            end
+            pick = PICK_SAME_BANK;
+            close_lanes = 2'b01;
+            close_latest = 1'b1;
+            run(16);
+            close_latest = 1'b0;
+        end
+        close_lanes = 2'b11;
+        report("behind");
+        report_closes();
 
         // Empty pool: lines wait in the batcher, then leave
         $display("coalescer bench: line pool exhausted");
@@ -778,10 +988,13 @@ module coalescer_tb;
         measure(64);
         report("throughput");
 
-        // Close everything and drain
-        $display("coalescer bench: final drain");
-        drain_all();
-        report("final");
+        // Close everything and drain, as a flush does, with the batcher taking lines at random
+        // The unit must not look idle while a closed line waits, in its release register alone too.
+        $display("coalescer bench: flush");
+        release_before = release_alone;
+        drain_all(60);
+        report("flush");
+        report_closes();
         if (owned_count != 0 || free_count != 9'(LINES) || !idle) begin
             fail($sformatf("not drained: %0d lines owned, free count %0d, idle %0d", owned_count, free_count, idle));
         end
@@ -794,6 +1007,7 @@ module coalescer_tb;
         if (corrected_seen == 0 || uncorrectable_seen == 0 || partial_closes == 0 || collisions == 0) begin
             fail("a case was never reached");
         end
+        check_close_cases();
         run(5);
         if (active) begin
             fail("active while idle");
@@ -804,6 +1018,45 @@ module coalescer_tb;
         end
         $display("BENCH PASS");
         $finish;
+    end
+
+    // Break the close queue on request, to see the checks fail
+    // +bad_release_query forms each release from the heads as they stand, before the pending
+    // release has shifted out. +bad_idle lets the unit report idle while its release register
+    // holds a line. +bad_single_release never lets the second line go with the first.
+    // +bad_open_lines hides the open lines from the clock gate. +bad_release_hold reloads the
+    // release register while the batcher is not ready, and +bad_buffers_idle reports idle with
+    // writes left in the buffers.
+`ifdef CREEK_MSE_G12
+    initial begin
+        if ($test$plusargs("bad_release_query")) begin
+            $display("coalescer bench: releases formed from the unshifted heads");
+            force dut.u_closes.query_line = {dut.u_closes.entry[1].line, dut.u_closes.entry[0].line};
+        end
+        if ($test$plusargs("bad_open_lines")) begin
+            $display("coalescer bench: open lines never shown");
+            force dut.lines_open = 1'b0;
+        end
+        if ($test$plusargs("bad_release_hold")) begin
+            $display("coalescer bench: release register reloaded while the batcher is not ready");
+            force dut.u_closes.release_load = 1'b1;
+        end
+        if ($test$plusargs("bad_idle")) begin
+            $display("coalescer bench: idle reported past the release register");
+            force dut.u_closes.empty = dut.u_closes.remaining == '0 && dut.u_closes.line_valid == 2'b00;
+        end
+    end
+`endif
+
+    initial begin
+        if ($test$plusargs("bad_buffers_idle")) begin
+            $display("coalescer bench: idle reported past the write buffers");
+            force dut.buffers_empty = 1'b1;
+        end
+        if ($test$plusargs("bad_single_release")) begin
+            $display("coalescer bench: second line always held");
+            force dut.u_closes.query_blocked = {1'b1, dut.close_blocked[0]};
+        end
     end
 
     // Stop a run that hangs
