@@ -38,13 +38,23 @@ module batcher_intake (
   logic [1:0][23:0]      head_index;
   logic [1:0][3:0]       head_fill;
   logic [35:0]           region_base_q;
+`ifdef CREEK_MSE_G12
+  logic [1:0][24:0]      low_sum;
+`else
   logic [1:0][35:0]      line_address;
+`endif
   logic [1:0][15:0]      head_word;
 
   logic                  line_ready_q;
   logic [1:0]            pair_valid_q;
   logic [1:0][30:0]      pair_tag_q;
   logic [1:0][15:0]      pair_word_q;
+`ifdef CREEK_MSE_G12
+  logic                  sum_take;
+  logic [1:0]            sum_valid_q;
+  logic [1:0][19:0]      sum_tag_q;
+  logic [1:0][15:0]      sum_word_q;
+`endif
 
   // Cut the index to the region on entry
   always_comb begin
@@ -60,7 +70,12 @@ module batcher_intake (
   assign incoming = {line_valid, line_fill, masked_index, line_num};
   assign push = line_ready_q & (|line_valid);
   assign pair_take = ~(|pair_valid_q) | advance;
+`ifdef CREEK_MSE_G12
+  assign sum_take = ~(|sum_valid_q) | pair_take;
+  assign pop = (occupancy_q != 2'd0) & sum_take;
+`else
   assign pop = (occupancy_q != 2'd0) & pair_take;
+`endif
   assign occupancy_next = occupancy_q + {1'b0, push} - {1'b0, pop};
 
   always_ff @(posedge clk) begin
@@ -105,6 +120,55 @@ module batcher_intake (
   // Add the region base
   assign {head_valid, head_fill, head_index, head_num} = entry_q[0];
 
+`ifdef CREEK_MSE_G12
+  // Register the sum of the index and the base's low 24 bits, with its carry, ahead of the pair
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      low_sum[lane] = {1'b0, region_base_q[23:0]} + {1'b0, head_index[lane]};
+      head_word[lane] = {head_num[lane], low_sum[lane][4:0], 3'(head_fill[lane] - 4'd1)};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sum_valid_q <= 2'b00;
+    end else if (sum_take) begin
+      sum_valid_q <= (occupancy_q != 2'd0) ? head_valid : 2'b00;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        sum_tag_q[lane] <= low_sum[lane][24:5];
+        sum_word_q[lane] <= head_word[lane];
+      end
+    end
+  end
+
+  // Carry into the base's upper 12 bits and register the pair ahead of the tag compare
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pair_valid_q <= 2'b00;
+    end else if (pair_take) begin
+      pair_valid_q <= sum_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pair_take && (|sum_valid_q)) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        pair_tag_q[lane] <= {region_base_q[35:24] + 12'(sum_tag_q[lane][19]), sum_tag_q[lane][18:0]};
+        pair_word_q[lane] <= sum_word_q[lane];
+      end
+    end
+  end
+
+  assign pair_valid = pair_valid_q;
+  assign pair_tag = pair_tag_q;
+  assign pair_word = pair_word_q;
+  assign busy = (occupancy_q != 2'd0) | (|sum_valid_q) | (|pair_valid_q);
+`else
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
       line_address[lane] = region_base_q + {12'd0, head_index[lane]};
@@ -134,6 +198,7 @@ module batcher_intake (
   assign pair_tag = pair_tag_q;
   assign pair_word = pair_word_q;
   assign busy = (occupancy_q != 2'd0) | (|pair_valid_q);
+`endif
 
   // Check the ready promise
   // The check waits for eight edges in reset, because a random start can hold

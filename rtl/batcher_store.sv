@@ -11,7 +11,11 @@ module batcher_store #(
   input  logic [1:0][2:0]            write_entry,
   input  logic [1:0][15:0]           write_word,
 
+`ifdef CREEK_MSE_G12
+  input  logic [NUM_BUFFERS-1:0]     read_select,
+`else
   input  logic [BUFFER_BITS-1:0]     read_buffer,
+`endif
   input  logic [2:0]                 read_entry,
   output logic [15:0]                read_word
 );
@@ -41,11 +45,22 @@ module batcher_store #(
     end
   end
 
+`ifdef CREEK_MSE_G12
+  // Read the entry of the selected buffer
+  // The buffer comes decoded from a register, so that the read starts at a register.
+  always_comb begin
+    read_word = '0;
+    for (int b = 0; b < NUM_BUFFERS; b++) begin
+      read_word |= word_q[8 * b + int'(read_entry)] & {16{read_select[b]}};
+    end
+  end
+`else
   // Read the addressed word
   // Addresses past the last buffer never occur, but the read gives zero there so that no value is left open.
   logic [BUFFER_BITS+2:0] read_index;
 
   assign read_index = {read_buffer, read_entry};
   assign read_word = (int'(read_index) < NUM_WORDS) ? word_q[read_index] : '0;
+`endif
 
 endmodule

@@ -78,9 +78,29 @@ module row_batcher #(
   logic [4:0]             queue_used;
   logic                   queue_full;
   logic [3:0]             tail_slot;
+`ifndef CREEK_MSE_G12
   logic [3:0]             tail_next_slot;
+`endif
   logic [BUFFER_BITS-1:0] fresh_first;
   logic [BUFFER_BITS-1:0] fresh_second;
+`ifdef CREEK_MSE_G12
+  logic                   head_step;
+  logic                   queue_full_q;
+  logic                   queue_one_left_q;
+  logic                   queue_full_next;
+  logic                   queue_one_left_next;
+  (* keep *) logic [4:0]  tail_plus_one;
+  (* keep *) logic [4:0]  tail_plus_two;
+  logic [BUFFER_BITS-1:0] spare [4];
+  logic [BUFFER_BITS-1:0] fresh_first_q;
+  logic [BUFFER_BITS-1:0] fresh_second_q;
+  logic [4:0]             queue_written_q;
+  logic [1:0]             write_count_q;
+  logic [RECORD_BITS-1:0] first_record_q;
+  logic [RECORD_BITS-1:0] second_record_q;
+  logic [3:0]             written_slot;
+  logic [3:0]             written_next_slot;
+`endif
 
   // Compare and choice
   bin_set_t               match0;
@@ -169,7 +189,11 @@ module row_batcher #(
   logic [3:0]             head_slot;
   logic [30:0]            head_tag_q;
   logic [2:0]             head_last_q;
+`ifdef CREEK_MSE_G12
+  logic [NUM_BUFFERS-1:0] head_select_q;
+`else
   logic [BUFFER_BITS-1:0] head_buffer_q;
+`endif
   logic                   head_fresh_q;
   logic                   fetch_take;
   logic                   drain_load;
@@ -225,7 +249,11 @@ module row_batcher #(
     .write_buffer (write_buffer_q),
     .write_entry  (write_entry_q),
     .write_word   (write_word_q),
+`ifdef CREEK_MSE_G12
+    .read_select  (head_select_q),
+`else
     .read_buffer  (head_buffer_q),
+`endif
     .read_entry   (read_position_q),
     .read_word    (read_word)
   );
@@ -245,8 +273,13 @@ module row_batcher #(
 
   // Hold the pair while the queue may lack room for its bursts
   assign queue_used = queue_tail_q - queue_head_q;
+`ifdef CREEK_MSE_G12
+  assign queue_full = queue_full_q;
+  assign hold = (|place_valid_q) & (queue_full_q | (queue_one_left_q & (&place_valid_q)));
+`else
   assign queue_full = queue_used == 5'(QUEUE_DEPTH);
   assign hold = (|place_valid_q) & (queue_full | ((queue_used == 5'(QUEUE_DEPTH - 1)) & (&place_valid_q)));
+`endif
   assign place_take = ~(|place_valid_q) | ~hold;
 
   // Move the compared pair on, with the bin changes made at the same edge
@@ -381,9 +414,14 @@ module row_batcher #(
 
   // Take the spare buffers at the queue tail
   assign tail_slot = queue_tail_q[3:0];
+`ifdef CREEK_MSE_G12
+  assign fresh_first = fresh_first_q;
+  assign fresh_second = fresh_second_q;
+`else
   assign tail_next_slot = tail_slot + 4'd1;
   assign fresh_first = queue_buffer_q[tail_slot];
   assign fresh_second = queue_buffer_q[tail_next_slot];
+`endif
 
   // Form queue records as row tag, last position and buffer
   assign lane0_record = lane0_full
@@ -469,6 +507,139 @@ module row_batcher #(
     end
   end
 
+`ifdef CREEK_MSE_G12
+  // Register the records of leaving bins, and write them into the queue one edge later
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_count_q <= 2'd0;
+      queue_written_q <= 5'd0;
+    end else begin
+      write_count_q <= move_count;
+      queue_written_q <= queue_tail_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (move_count != 2'd0) begin
+      first_record_q <= first_record;
+      second_record_q <= lane1_record;
+    end
+  end
+
+  assign written_slot = queue_written_q[3:0];
+  assign written_next_slot = written_slot + 4'd1;
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < QUEUE_DEPTH; k++) begin
+      if (rst) begin
+        queue_buffer_q[k] <= BUFFER_BITS'(NUM_ROW_BINS + k);
+      end else if (write_count_q != 2'd0 && written_slot == 4'(k)) begin
+        queue_buffer_q[k] <= first_record_q[BUFFER_BITS-1:0];
+      end else if (write_count_q == 2'd2 && written_next_slot == 4'(k)) begin
+        queue_buffer_q[k] <= second_record_q[BUFFER_BITS-1:0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < QUEUE_DEPTH; k++) begin
+      if (write_count_q != 2'd0 && written_slot == 4'(k)) begin
+        {queue_tag_q[k], queue_last_q[k]} <= first_record_q[RECORD_BITS-1:BUFFER_BITS];
+      end else if (write_count_q == 2'd2 && written_next_slot == 4'(k)) begin
+        {queue_tag_q[k], queue_last_q[k]} <= second_record_q[RECORD_BITS-1:BUFFER_BITS];
+      end
+    end
+  end
+
+  // Move the tail by the bursts formed, with the count as the last choice
+  assign tail_plus_one = queue_tail_q + 5'd1;
+  assign tail_plus_two = queue_tail_q + 5'd2;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_tail_q <= 5'd0;
+    end else begin
+      case (move_count)
+        2'd0: queue_tail_q <= queue_tail_q;
+        2'd1: queue_tail_q <= tail_plus_one;
+        default: queue_tail_q <= tail_plus_two;
+      endcase
+    end
+  end
+
+  // Show new bursts to the drain once their records and lines are written
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_shown_q <= 5'd0;
+    end else begin
+      queue_shown_q <= queue_written_q;
+    end
+  end
+
+  // Keep the queue room of the next cycle
+  assign head_step = fetch_take & at_last;
+
+  always_comb begin
+    logic [4:0] used_after [3];
+    for (int count = 0; count < 3; count++) begin
+      used_after[count] = queue_used + 5'(count) - 5'(head_step);
+    end
+    case (move_count)
+      2'd0: begin
+        queue_full_next = used_after[0] == 5'(QUEUE_DEPTH);
+        queue_one_left_next = used_after[0] == 5'(QUEUE_DEPTH - 1);
+      end
+      2'd1: begin
+        queue_full_next = used_after[1] == 5'(QUEUE_DEPTH);
+        queue_one_left_next = used_after[1] == 5'(QUEUE_DEPTH - 1);
+      end
+      default: begin
+        queue_full_next = used_after[2] == 5'(QUEUE_DEPTH);
+        queue_one_left_next = used_after[2] == 5'(QUEUE_DEPTH - 1);
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_full_q <= 1'b0;
+      queue_one_left_q <= 1'b0;
+    end else begin
+      queue_full_q <= queue_full_next;
+      queue_one_left_q <= queue_one_left_next;
+    end
+  end
+
+  // Keep the spare buffers at the next tail
+  // The records of this cycle land one edge later in the slots behind that tail, never in these.
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      spare[k] = queue_buffer_q[tail_slot + 4'(k)];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fresh_first_q <= BUFFER_BITS'(NUM_ROW_BINS);
+      fresh_second_q <= BUFFER_BITS'(NUM_ROW_BINS + 1);
+    end else begin
+      case (move_count)
+        2'd0: begin
+          fresh_first_q <= spare[0];
+          fresh_second_q <= spare[1];
+        end
+        2'd1: begin
+          fresh_first_q <= spare[1];
+          fresh_second_q <= spare[2];
+        end
+        default: begin
+          fresh_first_q <= spare[2];
+          fresh_second_q <= spare[3];
+        end
+      endcase
+    end
+  end
+`else
   // Push leaving bins into the queue, swapping in spare buffers
   always_ff @(posedge clk) begin
     for (int k = 0; k < QUEUE_DEPTH; k++) begin
@@ -502,6 +673,7 @@ module row_batcher #(
       queue_shown_q <= queue_tail_q;
     end
   end
+`endif
 
   // Register the line writes
   always_ff @(posedge clk) begin
@@ -531,7 +703,13 @@ module row_batcher #(
   always_ff @(posedge clk) begin
     head_tag_q <= queue_tag_q[head_slot];
     head_last_q <= queue_last_q[head_slot];
+`ifdef CREEK_MSE_G12
+    for (int b = 0; b < NUM_BUFFERS; b++) begin
+      head_select_q[b] <= queue_buffer_q[head_slot] == BUFFER_BITS'(b);
+    end
+`else
     head_buffer_q <= queue_buffer_q[head_slot];
+`endif
   end
 
   // Fetch the head burst line by line, skipping the cycle after the head moves

@@ -30,7 +30,10 @@ module ctrl_regs_tb;
     // Clocks at unrelated phases
     initial begin
         h_half  = 1000;
-        mc_half = 497 + $urandom_range(6);
+        if (!$value$plusargs("mc_half_ps=%d", mc_half)) begin
+            mc_half = 497;
+        end
+        mc_half = mc_half + $urandom_range(6);
         $display("ctrl_regs_tb: hclk period %0d ps, mc period %0d ps", 2 * h_half, 2 * mc_half);
         #($urandom_range(1999));
         forever begin
@@ -436,10 +439,17 @@ module ctrl_regs_tb;
     // The counters add each increment one cycle after it arrives
     longint      increment_model [8];
 
+    int copies_with_carry = 0;
+
     always @(posedge mc_clk) begin
         if (dut.apply && dut.snapshot_event && !rst_mc) begin
             for (int i = 0; i < 8; i++) begin
                 snapshot_model[i] = count_model[i];
+`ifdef CREEK_MSE_G12
+                copies_with_carry += dut.u_counters.carry_q[i] | dut.u_counters.carry_upper_q[i];
+`else
+                copies_with_carry += dut.u_counters.carry_q[i];
+`endif
             end
         end
         if (rst_mc) begin
@@ -701,6 +711,80 @@ module ctrl_regs_tb;
         end
     endtask
 
+    // Put a counter into a given state at a falling edge
+    // The state goes straight into the counter registers, and the reference
+    // takes the count that the state stands for, pending carries included.
+    // +bad_carry_reference leaves the pending carries out of the reference, as
+    // a copy that lost them would, and must fail.
+    bit bad_carry_reference = 1'b0;
+    bit stir_carries = 1'b0;
+    int carries_stirred = 0;
+
+    task automatic set_counter(input int i, input logic [11:0] low, input logic carry, input logic [19:0] middle,
+                               input logic carry_upper, input logic [15:0] upper, input logic [3:0] increment);
+`ifdef CREEK_MSE_G12
+        dut.u_counters.low_q[i]         = low;
+        dut.u_counters.carry_q[i]       = carry;
+        dut.u_counters.middle_q[i]      = middle;
+        dut.u_counters.carry_upper_q[i] = carry_upper;
+        dut.u_counters.upper_q[i]       = upper;
+`else
+        dut.u_counters.low_q[i]         = low;
+        dut.u_counters.carry_q[i]       = carry;
+        dut.u_counters.high_q[i]        = {upper + 16'(carry_upper), middle};
+`endif
+        dut.u_counters.increment_q[i]   = increment;
+        count_model[i] = longint'(low) + ((longint'(middle) + longint'(carry)) << 12)
+                       + ((longint'(upper) + longint'(carry_upper)) << 32);
+        if (bad_carry_reference) begin
+            count_model[i] = longint'(low) + (longint'(middle) << 12) + (longint'(upper) << 32);
+        end
+        increment_model[i] = increment;
+    endtask
+
+    // Bring a counter just below a 2^32 boundary with a carry in a given place
+    // 0: carry into bits 31:12 pending, bits 31:12 all ones, so it reaches bits 47:32 one edge later
+    // 1: carry into bits 47:32 pending, bits 31:12 just turned over to zero
+    // 2: no carry pending, and a waiting increment turns bits 31:0 over in the next edges
+    // 3: no carry pending and nothing waiting
+    // 4: carry into bits 31:12 pending, bits 31:12 anywhere
+    task automatic load_near_boundary(input int i, input int carry_case);
+        logic [15:0] upper;
+        upper = 16'($urandom_range(16'hFFFC));
+        case (carry_case)
+            0: set_counter(i, 12'($urandom_range(12)), 1'b1, 20'hF_FFFF, 1'b0, upper, 4'd0);
+            1: set_counter(i, 12'($urandom_range(12)), 1'b0, 20'h0_0000, 1'b1, upper, 4'd0);
+            2: set_counter(i, 12'hFFF - 12'($urandom_range(3)), 1'b0, 20'hF_FFFF, 1'b0, upper, 4'd4 + 4'($urandom_range(11)));
+            3: set_counter(i, 12'hFFF - 12'($urandom_range(3)), 1'b0, 20'hF_FFFF, 1'b0, upper, 4'd0);
+            default: set_counter(i, 12'($urandom_range(12)), 1'b1, 20'($urandom), 1'b0, upper, 4'd0);
+        endcase
+    endtask
+
+    // Keep making carries pending, leaving every count as it is, while the counters are read
+    always @(negedge mc_clk) begin
+        int i;
+        if (stir_carries && !rst_mc && $urandom_range(1) == 0) begin
+            i = $urandom_range(7);
+`ifdef CREEK_MSE_G12
+            if (!dut.u_counters.carry_q[i] && dut.u_counters.middle_q[i] != 0) begin
+                dut.u_counters.middle_q[i] = dut.u_counters.middle_q[i] - 20'd1;
+                dut.u_counters.carry_q[i]  = 1'b1;
+                carries_stirred++;
+            end else if (!dut.u_counters.carry_upper_q[i] && dut.u_counters.upper_q[i] != 0) begin
+                dut.u_counters.upper_q[i]       = dut.u_counters.upper_q[i] - 16'd1;
+                dut.u_counters.carry_upper_q[i] = 1'b1;
+                carries_stirred++;
+            end
+`else
+            if (!dut.u_counters.carry_q[i] && dut.u_counters.high_q[i] != 0) begin
+                dut.u_counters.high_q[i]  = dut.u_counters.high_q[i] - 36'd1;
+                dut.u_counters.carry_q[i] = 1'b1;
+                carries_stirred++;
+            end
+`endif
+        end
+    end
+
     // Main sequence
     initial begin
         logic [31:0] data;
@@ -858,6 +942,42 @@ module ctrl_regs_tb;
             check_snapshot($sformatf("running snapshot %0d", trial), 1'b1);
         end
         $display("%0t: running snapshots checked", $time);
+
+        // Snapshot while carries are pending, just below a 2^32 boundary
+        // The counters are set at the falling edge ahead of the edge that
+        // applies the snapshot, and read while further carries are pending.
+        void'($value$plusargs("bad_carry_reference=%d", bad_carry_reference));
+        counting = 1'b0;
+        mc_cycles(10);
+        for (int trial = 0; trial < 40; trial++) begin
+            int carry_case;
+            carry_case = trial % 5;
+            fork
+                write_word(ADDR_SNAPSHOT, 32'h0, waits);
+                begin
+                    do begin
+                        @(negedge mc_clk);
+                    end while (!(dut.u_handshake.request_seen && !dut.u_handshake.acknowledge_q
+                                 && dut.snapshot_event && !rst_mc));
+                    for (int i = 0; i < 8; i++) begin
+                        load_near_boundary(i, carry_case);
+                    end
+                end
+            join
+`ifdef CREEK_MSE_G12
+            if (dut.u_counters.copy_middle_q || dut.u_counters.copy_upper_q) begin
+                fail($sformatf("carry case %0d: SNAPSHOT completed before the copy", carry_case));
+            end
+`endif
+            stir_carries = 1'b1;
+            check_snapshot($sformatf("snapshot with carry case %0d", carry_case), 1'b1);
+            stir_carries = 1'b0;
+            mc_cycles(4);
+        end
+        write_word(ADDR_SNAPSHOT, 32'h0, waits);
+        check_snapshot("quiet snapshot after the carry cases", 1'b1);
+        $display("%0t: snapshots with pending carries checked, %0d counters copied with a carry pending, %0d carries made pending during reads",
+                 $time, copies_with_carry, carries_stirred);
 
         // Flush with a STATUS read right behind the write
         for (int trial = 0; trial < 12; trial++) begin

@@ -198,6 +198,15 @@ module row_batcher_tb #(
   logic [255:0] egress_state_before;
   int last_order_at [logic [35:0]];
 
+  // Flush coverage and the check that bins_empty covers every line inside
+  // +bad_flush_reference counts a presented line as inside from the cycle it is
+  // offered, before line_ready takes it, and must fail.
+  bit bad_flush_reference = 1'b0;
+  int flush_cycles_with_sum = 0;
+  int flush_cycles_with_record = 0;
+  int sum_only_cycles = 0;
+  int empty_checks = 0;
+
   // Make the data of a line from its id
   function automatic logic [511:0] line_data(input int id);
     logic [511:0] data;
@@ -378,6 +387,10 @@ module row_batcher_tb #(
                     u_batch.drain_valid_q, u_batch.count_burst_q, u_batch.write_enable_q, u_batch.u_intake.occupancy_q,
                     u_batch.u_intake.pair_valid_q, u_batch.place_valid_q, u_batch.head_fresh_q, line_ready};
     state[127:88] = u_batch.drain_cmd_q;
+`ifdef CREEK_MSE_G12
+    state[87:64] = {u_batch.u_intake.sum_valid_q, u_batch.write_count_q, u_batch.queue_written_q, u_batch.queue_full_q,
+                    u_batch.queue_one_left_q, u_batch.fresh_first_q, u_batch.fresh_second_q};
+`endif
     for (int i = 0; i < NUM_ROW_BINS; i++) begin
       state[128 + 3*(i % 32) +: 3] ^= u_batch.bin_count_q[i];
     end
@@ -456,6 +469,27 @@ module row_batcher_tb #(
       egress_active_before = egress_active;
       batch_state_before = batch_state();
       egress_state_before = egress_state();
+
+      // Check that bins_empty shows only with no line inside the batcher
+      if (bins_empty) begin
+        empty_checks++;
+        if (accepted_lanes.size() != 0 || model_has_bins() || queue_line.size() != 0
+            || (bad_flush_reference && line_valid != 2'b00)) begin
+          fail("bins_empty with lines inside the batcher");
+        end
+      end
+`ifdef CREEK_MSE_G12
+      if (flush_bins && (|u_batch.u_intake.sum_valid_q)) begin
+        flush_cycles_with_sum++;
+      end
+      if (flush_bins && u_batch.write_count_q != 2'd0) begin
+        flush_cycles_with_record++;
+      end
+      if ((|u_batch.u_intake.sum_valid_q) && u_batch.u_intake.occupancy_q == 2'd0 && u_batch.u_intake.pair_valid_q == 2'b00
+          && u_batch.place_valid_q == 2'b00 && ~(|u_batch.bin_valid_q) && u_batch.queue_head_q == u_batch.queue_tail_q) begin
+        sum_only_cycles++;
+      end
+`endif
 
       // Check the bin decisions against the reference
       processed = {30'd0, u_batch.second_go, u_batch.first_go};
@@ -766,6 +800,24 @@ module row_batcher_tb #(
     end
   endtask
 
+  // Close every line and start the flush at once, so that lines are still
+  // on their way through the intake when it starts
+  task automatic flush_behind_lines();
+    traffic_on = 0;
+    close_all_request = 1;
+    flush_request = 1;
+    @(posedge clk);
+    while (close_queue[0].size() != 0 || close_queue[1].size() != 0 || present_id[0] >= 0 || present_id[1] >= 0
+           || accepted_lanes.size() != 0 || !bins_empty) begin
+      @(posedge clk);
+    end
+    flush_request = 0;
+    wait_quiet();
+    if (free_list.size() != POOL_LINES || !bins_empty) begin
+      fail("lines left after a flush behind closing lines");
+    end
+  endtask
+
   task automatic report(input string name);
     $display("cycle %0d: %s done, closed %0d sent %0d bursts %0d (full %0d short %0d), evictions %0d, early %0d, errors %0d",
              cycle, name, lines_closed, lines_sent, bursts_sent, full_bursts, short_bursts, evictions, early_moves, errors);
@@ -894,6 +946,26 @@ module row_batcher_tb #(
     run_cycles(20000);
     flush_everything();
     report("seven lines per row");
+
+    // Flushes that start while closed lines are still in the intake
+    $display("cycle %0d: phase flush behind closing lines", cycle);
+    void'($value$plusargs("bad_flush_reference=%d", bad_flush_reference));
+    set_region(36'h5_0000_0fc0, 5'd24);
+    index_mode = INDEX_RANDOM;
+    hot_streams = 16;
+    cold_percent = 20;
+    send_percent = 100;
+    ready_mode = READY_RANDOM;
+    drain_percent = 90;
+    for (int round = 0; round < 40; round++) begin
+      traffic_on = 1;
+      run_cycles(100 + $urandom_range(400));
+      flush_behind_lines();
+    end
+    report("flush behind closing lines");
+    $display("cycle %0d: bins_empty checked in %0d cycles, flush requested with a line in the intake-sum stage in %0d cycles, only the intake-sum stage busy in %0d cycles",
+             cycle, empty_checks, flush_cycles_with_sum, sum_only_cycles);
+    $display("cycle %0d: flush requested with a burst record waiting for its queue slot in %0d cycles", cycle, flush_cycles_with_record);
 
     // Final checks
     repeat (4) @(posedge clk);
