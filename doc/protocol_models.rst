@@ -33,9 +33,17 @@ their logs and any error trace are in ``build/murphi``.
      - about 50 s
      - no error, no deadlock, idle always reachable
    * - ``stream_pipeline``
-     - 1,706,415
-     - about 75 s
+     - 3,758,095
+     - 2 to 2.5 min
      - no error, pipeline always drains
+   * - ``stream_pipeline``, release structure
+     - 1,706,415
+     - about 1 min
+     - no error, pipeline always drains
+
+The pipeline model is checked with the skid register at S2 of the 1.2 GHz
+grade. The release structure is the same file with ``SKID_AT_S2`` set to
+false, and ``make model`` does not run it.
 
 Message model
 -------------
@@ -185,6 +193,14 @@ decision by one edge, and the arbitration alternates priority as the interface
 page gives it. A lane presents its signature only when the queue has room for
 the decision.
 
+The grade adds a skid register at S2. A record that leaves S1 while the S2
+record waits for its grant, or for room in the queue, goes into the skid, and
+the skid refills S2 at the grant. S1 moves on only while the skid is empty, so
+the stall into S1 is the skid's valid register and no longer the grant. The
+skid is one more record in flight. It is searched for the history after S2
+and before S1, and it takes the entry write of its stream like every other
+younger record, also at the edge at which it refills S2.
+
 .. list-table:: Sizes of the pipeline model
    :header-rows: 1
 
@@ -212,6 +228,9 @@ the decision.
    * - slots per line
      - 8
      - 2
+   * - skid registers at S2 per lane
+     - 1
+     - 1, which only lane 0 fills
 
 The model checks these properties:
 
@@ -223,6 +242,7 @@ The model checks these properties:
   together always hold every insert.
 - Every decision goes to the youngest granted record of its lane, once.
 - A lane that lost the bank wins it the next time it asks.
+- The skid holds a record only while S2 holds an older one.
 - Once its records are done, each stream's history and open flag equal the
   reference's.
 - At every edge without input and without a stall some record moves on, so
@@ -231,8 +251,8 @@ The model checks these properties:
 The model leaves these out:
 
 - Seven of the eight banks.
-- Lane 1 with more than one record in flight or held at S5. Its forwarding is
-  the same logic as lane 0's, which the model covers.
+- Lane 1 with more than one record in flight or held at S5, so its skid stays
+  empty. Its forwarding is the same logic as lane 0's, which the model covers.
 - The line number and the fill count. With two slots a kept record always
   flips the open flag, so a missed forward shows at once.
 - The FIFO read register, the throttle, resets and the sweep.
@@ -284,6 +304,19 @@ is what the model reported when run without the rule.
        its stream takes that write, because the macro returns the old row
      - pipeline
      - that record carries the old line state
+   * - S1 moves on only while the skid at S2 is empty, and at a grant the
+       skid refills S2 before S1 does
+     - pipeline
+     - a record passes the one in the skid and is hashed with the wrong
+       history
+   * - a record entering S1 takes its history from the skid when the skid
+       holds the youngest older record of its stream
+     - pipeline
+     - that record is hashed with the history of an older record
+   * - the record in the skid takes the entry write of its stream, also at
+       the edge at which it refills S2
+     - pipeline
+     - that record carries the old line state
 
 Findings
 --------
@@ -333,6 +366,23 @@ History forwarded only from the entry write
    only when there is none. Covered by ``contention`` (one stream back to back
    at distances 1, 2 and 3).
 
+History and line state of the record in the skid
+   The skid's rules were checked by running the model without each of them,
+   and both runs stopped within a few seconds. Without the history from the skid,
+   lane 0 sends stream 0 records C and D back to back while the queue of
+   granted records is full, so C waits at S2 and D goes into the skid. A cycle
+   later record E of stream 0 takes its table address with S1 empty. The
+   youngest older record of its stream is D, but the search of S1, S2 and the
+   queue finds C and hashes E with C's history. The same happens when C loses
+   the bank instead, and at distance 3 when C waits two cycles. Without the
+   entry write into the skid, lane 0 sends record A of stream 0, B of stream 1
+   and C of stream 0 back to back. B loses the bank to lane 1, so C goes into
+   the skid, and A retires and writes its stream's entry while C waits there.
+   C keeps the line state it read and later writes its slot into the line
+   state from before A. Covered by the stream-state unit bench (one stream at
+   distance 1, 2 and 3 with a filter stall between, the same behind a full
+   queue, and an entry write into the skid).
+
 Checks seen to fail
 -------------------
 
@@ -378,3 +428,12 @@ further rule broken at a time. Every run below stopped with the error shown.
    * - pipeline
      - head retires only from a full queue
      - pipeline wastes an edge or stops once the inputs stop
+   * - pipeline
+     - no history from the skid at S2
+     - history forwarded wrong
+   * - pipeline
+     - no entry write into the skid at S2
+     - line state forwarded wrong
+   * - pipeline
+     - S1 moving into S2 at a grant while the skid is full
+     - history forwarded wrong

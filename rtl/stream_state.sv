@@ -67,6 +67,13 @@ module stream_state #(
     logic [47:0] s2_record;
     logic [31:0] s2_signature;
     line_state_t s2_line_state;
+`ifdef CREEK_MSE_G12
+
+    logic        s2_skid_valid;
+    logic [47:0] s2_skid_record;
+    logic [31:0] s2_skid_signature;
+    line_state_t s2_skid_line_state;
+`endif
 
     logic                               queue_room;
     logic [2:0]                         queue_count;
@@ -110,7 +117,12 @@ module stream_state #(
     assign sig_valid = s2_valid & queue_room;
     assign sig = s2_signature;
     assign s2_leave = sig_valid & sig_grant;
+`ifdef CREEK_MSE_G12
+    // Stall S1 on the S2 skid register alone, so that the grant stops at S2
+    assign s1_move = s1_valid & ~s2_skid_valid;
+`else
     assign s1_move = s1_valid & (~s2_valid | s2_leave);
+`endif
     assign s1_free = ~s1_valid | s1_move;
     assign take = rec_valid & rec_ready;
     assign s1_load = s1_free & (skid_valid | take);
@@ -190,6 +202,12 @@ module stream_state #(
             forward_found = 1'b1;
             forward_address = s2_record[41:0];
         end
+`ifdef CREEK_MSE_G12
+        if (s2_skid_valid && s2_skid_record[47:42] == load_stream) begin
+            forward_found = 1'b1;
+            forward_address = s2_skid_record[41:0];
+        end
+`endif
         if (s1_valid && s1_record[47:42] == load_stream) begin
             forward_found = 1'b1;
             forward_address = s1_record[41:0];
@@ -205,6 +223,12 @@ module stream_state #(
     assign snoop_load = retire & (load_stream == head_stream);
     assign snoop_s1 = retire & (s1_record[47:42] == head_stream);
     assign snoop_s2 = retire & (s2_record[47:42] == head_stream);
+`ifdef CREEK_MSE_G12
+
+    logic snoop_s2_skid;
+
+    assign snoop_s2_skid = retire & (s2_skid_record[47:42] == head_stream);
+`endif
 
     for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_snoop
         assign snoop_queue[i] = retire & (queue_record[i][47:42] == head_stream);
@@ -282,6 +306,55 @@ module stream_state #(
 
     assign s1_signature = s1_address_signature ^ s1_history_signature;
 
+`ifdef CREEK_MSE_G12
+    // Stage 2, signature and skid
+    // A record leaving S1 while the S2 record waits for its grant goes into the skid, and the
+    // skid refills S2 at the grant. The grant is the last select of every S2 register, with both
+    // of its choices formed from registers, and S1 sees only the skid's valid.
+    line_state_t s1_incoming_state;
+    line_state_t s2_skid_incoming_state;
+
+    assign s1_incoming_state = snoop_s1 ? written_state : s1_current_state;
+    assign s2_skid_incoming_state = snoop_s2_skid ? written_state : s2_skid_line_state;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            s2_valid <= 1'b0;
+            s2_skid_valid <= 1'b0;
+        end else if (s2_leave) begin
+            s2_valid <= s2_skid_valid | s1_move;
+            s2_skid_valid <= 1'b0;
+        end else begin
+            s2_valid <= s2_valid | s1_move;
+            s2_skid_valid <= s2_skid_valid | (s2_valid & s1_move);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (s2_leave && s2_skid_valid) begin
+            s2_record <= s2_skid_record;
+            s2_signature <= s2_skid_signature;
+            s2_line_state <= s2_skid_incoming_state;
+        end else if (s2_leave || !s2_valid) begin
+            s2_record <= s1_record;
+            s2_signature <= s1_signature;
+            s2_line_state <= s1_incoming_state;
+        end else if (snoop_s2) begin
+            s2_line_state <= written_state;
+        end
+    end
+
+    // Load the skid whenever S1 moves behind a valid S2, since its valid decides whether it counts
+    always_ff @(posedge clk) begin
+        if (s2_valid && s1_move) begin
+            s2_skid_record <= s1_record;
+            s2_skid_signature <= s1_signature;
+            s2_skid_line_state <= s1_incoming_state;
+        end else if (snoop_s2_skid) begin
+            s2_skid_line_state <= written_state;
+        end
+    end
+`else
     // Stage 2, signature
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -302,6 +375,7 @@ module stream_state #(
             s2_line_state <= written_state;
         end
     end
+`endif
 
     // Queue of granted records
     logic [2:0]                    queue_count_next;
@@ -324,8 +398,13 @@ module stream_state #(
             queue_record_next = {s2_record, queue_record_next[QUEUE_DEPTH-1:1]};
             queue_state_next = {s2_incoming_state, queue_state_next[QUEUE_DEPTH-1:1]};
         end
+`ifdef CREEK_MSE_G12
+        // Write the presented record behind the queue, where only the grant makes it count
+        if (sig_valid) begin
+`else
         // Append the granted record
         if (s2_leave) begin
+`endif
             queue_record_next[queue_tail] = s2_record;
             queue_state_next[queue_tail] = s2_incoming_state;
         end
@@ -450,8 +529,16 @@ module stream_state #(
         reset_history <= {reset_history[6:0], rst};
         reset_acted   <= reset_acted | (&reset_history);
         if (!rst && reset_acted) begin
+`ifdef CREEK_MSE_G12
+            assert (!($past(take & s1_free, 4) && $past(s1_move & (~s2_valid | s2_leave), 3) && $past(s2_leave, 2))
+                    || dec_valid)
+                else $error("lane %0d: decision not four cycles after the take", LANE);
+            assert (!s2_skid_valid || s2_valid)
+                else $error("lane %0d: skid holds a record with no S2 record ahead", LANE);
+`else
             assert (!($past(take & s1_free, 4) && $past(s1_move, 3) && $past(s2_leave, 2)) || dec_valid)
                 else $error("lane %0d: decision not four cycles after the take", LANE);
+`endif
             assert (!dec_valid || decision_count < queue_count)
                 else $error("lane %0d: decision without a granted record", LANE);
             assert (!$past(sig_valid & ~sig_grant) || (sig_valid && sig == $past(sig)))

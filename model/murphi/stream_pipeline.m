@@ -8,7 +8,9 @@ const
   LANE1_ADDRESSES : 1;
   ROWS : 2;
   QUEUE_DEPTH : 2;
-  WORK_LIMIT : 2 * (4 + 3 + 2 * QUEUE_DEPTH);
+  -- Set to false for the release structure, without the skid at S2
+  SKID_AT_S2 : true;
+  WORK_LIMIT : 2 * (5 + 4 + 3 + 2 * QUEUE_DEPTH);
 
 type
   LaneId : 0..1;
@@ -81,6 +83,7 @@ var
   table : array [LaneId] of array [StreamId] of TableEntry;
   read_stage : array [LaneId] of ReadStage;
   sig_stage : array [LaneId] of SignatureStage;
+  skid_stage : array [LaneId] of SignatureStage;
   queue : array [LaneId] of array [QueueIndex] of Granted;
   queue_count : array [LaneId] of QueueCount;
 
@@ -169,8 +172,12 @@ begin
   return requests(l) & (!requests(1 - l) | priority = l);
 end;
 
+-- With the skid at S2 the stall into S1 is the skid's valid register alone.
 function read_moves(l : LaneId) : boolean;
 begin
+  if SKID_AT_S2 then
+    return read_stage[l].valid & !skid_stage[l].valid;
+  endif;
   return read_stage[l].valid & (!sig_stage[l].valid | granted(l));
 end;
 
@@ -193,19 +200,18 @@ function in_flight(l : LaneId; s : StreamId) : boolean;
 begin
   return (read_stage[l].valid & read_stage[l].sid = s)
        | (sig_stage[l].valid & sig_stage[l].sid = s)
+       | (skid_stage[l].valid & skid_stage[l].sid = s)
        | exists i : QueueIndex do i < queue_count[l] & queue[l][i].sid = s endexists;
 end;
 
 function lane_empty(l : LaneId) : boolean;
 begin
-  return !read_stage[l].valid & !sig_stage[l].valid & queue_count[l] = 0;
+  return !read_stage[l].valid & !sig_stage[l].valid & !skid_stage[l].valid & queue_count[l] = 0;
 end;
 
 function pipeline_empty() : boolean;
 begin
-  return forall l : LaneId do
-    !read_stage[l].valid & !sig_stage[l].valid & queue_count[l] = 0
-  endforall & !lookup.valid;
+  return forall l : LaneId do lane_empty(l) endforall & !lookup.valid;
 end;
 
 -- Count the stages left to every record in flight
@@ -215,6 +221,9 @@ begin
   total := 0;
   for l : LaneId do
     if read_stage[l].valid then
+      total := total + 5;
+    endif;
+    if skid_stage[l].valid then
       total := total + 4;
     endif;
     if sig_stage[l].valid then
@@ -251,12 +260,42 @@ begin
       history := sig_stage[l].address;
     endif;
   endif;
+  if skid_stage[l].valid then
+    if skid_stage[l].sid = s then
+      history := skid_stage[l].address;
+    endif;
+  endif;
   if read_stage[l].valid then
     if read_stage[l].sid = s then
       history := read_stage[l].address;
     endif;
   endif;
   return history;
+end;
+
+function empty_stage() : SignatureStage;
+var stage : SignatureStage;
+begin
+  stage.valid := false;
+  undefine stage.sid;
+  undefine stage.address;
+  undefine stage.row;
+  undefine stage.tag;
+  undefine stage.open;
+  return stage;
+end;
+
+-- Hash a record leaving S1
+function hashed(l : LaneId) : SignatureStage;
+var stage : SignatureStage;
+begin
+  stage.valid := true;
+  stage.sid := read_stage[l].sid;
+  stage.address := read_stage[l].address;
+  stage.row := signature_row(read_stage[l].sid, read_stage[l].address, read_stage[l].history);
+  stage.tag := signature_tag(read_stage[l].sid, read_stage[l].address, read_stage[l].history);
+  stage.open := read_stage[l].open;
+  return stage;
 end;
 
 -- Keep the conditions that choose the inputs of the next edge
@@ -284,12 +323,8 @@ begin
     undefine read_stage[l].address;
     undefine read_stage[l].history;
     undefine read_stage[l].open;
-    sig_stage[l].valid := false;
-    undefine sig_stage[l].sid;
-    undefine sig_stage[l].address;
-    undefine sig_stage[l].row;
-    undefine sig_stage[l].tag;
-    undefine sig_stage[l].open;
+    sig_stage[l] := empty_stage();
+    skid_stage[l] := empty_stage();
     undefine queue[l];
     queue_count[l] := 0;
   endfor;
@@ -482,6 +517,11 @@ ruleset offer0 : Offer0; offer1 : Offer1; stall0 : boolean do
             sig_stage[l].open := written[l].open;
           endif;
         endif;
+        if skid_stage[l].valid then
+          if skid_stage[l].sid = retire_sid[l] then
+            skid_stage[l].open := written[l].open;
+          endif;
+        endif;
         if read_stage[l].valid then
           if read_stage[l].sid = retire_sid[l] then
             read_stage[l].open := written[l].open;
@@ -515,19 +555,18 @@ ruleset offer0 : Offer0; offer1 : Offer1; stall0 : boolean do
       if move[l] then
         assert read_stage[l].history = reference_history[l][read_stage[l].sid] "history forwarded wrong";
         reference_history[l][read_stage[l].sid] := read_stage[l].address;
-        sig_stage[l].valid := true;
-        sig_stage[l].sid := read_stage[l].sid;
-        sig_stage[l].address := read_stage[l].address;
-        sig_stage[l].row := signature_row(read_stage[l].sid, read_stage[l].address, read_stage[l].history);
-        sig_stage[l].tag := signature_tag(read_stage[l].sid, read_stage[l].address, read_stage[l].history);
-        sig_stage[l].open := read_stage[l].open;
+      endif;
+
+      -- Refill S2 from the skid at the grant, or fill the skid behind a held S2
+      if grant[l] & skid_stage[l].valid then
+        sig_stage[l] := skid_stage[l];
+        skid_stage[l] := empty_stage();
+      elsif move[l] & sig_stage[l].valid & !grant[l] then
+        skid_stage[l] := hashed(l);
+      elsif move[l] then
+        sig_stage[l] := hashed(l);
       elsif grant[l] then
-        sig_stage[l].valid := false;
-        undefine sig_stage[l].sid;
-        undefine sig_stage[l].address;
-        undefine sig_stage[l].row;
-        undefine sig_stage[l].tag;
-        undefine sig_stage[l].open;
+        sig_stage[l] := empty_stage();
       endif;
 
       if offer[l] != 0 then
@@ -569,6 +608,11 @@ ruleset offer0 : Offer0; offer1 : Offer1; stall0 : boolean do
 endruleset;
 
 -- Properties
+
+invariant "skid holds a record only behind a held S2 record"
+  forall l : LaneId do
+    skid_stage[l].valid -> (SKID_AT_S2 & sig_stage[l].valid)
+  endforall;
 
 invariant "filter holds every insert in grant order"
   forall r : RowIndex do row_matches_reference(r) endforall;

@@ -6,6 +6,7 @@ module stream_state_tb;
     localparam int LINES = 256;
     localparam int PATTERN = 7;
     localparam int WATCHDOG = 20000;
+    localparam int TIMELINE_RECORDS = 1200;
 
     logic        clk = 1'b0;
     logic        rst = 1'b1;
@@ -116,6 +117,23 @@ module stream_state_tb;
         end
     endtask
 
+    // Bench options
+    // wrong_expectation names a check that is given a wrong expectation, to show that it fails.
+    string wrong_expectation = "";
+    string timeline_file = "";
+    int    timeline_extra_deny = -1;
+
+    // Mix a cycle number into a draw that does not depend on the simulator's generators
+    function automatic int unsigned mix(input int value, input int salt);
+        logic [31:0] x;
+        x = 32'(value) * 32'h9E37_79B1 + 32'(salt) * 32'h85EB_CA77;
+        x = x ^ (x >> 15);
+        x = x * 32'h2C1B_3C6D;
+        x = x ^ (x >> 12);
+        x = x * 32'h297A_2D39;
+        return x ^ (x >> 15);
+    endfunction
+
     // Stall settings of the current phase
     int send_percent = 100;
     int deny_percent = 0;
@@ -124,23 +142,60 @@ module stream_state_tb;
 
     logic grant_allow;
     logic alloc_allow;
+    logic timeline_mode = 1'b0;
+    int   slot_hold = 0;
 
+    // Draw the stalls of the next cycle
+    // The timeline phase draws them from the cycle number alone, so that both structures see the same stalls.
     always @(posedge clk) begin
         cycle <= cycle + 1;
-        grant_allow <= $urandom_range(99) >= deny_percent;
-        alloc_allow <= $urandom_range(99) < alloc_percent;
-        slot_ready <= !rst && $urandom_range(99) < ready_percent;
+        if (timeline_mode) begin
+            grant_allow <= mix(cycle, 1) % 100 >= 30;
+            alloc_allow <= mix(cycle, 2) % 100 < 85;
+            slot_ready <= !rst && mix(cycle, 3) % 100 < 60;
+        end else begin
+            grant_allow <= $urandom_range(99) >= deny_percent;
+            alloc_allow <= $urandom_range(99) < alloc_percent;
+            slot_ready <= !rst && $urandom_range(99) < ready_percent && slot_hold == 0;
+        end
     end
 
     // Lane stub
+    // Directed records wait the given number of idle cycles after the last take, and timeline
+    // records wait for their arrival cycle.
     logic [47:0] stimulus [$];
+    logic [47:0] directed [$];
+    int          directed_gap [$];
+    int          directed_wait = 0;
+    logic [47:0] timeline [$];
+    int          timeline_arrival [$];
 
     always @(posedge clk) begin
+        int waited;
         if (rst) begin
             rec_valid <= 1'b0;
             rec_data <= '0;
         end else if (!rec_valid || rec_ready) begin
-            if (stimulus.size() != 0 && $urandom_range(99) < send_percent) begin
+            waited = rec_valid ? 0 : directed_wait;
+            if (directed.size() != 0) begin
+                if (waited >= directed_gap[0]) begin
+                    void'(directed_gap.pop_front());
+                    rec_valid <= 1'b1;
+                    rec_data <= directed.pop_front();
+                    directed_wait <= 0;
+                end else begin
+                    rec_valid <= 1'b0;
+                    directed_wait <= waited + 1;
+                end
+            end else if (timeline.size() != 0) begin
+                if (cycle >= timeline_arrival[0]) begin
+                    void'(timeline_arrival.pop_front());
+                    rec_valid <= 1'b1;
+                    rec_data <= timeline.pop_front();
+                end else begin
+                    rec_valid <= 1'b0;
+                end
+            end else if (stimulus.size() != 0 && $urandom_range(99) < send_percent) begin
                 rec_valid <= 1'b1;
                 rec_data <= stimulus.pop_front();
             end else begin
@@ -155,7 +210,36 @@ module stream_state_tb;
     logic        decision_valid_early;
     logic        decision_hit_early;
 
-    assign sig_grant = sig_valid & grant_allow;
+    // Deny the grant of given records for a number of cycles in which it would have been given
+    int   deny_plan [int];
+    int   slot_hold_plan [int];
+    int   presented = 0;
+    int   denied = 0;
+    logic directed_deny = 1'b0;
+
+    always @(posedge clk) begin
+        int next_presented;
+        int next_denied;
+        next_presented = presented;
+        next_denied = denied;
+        if (sig_valid && sig_grant) begin
+            if (slot_hold_plan.exists(presented)) begin
+                slot_hold <= slot_hold_plan[presented];
+            end
+            next_presented++;
+            next_denied = 0;
+        end else if (sig_valid && directed_deny && grant_allow) begin
+            next_denied++;
+        end
+        if (!(sig_valid && sig_grant && slot_hold_plan.exists(presented)) && slot_hold > 0) begin
+            slot_hold <= slot_hold - 1;
+        end
+        presented <= next_presented;
+        denied <= next_denied;
+        directed_deny <= deny_plan.exists(next_presented) && next_denied < deny_plan[next_presented];
+    end
+
+    assign sig_grant = sig_valid & grant_allow & ~directed_deny;
 
     // Coalescer stub
     // The stub's own state changes only by nonblocking writes, so that the unit samples the
@@ -171,6 +255,7 @@ module stream_state_tb;
 
     // Reference model
     logic [23:0] model_history [STREAMS];
+    logic [23:0] model_history_before [STREAMS];
     logic        model_open [STREAMS];
     logic [2:0]  model_fill [STREAMS];
     logic [7:0]  model_line [STREAMS];
@@ -206,6 +291,32 @@ module stream_state_tb;
     logic       flush_expected = 1'b0;
     logic       flush_close_seen = 1'b0;
 
+    // Cycles of each record, by its index in take order
+    int   take_cycle [int];
+    int   main_cycle [int];
+    int   first_cycle [int];
+    int   grant_cycle [int];
+    int   decision_cycle [int];
+    int   retire_cycle [int];
+    logic straight_take [int];
+    int   loads = 0;
+    int   mains = 0;
+    int   decisions = 0;
+    int   retires = 0;
+    int   latency_records = 0;
+
+    // Wrong expectations, by record index
+    logic [31:0] history_before_skid_signature [int];
+    logic        skid_forwarded [int];
+    logic        skid_snooped [int];
+
+    // Cases of the skid at S2
+    int cover_skid_fill = 0;
+    int cover_forward_skid = 0;
+    int cover_forward_s1_at_fill = 0;
+    int cover_snoop_skid = 0;
+    int cover_refill_snoop = 0;
+
     initial begin
         for (int b = 0; b < 8; b++) begin
             for (int r = 0; r < 128; r++) begin
@@ -215,6 +326,7 @@ module stream_state_tb;
         end
         for (int s = 0; s < STREAMS; s++) begin
             model_history[s] = '0;
+            model_history_before[s] = '0;
             model_open[s] = 1'b0;
             model_fill[s] = '0;
             model_line[s] = '0;
@@ -247,6 +359,21 @@ module stream_state_tb;
         return hit;
     endfunction
 
+    // Check that a record taken into S1, moved on and granted at once is decided four cycles after its take
+    task automatic check_latency(input int index);
+        int expected;
+        if (!straight_take[index] || main_cycle[index] != take_cycle[index] + 1 || first_cycle[index] != take_cycle[index] + 2
+            || grant_cycle[index] != first_cycle[index]) begin
+            return;
+        end
+        expected = wrong_expectation == "latency" ? 3 : 4;
+        latency_records++;
+        if (decision_cycle[index] != take_cycle[index] + expected) begin
+            fail($sformatf("record %0d decided %0d cycles after its take, expected %0d", index,
+                           decision_cycle[index] - take_cycle[index], expected));
+        end
+    endtask
+
     // Check every interface against the model
     always @(posedge clk) begin
         logic [5:0]  stream;
@@ -257,6 +384,7 @@ module stream_state_tb;
         logic        hit;
         logic        freed;
         logic [7:0]  freed_line;
+        logic [2:0]  expected_slot;
 
         hit = 1'b0;
         freed = 1'b0;
@@ -274,10 +402,66 @@ module stream_state_tb;
             end
             flush_close_seen <= flush_close;
 
+            // Follow each record through the stages
+            if (dut.s1_load) begin
+`ifdef CREEK_MSE_G12
+                if (dut.s2_skid_valid && dut.s2_skid_record[47:42] == dut.load_stream
+                    && !(dut.s1_valid && dut.s1_record[47:42] == dut.load_stream)) begin
+                    skid_forwarded[loads] = 1'b1;
+                    cover_forward_skid++;
+                end
+                if (dut.s2_valid && dut.s1_move && !dut.s2_leave && dut.s1_record[47:42] == dut.load_stream) begin
+                    cover_forward_s1_at_fill++;
+                end
+`endif
+                loads++;
+            end
+            if (dut.s1_move && (!dut.s2_valid || dut.s2_leave)) begin
+                main_cycle[mains] = cycle;
+                mains++;
+            end
+`ifdef CREEK_MSE_G12
+            if (dut.s2_leave && dut.s2_skid_valid) begin
+                main_cycle[mains] = cycle;
+                mains++;
+            end
+`endif
+`ifdef CREEK_MSE_G12
+            if (dut.s2_valid && dut.s1_move && !dut.s2_leave) begin
+                cover_skid_fill++;
+            end
+            if (dut.s2_skid_valid && dut.snoop_s2_skid) begin
+                cover_snoop_skid++;
+                if (dut.slot_accept) begin
+                    skid_snooped[grants + 1] = 1'b1;
+                end
+                if (dut.s2_leave) begin
+                    cover_refill_snoop++;
+                end
+            end
+`endif
+            if (sig_valid && !first_cycle.exists(grants)) begin
+                first_cycle[grants] = cycle;
+            end
+            if (dec_valid) begin
+                decision_cycle[decisions] = cycle;
+                check_latency(decisions);
+                decisions++;
+            end
+            if (dut.retire) begin
+                retire_cycle[retires] = cycle;
+                retires++;
+            end
+
             // Take a record
             if (rec_valid && rec_ready) begin
                 stream = rec_data[47:42];
                 expected_signature.push_back(reference_signature(stream, rec_data[41:0], model_history[stream]));
+                history_before_skid_signature[takes] = reference_signature(stream, rec_data[41:0],
+                                                                           model_history_before[stream]);
+                take_cycle[takes] = cycle;
+                straight_take[takes] = dut.s1_free;
+                model_history_before[stream] = model_history[stream];
                 model_history[stream] = fold(rec_data[41:0]);
                 pending_record.push_back(rec_data);
                 if (takes - last_take[stream] <= 3) begin
@@ -298,12 +482,16 @@ module stream_state_tb;
                     fail("signature with no record taken");
                 end else begin
                     expected = expected_signature.pop_front();
+                    if (wrong_expectation == "skid_history" && skid_forwarded.exists(grants)) begin
+                        expected = history_before_skid_signature[grants];
+                    end
                     if (sig !== expected) begin
-                        fail($sformatf("signature %08h, expected %08h", sig, expected));
+                        fail($sformatf("record %0d signature %08h, expected %08h", grants, sig, expected));
                     end
                 end
                 hit = filter_decide(sig);
                 pending_hit.push_back(hit);
+                grant_cycle[grants] = cycle;
                 grants++;
             end
 
@@ -339,8 +527,12 @@ module stream_state_tb;
                 end else begin
                     void'(pending_hit.pop_front());
                     record = pending_record.pop_front();
-                    misses++;
                     stream = record[47:42];
+                    expected_slot = model_fill[stream];
+                    if (wrong_expectation == "skid_line_state" && skid_snooped.exists(hits + misses)) begin
+                        expected_slot = model_fill[stream] - 3'd1;
+                    end
+                    misses++;
                     if (slot_record !== record) begin
                         fail($sformatf("slot record %012h, expected %012h", slot_record, record));
                     end
@@ -367,8 +559,8 @@ module stream_state_tb;
                         index_counter <= index_counter + 24'd1;
                         line_opens++;
                     end
-                    if (slot_num !== model_fill[stream]) begin
-                        fail($sformatf("stream %0d slot %0d, expected %0d", stream, slot_num, model_fill[stream]));
+                    if (slot_num !== expected_slot) begin
+                        fail($sformatf("stream %0d slot %0d, expected %0d", stream, slot_num, expected_slot));
                     end
                     if (model_fill[stream] == 3'd7) begin
                         if (!close_valid || close_line !== model_line[stream] || close_index !== model_index[stream]
@@ -494,7 +686,8 @@ module stream_state_tb;
     task automatic drain(input string name);
         int waited;
         waited = 0;
-        while (stimulus.size() != 0 || rec_valid || !idle || dec_valid || decision_valid_early) begin
+        while (stimulus.size() != 0 || directed.size() != 0 || timeline.size() != 0 || rec_valid || !idle || dec_valid
+               || decision_valid_early) begin
             @(posedge clk);
             waited++;
             if (waited > WATCHDOG) begin
@@ -567,13 +760,135 @@ module stream_state_tb;
         end
     endtask
 
+    // Directed records, each address used once so that every record is kept
+    int directed_address = 0;
+    int cover_skid_distance [1:3] = '{0, 0, 0};
+    int cover_skid_full_queue = 0;
+
+    function automatic int add_directed(input int stream, input int gap);
+        logic [41:0] address;
+        directed_address++;
+        address = 42'h200_0000_0000 + 42'(directed_address) * 42'h0_9E37_79B9 + (42'(stream) << 30);
+        directed.push_back({6'(stream), address});
+        directed_gap.push_back(gap);
+        return takes + directed.size() - 1;
+    endfunction
+
+    // Report whether a case of the skid was reached, which only the grade structure has
+    task automatic check_skid_case(input string name, input int count);
+`ifdef CREEK_MSE_G12
+        $display("  %s: %0d", name, count);
+        if (count == 0) begin
+            fail($sformatf("%s never happened", name));
+        end
+`else
+        $display("  %s: no skid at S2 in this structure", name);
+`endif
+    endtask
+
+    // Records A, B and C of one stream, C at the given distance from B, while A waits for its grant
+    task automatic directed_distance(input int distance, input int stall);
+        int first;
+        int forwards_before;
+        first = add_directed(9, 0);
+        void'(add_directed(9, 0));
+        void'(add_directed(9, distance - 1));
+        deny_plan[first] = stall;
+        forwards_before = cover_forward_skid;
+        drain($sformatf("distance %0d, A held %0d cycles", distance, stall));
+        if (cover_forward_skid != forwards_before) begin
+            cover_skid_distance[distance]++;
+        end
+    endtask
+
+    // Four records fill the queue of granted records while the coalescer holds the head, then
+    // records of one stream, the last at the given distance from the one before
+    task automatic directed_full_queue(input int distance);
+        int first;
+        int forwards_before;
+        first = add_directed(30, 0);
+        void'(add_directed(31, 0));
+        void'(add_directed(32, 0));
+        void'(add_directed(33, 0));
+        void'(add_directed(9, 0));
+        void'(add_directed(9, 0));
+        void'(add_directed(9, distance - 1));
+        slot_hold_plan[first] = 12;
+        forwards_before = cover_forward_skid;
+        drain($sformatf("full queue, distance %0d", distance));
+        if (cover_forward_skid != forwards_before) begin
+            cover_skid_full_queue++;
+        end
+    endtask
+
+    // Records A and C of one stream with B of another between, B held so that A writes its entry
+    // while C waits in the skid
+    task automatic directed_skid_write(input int stall);
+        int first;
+        first = add_directed(11, 0);
+        void'(add_directed(12, 0));
+        void'(add_directed(11, 0));
+        deny_plan[first + 1] = stall;
+        drain($sformatf("entry write, B held %0d cycles", stall));
+    endtask
+
+    // Run records whose arrival, stream and address, and every stall, come from numbers alone
+    // Both structures see the same inputs, so the cycles of each record can be compared between them.
+    task automatic run_timeline(input string name);
+        int start;
+        int first;
+        int arrival;
+        int file;
+        start = cycle + 4;
+        first = takes;
+        arrival = start;
+        for (int i = 0; i < TIMELINE_RECORDS; i++) begin
+            int unsigned draw;
+            int          stream;
+            logic [41:0] address;
+            draw = mix(i, 11);
+            stream = 20 + int'(draw % 4);
+            address = 42'(mix(i, 12) % 24) * 42'h1_2345_6789 + (42'(stream) << 30);
+            if ((draw >> 8) % 100 >= 70) begin
+                arrival += 1 + int'((draw >> 16) % 3);
+            end
+            timeline.push_back({6'(stream), address});
+            timeline_arrival.push_back(arrival);
+        end
+        if (timeline_extra_deny >= 0) begin
+            deny_plan[first + timeline_extra_deny] = 1;
+        end
+        timeline_mode = 1'b1;
+        drain(name);
+        timeline_mode = 1'b0;
+        if (timeline_file != "") begin
+            file = $fopen(timeline_file, "w");
+            $fdisplay(file, "record take main first grant decision retire");
+            for (int i = first; i < takes; i++) begin
+                $fdisplay(file, "%0d %0d %0d %0d %0d %0d %0d", i - first, take_cycle[i] - start, main_cycle[i] - start,
+                          first_cycle[i] - start, grant_cycle[i] - start, decision_cycle[i] - start,
+                          retire_cycle[i] - start);
+            end
+            $fclose(file);
+            $display("  %s: cycles of %0d records written to %s", name, takes - first, timeline_file);
+        end
+    endtask
+
     initial begin
         int sweep_cycles;
         int span;
+        int count_before;
+        int refill_before;
 
         flush_close = 1'b0;
         for (int s = 0; s < STREAMS; s++) begin
             position[s] = 0;
+        end
+        void'($value$plusargs("wrong_expectation=%s", wrong_expectation));
+        void'($value$plusargs("timeline=%s", timeline_file));
+        void'($value$plusargs("timeline_extra_deny=%d", timeline_extra_deny));
+        if (wrong_expectation != "") begin
+            $display("stream_state bench: wrong expectation for %s, so the bench must fail", wrong_expectation);
         end
         $display("stream_state bench: reset and sweep");
         repeat (8) @(posedge clk);
@@ -589,6 +904,37 @@ module stream_state_tb;
             fail($sformatf("sweep took %0d cycles", sweep_cycles));
         end
         $display("  sweep done after %0d cycles", sweep_cycles);
+        check_table();
+
+        $display("stream_state bench: timeline with stalls drawn from the cycle number");
+        run_timeline("timeline");
+
+        $display("stream_state bench: one stream at distance 1, 2 and 3 with a filter stall between");
+        set_stalls(100, 0, 100, 100);
+        count_before = cover_forward_s1_at_fill;
+        for (int distance = 1; distance <= 3; distance++) begin
+            for (int stall = 1; stall <= 3; stall++) begin
+                directed_distance(distance, stall);
+            end
+        end
+        check_skid_case("history forwarded from S1 while it fills the skid", cover_forward_s1_at_fill - count_before);
+        check_skid_case("history forwarded from the skid at distance 2", cover_skid_distance[2]);
+        check_skid_case("history forwarded from the skid at distance 3", cover_skid_distance[3]);
+
+        $display("stream_state bench: history from the skid behind a full queue");
+        for (int distance = 1; distance <= 3; distance++) begin
+            directed_full_queue(distance);
+        end
+        check_skid_case("history forwarded from the skid behind a full queue", cover_skid_full_queue);
+
+        $display("stream_state bench: entry write into the skid");
+        count_before = cover_snoop_skid;
+        refill_before = cover_refill_snoop;
+        for (int stall = 1; stall <= 4; stall++) begin
+            directed_skid_write(stall);
+        end
+        check_skid_case("entry write taken in the skid", cover_snoop_skid - count_before);
+        check_skid_case("entry write taken as the skid refills S2", cover_refill_snoop - refill_before);
         check_table();
 
         $display("stream_state bench: one stream at distance 1");
@@ -663,11 +1009,19 @@ module stream_state_tb;
         $display("  same stream at distance 1/2/3: %0d %0d %0d", distance_count[1], distance_count[2], distance_count[3]);
         $display("  forwarded histories %0d, write at the read edge %0d, snoops in S1 %0d, S2 %0d, queue %0d",
                  cover_forward, cover_write_at_read, cover_snoop_s1, cover_snoop_s2, cover_snoop_queue);
-        $display("  skid loads %0d, cycles with a full queue %0d, latency checks %0d",
-                 cover_skid, cover_queue_full, latency_checks);
+        $display("  skid loads %0d, cycles with a full queue %0d, latency checks %0d, records decided four cycles after the take %0d",
+                 cover_skid, cover_queue_full, latency_checks, latency_records);
+`ifdef CREEK_MSE_G12
+        $display("  S2 skid fills %0d, histories from the skid %0d, from S1 at a fill %0d, entry writes in the skid %0d, at its refill %0d",
+                 cover_skid_fill, cover_forward_skid, cover_forward_s1_at_fill, cover_snoop_skid, cover_refill_snoop);
+        if (cover_skid_fill == 0 || cover_forward_skid == 0 || cover_forward_s1_at_fill == 0 || cover_snoop_skid == 0
+            || cover_refill_snoop == 0) begin
+            fail("a case of the S2 skid was never reached");
+        end
+`endif
         if (hits == 0 || full_closes == 0 || flush_closes == 0 || cover_forward == 0 || cover_write_at_read == 0
             || cover_snoop_s1 == 0 || cover_snoop_s2 == 0 || cover_snoop_queue == 0 || cover_skid == 0
-            || cover_queue_full == 0 || latency_checks == 0) begin
+            || cover_queue_full == 0 || latency_checks == 0 || latency_records == 0) begin
             fail("a case the bench must reach was never reached");
         end
         if (errors != 0) begin
