@@ -11,6 +11,10 @@ SYNTH_DIR ?= $(FLOW_DIR)/synth
 SYNTH_SDC ?= constraints/creek_mse_func.sdc
 LOG_DIR   := $(FLOW_DIR)/logs
 SIGNOFF   ?= signoff
+# Macros of a speed grade for synthesis and the equivalence reference, and the files that its stages read beside
+# the release's. Both are empty here and given only by the grade's own make call.
+DEFINES       :=
+GRADE_SOURCES :=
 
 include tools/tools.mk
 
@@ -43,16 +47,16 @@ FORCE:
 
 # Synthesis
 SYNTH_SOURCES := $(RTL_LIST) $(shell grep -v -e '^\s*\#' -e '^\s*//' $(RTL_LIST) 2>/dev/null) tools/synth.tcl \
-                 constraints/creek_mse.sdc $(SYNTH_SDC)
+                 constraints/creek_mse.sdc $(SYNTH_SDC) $(GRADE_SOURCES)
 synth: $(SYNTH_DIR)/creek_mse.v
 $(SYNTH_DIR)/creek_mse.v: $(call stamped,$(SYNTH_SOURCES))
 	@mkdir -p $(SYNTH_DIR) $(LOG_DIR)
-	@echo "synthesis: $(RTL_LIST)"
+	@echo "synthesis: $(RTL_LIST)$(if $(DEFINES), with $(DEFINES))"
 	@$(SYNTHESIZE) > $(LOG_DIR)/synth.log 2>&1 || { tail -20 $(LOG_DIR)/synth.log; exit 1; }
 	@grep -E "^(cells|registers|area|worst slack)" $(LOG_DIR)/synth.log
 
 # Layout stages, each from the database of the one before
-FLOW_SOURCES := flow/settings.tcl flow/stage.tcl constraints/creek_mse.sdc constraints/creek_mse_func.sdc
+FLOW_SOURCES := flow/settings.tcl flow/stage.tcl constraints/creek_mse.sdc constraints/creek_mse_func.sdc $(GRADE_SOURCES)
 define stage_rule
 $(1): $$($(1)_db)
 $$($(1)_db): $$(call stamped,flow/$(1).tcl $(2) $(FLOW_SOURCES))
@@ -160,7 +164,7 @@ EQUIV_DIR     ?= $(FLOW_DIR)/equiv
 EQUIV_NETLIST ?= $(FLOW_DIR)/8_detail_place.v
 EQUIV_REGISTERS ?= free
 equiv: $(detail_place_db)
-	@echo "equivalence: $(EQUIV_NETLIST) against $(RTL_LIST)"
+	@echo "equivalence: $(EQUIV_NETLIST) against $(RTL_LIST)$(if $(DEFINES), with $(DEFINES))"
 	$(EQUIVALENCE)
 
 # Equivalence of the synthesized netlist with the source, the netlist that the sign-off command's RTL check reads;
@@ -209,8 +213,10 @@ seeds:
 	    --jobs $(JOBS) --threads $(SEEDS_THREADS) --timeout $(SEEDS_TIMEOUT)
 
 # Constraints and taps of the placed design
+EARLY_CONFIG ?= signoff/creek_mse.toml
+EARLY_OUT    ?=
 early: $(detail_place_db)
-	$(SIGNOFF) run signoff/creek_mse.toml -j $(THREADS) --early $(FLOW_DIR)/8_detail_place.def
+	$(SIGNOFF) run $(EARLY_CONFIG) -j $(THREADS) --early $(FLOW_DIR)/8_detail_place.def$(if $(EARLY_OUT), --out $(EARLY_OUT))
 
 # Floorplan and scan targets
 check-floorplan: $(detail_place_db)
@@ -249,8 +255,10 @@ eco-signoff-quick: eco-source
 # Continuous integration
 # The source checks and the flow chain run side by side with their own thread counts, 8 and 6 of the 15 cores.
 # Each step is counted, and a step that fails does not stop the others.
-CI_SOURCE_STEPS  ?= signoff-quick eco-signoff-quick
-CI_FLOW_STEPS    ?= place equiv early check-floorplan
+# The patched 1.1 sources and the grade's description are made first, since both chains read them.
+CI_FIRST_STEPS   ?= check-tools eco-source g12-source
+CI_SOURCE_STEPS  ?= signoff-quick eco-signoff-quick g12-signoff-quick
+CI_FLOW_STEPS    ?= place equiv early check-floorplan release-netlists g12-place g12-equiv g12-early g12-check-floorplan
 CI_SOURCE_THREADS ?= 8
 CI_FLOW_THREADS   ?= 6
 CI_DIR           := build/ci
@@ -267,7 +275,7 @@ ci:
 	    done; \
 	    echo "$$passed $$failed" > $(CI_DIR)/$$name.count; }; \
 	start=$$(date +%s); \
-	ci_steps tools 1 check-tools; \
+	ci_steps tools 1 $(CI_FIRST_STEPS); \
 	ci_steps sources $(CI_SOURCE_THREADS) $(CI_SOURCE_STEPS) 2>&1 | tee $(CI_DIR)/sources.log | sed -u 's/^/[sources] /' & \
 	ci_steps flow $(CI_FLOW_THREADS) $(CI_FLOW_STEPS) 2>&1 | tee $(CI_DIR)/flow.log | sed -u 's/^/[flow] /' & \
 	wait; \
@@ -419,9 +427,11 @@ $(DEMO_DIR)/unguarded.f: $(RTL_LIST) $(shell grep -v -e '^\s*\#' -e '^\s*//' $(R
 # Give SIGNOFF_OPTIONS="-j 8 --record" to renew runs/signoff.csv after a change that moves the figures
 # Release 1.0 is rebuilt and judged first, then its ECO, release 1.1, on the 1.0 database.
 # The 1.0 reports run beside the ECO's sign-off run, on their own four cores, and print when both are done.
+# The 1.2 GHz grade is rebuilt and judged last, so that a fault of the grade leaves both releases judged.
 SIGNOFF_OPTIONS ?= -j $(THREADS)
-# Give ECO_SIGNOFF_OPTIONS="-j 8 --record" to record the ECO's figures alone
+# Give ECO_SIGNOFF_OPTIONS="-j 8 --record" to record the ECO's figures alone, and G12_SIGNOFF_OPTIONS the grade's
 ECO_SIGNOFF_OPTIONS ?= $(SIGNOFF_OPTIONS)
+G12_SIGNOFF_OPTIONS ?= $(SIGNOFF_OPTIONS)
 signoff:
 	@$(MAKE) --no-print-directory clean
 	@$(MAKE) --no-print-directory gds
@@ -435,6 +445,9 @@ signoff:
 	echo "signoff: reports of release 1.0"; cat $(CHECK_DIR)/reports.log; \
 	echo "signoff: reports of release 1.1"; \
 	$(MAKE) --no-print-directory eco-reports || status=1; \
+	echo "signoff: 1.2 GHz grade"; \
+	{ $(MAKE) --no-print-directory g12-clean && $(MAKE) --no-print-directory g12-gds \
+	  && $(SIGNOFF) run $(G12_CONFIG) $(G12_SIGNOFF_OPTIONS); } || status=1; \
 	exit $$status
 
 # Protocol models, outside CI
@@ -546,6 +559,7 @@ ECO_STAGE_SOURCES := flow/settings.tcl flow/stage.tcl flow/corners.tcl flow/eco_
 ECO_LEFS       := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                   $(foreach m,fakeram_256x64 fakeregfile_64x64 fakeregfile_128x64,$(PLATFORM_DIR)/lef/$(m).lef)
 ECO_FINAL      := 17_eco_route
+ECO_RTL        := $(addprefix $(ECO_SRC)/,$(shell grep -v -e '^\s*\#' -e '^\s*//' rtl/creek_mse.f 2>/dev/null))
 .PHONY: eco-source eco-synth eco-patch eco-route eco-gds eco-signoff
 
 # The checks and views of the ECO run in a second make with the ECO's folders, which must not define these rules again
@@ -564,12 +578,14 @@ $(ECO_DIR)/design.json: $(call stamped,$(ECO_PATCHES) $(ECO_SOURCES))
 	@sed -E 's#"(rtl|model|tb|tests)/#"$(ECO_SRC)/\1/#' $(ECO_SRC)/design.json > $@
 	@find $(ECO_SRC)/tb $(ECO_SRC)/tests -name '*.f' -exec sed -E -i 's#^(\+incdir\+)?((model|tb|tests)/)#\1$(ECO_SRC)/\2#' {} +
 	@echo "eco: patched sources in $(ECO_SRC)"
+# The patched files come with the description, and their content decides what is rebuilt
+$(ECO_RTL): $(ECO_DIR)/design.json ;
 
 # Synthesize the patched copy with the 1.0 settings
 eco-synth: $(ECO_SYNTH_DIR)/creek_mse.v
 $(ECO_SYNTH_DIR)/creek_mse.v: RTL_LIST = $(ECO_DIR)/creek_mse.f
 $(ECO_SYNTH_DIR)/creek_mse.v: SYNTH_DIR = $(ECO_SYNTH_DIR)
-$(ECO_SYNTH_DIR)/creek_mse.v: $(call stamped,$(ECO_DIR)/design.json tools/synth.tcl constraints/creek_mse.sdc $(SYNTH_SDC))
+$(ECO_SYNTH_DIR)/creek_mse.v: $(call stamped,$(ECO_DIR)/design.json $(ECO_RTL) tools/synth.tcl constraints/creek_mse.sdc $(SYNTH_SDC))
 	@mkdir -p $(ECO_SYNTH_DIR) $(LOG_DIR)
 	@echo "synthesis: $(RTL_LIST)"
 	@$(SYNTHESIZE) > $(LOG_DIR)/eco_synth.log 2>&1 || { tail -20 $(LOG_DIR)/eco_synth.log; exit 1; }
@@ -625,3 +641,76 @@ eco-picture: $(ECO_FLOW_DIR)/$(ECO_FINAL).odb
 	        || { tail -20 $(LOG_DIR)/eco_layout_picture.log; exit 1; }; \
 	done
 	@grep "^picture: wrote\|added" $(LOG_DIR)/eco_layout_picture.log
+
+# 1.2 GHz speed grade
+# The grade is the release 1.1 source with the define CREEK_MSE_G12. Its description, synthesis and layout run in a
+# second make with the grade's folders, so that the rules above serve it as they serve 1.0.
+G12_DIR       := build/g12
+G12_FLOW_DIR  := $(G12_DIR)/flow
+G12_SYNTH_DIR := $(G12_DIR)/synth
+G12_DEFINES   := CREEK_MSE_G12
+G12_SDC       ?= constraints/creek_mse_g12_func.sdc
+G12_CONFIG    := signoff/creek_mse_g12.toml
+G12_VARIABLES := FLOW_DIR=$(G12_FLOW_DIR) SYNTH_DIR=$(G12_SYNTH_DIR) RTL_LIST=$(ECO_DIR)/creek_mse.f \
+                 SYNTH_SDC=$(G12_SDC) DEFINES=$(G12_DEFINES) FLOW_GRADE=g12 \
+                 GRADE_SOURCES="flow/settings_g12.tcl constraints/creek_mse_g12.sdc $(G12_SDC)" \
+                 EARLY_CONFIG=$(G12_CONFIG) EARLY_OUT=$(G12_DIR)/signoff_early ECO_SUBMAKE=1 G12_SUBMAKE=1
+G12_TARGETS   := $(addprefix g12-,source synth place gds equiv early check-floorplan)
+.PHONY: $(G12_TARGETS) grade-source g12-signoff-quick g12-clean
+
+ifdef G12_SUBMAKE
+
+# Write the grade's description from that of release 1.1
+# It is written again only when its content changes, which the define and the constraints given here decide too.
+grade-source: $(G12_DIR)/design.json
+$(G12_DIR)/design.json: $(call stamped,$(ECO_DIR)/design.json scripts/grade_design.py) FORCE
+	@mkdir -p $(@D)
+	@$(PYTHON_EXE) -B scripts/grade_design.py $(ECO_DIR)/design.json $@ $(foreach name,$(DEFINES),--define $(name)) \
+	    --sdc $(SYNTH_SDC)
+
+else
+
+# Run each step of the grade in its second make, after the release 1.1 sources
+# The description comes first, since sign-off reads it, then synthesis, the layout stages and the checks.
+G12_GOALS_source          := grade-source
+G12_GOALS_synth           := grade-source synth
+G12_GOALS_place           := grade-source place
+G12_GOALS_gds             := grade-source gds
+G12_GOALS_equiv           := grade-source equiv
+G12_GOALS_early           := grade-source early
+G12_GOALS_check-floorplan := grade-source check-floorplan
+$(G12_TARGETS): eco-source
+	@$(MAKE) --no-print-directory $(G12_GOALS_$(@:g12-%=%)) $(G12_VARIABLES)
+
+# Sign-off checks of the grade that need only its sources
+G12_QUICK_CHECKS ?= lock,design,bench,coverage,mutants
+G12_QUICK_OUT    ?= $(G12_DIR)/signoff_ci
+g12-signoff-quick: g12-source
+	$(SIGNOFF) run $(G12_CONFIG) -j $(THREADS) --only $(G12_QUICK_CHECKS) --out $(G12_QUICK_OUT)
+
+g12-clean:
+	rm -rf $(G12_FLOW_DIR) $(G12_SYNTH_DIR) $(G12_DIR)/design.json
+
+# Synthesize 1.0 and 1.1 at their release commits and from this tree, and compare the netlists
+RELEASE_DIR ?= $(G12_DIR)/releases
+.PHONY: release-netlists release-netlists-demo
+release-netlists:
+	@RELEASE_DIR=$(RELEASE_DIR) THREADS=$(THREADS) scripts/release_netlists.sh
+
+# Show the comparison failing on a copy of the netlists whose 1.1 netlist from this tree differs in its header line
+RELEASE_DEMO_DIR := $(RELEASE_DIR)/demo
+release-netlists-demo:
+	@rm -rf $(RELEASE_DEMO_DIR)
+	@for netlist in v1.0/tree/build/flow v1.1/tree/build/eco head/flow head/eco; do \
+	    mkdir -p $(RELEASE_DEMO_DIR)/$$netlist/synth && cp $(RELEASE_DIR)/$$netlist/synth/creek_mse.v $(RELEASE_DEMO_DIR)/$$netlist/synth/ \
+	        || { echo "demo: run make release-netlists first"; exit 1; }; \
+	done
+	@sed -i '1s/$$/ demo/' $(RELEASE_DEMO_DIR)/head/eco/synth/creek_mse.v
+	@echo "demo: the 1.1 netlist from this tree with its header line changed"
+	@if RELEASE_DIR=$(RELEASE_DEMO_DIR) RELEASE_COMPARE_ONLY=1 scripts/release_netlists.sh > $(RELEASE_DEMO_DIR)/compare.log 2>&1; then \
+	    cat $(RELEASE_DEMO_DIR)/compare.log; echo "demo: the comparison passed a changed netlist"; exit 1; fi
+	@cat $(RELEASE_DEMO_DIR)/compare.log
+	@grep -q "^release: 1.1 DIFFERS" $(RELEASE_DEMO_DIR)/compare.log && grep -q "^release: 1.0 identical" $(RELEASE_DEMO_DIR)/compare.log
+	@echo "demo: failed as it should"
+
+endif
