@@ -300,6 +300,144 @@ the RTL where it says so.
        then had 166 ps of slack at placement.
      - ECO sign-off run (``slack``)
 
+1.2 GHz grade
+-------------
+
+One reader reviewed the grade's plan with the requirements and worked cases
+through it. The findings below were fixed in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - A registered close-queue release frees the head twice. The queue
+       holds lines A and B, and slot 7 of B is still in a full write buffer.
+       At t the head A is done, and its release is registered at t+1. At t+1
+       the queue has not shifted yet, so A is found done and released again,
+       and at t+3 the second release shifts out B with its write still
+       buffered. If B's bin leaves at once and the drain reads B first, slot
+       7 leaves as the row's old record with good check bits.
+     - serious
+     - The registered decision is formed for the entries that will head the
+       queue once the pending release has shifted out, picked by the
+       registered release count, and it loads only as the pending release
+       leaves.
+     - coalescer unit bench, close-queue cases (back-to-back closes with a
+       slot held in a full buffer, two-line releases), and the RTL assertion
+       that no released line has a buffered write, which fires with
+       ``+bad_release_query`` (``tests/unit/coalescer_checks.sh``)
+   * - G2
+     - A bypass row match formed a cycle ahead misses the newest insert.
+       Records 3 and 4 of one stream have equal signatures and reach one bank
+       and row a cycle apart. Record 4's match is formed against the stored
+       images while record 3 is still in the compare, so it reads the array
+       before record 3's write, misses, and a duplicate goes to DRAM. Its
+       write-back also loses record 3's signature.
+     - serious
+     - An early match would also compare against the record in the compare
+       stage, in age order, and be used only when that record misses. The
+       grade uses no early match, and the compare stays in one cycle as in
+       release 1.1.
+     - filter unit bench of repeated-address streams and same-row pairs on
+       both lanes, with and without contention
+       (``tests/unit/dedup_filter_repeat_tb.sv``, which fails with
+       ``+wrong_expectation=newest_insert``); the compare without the early
+       match (*Creek-MSE specification*, section *Filter compare*)
+   * - G3
+     - A crossing bound of one period does not hold the 9-cycle limit. The
+       decision follows the lane pin by 8 cycles plus the pointer's crossing,
+       so a pointer crossing of 940 ps gives 9.13 cycles.
+     - serious
+     - Gray-pointer crossings into mc_clk are bounded at 400 ps of data path,
+       which keeps the decision within 8.48 cycles. FIFO words and held
+       register data are bounded at one period, 833 ps.
+     - the grade's constraints (the 400 ps pointer bound); the latency script
+       on the routed pointer delays (run record *First full pass of the
+       1.2 GHz grade*)
+   * - G4
+     - The plan's fixes cover 2,926 of the 3,033 mc_clk setup endpoints that
+       the routed 1.0 layout misses at 0.833 ns, and mc_clk setup only. The
+       other 101 coalescer endpoints, the stream table pins, the lane clock
+       paths and hold have no cause.
+     - serious
+     - The 1.0 layout is timed with the grade's constraints on every clock,
+       setup at SS and hold at FF, every group gets a cause and a fix, and
+       each group is recorded before and after the grade's RTL changes.
+     - run record *Timing of the 1.0 layout at the grade*
+
+The minor points were taken into the plan as rules for the added
+registers. The table gives how each was met and the check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Rule
+     - How it was met
+     - Covered by
+   * - A flush completes only when the close queue's release register and
+       the batcher's intake-sum stage are empty too.
+     - The coalescer reports empty only with the release register clear. The
+       batcher's ``bins_empty`` is low while the intake-sum stage holds a line
+       and while a burst record waits for its queue slot.
+     - coalescer unit bench, flush closes that wait in the release register
+       alone (``+bad_idle`` fails); batcher unit bench, ``bins_empty`` against
+       every line inside, with flushes started behind closing lines
+       (``+bad_flush_reference`` fails); ``flush``
+   * - A counter snapshot adds no pending carry again.
+     - The plan asked for the snapshot to be taken in a cycle with no carry
+       pending. The RTL copies it in parts instead, bits 11 to 0 at the edge A
+       that applies the transfer, bits 31 to 12 at A+1 and bits 47 to 32 at
+       A+2, each after the carries of the count have reached it and before a
+       later one can. No adder lies in the copy's path. A cycle with no carry
+       pending in any of the eight counters can be up to about 16 cycles away,
+       so waiting for it would race the acknowledge and copy a later count
+       than release 1.1. The copy in parts keeps 1.1's edge and value.
+     - register block unit bench (``tests/unit/ctrl_regs_tb.sv``), snapshots
+       with carries pending in each place below a 2^32 boundary and carries
+       made pending during reads, with the mc_clk period set by
+       ``+mc_half_ps`` (``+bad_carry_reference`` fails)
+   * - The coalescer gate is open throughout reset.
+     - mc reset forces the enable on after ``coal_gate_q``, not through it.
+     - RTL assertion that every mc_clk gate is open in reset; RTL assertion
+       that the coalescer gate is open in every cycle of coalescer work,
+       which fails in a workload run with the look-ahead terms removed
+       (``tests/unit/coalescer_checks.sh``)
+   * - The S2 skid register is added to the pipeline model and checked there
+       before its RTL is written.
+     - The model has the skid (*Protocol models*, section *Pipeline model*)
+       and passes with 3,758,095 states. Run without each of the skid's three
+       rules it stops with a counterexample, and each became a unit bench
+       case.
+     - ``make model``; stream-state unit bench; the timeline run of both
+       structures, every record in the same cycle
+       (``tests/unit/stream_state_timeline.sh``)
+   * - The lane capture keeps its design point.
+     - The capture registers keep their own clock net and their data delay,
+       so the data arrives about 20 ps before the clock, inside the grade's
+       window of 92 ps either side.
+     - per-lane skew report (data against clock within 40 ps); hold at the
+       fast corner
+
+The plan leaves these as they are in release 1.1.
+
+- ``wr_ready`` is not registered, so the write port behaves as in release
+  1.1. The egress forms each next state twice instead, at a cost of about
+  490 cells.
+- The latency limits stay in cycles. The decision's 9 cycles are 7.5 ns at
+  the grade, and the prefetcher's credit pool, sized in cycles, needs no
+  change.
+- hclk stays at 2.0 ns with the AHB budgets of release 1.1.
+- The batcher's bin choice and bin update share a cycle. Their 88 endpoints
+  were 16 to 51 ps short at 0.833 ns on the 1.0 layout. They are left to
+  timing-driven synthesis and are checked again on the grade's layout.
+
 Mutation survivors
 ------------------
 

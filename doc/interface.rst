@@ -127,7 +127,8 @@ Every input is taken as driven by a ``BUFx4_ASAP7_75t_R`` and every output
 drives 4 fF. The lane budget holds at the pins and counts from the lane clock
 pin. The mc_clk and hclk budgets count from the mean clock arrival at the
 registers. ``scan_out`` is tied low in the RTL and driven by the chains after
-stitching. In ``func``, ``scan_en`` and ``test_mode`` are 0.
+stitching. In ``func``, ``scan_en`` and ``test_mode`` are 0. The 1.2 GHz
+grade's clocks and budgets are in section *1.2 GHz grade*.
 
 Records and lanes
 -----------------
@@ -588,3 +589,105 @@ During a lane reset the FIFO entries' clock gates open only once the mc side
 has stopped reading. The entries hold no state that a reset must clear, and
 opening them earlier would let the capture register overwrite an entry that is
 still being read.
+
+1.2 GHz grade
+-------------
+
+The 1.2 GHz grade has the ports, registers and rules of release 1.1, with
+mc_clk and both lane clocks at 0.833 ns. Its budgets are counted from the
+same points as those of section *Ports*, the lane window at the pins against
+the lane clock pin and the mc_clk and hclk budgets from the mean clock
+arrival at the registers. Drivers and loads are as given there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Clock
+     - Releases 1.0 and 1.1
+     - Grade
+   * - ``mc_clk``, ``lane0_clk``, ``lane1_clk``
+     -
+     - 1.0 GHz
+     - 1.2 GHz (0.833 ns)
+   * - ``lane0_valid``, ``lane0_data``, ``lane1_valid``, ``lane1_data``
+     - laneN_clk
+     - valid from 110 ps before to 110 ps after the rising edge
+     - valid from 92 ps before to 92 ps after the rising edge
+   * - ``lane0_credit``, ``lane1_credit``
+     - mc_clk
+     - output delay 400 ps
+     - output delay 333 ps
+   * - ``wr_valid``, ``wr_data``, ``wr_cmd``
+     - mc_clk
+     - output delay 450 ps
+     - output delay 375 ps
+   * - ``wr_ready``
+     - mc_clk
+     - input delay 550 ps
+     - input delay 458 ps
+   * - ``sched_occupancy``
+     - mc_clk
+     - input delay 500 ps
+     - input delay 417 ps
+   * - ``hclk``
+     -
+     - 500 MHz
+     - 500 MHz
+   * - ``hsel``, ``hwrite``, ``hready``, ``haddr``, ``htrans``, ``hsize``,
+       ``hwdata``
+     - hclk
+     - input delay 900 ps
+     - input delay 900 ps
+   * - ``hrdata``, ``hreadyout``, ``hresp``
+     - hclk
+     - output delay 800 ps
+     - output delay 800 ps
+   * - ``scan_in``, ``scan_out``
+     - per chain
+     - 10 ns in ``shift``
+     - 10 ns in ``shift``
+   * - resets, ``scan_en``, ``test_mode``
+     -
+     - as in section *Ports*
+     - as in section *Ports*
+
+Apart from what the faster mc_clk shortens, such as the mc_clk half of a
+register transfer, nothing differs at the AHB port, at the resets, in the
+throttle or in the filter's decisions. The cases below are all that you see
+differ from release 1.1 at the ports, and every rule of this page holds at the
+grade.
+
+Credits
+   A record sent into an empty FIFO returns its credit between 3 + d and
+   4 + d mc_clk cycles after its pin edge, where d is the write pointer's
+   crossing in cycles, at most 0.48. So the credit leaves at most 4.48
+   cycles after the pin edge, where release 1.1 gives 4.2. While a lane's
+   record waits for its filter bank or for room in the lane's queue of
+   granted records, the lane holds one more record than release 1.1 does, so
+   a FIFO read, and with it a credit, can come earlier than in release 1.1,
+   never later. The sender's rules do not change.
+
+Write port
+   For the same lines from the drain, ``wr_valid``, ``wr_data`` and
+   ``wr_cmd`` are those of release 1.1 in every cycle, and ``wr_ready`` acts
+   at the edge where it is high, as before. Counted from its close, a line
+   that nothing else holds reaches the write port three mc_clk cycles later
+   than in release 1.1, one cycle in the close queue and two in the
+   batcher. Lines return to the pool after their drain read, so they also
+   return later. The bursts follow the rules of section *Write port and
+   bursts*, but the short bursts that the pool rule and a flush make can
+   differ from those of release 1.1 for the same traffic.
+
+Counters
+   A counter read returns the same snapshot as in release 1.1, the count at
+   the mc_clk edge that applies the ``SNAPSHOT`` transfer with every carry
+   then pending included, and the ``SNAPSHOT`` write holds ``hreadyout`` low
+   until the snapshot is taken, as before.
+   The eight counters agree with each other. *Creek-MSE specification*,
+   section *Retimed units*, gives the edges exactly.
+
+Flush
+   ``STATUS.flush_busy`` follows the rule of section *Registers*. A flush
+   that closes lines ends about an mc_clk cycle later than in release 1.1,
+   and one that finds nothing open takes as long.

@@ -564,3 +564,453 @@ The ECO has its own sign-off configuration
 patched sources and the 1.0 layout as its frozen start. The directed cases of
 the release level run in the testbench's ``throttle``, ``ahb``,
 ``reset_mc`` and ``reset_lane`` runs, as the testbench's own page lists.
+
+1.2 GHz grade
+-------------
+
+The 1.2 GHz speed grade runs mc_clk and both lane clocks at 0.833 ns and
+carries the function of release 1.1. Its sources are those of release 1.1,
+the 1.0 RTL with the patches of ``eco/`` applied as ``make eco-source``
+builds them, compiled with the define ``CREEK_MSE_G12``. The grade's changes
+stand in the same RTL files, each under that define. Without it every file
+reads as released, so releases 1.0 and 1.1 keep the netlists of their
+release commits (run record *Release netlists beside the 1.2 GHz grade*).
+The grade is laid out afresh from its own synthesis rather than as an ECO,
+and it has its own sign-off configuration, ``creek_mse_g12``, with locked
+limits.
+
+Clocks and budgets
+~~~~~~~~~~~~~~~~~~
+
+In ``func``, mc_clk, lane0_clk and lane1_clk run at 0.833 ns. hclk stays at
+2.0 ns with the AHB budgets of 1.0, 900 ps on the inputs and 800 ps on the
+outputs. Scan shift stays at 100 MHz on every clock, and the clock
+uncertainty at 30 ps for setup and 8 ps for hold.
+
+Each port budget on the faster clocks keeps its share of the period. The
+grade's figure is that share of 833 ps, rounded to the nearest picosecond
+(416.5 ps upward). The lane window is counted at the pins against the lane
+clock pin, and the mc_clk budgets from the mean clock arrival at the
+registers, as in 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - 1.0
+     - Share of the period
+     - Grade
+   * - Lane data and valid, valid before and after the lane clock edge at
+       the pins
+     - 110 ps
+     - 11%
+     - 92 ps
+   * - ``laneN_credit`` output delay
+     - 400 ps
+     - 40%
+     - 333 ps
+   * - ``wr_valid``, ``wr_data``, ``wr_cmd`` output delay
+     - 450 ps
+     - 45%
+     - 375 ps
+   * - ``wr_ready`` input delay
+     - 550 ps
+     - 55%
+     - 458 ps
+   * - ``sched_occupancy`` input delay
+     - 500 ps
+     - 50%
+     - 417 ps
+
+The lane window gives the lane inputs a minimum input delay of 92 ps and a
+maximum of 741 ps. The lane capture keeps its design point, with the data
+arriving about 20 ps before the clock.
+
+The targets in picoseconds and per cent do not change. mc_clk insertion
+stays within 350 ps and its skew within 80 ps, lane capture insertion within
+90 ps, its spread within 20 ps and data against clock within 40 ps. Idle
+power stays within 15% of the sustained figure, the SLVT share within 25%
+and the static IR drop within 2.5%, and signals route on M1 to M7. The
+latency limits stay in cycles, at most 9 mc_clk cycles from the lane pin to
+the filter decision and the filter read, compare and bypass in one cycle. The
+sustained rate must be at least 1,995 records per 1,000 mc_clk cycles with
+the lanes at the mc_clk rate.
+
+The SRAM macros fit the period as they are, 240 ps from clock to read data as
+timed and 50 ps of setup. Their clock pins are balanced with the registers
+that launch into them, and hold repair on the paths into a macro stays on the
+branch to its pin, so that the hold delay stays off the signature bits that
+the filter banks share. The static IR drop counts the macros' power scaled
+with the clock, 2.4 mW for each 256x64, 3.0 mW for each 128x64 and 1.8 mW for
+each 64x64 macro, 46.8 mW in all. A filter column then draws 12 mW from its
+macros, about 17 mA at 0.7 V.
+
+Crossings
+~~~~~~~~~
+
+The crossings are those of section *Clocks, resets and modes*, with new
+bounds on their data paths. In 1.0 every crossing into mc_clk was bounded at
+one period, 1,000 ps. At the grade the Gray write pointers into mc_clk are
+bounded at 400 ps. The FIFO words that the pointers qualify and the register
+data that the hclk side holds for a transfer are bounded at one mc_clk
+period, 833 ps, and the paths into hclk at one hclk period, 2,000 ps, as
+before.
+
+The pointer's bound comes from the latency limit. The filter decision
+follows the lane pin by 8 cycles plus the pointer's crossing (next section),
+so a bound of one period would reach the 9 cycles with nothing to spare, and
+a pointer crossing of 940 ps, which the 1.0 bound allowed, would give 9.13
+cycles (finding G3 of *Creek-MSE design review*). At 400 ps, 0.48 cycle, the
+decision stays within 8.48 cycles. A FIFO word or a held register word is
+taken at least two mc_clk cycles after it was written, once its pointer or
+request has passed both synchronizer stages, so one period bounds it with a
+cycle to spare.
+
+Latency at the grade
+~~~~~~~~~~~~~~~~~~~~
+
+The lane clock and mc_clk still have an unknown phase, so the first
+synchronizer stage captures the write pointer between d and 1 + d mc_clk
+cycles after the FIFO write, where d is the pointer's crossing in cycles. The
+constraints hold d within 0.48, so with the pointer at its bound the capture
+comes between 0.48 and 1.48 cycles after the write. The table gives each stage
+at most, as the table of section *Pipeline and latency* does for 1.0, with the
+pointer at its bound. A lane cycle equals an mc_clk cycle at the grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+     - Cycles from the pin, at most
+   * - lane E0
+     - record captured at the pins
+     - 0
+   * - lane E0 + 1
+     - FIFO entry and Gray write pointer written
+     - 1.0
+   * - mc
+     - first synchronizer stage
+     - 2.48
+   * - mc + 1
+     - second synchronizer stage, FIFO not empty
+     - 3.48
+   * - mc + 2 (S0)
+     - FIFO read register, throttle decision, credit registered
+     - 4.48
+   * - S1
+     - stream table address taken by the macro
+     - 5.48
+   * - S2
+     - history forwarding, hash, signature register
+     - 6.48
+   * - S3
+     - arbitration, filter row address taken by the macro
+     - 7.48
+   * - S4
+     - compare, bypass, hit decision registered
+     - 8.48
+   * - S5
+     - slot allocation, stream write, slot write request
+     - 9.48
+
+The decision is registered at most 8.48 mc_clk cycles after the pin, within
+the limit of 9, and no cycle is added ahead of it. The S2 skid register
+(below) takes a record only while the record ahead of it at S2 waits for its
+grant, so only a held record enters it, and the table, like 1.0's, leaves
+held records out.
+The credit pulse is registered with S0, at most 4.48 cycles after the pin, and
+the sender's rule of section *Pipeline and latency* still closes the credit
+loop within 16 cycles.
+
+A project script gives the worst lane pin to decision latency of a routed
+layout in cycles, taking each routed pointer delay in place of the bound. Its
+figure for the grade's first full layout is in the run record *First full
+pass of the 1.2 GHz grade*. In simulation the RTL assertion of four cycles
+from S0 to the decision is kept at the grade, and a checker bound into the
+sign-off testbench checks every record of the workload against the limit at
+the grade's clocks (``tests/unit/stream_state_latency.sh``).
+
+Retimed units
+~~~~~~~~~~~~~
+
+The grade adds or moves registers in the places below and changes nothing
+else. A unit keeps its function, and what it shows at its ports changes only
+as the last column says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Unit
+     - Change
+     - Seen at its ports and registers
+   * - Close queue (``u_coal.u_closes``)
+     - The release decision is a register, ``release_line``, which lets the
+       head or the first two entries go. It is formed for the entries that
+       will head the queue once the pending release has shifted out, picked
+       by the registered release count, and it loads only when it is empty or
+       the batcher can take lines.
+     - A line leaves one cycle later than in 1.1 (next table). Two lines
+       still leave together. The queue reports empty only with
+       ``release_line`` clear.
+   * - Slot queues (``u_coal.g_lane[*].u_queue``)
+     - The bank, (slot + line) mod 8, is worked out as the slot enters the
+       queue and travels with it, as ``head_bank`` in place of ``head_num``.
+     - None. Slots reach the same banks in the same cycles.
+   * - Drain (``u_coal.u_drain``)
+     - ``capture_rotation`` is kept twice, a copy beside each bank column.
+       Copy 0 serves banks 0 to 3 and result words 0 to 3, copy 1 banks 4 to
+       7 and words 4 to 7.
+     - None. The copies always hold the same value.
+   * - Coalescer clock gate (``u_cg_coal``)
+     - The enable is registered a cycle ahead (section *Clock gating at the
+       grade*).
+     - The gate opens earlier and closes a cycle later.
+   * - Stream state (``u_stream0``, ``u_stream1``)
+     - A skid register at S2 (``s2_skid_valid``, ``s2_skid_record``,
+       ``s2_skid_signature``, ``s2_skid_line_state``, 117 flops a lane). A
+       record that leaves S1 while the S2 record waits for its grant or for
+       room in the queue of granted records goes into the skid, which refills
+       S2 at the grant. S1 moves only while the skid is empty, so the stall
+       into S1, the stream table's read and ``rec_ready`` come from
+       registers.
+     - Every record is presented, granted, decided and written in the same
+       cycle as in 1.1. While S2 waits, a lane holds one more record, five
+       behind the FIFO instead of four, so a FIFO read and its credit can come
+       earlier than in 1.1, never later.
+   * - Egress (``u_egress``)
+     - Each register's next state is formed twice from registers and the
+       drain's outputs, once for a beat that moves and once for a beat held
+       back, and ``wr_ready`` selects between them at the register.
+       ``wr_ready`` is not registered. The egress clock branch is held at the
+       mean arrival of mc_clk, from which the ``wr_ready`` budget counts.
+     - None. ``wr_valid``, ``wr_data`` and ``wr_cmd`` are those of 1.1 in
+       every cycle.
+   * - Counters (``u_regs.u_counters``)
+     - The upper 36 bits are split into bits 31 to 12 and bits 47 to 32, with
+       a second carry register (``carry_upper_q``) between them. The
+       snapshot is copied in three parts.
+     - The snapshot holds the value of 1.1 (below). Inside the counter a
+       count reaches bits 47 to 32 one cycle later.
+   * - Batcher intake (``u_batch.u_intake``)
+     - An intake-sum stage (``sum_valid_q``, ``sum_tag_q``, ``sum_word_q``)
+       registers each line's metadata index plus the base's bits 23 to 0,
+       with the carry, ahead of the pair register, which adds the carry into
+       bits 35 to 24.
+     - A line reaches the tag compare one cycle later. The batcher still
+       takes one pair a cycle, lane 0's line first.
+   * - Burst queue (``u_batch``)
+     - The records of leaving bins are registered and written into the queue
+       one edge later. The queue's room and the spare buffers at the next
+       tail come from registers, and the head burst's buffer is decoded one
+       edge earlier (``head_select_q``).
+     - A burst reaches the drain one cycle later.
+   * - Flush sequencer (``u_regs.u_flush``)
+     - The next step is formed for an idle and for a busy coalescer, and
+       ``coal_idle`` selects between them.
+     - None in itself (*Flush* below).
+
+A line whose close is taken at edge E with all its writes in the banks, into
+an empty batcher, moves as the table gives. A line that still has a write
+buffered leaves the close queue two edges after that write leaves its
+buffer, where 1.1 takes one. A burst is formed at edge P when its bin leaves,
+at the line that fills the bin or by a move of the oldest bin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - 1.1
+     - Grade
+   * - release registered
+     -
+     - E + 1
+   * - line offered to the batcher (``line_valid``)
+     - E + 1
+     - E + 2
+   * - line taken into the batcher's entry buffer, at the earliest
+     - E + 2
+     - E + 3
+   * - intake sum registered
+     -
+     - E + 4
+   * - pair registered for the tag compare
+     - E + 3
+     - E + 5
+   * - placement registered
+     - E + 4
+     - E + 6
+   * - bins updated, queue tail moved (P for a burst)
+     - E + 5
+     - E + 7
+   * - burst record written into its queue slot
+     - P
+     - P + 1
+   * - burst shown to the drain
+     - P + 1
+     - P + 2
+   * - drain request (``drain_valid``)
+     - P + 3
+     - P + 4
+
+So a line that nothing holds reaches the drain request, and the write port,
+three cycles later than in 1.1, one in the close queue and two in the batcher.
+
+Counter snapshots
+   A counter read returns the snapshot, which holds the same value as in
+   1.1. With A the mc_clk edge that applies the ``SNAPSHOT`` transfer, each
+   counter's snapshot is the sum of every increment that its input register
+   took at edge A-2 or earlier, with all of their carries, and of nothing
+   taken at A-1 or later. A carry that is still on its way to bits 31 to 12
+   or to bits 47 to 32 at A is therefore included, and no carry of a later
+   increment is. Bits 11 to 0 are copied at A, bits 31 to 12 at A+1 and bits
+   47 to 32 at A+2, each as a plain copy taken after every carry of the count
+   has reached it and before a later one can. All eight counters are copied
+   at the same edges and agree with each other. The copy is complete 1.67 ns
+   after A. The acknowledge that lets the ``SNAPSHOT`` write end leaves at A
+   and needs two hclk edges, at least 2.0 ns, to cross, so a read after that
+   write always returns the whole snapshot.
+
+Flush
+   A flush ends at the edge after the batcher's bins, the coalescer and the
+   egress all report empty, as in 1.1, and these reports cover the added
+   registers. The coalescer is empty only with the close queue's release
+   register clear, and the batcher's bins only with the intake-sum stage
+   empty and no burst record waiting for its queue slot. So every line
+   that a flush closed has left the write port when ``STATUS.flush_busy``
+   falls. A flush that closes lines ends about a cycle later than in 1.1,
+   and one that finds nothing open takes as long.
+
+Clock gating at the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The coalescer's gate sits at its trunk tap, about 200 ps ahead of its
+registers, so its enable is formed a cycle ahead. A register on the ungated
+mc_clk, ``coal_gate_q``, is set after every cycle of coalescer work and after
+every cycle in which work is on its way to the coalescer, that is a record in
+either stream pipeline, a busy batcher, or the close step of a flush while a
+line is open (``lines_open``, from a count of the lines granted less those
+closed). Each of these comes at least a cycle before its work reaches the
+coalescer, so the gate is open in every cycle of coalescer work, which an RTL
+assertion checks. The ECC injection request is a register of its own and still
+opens the gate in its own cycle, and mc reset forces the enable on after the
+register, so the gate is open throughout reset. The gate opens three cycles
+ahead of the first slot or allocation request after idle, where 1.0 opens it
+with the request, and its last edge comes a cycle later than in 1.0.
+
+The counters' added registers keep the register gate open for two more edges
+after a snapshot, which copy bits 31 to 12 and bits 47 to 32, and for one more
+while a carry into bits 47 to 32 waits. Both gates still close in idle. The
+rows below take the place of the table's rows in section *Clock gating and
+idle power* at the grade, and the other rows stand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 42 36
+
+   * - Gate
+     - Build
+     - Enable term
+     - Last gated edge
+   * - ``u_cg_coal``
+     - 1.0, 1.1
+     - line, slot, close or drain work, ECC injection, mc reset
+     - before the last write beat, once the last line has passed to the
+       egress
+   * - ``u_cg_coal``
+     - grade
+     - ECC injection request, mc reset, and ``coal_gate_q``, which
+       registers line, slot, close or drain work, a record in either stream
+       pipeline, batcher work, the close step of a flush with a line open,
+       or mc reset
+     - before the last write beat, one cycle later than in 1.0
+   * - ``u_cg_regs``
+     - 1.0, 1.1
+     - register transfer on the mc side, count pulse, waiting increment or
+       carry, mc reset
+     - 3 cycles after the last write beat, 7 after the last credit, 7 after
+       the address phase of the last register write
+   * - ``u_cg_regs``
+     - grade
+     - register transfer on the mc side, the two copy edges after a
+       snapshot, count pulse, waiting increment, carry into bits 31 to 12 or
+       into bits 47 to 32, mc reset
+     - 3 cycles after the last write beat and 7 after the last credit, each
+       one more when the last count carries into bits 47 to 32, and the edge
+       that applies the last register transfer, two edges later when it takes
+       a snapshot
+
+hclk keeps its 2.0 ns, so a limit counted from an AHB address phase takes more
+mc_clk cycles at the grade. A register write that finds no transfer in flight
+is applied about 4 ns plus three mc_clk cycles after its address phase, which
+is the 7 cycles of the 1.0 row and about 8 at the grade.
+
+Filter compare
+~~~~~~~~~~~~~~
+
+The filter's read, compare and bypass stay in one cycle, and the compare is
+that of 1.1, without an early bypass match. Synthesis of the filter alone at
+0.833 ns leaves the compare 107.6 ps of slack. On the routed 1.0 layout, timed
+with the grade's constraints, its worst endpoint is 86.3 ps short, and an
+upsizing of 171 cells there, not legalized, turned that into 23.1 ps of slack.
+Sizing and placement are therefore expected to close it. The early match would
+add a second compare of the stored images a cycle ahead, and with it the
+hazard of finding G2, which it can only avoid by also comparing against the
+record in the compare stage in age order. Whether the compare closes is
+settled on the grade's own layout.
+
+Floorplan and power grid at the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's outline is derived as in section *Floorplan* from the grade's own
+synthesized netlist, 1.3 times as tall as it is wide at 53% starting
+utilization, with the pin sides and regions of 1.0, and 1.0's die area limit
+does not apply to it. The power grid adds straps over the filter and
+coalescer columns and joins the rail stubs beside the macros from both ends,
+aiming at a static drop of about 2.2% at the grade's power. It leaves the M5
+to M7 tracks over the eastern coalescer column, which carry the drain's words
+to the east edge, as they are.
+
+Sign-off of the grade
+~~~~~~~~~~~~~~~~~~~~~
+
+The grade is judged by its own sign-off configuration on its own layout. The
+testbench runs are the twelve runs of 1.1, each with ``+hclk_period_ns=2.0``
+added, because the testbench otherwise runs hclk at twice the mc_clk period,
+and with the lanes at the mc_clk period, the testbench's default. The
+simulator rounds each half period to 1 ps, so mc_clk runs at 0.834 ns in the
+testbench. The workload's goal stays at 1,995 records per 1,000 mc_clk cycles,
+locked. Lanes at 1.0 ns cannot reach it, since each lane sends at most one
+record a lane cycle. The idle run of the gate testbench checks the grade's
+gates on the grade's sources and clocks against the limits of the table in
+section *Clock gating and idle power*.
+
+The retimed units have benches of their own, each seen to fail on a bad
+input. *Creek-MSE design review*, section *1.2 GHz grade*, names the findings
+that they cover.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - Checks
+   * - ``tests/unit/coalescer_checks.sh``
+     - close-queue cases, no released line with a buffered write, the
+       coalescer gate open for its work
+   * - ``tests/unit/egress_compare.sh``
+     - the egress against its released structure, cycle for cycle at
+       ``wr_valid``, ``wr_data`` and ``wr_cmd``
+   * - ``tests/unit/ctrl_regs_tb.sv``
+     - counter snapshots with carries pending, at a given mc_clk period
+   * - ``tests/unit/row_batcher_tb.sv``
+     - ``bins_empty`` against every line inside the batcher, flushes behind
+       closing lines
+   * - ``tests/unit/stream_state_tb.sv``,
+       ``tests/unit/stream_state_timeline.sh``
+     - history and line state of a record in the skid, every record in the
+       same cycle on both structures
+   * - ``tests/unit/stream_state_latency.sh``
+     - lane pin to decision of every workload record against 9 cycles
+   * - ``tests/unit/dedup_filter_repeat_tb.sv``
+     - repeated-address streams and same-row pairs on both lanes
