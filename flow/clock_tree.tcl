@@ -48,9 +48,10 @@ detailed_placement
 
 # Take the SRAM clock pins off the clock nets
 # The tree builder would put them on a macro tree of their own, apart from the registers they exchange data with.
+# Where they stay on, the tree balances them with the registers that launch into them.
 set macro_clocks {}
 foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
+    if {![[$inst getMaster] isBlock] || $macro_clocks_in_tree} continue
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getName] ni {clk rclk wclk}} continue
         lappend macro_clocks [list $iterm [$iterm getNet]]
@@ -139,6 +140,74 @@ dict for {name pins} $macro_pins {
         $name $buffer_name [$leaf_buffer getName] [ord::dbu_to_microns $distance]]
 }
 
+# Tap the egress branch at the mean arrival of mc_clk
+# The write port's budgets count from the mean arrival, so an egress branch that arrives early takes its
+# difference from wr_ready's paths. A clock buffer ahead of the gate delays the branch where that helps.
+if {[info exists egress_clock_gate]} {
+    estimate_parasitics -placement
+    proc branch_means {gate_name} {
+        set all {}
+        set branch {}
+        set gate [[ord::get_db_block] findInst $gate_name]
+        set gated [[$gate findITerm GCLK] getNet]
+        foreach pin [all_registers -clock mc_clk -clock_pins] {
+            set ref [get_property [get_property $pin instance] ref_name]
+            if {[string match ICG* $ref] || [string match fake* $ref]} continue
+            lassign [arrival_at $pin slow] early late
+            if {$early eq "Inf"} continue
+            lappend all [expr {($early + $late) / 2.0}]
+        }
+        set pending [list $gated]
+        while {[llength $pending]} {
+            set pending [lassign $pending net]
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+                    lappend pending [[lindex [lmap out [$inst getITerms] { expr {[$out isOutputSignal] ? $out : [continue]} }] 0] getNet]
+                } elseif {[$iterm isClocked] && ![[$inst getMaster] isBlock]} {
+                    lassign [arrival_at [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slow] early late
+                    if {$early ne "Inf"} { lappend branch [expr {($early + $late) / 2.0}] }
+                }
+            }
+        }
+        list [expr {[tcl::mathop::+ {*}$all] / [llength $all]}] [expr {[tcl::mathop::+ {*}$branch] / [llength $branch]}]
+    }
+    lassign [branch_means $egress_clock_gate] mean branch
+    puts [format "flow: %s registers at %.1f ps against the mc_clk mean of %.1f ps" $egress_clock_gate $branch $mean]
+    set gate [$block findInst $egress_clock_gate]
+    set added 0
+    while {$mean - $branch > $egress_clock_tolerance && $added < 4} {
+        set feed [[$gate findITerm CLK] getNet]
+        set delay [odb::dbInst_create $block [$db findMaster [lindex $clock_buffers 0]] ${egress_clock_gate}_delay_$added]
+        set delayed [odb::dbNet_create $block ${egress_clock_gate}_delay_${added}_net]
+        $delayed setSigType CLOCK
+        [$gate findITerm CLK] disconnect
+        [$delay findITerm A] connect $feed
+        [$delay findITerm Y] connect $delayed
+        [$gate findITerm CLK] connect $delayed
+        place_at $delay {*}[location $gate]
+        estimate_parasitics -placement
+        set gap [expr {$mean - $branch}]
+        lassign [branch_means $egress_clock_gate] mean branch
+
+        # Take the buffer out again where it overshoots by more than the branch was early
+        if {abs($mean - $branch) >= abs($gap)} {
+            set late [expr {$branch - $mean}]
+            [$gate findITerm CLK] disconnect
+            odb::dbInst_destroy $delay
+            odb::dbNet_destroy $delayed
+            [$gate findITerm CLK] connect $feed
+            estimate_parasitics -placement
+            lassign [branch_means $egress_clock_gate] mean branch
+            puts [format "flow: %s left as it was, as a buffer made it %.1f ps late against %.1f ps early" $egress_clock_gate $late $gap]
+            break
+        }
+        incr added
+        puts [format "flow: %s delayed by %d buffers, registers at %.1f ps against %.1f ps" $egress_clock_gate $added $branch $mean]
+    }
+}
+
 # Give each lane's capture registers their own short tree from the lane clock pin
 # They are not balanced with the FIFO gates, so their insertion stays under the 90 ps limit and close to their data,
 # and the capture-to-FIFO paths get hold buffers instead.
@@ -197,6 +266,7 @@ foreach corner {slow fast} {
 report_clock_spread mc_clk
 report_clock_spread hclk
 report_lanes
+if {$macro_clocks_in_tree} { report_macro_clocks }
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 save_stage 9_clock_tree

@@ -107,3 +107,111 @@ proc report_lanes {} {
         }
     }
 }
+
+# Report each SRAM's clock arrival against the mean of the registers that launch into its inputs
+proc report_macro_clocks {} {
+    foreach macro [get_cells -filter "ref_name =~ fake*"] {
+        set inputs {}
+        set clock ""
+        foreach pin [get_pins -of_objects $macro -filter "direction == input"] {
+            if {[get_property $pin lib_pin_name] in {clk rclk wclk}} {
+                set clock $pin
+            } else {
+                lappend inputs $pin
+            }
+        }
+        set arrivals {}
+        foreach start [get_fanin -to $inputs -startpoints_only] {
+            if {[$start is_top_level_port] || [string match fake* [get_property [$start instance] ref_name]]} continue
+            lassign [arrival_at $start slow] early late
+            if {$early ne "Inf"} { lappend arrivals [expr {($early + $late) / 2.0}] }
+        }
+        lassign [arrival_at $clock slow] early late
+        if {![llength $arrivals]} {
+            puts [format "clock: slow %s at %.1f ps, no register launches into it" [get_full_name $macro] [expr {($early + $late) / 2.0}]]
+            continue
+        }
+        set launch [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+        puts [format "clock: slow %s at %.1f ps, its %d launching registers at %.1f ps on average, %+.1f ps" \
+            [get_full_name $macro] [expr {($early + $late) / 2.0}] [llength $arrivals] $launch [expr {($early + $late) / 2.0 - $launch}]]
+    }
+}
+
+# Split the nets behind the SRAM inputs into those that reach only SRAM inputs and those shared with other ends
+# Returns the two lists, branch nets first. Registers, ports and clock gates end a cone.
+proc macro_input_cones {} {
+    set block [ord::get_db_block]
+    set pending {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && ![$iterm isClocked] && [$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+                lappend pending [$iterm getNet]
+            }
+        }
+    }
+
+    # Walk back through combinational cells to the registers and ports
+    set cone {}
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        if {[dict exists $cone $net]} continue
+        dict set cone $net 1
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [$driver isClocked]} continue
+        set inst [$driver getInst]
+        if {[[$inst getMaster] isBlock] || [macro_cone_sequential $inst]} continue
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend pending [$iterm getNet] }
+        }
+    }
+
+    # A net is a branch when every load is an SRAM input or a combinational cell whose outputs are branches
+    set ::macro_branch {}
+    set branches {}
+    set shared {}
+    foreach net [dict keys $cone] {
+        if {[macro_cone_branch $net]} { lappend branches $net } else { lappend shared $net }
+    }
+    list $branches $shared
+}
+
+proc macro_cone_sequential {inst} {
+    foreach iterm [$inst getITerms] { if {[$iterm isClocked]} { return 1 } }
+    string match ICG* [[$inst getMaster] getName]
+}
+
+proc macro_cone_branch {net} {
+    if {[dict exists $::macro_branch $net]} { return [dict get $::macro_branch $net] }
+    set branch [expr {[llength [$net getBTerms]] == 0}]
+    foreach iterm [$net getITerms] {
+        if {!$branch} break
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} continue
+        if {[macro_cone_sequential $inst]} { set branch 0; break }
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL" && ![macro_cone_branch [$output getNet]]} { set branch 0; break }
+        }
+    }
+    dict set ::macro_branch $net $branch
+    return $branch
+}
+
+# Repair hold with the shared nets behind the SRAM inputs held as they are
+# Delay for an SRAM input's hold then goes on its own branch, not on logic that other, setup-critical ends share.
+# A second pass with every net free mends what the first could not, such as a scan input on a held net.
+proc repair_hold_on_macro_branches {margin} {
+    lassign [macro_input_cones] branches shared
+    set held {}
+    foreach net $shared {
+        if {![$net isDoNotTouch]} {
+            $net setDoNotTouch 1
+            lappend held $net
+        }
+    }
+    puts "flow: [llength $held] shared nets behind the SRAM inputs held, [llength $branches] branch nets free for hold repair"
+    repair_timing -hold -hold_margin $margin
+    foreach net $held { $net setDoNotTouch 0 }
+    repair_timing -hold -hold_margin $margin
+}

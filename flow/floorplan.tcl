@@ -25,7 +25,21 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Report the netlist's utilization of the frozen core
+# Derive the outline from the netlist
+# Each side is rounded up on its own, the width to the core grid and the height to a pair of rows.
+if {[info exists outline_derived] && $outline_derived} {
+    set exact_area [expr {($cell_area + $macro_area) / $target_utilization}]
+    set exact_width [expr {sqrt($exact_area / $aspect_ratio)}]
+    set exact_height [expr {$aspect_ratio * $exact_width}]
+    set core_width [format %.3f [expr {ceil($exact_width / $core_grid_x - 1e-6) * $core_grid_x}]]
+    set core_height [format %.3f [expr {ceil($exact_height / (2 * $row_height) - 1e-6) * 2 * $row_height}]]
+    set die_width [format %.3f [expr {$core_width + 2 * $core_margin}]]
+    set die_height [format %.3f [expr {$core_height + 2 * $core_margin}]]
+    puts [format "flow: core at %.0f%% %.2f x %.2f um (%.0f um2), on the grid %.3f x %.3f um, die %.3f x %.3f um" \
+        [expr {100.0 * $target_utilization}] $exact_width $exact_height $exact_area $core_width $core_height $die_width $die_height]
+}
+
+# Report the netlist's utilization of the core
 puts [format "flow: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um (%.0f um2), die %.2f x %.2f um (%.0f um2)" \
     $cell_area $macro_area $core_width $core_height [expr {$core_width * $core_height}] \
     $die_width $die_height [expr {$die_width * $die_height}]]
@@ -34,7 +48,11 @@ puts [format "flow: starting utilization %.1f%% against %.0f%%" \
 set figures [open $build_dir/floorplan_figures.txt w]
 puts $figures "cell_area $cell_area\nmacro_area $macro_area\ncore_width $core_width\ncore_height $core_height"
 puts $figures "die_width $die_width\ndie_height $die_height"
+if {[info exists outline_derived] && $outline_derived} {
+    puts $figures "exact_area $exact_area\nexact_width $exact_width\nexact_height $exact_height"
+}
 close $figures
+puts "flow: wrote $build_dir/floorplan_figures.txt"
 
 # Make the die and rows
 initialize_floorplan -site $site_name \
@@ -91,6 +109,7 @@ set filter [unit_macros fakeregfile_128x64 *u_filter*]
 if {[llength $filter] != 8} { error "flow: expected 8 filter banks, found [llength $filter]" }
 lassign [macro_size [lindex $filter 0]] filter_width filter_height
 set filter_south [expr {$core_south + ($core_height - 4 * $filter_height) / 2}]
+if {$filter_south < $core_south} { error "flow: the filter columns are taller than the core" }
 set filter_west [expr {$core_west + $filter_x}]
 foreach bank [lrange $filter 0 3] {
     lassign [put_macro $bank $filter_west $filter_south MY] filter_west filter_south
@@ -125,6 +144,7 @@ foreach bank [lrange $coal 4 7] {
 set east_strip [expr {$core_east - $coal_east_column - $coal_width}]
 puts [format "flow: egress strip %.2f um, batcher band %.2f um" $east_strip [expr {$coal_south - $core_south}]]
 if {$east_strip < $min_tap_gap + 2 * $macro_halo} { error "flow: the egress strip is too narrow for tapped rows" }
+if {$coal_south - $core_south < $min_tap_gap + 2 * $macro_halo} { error "flow: the batcher band is too narrow for tapped rows" }
 
 # Fix the macros
 foreach inst [$block getInsts] {

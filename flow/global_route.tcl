@@ -35,7 +35,11 @@ report_corners global_route
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+if {$macro_hold_on_branches} {
+    repair_hold_on_macro_branches $hold_margin
+} else {
+    repair_timing -hold -hold_margin $hold_margin
+}
 detailed_placement
 global_route -end_incremental
 

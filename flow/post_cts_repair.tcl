@@ -15,7 +15,11 @@ repair_design
 
 # Repair setup at the slow corner, then hold at both
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+if {$macro_hold_on_branches} {
+    repair_hold_on_macro_branches $hold_margin
+} else {
+    repair_timing -hold -hold_margin $hold_margin
+}
 
 # Legalize
 detailed_placement

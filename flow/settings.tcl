@@ -125,6 +125,7 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 # The tree's own skew stays well under the 80 ps limit, leaving room for routing and the SRAM pins.
 set clock_max_skew 50
 set clock_gate_pattern u_cg_*
+set macro_clocks_in_tree 0
 set lane_capture_pattern {u_lane%d.capture_*}
 set lane_capture_leaf BUFx8_ASAP7_75t_L
 set lane_capture_group 16
@@ -132,6 +133,7 @@ set lane_data_delay BUFx2_ASAP7_75t_R
 
 # Repair after the tree
 set hold_margin 10
+set macro_hold_on_branches 0
 set setup_margin 0
 # The ECO repairs to a margin, since the sign-off extraction can read a few ps worse than the router's.
 set eco_setup_margin 10
@@ -146,4 +148,11 @@ set macro_pin_keepout 0.03
 set fill_cells {}
 foreach vt {R L SL} {
     foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} { lappend fill_cells ${cell}_ASAP7_75t_$vt }
+}
+
+# Speed grade
+# A grade's settings change the release's, so they are read last.
+if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""} {
+    if {$::env(FLOW_GRADE) ne "g12"} { error "flow: no settings for the grade $::env(FLOW_GRADE)" }
+    source flow/settings_g12.tcl
 }

@@ -5,7 +5,20 @@ source flow/stage.tcl
 set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "8_detail_place"}]
 set misses 0
 
-# Keep the frozen outline apart from the one read back
+# Derive the grade's outline again from the netlist's areas that the floorplan stage wrote
+set figures [dict create {*}[read [open $build_dir/floorplan_figures.txt]]]
+set derived [expr {[info exists outline_derived] && $outline_derived}]
+if {$derived} {
+    set exact_width [expr {sqrt(([dict get $figures cell_area] + [dict get $figures macro_area]) / $target_utilization / $aspect_ratio)}]
+    set core_width [expr {ceil($exact_width / $core_grid_x - 1e-6) * $core_grid_x}]
+    set core_height [expr {ceil($aspect_ratio * $exact_width / (2 * $row_height) - 1e-6) * 2 * $row_height}]
+    set die_width [expr {$core_width + 2 * $core_margin}]
+    set die_height [expr {$core_height + 2 * $core_margin}]
+    puts [format "check: outline derived from the netlist, core %.3f x %.3f um, die %.3f x %.3f um" \
+        $core_width $core_height $die_width $die_height]
+}
+
+# Keep the frozen or derived outline apart from the one read back
 # Each setting can be overridden from the environment, to see the check miss on a bad outline.
 foreach name {target_utilization aspect_ratio core_width core_height die_width die_height} {
     set variable CHECK_[string toupper $name]
@@ -37,10 +50,13 @@ set core_width [expr {$core_east - $core_west}]
 set core_height [expr {$core_north - $core_south}]
 puts "check: $stage, die [microns [$die dx]] x [microns [$die dy]] um, core $core_width x $core_height um"
 
-# Outline against the frozen settings and the specification's die-area limit
-set limits [read [open signoff/creek_mse.limits.toml]]
-if {![regexp {figure = "die_area_um2"\s+max = ([0-9.]+)} $limits -> die_limit]} {
-    error "check: no die_area_um2 limit in signoff/creek_mse.limits.toml"
+# Outline against the frozen or derived settings and the specification's die-area limit
+# The grade has no die-area limit, as its outline follows its netlist, so its die is held to the derived one.
+if {!$derived} {
+    set limits [read [open signoff/creek_mse.limits.toml]]
+    if {![regexp {figure = "die_area_um2"\s+max = ([0-9.]+)} $limits -> die_limit]} {
+        error "check: no die_area_um2 limit in signoff/creek_mse.limits.toml"
+    }
 }
 set die_width_now [microns [$die dx]]
 set die_height_now [microns [$die dy]]
@@ -53,13 +69,16 @@ judge [expr {abs($core_west - $core_margin) < 0.001 && abs($die_width_now - $cor
              abs($core_south - $core_margin) < 0.001 && abs($die_height_now - $core_north - $core_margin) < 0.001}] \
     [format "core %.2f um inside the die on every side" $core_margin]
 set fixed_area [expr {$fixed(die_width) * $fixed(die_height)}]
-judge [expr {$die_area <= $die_limit && $fixed_area <= $die_limit}] \
-    [format "die area %.0f um2, fixed %.0f um2, limit %.0f um2" $die_area $fixed_area $die_limit]
+if {$derived} {
+    judge [expr {abs($die_area - $fixed_area) < 0.01}] [format "die area %.0f um2 against the derived %.0f um2" $die_area $fixed_area]
+} else {
+    judge [expr {$die_area <= $die_limit && $fixed_area <= $die_limit}] \
+        [format "die area %.0f um2, fixed %.0f um2, limit %.0f um2" $die_area $fixed_area $die_limit]
+}
 
 # Starting utilization of the netlist, within 1.5 points of the target
 # 1.5 points of the core is about 510 um2, 5% of the cells at freeze. A netlist that moved further
 # no longer fits the outline's derivation, and the outline must be derived again.
-set figures [dict create {*}[read [open $build_dir/floorplan_figures.txt]]]
 set start [expr {100.0 * ([dict get $figures cell_area] + [dict get $figures macro_area]) / ($core_width * $core_height)}]
 judge [expr {abs($start - 100.0 * $fixed(target_utilization)) <= 1.5}] \
     [format "starting utilization %.1f%% against %.0f%% (%.0f um2 cells, %.0f um2 macros)" $start \

@@ -5,7 +5,8 @@ import sys
 
 # The timer reads activity by instance pin, while the simulator dumps the flat netlist's nets.
 # Each pin is declared in its instance's scope under the code of the net it sits on, so the
-# value changes stay as dumped and only vector nets are split into bits.
+# value changes stay as dumped and only vector nets are split into bits. An escaped net name
+# is dumped as one bit under its own name, backslash and brackets included.
 
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)\s*;\s*$", re.S)
 CONNECTION = re.compile(r"\.([A-Za-z_]\w*)\s*\(([^()]*)\)")
@@ -125,7 +126,7 @@ def main():
                 if bit and (bit.group(1), int(bit.group(2))) in bit_codes:
                     code = bit_codes[(bit.group(1), int(bit.group(2)))]
                     used.add(code)
-                elif NAME.match(expression) and expression in nets:
+                elif (NAME.match(expression) or expression.startswith("\\")) and expression in nets:
                     code = nets[expression]
                 else:
                     unmatched += 1

@@ -14,6 +14,8 @@ for file in "$file_list" "$netlist" "$spef" $source_dir/tb/creek_mse_tb.f $sourc
 done
 mkdir -p "$work"
 bench="-f $source_dir/tb/creek_mse_tb.f +incdir+$source_dir/tb +incdir+$source_dir/tests/cases"
+# A speed grade gives its clocks, such as +mc_period_ns=0.833, ahead of each run's own words
+clocks=${POWER_PLUSARGS:-}
 
 # Print a figure from a log
 figure() {
@@ -37,14 +39,14 @@ passed() {
 for run in workload idle; do
     start=$(date +%s)
     echo "power: $run run on the netlist"
-    timeout 1800 $SIMULATE $SIMULATE_NETLIST -f "$file_list" $bench --top creek_mse_tb $SIMULATE_OPTIONS +test=$run \
+    timeout 1800 $SIMULATE $SIMULATE_NETLIST -f "$file_list" $bench --top creek_mse_tb $SIMULATE_OPTIONS $clocks +test=$run \
         > "$work/$run.log" 2>&1 || { tail -5 "$work/$run.log"; echo "power: the $run run did not finish"; exit 2; }
     passed "$work/$run.log"
     from=$(figure "$work/$run.log" ${run}_start_ns)
     to=$(figure "$work/$run.log" ${run}_end_ns)
     echo "power: $run window $from to $to ns, dumping it"
     timeout 1800 $SIMULATE $SIMULATE_NETLIST -f "$file_list" $bench $source_dir/tests/cases/power_window.sv --top power_window \
-        $SIMULATE_OPTIONS +test=$run +dump_from_ns=$from +dump_to_ns=$to +dump_file=$work/$run.vcd \
+        $SIMULATE_OPTIONS $clocks +test=$run +dump_from_ns=$from +dump_to_ns=$to +dump_file=$work/$run.vcd \
         > "$work/${run}_dump.log" 2>&1 || { tail -5 "$work/${run}_dump.log"; echo "power: the $run dump did not finish"; exit 2; }
     passed "$work/${run}_dump.log"
     [[ $(figure "$work/${run}_dump.log" ${run}_start_ns) == "$from" && $(figure "$work/${run}_dump.log" ${run}_end_ns) == "$to" ]] || {
@@ -63,7 +65,7 @@ start=$(date +%s)
 echo "power: typical-corner power of both windows"
 for run in workload idle; do
     POWER_NETLIST=$netlist POWER_SPEF=$spef POWER_VCD=$work/${run}_pins.vcd POWER_SCOPE=power_window/bench/dut POWER_WINDOW=$run \
-        CHECK_THREADS=2 timeout 3600 $TIMER scripts/idle_power.tcl > "$work/${run}_power.log" 2>&1 &
+        POWER_SDC=${POWER_SDC:-constraints/creek_mse_func.sdc} CHECK_THREADS=2 timeout 3600 $TIMER scripts/idle_power.tcl > "$work/${run}_power.log" 2>&1 &
 done
 status=0
 wait -n || status=$?

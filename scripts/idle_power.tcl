@@ -5,8 +5,9 @@ set spef $::env(POWER_SPEF)
 set vcd $::env(POWER_VCD)
 set scope $::env(POWER_SCOPE)
 set window $::env(POWER_WINDOW)
+set sdc [expr {[info exists ::env(POWER_SDC)] ? $::env(POWER_SDC) : "constraints/creek_mse_func.sdc"}]
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-foreach file [list $netlist $spef $vcd] {
+foreach file [list $netlist $spef $vcd $sdc] {
     if {![file readable $file]} { error "power: cannot read $file" }
 }
 
@@ -24,7 +25,7 @@ puts "power: typical libraries read"
 read_verilog $netlist
 link_design creek_mse
 set ::clock_tree_built 1
-read_sdc constraints/creek_mse_func.sdc
+read_sdc $sdc
 read_spef $spef
 puts "power: $netlist linked with [file tail $spef]"
 
