@@ -374,6 +374,119 @@ bench-runs: $(CHECK_DIR)/rtl.f
 	@env $(CHECK_ENV) BENCH_OUT=$(BENCH_OUT) BENCH_JOBS=$(BENCH_JOBS) BENCH_PLUSARGS="$(BENCH_PLUSARGS)" \
 	    scripts/bench_runs.sh $<
 
+# Unit benches under tests/unit, each without and with the grade's define, then each bad input
+# The register and lane benches run on the release 1.1 sources too, since the ECO changes their units and benches.
+# A good run must exit 0 and print its pass line, and a bad input must exit non-zero with the message of its check.
+UNIT_OUT   ?= build/unit
+UNIT_GRADE  = +define+$(G12_DEFINES)
+UNIT_CELLS := $(KIT_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+UNIT_PLAIN := ctrl_regs_tb:ctrl_regs_tb dedup_filter:dedup_filter_tb dedup_filter_repeat:dedup_filter_repeat_tb \
+              lane_ingress_tb:lane_ingress_tb row_batcher:row_batcher_tb stream_state:stream_state_tb
+UNIT_ECO   := ctrl_regs_tb lane_ingress_tb
+.PHONY: unit-benches
+unit-benches: eco-source
+	@rm -rf $(UNIT_OUT) && mkdir -p $(UNIT_OUT)/lists
+	@for bench in $(UNIT_ECO); do \
+	    sed -E 's#^rtl/#$(ECO_SRC)/rtl/#' $(ECO_SRC)/tests/unit/$$bench.f > $(UNIT_OUT)/lists/$${bench}_1.1.f; \
+	done
+	@{ echo "$(UNIT_GRADE)"; echo "-f $(RTL_LIST)"; printf '%s\n' $(MACRO_MODELS); echo "-v $(UNIT_CELLS)"; } \
+	    > $(UNIT_OUT)/lists/grade_chip.f
+	@export SIMULATE="$(SIMULATE)" SIMULATE_OPTIONS="$(SIMULATE_OPTIONS)"; \
+	runs=0; failed=0; start_all=$$(date +%s); \
+	unit() { \
+	    local name=$$1 expect=$$2; shift 2; \
+	    local log=$(UNIT_OUT)/$$name.log start=$$(date +%s) status=0; \
+	    "$$@" > $$log 2>&1 || status=$$?; \
+	    runs=$$((runs + 1)); local took=$$(( $$(date +%s) - start )); \
+	    if [[ $$expect == pass:* ]]; then \
+	        local mark=$$(grep -m1 -E -- "$${expect#pass:}" $$log); \
+	        if [[ $$status -eq 0 && -n $$mark ]] && ! grep -q "BENCH FAIL" $$log; then \
+	            echo "unit: $$name PASS in $$took s$$([[ $$mark != "BENCH PASS" ]] && echo ", $$mark")"; \
+	        else echo "unit: $$name FAIL (exit $$status) in $$took s, see $$log"; failed=$$((failed + 1)); fi; \
+	    elif [[ $$status -ne 0 ]] && grep -q -- "$$expect" $$log; then \
+	        echo "unit: $$name failed as it should in $$took s: $$(grep -m1 -- "$$expect" $$log | sed 's/^ *//' | cut -c1-150)"; \
+	    else echo "unit: $$name did not fail with \"$$expect\" (exit $$status), see $$log"; failed=$$((failed + 1)); fi; }; \
+	bench() { $(SIMULATE) "$$@" $(SIMULATE_OPTIONS); }; \
+	echo "unit: benches under tests/unit, $(SIMULATE_OPTIONS), logs in $(UNIT_OUT)"; \
+	\
+	for structure in released grade; do \
+	    define=$$([[ $$structure == grade ]] && echo "$(UNIT_GRADE)"); \
+	    for entry in $(UNIT_PLAIN); do \
+	        unit $${entry#*:}_$$structure "pass:^BENCH PASS$$" bench -f tests/unit/$${entry%%:*}.f --top $${entry#*:} $$define; \
+	    done; \
+	    for top in $(UNIT_ECO); do \
+	        unit $${top}_1.1_$$structure "pass:^BENCH PASS$$" bench -f $(UNIT_OUT)/lists/$${top}_1.1.f --top $$top $$define; \
+	    done; \
+	    unit egress_compare_$$structure "pass:^BENCH PASS$$" tests/unit/egress_compare.sh $(UNIT_OUT)/egress $$define; \
+	done; \
+	\
+	unit coalescer_checks "pass:^coalescer checks: 0 runs did not end as expected$$" \
+	    env UNIT_OUT=$(UNIT_OUT)/coalescer tests/unit/coalescer_checks.sh $(UNIT_OUT)/lists/grade_chip.f; \
+	unit stream_state_timeline "pass:^timeline: PASS" env TIMELINE_OUT=$(UNIT_OUT)/timeline tests/unit/stream_state_timeline.sh; \
+	unit stream_state_latency "pass:^latency: PASS" env LATENCY_OUT=$(UNIT_OUT)/latency tests/unit/stream_state_latency.sh; \
+	\
+	for structure in released grade; do \
+	    define=$$([[ $$structure == grade ]] && echo "$(UNIT_GRADE)"); \
+	    unit ctrl_regs_tb_$${structure}_bad_carry_reference "ERROR snapshot with carry case" \
+	        bench -f tests/unit/ctrl_regs_tb.f --top ctrl_regs_tb $$define +bad_carry_reference=1; \
+	    unit row_batcher_tb_$${structure}_bad_flush_reference "ERROR cycle [0-9]*: bins_empty with lines inside the batcher" \
+	        bench -f tests/unit/row_batcher.f --top row_batcher_tb $$define +bad_flush_reference=1; \
+	    unit dedup_filter_repeat_tb_$${structure}_wrong_newest_insert "ERROR cycle [0-9]*: lane [01] decision [01], model [01]" \
+	        bench -f tests/unit/dedup_filter_repeat.f --top dedup_filter_repeat_tb $$define +wrong_expectation=newest_insert; \
+	    unit stream_state_tb_$${structure}_wrong_latency "decided 4 cycles after its take, expected 3" \
+	        bench -f tests/unit/stream_state.f --top stream_state_tb $$define +wrong_expectation=latency; \
+	    unit egress_compare_$${structure}_bad_ready "ERROR cycle [0-9]*: .* differs from the released structure" \
+	        tests/unit/egress_compare.sh $(UNIT_OUT)/egress $$define +bad_ready_at=5000; \
+	done; \
+	unit stream_state_tb_grade_wrong_skid_history "ERROR cycle [0-9]*: record [0-9]* signature [0-9a-f]*, expected" \
+	    bench -f tests/unit/stream_state.f --top stream_state_tb $(UNIT_GRADE) +wrong_expectation=skid_history; \
+	unit stream_state_tb_grade_wrong_skid_line_state "ERROR cycle [0-9]*: stream [0-9]* slot [0-9]*, expected" \
+	    bench -f tests/unit/stream_state.f --top stream_state_tb $(UNIT_GRADE) +wrong_expectation=skid_line_state; \
+	unit stream_state_timeline_extra_deny "^timeline: FAIL, the grade moves a record in another cycle" \
+	    env TIMELINE_OUT=$(UNIT_OUT)/timeline_demo GRADE_PLUSARGS=+timeline_extra_deny=40 tests/unit/stream_state_timeline.sh; \
+	unit stream_state_latency_limit "a record took [0-9.]* cycles, over the limit" \
+	    env LATENCY_OUT=$(UNIT_OUT)/latency_demo LATENCY_SEEDS=4 LATENCY_PLUSARGS=+latency_limit=7.5 tests/unit/stream_state_latency.sh; \
+	\
+	echo "unit: $$runs runs in $$(( $$(date +%s) - start_all )) s, $$((runs - failed)) ended as expected, $$failed did not"; \
+	test $$failed -eq 0
+
+# Show the unit bench runs failing on bad inputs: the grade's runs without the define and with the bad carry reference
+# The good register bench run must then fail, and the skid cases' wrong expectations must pass unnoticed.
+.PHONY: unit-benches-demo
+unit-benches-demo:
+	@mkdir -p $(UNIT_OUT)
+	@echo "demo: grade runs with +bad_carry_reference=1 in place of the define"
+	@if $(MAKE) --no-print-directory unit-benches UNIT_OUT=$(UNIT_OUT)/demo UNIT_GRADE=+bad_carry_reference=1 \
+	        > $(UNIT_OUT)/demo.log 2>&1; then \
+	    cat $(UNIT_OUT)/demo.log; echo "demo: the unit bench runs passed"; exit 1; fi
+	@grep -E "^unit: (ctrl_regs_tb_grade FAIL|stream_state_tb_grade_wrong_skid_(history|line_state) did not fail|[0-9]+ runs in)" \
+	    $(UNIT_OUT)/demo.log
+	@grep -q "^unit: ctrl_regs_tb_grade FAIL" $(UNIT_OUT)/demo.log \
+	    && grep -q "^unit: stream_state_tb_grade_wrong_skid_history did not fail" $(UNIT_OUT)/demo.log \
+	    && grep -q "^unit: stream_state_tb_grade_wrong_skid_line_state did not fail" $(UNIT_OUT)/demo.log
+	@echo "demo: failed as it should"
+
+# Seed regression of the grade: its description's runs and clocks on its sources, from the checkout's root
+# It takes the same SEEDS, SEEDS_RUNS, SEEDS_PLUSARGS, JOBS, SEEDS_THREADS and SEEDS_TIMEOUT as make seeds.
+G12_SEEDS_OUT ?= $(G12_DIR)/seeds
+.PHONY: g12-seeds
+g12-seeds: g12-source
+	@$(PYTHON_EXE) -B scripts/seed_regression.py --root . --design $(G12_DIR)/design.json --out $(G12_SEEDS_OUT) \
+	    --verilate "$(VERILATE)" --library $(UNIT_CELLS) --seeds "$(SEEDS)" --runs "$(SEEDS_RUNS)" \
+	    --plusargs "$(SEEDS_PLUSARGS)" --jobs $(JOBS) --threads $(SEEDS_THREADS) --timeout $(SEEDS_TIMEOUT)
+
+# Random-start resets of the grade: its define on the release 1.1 sources and benches, at the clocks of its description
+G12_CHECK_DIR ?= $(G12_DIR)/checks
+.PHONY: g12-reset-random
+g12-reset-random: g12-source
+	@mkdir -p $(G12_CHECK_DIR)
+	@{ echo "+define+$(G12_DEFINES)"; echo "-f $(ECO_DIR)/creek_mse.f"; } > $(G12_CHECK_DIR)/grade.f
+	@plusargs=$$($(PYTHON_EXE) -c 'import json, sys; clocks = {c["port"]: c["period_ns"] for c in json.load(open(sys.argv[1]))["clocks"]}; \
+	    print("+mc_period_ns=%g +hclk_period_ns=%g" % (clocks["mc_clk"], clocks["hclk"]))' $(G12_DIR)/design.json) || exit 2; \
+	echo "reset-random: $(G12_DEFINES) on $(ECO_DIR)/creek_mse.f with $$plusargs from $(G12_DIR)/design.json"; \
+	RANDOM_PLUSARGS="$$plusargs" $(MAKE) --no-print-directory reset-random RTL_LIST=$(G12_CHECK_DIR)/grade.f \
+	    CHECK_DIR=$(G12_CHECK_DIR) SOURCE_DIR=$(ECO_SRC)
+
 # Run every check, going on after one fails
 reports:
 	@passed=0; failed=0; \

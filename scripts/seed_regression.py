@@ -48,6 +48,17 @@ def commit_of(root):
     return f"{head} with local changes" if changed else head
 
 
+# Take the defines as a table of names and values or as a list of NAME and NAME=VALUE words
+def define_words(defines):
+    if not defines:
+        return []
+    if isinstance(defines, dict):
+        return [f"-D{name}={value}" for name, value in defines.items()]
+    if isinstance(defines, list) and all(isinstance(word, str) and word for word in defines):
+        return [f"-D{word}" for word in defines]
+    stop(f"seeds: cannot read the defines {defines!r}")
+
+
 # Build the testbench once, as the sign-off bench check does, with a pinned simulation thread count
 def build(args, root, design, out):
     bench = design["bench"]
@@ -57,7 +68,7 @@ def build(args, root, design, out):
     if missing:
         stop(f"seeds: missing {', '.join(missing)}")
     inc = [root / d for d in bench.get("inc", [])] + sorted({f.parent for f in files}) + [root]
-    defines = [f"-D{name}={value}" for table in (design, bench) for name, value in (table.get("defines") or {}).items()]
+    defines = [word for table in (design, bench) for word in define_words(table.get("defines"))]
     cmd = args.verilate.split() + ["--binary", "--timing", "--timescale", bench.get("timescale") or "1ns/1ps",
            "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD",
            "-Wno-ZERODLY", "-DFUNCTIONAL", "-DUNIT_DELAY=", "--x-initial", "unique", "--x-assign", "unique",
@@ -129,6 +140,7 @@ def run_one(binary, root, logs, plusargs, extra, seed, period, timeout):
 def main():
     ap = argparse.ArgumentParser()
     ap.add_argument("--root", default=".")
+    ap.add_argument("--design", help="the design description, ROOT/design.json by default; its paths are from ROOT")
     ap.add_argument("--out", required=True)
     ap.add_argument("--verilate", required=True, help="the two-state build command")
     ap.add_argument("--library", action="append", default=[], help="cell models, modules taken only where used")
@@ -141,7 +153,10 @@ def main():
     args = ap.parse_args()
 
     root = pathlib.Path(args.root).resolve()
-    design = json.loads((root / "design.json").read_text())
+    description = pathlib.Path(args.design) if args.design else root / "design.json"
+    if not description.is_file():
+        stop(f"seeds: missing {description}")
+    design = json.loads(description.read_text())
     seeds = seed_list(args.seeds)
     runs = design["bench"]["plusargs"]
     if args.runs:
@@ -162,6 +177,8 @@ def main():
     logs = out / "logs"
     logs.mkdir(parents=True)
     commit = commit_of(root)
+    if args.design:
+        print(f"seeds: design description {args.design}", flush=True)
     print(f"seeds: building the testbench at commit {commit}", flush=True)
     start = time.monotonic()
     binary = build(args, root, design, out)
@@ -205,6 +222,7 @@ def main():
                f"commit {commit}, seeds {args.seeds}, {count(len(runs), 'run')}, {count(args.jobs, 'job')} of "
                f"{count(args.threads, 'simulation thread')}, time-out {args.timeout:g} s a run",
                f"added plusargs: {args.plusargs or 'none'}",
+               *([f"design description: {args.design}"] if args.design else []),
                f"build {build_seconds:.0f} s, {count(total, 'run')} in {run_seconds:.0f} s, "
                f"{sum(float(r['seconds']) for r in rows):.0f} s of run time in all",
                "",
