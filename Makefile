@@ -212,6 +212,21 @@ seeds:
 	    --plusargs "$(SEEDS_PLUSARGS)" \
 	    --jobs $(JOBS) --threads $(SEEDS_THREADS) --timeout $(SEEDS_TIMEOUT)
 
+# Timing of a layout against the grade's constraints, setup at SS and hold at FF in both modes
+# Give GRADE_TIMING_DEF another layout (a placed DEF is timed on estimated wires) and GRADE_EXCERPT a runs/ prefix.
+GRADE_TIMING_DEF     ?= $(FLOW_DIR)/$(FINAL_STAGE).def
+GRADE_TIMING_DIR     ?= build/g12_timing/$(basename $(notdir $(GRADE_TIMING_DEF)))
+GRADE_TIMING_THREADS ?= 4
+GRADE_EXCERPT        ?=
+.PHONY: grade-timing grade-sdc-check
+grade-timing:
+	@GRADE_DEF=$(GRADE_TIMING_DEF) GRADE_OUT=$(GRADE_TIMING_DIR) THREADS=$(GRADE_TIMING_THREADS) \
+	    GRADE_EXCERPT=$(GRADE_EXCERPT) PYTHON_EXE=$(PYTHON_EXE) scripts/grade_timing.sh
+
+# The grade's constraints read clean on the routed 1.0 layout in both modes, and two bad copies fail
+grade-sdc-check:
+	@THREADS=$(GRADE_TIMING_THREADS) scripts/grade_sdc_check.sh
+
 # Constraints and taps of the placed design
 EARLY_CONFIG ?= signoff/creek_mse.toml
 EARLY_OUT    ?=
@@ -257,7 +272,7 @@ eco-signoff-quick: eco-source
 # Each step is counted, and a step that fails does not stop the others.
 # The patched 1.1 sources and the grade's description are made first, since both chains read them.
 CI_FIRST_STEPS   ?= check-tools eco-source g12-source
-CI_SOURCE_STEPS  ?= signoff-quick eco-signoff-quick g12-signoff-quick
+CI_SOURCE_STEPS  ?= signoff-quick eco-signoff-quick g12-signoff-quick unit-benches
 CI_FLOW_STEPS    ?= place equiv early check-floorplan release-netlists g12-place g12-equiv g12-early g12-check-floorplan
 CI_SOURCE_THREADS ?= 8
 CI_FLOW_THREADS   ?= 6
@@ -302,10 +317,13 @@ KIT_MODELS    := $(PLATFORM_DIR)/verilog/stdcell
 MACRO_MODELS  := $(wildcard model/macros/*.v)
 CHECK_NETLIST := $(CHECK_DIR)/netlist/creek_mse.v
 SOURCE_DIR    ?= .
+POWER_PLUSARGS ?=
+POWER_SDC      ?= constraints/creek_mse_func.sdc
 CHECK_ENV      = CHECK_DIR=$(CHECK_DIR) CHECK_THREADS=$(CHECK_THREADS) FLOW_DIR=$(FLOW_DIR) SOURCE_DIR=$(SOURCE_DIR) \
                  SIMULATE="$(SIMULATE)" SIMULATE_OPTIONS="$(SIMULATE_OPTIONS)" SIMULATE_NETLIST="$(SIMULATE_NETLIST)" \
                  SIMULATE_RANDOM_START="$(SIMULATE_RANDOM_START)" SIMULATE_TWO_STATE_START="$(SIMULATE_TWO_STATE_START)" \
                  TIMER="$(TIMER)" CLOCK_LIMITS="$(CLOCK_LIMITS)" \
+                 POWER_PLUSARGS="$(POWER_PLUSARGS)" POWER_SDC=$(POWER_SDC) \
                  CLOCK_STAGE=$(FINAL_STAGE)
 REPORTS       := clock-report idle-power vt-share scan-shift reset-xcheck reset-random
 
@@ -766,6 +784,7 @@ G12_SDC       ?= constraints/creek_mse_g12_func.sdc
 G12_CONFIG    := signoff/creek_mse_g12.toml
 G12_VARIABLES := FLOW_DIR=$(G12_FLOW_DIR) SYNTH_DIR=$(G12_SYNTH_DIR) RTL_LIST=$(ECO_DIR)/creek_mse.f \
                  SYNTH_SDC=$(G12_SDC) DEFINES=$(G12_DEFINES) FLOW_GRADE=g12 \
+                 POWER_PLUSARGS="+mc_period_ns=0.833 +hclk_period_ns=2.0" POWER_SDC=$(G12_SDC) \
                  GRADE_SOURCES="flow/settings_g12.tcl constraints/creek_mse_g12.sdc $(G12_SDC)" \
                  EARLY_CONFIG=$(G12_CONFIG) EARLY_OUT=$(G12_DIR)/signoff_early ECO_SUBMAKE=1 G12_SUBMAKE=1
 G12_TARGETS   := $(addprefix g12-,source synth place gds equiv early check-floorplan)
