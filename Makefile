@@ -846,3 +846,75 @@ release-netlists-demo:
 	@echo "demo: failed as it should"
 
 endif
+
+# Own checks of the 1.2 GHz grade
+# The reports run on the grade's routed layout with its folders and clocks, and the simulations read its define on the
+# release 1.1 sources through the same file list as make g12-reset-random. That list is not the one that synthesis
+# reads, so SYNTH_SOURCES is emptied and the grade's synthesized netlist is taken as it is, never made again here.
+G12_REPORTS          := clock-report idle-power vt-share scan-shift reset-xcheck
+G12_REPORT_VARIABLES := $(G12_VARIABLES) RTL_LIST=$(G12_CHECK_DIR)/grade.f SOURCE_DIR=$(ECO_SRC) CHECK_DIR=$(G12_CHECK_DIR) \
+                        SYNTH_SOURCES=
+.PHONY: g12-reports g12-latency g12-latency-demo g12-picture
+g12-reports: g12-source
+	@mkdir -p $(G12_CHECK_DIR)
+	@{ echo "+define+$(G12_DEFINES)"; echo "-f $(ECO_DIR)/creek_mse.f"; } > $(G12_CHECK_DIR)/grade.f
+	@passed=0; failed=0; \
+	for check in $(G12_REPORTS) g12-reset-random; do \
+	    echo "g12-reports: $$check"; \
+	    if [[ $$check == g12-* ]]; then run=( $(MAKE) --no-print-directory $$check ); \
+	    else run=( $(MAKE) --no-print-directory $$check $(G12_REPORT_VARIABLES) ); fi; \
+	    if "$${run[@]}"; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "g12-reports: $$check failed"; fi; \
+	done; \
+	echo "g12-reports: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Lane pin to filter decision latency of the grade's routed layout at SS, from the routed pointer crossings
+# Give LATENCY_LIMIT another limit in cycles and LATENCY_SDC other constraints; make g12-latency-demo shows both failing.
+LATENCY_LIMIT   ?= 9
+LATENCY_SDC     ?= $(G12_SDC)
+LATENCY_STAGE   ?= 15_eco
+LATENCY_OUT     ?= $(G12_CHECK_DIR)
+LATENCY_THREADS ?= 4
+LATENCY_TIMER   ?= openroad -no_splash -exit -threads $(LATENCY_THREADS)
+g12-latency:
+	@mkdir -p $(LATENCY_OUT)
+	@echo "latency: $(G12_FLOW_DIR)/$(LATENCY_STAGE) against $(LATENCY_LIMIT) cycles, log $(LATENCY_OUT)/latency.log"
+	@FLOW_GRADE=g12 FLOW_DIR=$(G12_FLOW_DIR) LATENCY_STAGE=$(LATENCY_STAGE) LATENCY_LIMIT=$(LATENCY_LIMIT) LATENCY_SDC=$(LATENCY_SDC) \
+	    LATENCY_OUT=$(LATENCY_OUT) THREADS=$(LATENCY_THREADS) $(LATENCY_TIMER) scripts/grade_latency.tcl 2>&1 \
+	    | tee $(LATENCY_OUT)/latency.log | grep --line-buffered "^latency:"; \
+	status=$${PIPESTATUS[0]}; \
+	if [[ $$status -ne 0 ]] || ! grep -q "^latency: every lane within" $(LATENCY_OUT)/latency.log; then \
+	    grep -E "^(Error|\[ERROR)" $(LATENCY_OUT)/latency.log | tail -5; echo "latency: failed"; exit 1; fi
+
+# Show the latency check failing on two bad inputs, each in a folder of its own
+# A limit of 8.0 cycles leaves nothing for the crossing, and a false path from lane 1's pointer leaves it untimed.
+LATENCY_DEMO_OUT := $(G12_CHECK_DIR)/latency_demo
+g12-latency-demo:
+	@mkdir -p $(LATENCY_DEMO_OUT)/limit $(LATENCY_DEMO_OUT)/untimed
+	@printf '# Grade constraints with lane 1 pointer left untimed\n\nsource %s\nset_false_path -from [get_cells {u_lane1.write_gray_q*}]\n' \
+	    $(abspath $(G12_SDC)) > $(LATENCY_DEMO_OUT)/untimed/creek_mse_g12_func.sdc
+	@failed=0; \
+	demo() { echo "demo: $$2"; local folder=$(LATENCY_DEMO_OUT)/$$1 miss=$$3; shift 3; \
+	         if $(MAKE) --no-print-directory g12-latency LATENCY_OUT=$$folder "$$@"; then \
+	             echo "demo: the latency check passed"; failed=$$((failed + 1)); \
+	         elif grep -q -- "$$miss" $$folder/latency.log; then echo "demo: failed as it should"; \
+	         else echo "demo: did not report the miss"; failed=$$((failed + 1)); fi; }; \
+	demo limit "LATENCY_LIMIT=8.0" "^latency: lane [01] worst .* MISS$$" LATENCY_LIMIT=8.0; \
+	demo untimed "lane 1 pointer untimed" "^latency: lane 1 bit [0-4] MISSING" \
+	    LATENCY_SDC=$(LATENCY_DEMO_OUT)/untimed/creek_mse_g12_func.sdc; \
+	echo "demo: $$failed of 2 bad inputs passed the latency check"; \
+	test $$failed -eq 0
+
+# Draw the grade's routed and placed layout by unit, with a small copy of the routed one
+g12-picture:
+	@mkdir -p $(G12_FLOW_DIR)/logs
+	@rm -f $(G12_FLOW_DIR)/logs/layout_picture.log
+	@for entry in 15_eco:routed:1200:1 8_detail_place:placed:1200:0 15_eco:layout:400:0; do \
+	    IFS=: read -r stage name size wires <<< "$$entry"; \
+	    echo "layout: picture $$size of the grade's $$stage"; \
+	    PICTURE_WIRES=$$wires PICTURE_TITLE="1.2 GHz grade $$stage, $(PICTURE_RUN)" $(PYTHON_EXE) scripts/layout_picture.py \
+	        $(G12_FLOW_DIR)/$$stage.def runs/creek_mse_g12_$$name.png $$size >> $(G12_FLOW_DIR)/logs/layout_picture.log 2>&1 \
+	        || { tail -20 $(G12_FLOW_DIR)/logs/layout_picture.log; exit 1; }; \
+	done
+	@grep "^picture: wrote" $(G12_FLOW_DIR)/logs/layout_picture.log
