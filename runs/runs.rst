@@ -173,6 +173,42 @@ Area is standard-cell area without macros, taps and fill.
      -
      - 0 (0)
      - 11,776 and 11,800
+   * - Routed 1.0 layout timed against the 1.2 GHz grade's constraints
+     - *Timing of the 1.0 layout at the grade*
+     - timing only
+     - -110.7
+     -
+     - +14.2
+     -
+     -
+     - 11,776
+   * - 1.2 GHz grade, RTL before its freeze, placed and routed in the flow
+     - *Placement of the 1.2 GHz grade*
+     - placement (routed through 15_eco on the flow's extraction)
+     - -38.4 placed, +24.9 routed
+     - -39.2 placed, 0 routed
+     - +12.9
+     - 0
+     - 0
+     - 12,145
+   * - First full pass of the 1.2 GHz grade, 0.833 ns, record check open
+     - *First full pass of the 1.2 GHz grade*
+     - sign-off
+     - +24.5
+     - 0
+     - +12.7
+     - 0
+     - 0 (0)
+     - 12,145
+   * - Release run of 1.0 beside the grade's RTL, mutants open
+     - *Release 1.0 run beside the grade's RTL*
+     - sign-off, release
+     - +41.4
+     - 0
+     - +14.2
+     -
+     - 0 (0)
+     - 11,776
 
 The sustained workload run (run record *Sustained workload below the goal*) decided the
 allocator's and close queue's depths and has no layout figures, and the
@@ -195,6 +231,9 @@ most common among their neighbours. The pictures of the ECO layout
 (``creek_mse_eco_routed.png`` at 1200 px, ``creek_mse_eco_layout.png`` at
 400 px) were drawn by ``make eco-picture`` from the clean ``make signoff``
 run of commit ``5f2f439``, with the cells that the ECO added drawn in black.
+The pictures of the 1.2 GHz grade (``creek_mse_g12_routed.png``,
+``creek_mse_g12_placed.png`` and ``creek_mse_g12_layout.png``) were drawn by
+``make g12-picture`` from the ``make g12-gds`` run of commit ``7b9ea2b``.
 
 CI time
 -------
