@@ -579,6 +579,9 @@ signoff:
 	echo "signoff: 1.2 GHz grade"; \
 	{ $(MAKE) --no-print-directory g12-clean && $(MAKE) --no-print-directory g12-gds \
 	  && $(SIGNOFF) run $(G12_CONFIG) $(G12_SIGNOFF_OPTIONS); } || status=1; \
+	echo "signoff: reports of the 1.2 GHz grade"; \
+	$(MAKE) --no-print-directory g12-reports || status=1; \
+	$(MAKE) --no-print-directory g12-latency || status=1; \
 	exit $$status
 
 # Protocol models, outside CI
