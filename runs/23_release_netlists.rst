@@ -83,7 +83,11 @@ applied to the changed files without a reject.
      - the same
 
 A third run after the last change to the synthesis script, with the same
-RTL files changed, gave the same four hashes. All three ended with::
+RTL files changed, gave the same four hashes. These three ran on the working
+tree while the grade's RTL was still being written. A fourth run at commit
+``7b9ea2b``, on the committed RTL of the grade's freeze (its last RTL change
+is commit ``61838d0``), gave the same four hashes again. All four ended
+with::
 
     release: 1.0 identical
     release: 1.1 identical
@@ -141,7 +145,6 @@ Not covered
 
 The check compares the synthesized netlists only. The layouts of 1.0 and 1.1
 also depend on the flow scripts, which now read the grade's settings when
-``FLOW_GRADE`` is set, and no layout was rebuilt here. The floorplan and scan
-check could not yet judge the grade's placed design, because it reads the
-frozen outline that the grade's settings replace by one derived from the
-netlist.
+``FLOW_GRADE`` is set, and no layout was rebuilt here. The release layouts
+were rebuilt with those scripts in run record *Placement of the 1.2 GHz
+grade*, and every stage's DEF came out byte for byte as the release's.
