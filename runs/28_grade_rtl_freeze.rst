@@ -99,4 +99,8 @@ routing, but they come from placement: the queue's entry registers settle
 about 60 um west of the new release register. The four-state reset
 simulation runs at the release's clock periods, because its bench fixes them.
 At a release the mutants bar counts only the sign-off testbench, which catches
-24 of 30 of the grade's draw, and stands in ``signoff/pending``.
+24 of 30 of the grade's draw against a bar of 26. No release run of the grade
+has been made, and its normal runs pass the bar, so the item is kept in the
+README's open items rather than in ``signoff/pending``, whose sign-off check
+fails a row under which nothing fails (seen in the CI run of commit
+``ae2fdd0``).
