@@ -35,3 +35,21 @@ creek_mse-eco1,setup_slack_ns,0.039916
 creek_mse-eco1,synth_cells,63466
 creek_mse-eco1,timed_endpoints,64400
 creek_mse-eco1,wire_length_um,553351
+creek_mse_g12,bench_idle_end_ns,6139
+creek_mse_g12,bench_idle_start_ns,1969
+creek_mse_g12,bench_records_per_kcycle,2000
+creek_mse_g12,bench_workload_end_ns,20021
+creek_mse_g12,bench_workload_start_ns,2507
+creek_mse_g12,cell_area_um2,12144.8
+creek_mse_g12,core_area_um2,34834.8
+creek_mse_g12,die_area_um2,36479.9
+creek_mse_g12,excepted_endpoints,1348
+creek_mse_g12,exceptions,18
+creek_mse_g12,hold_slack_ns,0.012693
+creek_mse_g12,max_delays_ns,3.233
+creek_mse_g12,period_ns,0.833
+creek_mse_g12,power_mw,170.234
+creek_mse_g12,setup_slack_ns,0.024529
+creek_mse_g12,synth_cells,66771
+creek_mse_g12,timed_endpoints,66192
+creek_mse_g12,wire_length_um,554742
