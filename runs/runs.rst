@@ -200,6 +200,16 @@ Area is standard-cell area without macros, taps and fill.
      - 0
      - 0 (0)
      - 12,145
+   * - Whole sign-off of the 1.2 GHz grade after its figures were recorded,
+       same layout
+     - *First full pass of the 1.2 GHz grade*
+     - sign-off
+     - +24.5
+     - 0
+     - +12.7
+     - 0
+     - 0 (0)
+     - 12,145
    * - Release run of 1.0 beside the grade's RTL, mutants open
      - *Release 1.0 run beside the grade's RTL*
      - sign-off, release
@@ -288,3 +298,18 @@ run of the project on the machine, in 4 min 9 s (249 s) and ended with
 the flow chain (placement 25 s, equivalence 15 s, early run 135 s, floorplan
 check 1 s) beside them. The earlier figures of 6 min 9 s at ``dc2f8ed``
 came from the machine before it, so the two machines' times are not compared.
+
+With the 1.2 GHz grade's steps added (its source checks with mutants and
+coverage, its flow through detailed placement with the equivalence check, the
+early run and the floorplan and scan check, ``make release-netlists`` and
+``make unit-benches``), ``.ci/run`` ran in a fresh clone of commit
+``c54fb94`` with only ``PATH`` and an empty ``HOME`` set, while a whole
+sign-off run of the grade took 8 of the machine's cores. It took 10 min 42 s
+(642 s) and ended with ``16 passed, 0 failed``. The source checks ran one
+after another (1.0 268 s, the ECO 23 s, the grade 317 s, the unit benches
+32 s), and the flow chain beside them (1.0 placement 25 s, equivalence 14 s,
+early run 184 s, floorplan check 1 s, release netlists 41 s, the grade's
+placement 26 s, equivalence 16 s, early run 168 s, floorplan check 2 s). The
+run before it, at commit ``ae2fdd0``, failed one step, the grade's source
+checks, because ``signoff/pending`` still held a row of the grade under which
+nothing failed, and the sign-off command fails such a row.
