@@ -963,10 +963,17 @@ settled on the grade's own layout.
 Floorplan and power grid at the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The grade's outline is derived as in section *Floorplan* from the grade's own
+The grade's outline was derived as in section *Floorplan* from the grade's own
 synthesized netlist, 1.3 times as tall as it is wide at 53% starting
 utilization, with the pin sides and regions of 1.0, and 1.0's die area limit
-does not apply to it. The power grid adds straps over the filter and
+does not apply to it. From the frozen netlist's 10,086 um2 of cells and
+8,333 um2 of macros, 53% asks for 34,754 um2 of core, 163.50 by 212.55 um;
+each side rounded up on its own, the width to the core grid of 0.432 um and
+the height to a pair of rows (0.54 um), gives a core of 163.728 by 212.760 um,
+and the margin of 2.16 um a die of 168.048 by 217.080 um (36,480 um2, 52.9%
+starting utilization). The outline was frozen with the grade's RTL: the flow
+settings fix these figures and no longer derive them, and the grade's limits
+hold its die area to at most 36,500 um2. The power grid adds straps over the filter and
 coalescer columns and joins the rail stubs beside the macros from both ends,
 aiming at a static drop of about 2.2% at the grade's power. It leaves the M5
 to M7 tracks over the eastern coalescer column, which carry the drain's words

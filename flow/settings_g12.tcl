@@ -9,10 +9,13 @@ set func_sdc constraints/creek_mse_g12_func.sdc
 set shift_sdc constraints/creek_mse_g12_shift.sdc
 
 # Floorplan
-# The outline is derived at the floorplan stage from the grade's own netlist, with the release's targets,
-# margin and grids, and the figures go to floorplan_figures.txt in the flow folder.
-set outline_derived 1
-unset core_width core_height die_width die_height
+# The outline was frozen with the grade's RTL and is no longer sized from the netlist. These are the figures
+# that the derivation in the specification (section "1.2 GHz grade") gave from the frozen netlist at 53% and
+# 1.3:1 with the release's margin and grids; the targets stay in flow/settings.tcl for the floorplan check.
+set core_width 163.728
+set core_height 212.760
+set die_width 168.048
+set die_height 217.080
 
 # Power grid
 # The SRAM columns and the rail ends beside them set the worst static drop, so the grade adds straps there.

@@ -83,3 +83,8 @@ output_ns = [0.0, 0.8]
 [[goal]]
 figure = "bench_records_per_kcycle"
 min = 1995
+
+# outline at the grade's RTL freeze: 168.0 x 217.1 um die, 1.3:1 tall, 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 36500
