@@ -375,8 +375,10 @@ scan-shift: $(CHECK_DIR)/netlist/creek_mse.f
 	@$(CHECK_PIN) env $(CHECK_ENV) scripts/scan_shift.sh $< $(FLOW_DIR)/scan_chains.txt
 
 # Check the control outputs after reset in four states, on the source, the routed and the synthesized netlist
+# Give the clocks of another speed grade in RESET_PLUSARGS, with the plusargs of the sign-off testbench.
+RESET_PLUSARGS ?=
 reset-xcheck: $(CHECK_DIR)/rtl.f $(CHECK_DIR)/netlist/creek_mse.f $(CHECK_DIR)/netlist/creek_mse_synth.f
-	@$(CHECK_PIN) env $(CHECK_ENV) scripts/reset_xcheck.sh $^
+	@$(CHECK_PIN) env $(CHECK_ENV) RESET_PLUSARGS="$(RESET_PLUSARGS)" scripts/reset_xcheck.sh $^
 
 # Run the resets from a random two-state start of every register of the source
 reset-random: $(CHECK_DIR)/rtl.f
@@ -854,10 +856,10 @@ endif
 # The reports run on the grade's routed layout with its folders and clocks, and the simulations read its define on the
 # release 1.1 sources through the same file list as make g12-reset-random. That list is not the one that synthesis
 # reads, so SYNTH_SOURCES is emptied and the grade's synthesized netlist is taken as it is, never made again here.
-G12_REPORTS          := clock-report idle-power vt-share scan-shift reset-xcheck
+G12_REPORTS          := clock-report idle-power vt-share scan-shift g12-reset-xcheck
 G12_REPORT_VARIABLES := $(G12_VARIABLES) RTL_LIST=$(G12_CHECK_DIR)/grade.f SOURCE_DIR=$(ECO_SRC) CHECK_DIR=$(G12_CHECK_DIR) \
                         SYNTH_SOURCES=
-.PHONY: g12-reports g12-latency g12-latency-demo g12-picture
+.PHONY: g12-reports g12-reset-xcheck g12-reset-xcheck-demo g12-latency g12-latency-demo g12-picture
 g12-reports: g12-source
 	@mkdir -p $(G12_CHECK_DIR)
 	@{ echo "+define+$(G12_DEFINES)"; echo "-f $(ECO_DIR)/creek_mse.f"; } > $(G12_CHECK_DIR)/grade.f
@@ -871,6 +873,42 @@ g12-reports: g12-source
 	done; \
 	echo "g12-reports: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Clock plusargs of the four-state reset bench from the grade's description
+# The bench runs both lanes at the mc_clk period by default, lane 1 0.2% fast, so a description with other lane periods fails.
+G12_RESET_CLOCKS = $(PYTHON_EXE) -c 'import json, sys; clocks = {c["port"]: c["period_ns"] for c in json.load(open(sys.argv[1]))["clocks"]}; \
+    lanes = clocks["lane0_clk"] == clocks["mc_clk"] == clocks["lane1_clk"]; \
+    print("+mc_period_ns=%g +hclk_period_ns=%g" % (clocks["mc_clk"], clocks["hclk"])) if lanes \
+    else sys.exit("reset-xcheck: the lane clocks of %s are not at the mc_clk period" % sys.argv[1])' $(G12_DIR)/design.json
+
+# Four-state resets of the grade: its define on the release 1.1 sources, its netlists, and the clocks of its description
+g12-reset-xcheck: g12-source
+	@mkdir -p $(G12_CHECK_DIR)
+	@{ echo "+define+$(G12_DEFINES)"; echo "-f $(ECO_DIR)/creek_mse.f"; } > $(G12_CHECK_DIR)/grade.f
+	@clocks=$$($(G12_RESET_CLOCKS)) || exit 2; \
+	echo "reset-xcheck: $(G12_DEFINES) on $(ECO_DIR)/creek_mse.f with $$clocks from $(G12_DIR)/design.json"; \
+	$(MAKE) --no-print-directory reset-xcheck $(G12_REPORT_VARIABLES) RESET_PLUSARGS="$$clocks"
+
+# Show the four-state check failing at the grade's clocks on a copy of the grade's source whose egress keeps wr_valid
+# through mc_clk's reset, so that the port's valid stays unknown from the unknown start.
+G12_RESET_DEMO_DIR := $(G12_CHECK_DIR)/reset_demo
+g12-reset-xcheck-demo: g12-source
+	@mkdir -p $(G12_RESET_DEMO_DIR)/rtl
+	@sed "/if (rst) begin/{n;/next_port_valid\[ready\] = 1'b0;/d}" $(ECO_SRC)/rtl/egress.sv > $(G12_RESET_DEMO_DIR)/rtl/egress.sv
+	@[[ $$(diff $(ECO_SRC)/rtl/egress.sv $(G12_RESET_DEMO_DIR)/rtl/egress.sv | grep -c '^<') -eq 1 ]] \
+	    || { echo "demo: no single reset term of port_valid_q to take out of egress.sv"; exit 1; }
+	@{ echo "+define+$(G12_DEFINES)"; sed 's#^$(ECO_SRC)/rtl/egress.sv$$#$(G12_RESET_DEMO_DIR)/rtl/egress.sv#' $(ECO_DIR)/creek_mse.f; } \
+	    > $(G12_RESET_DEMO_DIR)/grade.f
+	@grep -q '^$(G12_RESET_DEMO_DIR)/rtl/egress.sv$$' $(G12_RESET_DEMO_DIR)/grade.f || { echo "demo: egress.sv is not in $(ECO_DIR)/creek_mse.f"; exit 1; }
+	@{ echo "-f $(G12_RESET_DEMO_DIR)/grade.f"; printf '%s\n' $(MACRO_MODELS); echo "-v $(KIT_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v"; } \
+	    > $(G12_RESET_DEMO_DIR)/rtl.f
+	@clocks=$$($(G12_RESET_CLOCKS)) || exit 2; \
+	echo "demo: egress without the reset of port_valid_q, with $$clocks"; \
+	$(CHECK_PIN) env $(CHECK_ENV) CHECK_DIR=$(G12_RESET_DEMO_DIR) SOURCE_DIR=$(ECO_SRC) RESET_SEEDS=1 RESET_PLUSARGS="$$clocks" \
+	    scripts/reset_xcheck.sh $(G12_RESET_DEMO_DIR)/rtl.f 2>&1 | tee $(G12_RESET_DEMO_DIR)/demo.log; status=$${PIPESTATUS[0]}; \
+	if [[ $$status -eq 1 ]] && grep -q "^reset: rtl_all: case all, wr_valid unknown in" $(G12_RESET_DEMO_DIR)/demo.log; then \
+	    echo "demo: failed as it should"; \
+	else echo "demo: the four-state check did not report the unknown wr_valid (exit $$status)"; exit 1; fi
 
 # Lane pin to filter decision latency of the grade's routed layout at SS, from the routed pointer crossings
 # Give LATENCY_LIMIT another limit in cycles and LATENCY_SDC other constraints; make g12-latency-demo shows both failing.

@@ -16,6 +16,8 @@ report=$out_dir/reset_xcheck.txt
 : > "$report"
 runs=0
 failed=0
+clocks=
+echo "reset: plusargs ${extra:-none}"
 
 # Run one case and record its verdict
 run_case() {
@@ -32,6 +34,17 @@ run_case() {
     verdict=$(grep -E "^RESET (PASS|FAIL)$" "$log" | tail -1) || true
     [[ -n $verdict ]] || { echo "reset: no verdict in $log"; exit 2; }
     runs=$((runs + 1))
+
+    # Print the bench's clocks once, and stop if a later run took others
+    local line
+    line=$(grep -m1 "^reset: clocks " "$log") || { echo "reset: no clock periods in $log"; exit 2; }
+    if [[ -z $clocks ]]; then
+        clocks=$line
+        echo "$clocks"
+    elif [[ $line != "$clocks" ]]; then
+        echo "reset: $name ran at other clocks than the first run: ${line#reset: }"
+        exit 2
+    fi
     grep -E "^reset: case|unknown in" "$log" | sed "s/^reset: /reset: $name: /"
     if [[ $verdict == "RESET PASS" ]]; then
         echo "reset_${name}_ok 1" >> "$report"

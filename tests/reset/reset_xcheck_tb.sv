@@ -76,29 +76,41 @@ module reset_xcheck_tb;
   int samples;
   int unknown [string];
   realtime first_unknown [string];
+  realtime fell_at [string];
+  realtime mc_period_ns;
+  realtime lane0_period_ns;
+  realtime lane1_period_ns;
+  realtime hclk_period_ns;
+  realtime release_ns;
+  bit clocks_known;
 
-  // Run the four clocks at their functional periods and unrelated phases
+  // Run the four clocks at their periods and unrelated phases
+  // Both lane phases are fractions of a lane 0 cycle, as in the sign-off testbench.
   initial begin
     mc_clk = 1'b0;
-    forever #0.5 mc_clk = ~mc_clk;
+    wait (clocks_known);
+    forever #(mc_period_ns / 2.0) mc_clk = ~mc_clk;
   end
 
   initial begin
     lane0_clk = 1'b0;
-    #0.27;
-    forever #0.5 lane0_clk = ~lane0_clk;
+    wait (clocks_known);
+    #(0.27 * lane0_period_ns);
+    forever #(lane0_period_ns / 2.0) lane0_clk = ~lane0_clk;
   end
 
   initial begin
     lane1_clk = 1'b0;
-    #0.61;
-    forever #0.499 lane1_clk = ~lane1_clk;
+    wait (clocks_known);
+    #(0.61 * lane0_period_ns);
+    forever #(lane1_period_ns / 2.0) lane1_clk = ~lane1_clk;
   end
 
   initial begin
     hclk = 1'b0;
-    #0.13;
-    forever #1.0 hclk = ~hclk;
+    wait (clocks_known);
+    #(0.065 * hclk_period_ns);
+    forever #(hclk_period_ns / 2.0) hclk = ~hclk;
   end
 
   // Note each control output that is not 0 or 1
@@ -138,7 +150,11 @@ module reset_xcheck_tb;
     lane0_rst_n = 1'b0;
     lane1_rst_n = 1'b0;
     hresetn = 1'b0;
-    #0.2;
+    fell_at["mc_rst_n"] = $realtime;
+    fell_at["lane0_rst_n"] = $realtime;
+    fell_at["lane1_rst_n"] = $realtime;
+    fell_at["hresetn"] = $realtime;
+    #(mc_period_ns / 5.0);
     if (wr_valid !== 1'bx || hreadyout !== 1'bx) begin
       $display("reset: wr_valid %b and hreadyout %b at the start, so the state did not start unknown", wr_valid, hreadyout);
       $display("RESET FAIL");
@@ -161,11 +177,13 @@ module reset_xcheck_tb;
 
   // Hold a reset pin low for its minimum length in its own clock's cycles
   task automatic pulse_reset(ref logic reset_n, ref logic clock, input string name);
+    if (reset_n !== 1'b0) fell_at[name] = $realtime;
     reset_n = 1'b0;
     repeat (RESET_CYCLES) @(posedge clock);
-    #0.05;
+    #(release_ns);
     reset_n = 1'b1;
-    $display("[%0t] reset: %s released after %0d cycles", $realtime, name, RESET_CYCLES);
+    $display("[%0t] reset: %s released after %0d cycles, low for %0.3f ns", $realtime, name, RESET_CYCLES,
+             $realtime - fell_at[name]);
   endtask
 
   initial begin
@@ -183,13 +201,27 @@ module reset_xcheck_tb;
     if (!$value$plusargs("idle_cycles=%d", idle_cycles)) idle_cycles = 400;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
 
+    // Take each clock's period with the plusargs and defaults of the sign-off testbench
+    if (!$value$plusargs("mc_period_ns=%f", mc_period_ns) && !$value$plusargs("period_ns=%f", mc_period_ns)) begin
+      mc_period_ns = 1.0;
+    end
+    if (!$value$plusargs("lane0_period_ns=%f", lane0_period_ns)) lane0_period_ns = mc_period_ns;
+    if (!$value$plusargs("lane1_period_ns=%f", lane1_period_ns)) lane1_period_ns = 0.998 * lane0_period_ns;
+    if (!$value$plusargs("hclk_period_ns=%f", hclk_period_ns)) hclk_period_ns = 2.0 * mc_period_ns;
+
+    // Release and assert off the edges by fixed fractions of an mc_clk cycle, so that every period keeps them clear
+    release_ns = mc_period_ns / 20.0;
+    $display("reset: clocks mc_clk %0.3f ns, lane0_clk %0.3f ns, lane1_clk %0.3f ns, hclk %0.3f ns",
+             mc_period_ns, lane0_period_ns, lane1_period_ns, hclk_period_ns);
+    clocks_known = 1;
+
     case (case_name)
       // Assert all four resets from an unknown start, release each after its minimum length
       "all", "mc_after_all": begin
         full_reset();
         if (case_name == "mc_after_all") begin
           repeat (seed * 7919 % 300) @(posedge mc_clk);
-          #0.21;
+          #(0.21 * mc_period_ns);
           $display("[%0t] reset: mc_rst_n asserted alone, %0d cycles after the full reset", $realtime, seed * 7919 % 300);
           pulse_reset(mc_rst_n, mc_clk, "mc_rst_n");
         end
@@ -203,7 +235,7 @@ module reset_xcheck_tb;
         hresetn = 1'b1;
         ahb_checking = 1;
         repeat (20 + seed % 37) @(posedge mc_clk);
-        #0.21;
+        #(0.21 * mc_period_ns);
         $display("[%0t] reset: mc_rst_n asserted alone", $realtime);
         pulse_reset(mc_rst_n, mc_clk, "mc_rst_n");
         mc_checking = 1;
