@@ -496,6 +496,24 @@ in the same form. M-numbers are the draw's mutant numbers in
        it is counted, and a buffered write always has a close or a slot behind
        it that keeps the coalescer's clock running.
      - not visible at the ports
+   * - T6
+     - At a release the grade's draw leaves six survivors over all modules, 24
+       of 30 against a bar of 26. M23 and M26 hold the ``u_cg_stream1`` and
+       ``u_cg_regs`` gates open, M0, M6 and M10 are the changes of T4 and T3,
+       and M11 reloads the close queue's release register while the batcher
+       is not ready (``release_load`` stuck at 1), so that a held release is
+       widened to two lines or dropped and formed again. M6, M10 and M11 move
+       lane credits and lines on the write port in legal runs, which the
+       sign-off testbench does not check.
+     - minor
+     - None in the logic. M11 never releases a line with a queued or buffered
+       write, and changes only which lines are handed over together and when,
+       which the interface leaves free. The coalescer unit bench checks the
+       release register's hold rule.
+     - M23, M26: gate bench (extra bench); M11: coalescer unit bench
+       (``tests/unit/coalescer_checks.sh``, fails on M11 and with
+       ``+bad_release_hold``), lockstep runs and the directed case of run
+       record *Mutants of the grade at a release*; M0, M6, M10 as T3 and T4
 
 T1. The gated clocks are internal, so the check needs the bind. The sign-off
 testbench may not reach inside the design, so the bind lives in an extra bench
@@ -622,3 +640,67 @@ modules with the gate bench (24 of 30 by the sign-off testbench alone) and
 17 of 20 in control logic, and left six survivors with the same numbers and
 the same changes as 1.0's, M0, M6, M10, M91, M95 and M97, which T3 to T5
 answer.
+
+T6. The grade's draw (the whole sign-off run of commit ``c54fb94``) catches 26
+of 30 over all modules and 15 of 20 in control logic in a normal run. A run
+without the gate testbench, which counts what a release counts, catches 24 of
+30 and 15 of 20 (run record *Mutants of the grade at a release*), and the
+grade's release run at commit ``19ca57d`` gave the same count with the same
+survivors (run record *Release run of the 1.2 GHz grade*). The six
+survivors over all modules are classed below. As for T1, class 1 is a run from
+reset, keeping to the protocols of *Creek-MSE interface*, that shows an output
+difference, and class 2 a counterexample that needs something no legal run
+has.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 10 48
+
+   * - Mutant
+     - Change
+     - Class
+     - Reason
+   * - M23, M26
+     - the ``u_cg_stream1`` and ``u_cg_regs`` enables held at 1
+     - 2
+     - The proof stops at its CPU limit. Without it, its counterexample of one
+       frame from all-zero registers differs only at the gate cell's enable
+       pin, as in T1. No port differs in 72 lockstep runs of each.
+   * - M0
+     - bit 22 of the index mask
+     - none found
+     - The same change as 1.0's M0 (T4). It needs 2^22 line opens.
+   * - M6, M10
+     - a slot queue and a write buffer compare of the close look-up
+     - 1
+     - The same changes as 1.0's M6 and M10 (T3). An early release loses no
+       write, but a close held back moves a line on the write port or a lane
+       credit, in 44 and 62 of 72 lockstep runs (1.0's M6 and M10: 10 and 18
+       of 24).
+   * - M11
+     - ``release_load`` stuck at 1 (M106 of the draw in control logic makes
+       the same change)
+     - 1
+     - A held release is widened or dropped, the close queue frees a place a
+       cycle earlier or later, and a lane credit rises at another edge. The
+       lockstep runs show it in ``contention`` and ``pool`` with every seed,
+       and the directed case ``tests/mutants/close_hold_tb.sv`` in 28 of 32
+       runs.
+
+T3's slack grows in the grade. The write side is unchanged and reaches its bank
+by t+9, while the registered release, the intake's sum stage and the burst
+records written a cycle later put the earliest drain read of a released line
+at t+15 instead of t+12, measured with a probe beside the twelve runs. So the
+grade has six cycles of slack where 1.1 has three.
+
+M6, M10 and M11 are real changes at the ports, within the freedom that the
+interface leaves to the timing of credits, handovers and lines. The sign-off
+testbench checks what the interface fixes and passes them. T3's sentence that
+no input sequence can make the loss visible holds for a lost write, not for
+the ports, in the releases as in the grade. The coalescer unit bench checks
+the rule that a registered release is handed over at the next free edge or held
+unchanged, and stands in for it. Only M23 and M26 are the sign-off command's
+fault. If the command set them aside, it would draw two more mutants, by the
+order of the draws M32 and M33, which the sign-off testbench catches in
+runs outside the check, and the count would be 26 of 30, the bar, with M0,
+M6, M10 and M11 as the four survivors that it allows.

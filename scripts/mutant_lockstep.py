@@ -15,7 +15,7 @@ HERE = pathlib.Path(__file__).resolve().parent.parent
 
 def build(args, out):
     root = pathlib.Path(args.root).resolve()
-    design = json.loads((root / "design.json").read_text())
+    design = json.loads(pathlib.Path(args.design or root / "design.json").read_text())
     mutants = pathlib.Path(args.mutants).resolve()
     src = out / "src"
     src.mkdir(parents=True, exist_ok=True)
@@ -45,12 +45,18 @@ def build(args, out):
     models = src / "models.sv"
     models.write_text(text)
     bench = [root / f for f in design["bench"]["files"]]
-    inc = [root / d for d in design["bench"].get("inc", [])] + [root / "model", root / "tb", root / "rtl", root]
+    inc = [root / d for d in design["bench"].get("inc", [])]
+    if args.bench:
+        bench = [pathlib.Path(f).resolve() for f in args.bench.split(",")]
+        inc = []
+    inc += list(dict.fromkeys(f.parent for f in bench + rtl if f.parent != src))
+    inc += [root / "model", root / "tb", root / "rtl", root]
     cmd = args.verilate.split() + ["--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint",
            "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY",
            "-DFUNCTIONAL", "-DUNIT_DELAY=", "--x-initial", "unique", "--x-assign", "unique",
-           "--top-module", design["bench"]["top"], "-o", "bench", "--Mdir", str(out / "obj"),
+           "--top-module", args.bench_top or design["bench"]["top"], "-o", "bench", "--Mdir", str(out / "obj"),
            "-j", str(args.jobs), "-O1"]
+    cmd += [f"-D{d}" for d in design.get("defines", [])]
     cmd += [f"-I{d}" for d in inc]
     cmd += [str(models)] + [str(f) for f in rtl] + [str(src / "creek_mse_mut.v"),
             str(HERE / "tests" / "mutants" / "creek_mse_lockstep.sv")] + [str(f) for f in bench]
@@ -62,11 +68,11 @@ def build(args, out):
     return root, design
 
 
-def run_one(binary, root, out, number, plusargs, start):
+def run_one(binary, root, out, number, plusargs, start, period, extra):
     name = plusargs.replace("+", "").replace(" ", ",")
     log = out / "runs" / f"{number}_{name}_start{start}.log"
-    cmd = [str(binary), "+verilator+seed+1", f"+verilator+rand+reset+{start}"] + plusargs.split() + [
-        "+period_ns=1", f"+signoff_mutant={number}"]
+    cmd = [str(binary), "+verilator+seed+1", f"+verilator+rand+reset+{start}"] + plusargs.split() + extra.split() + [
+        f"+period_ns={period:g}", f"+signoff_mutant={number}"]
     try:
         res = subprocess.run(cmd, cwd=root, capture_output=True, text=True, timeout=120)
         text = res.stdout + res.stderr
@@ -98,6 +104,11 @@ def main():
     ap = argparse.ArgumentParser()
     ap.add_argument("--mutants", required=True)
     ap.add_argument("--root", required=True)
+    ap.add_argument("--design", default="", help="the design's description, when it is not design.json of the root")
+    ap.add_argument("--plusargs", default="", help="words added to every run, ahead of the sign-off command's own")
+    ap.add_argument("--bench", default="", help="files of a directed bench, comma-separated, in place of the design's")
+    ap.add_argument("--bench-top", default="", help="top of the directed bench")
+    ap.add_argument("--runs", default="", help="plusargs of each run of the directed bench, separated by ';'")
     ap.add_argument("--out", required=True)
     ap.add_argument("--jobs", type=int, default=4)
     ap.add_argument("--starts", default="0,1")
@@ -119,14 +130,17 @@ def main():
     if control not in args.numbers:
         args.numbers.insert(0, control)
     binary = out / "obj" / "bench"
+    # Each run gets mc_clk's period as the sign-off command gives it
+    period = next((c["period_ns"] for c in design.get("clocks", []) if c["port"] == "mc_clk"), 1.0)
     jobs = []
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         for number in args.numbers:
-            runs = list(design["bench"]["plusargs"])
-            runs += [f"{p} +seed={seed}" for seed in args.seeds.split(",") if seed for p in design["bench"]["plusargs"]]
+            base = args.runs.split(";") if args.bench else list(design["bench"]["plusargs"])
+            runs = base + [f"{p} +seed={seed}" for seed in args.seeds.split(",") if seed for p in base]
             for plusargs in runs:
                 for start in args.starts.split(","):
-                    jobs.append(pool.submit(run_one, binary, root, out, number, plusargs, start))
+                    jobs.append(pool.submit(run_one, binary, root, out, number, plusargs, start, period,
+                                            args.plusargs))
         rows = []
         for j in jobs:
             rows.append(j.result())
