@@ -597,14 +597,22 @@ bins:
 	scripts/bin_sweep.sh 8 16 24
 
 # Hand-off views of the routed database, with the reports of the same layout
-# The kit has one set of extraction rules, so both corners' SPEF files hold the same extraction.
+# The kit has one set of extraction rules, so every corner's SPEF file holds the same extraction.
 # The timing views' tables are moved onto the flat block's port timing in the sign-off timer, one corner a session.
-HANDOFF_DIR     ?= build/handoff
+# A grade gives its own folder, file names, corners, common constraints, and the make rules named in the headers.
+HANDOFF_DIR          ?= build/handoff
+HANDOFF_NAME         ?= creek_mse
+HANDOFF_TITLE        ?= Creek-MSE
+HANDOFF_CORNERS      ?= slow fast
+HANDOFF_CONSTRAINTS  ?= constraints/creek_mse.sdc
+HANDOFF_RULE         ?= handoff
+HANDOFF_REPORTS_RULE ?= reports
+HANDOFF_NOTE         ?=
 HANDOFF_LOGS    := $(HANDOFF_DIR)/logs
 HANDOFF_TIMER   ?= openroad -no_splash -exit -threads $(THREADS)
 HANDOFF_REPORTS := clock_report.txt lane_skew_report.txt idle_power.txt
-HANDOFF_VIEWS   := creek_mse.gds creek_mse.odb creek_mse.def creek_mse.lef creek_mse_slow.lib creek_mse_fast.lib \
-                   creek_mse.v creek_mse_slow.spef creek_mse_fast.spef creek_mse_func.sdc creek_mse_shift.sdc \
+HANDOFF_VIEWS   := $(addprefix $(HANDOFF_NAME),.gds .odb .def .lef $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib) \
+                   .v $(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef) _func.sdc _shift.sdc) \
                    $(HANDOFF_REPORTS) manifest.txt
 .PHONY: handoff handoff-views
 handoff: handoff-views
@@ -616,55 +624,57 @@ handoff-views: $(FLOW_DIR)/$(FINAL_STAGE).odb $(FLOW_DIR)/$(GDS_SOURCE).gds
 	@rm -f $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))
 	@for report in $(HANDOFF_REPORTS); do \
 	    [[ -s $(CHECK_DIR)/$$report && $(CHECK_DIR)/$$report -nt $(FLOW_DIR)/$(FINAL_STAGE).odb ]] \
-	        || { echo "handoff: $(CHECK_DIR)/$$report is missing or older than $(FINAL_STAGE), run make reports"; exit 1; }; \
+	        || { echo "handoff: $(CHECK_DIR)/$$report is missing or older than $(FINAL_STAGE), run make $(HANDOFF_REPORTS_RULE)"; exit 1; }; \
 	done
-	@for corner in slow fast; do \
+	@for corner in $(HANDOFF_CORNERS); do \
 	    echo "handoff: timing view at the $$corner corner"; \
-	    HANDOFF_CORNER=$$corner HANDOFF_STAGE=$(FINAL_STAGE) HANDOFF_DIR=$(HANDOFF_DIR) $(PLACE_ROUTE) flow/handoff.tcl \
+	    HANDOFF_CORNER=$$corner HANDOFF_STAGE=$(FINAL_STAGE) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_NAME=$(HANDOFF_NAME) $(PLACE_ROUTE) flow/handoff.tcl \
 	        > $(HANDOFF_LOGS)/views_$$corner.log 2>&1 || { tail -20 $(HANDOFF_LOGS)/views_$$corner.log; exit 1; }; \
 	    grep "^handoff:" $(HANDOFF_LOGS)/views_$$corner.log; \
 	done
-	@for corner in slow fast; do \
+	@for corner in $(HANDOFF_CORNERS); do \
 	    echo "handoff: flat port limits at the $$corner corner"; \
 	    FLOW_DIR=$(FLOW_DIR) HANDOFF_CORNER=$$corner HANDOFF_STAGE=$(FINAL_STAGE) HANDOFF_LIMITS=$(HANDOFF_LOGS)/limits_$$corner.txt \
 	        $(HANDOFF_TIMER) scripts/handoff_port_limits.tcl > $(HANDOFF_LOGS)/limits_$$corner.log 2>&1 \
 	        || { tail -20 $(HANDOFF_LOGS)/limits_$$corner.log; exit 1; }; \
 	    grep "^limits:" $(HANDOFF_LOGS)/limits_$$corner.log; \
 	done
-	@for corner in slow fast; do \
-	    $(PYTHON_EXE) -B scripts/handoff_lib.py $(HANDOFF_DIR)/creek_mse_$${corner}_raw.lib $(HANDOFF_LOGS)/limits_$$corner.txt \
-	        constraints/creek_mse.sdc $(HANDOFF_DIR)/creek_mse_$$corner.lib > $(HANDOFF_LOGS)/lib_$$corner.log 2>&1 \
-	        || { tail -20 $(HANDOFF_LOGS)/lib_$$corner.log; exit 1; }; \
+	@for corner in $(HANDOFF_CORNERS); do \
+	    $(PYTHON_EXE) -B scripts/handoff_lib.py $(HANDOFF_DIR)/$(HANDOFF_NAME)_$${corner}_raw.lib $(HANDOFF_LOGS)/limits_$$corner.txt \
+	        $(HANDOFF_CONSTRAINTS) $(HANDOFF_DIR)/$(HANDOFF_NAME)_$$corner.lib $(if $(HANDOFF_NOTE),"$(HANDOFF_NOTE)") \
+	        > $(HANDOFF_LOGS)/lib_$$corner.log 2>&1 || { tail -20 $(HANDOFF_LOGS)/lib_$$corner.log; exit 1; }; \
 	    grep "^lib:" $(HANDOFF_LOGS)/lib_$$corner.log; \
 	done
-	@rm -f $(HANDOFF_DIR)/creek_mse_slow_raw.lib $(HANDOFF_DIR)/creek_mse_fast_raw.lib
-	@$(PYTHON_EXE) -B scripts/handoff_lef.py $(HANDOFF_DIR)/creek_mse_raw.lef $(FLOW_DIR)/$(FINAL_STAGE).def $(HANDOFF_DIR)/creek_mse.lef \
-	    > $(HANDOFF_LOGS)/lef.log 2>&1 || { tail -20 $(HANDOFF_LOGS)/lef.log; exit 1; }
+	@rm -f $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(HANDOFF_NAME)_$(corner)_raw.lib)
+	@$(PYTHON_EXE) -B scripts/handoff_lef.py $(HANDOFF_DIR)/$(HANDOFF_NAME)_raw.lef $(FLOW_DIR)/$(FINAL_STAGE).def \
+	    $(HANDOFF_DIR)/$(HANDOFF_NAME).lef > $(HANDOFF_LOGS)/lef.log 2>&1 || { tail -20 $(HANDOFF_LOGS)/lef.log; exit 1; }
 	@grep "^lef:" $(HANDOFF_LOGS)/lef.log
-	@rm -f $(HANDOFF_DIR)/creek_mse_raw.lef
+	@rm -f $(HANDOFF_DIR)/$(HANDOFF_NAME)_raw.lef
 	@for mode in func shift; do \
 	    echo "handoff: self-contained $$mode constraints"; \
-	    FLOW_DIR=$(FLOW_DIR) HANDOFF_MODE=$$mode HANDOFF_STAGE=$(FINAL_STAGE) HANDOFF_SDC=$(HANDOFF_DIR)/creek_mse_$$mode.sdc THREADS=$(THREADS) \
-	        $(HANDOFF_TIMER) scripts/handoff_sdc.tcl > $(HANDOFF_LOGS)/sdc_$$mode.log 2>&1 \
+	    FLOW_DIR=$(FLOW_DIR) HANDOFF_MODE=$$mode HANDOFF_STAGE=$(FINAL_STAGE) HANDOFF_SDC=$(HANDOFF_DIR)/$(HANDOFF_NAME)_$$mode.sdc \
+	        HANDOFF_CORNERS="$(HANDOFF_CORNERS)" HANDOFF_COMMON_SDC=$(HANDOFF_CONSTRAINTS) HANDOFF_MAKE="make $(HANDOFF_RULE)" \
+	        THREADS=$(THREADS) $(HANDOFF_TIMER) scripts/handoff_sdc.tcl > $(HANDOFF_LOGS)/sdc_$$mode.log 2>&1 \
 	        || { tail -20 $(HANDOFF_LOGS)/sdc_$$mode.log; exit 1; }; \
 	    grep "^handoff:" $(HANDOFF_LOGS)/sdc_$$mode.log; \
 	done
 	@echo "handoff: layout, netlist and parasitics"
-	@cp $(FLOW_DIR)/$(GDS_SOURCE).gds $(HANDOFF_DIR)/creek_mse.gds
-	@cp $(FLOW_DIR)/$(FINAL_STAGE).odb $(HANDOFF_DIR)/creek_mse.odb
-	@cp $(FLOW_DIR)/$(FINAL_STAGE).def $(HANDOFF_DIR)/creek_mse.def
-	@cp $(FLOW_DIR)/$(FINAL_STAGE).v $(HANDOFF_DIR)/creek_mse.v
-	@for corner in slow fast; do cp $(FLOW_DIR)/$(FINAL_STAGE).spef $(HANDOFF_DIR)/creek_mse_$$corner.spef; done
+	@cp $(FLOW_DIR)/$(GDS_SOURCE).gds $(HANDOFF_DIR)/$(HANDOFF_NAME).gds
+	@cp $(FLOW_DIR)/$(FINAL_STAGE).odb $(HANDOFF_DIR)/$(HANDOFF_NAME).odb
+	@cp $(FLOW_DIR)/$(FINAL_STAGE).def $(HANDOFF_DIR)/$(HANDOFF_NAME).def
+	@cp $(FLOW_DIR)/$(FINAL_STAGE).v $(HANDOFF_DIR)/$(HANDOFF_NAME).v
+	@for corner in $(HANDOFF_CORNERS); do cp $(FLOW_DIR)/$(FINAL_STAGE).spef $(HANDOFF_DIR)/$(HANDOFF_NAME)_$$corner.spef; done
 	@echo "handoff: reports of the same layout from $(CHECK_DIR)"
-	@{ echo "# From $(CHECK_DIR)/clock_report.txt (make reports) on $(FINAL_STAGE): clock insertion and skew, static timing"; \
+	@{ echo "# From $(CHECK_DIR)/clock_report.txt (make $(HANDOFF_REPORTS_RULE)) on $(FINAL_STAGE): clock insertion and skew, static timing"; \
 	   cat $(CHECK_DIR)/clock_report.txt; } > $(HANDOFF_DIR)/clock_report.txt
-	@{ echo "# From $(CHECK_DIR)/lane_skew_report.txt (make reports) on $(FINAL_STAGE): static timing, no simulation window"; \
+	@{ echo "# From $(CHECK_DIR)/lane_skew_report.txt (make $(HANDOFF_REPORTS_RULE)) on $(FINAL_STAGE): static timing, no simulation window"; \
 	   cat $(CHECK_DIR)/lane_skew_report.txt; } > $(HANDOFF_DIR)/lane_skew_report.txt
-	@awk '{ window[$$1] = $$2 } END { printf "# From $(CHECK_DIR)/idle_power.txt (make reports) on $(FINAL_STAGE): typical corner, mW; " \
+	@awk '{ window[$$1] = $$2 } END { printf "# From $(CHECK_DIR)/idle_power.txt (make $(HANDOFF_REPORTS_RULE)) on $(FINAL_STAGE): typical corner, mW; " \
 	    "workload window %s to %s ns, idle window %s to %s ns\n", window["workload_from_ns"], window["workload_to_ns"], \
 	    window["idle_from_ns"], window["idle_to_ns"] }' $(CHECK_DIR)/idle_power.txt > $(HANDOFF_DIR)/idle_power.txt
 	@cat $(CHECK_DIR)/idle_power.txt >> $(HANDOFF_DIR)/idle_power.txt
-	@{ echo "# Creek-MSE hand-off views of $(FINAL_STAGE), written by make handoff"; \
+	@{ echo "# $(HANDOFF_TITLE) hand-off views of $(FINAL_STAGE), written by make $(HANDOFF_RULE)"; \
+	   $(if $(HANDOFF_NOTE),echo "# $(HANDOFF_NOTE)";) \
 	   cd $(HANDOFF_DIR) && for view in $(filter-out manifest.txt,$(HANDOFF_VIEWS)); do \
 	       if [[ -s $$view ]]; then printf '%-24s %12d bytes  md5 %s\n' $$view $$(stat -c %s $$view) $$(md5sum < $$view | cut -c1-32); fi; \
 	   done; } > $(HANDOFF_DIR)/manifest.txt
@@ -959,3 +969,14 @@ g12-picture:
 	        || { tail -20 $(G12_FLOW_DIR)/logs/layout_picture.log; exit 1; }; \
 	done
 	@grep "^picture: wrote" $(G12_FLOW_DIR)/logs/layout_picture.log
+
+# Hand-off views of the grade's routed layout, with its own constraints and a typical corner beside SS and FF
+# The layout is taken as it stands and never built again here, and its reports must be newer than it.
+G12_HANDOFF_NOTE := The macros fakeram_256x64, fakeregfile_64x64 and fakeregfile_128x64 have one typical Liberty view each, \
+                    read at every corner as the flow reads them.
+.PHONY: g12-handoff
+g12-handoff:
+	@$(MAKE) --no-print-directory -o $(G12_FLOW_DIR)/$(FINAL_STAGE).odb -o $(G12_FLOW_DIR)/$(FINAL_STAGE).gds handoff-views \
+	    $(G12_VARIABLES) CHECK_DIR=$(G12_CHECK_DIR) HANDOFF_DIR=$(G12_DIR)/handoff HANDOFF_NAME=creek_mse_g12 \
+	    HANDOFF_TITLE="Creek-MSE 1.2 GHz grade" HANDOFF_CORNERS="slow typical fast" HANDOFF_CONSTRAINTS=constraints/creek_mse_g12.sdc \
+	    HANDOFF_RULE=g12-handoff HANDOFF_REPORTS_RULE=g12-reports HANDOFF_NOTE="$(G12_HANDOFF_NOTE)"

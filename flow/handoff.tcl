@@ -1,17 +1,18 @@
 # Hand-off views
 
 source flow/settings.tcl
+source scripts/handoff_corners.tcl
+set name [expr {[info exists ::env(HANDOFF_NAME)] ? $::env(HANDOFF_NAME) : "creek_mse"}]
 set corner $::env(HANDOFF_CORNER)
 set out_dir $::env(HANDOFF_DIR)
 set stage $::env(HANDOFF_STAGE)
 file mkdir $out_dir
 
 # Read one corner only
-# With both corners loaded the fast view takes the slow clock-to-output, which would hide hold at the parent.
+# With several corners loaded the fast view takes the slow clock-to-output, which would hide hold at the parent.
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
-set corner_libs [expr {$corner eq "slow" ? $slow_libs : $fast_libs}]
-foreach lib [concat $corner_libs $macro_libs] { read_liberty $lib }
+foreach lib [concat [corner_libraries $corner] $macro_libs] { read_liberty $lib }
 read_db $build_dir/$stage.odb
 
 # Read the constraints without port drivers and the routed parasitics
@@ -24,12 +25,12 @@ read_spef $build_dir/$stage.spef
 # Write the timing view
 # Its delay arcs come without the derates, and its tables follow this timer's reading of the cells, so both are
 # put right afterwards from the flat block timed by the sign-off timer.
-write_timing_model -library_name creek_mse_$corner $out_dir/creek_mse_${corner}_raw.lib
-puts "handoff: wrote creek_mse_${corner}_raw.lib"
+write_timing_model -library_name ${name}_$corner $out_dir/${name}_${corner}_raw.lib
+puts "handoff: wrote ${name}_${corner}_raw.lib"
 
 # Write the abstract once, every used layer blocked over the die
 # The supply pins and the obstructions above M7 are put right from the DEF afterwards.
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $out_dir/creek_mse_raw.lef
-    puts "handoff: wrote creek_mse_raw.lef"
+    write_abstract_lef -bloat_occupied_layers $out_dir/${name}_raw.lef
+    puts "handoff: wrote ${name}_raw.lef"
 }

@@ -51,6 +51,17 @@ def read_def(path, supply_layers=("M8", "M9")):
     return die, pins, straps
 
 
+def routing_layers(path):
+    """Return the layers of the signal wires and of the supply wires in a DEF."""
+    text = open(path).read()
+    layers = {}
+    for section in ("NETS", "SPECIALNETS"):
+        start = text.index(f"\n{section} ")
+        body = text[start:text.index(f"\nEND {section}", start)]
+        layers[section] = set(re.findall(r"(?:ROUTED|NEW) (M\d+)", body))
+    return layers["NETS"], layers["SPECIALNETS"]
+
+
 def side_of(box, die, reach=0.5):
     """Name the die edge that a pin shape touches, or 'inside'."""
     x1, y1, x2, y2 = box

@@ -45,7 +45,7 @@ def interpolate(points, values, at):
     return values[index] + (values[index + 1] - values[index]) * (at - low) / (high - low)
 
 
-def main(raw_path, limits_path, sdc_path, out_path):
+def main(raw_path, limits_path, sdc_path, out_path, note=""):
     early, late, load = read_constraints(sdc_path)
     derate = {"early": early, "late": late}
     limits = read_limits(limits_path)
@@ -143,7 +143,8 @@ def main(raw_path, limits_path, sdc_path, out_path):
 
     # Say what was changed
     result = "".join(out).replace('  comment : "";', f'  comment : "Delay arcs derated {early} early and {late} late, '
-                                  f'clock-to-output and check tables moved onto the flat routed timing, by scripts/handoff_lib.py";', 1)
+                                  f'clock-to-output and check tables moved onto the flat routed timing, by scripts/handoff_lib.py'
+                                  f'{". " + note if note else ""}";', 1)
     open(out_path, "w").write(result)
     print(f"lib: derated {counts['derated']} arcs, moved {counts['moved']} delay tables by up to {largest['delay']:.2f} ps "
           f"and {counts['checks']} check tables by up to {largest['check']:.2f} ps, {len(unused)} flat figures unused, "
@@ -151,6 +152,6 @@ def main(raw_path, limits_path, sdc_path, out_path):
 
 
 if __name__ == "__main__":
-    if len(sys.argv) != 5:
-        raise SystemExit("usage: handoff_lib.py RAW.lib LIMITS.txt CONSTRAINTS.sdc OUT.lib")
+    if len(sys.argv) not in (5, 6):
+        raise SystemExit("usage: handoff_lib.py RAW.lib LIMITS.txt CONSTRAINTS.sdc OUT.lib [NOTE]")
     main(*sys.argv[1:])

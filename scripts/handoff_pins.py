@@ -5,7 +5,10 @@ import re
 import sys
 from collections import defaultdict
 
-from handoff_def import read_def, side_of
+from handoff_def import read_def, routing_layers, side_of
+
+# The abstract blocks the signal layers and leaves M8 and M9 to the supply pins
+OBSTRUCTION_LAYERS = {f"M{level}" for level in range(1, 8)}
 
 
 def read_lef(path):
@@ -27,6 +30,67 @@ def read_lef(path):
                 shapes.append((layer, tuple(round(float(value), 4) for value in rect_match.groups())))
         pins[name] = {"direction": direction, "use": use, "shapes": sorted(shapes)}
     return size, pins
+
+
+def read_obstructions(path):
+    """Return the obstruction rectangles of an abstract LEF by layer."""
+    text = open(path).read()
+    body = re.search(r"^  OBS\n(.*?)^  END$", text, re.M | re.S)
+    obstructions = defaultdict(list)
+    layer = None
+    for line in body.group(1).split("\n") if body else []:
+        layer_match = re.match(r"\s+LAYER (\S+) ;", line)
+        if layer_match:
+            layer = layer_match.group(1)
+        rect_match = re.match(r"\s+RECT\s+(\S+) (\S+) (\S+) (\S+) ;", line)
+        if rect_match:
+            obstructions[layer].append(tuple(round(float(value), 4) for value in rect_match.groups()))
+    return obstructions
+
+
+def covered_area(boxes, die):
+    """Return the area of the die that a set of rectangles covers, by sweeping over x."""
+    clipped = [(max(x1, die[0]), max(y1, die[1]), min(x2, die[2]), min(y2, die[3])) for x1, y1, x2, y2 in boxes]
+    clipped = [box for box in clipped if box[0] < box[2] and box[1] < box[3]]
+    edges = sorted({x for box in clipped for x in (box[0], box[2])})
+    area = 0.0
+    for left, right in zip(edges, edges[1:]):
+        spans = sorted((box[1], box[3]) for box in clipped if box[0] <= left and box[2] >= right)
+        height, top = 0.0, None
+        for low, high in spans:
+            if top is None or low > top:
+                height += high - low
+                top = high
+            elif high > top:
+                height += high - top
+                top = high
+        area += height * (right - left)
+    return area
+
+
+def compare_obstructions(lef_path, def_path, die):
+    """Check that the obstructions cover the die on every signal layer that the DEF routes, and nowhere else."""
+    obstructions = read_obstructions(lef_path)
+    signal_layers, supply_layers = routing_layers(def_path)
+    misses = 0
+    die_area = (die[2] - die[0]) * (die[3] - die[1])
+    for layer in sorted(set(obstructions) - OBSTRUCTION_LAYERS):
+        print(f"obs: MISS obstruction on {layer}, outside the signal layers M1 to M7")
+        misses += 1
+    for layer in sorted(OBSTRUCTION_LAYERS | signal_layers):
+        boxes = obstructions.get(layer, [])
+        outside = [box for box in boxes if box[0] < die[0] or box[1] < die[1] or box[2] > die[2] or box[3] > die[3]]
+        share = covered_area(boxes, die) / die_area
+        if layer not in OBSTRUCTION_LAYERS:
+            print(f"obs: MISS the DEF routes signals on {layer}, which the abstract leaves open")
+            misses += 1
+        elif abs(share - 1.0) > 1e-9 or outside:
+            print(f"obs: MISS {layer} covers {100 * share:.3f}% of the die with {len(boxes)} rectangles, {len(outside)} outside it")
+            misses += 1
+        else:
+            print(f"obs: {layer} covers the die with {len(boxes)} rectangles")
+    print(f"obs: signal wires of the DEF on {' '.join(sorted(signal_layers))}, supply wires on {' '.join(sorted(supply_layers))}")
+    return misses
 
 
 def bus_ranges(names):
@@ -98,6 +162,9 @@ def main(lef_path, def_path):
             counts[layer] += 1
         print(f"pins: {net} " + ", ".join(f"{count} straps on {layer}" for layer, count in sorted(counts.items()))
               + f", DEF pins on {', '.join(sorted({layer for layer, box in def_m9}))}")
+
+    # Compare the obstructions with the routed layers
+    misses += compare_obstructions(lef_path, def_path, die)
 
     # List the signal pins by side and layer
     for (side, layer), names in sorted(sides.items()):

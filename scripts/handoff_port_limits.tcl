@@ -1,10 +1,11 @@
 # Port limits of the routed block
 
 source flow/settings.tcl
+source scripts/handoff_corners.tcl
 set corner $::env(HANDOFF_CORNER)
 set stage $::env(HANDOFF_STAGE)
 set out_file $::env(HANDOFF_LIMITS)
-set corner_libs [expr {$corner eq "slow" ? $slow_libs : $fast_libs}]
+set corner_libs [corner_libraries $corner]
 set_thread_count $thread_count
 
 # Load the flat layout of one corner

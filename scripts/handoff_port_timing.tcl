@@ -1,11 +1,12 @@
 # Port timing of the routed block or of its timing model
 
 source flow/settings.tcl
+source scripts/handoff_corners.tcl
 set view $::env(HANDOFF_VIEW)
 set corner $::env(HANDOFF_CORNER)
 set stage $::env(HANDOFF_STAGE)
 set out_file $::env(HANDOFF_REPORT)
-set corner_libs [expr {$corner eq "slow" ? $slow_libs : $fast_libs}]
+set corner_libs [corner_libraries $corner]
 if {[info commands set_thread_count] ne ""} { set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}] }
 
 # Load the flat layout or the model

@@ -1,10 +1,11 @@
 # Worst slacks of one constraint file on the routed layout
 
 source flow/settings.tcl
+source scripts/handoff_corners.tcl
 set corner $::env(HANDOFF_CORNER)
 set stage $::env(HANDOFF_STAGE)
 set sdc_file $::env(HANDOFF_SDC)
-set corner_libs [expr {$corner eq "slow" ? $slow_libs : $fast_libs}]
+set corner_libs [corner_libraries $corner]
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 
 # Load the layout at one corner, as sign-off does
