@@ -572,3 +572,510 @@ arrival, so take the SDC files of 1.1 from its own ``make handoff``. Chains 1
 to 6 keep their lengths and polarities. Because chain 7 now has an even
 length, a test program written for 1.0 that expects chain 7 to invert must
 change for 1.1.
+
+Release 2.0: 1.2 GHz grade
+--------------------------
+
+Release 2.0 is the 1.2 GHz speed grade of the block. It has the ports,
+registers and function of release 1.1 and runs ``mc_clk`` and both lane
+clocks at 0.833 ns, with ``hclk`` at 2.0 ns. It is synthesized from the 1.1
+sources with the define ``CREEK_MSE_G12`` and laid out afresh rather than as
+an ECO, so its outline, pin positions, clock tree and scan chains are its
+own. Software written for 1.1 runs on it unchanged. *Creek-MSE interface*,
+section *1.2 GHz grade*, gives what you see differ at the ports.
+Everything the sections above give for 1.0 and 1.1 holds for 2.0 unless this
+section says otherwise.
+
+The figures of this section come from the layout of the grade's first full
+pass at commit ``7b9ea2b`` (run record *First full pass of the 1.2 GHz
+grade*) and its reports. The layout built again at the fixed outline, at
+commit ``19ca57d``, has the same DEF byte for byte, and its whole sign-off run
+ended in SIGNOFF PASS with the same figures (run record *Closure of the grade
+at the fixed outline*).
+
+Views
+~~~~~
+
+Build the grade's views from a clean checkout in this order::
+
+    make g12-gds        # synthesis with the grade's define, layout and GDS into build/g12/flow
+    make g12-reports    # the own scripts at the grade's clocks into build/g12/checks
+    make g12-handoff    # the views below into build/g12/handoff
+
+.. list-table::
+   :header-rows: 1
+
+   * - File in ``build/g12/handoff``
+     - Contents
+   * - ``creek_mse_g12.gds``
+     - layout with the cells and SRAMs merged in
+   * - ``creek_mse_g12.odb``, ``creek_mse_g12.def``
+     - routed database and DEF of the same layout
+   * - ``creek_mse_g12.lef``
+     - abstract: outline, signal pins, supply pins on M8 and M9, M1 to M7
+       blocked over the whole block
+   * - ``creek_mse_g12_slow.lib``, ``creek_mse_g12_typical.lib``,
+       ``creek_mse_g12_fast.lib``
+     - timing model of the functional mode at SS, TT and FF
+   * - ``creek_mse_g12.v``
+     - routed netlist with the scan chains stitched
+   * - ``creek_mse_g12_slow.spef``, ``creek_mse_g12_typical.spef``,
+       ``creek_mse_g12_fast.spef``
+     - parasitics of the routed wires, one extraction under three names
+   * - ``creek_mse_g12_func.sdc``, ``creek_mse_g12_shift.sdc``
+     - constraints of each mode at the grade's clocks, self-contained
+   * - ``clock_report.txt``, ``lane_skew_report.txt``, ``idle_power.txt``
+     - the reports of ``make g12-reports`` on the same layout
+
+The grade adds a timing model at the typical corner to the two of 1.0 and
+1.1. None of the views of 1.0 or 1.1 fits the grade, and the SDC files name
+reference registers of the grade's own layout, so take every view from one
+``make g12-handoff`` run.
+
+Each view of the grade was compared once with its routed design (run record
+*Hand-off views of the grade against the routed design*). The LEF's pins and
+blockages, the netlist and the GDS agree with the DEF with no difference. The
+written SDC files time as the grade's own constraints within 0.08 ps, in both
+modes at SS, TT and FF. The timing models agree with flat timing of the layout
+within 0.09 ps at the reference point and within 0.54 ps at 40 ps of input
+slew and 12 fF. Their pin capacitance agrees within 0.003 fF, and their limits
+are never looser than the layout's. The ``mc_clk`` to ``hrdata`` crossing
+stays pessimistic in the model by 273 ps at SS, 206 ps at TT and 167 ps at FF,
+so budget that crossing from the constraints, not from the model. The SRAM
+macros have a typical view only, which every corner of the models reads.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die is 168.048 by 217.080 um (36,480 um2), 1.728 um wider and 2.160 um
+taller than that of 1.0 and 1.1, with a core of 163.728 by 212.760 um. The
+grade's locked limits hold its die area to at most 36,500 um2. Every signal
+pin keeps its side, layer, 0.024 by 0.084 um rectangle and 0.096 um pitch,
+and the pins stand in the same order along each edge. Four groups moved along
+their edge, so a chip floorplan made for 1.0 or 1.1 must move its routes to
+them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - Pins
+     - 1.0 and 1.1, from and to (um)
+     - Grade, from and to (um)
+     - Moved (um)
+   * - West, M4
+     - ``lane1_credit`` to ``lane1_rst_n``
+     - 98.508 to 103.404
+     - 99.564 to 104.460
+     - +1.056
+   * - West, M4
+     - ``lane0_data`` to ``lane0_credit``
+     - 187.980 to 192.876
+     - 190.092 to 194.988
+     - +2.112
+   * - East, M4
+     - ``wr_data``, ``wr_ready``, ``wr_valid``, ``wr_cmd``
+     - 71.916 to 100.428
+     - 71.916 to 100.428
+     - 0
+   * - South, M5
+     - ``sched_occupancy[6:0]``
+     - 24.972 to 25.548
+     - 29.388 to 29.964
+     - +4.416
+   * - South, M5
+     - ``hclk`` to ``hrdata[31:0]``
+     - 34.092 to 42.444
+     - 34.092 to 42.444
+     - 0
+   * - South, M5
+     - ``mc_rst_n``, ``mc_clk``
+     - 80.172 to 80.268
+     - 81.036 to 81.132
+     - +0.864
+   * - North, M5
+     - ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - 96.300 to 97.932
+     - 96.204 to 97.836
+     - -0.096
+
+Source: pin centres read from the routed DEF of each layout (``15_eco.def``
+in ``build/flow`` and ``build/g12/flow``) with the DEF reader of
+``scripts/handoff_def.py``. Read that way, the DEF of 1.0 gives the table of
+section *Pins* again. The 517 signal pins of the two DEFs have the same names,
+directions and layers.
+
+The supply mesh keeps its 1.6 um straps. The M9 straps stand at the x
+centres of 1.0 and run from y = 2.151 to 214.929 um. Between y = 44 and
+208 um, the span of the filter and coalescer columns, the grade adds an M8
+strap midway between each pair of the mesh's own, so the abstract gives these
+supply pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - M9 straps (x, um)
+     - M8 straps (y, um)
+   * - ``VDD``
+     - 7.76 + 20k, k = 0 to 7
+     - 7.76, 27.76, and 47.76 + 10k, k = 0 to 16
+   * - ``VSS``
+     - 4.16 + 20k, k = 0 to 8
+     - 4.16, 24.16, and 44.16 + 10k, k = 0 to 16
+
+Clocks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period, func / shift, 1.0 and 1.1
+     - Period, func / shift, grade
+   * - ``mc_clk``
+     - 1.0 / 10 ns
+     - 0.833 / 10 ns
+   * - ``lane0_clk``, ``lane1_clk``
+     - 1.0 / 10 ns
+     - 0.833 / 10 ns
+   * - ``hclk``
+     - 2.0 / 10 ns
+     - 2.0 / 10 ns
+
+The grade's clock tree keeps the SRAM clock pins among its sinks, balanced
+with the registers that launch into them, and holds the egress branch at the
+mean arrival of ``mc_clk``, from which the ``wr_ready`` budget counts. The
+clock report gives these figures at SS, with the constraints' derates, over
+every ``mc_clk`` register and SRAM clock pin and over each lane's 49 capture
+registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at SS
+     - 1.0
+     - Grade
+   * - ``mc_clk`` earliest early and latest late arrival
+     - 223.7 and 322.2 ps
+     - 228.8 and 287.4 ps
+   * - ``mc_clk`` skew, as the specification measures it
+     - 58.6 ps
+     - 17.4 ps
+   * - ``mc_clk`` sinks
+     - 13,584
+     - 14,040
+   * - Lane capture insertion, lane 0 and lane 1
+     - 54.2 and 55.3 ps
+     - 55.5 and 62.9 ps
+   * - Lane capture spread, worst lane
+     - 2.3 ps
+     - 2.5 ps
+   * - Lane data ahead of the clock, worst lane
+     - 5.9 ps
+     - 13.5 ps
+
+Source: ``runs/clock_report.txt`` (clean ``make signoff`` run of commit
+``8ea1632``) and ``runs/g12_clock_report.txt`` (``make g12-reports`` on the
+first full pass). At FF the grade's ``mc_clk`` arrivals run from 138.6 to
+173.2 ps. The grade's clock tree arcs, the insertion range of each clock as
+section *Clocks* gives it, and the mean arrivals from which the budgets count
+are in the timing models and the header of ``creek_mse_g12_func.sdc`` of
+``make g12-handoff``. No ``hclk`` figure of the grade has been measured yet.
+Your clock tree must treat each clock as section *Clocks* says.
+
+Port budgets
+~~~~~~~~~~~~
+
+Each budget on ``mc_clk`` and the lanes keeps its share of the period,
+rounded to the picosecond (*Creek-MSE specification*, section *Clocks and
+budgets*), and the AHB and scan budgets stay as they were. Budgets are in ps
+and follow ``constraints/creek_mse_g12.sdc``, which both modes read with the
+functional figures. They count from the same points as in 1.0, the lane
+window from the lane clock pin in ``func`` and every other budget, the lanes
+in ``shift`` included, from the mean clock arrival at the block's registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - 1.0 and 1.1, in or out delay
+     - Grade, in or out delay
+   * - ``laneN_valid``, ``laneN_data``
+     - ``laneN_clk``
+     - in 890 / 110
+     - in 741 / 92
+   * - ``laneN_credit``
+     - ``mc_clk``
+     - out 400 / 0
+     - out 333 / 0
+   * - ``wr_valid``, ``wr_data``, ``wr_cmd``
+     - ``mc_clk``
+     - out 450 / 0
+     - out 375 / 0
+   * - ``wr_ready``
+     - ``mc_clk``
+     - in 550 / 0
+     - in 458 / 0
+   * - ``sched_occupancy``
+     - ``mc_clk``
+     - in 500 / 0
+     - in 417 / 0
+   * - ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``, ``hwdata``,
+       ``hready``
+     - ``hclk``
+     - in 900 / 0
+     - in 900 / 0
+   * - ``hrdata``, ``hreadyout``, ``hresp``
+     - ``hclk``
+     - out 800 / 0
+     - out 800 / 0
+   * - ``scan_in[N]``, ``scan_out[N]``
+     - the chain's clock
+     - 200 / 0
+     - 200 / 0
+
+The functional lane window is therefore 92 ps before to 92 ps after the lane
+clock edge at the pins, where 1.0 gives 110 ps, and the receiver's skew must
+fit inside it. The paths from the reset pins are bounded to 833 ps in both
+modes (1.0 ns in 1.0), with no hold check. Drivers, loads, uncertainty and
+derates are those of 1.0. The grade's locked limits
+(``signoff/creek_mse_g12.limits.toml``) hold the same figures for ``func``
+and its sign-off configuration holds them for ``shift``, so sign-off times the
+block against this table.
+
+Inside the block the Gray write pointers into ``mc_clk`` are bounded at
+400 ps of data path, the other crossings into ``mc_clk`` at 833 ps and those
+into ``hclk`` at 2,000 ps (*Creek-MSE specification*, section *Crossings*).
+As for 1.0, keep the block's clocks out of any clock group at the chip level.
+
+Resets
+~~~~~~
+
+The minimum lengths stay at 16 cycles of each reset's own clock, which is
+shorter in time on the faster clocks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clock
+     - Minimum low
+     - 1.0 and 1.1
+     - Grade
+   * - ``mc_rst_n``
+     - ``mc_clk``
+     - 16 cycles
+     - 16 ns
+     - 13.3 ns
+   * - ``lane0_rst_n``
+     - ``lane0_clk``
+     - 16 cycles
+     - 16 ns
+     - 13.3 ns
+   * - ``lane1_rst_n``
+     - ``lane1_clk``
+     - 16 cycles
+     - 16 ns
+     - 13.3 ns
+   * - ``hresetn``
+     - ``hclk``
+     - 16 cycles
+     - 32 ns
+     - 32 ns
+
+The grade keeps the reset synchronizers of 1.0. Each reset reaches its
+domain's logic at the second clock edge after its pin falls and leaves it at
+the fourth edge after the pin rises. The steps that the 16 cycles cover, the
+synchronizer, the two flops after it, the clock gates and the handshake that
+empties a lane FIFO from both sides, count edges of ``mc_clk`` and the lane
+clocks, whose periods stay equal at the grade as in 1.0, so the count does
+not change. The one step of an ``mc_clk`` reset that counts ``hclk`` edges is
+the register transfer that the reset drops. The reset reaches the ``hclk``
+side through two flops, the request falls at the next ``hclk`` edge and
+crosses back through two ``mc_clk`` flops, which takes at most four
+``mc_clk`` and three ``hclk`` cycles, 9.3 ns at the grade (10 ns in 1.0),
+well inside 13.3 ns. The other rules of section *Resets* hold as they are.
+
+The four-state reset simulation at the grade's clocks holds each pin low over
+16 rising edges of its own clock, 12.97 to 13.45 ns for ``mc_rst_n`` and the
+lane resets and 31.17 ns for ``hresetn``, and finds every control output
+known after the release, on the source and on both netlists. Copies of its
+bench with shorter resets showed that the outputs it observes need three
+``mc_clk`` edges and two ``hclk`` edges. The 16 cycles also cover the clock
+gates and the lane FIFO clear, which that bench does not observe (run record
+*Four-state reset at the grade's clocks*).
+
+Counter reads
+~~~~~~~~~~~~~
+
+A counter read returns the snapshot that the last ``SNAPSHOT`` write took,
+with the value that 1.1 gives. At the grade each counter is split for timing
+and its snapshot is copied in three parts, on three ``mc_clk`` edges. With A
+the ``mc_clk`` edge that applies the ``SNAPSHOT`` transfer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Snapshot bits
+     - Read in
+     - Copied at
+     - After A, at 0.833 ns
+   * - 11:0
+     - ``0x040 + 8i``, bits 11:0
+     - A
+     - 0
+   * - 31:12
+     - ``0x040 + 8i``, bits 31:12
+     - A+1
+     - 0.833 ns
+   * - 47:32
+     - ``0x044 + 8i``, bits 15:0
+     - A+2
+     - 1.667 ns
+
+Each part holds every increment that the counter's input register took at
+edge A-2 or earlier, with all of its carries, and nothing taken later. The
+two words of a counter therefore belong to one count, and so do all eight
+counters.
+
+You never see a snapshot in part. The ``SNAPSHOT`` write holds ``hreadyout``
+low until the transfer's acknowledge, which leaves the ``mc_clk`` side at A,
+has passed two ``hclk`` flops, and the write ends two ``hclk`` edges after
+that. The data phase of the first read after the write therefore starts at
+least 6 ns after A, when the last part has been in place for more than 4 ns,
+and the paths from the snapshot to ``hrdata`` are bounded at 2.0 ns. Every
+counter read after the ``SNAPSHOT`` write returns the whole new snapshot with
+no wait or second read. A read with no ``SNAPSHOT`` write ahead of it returns
+the previous snapshot, or 0 after ``mc_rst_n``, as in 1.1. This follows the
+RTL of the counters and the register transfer under ``CREEK_MSE_G12``, and the
+register block's unit bench checks snapshots with carries pending at a given
+``mc_clk`` period (*Creek-MSE specification*, section *Retimed units*).
+
+Pin-to-decision latency
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The filter's decision on a record is registered at most 9 ``mc_clk`` cycles
+after the record's edge at the lane pins, 7.5 ns at the grade. The decision
+follows the pin by 8 whole cycles from the specification's stage table
+(section *Latency at the grade*) plus the write pointer's crossing d, which
+``make g12-latency`` times on each routed pointer path at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Worst pointer bit
+     - Pointer data path (bound)
+     - d (cycles)
+     - Pin to decision
+   * - 0
+     - 1
+     - 120.1 ps (400 ps)
+     - 0.079
+     - 8.08 cycles, 6.73 ns
+   * - 1
+     - 2
+     - 119.7 ps (400 ps)
+     - 0.092
+     - 8.09 cycles, 6.74 ns
+
+Source: ``runs/g12_latency.txt``. With a pointer path at its 400 ps bound the
+decision would still come within 8.48 cycles. The credit for a record sent
+into an empty FIFO leaves at most 4 + d cycles after its pin edge, as
+*Creek-MSE interface*, section *1.2 GHz grade*, gives.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition
+     - Standard cells (mW)
+     - SRAMs (mW)
+     - 1.0, cells and SRAMs (mW)
+   * - Sustained workload, 2,507 to 20,021 ns of the testbench's workload run
+     - 34.01
+     - 92.85
+     - 27.97 and 77.82
+   * - Idle, 1,969 to 6,139 ns of the testbench's idle run
+     - 1.422
+     - 2.320
+     - 1.120 and 2.320
+   * - Whole block, the sign-off command's own figure (``power_mw``)
+     - 170.23 in all
+     -
+     - 142.02 in all
+
+Source: ``runs/g12_idle_power.txt`` (``make g12-reports`` on the first full
+pass, testbench at ``+mc_period_ns=0.833 +hclk_period_ns=2.0``, typical
+corner, routed parasitics) and the sign-off run of the same layout. Idle
+standard-cell power is 4.18% of the workload's, against the limit of 15%. The
+sign-off figure takes the SRAMs at the grade's macro power, 137.24 mW of its
+170.23 mW.
+
+The static IR drop counts the macros' power scaled with the clock, 2.4 mW for
+each 256x64, 3.0 mW for each 128x64 and 1.8 mW for each 64x64 macro, 46.8 mW
+in all. The limit stays 2.5% per rail, all of it the block's own share.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Grade
+     - Worst at
+     - 1.0
+   * - ``VDD``
+     - 1.42% (9.96 mV)
+     - ``u_stream1.u_table.u_macro``
+     - 2.14% on the worse rail
+   * - ``VSS``
+     - 1.77% (12.4 mV)
+     - ``u_stream0.u_table.u_macro``
+     -
+
+Source: the ``ir`` check of the sign-off run of the first full pass
+(``runs/g12_signoff_summary.txt``). The SRAM power and the drop rest on
+typical-only SRAM views, as section *Estimates* says.
+
+Scan
+~~~~
+
+Shift mode is driven as for 1.0, at 100 MHz with the four reset pins high. The
+grade has the eight chains and their clocks, with its own lengths:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+     - Output
+   * - 0 to 3
+     - ``mc_clk``
+     - 2,800 each
+     - as shifted in
+   * - 4
+     - ``mc_clk``
+     - 2,796
+     - as shifted in
+   * - 5
+     - ``lane0_clk``
+     - 833
+     - inverted
+   * - 6
+     - ``lane1_clk``
+     - 833
+     - inverted
+   * - 7
+     - ``hclk``
+     - 98
+     - as shifted in
+
+Source: ``build/g12/flow/scan_chains.txt`` of the first full pass (15,760
+scan flops) and the scan shift run of its ``make g12-reports``, which shifted
+through all eight chains of the routed netlist with the polarities above.
+Chains 5 to 7 have the lengths and polarities of 1.1, so a test program
+written for 1.1 must change only the lengths of chains 0 to 4.

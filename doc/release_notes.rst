@@ -46,6 +46,236 @@ but for the workload window, which starts and ends 4 ns earlier. A clean
 configurations with the repaired testbench (run record *Release runs with the
 repaired testbench*).
 
+Release 2.0
+-----------
+
+Release 2.0 is the 1.2 GHz speed grade of Creek-MSE. It carries the function
+of release 1.1 and runs mc_clk and both lane clocks at 0.833 ns, with hclk at
+2.0 ns and the AHB budgets of 1.1. Its sources are those of 1.1, and its
+changes stand in the same RTL files under the define ``CREEK_MSE_G12``.
+Without the define every file reads as released, so 1.0 and 1.1 still
+synthesize to the netlists of their release commits. The grade is laid out
+afresh from its own synthesis, not as an ECO, and has its own constraints,
+outline and sign-off configuration, ``creek_mse_g12``. Its RTL is frozen at
+commit ``61838d0`` (run record *RTL freeze of the 1.2 GHz grade*).
+
+Software written for 1.1 runs unchanged. At the ports, a line reaches the
+write port three mc_clk cycles later than in 1.1, counted from its close, a
+credit can come earlier than in 1.1 but never later, and a flush that closes
+lines ends about a cycle later. Counter reads return the values of 1.1
+(*Creek-MSE interface*, section *1.2 GHz grade*).
+
+What changed from 1.1
+~~~~~~~~~~~~~~~~~~~~~
+
+Each unit below was retimed at the cause that the timing of the routed 1.0
+layout at 0.833 ns gave (run record *Timing of the 1.0 layout at the grade*),
+and nothing else changed in the RTL (*Creek-MSE specification*, section
+*Retimed units*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Change
+   * - Close queue
+     - The release decision is a register, ``release_line``, formed for the
+       entries that will head the queue once the pending release has left.
+       A line leaves one cycle later.
+   * - Slot queues
+     - The bank number travels with the slot (``head_bank``).
+   * - Drain
+     - ``capture_rotation`` is kept twice, a copy beside each bank column.
+   * - Coalescer clock gate
+     - The enable is registered a cycle ahead (``coal_gate_q``), and the gate
+       closes a cycle later.
+   * - Stream pipelines
+     - An S2 skid register in each lane (117 flops), so that the stall into S1
+       and the stream table's read come from registers. Every record is
+       decided in the same cycle as in 1.1.
+   * - Egress
+     - Each next state is formed for a beat that moves and for one held back,
+       and ``wr_ready`` selects between them. ``wr_valid``, ``wr_data`` and
+       ``wr_cmd`` are those of 1.1 in every cycle.
+   * - Counters
+     - The upper bits are split at bit 32 with a second carry register, and
+       the snapshot is copied in three parts on three edges.
+   * - Batcher intake and burst queue
+     - An intake-sum stage ahead of the tag compare, and burst records written
+       into the queue one edge later. A line reaches the drain two cycles
+       later.
+   * - Flush sequencer
+     - The next step is formed for an idle and for a busy coalescer.
+
+The design review of the grade's plan found four serious cases, each fixed
+before the RTL was written (*Creek-MSE design review*, section *1.2 GHz
+grade*):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Finding
+     - Case
+     - Fix
+   * - G1
+     - A registered close-queue release could free the head twice and let a
+       line leave with a write still buffered.
+     - The release is formed for the entries that will head the queue, and
+       loads only as the pending release leaves. The coalescer's unit bench
+       and an RTL assertion cover it.
+   * - G2
+     - A bypass match formed a cycle ahead would miss the newest insert and
+       let a duplicate through.
+     - The grade has no early match, and the filter compare stays in one
+       cycle as in 1.1.
+   * - G3
+     - A pointer crossing bound of one period would not hold the 9-cycle
+       pin-to-decision limit.
+     - The Gray write pointers into mc_clk are bounded at 400 ps, and a
+       script times the routed pointer paths (``make g12-latency``).
+   * - G4
+     - The plan's fixes covered mc_clk setup only, 2,926 of the 3,033
+       endpoints that the 1.0 layout missed.
+     - Every group on every clock, setup and hold, was given a cause and a
+       fix, and each was timed again on the grade's layout.
+
+The other parts of the grade:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Where
+   * - Constraints of ``func`` and ``shift``: mc_clk and the lanes at
+       0.833 ns, each port budget the same share of the period (lane window
+       92 ps, credits 333 ps, write port 375 ps, ``wr_ready`` 458 ps,
+       ``sched_occupancy`` 417 ps), Gray pointers bounded at 400 ps and the
+       other crossings into mc_clk at 833 ps
+     - ``constraints/creek_mse_g12.sdc``, ``constraints/creek_mse_g12_func.sdc``,
+       ``constraints/creek_mse_g12_shift.sdc``
+   * - Outline, derived from the grade's netlist at 53% and 1.3:1 and fixed at
+       the freeze: die 168.048 by 217.080 um (36,480 um2), core 163.728 by
+       212.760 um, pins on the sides and in the order of 1.0
+     - ``flow/settings_g12.tcl``; *Creek-MSE specification*, section
+       *Floorplan and power grid at the grade*
+   * - Flow settings of the grade, read last with ``FLOW_GRADE=g12``: an M5
+       strap pair inside every row end beside a macro, M8 straps between the
+       mesh's own over the filter and coalescer columns, SRAM clock pins kept
+       as sinks of the tree, the egress branch held at the mean arrival, and
+       hold repair kept off the nets that SRAM inputs share
+     - ``flow/settings_g12.tcl``; run record *Placement of the 1.2 GHz grade*
+   * - Sign-off configuration and locked limits, with the die area held to at
+       most 36,500 um2 and the macros' power scaled with the clock
+     - ``signoff/creek_mse_g12.toml``, ``signoff/creek_mse_g12.limits.toml``
+   * - Unit benches of the retimed units, the latency script, and the grade's
+       make targets
+     - ``tests/unit/``, ``scripts/grade_latency.tcl``, ``make g12-*``
+   * - Integration of 2.0
+     - *Creek-MSE integration guide*, section *Release 2.0: 1.2 GHz grade*
+
+The grade's views are built apart from those of the releases::
+
+    make g12-gds        # synthesis with the grade's define, layout and GDS
+    make g12-reports    # own scripts at the grade's clocks
+    make g12-handoff    # views into build/g12/handoff
+
+What is closed in 2.0
+~~~~~~~~~~~~~~~~~~~~~
+
+- The figures come from the layout of the first full pass at commit
+  ``7b9ea2b`` (run record *First full pass of the 1.2 GHz grade*). Built
+  again at the fixed outline at commit ``19ca57d``, the layout has the same
+  DEF byte for byte, and its whole sign-off run with the die-area goal in
+  ended in SIGNOFF PASS with 29 checks and the same figures (run record
+  *Closure of the grade at the fixed outline*).
+- Timing at 0.833 ns: setup +24.5 ps at SS in ``func`` (+148.3 ps in
+  ``shift``) and hold +12.7 ps at FF, with 0 router and 0 DRC violations and
+  no signal above M7. On the routed layout no endpoint of the groups that the
+  1.0 layout missed is short, and the worst mc_clk endpoint has +29.7 ps.
+- The static IR drop is 1.42% on VDD and 1.77% on VSS at the grade's macro
+  power, and the block draws 170.23 mW over the workload (142.02 mW in 1.0).
+- The own scripts pass at the grade's clocks: mc_clk insertion 287.4 ps and
+  skew 17.4 ps, lane capture insertion at most 62.9 ps with 2.5 ps spread and
+  13.5 ps between data and clock, idle standard-cell power 4.18% of the
+  workload's, 0% SLVT, all eight scan chains shift, and 16 random-start reset
+  runs pass.
+- The four-state reset simulation runs at the grade's clocks, 0.833 ns on
+  mc_clk and both lanes and 2.0 ns on hclk, and no control output is unknown
+  after reset on the source or on either netlist (run record *Four-state
+  reset at the grade's clocks*).
+- The hand-off views of ``make g12-handoff`` were each compared once with the
+  routed layout. LEF, netlist, GDS and port limits agree with no difference,
+  the SDC files within 0.08 ps and the timing models within 0.54 ps, with the
+  ``mc_clk`` to ``hrdata`` crossing pessimistic in the model as in 1.0 (run
+  record *Hand-off views of the grade against the routed design*).
+- The lane pin to filter decision latency of the routed layout is at most
+  8.09 mc_clk cycles (lane 1), against the limit of 9, with the pointer paths
+  at 120 ps of their 400 ps bound.
+- Function at the grade's clocks: the testbench sustains 2,000 records per
+  1,000 mc_clk cycles, coverage reaches 1,341 of 1,341 lines and 617 of 619
+  branches, the mutation check with the gate testbench catches 26 of 30 and
+  15 of 20 in control logic, and the netlist simulation passes 24 of 24. The
+  unit benches pass 35 of 35 runs with and without the define, and the seed
+  regression 1,440 of 1,440 runs over seeds 1 to 120 (run record *Function of
+  the 1.2 GHz grade*).
+- The placed netlist is equivalent to the grade's RTL. The sign-off command's
+  RTL check proves 15,700 of the 15,796 register next states, and the other
+  96 (the drain's syndrome and parity bits, the streams' address signatures
+  and 14 write-buffer bits) rest on its random runs, as 93 do in 1.0.
+- ``make release-netlists`` synthesizes 1.0 and 1.1 from the tree that holds
+  the grade and finds them byte for byte those of their release commits (run
+  record *Release netlists beside the 1.2 GHz grade*).
+- The die area is held to at most 36,500 um2 by the grade's locked limits.
+
+What is open in 2.0
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Cause
+   * - Release run: mutants over all modules
+     - 24 of 30 by the sign-off testbench alone, bar 26 (26 of 30 outside a
+       release); the release run of commit ``19ca57d`` ends in SIGNOFF FAIL
+       on this check alone
+     - M23 and M26 hold a clock-gate enable open, change no port and are
+       caught by the gate testbench only, as in 1.0 and 1.1. The command's
+       proof can never set them aside, so the row
+       ``creek_mse_g12:mutants:all`` in ``signoff/pending`` starts with
+       ``tool:``, and the gate testbench stands in. Set aside and replaced by
+       the next two of the draw, the count would be 26 of 30. The other four
+       are misses of the sign-off testbench: M11 (the close queue's
+       ``release_load`` stuck at 1), M6 and M10 move lane credits and lines
+       within what the interface leaves free, and M0 needs 2^22 line opens.
+       The coalescer unit bench catches M11 (run records *Mutants of the
+       grade at a release* and *Release run of the 1.2 GHz grade*; design
+       review, finding T6).
+   * - Size against the first estimate
+     - 76,541 placed cells against about 48,000
+     - As in 1.0 and 1.1. The grade has 2,416 placed cells more than 1.1,
+       among them its added registers and about 490 cells of the egress's
+       second set of next states. The row ``cell-estimate`` in
+       ``signoff/pending`` covers the grade too.
+   * - Constraints repeated from 1.0
+     - ``constraints/creek_mse_g12.sdc`` repeats 105 of the 123 lines of
+       ``constraints/creek_mse.sdc``
+     - The grade's constraints were written as a copy with the budgets and
+       bounds changed, so that the released constraints stay as they were
+       signed off. A change to the part that both share must be made in both
+       files, and no check compares them.
+   * - Close queue at placement
+     - 2 endpoints -33.5 ps after detailed placement, met after the clock
+       tree and routing
+     - The queue's entry registers settle about 60 um west of the release
+       register, and the path from ``release_line[1]`` runs through 15 cells.
+       The clock tree and repair close it on this layout, but placement does
+       not, so a changed netlist can bring it back.
+   * - SRAM timing and power
+     - all SRAM paths, their power and the IR drop
+     - Typical-only SRAM views, so these figures are estimates, as in 1.0.
+
 Release 1.1
 -----------
 

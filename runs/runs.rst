@@ -219,6 +219,25 @@ Area is standard-cell area without macros, taps and fill.
      -
      - 0 (0)
      - 11,776
+   * - 1.2 GHz grade rebuilt at the fixed outline, whole sign-off with the
+       die-area goal
+     - *Closure of the grade at the fixed outline*
+     - sign-off
+     - +24.5
+     - 0
+     - +12.7
+     - 0
+     - 0 (0)
+     - 12,145
+   * - Release run of the 1.2 GHz grade, mutants open
+     - *Release run of the 1.2 GHz grade*
+     - sign-off, release
+     - +24.5
+     - 0
+     - +12.7
+     - 0
+     - 0 (0)
+     - 12,145
 
 The sustained workload run (run record *Sustained workload below the goal*) decided the
 allocator's and close queue's depths and has no layout figures, and the
@@ -230,7 +249,10 @@ the static IR drop analysis (run record *Static IR drop after the write port mov
 sign-off layout with a rebuild of commit ``ab373cb``, and its drop map
 ``ir_drop_map.png`` is drawn by ``scripts/ir_drop_map.py``. The ECO of
 release 1.1 routes only the nets that it touched, so it has no global
-overflow figure of its own.
+overflow figure of its own. The grade's records *Mutants of the grade at a
+release*, *Four-state reset at the grade's clocks* and *Hand-off views of the
+grade against the routed design* read the grade's closed layout and sources
+without changing them, and have no rows.
 
 The layout pictures (``creek_mse_routed.png`` of 15_eco and
 ``creek_mse_placed.png`` of 8_detail_place at 1200 px, ``creek_mse_layout.png``
