@@ -802,7 +802,7 @@ G12_VARIABLES := FLOW_DIR=$(G12_FLOW_DIR) SYNTH_DIR=$(G12_SYNTH_DIR) RTL_LIST=$(
                  POWER_PLUSARGS="+mc_period_ns=0.833 +hclk_period_ns=2.0" POWER_SDC=$(G12_SDC) \
                  GRADE_SOURCES="flow/settings_g12.tcl constraints/creek_mse_g12.sdc $(G12_SDC)" \
                  EARLY_CONFIG=$(G12_CONFIG) EARLY_OUT=$(G12_DIR)/signoff_early ECO_SUBMAKE=1 G12_SUBMAKE=1
-G12_TARGETS   := $(addprefix g12-,source synth place gds equiv early check-floorplan)
+G12_TARGETS   := $(addprefix g12-,source synth place gds equiv early check-floorplan check-floorplan-demo)
 .PHONY: $(G12_TARGETS) grade-source g12-signoff-quick g12-clean
 
 ifdef G12_SUBMAKE
@@ -826,6 +826,7 @@ G12_GOALS_gds             := grade-source gds
 G12_GOALS_equiv           := grade-source equiv
 G12_GOALS_early           := grade-source early
 G12_GOALS_check-floorplan := grade-source check-floorplan
+G12_GOALS_check-floorplan-demo := grade-source check-floorplan-demo
 $(G12_TARGETS): eco-source
 	@$(MAKE) --no-print-directory $(G12_GOALS_$(@:g12-%=%)) $(G12_VARIABLES)
 

@@ -53,6 +53,24 @@ synthesized cells, 66,192 timed endpoints, 554,740 um of wire.
 Nothing failed, so no repair and no new ECO stage was needed. The routed
 database stays ``15_eco``, the scripted ECO stage of the first pass.
 
+Floorplan check
+---------------
+
+With the outline fixed, the floorplan and scan check (``make
+g12-check-floorplan``) no longer held the grade's die to the derived outline
+and read the die-area limit of release 1.0 instead. In CI at commit
+``5f18518`` it failed the grade on that limit::
+
+    miss  die area 36480 um2, fixed 36480 um2, limit 35800 um2
+
+The check now reads the limit from the limits of the configuration that it
+checks, the grade's goal of at most 36,500 um2 for the grade, and passes
+(``die area 36480 um2, fixed 36480 um2, limit 36500 um2``). Release 1.0 still
+reads 35,800 um2. ``make g12-check-floorplan-demo`` shows the grade's check
+failing on three bad outlines, among them a die of 170.0 um width
+(``die area 36480 um2, fixed 36904 um2, limit 36500 um2``). The check is not
+an input of the layout, so the layout did not change.
+
 Own scripts
 -----------
 

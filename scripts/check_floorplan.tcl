@@ -50,13 +50,18 @@ set core_width [expr {$core_east - $core_west}]
 set core_height [expr {$core_north - $core_south}]
 puts "check: $stage, die [microns [$die dx]] x [microns [$die dy]] um, core $core_width x $core_height um"
 
-# Outline against the frozen or derived settings and the specification's die-area limit
-# The grade has no die-area limit, as its outline follows its netlist, so its die is held to the derived one.
+# Outline against the frozen or derived settings and the die-area limit of the configuration's own limits
+# A grade's limits hold its die area as a goal, so they are read from the grade's file, never from the release's.
+set limits_file signoff/creek_mse.limits.toml
+if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""} {
+    set limits_file signoff/creek_mse_$::env(FLOW_GRADE).limits.toml
+}
 if {!$derived} {
-    set limits [read [open signoff/creek_mse.limits.toml]]
+    set limits [read [open $limits_file]]
     if {![regexp {figure = "die_area_um2"\s+max = ([0-9.]+)} $limits -> die_limit]} {
-        error "check: no die_area_um2 limit in signoff/creek_mse.limits.toml"
+        error "check: no die_area_um2 limit in $limits_file"
     }
+    puts "check: die-area limit $die_limit um2 from $limits_file"
 }
 set die_width_now [microns [$die dx]]
 set die_height_now [microns [$die dy]]
