@@ -33,6 +33,14 @@ the same commits.
      - SIGNOFF FAIL, mutants: 24 of 30 over all modules, bar 26, open
        under its ``tool:`` row, last run at ``4d09be9`` with the repaired
        testbench
+   * - 2.0 (1.2 GHz grade)
+     - ``d97b4b1``
+     - ``d97b4b1`` (clean ``make signoff``), the layout of ``19ca57d`` and
+       ``7b9ea2b``
+     - ``d97b4b1``
+     - SIGNOFF PASS, 29 checks, at ``d97b4b1`` (and ``19ca57d``)
+     - SIGNOFF FAIL, mutants: 24 of 30 over all modules, bar 26, at
+       ``19ca57d``; open under its ``tool:`` row
 
 The testbench was repaired after both releases, and its last change is
 commit ``f6b9f3c``. The design, the flow and the layouts of 1.0 and 1.1 did

@@ -238,6 +238,33 @@ Area is standard-cell area without macros, taps and fill.
      - 0
      - 0 (0)
      - 12,145
+   * - Clean make signoff of release 2.0, 1.0
+     - *Clean sign-off of release 2.0*
+     - sign-off
+     - +41.4
+     - 0
+     - +14.2
+     - 0
+     - 0 (0)
+     - 11,776
+   * - Clean make signoff of release 2.0, 1.1 ECO
+     - *Clean sign-off of release 2.0*
+     - sign-off
+     - +39.9
+     - 0
+     - +14.2
+     - 
+     - 0 (0)
+     - 11,800
+   * - Clean make signoff of release 2.0, 2.0, the 1.2 GHz grade
+     - *Clean sign-off of release 2.0*
+     - sign-off
+     - +24.5
+     - 0
+     - +12.7
+     - 0
+     - 0 (0)
+     - 12,145
 
 The sustained workload run (run record *Sustained workload below the goal*) decided the
 allocator's and close queue's depths and has no layout figures, and the
@@ -335,3 +362,15 @@ placement 26 s, equivalence 16 s, early run 168 s, floorplan check 2 s). The
 run before it, at commit ``ae2fdd0``, failed one step, the grade's source
 checks, because ``signoff/pending`` still held a row of the grade under which
 nothing failed, and the sign-off command fails such a row.
+
+At the release commit of 2.0, ``d97b4b1``, ``.ci/run`` ran in a fresh clone
+with only ``PATH`` and an empty ``HOME`` set, while the clean ``make signoff``
+of the same commit took 8 of the machine's cores. It took 10 min 48 s (648 s)
+and ended with ``16 passed, 0 failed``. The source checks ran one after
+another (1.0 239 s, the ECO 26 s, the grade 350 s, the unit benches 32 s),
+and the flow chain beside them (1.0 placement 28 s, equivalence 14 s, early
+run 147 s, floorplan check 2 s, release netlists 39 s, the grade's placement
+29 s, equivalence 16 s, early run 208 s, floorplan check 3 s). The run before
+it, at commit ``5f18518``, failed one step of 16: the grade's floorplan check
+read release 1.0's die-area limit once the grade's outline was fixed (run
+record *Closure of the grade at the fixed outline*).
