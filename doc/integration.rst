@@ -591,7 +591,9 @@ pass at commit ``7b9ea2b`` (run record *First full pass of the 1.2 GHz
 grade*) and its reports. The layout built again at the fixed outline, at
 commit ``19ca57d``, has the same DEF byte for byte, and its whole sign-off run
 ended in SIGNOFF PASS with the same figures (run record *Closure of the grade
-at the fixed outline*).
+at the fixed outline*). The clean ``make signoff`` of the release commit,
+``d97b4b1``, rebuilt the same layout and gave every figure and report again
+(run record *Clean sign-off of release 2.0*).
 
 Views
 ~~~~~
