@@ -292,7 +292,9 @@ most common among their neighbours. The pictures of the ECO layout
 run of commit ``5f2f439``, with the cells that the ECO added drawn in black.
 The pictures of the 1.2 GHz grade (``creek_mse_g12_routed.png``,
 ``creek_mse_g12_placed.png`` and ``creek_mse_g12_layout.png``) were drawn by
-``make g12-picture`` from the ``make g12-gds`` run of commit ``7b9ea2b``.
+``make g12-picture`` from the ``make g12-gds`` run of commit ``7b9ea2b``. The layouts of commits ``19ca57d`` and ``d97b4b1``
+have the same DEF byte for byte, so the pictures show the released layout of
+2.0.
 
 CI time
 -------
