@@ -239,6 +239,8 @@ check-floorplan: $(detail_place_db)
 	    exit $${PIPESTATUS[0]}
 
 # Show the floorplan check missing on a bad outline, one setting overridden at a time
+# The compact derivative starts near 60.6%, so it is shown missing at the requirements' 53% instead.
+FLOORPLAN_DEMO_UTILIZATION ?= 0.60
 check-floorplan-demo: $(detail_place_db)
 	@mkdir -p $(LOG_DIR)
 	@failed=0; \
@@ -247,7 +249,7 @@ check-floorplan-demo: $(detail_place_db)
 	         if [[ $$status -ne 0 ]] && grep -q "^miss.*$$3" $(LOG_DIR)/check_floorplan_demo.log; then echo "demo: failed as it should"; \
 	         else echo "demo: did not report the miss"; failed=$$((failed + 1)); fi; }; \
 	demo CHECK_ASPECT_RATIO 1.5 "times as tall as wide"; \
-	demo CHECK_TARGET_UTILIZATION 0.60 "starting utilization"; \
+	demo CHECK_TARGET_UTILIZATION $(FLOORPLAN_DEMO_UTILIZATION) "starting utilization"; \
 	demo CHECK_DIE_WIDTH 170.0 "die area"; \
 	echo "demo: $$failed of 3 bad outlines passed the floorplan check"; \
 	test $$failed -eq 0
@@ -271,9 +273,10 @@ eco-signoff-quick: eco-source
 # The source checks and the flow chain run side by side with their own thread counts, 8 and 6 of the 15 cores.
 # Each step is counted, and a step that fails does not stop the others.
 # The patched 1.1 sources and the grade's description are made first, since both chains read them.
-CI_FIRST_STEPS   ?= check-tools eco-source g12-source
-CI_SOURCE_STEPS  ?= signoff-quick eco-signoff-quick g12-signoff-quick unit-benches
-CI_FLOW_STEPS    ?= place equiv early check-floorplan release-netlists g12-place g12-equiv g12-early g12-check-floorplan
+CI_FIRST_STEPS   ?= check-tools eco-source g12-source compact-source
+CI_SOURCE_STEPS  ?= signoff-quick eco-signoff-quick g12-signoff-quick compact-signoff-quick unit-benches
+CI_FLOW_STEPS    ?= place equiv early check-floorplan release-netlists g12-place g12-equiv g12-early g12-check-floorplan \
+                    compact-place compact-equiv compact-early compact-check-floorplan
 CI_SOURCE_THREADS ?= 8
 CI_FLOW_THREADS   ?= 6
 CI_DIR           := build/ci
@@ -560,11 +563,14 @@ $(DEMO_DIR)/unguarded.f: $(RTL_LIST) $(shell grep -v -e '^\s*\#' -e '^\s*//' $(R
 # Give SIGNOFF_OPTIONS="-j 8 --record" to renew runs/signoff.csv after a change that moves the figures
 # Release 1.0 is rebuilt and judged first, then its ECO, release 1.1, on the 1.0 database.
 # The 1.0 reports run beside the ECO's sign-off run, on their own four cores, and print when both are done.
-# The 1.2 GHz grade is rebuilt and judged last, so that a fault of the grade leaves both releases judged.
+# The 1.2 GHz grade is rebuilt and judged after them, so that a fault of the grade leaves both releases judged, and its
+# compact derivative last.
 SIGNOFF_OPTIONS ?= -j $(THREADS)
-# Give ECO_SIGNOFF_OPTIONS="-j 8 --record" to record the ECO's figures alone, and G12_SIGNOFF_OPTIONS the grade's
+# Give ECO_SIGNOFF_OPTIONS="-j 8 --record" to record the ECO's figures alone, G12_SIGNOFF_OPTIONS the grade's and
+# COMPACT_SIGNOFF_OPTIONS the compact derivative's
 ECO_SIGNOFF_OPTIONS ?= $(SIGNOFF_OPTIONS)
 G12_SIGNOFF_OPTIONS ?= $(SIGNOFF_OPTIONS)
+COMPACT_SIGNOFF_OPTIONS ?= $(SIGNOFF_OPTIONS)
 signoff:
 	@$(MAKE) --no-print-directory clean
 	@$(MAKE) --no-print-directory gds
@@ -584,6 +590,12 @@ signoff:
 	echo "signoff: reports of the 1.2 GHz grade"; \
 	$(MAKE) --no-print-directory g12-reports || status=1; \
 	$(MAKE) --no-print-directory g12-latency || status=1; \
+	echo "signoff: compact derivative of the 1.2 GHz grade"; \
+	{ $(MAKE) --no-print-directory compact-clean && $(MAKE) --no-print-directory compact-gds \
+	  && $(SIGNOFF) run signoff/creek_mse_g12_compact.toml $(COMPACT_SIGNOFF_OPTIONS); } || status=1; \
+	echo "signoff: reports of the compact derivative"; \
+	$(MAKE) --no-print-directory compact-reports || status=1; \
+	$(MAKE) --no-print-directory compact-latency || status=1; \
 	exit $$status
 
 # Protocol models, outside CI
@@ -791,16 +803,21 @@ eco-picture: $(ECO_FLOW_DIR)/$(ECO_FINAL).odb
 # 1.2 GHz speed grade
 # The grade is the release 1.1 source with the define CREEK_MSE_G12. Its description, synthesis and layout run in a
 # second make with the grade's folders, so that the rules above serve it as they serve 1.0.
-G12_DIR       := build/g12
+# The compact derivative runs the same rules with its own folder, flow settings, configuration and names (below).
+G12_DIR       ?= build/g12
+G12_GRADE     ?= g12
+G12_PREFIX    ?= g12
+G12_TITLE     ?= 1.2 GHz grade
+G12_SETTINGS  ?= flow/settings_g12.tcl
 G12_FLOW_DIR  := $(G12_DIR)/flow
 G12_SYNTH_DIR := $(G12_DIR)/synth
 G12_DEFINES   := CREEK_MSE_G12
 G12_SDC       ?= constraints/creek_mse_g12_func.sdc
-G12_CONFIG    := signoff/creek_mse_g12.toml
+G12_CONFIG    ?= signoff/creek_mse_$(G12_GRADE).toml
 G12_VARIABLES := FLOW_DIR=$(G12_FLOW_DIR) SYNTH_DIR=$(G12_SYNTH_DIR) RTL_LIST=$(ECO_DIR)/creek_mse.f \
-                 SYNTH_SDC=$(G12_SDC) DEFINES=$(G12_DEFINES) FLOW_GRADE=g12 \
+                 SYNTH_SDC=$(G12_SDC) DEFINES=$(G12_DEFINES) FLOW_GRADE=$(G12_GRADE) \
                  POWER_PLUSARGS="+mc_period_ns=0.833 +hclk_period_ns=2.0" POWER_SDC=$(G12_SDC) \
-                 GRADE_SOURCES="flow/settings_g12.tcl constraints/creek_mse_g12.sdc $(G12_SDC)" \
+                 GRADE_SOURCES="$(G12_SETTINGS) constraints/creek_mse_g12.sdc $(G12_SDC)" \
                  EARLY_CONFIG=$(G12_CONFIG) EARLY_OUT=$(G12_DIR)/signoff_early ECO_SUBMAKE=1 G12_SUBMAKE=1
 G12_TARGETS   := $(addprefix g12-,source synth place gds equiv early check-floorplan check-floorplan-demo)
 .PHONY: $(G12_TARGETS) grade-source g12-signoff-quick g12-clean
@@ -932,7 +949,7 @@ LATENCY_TIMER   ?= openroad -no_splash -exit -threads $(LATENCY_THREADS)
 g12-latency:
 	@mkdir -p $(LATENCY_OUT)
 	@echo "latency: $(G12_FLOW_DIR)/$(LATENCY_STAGE) against $(LATENCY_LIMIT) cycles, log $(LATENCY_OUT)/latency.log"
-	@FLOW_GRADE=g12 FLOW_DIR=$(G12_FLOW_DIR) LATENCY_STAGE=$(LATENCY_STAGE) LATENCY_LIMIT=$(LATENCY_LIMIT) LATENCY_SDC=$(LATENCY_SDC) \
+	@FLOW_GRADE=$(G12_GRADE) FLOW_DIR=$(G12_FLOW_DIR) LATENCY_STAGE=$(LATENCY_STAGE) LATENCY_LIMIT=$(LATENCY_LIMIT) LATENCY_SDC=$(LATENCY_SDC) \
 	    LATENCY_OUT=$(LATENCY_OUT) THREADS=$(LATENCY_THREADS) $(LATENCY_TIMER) scripts/grade_latency.tcl 2>&1 \
 	    | tee $(LATENCY_OUT)/latency.log | grep --line-buffered "^latency:"; \
 	status=$${PIPESTATUS[0]}; \
@@ -964,9 +981,9 @@ g12-picture:
 	@rm -f $(G12_FLOW_DIR)/logs/layout_picture.log
 	@for entry in 15_eco:routed:1200:1 8_detail_place:placed:1200:0 15_eco:layout:400:0; do \
 	    IFS=: read -r stage name size wires <<< "$$entry"; \
-	    echo "layout: picture $$size of the grade's $$stage"; \
-	    PICTURE_WIRES=$$wires PICTURE_TITLE="1.2 GHz grade $$stage, $(PICTURE_RUN)" $(PYTHON_EXE) scripts/layout_picture.py \
-	        $(G12_FLOW_DIR)/$$stage.def runs/creek_mse_g12_$$name.png $$size >> $(G12_FLOW_DIR)/logs/layout_picture.log 2>&1 \
+	    echo "layout: picture $$size of the $(G12_TITLE)'s $$stage"; \
+	    PICTURE_WIRES=$$wires PICTURE_TITLE="$(G12_TITLE) $$stage, $(PICTURE_RUN)" $(PYTHON_EXE) scripts/layout_picture.py \
+	        $(G12_FLOW_DIR)/$$stage.def runs/creek_mse_$(G12_GRADE)_$$name.png $$size >> $(G12_FLOW_DIR)/logs/layout_picture.log 2>&1 \
 	        || { tail -20 $(G12_FLOW_DIR)/logs/layout_picture.log; exit 1; }; \
 	done
 	@grep "^picture: wrote" $(G12_FLOW_DIR)/logs/layout_picture.log
@@ -978,6 +995,19 @@ G12_HANDOFF_NOTE := The macros fakeram_256x64, fakeregfile_64x64 and fakeregfile
 .PHONY: g12-handoff
 g12-handoff:
 	@$(MAKE) --no-print-directory -o $(G12_FLOW_DIR)/$(FINAL_STAGE).odb -o $(G12_FLOW_DIR)/$(FINAL_STAGE).gds handoff-views \
-	    $(G12_VARIABLES) CHECK_DIR=$(G12_CHECK_DIR) HANDOFF_DIR=$(G12_DIR)/handoff HANDOFF_NAME=creek_mse_g12 \
-	    HANDOFF_TITLE="Creek-MSE 1.2 GHz grade" HANDOFF_CORNERS="slow typical fast" HANDOFF_CONSTRAINTS=constraints/creek_mse_g12.sdc \
-	    HANDOFF_RULE=g12-handoff HANDOFF_REPORTS_RULE=g12-reports HANDOFF_NOTE="$(G12_HANDOFF_NOTE)"
+	    $(G12_VARIABLES) CHECK_DIR=$(G12_CHECK_DIR) HANDOFF_DIR=$(G12_DIR)/handoff HANDOFF_NAME=creek_mse_$(G12_GRADE) \
+	    HANDOFF_TITLE="Creek-MSE $(G12_TITLE)" HANDOFF_CORNERS="slow typical fast" HANDOFF_CONSTRAINTS=constraints/creek_mse_g12.sdc \
+	    HANDOFF_RULE=$(G12_PREFIX)-handoff HANDOFF_REPORTS_RULE=$(G12_PREFIX)-reports HANDOFF_NOTE="$(G12_HANDOFF_NOTE)"
+
+# Compact derivative of the 1.2 GHz grade
+# The grade's frozen sources and constraints in a smaller outline: every g12- rule runs with the derivative's folder,
+# flow settings (read after the grade's), sign-off configuration and names.
+# Its sources are the grade's, whose coverage and mutants CI already runs, so its quick sign-off run stops at the bench.
+COMPACT_VARIABLES := G12_DIR=build/g12_compact G12_GRADE=g12_compact G12_PREFIX=compact G12_TITLE="compact grade" \
+                     G12_SETTINGS="flow/settings_g12.tcl flow/settings_g12_compact.tcl" \
+                     G12_QUICK_CHECKS=lock,design,bench FLOORPLAN_DEMO_UTILIZATION=0.53
+COMPACT_TARGETS   := $(addprefix compact-,source synth place gds equiv early check-floorplan check-floorplan-demo \
+                     signoff-quick clean reports reset-xcheck reset-xcheck-demo reset-random latency latency-demo picture handoff)
+.PHONY: $(COMPACT_TARGETS)
+$(COMPACT_TARGETS):
+	@$(MAKE) --no-print-directory $(@:compact-%=g12-%) $(COMPACT_VARIABLES)

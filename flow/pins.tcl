@@ -29,7 +29,7 @@ pin_group left 4 [expr {$middle_y - 4}] \
 # Write port on the east edge beside the egress registers, wr_ready and wr_valid in its middle
 # wr_ready arrives 550 ps into the cycle and enables about 560 registers, which settle 55 to 120 um up the edge.
 # Left to the whole edge, the port was packed at 138 to 167 um, above them, so it is held to a window at their middle.
-pin_group right 70.5 100.5 \
+pin_group right {*}$write_port_span \
     [concat [lrange [bus wr_data 256] 0 127] wr_ready wr_valid [bus wr_cmd 40] [lrange [bus wr_data 256] 128 255]]
 
 # Scheduler occupancy, AHB-Lite and the main clock on the south edge, mc_clk at its middle

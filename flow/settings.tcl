@@ -89,6 +89,8 @@ set tap_distance 25
 # Pins
 set pin_hor_layer M4
 set pin_ver_layer M5
+# Span of the write port on the east edge, in um from the die's south edge
+set write_port_span {70.5 100.5}
 
 # Global placement
 set place_density 0.60
@@ -152,7 +154,14 @@ foreach vt {R L SL} {
 
 # Speed grade
 # A grade's settings change the release's, so they are read last.
+# The compact derivative is the grade in another outline, so it reads the grade's settings first.
 if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""} {
-    if {$::env(FLOW_GRADE) ne "g12"} { error "flow: no settings for the grade $::env(FLOW_GRADE)" }
-    source flow/settings_g12.tcl
+    switch -- $::env(FLOW_GRADE) {
+        g12 { source flow/settings_g12.tcl }
+        g12_compact {
+            source flow/settings_g12.tcl
+            source flow/settings_g12_compact.tcl
+        }
+        default { error "flow: no settings for the grade $::env(FLOW_GRADE)" }
+    }
 }
