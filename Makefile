@@ -120,7 +120,7 @@ $(FLOW_DIR)/$(GDS_SOURCE).gds: $(call stamped,$(FLOW_DIR)/$(GDS_SOURCE).odb scri
 	    || { tail -20 $(LOG_DIR)/gds_merge.log; exit 1; }
 	@grep "^gds:" $(LOG_DIR)/gds_merge.log
 
-# Draw the routed and the placed layout by unit into runs/, with a small copy of the routed one for the README
+# Draw the routed and the placed layout by unit into runs/, with a small copy of the routed one
 PICTURE_RUN ?= commit $(shell git rev-parse --short HEAD 2>/dev/null)
 picture: $(call stamped,$(FLOW_DIR)/$(GDS_SOURCE).odb $(detail_place_db))
 	@mkdir -p $(LOG_DIR)
@@ -786,7 +786,7 @@ eco-reports: $(ECO_FLOW_DIR)/$(ECO_FINAL).odb
 eco-handoff: $(ECO_FLOW_DIR)/$(ECO_FINAL).gds
 	@$(MAKE) --no-print-directory handoff-views $(ECO_VARIABLES) HANDOFF_DIR=$(ECO_DIR)/handoff
 
-# Draw the ECO layout with the cells that it adds to 1.0 marked, and a small copy for the README
+# Draw the ECO layout with the cells that it adds to 1.0 marked, and a small copy
 .PHONY: eco-picture
 eco-picture: $(ECO_FLOW_DIR)/$(ECO_FINAL).odb
 	@mkdir -p $(LOG_DIR)

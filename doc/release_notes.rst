@@ -46,13 +46,24 @@ The testbench was repaired after both releases, and its last change is
 commit ``f6b9f3c``. The design, the flow and the layouts of 1.0 and 1.1 did
 not change. A rebuild from an empty build folder at commit ``132fcbc`` gave
 layouts whose sign-off timing equals the recorded figures to the last digit,
-and the later commits touch only the testbench, scripts and records. The
-function figures of both releases (testbench, coverage, mutants, netlist
-simulation) now come from the repaired testbench and are the same as before,
-but for the workload window, which starts and ends 4 ns earlier. A clean
-``make signoff`` at commit ``b216b78`` ended in SIGNOFF PASS on both
-configurations with the repaired testbench (run record *Release runs with the
-repaired testbench*).
+and the later commits touch only the testbench, scripts and records, so make
+found nothing to rebuild at ``f6b9f3c``. The function figures of both
+releases (testbench, coverage, mutants, netlist simulation) now come from the
+repaired testbench, in the normal and release runs of commits ``f6b9f3c``,
+``4d09be9`` and ``b216b78``. They are the same as before, but for the
+workload window, which starts and ends 4 ns earlier, and the repaired
+testbench catches the same mutants as the old one in the draws of both
+releases. A clean ``make signoff`` at commit ``b216b78`` rebuilt both layouts,
+ended in SIGNOFF PASS on both configurations and passed both sets of own
+scripts. It gave every recorded figure again within rounding except power,
+which read 142.03 mW for the recorded 142.02 mW of 1.0 because the workload
+window had moved (run record *Release runs with the repaired testbench*;
+sign-off excerpt ``runs/signoff_summary_b216b78.txt``).
+
+The clean ``make signoff`` of the release commit of 2.0, ``d97b4b1``, rebuilt
+the layouts of 1.0 and 1.1 once more, byte for byte, with the same figures
+(142.03 mW for 1.0 and 142.06 mW for 1.1) and SIGNOFF PASS on both
+configurations (run record *Clean sign-off of release 2.0*).
 
 Release 2.0
 -----------
@@ -195,7 +206,14 @@ What is closed in 2.0
   again at the fixed outline at commit ``19ca57d``, the layout has the same
   DEF byte for byte, and its whole sign-off run with the die-area goal in
   ended in SIGNOFF PASS with 29 checks and the same figures (run record
-  *Closure of the grade at the fixed outline*).
+  *Closure of the grade at the fixed outline*). Since nothing failed there,
+  the layout needed no repair beyond the scripted ECO stage of the first
+  pass.
+- The clean ``make signoff`` of the release commit ``d97b4b1`` built the same
+  layout once more and ended in SIGNOFF PASS with 29 checks. The grade's own
+  reports equal the first pass's line for line, and its latency check passed
+  (run record *Clean sign-off of release 2.0*; sign-off excerpt
+  ``runs/signoff_summary_d97b4b1.txt``).
 - Timing at 0.833 ns: setup +24.5 ps at SS in ``func`` (+148.3 ps in
   ``shift``) and hold +12.7 ps at FF, with 0 router and 0 DRC violations and
   no signal above M7. On the routed layout no endpoint of the groups that the
@@ -280,9 +298,17 @@ What is open in 2.0
        register, and the path from ``release_line[1]`` runs through 15 cells.
        The clock tree and repair close it on this layout, but placement does
        not, so a changed netlist can bring it back.
+   * - Four-state reset check on the netlists
+     - no bad input of their own
+     - ``make g12-reset-xcheck-demo`` changes the source alone, so the runs
+       on the two netlists have never been seen to fail (run record
+       *Four-state reset at the grade's clocks*).
    * - SRAM timing and power
      - all SRAM paths, their power and the IR drop
      - Typical-only SRAM views, so these figures are estimates, as in 1.0.
+
+Only the first two rows stand in ``signoff/pending``. No check fails on the
+others, so they are kept here.
 
 Release 1.1
 -----------
@@ -402,6 +428,10 @@ commit ``8ea1632``. The tagged commit adds documents, run records and the
 calibration of the timing models on the sign-off timer, which the release run
 does not read, and its ``make handoff`` built the views from that layout.
 
+The 1.0 RTL is frozen at commit ``dbccd37``. Only assertions, which
+synthesis does not read, changed in it later, and the grade's blocks were
+added under the grade's define, which the releases do not set.
+
 Release 1.0 is signed off by ``make signoff`` (SIGNOFF PASS), and its release
 run ends in SIGNOFF FAIL on one check, the mutants bar over all modules
 (run record *Release 1.0 run*). That item now stands in ``signoff/pending``
@@ -469,6 +499,15 @@ What is closed
 - The worst setup path, ``wr_ready`` into the egress register enables, was
   fixed at its cause by placing the write port beside those registers, and
   no longer needs the ECO stage (run record *The wr_ready path*).
+- The sign-off command's RTL check proves every output, macro pin, register
+  clock and reset, and the next states of every register but 93 (104 in
+  1.1). Its SAT sweep leaves those undecided, so the drain's SEC-DED
+  syndrome and parity bits and the streams' address signatures, with 16 write
+  buffer bits in 1.1, rest on its random runs alone. The project's own
+  equivalence check of the same synthesized netlists proves every output and
+  the macro pins that those registers feed, with the registers free, and does
+  not compare the registers one by one (run record *Equivalence check
+  undecided at 8 bins*, section *Compare points left to random simulation*).
 - The hand-off views were each compared with the routed design, and the
   LEF pins, the written SDC files (within 0.46 ps) and the model's clock
   arcs (within 0.11 ps) agree with it (run record *Hand-off views against the routed design*,

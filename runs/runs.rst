@@ -296,6 +296,62 @@ The pictures of the 1.2 GHz grade (``creek_mse_g12_routed.png``,
 have the same DEF byte for byte, so the pictures show the released layout of
 2.0.
 
+Files
+-----
+
+Each file beside the records names, in its first lines, the run and script
+that wrote it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Files
+     - Run, and its record
+   * - ``signoff.csv``
+     - the figures that ``--record`` runs wrote for every configuration
+   * - ``signoff_summary.txt``, ``clock_report.txt``,
+       ``lane_skew_report.txt``, ``idle_power.txt``
+     - release 1.0, the clean ``make signoff`` of commit ``8ea1632``
+       (*Clean sign-off at the frozen outline*)
+   * - ``signoff_summary_5f2f439.txt``, ``eco_clock_report.txt``,
+       ``eco_lane_skew_report.txt``, ``eco_idle_power.txt``
+     - both releases, the clean ``make signoff`` of commit ``5f2f439``, the
+       reports of the ECO layout (*ECO of release 1.1*)
+   * - ``signoff_summary_b216b78.txt``
+     - both releases, the clean ``make signoff`` of commit ``b216b78``
+       (*Release runs with the repaired testbench*)
+   * - ``signoff_summary_d97b4b1.txt``
+     - all three configurations, the clean ``make signoff`` of commit
+       ``d97b4b1`` (*Clean sign-off of release 2.0*)
+   * - ``mutant_proof_replay.txt``, ``mutant_lockstep_summary.txt``
+     - the clock-gate mutants of the release runs of commit ``7dd8783``
+       (*Clock-gate mutants at a release*)
+   * - ``seed_regression_132fcbc.txt``,
+       ``seed_regression_132fcbc_121_1000.txt``,
+       ``seed_regression_f6b9f3c.txt``
+     - seeds 1 to 1000 before and after the testbench repair (*Testbench
+       seed regression*)
+   * - ``slack_survey.txt``
+     - *Slack survey of the 1.0 layout at the slow corner*
+   * - ``grade_timing_1_0_setup.txt``, ``grade_timing_1_0_hold.txt``
+     - *Timing of the 1.0 layout at the grade*
+   * - ``seed_regression_g12_a3300c1.txt``, ``reset_random_g12.txt``
+     - *Function of the 1.2 GHz grade*
+   * - ``g12_signoff_summary.txt``, ``g12_signoff_summary_c54fb94.txt``,
+       ``g12_clock_report.txt``, ``g12_lane_skew_report.txt``,
+       ``g12_idle_power.txt``, ``g12_latency.txt``
+     - the grade's first full pass, commit ``7b9ea2b`` (*First full pass of
+       the 1.2 GHz grade*)
+   * - ``g12_signoff_summary_19ca57d.txt``
+     - *Closure of the grade at the fixed outline*
+   * - ``g12_mutant_lockstep_summary.txt``
+     - *Mutants of the grade at a release*
+   * - ``g12_release_summary_19ca57d.txt``
+     - *Release run of the 1.2 GHz grade*
+   * - ``*.png``
+     - the layout pictures (above) and the drop map
+       (*Static IR drop after the write port move*)
+
 CI time
 -------
 
