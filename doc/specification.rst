@@ -1021,3 +1021,210 @@ that they cover.
      - lane pin to decision of every workload record against 9 cycles
    * - ``tests/unit/dedup_filter_repeat_tb.sv``
      - repeated-address streams and same-row pairs on both lanes
+
+Compact derivative of the 1.2 GHz grade
+---------------------------------------
+
+The compact derivative is the 1.2 GHz grade in a smaller die. It keeps the
+grade's frozen RTL (commit ``61838d0``, built with ``CREEK_MSE_G12``), its
+clocks, modes, port budgets, constraints and sign-off testbench runs, and
+every target of the grade except the outline. Its die must not exceed
+32,000 um2 and is 1.3 times as tall as it is wide. The chip carries six
+copies, so the derivative saves about 27,300 um2 per chip against the
+grade's die. It has its own sign-off configuration,
+``creek_mse_g12_compact``, whose locked limits are the grade's with a die
+area goal of at most 32,000 um2. You build it with the ``compact-`` make
+targets into ``build/g12_compact``, and the flow reads
+``flow/settings_g12_compact.tcl`` after the grade's settings.
+
+The derivative departs from the requirements' outline. The frozen netlist
+cannot start at 53% in a die of 32,000 um2, so the derivative starts at
+60.6%. Releases 1.0, 1.1 and 2.0 keep the 53% of section *Floorplan*.
+
+Outline of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's outline is derived from the die limit rather than from a
+utilization. A die of 32,000 um2 with the 2.16 um margin holds a 1.3:1 core
+of at most 153.07 by 198.99 um. The grids of section *Floorplan* then round
+each side down, the width to a whole 0.432 um and the height to a whole row
+pair of 0.54 um. The cells and macros are those of the frozen netlist
+(section *Floorplan and power grid at the grade*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - Cells and macros
+     -
+     -
+     - 18,419
+   * - Largest 1.3:1 core in 32,000 um2 of die
+     - 153.07
+     - 198.99
+     - 30,460
+   * - Core on the grids (354 x 0.432 um, 368 x 0.54 um)
+     - 152.928
+     - 198.720
+     - 30,390
+   * - Die, 2.16 um margin
+     - 157.248
+     - 203.040
+     - 31,928
+
+The core is 1.299 times as tall as it is wide, and the cells and macros fill
+60.6% of it (60.5% of the largest core before rounding). No outline on the
+grids has a larger core within the die limit and the aspect tolerance of the
+floorplan check, one grid step on each side, 0.0072 at this width. At the
+next width step, 153.360 um, 368 row pairs give a die of 32,015 um2 and 367
+pairs an aspect of 1.292. At 152.928 um, 369 row pairs give a die of
+32,013 um2.
+
+At 53% the frozen netlist needs 34,753 um2 of core, 163.50 by 212.55 um, in
+a die of 36,396 um2. To start at 53% in the largest core that 32,000 um2
+allows, the cells would have to fall to 7,811 um2, so 2,275 um2 (22.6%)
+would have to leave the frozen RTL. The cells beyond the block's first
+estimate are the buffering that the sustained rate needs, so the derivative
+keeps the netlist and starts higher.
+
+The floorplan check (``scripts/check_floorplan.tcl`` with
+``FLOW_GRADE=g12_compact``, ``make compact-check-floorplan``, a step of
+``make ci``) holds the derivative to its own die and core, to the aspect of
+1.3 within the tolerance above, to a starting utilization of 60.6% within
+1.5 points (about 456 um2, 4.5% of the cells) and to the die area goal of
+its own limits. ``make compact-check-floorplan-demo`` shows the check
+failing on three bad outlines, an aspect of 1.5, the utilization held to
+53% and a die 170 um wide.
+
+Floorplan of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Data flows from west to east, and the pins stay on the grade's sides. The
+lanes and their credits are on the west edge, the write port on the east
+edge in the window of section *Floorplan*, the AHB-Lite port and the
+scheduler occupancy on the south edge, and the scan ports on the north edge.
+The macro plan is the grade's with the same orientations. The stream tables
+sit in the north-west and south-west corners with their pins facing east.
+The filter banks (8.36 by 33.6 um) stand in two columns of four, centred
+in height, with their pins facing a common channel. The coalescer banks
+(16.72 by 42.0 um) stand in two columns of four directly east of the filter,
+stacked with 0.192 um gaps against the north edge, with their pins facing a
+channel of their own.
+
+The derivative's core is 10.8 um narrower and 14.04 um shorter than the
+grade's. The grade's settings would leave an egress strip of 28.64 um, on
+which the placed ``wr_ready`` paths miss (run record *Placement of the
+compact derivative*). The derivative therefore gives up 3 um west of the
+filter and 2 um of the coalescer channel, and the egress strip keeps
+33.68 um. The table gives the spans from west to east with the grid steps of
+the macro origins, and the settings of the grade and the derivative.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Span
+     - Grade (um)
+     - Derivative (um)
+   * - Core's west edge to the filter columns (``lane_strip`` 20.0 and
+       18.0, ``filter_x`` 34.0 and 31.0)
+     - 34.03
+     - 31.01
+   * - Filter columns and their channel (``filter_channel`` 18.0)
+     - 34.80
+     - 34.80
+   * - Coalescer columns and their channel (``coal_channel`` 22.0 and 20.0)
+     - 55.46
+     - 53.44
+   * - Egress strip
+     - 39.44
+     - 33.68
+   * - Core width
+     - 163.73
+     - 152.93
+
+The coalescer columns are 168.58 um tall, so the batcher band below them
+takes the whole loss of height and falls from 44.16 to 30.10 um. The filter
+channel stays at 18.0 um. Rows shorter than 14 um get no taps, and the
+columns' halos take 2 um on each side, so 18 um is the narrowest gap that
+keeps tapped rows. The floorplan stage blocks a narrower gap whole. The
+coalescer channel of 20.0 um leaves rows of 16 um.
+
+Both lanes' crossbars reach the filter banks from the west. The coalescer
+banks' 512 read bits leave their pins in the coalescer channel and cross the
+eastern coalescer column to the drain's capture registers, which placement
+puts at the west side of the egress strip, as in the grade's layout. The
+batcher lies between the coalescer's close output and the egress, in the
+south band and the south part of the egress strip.
+
+The table gives the rows left for cells, measured in the DEF files of the
+layouts of run record *Placement of the compact derivative*. Rows are cut
+under the macros and their 2 um halos. The blockages in narrow gaps are
+slivers between stacked banks inside the halos and take no rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Density in the rows, without fill
+     - Grade
+     - Derivative
+   * - Rows left for cells
+     - 24,083 um2
+     - 19,658 um2
+   * - Synthesized cells at the floorplan
+     - 41.9%
+     - 51.3%
+   * - Cells and taps after the scan swap
+     - 47.5%
+     - 58.1%
+   * - Cells and taps after the flow (``15_eco``)
+     - 51.2%
+     - 62.8%
+   * - Core filled by cells, taps and macros after the flow
+     - 59.3%
+     - 68.0%
+
+Routing over the coalescer columns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Over a macro only M5 to M7 are free for signals, because the macros block M1
+to M4 and M8 and M9 carry power. M5 and M7 run north to south, so only M6
+carries a signal east to west across a column. The eastern coalescer column
+is 168.58 um tall, which is 2,634 tracks at the M6 pitch of 0.064 um. The
+grid's M6 straps (0.288 um wide, in VDD and VSS pairs 0.384 um apart every
+5.4 um) cover 380 of them, about 12 a pair, and leave 2,254. The drain's 512
+bits and the other nets that cross need about a third of them. In the
+derivative's routed layout 766 nets cross the column's middle on M6, 493 of
+them bank read data to the drain, against 734 nets in the grade's layout.
+
+Taps, pins and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+Taps go in every row at the flow's tap distance of 25 um, the platform's own
+figure. An open row has a tap every 50 um, the next row has them offset by
+25 um, and every row segment has a tap at each end as its end cap. After the
+tap stage of the derivative's layout no site in an open row lies more than
+24.9 um from a tap in its row, or 12.5 um from one in its row or the next, as
+in the grade. The batcher band keeps 28.10 um of rows below the coalescer
+columns' halo, and its rows run the core's width, so its reach is that of an
+open row. The rows of the 18 um filter channel are 14.0 um long and those of
+the 20 um coalescer channel 16.0 um, so no site there lies more than 6.9 and
+7.9 um from a tap.
+
+The edges take the pins with room to spare. At the M4 and M5 pitch of
+0.048 um each lane's 52 pins need 2.5 um of their 93.5 um half of the west
+edge, the 97 south pins 4.7 um of 71.6 um in three windows, and the write
+port's 298 pins 14.3 um. The pin placer leaves a free track between pins, so
+the write port takes 28.5 um of its 30 um window.
+
+The power grid keeps the grade's pitches and straps, and the static IR drop
+counts the grade's macro power (section *Clocks and budgets*). The cells draw
+the same current as in the grade from rows 1.225 times as dense. The grade's
+sign-off drop, 1.42% on VDD and 1.77% on VSS (run record *First full pass of
+the 1.2 GHz grade*), scaled whole by that ratio gives 1.74% and 2.17%
+against the limit of 2.5%. The macros' share does not scale and the grade's
+worst nodes are at the stream tables, so these are upper estimates. They
+rest on typical-only SRAM models, and the derivative's sign-off run measures
+the drop.
