@@ -704,3 +704,82 @@ fault. If the command set them aside, it would draw two more mutants, by the
 order of the draws M32 and M33, which the sign-off testbench catches in
 runs outside the check, and the count would be 26 of 30, the bar, with M0,
 M6, M10 and M11 as the four survivors that it allows.
+
+Compact derivative of the 1.2 GHz grade
+---------------------------------------
+
+The derivative's plan was worked through against the requirements, the
+grade's frozen netlist and the grade's layout. The findings below changed the
+plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - A die of 32,000 um2 cannot start at 53% with the frozen netlist. Its
+       cells and macros take 10,086 and 8,333 um2, 18,419 um2 in all. The
+       largest 1.3:1 core inside 32,000 um2 of die with the 2.16 um margin is
+       153.07 by 198.99 um (30,460 um2) before grid rounding, and starts at
+       60.5%. 53% needs 34,753 um2 of core and a die of 36,396 um2, so a
+       floorplan check held to 53% fails on every compact outline. Reaching
+       53% would take 2,275 um2 (22.6%) of cells out of the frozen RTL,
+       where the buffering for the sustained rate sits.
+     - serious
+     - The derivative has a starting utilization of its own, 60.6% on the
+       grids, stated in the specification as a departure from the 53% of the
+       requirements' outline. Releases 1.0, 1.1 and 2.0 keep that outline
+       and stay buildable. The derivative's floorplan check holds its own
+       die, core, aspect and starting utilization and the die area goal of
+       its own limits.
+     - ``make compact-check-floorplan`` in CI;
+       ``make compact-check-floorplan-demo`` (aspect 1.5, utilization held
+       to 53%, die 170 um wide, each failing); the derivative's whole
+       sign-off run with the die area goal
+   * - C2
+     - A count of the M5 to M7 tracks over the eastern coalescer column
+       overstates the drain's crossing to the east. Over a macro only M5 to
+       M7 are free for signals, and M5 and M7 run north to south.
+     - minor
+     - The drain's words cross the column on M6, counted alone. The column's
+       168.58 um hold 2,254 free M6 tracks once the grid's M6 straps are
+       taken out, and 766 nets cross there in the derivative's routed layout.
+     - detailed routing with no violation (run record *Placement of the
+       compact derivative*); sign-off DRC of the derivative
+   * - C3
+     - The starting utilization of the core hides how full the rows are,
+       since macros and halos take over a third of the core.
+     - minor
+     - The density is counted in the rows left beside the macros and halos,
+       58.1% once the flops are swapped for scan flops and the taps placed,
+       and 62.8% after the flow, when the core is 68.0% full.
+     - run record *Placement of the compact derivative* (the rows of each
+       stage's DEF); global routing without overflow
+
+The budgets below were worked out again for the derivative and hold without
+a change.
+
+- The write port's 298 pins need 14.3 um of the 203 um east edge at the M4
+  pitch, and take 28.5 um of their 30 um window with a free track between
+  pins.
+- The static drop would be 2.17% even if the grade's whole 1.77% scaled
+  with the cell density in the rows, 1.225 times the grade's, against the
+  limit of 2.5%. It is an estimate on typical-only SRAM models, which the
+  derivative's sign-off run replaces.
+- Lane pin to decision stays 8 cycles plus the pointer's crossing, at most
+  8.48 cycles with the 400 ps bound, since the RTL and constraints are the
+  grade's.
+- mc_clk insertion stays near the grade's, within 350 ps. The flow's own
+  report on the routed layouts of run record *Placement of the compact
+  derivative* gives 268.2 ps for the derivative and 266.8 ps for the grade,
+  whose sign-off clock report gave 287.4 ps. The shorter trunks did not lower
+  it.
+- Lane 1's capture clock arrives at 72.6 ps and its data 33.7 ps ahead of
+  the clock on the same report, within the limits of 90 and 40 ps but closer
+  to them than the grade's 57.6 and 18.8 ps. The derivative's sign-off clock
+  report measures both.
