@@ -265,6 +265,25 @@ Area is standard-cell area without macros, taps and fill.
      - 0
      - 0 (0)
      - 12,145
+   * - Compact derivative, plan A (chosen), placed and routed in the flow
+     - *Placement of the compact derivative*
+     - placement (routed through 15_eco on the flow's extraction)
+     - -13.3 placed, +24.0 routed
+     - -18.6 placed, 0 routed
+     - +12.9
+     - 0
+     - 0
+     - 12,162
+   * - Compact derivative, plan B (the grade's macro plan), placed and routed
+       in the flow
+     - *Placement of the compact derivative*
+     - placement (routed through 15_eco on the flow's extraction)
+     - -33.1 placed, +24.4 routed
+     - -1,123.0 placed, 0 routed
+     - +12.6
+     - 0
+     - 0
+     - 12,152
 
 The sustained workload run (run record *Sustained workload below the goal*) decided the
 allocator's and close queue's depths and has no layout figures, and the
