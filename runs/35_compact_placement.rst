@@ -244,14 +244,40 @@ they are registered. The tap reach was measured on plan
 A's ``4_taps.def``. These readings were made with short scripts on the DEF
 files that are not part of the repository.
 
+Floorplan check
+---------------
+
+``scripts/check_floorplan.tcl`` with ``FLOW_GRADE=g12_compact`` was run on a
+copy of plan A's ``8_detail_place`` database and its
+``floorplan_figures.txt``, as ``make compact-check-floorplan`` runs it, and
+met every item::
+
+    check: die-area limit 32000 um2 from signoff/creek_mse_g12_compact.limits.toml
+    ok    die area 31928 um2, fixed 31928 um2, limit 32000 um2
+    ok    starting utilization 60.6% against 61% (10086 um2 cells, 8333 um2 macros)
+    ok    core is 1.299 times as tall as wide, against 1.30 within 0.007
+    ok    u_filter: pins face a common channel 18.0 um wide
+    ok    u_coal: pins face a common channel 20.0 um wide
+    ok    egress strip 33.7 um wide along the east edge
+    check: floorplan and scan targets met
+
+With each of the demo's three overrides it missed and exited with 1::
+
+    miss  core is 1.299 times as tall as wide, against 1.50 within 0.008
+    miss  starting utilization 60.6% against 53% (10086 um2 cells, 8333 um2 macros)
+    miss  die area 31928 um2, fixed 34517 um2, limit 32000 um2
+
+The die width of 170 um also missed on the fixed die.
+
 Not checked
 -----------
 
 Neither plan has been judged by the sign-off command. Plan B was routed
-through ``15_eco`` by the flow alone, and plan A's sign-off run, its
-floorplan check, latency check and own reports come in a later record. Each
-plan was built once. The timing above uses the SRAMs' typical-only models
-and is an estimate on their paths, and no IR drop was solved for either
-plan. Lane 1's capture figures in plan A are within their
-limits of 90 and 40 ps but closer to them than the grade's, and the sign-off
-clock report has not yet measured them.
+through ``15_eco`` by the flow alone, and plan A's sign-off run, its latency
+check and own reports come in a later record. The floorplan check ran outside
+make on a copy of the database, and ``make compact-check-floorplan`` and its
+demo were not run for this record. Each plan was built once. The timing above
+uses the SRAMs' typical-only models and is an estimate on their paths, and
+no IR drop was solved for either plan. Lane 1's capture figures in plan A are
+within their limits of 90 and 40 ps but closer to them than the grade's, and
+the sign-off clock report has not yet measured them.
