@@ -887,7 +887,7 @@ endif
 G12_REPORTS          := clock-report idle-power vt-share scan-shift g12-reset-xcheck
 G12_REPORT_VARIABLES := $(G12_VARIABLES) RTL_LIST=$(G12_CHECK_DIR)/grade.f SOURCE_DIR=$(ECO_SRC) CHECK_DIR=$(G12_CHECK_DIR) \
                         SYNTH_SOURCES=
-.PHONY: g12-reports g12-reset-xcheck g12-reset-xcheck-demo g12-latency g12-latency-demo g12-picture
+.PHONY: g12-reports g12-reset-xcheck g12-reset-xcheck-demo g12-reset-xcheck-netlist-demo g12-latency g12-latency-demo g12-picture
 g12-reports: g12-source
 	@mkdir -p $(G12_CHECK_DIR)
 	@{ echo "+define+$(G12_DEFINES)"; echo "-f $(ECO_DIR)/creek_mse.f"; } > $(G12_CHECK_DIR)/grade.f
@@ -937,6 +937,30 @@ g12-reset-xcheck-demo: g12-source
 	if [[ $$status -eq 1 ]] && grep -q "^reset: rtl_all: case all, wr_valid unknown in" $(G12_RESET_DEMO_DIR)/demo.log; then \
 	    echo "demo: failed as it should"; \
 	else echo "demo: the four-state check did not report the unknown wr_valid (exit $$status)"; exit 1; fi
+
+# Show the netlist runs of the four-state check failing at the grade's clocks on copies of the grade's routed and
+# synthesized netlists in which the register behind wr_valid loads an undriven net, so that it holds an unknown value
+# through every reset.
+G12_RESET_NETLIST_DEMO_DIR := $(G12_CHECK_DIR)/reset_netlist_demo
+g12-reset-xcheck-netlist-demo: g12-source
+	@$(MAKE) --no-print-directory $(G12_CHECK_DIR)/netlist/creek_mse.f $(G12_CHECK_DIR)/netlist/creek_mse_synth.f $(G12_REPORT_VARIABLES)
+	@rm -rf $(G12_RESET_NETLIST_DEMO_DIR) && mkdir -p $(G12_RESET_NETLIST_DEMO_DIR)
+	@for netlist in creek_mse creek_mse_synth; do \
+	    $(PYTHON_EXE) -B scripts/reset_cut.py $(G12_CHECK_DIR)/netlist/$$netlist.v wr_valid $(G12_RESET_NETLIST_DEMO_DIR)/$$netlist.v || exit 1; \
+	    sed "1s#^$(G12_CHECK_DIR)/netlist/$$netlist.v\$$#$(G12_RESET_NETLIST_DEMO_DIR)/$$netlist.v#" $(G12_CHECK_DIR)/netlist/$$netlist.f \
+	        > $(G12_RESET_NETLIST_DEMO_DIR)/$$netlist.f; \
+	    [[ $$(head -1 $(G12_RESET_NETLIST_DEMO_DIR)/$$netlist.f) == $(G12_RESET_NETLIST_DEMO_DIR)/$$netlist.v ]] \
+	        || { echo "demo: $(G12_CHECK_DIR)/netlist/$$netlist.f does not begin with its netlist"; exit 1; }; \
+	done
+	@clocks=$$($(G12_RESET_CLOCKS)) || exit 2; \
+	echo "demo: both netlists with wr_valid's register on an undriven net, with $$clocks"; \
+	$(CHECK_PIN) env $(CHECK_ENV) CHECK_DIR=$(G12_RESET_NETLIST_DEMO_DIR) SOURCE_DIR=$(ECO_SRC) RESET_SEEDS=1 RESET_PLUSARGS="$$clocks" \
+	    scripts/reset_xcheck.sh - $(G12_RESET_NETLIST_DEMO_DIR)/creek_mse.f $(G12_RESET_NETLIST_DEMO_DIR)/creek_mse_synth.f 2>&1 \
+	    | tee $(G12_RESET_NETLIST_DEMO_DIR)/demo.log; status=$${PIPESTATUS[0]}; \
+	if [[ $$status -eq 1 ]] && grep -q "^reset: routed_all: case all, wr_valid unknown in" $(G12_RESET_NETLIST_DEMO_DIR)/demo.log \
+	    && grep -q "^reset: synth_all: case all, wr_valid unknown in" $(G12_RESET_NETLIST_DEMO_DIR)/demo.log; then \
+	    echo "demo: failed as it should"; \
+	else echo "demo: the netlist runs did not both report the unknown wr_valid (exit $$status)"; exit 1; fi
 
 # Lane pin to filter decision latency of the grade's routed layout at SS, from the routed pointer crossings
 # Give LATENCY_LIMIT another limit in cycles and LATENCY_SDC other constraints; make g12-latency-demo shows both failing.
@@ -1007,7 +1031,8 @@ COMPACT_VARIABLES := G12_DIR=build/g12_compact G12_GRADE=g12_compact G12_PREFIX=
                      G12_SETTINGS="flow/settings_g12.tcl flow/settings_g12_compact.tcl" \
                      G12_QUICK_CHECKS=lock,design,bench FLOORPLAN_DEMO_UTILIZATION=0.53
 COMPACT_TARGETS   := $(addprefix compact-,source synth place gds equiv early check-floorplan check-floorplan-demo \
-                     signoff-quick clean reports reset-xcheck reset-xcheck-demo reset-random latency latency-demo picture handoff)
+                     signoff-quick clean reports reset-xcheck reset-xcheck-demo reset-xcheck-netlist-demo reset-random latency \
+                     latency-demo picture handoff)
 .PHONY: $(COMPACT_TARGETS)
 $(COMPACT_TARGETS):
 	@$(MAKE) --no-print-directory $(@:compact-%=g12-%) $(COMPACT_VARIABLES)

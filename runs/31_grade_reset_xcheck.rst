@@ -181,12 +181,96 @@ The demo's failing lines::
     reset: 2 of 2 runs left a control output unknown
     demo: failed as it should
 
+Netlist demo
+------------
+
+``make g12-reset-xcheck-netlist-demo`` shows the netlist runs failing on bad
+netlists of their own. ``scripts/reset_cut.py`` reads the simulation copies
+of the grade's routed and synthesized netlists in
+``build/g12/checks/netlist`` and finds the register behind ``wr_valid`` in
+each by walking back from the port through buffers and inverters. It writes
+a copy of each netlist in which that register's D input is taken from a new
+undriven net, so the register loads an unknown value at every mc_clk edge, in
+reset or not. The walk stops with an error
+where a net on the way has no single driver, or where it reaches a cell that
+is neither a register, a buffer nor an inverter. The check then runs on the
+two copies alone (``-`` in place of the RTL file list), at seed 1 and the
+grade's clocks. The target passes only when the check exits with 1 and the
+``case all`` runs of both copies name ``wr_valid`` as unknown.
+``make compact-reset-xcheck-netlist-demo`` does the same on the compact
+derivative.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Register behind ``wr_valid``
+     - Cells between
+   * - Routed, grade and compact derivative
+     - ``u_egress.port_valid_q$_DFF_P_`` (SDFHx2)
+     - ``output495`` (buffer), ``_076239_`` (inverter)
+   * - Synthesized
+     - ``u_egress.port_valid_q$_DFF_P_`` (DFFHQNx2)
+     - ``_076239_`` (inverter)
+
+The runs were made on commit ``7b1c920`` with the changes of this section,
+pinned to one core, after ``make g12-gds`` and ``make compact-gds``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Runs
+     - Verdict
+     - Time
+   * - Grade, ``make g12-reset-xcheck``
+     - 15
+     - 15 pass
+     - 14 s
+   * - Grade, ``make g12-reset-xcheck-netlist-demo``
+     - 4
+     - 4 fail, as they should
+     - 9 s
+   * - Compact derivative, ``make compact-reset-xcheck``
+     - 15
+     - 15 pass
+     - 16 s
+   * - Compact derivative, ``make compact-reset-xcheck-netlist-demo``
+     - 4
+     - 4 fail, as they should
+     - 9 s
+
+The grade's demo printed, among other lines::
+
+    demo: build/g12/checks/netlist/creek_mse.v, 180140 cells
+    demo: wr_valid comes from SDFHx2_ASAP7_75t_R \u_egress.port_valid_q$_DFF_P_, behind output495 and _076239_
+    demo: \u_egress.port_valid_q$_DFF_P_ loads the undriven net reset_cut_floating in place of _041327_, written to build/g12/checks/reset_netlist_demo/creek_mse.v
+    demo: build/g12/checks/netlist/creek_mse_synth.v, 66789 cells
+    demo: wr_valid comes from DFFHQNx2_ASAP7_75t_R \u_egress.port_valid_q$_DFF_P_, behind _076239_
+    reset: no source runs
+    reset: routed_all: case all, wr_valid unknown in 841 samples, first at 13344
+    reset: routed_mc_from_start_1: case mc_from_start, wr_valid unknown in 799 samples, first at 30858
+    reset: synth_all: case all, wr_valid unknown in 841 samples, first at 13344
+    reset: synth_mc_from_start_1: case mc_from_start, wr_valid unknown in 799 samples, first at 30858
+    reset: 4 of 4 runs left a control output unknown
+    demo: failed as it should
+
+The compact derivative's demo printed the same lines with its routed netlist
+of 166,982 cells. A copy of the target that cut the register behind
+``lane0_credit`` instead made the check fail on ``lane0_credit`` in all four
+runs, and the target failed as it should, with ``demo: the netlist runs did
+not both report the unknown wr_valid (exit 1)``. Given no file list to run,
+``scripts/reset_xcheck.sh`` now stops with ``reset: no runs`` and exit 2.
+
 What was not run
 ----------------
 
-The demo changes the source only. No netlist with a register's reset cut was
-run, so the netlist runs are shown failing by no bad input of their own. The
-source runs are optimistic where an unknown condition selects an ``if``'s
-else branch, which the netlist runs do not share. ``mc_from_start`` runs on
+The netlist demo cuts the register behind ``wr_valid`` alone and runs
+``mc_from_start`` at seed 1 only. A lane credit's register was cut only in
+the copy of the target above, for lane 0. The walk stops at ``hreadyout``,
+``hresp`` and ``scan_out``, which come from an AO21, an AOI21 and an AND2
+gate, so no netlist with one of them left unknown was run. The source runs
+are optimistic where an unknown condition selects an ``if``'s else branch,
+which the netlist runs do not share. ``mc_from_start`` runs on
 the netlists alone, as before. The runs with shorter resets used copies of the
 bench and are not a make target.

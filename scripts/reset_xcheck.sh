@@ -2,13 +2,17 @@
 # Four-state reset check
 
 set -euo pipefail
-rtl_list=${1:?give the RTL file list}
+
+# Give - as the RTL file list to run the netlists alone
+rtl_list=${1:?give the RTL file list, or -}
 netlist_list=${2:-}
 synth_list=${3:-}
 seeds=${RESET_SEEDS:-1 2 3 4}
 extra=${RESET_PLUSARGS:-}
 out_dir=${CHECK_DIR:-build/checks}
-for file in "$rtl_list" $netlist_list $synth_list ${SOURCE_DIR:-.}/tests/reset/reset_xcheck_tb.sv; do
+inputs=( $netlist_list $synth_list ${SOURCE_DIR:-.}/tests/reset/reset_xcheck_tb.sv )
+[[ $rtl_list == - ]] || inputs+=( "$rtl_list" )
+for file in "${inputs[@]}"; do
     [[ -r $file ]] || { echo "reset: cannot read $file"; exit 2; }
 done
 mkdir -p "$out_dir/reset"
@@ -56,12 +60,16 @@ run_case() {
 }
 
 # Check the source from an unknown start
-echo "reset: source from an unknown state, all resets, then mc_rst_n alone at seeded times"
-run_case rtl_all $SIMULATE -f "$rtl_list" ${SOURCE_DIR:-.}/tests/reset/reset_xcheck_tb.sv --top reset_xcheck_tb $SIMULATE_OPTIONS +case=all
-for seed in $seeds; do
-    run_case rtl_mc_after_all_$seed $SIMULATE -f "$rtl_list" ${SOURCE_DIR:-.}/tests/reset/reset_xcheck_tb.sv --top reset_xcheck_tb \
-        $SIMULATE_OPTIONS +case=mc_after_all +seed=$seed
-done
+if [[ $rtl_list == - ]]; then
+    echo "reset: no source runs"
+else
+    echo "reset: source from an unknown state, all resets, then mc_rst_n alone at seeded times"
+    run_case rtl_all $SIMULATE -f "$rtl_list" ${SOURCE_DIR:-.}/tests/reset/reset_xcheck_tb.sv --top reset_xcheck_tb $SIMULATE_OPTIONS +case=all
+    for seed in $seeds; do
+        run_case rtl_mc_after_all_$seed $SIMULATE -f "$rtl_list" ${SOURCE_DIR:-.}/tests/reset/reset_xcheck_tb.sv --top reset_xcheck_tb \
+            $SIMULATE_OPTIONS +case=mc_after_all +seed=$seed
+    done
+fi
 
 # Check each netlist from an unknown state, then from random cell states with mc_rst_n pulsed alone
 for entry in "routed:$netlist_list" "synth:$synth_list"; do
@@ -78,6 +86,7 @@ for entry in "routed:$netlist_list" "synth:$synth_list"; do
 done
 
 # Sum up
+[[ $runs -gt 0 ]] || { echo "reset: no runs"; exit 2; }
 echo "reset_runs $runs" >> "$report"
 echo "reset_runs_failed $failed" >> "$report"
 cat "$report"
