@@ -159,6 +159,49 @@ slack-survey:
 	    if [[ $$status -ne 0 ]] || ! grep -q "^survey: wrote" $(SURVEY_DIR)/slack_survey.log; then \
 	        grep -E "^(Error|\[ERROR)" $(SURVEY_DIR)/slack_survey.log | tail -5; echo "survey: failed"; exit 1; fi
 
+# Cells that the flow adds to the synthesized netlist, by cause and by the stage that adds them
+# It reads the stage DEFs of FLOW_DIR and rebuilds nothing, so it can read a layout built elsewhere.
+ADDED_CELLS_LEFS   := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                      $(foreach name,fakeram_256x64 fakeregfile_64x64 fakeregfile_128x64,$(PLATFORM_DIR)/lef/$(name).lef)
+ADDED_CELLS        := $(PYTHON_EXE) -B scripts/added_cells.py $(foreach lef,$(ADDED_CELLS_LEFS),--lef $(lef))
+ADDED_CELLS_LABEL  ?= $(notdir $(patsubst %/flow,%,$(FLOW_DIR)))
+ADDED_CELLS_REPORT ?= $(FLOW_DIR)/reports/added_cells.txt
+.PHONY: added-cells added-cells-compare added-cells-demo
+added-cells:
+	@mkdir -p $(dir $(ADDED_CELLS_REPORT))
+	@$(ADDED_CELLS) --layout $(ADDED_CELLS_LABEL) $(FLOW_DIR) $(SYNTH_DIR)/creek_mse.v --report $(ADDED_CELLS_REPORT)
+
+# Side-by-side table of several layouts, each given as LABEL:FOLDER with the flow and synth folders below FOLDER
+ADDED_CELLS_LAYOUTS ?= 2.0:build/g12 2.1:build/g12_compact
+ADDED_CELLS_COMPARE ?= build/added_cells/compare.txt
+added-cells-compare:
+	@mkdir -p $(dir $(ADDED_CELLS_COMPARE))
+	@$(ADDED_CELLS) $(foreach layout,$(ADDED_CELLS_LAYOUTS),--layout $(word 1,$(subst :, ,$(layout))) \
+	    $(word 2,$(subst :, ,$(layout)))/flow $(word 2,$(subst :, ,$(layout)))/synth/creek_mse.v) --report $(ADDED_CELLS_COMPARE)
+
+# Show the count failing on the stage DEFs of FLOW_DIR with 9_clock_tree.def cut in half, and with a hold buffer of
+# 10_post_cts_repair.def renamed to a name that no class takes
+ADDED_CELLS_DEMO := build/added_cells/demo
+added-cells-demo:
+	@rm -rf $(ADDED_CELLS_DEMO) && mkdir -p $(ADDED_CELLS_DEMO)/cut $(ADDED_CELLS_DEMO)/unclassed
+	@for folder in cut unclassed; do \
+	    for def in $(FLOW_DIR)/[0-9]*_*.def; do ln -s "$$(realpath $$def)" $(ADDED_CELLS_DEMO)/$$folder/; done; \
+	done
+	@rm $(ADDED_CELLS_DEMO)/cut/9_clock_tree.def $(ADDED_CELLS_DEMO)/unclassed/10_post_cts_repair.def
+	@head -c $$(( $$(stat -c %s $(FLOW_DIR)/9_clock_tree.def) / 2 )) $(FLOW_DIR)/9_clock_tree.def > $(ADDED_CELLS_DEMO)/cut/9_clock_tree.def
+	@sed -E '0,/^( +- )hold([0-9]+) /s//\1spare_cell_\2 /' $(FLOW_DIR)/10_post_cts_repair.def > $(ADDED_CELLS_DEMO)/unclassed/10_post_cts_repair.def
+	@grep -q -m1 "^ *- spare_cell_" $(ADDED_CELLS_DEMO)/unclassed/10_post_cts_repair.def || { echo "demo: no hold buffer to rename"; exit 1; }
+	@failed=0; \
+	demo() { echo "demo: $$1"; local folder=$(ADDED_CELLS_DEMO)/$$2 miss=$$3; \
+	         $(ADDED_CELLS) --layout $$2 $$folder $(SYNTH_DIR)/creek_mse.v > $$folder.log 2>&1; status=$$?; \
+	         grep -E -- "$$miss" $$folder.log | head -2; \
+	         if [[ $$status -eq 1 ]] && grep -q -E -- "$$miss" $$folder.log; then echo "demo: failed as it should"; \
+	         else echo "demo: did not fail (exit $$status), see $$folder.log"; failed=$$((failed + 1)); fi; }; \
+	demo "9_clock_tree.def cut in half" cut "9_clock_tree.def does not end with END DESIGN"; \
+	demo "a hold buffer renamed spare_cell_" unclassed "cannot class 10_post_cts_repair spare_cell_"; \
+	echo "demo: $$failed of 2 bad inputs passed the count"; \
+	test $$failed -eq 0
+
 # Equivalence of the placed netlist with the source
 EQUIV_DIR     ?= $(FLOW_DIR)/equiv
 EQUIV_NETLIST ?= $(FLOW_DIR)/8_detail_place.v
@@ -819,7 +862,7 @@ G12_VARIABLES := FLOW_DIR=$(G12_FLOW_DIR) SYNTH_DIR=$(G12_SYNTH_DIR) RTL_LIST=$(
                  POWER_PLUSARGS="+mc_period_ns=0.833 +hclk_period_ns=2.0" POWER_SDC=$(G12_SDC) \
                  GRADE_SOURCES="$(G12_SETTINGS) constraints/creek_mse_g12.sdc $(G12_SDC)" \
                  EARLY_CONFIG=$(G12_CONFIG) EARLY_OUT=$(G12_DIR)/signoff_early ECO_SUBMAKE=1 G12_SUBMAKE=1
-G12_TARGETS   := $(addprefix g12-,source synth place gds equiv early check-floorplan check-floorplan-demo)
+G12_TARGETS   := $(addprefix g12-,source synth place gds equiv early check-floorplan check-floorplan-demo added-cells)
 .PHONY: $(G12_TARGETS) grade-source g12-signoff-quick g12-clean
 
 ifdef G12_SUBMAKE
@@ -844,6 +887,7 @@ G12_GOALS_equiv           := grade-source equiv
 G12_GOALS_early           := grade-source early
 G12_GOALS_check-floorplan := grade-source check-floorplan
 G12_GOALS_check-floorplan-demo := grade-source check-floorplan-demo
+G12_GOALS_added-cells     := added-cells
 $(G12_TARGETS): eco-source
 	@$(MAKE) --no-print-directory $(G12_GOALS_$(@:g12-%=%)) $(G12_VARIABLES)
 
@@ -1032,7 +1076,7 @@ COMPACT_VARIABLES := G12_DIR=build/g12_compact G12_GRADE=g12_compact G12_PREFIX=
                      G12_QUICK_CHECKS=lock,design,bench FLOORPLAN_DEMO_UTILIZATION=0.53
 COMPACT_TARGETS   := $(addprefix compact-,source synth place gds equiv early check-floorplan check-floorplan-demo \
                      signoff-quick clean reports reset-xcheck reset-xcheck-demo reset-xcheck-netlist-demo reset-random latency \
-                     latency-demo picture handoff)
+                     latency-demo picture handoff added-cells)
 .PHONY: $(COMPACT_TARGETS)
 $(COMPACT_TARGETS):
 	@$(MAKE) --no-print-directory $(@:compact-%=g12-%) $(COMPACT_VARIABLES)
