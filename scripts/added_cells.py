@@ -257,10 +257,11 @@ def trace(label, folder, netlist, sizes, final):
         raise Unreadable(f"{label}: {len(synthesized)} synthesized, {gone} removed and {total_added} added cells "
                          f"do not make the {len(current)} of {stages[-1]}")
     macros = sum(1 for master in current.values() if master.startswith("fake"))
+    cell_area = sum(sizes[master] for master in current.values() if not master.startswith(("fake", "TAPCELL")))
     return {
         "label": label, "folder": folder, "netlist": netlist, "stages": stages, "synthesized": synthesized,
         "final": current, "fill": fill, "added": added, "removed": removed, "changes": changes, "present": present,
-        "area": area, "kept": kept, "resized_area": resized_area, "macros": macros,
+        "area": area, "kept": kept, "resized_area": resized_area, "macros": macros, "cell_area": cell_area,
     }
 
 
@@ -310,23 +311,29 @@ def layout_table(result):
     taps = result["present"].get("taps", 0)
     lines.append(f"synthesized {synthesized} cells ({synthesized - result['macros']} standard cells and "
                  f"{result['macros']} macros), {result['stages'][-1]} {final} cells besides {result['fill']} fill and decap")
-    lines.append(f"{result['stages'][-1]} without taps and macros: {final - taps - result['macros']} standard cells")
+    lines.append(f"{result['stages'][-1]} without taps and macros: {final - taps - result['macros']} standard cells, "
+                 f"{result['cell_area']:.1f} um2")
     return lines
 
 
 def compare_table(results):
     """Lines of the side-by-side table of every layout's classes."""
     width = 26
-    heading = f"{'':{width}}" + "".join(f"{result['label'] + ' cells':>14}{'um2':>10}" for result in results)
-    lines = [heading]
+    columns = [max(14, len(result["label"]) + 8) for result in results]
+    lines = [f"{'':{width}}" + "".join(f"{result['label'] + ' cells':>{column}}{'um2':>10}"
+                                      for result, column in zip(results, columns))]
+
+    def row(title, values):
+        lines.append(f"{title:{width}}" + "".join(f"{cells:>{column}}{square:>10.1f}" for (cells, square), column in zip(values, columns)))
+
     for key, title in list(CLASS_TITLES.items()) + [("synthesis", "synthesized, kept")]:
-        lines.append(f"{title:{width}}" + "".join(
-            f"{result['present'].get(key, 0):>14}{result['area'].get(key, 0.0):>10.1f}" for result in results))
-    lines.append(f"{'synthesized, removed':{width}}" + "".join(
-        f"{sum(count for (kind, stage), count in result['removed'].items() if kind == 'synthesis' and stage != 'area'):>14}"
-        f"{result['removed'].get(('synthesis', 'area'), 0.0):>10.1f}" for result in results))
-    lines.append(f"{'total':{width}}" + "".join(
-        f"{len(result['final']):>14}{sum(result['area'].values()):>10.1f}" for result in results))
+        row(title, [(result["present"].get(key, 0), result["area"].get(key, 0.0)) for result in results])
+    row("synthesized, removed", [(sum(count for (kind, stage), count in result["removed"].items()
+                                      if kind == "synthesis" and stage != "area"),
+                                  result["removed"].get(("synthesis", "area"), 0.0)) for result in results])
+    row("total", [(len(result["final"]), sum(result["area"].values())) for result in results])
+    row("without taps and macros", [(len(result["final"]) - result["present"].get("taps", 0) - result["macros"],
+                                     result["cell_area"]) for result in results])
     return lines
 
 
@@ -356,7 +363,8 @@ def main():
         print(f"cells: {line}" if line else "cells:")
     if arguments.report:
         with open(arguments.report, "w") as report:
-            report.write(f"# Written by scripts/added_cells.py from {', '.join(result['folder'] for result in results)}\n")
+            report.write(f"# Written by scripts/added_cells.py (make added-cells or added-cells-compare) from "
+                         f"{', '.join(result['folder'] for result in results)}\n")
             report.write("\n".join(lines))
         print(f"cells: wrote {arguments.report}")
     return 0
