@@ -19,3 +19,9 @@ set lane_strip 18.0
 set filter_x 31.0
 set filter_channel 18.0
 set coal_channel 20.0
+
+# Global placement
+# The derivative's free area between the macros needs a density of 0.596 (GPL-1004), so the release's 0.60
+# leaves no room to cluster and spreads the cells evenly over it, with more wire than in the grade's larger core.
+# 0.71 keeps the grade's 11.5 points above that minimum.
+set place_density 0.71
