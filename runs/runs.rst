@@ -284,6 +284,33 @@ Area is standard-cell area without macros, taps and fill.
      - 0
      - 0
      - 12,152
+   * - Compact derivative at commit 7b1c920, target density 0.60
+     - *Cells added by the flow*
+     - routed (15_eco, the flow's estimates, func mode)
+     - +24.0
+     - 0
+     - +12.9
+     - 0
+     - 0
+     - 12,162
+   * - Compact derivative at target density 0.71
+     - *Cells added by the flow*
+     - routed (15_eco, the flow's estimates, func mode)
+     - +24.8
+     - 0
+     - +13.2
+     - 0
+     - 0
+     - 12,101
+   * - Compact derivative at target density 0.74
+     - *Cells added by the flow*
+     - routed (15_eco, the flow's estimates, func mode)
+     - +24.8
+     - 0
+     - +11.8
+     - 0
+     - 0
+     - 12,079
 
 The sustained workload run (run record *Sustained workload below the goal*) decided the
 allocator's and close queue's depths and has no layout figures, and the
