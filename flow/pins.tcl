@@ -21,9 +21,11 @@ proc pin_group {edge low high pins} {
 }
 
 # Lane 0 on the north half of the west edge, lane 1 on the south half, clocks in the middle of each
-pin_group left [expr {$middle_y + 4}] [expr {$die_height - 4}] \
+if {[llength $lane0_pin_span] == 0} { set lane0_pin_span [list [expr {$middle_y + 4}] [expr {$die_height - 4}]] }
+if {[llength $lane1_pin_span] == 0} { set lane1_pin_span [list 4 [expr {$middle_y - 4}]] }
+pin_group left {*}$lane0_pin_span \
     [concat [lrange [bus lane0_data 48] 0 23] lane0_rst_n lane0_clk lane0_valid [lrange [bus lane0_data 48] 24 47] lane0_credit]
-pin_group left 4 [expr {$middle_y - 4}] \
+pin_group left {*}$lane1_pin_span \
     [concat lane1_credit [lrange [bus lane1_data 48] 24 47] lane1_valid lane1_clk lane1_rst_n [lrange [bus lane1_data 48] 0 23]]
 
 # Write port on the east edge beside the egress registers, wr_ready and wr_valid in its middle

@@ -91,6 +91,9 @@ set pin_hor_layer M4
 set pin_ver_layer M5
 # Span of the write port on the east edge, in um from the die's south edge
 set write_port_span {70.5 100.5}
+# Spans of the lane groups on the west edge, empty for the whole of each lane's half
+set lane0_pin_span {}
+set lane1_pin_span {}
 
 # Global placement
 set place_density 0.60

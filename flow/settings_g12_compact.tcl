@@ -25,3 +25,9 @@ set coal_channel 20.0
 # leaves no room to cluster and spreads the cells evenly over it, with more wire than in the grade's larger core.
 # 0.71 keeps the grade's 11.5 points above that minimum.
 set place_density 0.71
+
+# Pins
+# Lane 1's FIFO settles at 97 to 148 um, north of its half of the west edge, since the register block and a stream
+# table hold the south-west corner. Left to the whole half, the group landed at 24 to 34 um, and the tree to the FIFO
+# took lane 1's capture insertion to 83 ps of its 90 ps limit. The group is held to the top of its half instead.
+set lane1_pin_span {87.5 97.5}
