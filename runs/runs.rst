@@ -311,6 +311,33 @@ Area is standard-cell area without macros, taps and fill.
      - 0
      - 0
      - 12,079
+   * - Compact derivative, sign-off at commit 7b1c920, density 0.60
+     - *Full pass and closure of the compact derivative*
+     - sign-off
+     - +23.9
+     - 0
+     - +12.8
+     - 0
+     - 0 (0)
+     - 12,162
+   * - Compact derivative, sign-off at commit d1225d0, density 0.71
+     - *Full pass and closure of the compact derivative*
+     - sign-off
+     - +24.4
+     - 0
+     - +12.9
+     - 0
+     - 0 (0)
+     - 12,101
+   * - Compact derivative, sign-off at commit 7370371, lane 1 pin span
+     - *Full pass and closure of the compact derivative*
+     - sign-off
+     - +24.3
+     - 0
+     - +13.1
+     - 0
+     - 0 (0)
+     - 12,128
 
 The sustained workload run (run record *Sustained workload below the goal*) decided the
 allocator's and close queue's depths and has no layout figures, and the

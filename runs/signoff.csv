@@ -53,3 +53,21 @@ creek_mse_g12,setup_slack_ns,0.024529
 creek_mse_g12,synth_cells,66771
 creek_mse_g12,timed_endpoints,66192
 creek_mse_g12,wire_length_um,554742
+creek_mse_g12_compact,bench_idle_end_ns,6139
+creek_mse_g12_compact,bench_idle_start_ns,1969
+creek_mse_g12_compact,bench_records_per_kcycle,2000
+creek_mse_g12_compact,bench_workload_end_ns,20021
+creek_mse_g12_compact,bench_workload_start_ns,2507
+creek_mse_g12_compact,cell_area_um2,12128.1
+creek_mse_g12_compact,core_area_um2,30389.9
+creek_mse_g12_compact,die_area_um2,31927.6
+creek_mse_g12_compact,excepted_endpoints,1348
+creek_mse_g12_compact,exceptions,18
+creek_mse_g12_compact,hold_slack_ns,0.013051
+creek_mse_g12_compact,max_delays_ns,3.233
+creek_mse_g12_compact,period_ns,0.833
+creek_mse_g12_compact,power_mw,170.522
+creek_mse_g12_compact,setup_slack_ns,0.024253
+creek_mse_g12_compact,synth_cells,66771
+creek_mse_g12_compact,timed_endpoints,66192
+creek_mse_g12_compact,wire_length_um,532845
