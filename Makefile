@@ -708,7 +708,7 @@ handoff-views: $(FLOW_DIR)/$(FINAL_STAGE).odb $(FLOW_DIR)/$(GDS_SOURCE).gds
 	@for mode in func shift; do \
 	    echo "handoff: self-contained $$mode constraints"; \
 	    FLOW_DIR=$(FLOW_DIR) HANDOFF_MODE=$$mode HANDOFF_STAGE=$(FINAL_STAGE) HANDOFF_SDC=$(HANDOFF_DIR)/$(HANDOFF_NAME)_$$mode.sdc \
-	        HANDOFF_CORNERS="$(HANDOFF_CORNERS)" HANDOFF_COMMON_SDC=$(HANDOFF_CONSTRAINTS) HANDOFF_MAKE="make $(HANDOFF_RULE)" \
+	        HANDOFF_CORNERS="$(HANDOFF_CORNERS)" HANDOFF_MAKE="make $(HANDOFF_RULE)" \
 	        THREADS=$(THREADS) $(HANDOFF_TIMER) scripts/handoff_sdc.tcl > $(HANDOFF_LOGS)/sdc_$$mode.log 2>&1 \
 	        || { tail -20 $(HANDOFF_LOGS)/sdc_$$mode.log; exit 1; }; \
 	    grep "^handoff:" $(HANDOFF_LOGS)/sdc_$$mode.log; \

@@ -7,7 +7,6 @@ set stage $::env(HANDOFF_STAGE)
 set out_file $::env(HANDOFF_SDC)
 set corners [expr {[info exists ::env(HANDOFF_CORNERS)] ? $::env(HANDOFF_CORNERS) : "slow fast"}]
 set source_sdc [expr {$mode eq "shift" ? $shift_sdc : $func_sdc}]
-set common_sdc [expr {[info exists ::env(HANDOFF_COMMON_SDC)] ? $::env(HANDOFF_COMMON_SDC) : [file join [file dirname $source_sdc] creek_mse.sdc]}]
 set make_command [expr {[info exists ::env(HANDOFF_MAKE)] ? $::env(HANDOFF_MAKE) : "make handoff"}]
 
 # Load the layout at each corner
@@ -24,11 +23,14 @@ puts "handoff: $mode constraints on $stage at $corners"
 
 # Read the constraints as sign-off does
 # at_mean_arrival measures every register on each call, so its answer for each clock is kept for the
-# second reading.
+# second reading. The constraint files are listed in reading order for the written file's header.
+set read_files [list [file tail $source_sdc]]
 rename source ::real_source
 proc source {args} {
+    set file [lindex $args end]
+    if {[file extension $file] eq ".sdc" && [file tail $file] ni $::read_files} { lappend ::read_files [file tail $file] }
     uplevel 1 [list ::real_source {*}$args]
-    if {[file tail [lindex $args end]] ne "sdc.tcl"} return
+    if {[file tail $file] ne "sdc.tcl"} return
     catch { rename ::measured_at_mean_arrival {} }
     rename ::at_mean_arrival ::measured_at_mean_arrival
     proc ::at_mean_arrival {clock} {
@@ -74,14 +76,15 @@ proc quoted {word} {
     return "{$word}"
 }
 
+# Find the constraint file and line that a command was read from, the innermost SDC file being read
 proc from_source {} {
     for {set level [info frame]} {$level > 0} {incr level -1} {
         set frame [info frame $level]
-        if {[dict get $frame type] eq "source" && [file tail [dict get $frame file]] eq [file tail $::common_sdc]} {
-            return [dict get $frame line]
+        if {[dict get $frame type] eq "source" && [file extension [dict get $frame file]] eq ".sdc"} {
+            return [list [dict get $frame file] [dict get $frame line]]
         }
     }
-    return 0
+    return {}
 }
 
 foreach command $query_commands {
@@ -95,9 +98,9 @@ foreach command $sdc_commands {
     rename $command ::real_$command
     proc $command {args} [string map [list @ $command] {
         if {[info level] > 1} { return [::real_@ {*}$args] }
-        set line [from_source]
-        if {!$line} { error "handoff: @ outside [file tail $::common_sdc]" }
-        lappend ::recorded [list $line [join [concat @ [lmap word $args { quoted $word }]]]]
+        set place [from_source]
+        if {![llength $place]} { error "handoff: @ outside the constraint files" }
+        lappend ::recorded [list {*}$place [join [concat @ [lmap word $args { quoted $word }]]]]
     }]
 }
 set recording 1
@@ -110,48 +113,54 @@ foreach command [concat $query_commands $sdc_commands] {
 }
 puts "handoff: recorded [llength $recorded] constraints"
 
-# Sort the comments
+# Sort the comments of each file that gave constraints
 # A heading stays where its section has a constraint, and a comment where a constraint follows it before the
 # next comment. Comments on the flow's own switches are left out, since the written file has no switches.
-set lines [split [read [open $common_sdc]] "\n"]
-set count [llength $lines]
+proc comment_at {lines index} { regexp {^\s*#} [lindex $lines $index] }
+proc heading_at {lines index} {
+    expr {$index > 0 && [string index [lindex $lines $index] 0] eq "#" && [string trim [lindex $lines $index-1]] eq ""}
+}
+proc kept_comments {file used} {
+    set in [open $file]
+    set lines [split [read $in] "\n"]
+    close $in
+    set count [llength $lines]
+    set segments {}
+    for {set index 1} {$index < $count} {incr index} {
+        if {![comment_at $lines $index]} continue
+        set first $index
+        while {$index + 1 < $count && [comment_at $lines [expr {$index + 1}]]} { incr index }
+        if {[heading_at $lines $first]} {
+            lappend segments [list $first $first 1]
+            if {$index > $first} { lappend segments [list [expr {$first + 1}] $index 0] }
+        } else {
+            lappend segments [list $first $index 0]
+        }
+    }
+    set kept {}
+    foreach segment $segments {
+        lassign $segment first last heading
+        if {!$heading && [regexp {^\s*if .*::} [lindex $lines $last+1]]} continue
+        set reach $last
+        while {$reach + 1 < $count} {
+            set next [expr {$reach + 1}]
+            if {$heading ? [heading_at $lines $next] : [comment_at $lines $next]} break
+            incr reach
+        }
+        set found 0
+        for {set line [expr {$last + 2}]} {$line <= $reach + 1} {incr line} {
+            if {[dict exists $used $line]} { set found 1; break }
+        }
+        if {!$found} continue
+        for {set at $first} {$at <= $last} {incr at} {
+            dict set kept [expr {$at + 1}] [list $heading [string trimleft [lindex $lines $at]]]
+        }
+    }
+    return $kept
+}
 set used {}
-foreach entry $recorded { dict set used [lindex $entry 0] 1 }
-proc comment_at {index} { regexp {^\s*#} [lindex $::lines $index] }
-proc heading_at {index} {
-    expr {$index > 0 && [string index [lindex $::lines $index] 0] eq "#" && [string trim [lindex $::lines $index-1]] eq ""}
-}
-set segments {}
-for {set index 1} {$index < $count} {incr index} {
-    if {![comment_at $index]} continue
-    set first $index
-    while {$index + 1 < $count && [comment_at [expr {$index + 1}]]} { incr index }
-    if {[heading_at $first]} {
-        lappend segments [list $first $first 1]
-        if {$index > $first} { lappend segments [list [expr {$first + 1}] $index 0] }
-    } else {
-        lappend segments [list $first $index 0]
-    }
-}
-set kept {}
-foreach segment $segments {
-    lassign $segment first last heading
-    if {!$heading && [regexp {^\s*if .*::} [lindex $lines $last+1]]} continue
-    set reach $last
-    while {$reach + 1 < $count} {
-        set next [expr {$reach + 1}]
-        if {$heading ? [heading_at $next] : [comment_at $next]} break
-        incr reach
-    }
-    set found 0
-    for {set line [expr {$last + 2}]} {$line <= $reach + 1} {incr line} {
-        if {[dict exists $used $line]} { set found 1; break }
-    }
-    if {!$found} continue
-    for {set at $first} {$at <= $last} {incr at} {
-        dict set kept [expr {$at + 1}] [list $heading [string trimleft [lindex $lines $at]]]
-    }
-}
+foreach entry $recorded { dict set used [lindex $entry 0] [lindex $entry 1] 1 }
+set kept [dict map {file lines} $used { kept_comments $file $lines }]
 
 # Write the constraints in reading order
 # Title the file after the mode's own first line
@@ -160,18 +169,18 @@ set title [gets $in]
 close $in
 set out [open $out_file w]
 puts $out "$title, self-contained"
-puts $out "# Generated by scripts/handoff_sdc.tcl ($make_command) from [file tail $source_sdc] and [file tail $common_sdc] on the layout $stage."
+puts $out "# Generated by scripts/handoff_sdc.tcl ($make_command) from [spoken $read_files] on the layout $stage."
 puts $out "# The reference pins are the registers nearest each clock's mean arrival in that layout at the [spoken $corners] corners."
 foreach line $means { puts $out $line }
 set written 0
 foreach entry $recorded {
-    lassign $entry line text
-    foreach comment_line [lsort -integer [dict keys $kept]] {
+    lassign $entry file line text
+    foreach comment_line [lsort -integer [dict keys [dict get $kept $file]]] {
         if {$comment_line > $line} break
-        lassign [dict get $kept $comment_line] heading comment
+        lassign [dict get $kept $file $comment_line] heading comment
         if {$heading} { puts $out "" }
         puts $out $comment
-        dict unset kept $comment_line
+        dict unset kept $file $comment_line
     }
     puts $out $text
     incr written
