@@ -47,7 +47,7 @@ FORCE:
 
 # Synthesis
 SYNTH_SOURCES := $(RTL_LIST) $(shell grep -v -e '^\s*\#' -e '^\s*//' $(RTL_LIST) 2>/dev/null) tools/synth.tcl \
-                 constraints/creek_mse.sdc $(SYNTH_SDC) $(GRADE_SOURCES)
+                 constraints/creek_mse_common.sdc constraints/creek_mse.sdc $(SYNTH_SDC) $(GRADE_SOURCES)
 synth: $(SYNTH_DIR)/creek_mse.v
 $(SYNTH_DIR)/creek_mse.v: $(call stamped,$(SYNTH_SOURCES))
 	@mkdir -p $(SYNTH_DIR) $(LOG_DIR)
@@ -56,7 +56,8 @@ $(SYNTH_DIR)/creek_mse.v: $(call stamped,$(SYNTH_SOURCES))
 	@grep -E "^(cells|registers|area|worst slack)" $(LOG_DIR)/synth.log
 
 # Layout stages, each from the database of the one before
-FLOW_SOURCES := flow/settings.tcl flow/stage.tcl constraints/creek_mse.sdc constraints/creek_mse_func.sdc $(GRADE_SOURCES)
+FLOW_SOURCES := flow/settings.tcl flow/stage.tcl constraints/creek_mse_common.sdc constraints/creek_mse.sdc \
+                constraints/creek_mse_func.sdc $(GRADE_SOURCES)
 define stage_rule
 $(1): $$($(1)_db)
 $$($(1)_db): $$(call stamped,flow/$(1).tcl $(2) $(FLOW_SOURCES))
@@ -654,12 +655,12 @@ bins:
 # Hand-off views of the routed database, with the reports of the same layout
 # The kit has one set of extraction rules, so every corner's SPEF file holds the same extraction.
 # The timing views' tables are moved onto the flat block's port timing in the sign-off timer, one corner a session.
-# A grade gives its own folder, file names, corners, common constraints, and the make rules named in the headers.
+# A grade gives its own folder, file names, corners, and the make rules named in the headers.
 HANDOFF_DIR          ?= build/handoff
 HANDOFF_NAME         ?= creek_mse
 HANDOFF_TITLE        ?= Creek-MSE
 HANDOFF_CORNERS      ?= slow fast
-HANDOFF_CONSTRAINTS  ?= constraints/creek_mse.sdc
+HANDOFF_CONSTRAINTS  ?= constraints/creek_mse_common.sdc
 HANDOFF_RULE         ?= handoff
 HANDOFF_REPORTS_RULE ?= reports
 HANDOFF_NOTE         ?=
@@ -756,7 +757,7 @@ ECO_PATCHES    := eco/rtl.patch $(wildcard eco/model.patch eco/tb.patch eco/test
 ECO_COPIED     := rtl model tb tests design.json
 ECO_SOURCES    := $(shell find $(ECO_COPIED) -type f 2>/dev/null | sort)
 ECO_STAGE_SOURCES := flow/settings.tcl flow/stage.tcl flow/corners.tcl flow/eco_settings.tcl \
-                  constraints/creek_mse.sdc constraints/creek_mse_func.sdc
+                  constraints/creek_mse_common.sdc constraints/creek_mse.sdc constraints/creek_mse_func.sdc
 ECO_LEFS       := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                   $(foreach m,fakeram_256x64 fakeregfile_64x64 fakeregfile_128x64,$(PLATFORM_DIR)/lef/$(m).lef)
 ECO_FINAL      := 17_eco_route
@@ -786,7 +787,8 @@ $(ECO_RTL): $(ECO_DIR)/design.json ;
 eco-synth: $(ECO_SYNTH_DIR)/creek_mse.v
 $(ECO_SYNTH_DIR)/creek_mse.v: RTL_LIST = $(ECO_DIR)/creek_mse.f
 $(ECO_SYNTH_DIR)/creek_mse.v: SYNTH_DIR = $(ECO_SYNTH_DIR)
-$(ECO_SYNTH_DIR)/creek_mse.v: $(call stamped,$(ECO_DIR)/design.json $(ECO_RTL) tools/synth.tcl constraints/creek_mse.sdc $(SYNTH_SDC))
+$(ECO_SYNTH_DIR)/creek_mse.v: $(call stamped,$(ECO_DIR)/design.json $(ECO_RTL) tools/synth.tcl \
+                                 constraints/creek_mse_common.sdc constraints/creek_mse.sdc $(SYNTH_SDC))
 	@mkdir -p $(ECO_SYNTH_DIR) $(LOG_DIR)
 	@echo "synthesis: $(RTL_LIST)"
 	@$(SYNTHESIZE) > $(LOG_DIR)/eco_synth.log 2>&1 || { tail -20 $(LOG_DIR)/eco_synth.log; exit 1; }
@@ -1064,7 +1066,7 @@ G12_HANDOFF_NOTE := The macros fakeram_256x64, fakeregfile_64x64 and fakeregfile
 g12-handoff:
 	@$(MAKE) --no-print-directory -o $(G12_FLOW_DIR)/$(FINAL_STAGE).odb -o $(G12_FLOW_DIR)/$(FINAL_STAGE).gds handoff-views \
 	    $(G12_VARIABLES) CHECK_DIR=$(G12_CHECK_DIR) HANDOFF_DIR=$(G12_DIR)/handoff HANDOFF_NAME=creek_mse_$(G12_GRADE) \
-	    HANDOFF_TITLE="Creek-MSE $(G12_TITLE)" HANDOFF_CORNERS="slow typical fast" HANDOFF_CONSTRAINTS=constraints/creek_mse_g12.sdc \
+	    HANDOFF_TITLE="Creek-MSE $(G12_TITLE)" HANDOFF_CORNERS="slow typical fast" \
 	    HANDOFF_RULE=$(G12_PREFIX)-handoff HANDOFF_REPORTS_RULE=$(G12_PREFIX)-reports HANDOFF_NOTE="$(G12_HANDOFF_NOTE)"
 
 # Compact derivative of the 1.2 GHz grade

@@ -43,8 +43,8 @@ printf '# Grade constraints with a misspelled register\n\nsource constraints/cre
     > "$out/bad_name.sdc"
 check bad_name "$out/bad_name.sdc" 1 0 fail
 mkdir -p "$out/bad_input"
-grep -v sched_occupancy constraints/creek_mse_g12.sdc > "$out/bad_input/creek_mse_g12.sdc"
-cp constraints/creek_mse_g12_func.sdc "$out/bad_input/creek_mse_g12_func.sdc"
+grep -v sched_occupancy constraints/creek_mse_common.sdc > "$out/bad_input/creek_mse_common.sdc"
+cp constraints/creek_mse_g12.sdc constraints/creek_mse_g12_func.sdc "$out/bad_input/"
 check bad_input "$out/bad_input/creek_mse_g12_func.sdc" 1 0 fail
 
 echo "$passed passed, $failed failed"
