@@ -255,7 +255,9 @@ reset pins are bounded to 1.0 ns in both modes and have no hold check.
 Port budgets
 ------------
 
-Budgets are in ps and follow ``constraints/creek_mse.sdc``. Every input is
+Budgets are in ps. The budgets on ``mc_clk`` and the lanes are set in
+``constraints/creek_mse.sdc``, and the AHB and scan budgets, drivers and loads
+in ``constraints/creek_mse_common.sdc``, which it reads. Every input is
 timed as driven by a ``BUFx4_ASAP7_75t_R`` and every output as driving 4 fF.
 An input delay is the time after the reference edge at which your data
 arrives, latest and earliest. An output delay is what your side takes from
@@ -793,9 +795,11 @@ Each budget on ``mc_clk`` and the lanes keeps its share of the period,
 rounded to the picosecond (*Creek-MSE specification*, section *Clocks and
 budgets*), and the AHB and scan budgets stay as they were. Budgets are in ps
 and follow ``constraints/creek_mse_g12.sdc``, which both modes read with the
-functional figures. They count from the same points as in 1.0, the lane
-window from the lane clock pin in ``func`` and every other budget, the lanes
-in ``shift`` included, from the mean clock arrival at the block's registers.
+functional figures, and which reads the AHB and scan budgets from
+``constraints/creek_mse_common.sdc`` as 1.0 does. They count from the same
+points as in 1.0, the lane window from the lane clock pin in ``func`` and
+every other budget, the lanes in ``shift`` included, from the mean clock
+arrival at the block's registers.
 
 .. list-table::
    :header-rows: 1

@@ -65,6 +65,16 @@ the layouts of 1.0 and 1.1 once more, byte for byte, with the same figures
 (142.03 mW for 1.0 and 142.06 mW for 1.1) and SIGNOFF PASS on both
 configurations (run record *Clean sign-off of release 2.0*).
 
+After release 2.0 the constraints of the three releases were rearranged
+without changing what they constrain. The part that all of them share stands
+in ``constraints/creek_mse_common.sdc``. ``constraints/creek_mse.sdc`` sets
+the budgets and bounds of 1.0 and 1.1, and ``constraints/creek_mse_g12.sdc``
+those of the grade with its two Gray pointer bounds. The mode files are
+unchanged. The netlists and routed DEFs of 1.0, 1.1 and 2.0 rebuild byte for
+byte (run record *Common constraints of the releases and the grade*), and the
+row *Constraints repeated from 1.0* under *What is open in 2.0* no longer
+applies.
+
 Release 2.0
 -----------
 
