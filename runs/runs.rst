@@ -338,6 +338,16 @@ Area is standard-cell area without macros, taps and fill.
      - 0
      - 0 (0)
      - 12,128
+   * - 1.0, 1.1 ECO and 2.0 rebuilt from the common constraints, netlists
+       and routed DEFs byte-identical to those of 7b1c920
+     - *Common constraints of the releases and the grade*
+     - GDS
+     -
+     -
+     -
+     -
+     -
+     -
 
 The sustained workload run (run record *Sustained workload below the goal*) decided the
 allocator's and close queue's depths and has no layout figures, and the
@@ -352,7 +362,9 @@ release 1.1 routes only the nets that it touched, so it has no global
 overflow figure of its own. The grade's records *Mutants of the grade at a
 release*, *Four-state reset at the grade's clocks* and *Hand-off views of the
 grade against the routed design* read the grade's closed layout and sources
-without changing them, and have no rows.
+without changing them, and have no rows. The rebuild from the common
+constraints made no timing run of the routed layouts, so its row has no
+figures. Its netlists and layouts are the same byte for byte as before it.
 
 The layout pictures (``creek_mse_routed.png`` of 15_eco and
 ``creek_mse_placed.png`` of 8_detail_place at 1200 px, ``creek_mse_layout.png``
