@@ -176,6 +176,18 @@ the new arrangement included::
     creek_mse:     timed_endpoints=64340 exceptions=16 excepted_endpoints=2460 max_delays_ns=3
     creek_mse_g12: timed_endpoints=66192 exceptions=18 excepted_endpoints=1348 max_delays_ns=3.233
 
+Rebuild with the compact derivative's settings
+----------------------------------------------
+
+The common constraints landed beside the compact derivative's flow changes,
+which made the lane pin spans and the write port span settings of
+``flow/settings.tcl`` that 1.0 and 2.0 leave at their old values. At commit
+``c7c2edc``, which holds both, ``make gds``, ``make eco-gds`` and ``make
+g12-gds THREADS=6`` redid synthesis and every layout stage of 1.0 and 2.0 and
+both ECO stages of 1.1, and the six files above checked against the sums of
+the previous build, that of the clean sign-off of release 2.0, with
+``sha256sum -c``: all six OK.
+
 Not checked
 -----------
 
@@ -184,5 +196,7 @@ unchanged. ``make handoff`` and ``make g12-handoff`` were not run end to end,
 since they need the reports of ``make reports``. Only their constraint step,
 ``scripts/handoff_sdc.tcl``, was run by hand on both layouts, and the timing
 models' reading of the derates and load was checked on the common file alone.
-The compact derivative was not rebuilt. It reads the grade's mode files, which
-give the same commands as the grade reads.
+The compact derivative was not rebuilt for this record. It reads the grade's
+mode files, which give the same commands as the grade reads, and run record
+*Release run of the compact derivative* says how its layout rebuilt at the
+release.
