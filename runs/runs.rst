@@ -338,6 +338,15 @@ Area is standard-cell area without macros, taps and fill.
      - 0
      - 0 (0)
      - 12,128
+   * - Release run of the compact derivative at commit 6e72f1b
+     - *Release run of the compact derivative*
+     - sign-off, release bars
+     - +24.3
+     - 0
+     - +13.1
+     - 0
+     - 0 (0)
+     - 12,128
    * - 1.0, 1.1 ECO and 2.0 rebuilt from the common constraints, netlists
        and routed DEFs byte-identical to those of 7b1c920
      - *Common constraints of the releases and the grade*
