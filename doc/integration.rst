@@ -1085,3 +1085,165 @@ scan flops) and the scan shift run of its ``make g12-reports``, which shifted
 through all eight chains of the routed netlist with the polarities above.
 Chains 5 to 7 have the lengths and polarities of 1.1, so a test program
 written for 1.1 must change only the lengths of chains 0 to 4.
+
+Release 2.1: compact derivative of the grade
+--------------------------------------------
+
+Release 2.1 is the 1.2 GHz grade laid out in a smaller die. It is built from
+the grade's frozen RTL (commit ``61838d0`` with the define
+``CREEK_MSE_G12``), and its netlist is the grade's, byte for byte. It has the
+ports, registers, function, clocks, port budgets and constraints of 2.0, and
+software written for 2.0 runs on it unchanged. Its outline, macro
+plan, pin positions, clock tree and supply straps are its own. Everything
+that section *Release 2.0: 1.2 GHz grade* gives holds for 2.1 unless this
+section says otherwise, the port budgets, resets and counter reads included.
+
+The figures of this section come from the layout of commit ``7370371``, whose
+whole sign-off run with the configuration ``creek_mse_g12_compact`` ended in
+SIGNOFF PASS with 28 checks, and from ``make compact-reports`` and
+``make compact-latency`` on it (run record *Full pass and closure of the
+compact derivative*).
+
+Views
+~~~~~
+
+Build the views of 2.1 from a clean checkout in this order::
+
+    make compact-gds        # the grade's netlist laid out into build/g12_compact/flow
+    make compact-reports    # the own scripts at the grade's clocks into build/g12_compact/checks
+    make compact-handoff    # the views into build/g12_compact/handoff
+
+The views are the kinds of the grade's table in section *Views* above, named
+``creek_mse_g12_compact`` in place of ``creek_mse_g12`` (for example
+``creek_mse_g12_compact_typical.lib`` and ``creek_mse_g12_compact_func.sdc``),
+with the same three reports. None of the views of 2.0 fits 2.1, because the
+outline, pins and clock tree arcs differ and the SDC files name reference
+registers of 2.1's own layout, so take every view from one
+``make compact-handoff`` run. The comparison of each view with the routed
+layout is in run record *Hand-off views of the compact derivative against the
+routed design*.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die is 157.248 by 203.040 um (31,928 um2), against the goal of at most
+32,000 um2 in the locked limits of 2.1. The core is 152.928 by 198.720 um
+inside the margin of 2.16 um and is 1.299 times as tall as it is wide. The
+die is 4,552 um2 smaller than that of 2.0, which saves 27,312 um2 over the six
+copies in the chip. The cells and macros fill 60.6% of the core at the start
+of the flow. This is a departure from the 53% of the requirements, which the
+frozen netlist cannot meet in 32,000 um2 (*Creek-MSE specification*, section
+*Compact derivative of the 1.2 GHz grade*, and *Creek-MSE design review*,
+finding C1).
+
+Every signal pin keeps its side, layer, 0.024 by 0.084 um rectangle and
+0.096 um pitch, and the 517 pins stand in the order of 2.0 along each edge.
+Every group but ``sched_occupancy`` moved, so a chip floorplan made for 2.0
+must move its routes to them.
+
+.. csv-table::
+   :header: "Side", "Pins", "2.0, from and to (um)", "2.1, from and to (um)"
+
+   "West, M4", "``lane1_credit`` to ``lane1_rst_n``", "99.564 to 104.460", "87.564 to 92.460"
+   "West, M4", "``lane0_data`` to ``lane0_credit``", "190.092 to 194.988", "177.324 to 182.220"
+   "East, M4", "``wr_data``, ``wr_ready``, ``wr_valid``, ``wr_cmd``", "71.916 to 100.428", "70.572 to 99.084"
+   "South, M5", "``sched_occupancy[6:0]``", "29.388 to 29.964", "29.388 to 29.964"
+   "South, M5", "``hclk`` to ``hrdata[31:0]``", "34.092 to 42.444", "39.948 to 48.300"
+   "South, M5", "``mc_rst_n``, ``mc_clk``", "81.036 to 81.132", "75.660 to 75.756"
+   "North, M5", "``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``", "96.204 to
+   97.836", "56.844 to 58.476"
+
+Source: pin centres read from the PINS sections of the routed DEFs
+(``15_eco.def`` in ``build/g12/flow`` and ``build/g12_compact/flow``) with
+the DEF reader of ``scripts/handoff_def.py``. The two DEFs have the same pin
+names, directions and layers. Lane 1's group is held to 87.5 to 97.5 um of
+the west edge, next to lane 1's FIFO. Left free in its half of the edge, it
+landed at 24 to 34 um, and the clock tree to the FIFO then took lane 1's
+capture insertion to 83.4 ps of the 90 ps limit (run record *Full pass and
+closure of the compact derivative*).
+
+The M9 straps keep the 1.6 um width and the x centres of 2.0, but the
+narrower die leaves out the ``VSS`` strap at x = 164.16 um, so each net has
+eight, from y = 2.151 to 200.889 um. The added M8 straps follow the shorter
+macro columns, between y = 34 and 198 um. Feed every M9 strap, as for 2.0.
+
+.. csv-table::
+   :header: "Net", "M9 straps (x, um)", "M8 straps (y, um)"
+
+   "``VDD``", "7.76 + 20k, k = 0 to 7", "7.76, 27.76, and 37.76 + 10k, k = 0 to 16"
+   "``VSS``", "4.16 + 20k, k = 0 to 7", "4.16, 24.16, and 34.16 + 10k, k = 0 to 16"
+
+Source: the ``VDD`` and ``VSS`` stripes on M8 and M9 in the SPECIALNETS
+section of ``build/g12_compact/flow/15_eco.def``, read as above.
+
+Clocks
+~~~~~~
+
+The clock report measures the same sinks as for 2.0, at SS with the
+constraints' derates:
+
+.. csv-table::
+   :header: "Figure at SS", "2.0", "2.1"
+
+   "``mc_clk`` earliest early and latest late arrival", "228.8 and 287.4 ps", "222.0 and 278.4 ps"
+   "``mc_clk`` skew, as the specification measures it", "17.4 ps", "17.6 ps"
+   "Lane capture insertion, lane 0 and lane 1", "55.5 and 62.9 ps", "54.3 and 63.3 ps"
+   "Lane capture spread, worst lane", "2.5 ps", "2.4 ps"
+   "Lane data ahead of the clock, worst lane", "13.5 ps", "13.8 ps"
+
+Source: ``runs/g12_clock_report.txt`` and ``runs/compact_clock_report.txt``.
+At FF the ``mc_clk`` arrivals of 2.1 run from 134.4 to 169.9 ps. The clock
+tree arcs and the mean arrivals from which the budgets count are 2.1's own,
+in its timing models and in the header of ``creek_mse_g12_compact_func.sdc``.
+
+Pin-to-decision latency
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. csv-table::
+   :header: "Lane", "2.0: worst pointer bit, its path, pin to decision", "2.1: the same"
+
+   "0", "bit 1, 120.1 ps, 8.08 cycles", "bit 1, 113.7 ps, 8.08 cycles (6.73 ns)"
+   "1", "bit 2, 119.7 ps, 8.09 cycles", "bit 3, 117.9 ps, 8.10 cycles (6.75 ns)"
+
+Source: ``runs/g12_latency.txt`` and ``runs/compact_latency.txt``, at SS. The
+limit stays 9 cycles, and the pointer paths stay well inside their bound of
+400 ps.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+.. csv-table::
+   :header: "Condition", "2.1, cells and SRAMs (mW)", "2.0, cells and SRAMs (mW)"
+
+   "Sustained workload, 2,507 to 20,021 ns", "34.34 and 92.85", "34.01 and 92.85"
+   "Idle, 1,969 to 6,139 ns", "1.383 and 2.320", "1.422 and 2.320"
+   "Whole block, the sign-off command's ``power_mw``", "170.52 in all", "170.23 in all"
+
+Source: ``runs/compact_idle_power.txt`` and ``runs/g12_idle_power.txt``, at
+the typical corner with the routed parasitics, and the sign-off run of each
+layout (``runs/compact_signoff_summary_7370371.txt`` for 2.1). Idle
+standard-cell power is 4.03% of the workload's in 2.1, against 4.18% in 2.0
+and the limit of 15%.
+
+The static IR drop counts the macros' power as for 2.0, against the limit of
+2.5% per rail:
+
+.. csv-table::
+   :header: "Rail", "2.1", "2.0"
+
+   "``VDD``", "1.52% (10.7 mV), worst at ``u_stream1.u_table.u_macro``", "1.42% (9.96 mV)"
+   "``VSS``", "1.32% (9.22 mV), worst at ``u_stream1.u_table.u_macro``", "1.77% (12.4 mV)"
+
+Source: the ``ir`` check of the sign-off run of commit ``7370371``, with
+every M9 strap as a source. The SRAM power, the drop and every path through
+an SRAM rest on typical-only SRAM views and are estimates.
+
+Scan
+~~~~
+
+2.1 has the eight chains of 2.0 with the same clocks, lengths and
+polarities: chains 0 to 3 of 2,800 flops, chain 4 of 2,796, chains 5 and 6 of
+833 and chain 7 of 98, 15,760 scan flops in all. A test program written for
+2.0 runs on 2.1 unchanged. The scan shift run of ``make compact-reports``
+shifted through all eight chains of the routed netlist (run record *Full pass
+and closure of the compact derivative*).
