@@ -41,6 +41,13 @@ the same commits.
      - SIGNOFF PASS, 29 checks, at ``d97b4b1`` (and ``19ca57d``)
      - SIGNOFF FAIL, mutants: 24 of 30 over all modules, bar 26, at
        ``19ca57d``; open under its ``tool:`` row
+   * - 2.1 (compact derivative of the grade)
+     - not named yet
+     - ``7370371``
+     - ``7370371``
+     - SIGNOFF PASS, 28 checks, at ``7370371``
+     - SIGNOFF FAIL, mutants: 24 of 30 over all modules, bar 26; open under
+       its ``tool:`` row
 
 The testbench was repaired after both releases, and its last change is
 commit ``f6b9f3c``. The design, the flow and the layouts of 1.0 and 1.1 did
@@ -74,6 +81,111 @@ unchanged. The netlists and routed DEFs of 1.0, 1.1 and 2.0 rebuild byte for
 byte (run record *Common constraints of the releases and the grade*), and the
 row *Constraints repeated from 1.0* under *What is open in 2.0* no longer
 applies.
+
+Release 2.1
+-----------
+
+Release 2.1 is the compact derivative of the 1.2 GHz grade, laid out in a die
+of 31,928 um2 against the grade's 36,480 um2. It keeps the grade's frozen RTL
+(commit ``61838d0`` with ``CREEK_MSE_G12``), clocks, modes, port budgets,
+constraints, sign-off testbench runs and every target of the grade except the
+outline. Its netlist is the grade's, byte for byte, so software written for
+2.0 runs unchanged. It is signed off as ``creek_mse_g12_compact`` and built
+with the ``make compact-*`` targets into ``build/g12_compact``.
+
+What changed from 2.0
+~~~~~~~~~~~~~~~~~~~~~
+
+Only the layout, its flow settings and the sign-off configuration changed.
+The RTL, the constraints and the testbench are those of 2.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Where
+   * - Outline: die 157.248 by 203.040 um, core 152.928 by 198.720 um, 60.6%
+       starting utilization, a stated departure from the requirements' 53%
+     - ``flow/settings_g12_compact.tcl``; *Creek-MSE specification*, section
+       *Compact derivative of the 1.2 GHz grade*; *Creek-MSE design review*,
+       finding C1
+   * - Macro plan: west strip 18 um, filter at 31 um, coalescer channel 20 um,
+       which keep an egress strip of 33.68 um, and placement density 0.71 in
+       place of 0.60
+     - ``flow/settings_g12_compact.tcl``; run records *Placement of the
+       compact derivative* and *Cells added by the flow*
+   * - Pin spans: lane 1's group held to 87.5 to 97.5 um of the west edge,
+       and the lane and write port spans made settings that 1.0 and 2.0 leave
+       at their old values
+     - ``flow/settings.tcl``, ``flow/settings_g12_compact.tcl``; run record
+       *Full pass and closure of the compact derivative*
+   * - Sign-off configuration sharing the grade's body, with the die area held
+       to at most 32,000 um2 by its locked limits
+     - ``signoff/creek_mse_g12_compact.toml``,
+       ``signoff/creek_mse_g12_common.toml``,
+       ``signoff/creek_mse_g12_compact.limits.toml``
+   * - Integration of 2.1
+     - *Creek-MSE integration guide*, section *Release 2.1: compact derivative
+       of the grade*
+
+Three changes came in with 2.1 that change no netlist or layout. The shared
+constraints of the releases and the grade moved into
+``constraints/creek_mse_common.sdc``, and the netlists and routed DEFs of
+1.0, 1.1 and 2.0 rebuilt from it byte for byte (run record *Common
+constraints of the releases and the grade*). The netlist runs of the
+four-state reset check got a bad input of their own, shown failing by
+``make g12-reset-xcheck-netlist-demo`` and
+``make compact-reset-xcheck-netlist-demo`` (run record *Four-state reset at
+the grade's clocks*). ``make added-cells`` counts the cells that the flow
+adds by cause (run record *Cells added by the flow*).
+
+What is closed in 2.1
+~~~~~~~~~~~~~~~~~~~~~
+
+- The whole sign-off run of commit ``7370371`` with the die-area goal in
+  ended in SIGNOFF PASS with 28 checks, and its figures stand in
+  ``runs/signoff.csv`` (run record *Full pass and closure of the compact
+  derivative*; sign-off excerpt ``runs/compact_signoff_summary_7370371.txt``).
+  No repair beyond the flow's scripted ECO stage was needed.
+- Timing at 0.833 ns: setup +24.3 ps at SS and hold +13.1 ps at FF in both
+  modes, with 0 router and 0 DRC violations, on a die of 31,928 um2 against
+  the goal of 32,000 um2. The block draws 170.52 mW over the workload, and
+  the static IR drop is 1.52% on VDD and 1.32% on VSS.
+- Every own script passes on the same layout: mc_clk insertion 278.4 ps and
+  skew 17.6 ps, lane capture insertion at most 63.3 ps, idle standard-cell
+  power 4.03% of the workload's, 0% SLVT, all eight scan chains shift, 15
+  four-state and 16 random-start reset runs, the floorplan and scan check,
+  and a lane pin to filter decision latency of at most 8.10 cycles against 9.
+- The routed layout holds 76,121 placed cells, against 76,541 in 2.0.
+
+What is open in 2.1
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Cause
+   * - Release run: mutants over all modules
+     - 24 of 30 by the sign-off testbench alone, bar 26 (80% against 85%);
+       the release run ends in SIGNOFF FAIL on this check
+     - The RTL is the grade's, so the draw and its survivors are the grade's:
+       M0, M6, M10, M11, M23 and M26 over all modules, and M93, M96, M99,
+       M103 and M106 in control logic. The clock-gate enable mutants M23 and
+       M26 can never be set aside by the command's proof, so the row
+       ``creek_mse_g12_compact:mutants:all`` in ``signoff/pending`` starts
+       with ``tool:``, for the reasons that *What is open in 2.0* gives (run
+       record *Release run of the compact derivative*).
+   * - Size against the first estimate
+     - 76,121 placed cells against about 48,000
+     - As in 2.0. The row ``cell-estimate`` in ``signoff/pending`` covers
+       2.1 too.
+   * - SRAM timing and power
+     - all SRAM paths, their power and the IR drop
+     - Typical-only SRAM views, so these figures are estimates, as in 2.0.
+
+Only the first two rows stand in ``signoff/pending``.
 
 Release 2.0
 -----------
@@ -318,7 +430,13 @@ What is open in 2.0
      - Typical-only SRAM views, so these figures are estimates, as in 1.0.
 
 Only the first two rows stand in ``signoff/pending``. No check fails on the
-others, so they are kept here.
+others, so they are kept here. Two of the rows were closed in 2.1. The
+constraints repeated from 1.0 now stand in
+``constraints/creek_mse_common.sdc`` (run record *Common constraints of the
+releases and the grade*), and the four-state reset check's netlist runs are
+shown failing on bad netlists of their own by
+``make g12-reset-xcheck-netlist-demo`` (run record *Four-state reset at the
+grade's clocks*, section *Netlist demo*).
 
 Release 1.1
 -----------
