@@ -21,8 +21,8 @@ the same commits.
        ``b216b78``
      - ``f6b9f3c``
      - SIGNOFF PASS, 29 checks, at ``b216b78`` (and ``5f2f439``)
-     - SIGNOFF FAIL, mutants: 24 of 30 over all modules, bar 26; open under
-       its ``tool:`` row since commit ``0ba9057``, last run at ``f6b9f3c``
+     - SIGNOFF FAIL, mutants: 24 of 30 over all modules, bar 26, at
+       ``6e72f1b``; open under its ``tool:`` row since commit ``0ba9057``, last run at ``f6b9f3c``
        with the repaired testbench
    * - 1.1
      - ``9ffff66`` (``v1.1``)
@@ -42,12 +42,12 @@ the same commits.
      - SIGNOFF FAIL, mutants: 24 of 30 over all modules, bar 26, at
        ``19ca57d``; open under its ``tool:`` row
    * - 2.1 (compact derivative of the grade)
-     - not named yet
+     - named by the record of its clean run
      - ``7370371``
      - ``7370371``
      - SIGNOFF PASS, 28 checks, at ``7370371``
-     - SIGNOFF FAIL, mutants: 24 of 30 over all modules, bar 26; open under
-       its ``tool:`` row
+     - SIGNOFF FAIL, mutants: 24 of 30 over all modules, bar 26, at
+       ``6e72f1b``; open under its ``tool:`` row
 
 The testbench was repaired after both releases, and its last change is
 commit ``f6b9f3c``. The design, the flow and the layouts of 1.0 and 1.1 did
