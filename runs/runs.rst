@@ -526,3 +526,18 @@ run 147 s, floorplan check 2 s, release netlists 39 s, the grade's placement
 it, at commit ``5f18518``, failed one step of 16: the grade's floorplan check
 read release 1.0's die-area limit once the grade's outline was fixed (run
 record *Closure of the grade at the fixed outline*).
+
+At the release commit of 2.1, ``641bab5``, with the compact derivative's steps
+added (its description, its source checks of the lock, the description and
+the bench, and its flow through detailed placement with the equivalence
+check, the early run and the floorplan and scan check), ``.ci/run`` ran in a
+fresh clone with only ``PATH`` and an empty ``HOME`` set, on 7 of the
+machine's cores, while the clean ``make signoff`` of the same commit took the
+other 8. It took 10 min 49 s (649 s) and ended with ``22 passed, 0 failed``.
+The source checks ran one after another (1.0 249 s, the ECO 19 s, the grade
+331 s, the derivative 22 s, the unit benches 26 s), and the flow chain beside
+them (1.0 placement 29 s, equivalence 11 s, early run 156 s, floorplan check
+1 s, release netlists 38 s, the grade's placement 24 s, equivalence 12 s,
+early run 150 s, floorplan check 4 s, the derivative's placement 48 s,
+equivalence 20 s, early run 128 s, floorplan check 2 s). The source chain
+still sets the time, so the derivative's flow steps added none.
