@@ -21,8 +21,8 @@ the same commits.
        ``b216b78``
      - ``f6b9f3c``
      - SIGNOFF PASS, 29 checks, at ``b216b78`` (and ``5f2f439``)
-     - SIGNOFF FAIL, mutants: 24 of 30 over all modules, bar 26, at
-       ``6e72f1b``; open under its ``tool:`` row since commit ``0ba9057``, last run at ``f6b9f3c``
+     - SIGNOFF FAIL, mutants: 24 of 30 over all modules, bar 26; open under
+       its ``tool:`` row since commit ``0ba9057``, last run at ``f6b9f3c``
        with the repaired testbench
    * - 1.1
      - ``9ffff66`` (``v1.1``)
@@ -42,10 +42,11 @@ the same commits.
      - SIGNOFF FAIL, mutants: 24 of 30 over all modules, bar 26, at
        ``19ca57d``; open under its ``tool:`` row
    * - 2.1 (compact derivative of the grade)
-     - named by the record of its clean run
-     - ``7370371``
-     - ``7370371``
-     - SIGNOFF PASS, 28 checks, at ``7370371``
+     - ``641bab5``
+     - ``641bab5`` (clean ``make signoff``), the layout of ``7370371``
+     - ``641bab5``
+     - SIGNOFF PASS, 29 checks, at ``641bab5`` (28 at ``7370371``, whose
+       record check had no figures yet)
      - SIGNOFF FAIL, mutants: 24 of 30 over all modules, bar 26, at
        ``6e72f1b``; open under its ``tool:`` row
 
@@ -147,6 +148,10 @@ What is closed in 2.1
   ``runs/signoff.csv`` (run record *Full pass and closure of the compact
   derivative*; sign-off excerpt ``runs/compact_signoff_summary_7370371.txt``).
   No repair beyond the flow's scripted ECO stage was needed.
+- The clean ``make signoff`` of the release commit ``641bab5`` rebuilt 1.0,
+  1.1, 2.0 and 2.1 from the sources with the same layouts and figures, and
+  ended in SIGNOFF PASS on all four configurations, with every own script and
+  both latency checks passing (run record *Clean sign-off of release 2.1*).
 - Timing at 0.833 ns: setup +24.3 ps at SS and hold +13.1 ps at FF in both
   modes, with 0 router and 0 DRC violations, on a die of 31,928 um2 against
   the goal of 32,000 um2. The block draws 170.52 mW over the workload, and

@@ -347,6 +347,42 @@ Area is standard-cell area without macros, taps and fill.
      - 0
      - 0 (0)
      - 12,128
+   * - Clean make signoff of release 2.1, 1.0
+     - *Clean sign-off of release 2.1*
+     - sign-off
+     - +41.4
+     - 0
+     - +14.2
+     - 0
+     - 0 (0)
+     - 11,776
+   * - Clean make signoff of release 2.1, 1.1 (ECO)
+     - *Clean sign-off of release 2.1*
+     - sign-off
+     - +39.9
+     - 0
+     - +14.2
+     - 0
+     - 0 (0)
+     - 11,800
+   * - Clean make signoff of release 2.1, 2.0, the 1.2 GHz grade
+     - *Clean sign-off of release 2.1*
+     - sign-off
+     - +24.5
+     - 0
+     - +12.7
+     - 0
+     - 0 (0)
+     - 12,145
+   * - Clean make signoff of release 2.1, 2.1, the compact derivative
+     - *Clean sign-off of release 2.1*
+     - sign-off
+     - +24.3
+     - 0
+     - +13.1
+     - 0
+     - 0 (0)
+     - 12,128
    * - 1.0, 1.1 ECO and 2.0 rebuilt from the common constraints, netlists
        and routed DEFs byte-identical to those of 7b1c920
      - *Common constraints of the releases and the grade*
@@ -442,6 +478,22 @@ that wrote it.
      - *Mutants of the grade at a release*
    * - ``g12_release_summary_19ca57d.txt``
      - *Release run of the 1.2 GHz grade*
+   * - ``added_cells_g12.txt``, ``added_cells_compact.txt``
+     - the cells that the flow adds to 2.0 and the derivative, by cause, from
+       ``make added-cells-compare`` (*Cells added by the flow*, *Full pass and
+       closure of the compact derivative*)
+   * - ``compact_signoff_summary_7b1c920.txt``,
+       ``compact_signoff_summary_d1225d0.txt``,
+       ``compact_signoff_summary_7370371.txt``, ``compact_clock_report.txt``,
+       ``compact_lane_skew_report.txt``, ``compact_idle_power.txt``,
+       ``compact_latency.txt``
+     - the compact derivative's sign-off runs and own reports (*Full pass and
+       closure of the compact derivative*)
+   * - ``compact_release_summary_6e72f1b.txt``
+     - *Release run of the compact derivative*
+   * - ``signoff_summary_641bab5.txt``
+     - all four configurations, the clean ``make signoff`` of commit
+       ``641bab5`` (*Clean sign-off of release 2.1*)
    * - ``*.png``
      - the layout pictures (above) and the drop map
        (*Static IR drop after the write port move*)
