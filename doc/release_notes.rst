@@ -189,8 +189,22 @@ What is open in 2.1
    * - SRAM timing and power
      - all SRAM paths, their power and the IR drop
      - Typical-only SRAM views, so these figures are estimates, as in 2.0.
+   * - Drain capture registers
+     - 442 of the drain's 448 capture registers east of the eastern
+       coalescer column, in the first placement of the derivative
+     - The specification's section *Floorplan* says that the drain's read is
+       registered beside the banks. In 2.0 and 2.1 the placer puts most of
+       those registers in the egress strip, so the read data cross the column
+       before they are registered. Timing closes either way, and the text has
+       not been corrected (run record *Placement of the compact derivative*).
+   * - mc_clk insertion
+     - 278.4 ps against 287.4 ps in 2.0
+     - The plan expected the shorter trunks to lower the insertion more. Why
+       it fell by only 9 ps was not analysed, and no change was tried, since
+       the limit is 350 ps.
 
-Only the first two rows stand in ``signoff/pending``.
+Only the first two rows stand in ``signoff/pending``. No check fails on the
+others.
 
 Release 2.0
 -----------
