@@ -160,6 +160,32 @@ slack-survey:
 	    if [[ $$status -ne 0 ]] || ! grep -q "^survey: wrote" $(SURVEY_DIR)/slack_survey.log; then \
 	        grep -E "^(Error|\[ERROR)" $(SURVEY_DIR)/slack_survey.log | tail -5; echo "survey: failed"; exit 1; fi
 
+# Worst slack of each clock at each corner with the routed SPEF read once, and read once for each corner
+# It reads the stage of FLOW_DIR and rebuilds nothing, and fails where the two readings differ.
+SPEF_CORNERS_DIR   ?= $(FLOW_DIR)/reports
+SPEF_CORNERS_READS ?= once each
+.PHONY: spef-corners spef-corners-demo
+spef-corners:
+	@mkdir -p $(SPEF_CORNERS_DIR)
+	@for read in $(SPEF_CORNERS_READS); do \
+	    echo "spef: $(FLOW_DIR)/$(FINAL_STAGE).spef read $$read"; \
+	    SPEF_READ=$$read SPEF_STAGE=$(FINAL_STAGE) FLOW_GRADE=$(FLOW_GRADE) $(PLACE_ROUTE) scripts/spef_corners.tcl \
+	        > $(SPEF_CORNERS_DIR)/spef_corners_$$read.log 2>&1 \
+	        || { tail -5 $(SPEF_CORNERS_DIR)/spef_corners_$$read.log; echo "spef: the $$read reading failed"; exit 1; }; \
+	    grep "^spef: $$read " $(SPEF_CORNERS_DIR)/spef_corners_$$read.log | cut -d' ' -f3- > $(SPEF_CORNERS_DIR)/spef_corners_$$read.txt; \
+	    test -s $(SPEF_CORNERS_DIR)/spef_corners_$$read.txt || { echo "spef: no slack line in the $$read reading"; exit 1; }; \
+	done
+	@set -- $(SPEF_CORNERS_READS); \
+	if diff $(SPEF_CORNERS_DIR)/spef_corners_$$1.txt $(SPEF_CORNERS_DIR)/spef_corners_$$2.txt; then \
+	    echo "spef: $$(wc -l < $(SPEF_CORNERS_DIR)/spef_corners_$$2.txt) worst slacks, the same read $$1 and read $$2"; \
+	else echo "spef: the readings $$1 and $$2 differ"; exit 1; fi
+
+# Show the comparison failing where the SPEF reaches the slow corner only, the trap that it looks for
+spef-corners-demo:
+	@if $(MAKE) --no-print-directory spef-corners SPEF_CORNERS_READS="once slow" SPEF_CORNERS_DIR=$(SPEF_CORNERS_DIR)/spef_demo; then \
+	    echo "demo: the comparison passed a SPEF read for the slow corner only"; exit 1; \
+	else echo "demo: failed as it should"; fi
+
 # Cells that the flow adds to the synthesized netlist, by cause and by the stage that adds them
 # It reads the stage DEFs of FLOW_DIR and rebuilds nothing, so it can read a layout built elsewhere.
 ADDED_CELLS_LEFS   := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -864,7 +890,8 @@ G12_VARIABLES := FLOW_DIR=$(G12_FLOW_DIR) SYNTH_DIR=$(G12_SYNTH_DIR) RTL_LIST=$(
                  POWER_PLUSARGS="+mc_period_ns=0.833 +hclk_period_ns=2.0" POWER_SDC=$(G12_SDC) \
                  GRADE_SOURCES="$(G12_SETTINGS) constraints/creek_mse_g12.sdc $(G12_SDC)" \
                  EARLY_CONFIG=$(G12_CONFIG) EARLY_OUT=$(G12_DIR)/signoff_early ECO_SUBMAKE=1 G12_SUBMAKE=1
-G12_TARGETS   := $(addprefix g12-,source synth place gds equiv early check-floorplan check-floorplan-demo added-cells)
+G12_TARGETS   := $(addprefix g12-,source synth place gds equiv early check-floorplan check-floorplan-demo added-cells \
+                 spef-corners spef-corners-demo)
 .PHONY: $(G12_TARGETS) grade-source g12-signoff-quick g12-clean
 
 ifdef G12_SUBMAKE
@@ -890,6 +917,8 @@ G12_GOALS_early           := grade-source early
 G12_GOALS_check-floorplan := grade-source check-floorplan
 G12_GOALS_check-floorplan-demo := grade-source check-floorplan-demo
 G12_GOALS_added-cells     := added-cells
+G12_GOALS_spef-corners    := spef-corners
+G12_GOALS_spef-corners-demo := spef-corners-demo
 $(G12_TARGETS): eco-source
 	@$(MAKE) --no-print-directory $(G12_GOALS_$(@:g12-%=%)) $(G12_VARIABLES)
 
@@ -1078,7 +1107,7 @@ COMPACT_VARIABLES := G12_DIR=build/g12_compact G12_GRADE=g12_compact G12_PREFIX=
                      G12_QUICK_CHECKS=lock,design,bench FLOORPLAN_DEMO_UTILIZATION=0.53
 COMPACT_TARGETS   := $(addprefix compact-,source synth place gds equiv early check-floorplan check-floorplan-demo \
                      signoff-quick clean reports reset-xcheck reset-xcheck-demo reset-xcheck-netlist-demo reset-random latency \
-                     latency-demo picture handoff added-cells)
+                     latency-demo picture handoff added-cells spef-corners spef-corners-demo)
 .PHONY: $(COMPACT_TARGETS)
 $(COMPACT_TARGETS):
 	@$(MAKE) --no-print-directory $(@:compact-%=g12-%) $(COMPACT_VARIABLES)
