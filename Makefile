@@ -186,6 +186,24 @@ spef-corners-demo:
 	    echo "demo: the comparison passed a SPEF read for the slow corner only"; exit 1; \
 	else echo "demo: failed as it should"; fi
 
+# Where the drain's capture registers sit against the eastern coalescer column, and the nets that cross it on M6
+# It reads the routed DEF of FLOW_DIR and rebuilds nothing.
+.PHONY: drain-crossing
+drain-crossing:
+	@$(PYTHON_EXE) -B scripts/drain_crossing.py $(FLOW_DIR)/$(FINAL_STAGE).def --lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+	    --label $(FLOW_DIR)/$(FINAL_STAGE)
+
+# The mc_clk path to chosen sinks, one cell a line, at the slow corner
+# It reads the stage of FLOW_DIR and rebuilds nothing. The default sinks are the latest of 2.0 and of 2.1.
+CLOCK_PATH_SINKS ?= u_filter.g_bank[0].u_ram.u_macro/rclk u_coal.u_drain.result_word[7][29]$$_DFFE_PP_/CLK
+.PHONY: clock-path
+clock-path:
+	@mkdir -p $(FLOW_DIR)/reports
+	@CLOCK_PATH_SINKS='$(CLOCK_PATH_SINKS)' CLOCK_PATH_STAGE=$(FINAL_STAGE) FLOW_GRADE=$(FLOW_GRADE) \
+	    $(PLACE_ROUTE) scripts/clock_path.tcl > $(FLOW_DIR)/reports/clock_path.log 2>&1 \
+	    || { tail -5 $(FLOW_DIR)/reports/clock_path.log; echo "clock-path: failed"; exit 1; }
+	@grep "^clock-path:" $(FLOW_DIR)/reports/clock_path.log
+
 # Cells that the flow adds to the synthesized netlist, by cause and by the stage that adds them
 # It reads the stage DEFs of FLOW_DIR and rebuilds nothing, so it can read a layout built elsewhere.
 ADDED_CELLS_LEFS   := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -891,7 +909,7 @@ G12_VARIABLES := FLOW_DIR=$(G12_FLOW_DIR) SYNTH_DIR=$(G12_SYNTH_DIR) RTL_LIST=$(
                  GRADE_SOURCES="$(G12_SETTINGS) constraints/creek_mse_g12.sdc $(G12_SDC)" \
                  EARLY_CONFIG=$(G12_CONFIG) EARLY_OUT=$(G12_DIR)/signoff_early ECO_SUBMAKE=1 G12_SUBMAKE=1
 G12_TARGETS   := $(addprefix g12-,source synth place gds equiv early check-floorplan check-floorplan-demo added-cells \
-                 spef-corners spef-corners-demo)
+                 spef-corners spef-corners-demo drain-crossing clock-path)
 .PHONY: $(G12_TARGETS) grade-source g12-signoff-quick g12-clean
 
 ifdef G12_SUBMAKE
@@ -919,6 +937,8 @@ G12_GOALS_check-floorplan-demo := grade-source check-floorplan-demo
 G12_GOALS_added-cells     := added-cells
 G12_GOALS_spef-corners    := spef-corners
 G12_GOALS_spef-corners-demo := spef-corners-demo
+G12_GOALS_drain-crossing  := drain-crossing
+G12_GOALS_clock-path      := clock-path
 $(G12_TARGETS): eco-source
 	@$(MAKE) --no-print-directory $(G12_GOALS_$(@:g12-%=%)) $(G12_VARIABLES)
 
@@ -1107,7 +1127,7 @@ COMPACT_VARIABLES := G12_DIR=build/g12_compact G12_GRADE=g12_compact G12_PREFIX=
                      G12_QUICK_CHECKS=lock,design,bench FLOORPLAN_DEMO_UTILIZATION=0.53
 COMPACT_TARGETS   := $(addprefix compact-,source synth place gds equiv early check-floorplan check-floorplan-demo \
                      signoff-quick clean reports reset-xcheck reset-xcheck-demo reset-xcheck-netlist-demo reset-random latency \
-                     latency-demo picture handoff added-cells spef-corners spef-corners-demo)
+                     latency-demo picture handoff added-cells spef-corners spef-corners-demo drain-crossing clock-path)
 .PHONY: $(COMPACT_TARGETS)
 $(COMPACT_TARGETS):
 	@$(MAKE) --no-print-directory $(@:compact-%=g12-%) $(COMPACT_VARIABLES)
