@@ -22,8 +22,8 @@ the same commits.
      - ``f6b9f3c``
      - SIGNOFF PASS, 29 checks, at ``b216b78`` (and ``5f2f439``)
      - SIGNOFF FAIL, mutants: 24 of 30 over all modules, bar 26; open under
-       its ``tool:`` row since commit ``0ba9057``, last run at ``f6b9f3c``
-       with the repaired testbench
+       its ``tool:`` row since commit ``0ba9057``, run at ``f6b9f3c``
+       with the repaired testbench and again at ``5ec361a``
    * - 1.1
      - ``9ffff66`` (``v1.1``)
      - ``5f2f439``, and again ``b216b78``
@@ -31,8 +31,8 @@ the same commits.
      - SIGNOFF PASS, 30 checks, at ``b216b78`` (29 at ``5f2f439``, whose
        record check had no figures yet)
      - SIGNOFF FAIL, mutants: 24 of 30 over all modules, bar 26, open
-       under its ``tool:`` row, last run at ``4d09be9`` with the repaired
-       testbench
+       under its ``tool:`` row, run at ``4d09be9`` with the repaired
+       testbench and again at ``5ec361a``
    * - 2.0 (1.2 GHz grade)
      - ``d97b4b1``
      - ``d97b4b1`` (clean ``make signoff``), the layout of ``19ca57d`` and
@@ -40,7 +40,7 @@ the same commits.
      - ``d97b4b1``
      - SIGNOFF PASS, 29 checks, at ``d97b4b1`` (and ``19ca57d``)
      - SIGNOFF FAIL, mutants: 24 of 30 over all modules, bar 26, at
-       ``19ca57d``; open under its ``tool:`` row
+       ``19ca57d`` and again at ``5ec361a``; open under its ``tool:`` row
    * - 2.1 (compact derivative of the grade)
      - ``641bab5``
      - ``641bab5`` (clean ``make signoff``), the layout of ``7370371``
@@ -48,7 +48,7 @@ the same commits.
      - SIGNOFF PASS, 29 checks, at ``641bab5`` (28 at ``7370371``, whose
        record check had no figures yet)
      - SIGNOFF FAIL, mutants: 24 of 30 over all modules, bar 26, at
-       ``6e72f1b``; open under its ``tool:`` row
+       ``6e72f1b`` and again at ``5ec361a``; open under its ``tool:`` row
 
 The testbench was repaired after both releases, and its last change is
 commit ``f6b9f3c``. The design, the flow and the layouts of 1.0 and 1.1 did
@@ -189,22 +189,31 @@ What is open in 2.1
    * - SRAM timing and power
      - all SRAM paths, their power and the IR drop
      - Typical-only SRAM views, so these figures are estimates, as in 2.0.
-   * - Drain capture registers
-     - 442 of the drain's 448 capture registers east of the eastern
-       coalescer column, in the first placement of the derivative
-     - The specification's section *Floorplan* says that the drain's read is
-       registered beside the banks. In 2.0 and 2.1 the placer puts most of
-       those registers in the egress strip, so the read data cross the column
-       before they are registered. Timing closes either way, and the text has
-       not been corrected (run record *Placement of the compact derivative*).
    * - mc_clk insertion
      - 278.4 ps against 287.4 ps in 2.0
-     - The plan expected the shorter trunks to lower the insertion more. Why
-       it fell by only 9 ps was not analysed, and no change was tried, since
-       the limit is 350 ps.
+     - The plan expected the shorter trunks to lower the insertion more. At
+       the release this was not analysed. ``make clock-path`` since shows
+       why: the shorter trunk took one buffer off the filter gate's branch
+       (2.0's latest sink, filter bank 0's read clock, 287.4 ps with 8 cells
+       from the pin, 274.2 ps with 7 in 2.1), while the coalescer gate's
+       branch keeps its four buffer levels under the gate in both layouts
+       and reaches the drain's ``result_word[7][29]`` at 278.7 and 278.4 ps.
+       That branch now sets the insertion. No change was tried, since the
+       limit is 350 ps (run record *Checks after release 2.1*).
 
 Only the first two rows stand in ``signoff/pending``. No check fails on the
 others.
+
+At the release the specification's section *Floorplan* said that the drain's
+read is registered beside the banks, while in 2.0 and 2.1 placement puts most
+of the drain's 448 capture registers in the egress strip, east of the eastern
+coalescer column (437 in 2.0, 440 in 2.1; none in 1.0 and 1.1), so the banks'
+read data cross the column before they are registered. Timing closes either
+way. After the release the specification was corrected to say so, with the
+figures of ``make drain-crossing`` on each routed layout (sections *Floorplan*,
+*Floorplan and power grid at the grade*, *Floorplan of the derivative* and
+*Routing over the coalescer columns*; run record *Checks after release 2.1*).
+The layouts did not change.
 
 Release 2.0
 -----------

@@ -440,7 +440,10 @@ core. A coalescer column is four banks of 42 um, 168 um tall, and sits against
 the north edge, which leaves a band of 42 um below it for the batcher. Macro
 pins sit on one edge on M4, so each macro is placed and oriented by query to
 face the logic it talks to. The 512-bit drain read is registered beside the banks before it crosses to
-the east edge on M5 to M7. Rows in gaps narrower than 14 um between macros get
+the east edge on M5 to M7: in the routed layouts of 1.0 and 1.1 all 448 of the drain's capture registers
+(``u_coal.u_drain.capture_word``) lie west of the eastern coalescer column, and no net from a bank's read
+pins crosses it (``make drain-crossing``). The grade places them otherwise (section *Floorplan and power grid
+at the grade*). Rows in gaps narrower than 14 um between macros get
 no taps, so such gaps carry placement blockages.
 
 The write port's pins are held to 70.5 to 100.5 um up the east edge, level
@@ -979,6 +982,17 @@ aiming at a static drop of about 2.2% at the grade's power. It leaves the M5
 to M7 tracks over the eastern coalescer column, which carry the drain's words
 to the east edge, as they are.
 
+The grade's timing-driven placement puts 437 of the drain's 448 capture
+registers east of the eastern coalescer column, at the west side of the
+egress strip, 9 west of it and 2 north or south of it. The banks' read data
+then cross the column before they are registered: in the grade's routed
+layout 734 nets cross the column's middle on M6, 435 of them from a bank's
+read pins, against 633 and none in 1.0 (``make g12-drain-crossing``, run
+record *Checks after release 2.1*).
+The crossing holds within the M6 tracks that section *Routing over the
+coalescer columns* counts, and the read paths meet timing at the grade, so the
+registers were left where placement puts them.
+
 Sign-off of the grade
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -1155,7 +1169,8 @@ coalescer channel of 20.0 um leaves rows of 16 um.
 Both lanes' crossbars reach the filter banks from the west. The coalescer
 banks' 512 read bits leave their pins in the coalescer channel and cross the
 eastern coalescer column to the drain's capture registers, which placement
-puts at the west side of the egress strip, as in the grade's layout. The
+puts at the west side of the egress strip, as in the grade's layout (440 of
+448 in the derivative's routed layout). The
 batcher lies between the coalescer's close output and the egress, in the
 south band and the south part of the egress strip.
 
@@ -1196,8 +1211,9 @@ is 168.58 um tall, which is 2,634 tracks at the M6 pitch of 0.064 um. The
 grid's M6 straps (0.288 um wide, in VDD and VSS pairs 0.384 um apart every
 5.4 um) cover 380 of them, about 12 a pair, and leave 2,254. The drain's 512
 bits and the other nets that cross need about a third of them. In the
-derivative's routed layout 766 nets cross the column's middle on M6, 493 of
-them bank read data to the drain, against 734 nets in the grade's layout.
+derivative's routed layout 696 nets cross the column's middle on M6, 439 of
+them bank read data to the drain, against 734 and 435 in the grade's layout
+(``make compact-drain-crossing`` and ``make g12-drain-crossing``).
 
 Taps, pins and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
