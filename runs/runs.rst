@@ -393,6 +393,42 @@ Area is standard-cell area without macros, taps and fill.
      -
      -
      -
+   * - Release run of 1.0 tried again at commit 5ec361a, mutants open
+     - *Checks after release 2.1*
+     - sign-off, release bars
+     - +41.4
+     - 0
+     - +14.2
+     - 0
+     - 0 (0)
+     - 11,776
+   * - Release run of 1.1 (ECO) tried again at commit 5ec361a, mutants open
+     - *Checks after release 2.1*
+     - sign-off, release bars
+     - +39.9
+     - 0
+     - +14.2
+     -
+     - 0 (0)
+     - 11,800
+   * - Release run of 2.0, the 1.2 GHz grade tried again at commit 5ec361a, mutants open
+     - *Checks after release 2.1*
+     - sign-off, release bars
+     - +24.5
+     - 0
+     - +12.7
+     - 0
+     - 0 (0)
+     - 12,145
+   * - Release run of 2.1, the compact derivative tried again at commit 5ec361a, mutants open
+     - *Checks after release 2.1*
+     - sign-off, release bars
+     - +24.3
+     - 0
+     - +13.1
+     - 0
+     - 0 (0)
+     - 12,128
 
 The sustained workload run (run record *Sustained workload below the goal*) decided the
 allocator's and close queue's depths and has no layout figures, and the
@@ -407,7 +443,9 @@ release 1.1 routes only the nets that it touched, so it has no global
 overflow figure of its own. The grade's records *Mutants of the grade at a
 release*, *Four-state reset at the grade's clocks* and *Hand-off views of the
 grade against the routed design* read the grade's closed layout and sources
-without changing them, and have no rows. The rebuild from the common
+without changing them, and have no rows, as do the readings of the flow's
+corners, the drain's crossing and the mc_clk paths in *Checks after release
+2.1*. The rebuild from the common
 constraints made no timing run of the routed layouts, so its row has no
 figures. Its netlists and layouts are the same byte for byte as before it.
 
@@ -494,6 +532,9 @@ that wrote it.
    * - ``signoff_summary_641bab5.txt``
      - all four configurations, the clean ``make signoff`` of commit
        ``641bab5`` (*Clean sign-off of release 2.1*)
+   * - ``release_runs_summary_5ec361a.txt``
+     - the release runs of all four configurations tried again on the
+       released layouts (*Checks after release 2.1*)
    * - ``*.png``
      - the layout pictures (above) and the drop map
        (*Static IR drop after the write port move*)
