@@ -51,6 +51,12 @@ unit bad_open_lines "open lines shown as 0" +define+CREEK_MSE_G12 +bad_open_line
 unit bad_release_hold "release register changed" +define+CREEK_MSE_G12 +bad_release_hold
 unit bad_buffers_idle "idle with 1 writes" +define+CREEK_MSE_G12 +bad_buffers_idle
 
+# Run the close look-up survivors of the sign-off mutation draws, M6 and M10, in both structures
+unit mutant_queue_compare "free with a write of the line held" +mutant_queue_compare
+unit mutant_queue_compare_grade "free with a write of the line held" +define+CREEK_MSE_G12 +mutant_queue_compare
+unit mutant_buffer_valid "blocked with no write of the line held" +mutant_buffer_valid
+unit mutant_buffer_valid_grade "blocked with no write of the line held" +define+CREEK_MSE_G12 +mutant_buffer_valid
+
 # Run the clock gate check of the whole design without the enable's look-ahead terms
 # The list must hold the grade's define, the design and the macro and cell models.
 if [[ -n $chip_list ]]; then

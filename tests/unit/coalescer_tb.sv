@@ -167,6 +167,14 @@ module coalescer_tb;
     assign close_second = dut.u_closes.entry[1].line;
     assign drain_busy = dut.u_drain.busy;
 
+    // Probe the close look-up: the two lines that the close queue asks about and whether a
+    // slot queue or write buffer answers that it holds a write of each
+    logic [1:0][7:0] lookup_line;
+    logic [1:0]      lookup_blocked;
+
+    assign lookup_line = dut.close_query;
+    assign lookup_blocked = dut.close_blocked;
+
     // Error reporting
     int errors = 0;
     int cycle = 0;
@@ -499,8 +507,34 @@ module coalescer_tb;
 `endif
     endfunction
 
+    // Check the close look-up against the slots that were sent and not yet written to their bank
+    // A slot is held from the edge that takes it until the edge that writes it, in a slot queue and
+    // then a write buffer, so the look-up of any line, queued or not, must say blocked exactly when
+    // the bench has such a slot of that line. An early answer releases a line before its last write;
+    // a late one holds a close back and moves a line or a credit at the ports. The close queue's
+    // entries have no reset, so a look-up of an entry never written is unknown and not judged.
+    function automatic void check_lookup();
+        for (int q = 0; q < 2; q++) begin
+            int line = int'(lookup_line[q]);
+            bit held = 1'b0;
+            if ($isunknown(lookup_line[q])) begin
+                continue;
+            end
+            for (int s = 0; s < sent_count[line]; s++) begin
+                held = held || !written_mask[line][s];
+            end
+            if (lookup_blocked[q] != held) begin
+                fail($sformatf("close look-up %0d of line %0d %s", q, line,
+                               held ? "free with a write of the line held" : "blocked with no write of the line held"));
+            end
+        end
+    endfunction
+
     // Check what the unit shows just before the edge, then take in the edge's transfers
     task automatic check_edge();
+        if (!rst) begin
+            check_lookup();
+        end
         // Hold off idle while a closed line waits for the batcher or a write is buffered, as a flush relies on it
         if (idle && close_order.size() != 0) begin
             fail($sformatf("idle with line %0d closed and not handed over", close_order[0]));
@@ -1018,6 +1052,45 @@ module coalescer_tb;
         end
         $display("BENCH PASS");
         $finish;
+    end
+
+    // Apply the two survivors of the sign-off mutation draws that a close look-up makes, on request
+    // +mutant_queue_compare reads the lane 0 slot queue's head line with bit 2 set in its look-up
+    // (M6 of the draws of 1.0, 1.1 and the grade), and +mutant_buffer_valid inverts entry 0's valid
+    // bit in the look-up of bank 7's write buffer (M10). Each is the draw's change in that instance only.
+    initial begin
+        if ($test$plusargs("mutant_queue_compare")) begin
+            $display("coalescer bench: lane 0 slot queue look-up with bit 2 of the head line stuck at 1");
+            force dut.g_lane[0].u_queue.holds_line = {
+                (dut.g_lane[0].u_queue.count != 2'd0
+                     && (dut.g_lane[0].u_queue.entry_line[0] | 8'h04) == dut.g_lane[0].u_queue.query_line[1])
+                 || (dut.g_lane[0].u_queue.count == 2'd2
+                     && dut.g_lane[0].u_queue.entry_line[1] == dut.g_lane[0].u_queue.query_line[1]),
+                (dut.g_lane[0].u_queue.count != 2'd0
+                     && (dut.g_lane[0].u_queue.entry_line[0] | 8'h04) == dut.g_lane[0].u_queue.query_line[0])
+                 || (dut.g_lane[0].u_queue.count == 2'd2
+                     && dut.g_lane[0].u_queue.entry_line[1] == dut.g_lane[0].u_queue.query_line[0])};
+        end
+        if ($test$plusargs("mutant_buffer_valid")) begin
+            $display("coalescer bench: bank 7 write buffer look-up with entry 0's valid bit inverted");
+            force dut.g_bank[7].u_buffer.holds_line = {
+                (!dut.g_bank[7].u_buffer.entry_valid[0]
+                     && dut.g_bank[7].u_buffer.entry_row[0] == dut.g_bank[7].u_buffer.query_line[1])
+                 || (dut.g_bank[7].u_buffer.entry_valid[1]
+                     && dut.g_bank[7].u_buffer.entry_row[1] == dut.g_bank[7].u_buffer.query_line[1])
+                 || (dut.g_bank[7].u_buffer.entry_valid[2]
+                     && dut.g_bank[7].u_buffer.entry_row[2] == dut.g_bank[7].u_buffer.query_line[1])
+                 || (dut.g_bank[7].u_buffer.entry_valid[3]
+                     && dut.g_bank[7].u_buffer.entry_row[3] == dut.g_bank[7].u_buffer.query_line[1]),
+                (!dut.g_bank[7].u_buffer.entry_valid[0]
+                     && dut.g_bank[7].u_buffer.entry_row[0] == dut.g_bank[7].u_buffer.query_line[0])
+                 || (dut.g_bank[7].u_buffer.entry_valid[1]
+                     && dut.g_bank[7].u_buffer.entry_row[1] == dut.g_bank[7].u_buffer.query_line[0])
+                 || (dut.g_bank[7].u_buffer.entry_valid[2]
+                     && dut.g_bank[7].u_buffer.entry_row[2] == dut.g_bank[7].u_buffer.query_line[0])
+                 || (dut.g_bank[7].u_buffer.entry_valid[3]
+                     && dut.g_bank[7].u_buffer.entry_row[3] == dut.g_bank[7].u_buffer.query_line[0])};
+        end
     end
 
     // Break the close queue on request, to see the checks fail
