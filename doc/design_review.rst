@@ -479,7 +479,9 @@ in the same form. M-numbers are the draw's mutant numbers in
      - none
      - None. The line cannot be read before that write reaches its bank.
      - ``flush`` (sixteen one-record lines, for a look-up that holds a line on
-       a stale entry)
+       a stale entry); the coalescer unit bench's look-up check
+       (``tests/unit/coalescer_checks.sh``), which fails on M6 and M10 of
+       every draw in both structures
    * - T4
      - With ``REGION_SIZE`` 21 or 22, a mask that kept bit 22 of the metadata
        index (M0) would place lines outside the region.
@@ -513,7 +515,8 @@ in the same form. M-numbers are the draw's mutant numbers in
      - M23, M26: gate bench (extra bench); M11: coalescer unit bench
        (``tests/unit/coalescer_checks.sh``, fails on M11 and with
        ``+bad_release_hold``), lockstep runs and the directed case of run
-       record *Mutants of the grade at a release*; M0, M6, M10 as T3 and T4
+       record *Mutants of the grade at a release*; M6, M10: the coalescer
+       unit bench's look-up check, as T3; M0 as T4
 
 T1. The gated clocks are internal, so the check needs the bind. The sign-off
 testbench may not reach inside the design, so the bind lives in an extra bench
@@ -699,7 +702,19 @@ testbench checks what the interface fixes and passes them. T3's sentence that
 no input sequence can make the loss visible holds for a lost write, not for
 the ports, in the releases as in the grade. The coalescer unit bench checks
 the rule that a registered release is handed over at the next free edge or held
-unchanged, and stands in for it. Only M23 and M26 are the sign-off command's
+unchanged, and stands in for it. After release 2.1 it gained a check of
+every close look-up, each cycle, against the slots that it has
+sent and not yet seen written to a bank: a look-up that answers free while
+such a slot of the line is held releases the line early, and one that answers
+blocked with none held holds a close back and moves a line or a credit at the
+ports. Both changes of the draws fail it, M6 (lane 0's slot queue, bit 2 of
+the head line stuck at 1) as a look-up answered free and M10 (bank 7's write
+buffer, entry 0's valid bit inverted) as one answered blocked, each forced in
+the bench in that one instance as the draw makes it (``+mutant_queue_compare``,
+``+mutant_buffer_valid``) with and without the grade's define. The RTL's own
+assertion that no line is released with a write in a bank's buffer also fires
+on both in that bench, and is not read by the mutation check, which takes the
+RTL without assertions. Only M23 and M26 are the sign-off command's
 fault. If the command set them aside, it would draw two more mutants, by the
 order of the draws M32 and M33, which the sign-off testbench catches in
 runs outside the check, and the count would be 26 of 30, the bar, with M0,

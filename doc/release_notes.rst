@@ -425,9 +425,10 @@ What is open in 2.0
        are misses of the sign-off testbench: M11 (the close queue's
        ``release_load`` stuck at 1), M6 and M10 move lane credits and lines
        within what the interface leaves free, and M0 needs 2^22 line opens.
-       The coalescer unit bench catches M11 (run records *Mutants of the
-       grade at a release* and *Release run of the 1.2 GHz grade*; design
-       review, finding T6).
+       The coalescer unit bench catches M11, and after release 2.1 also
+       M6 and M10 with its look-up check (run records *Mutants of the
+       grade at a release*, *Release run of the 1.2 GHz grade* and *Checks
+       after release 2.1*; design review, finding T6).
    * - Size against the first estimate
      - 76,541 placed cells against about 48,000
      - As in 1.0 and 1.1. The grade has 2,416 placed cells more than 1.1,

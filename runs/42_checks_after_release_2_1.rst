@@ -4,8 +4,9 @@ Checks after release 2.1
 This record gathers the checks made on the four released layouts after release
 2.1: the flow read against the revised notes on closing, the drain's crossing
 of the eastern coalescer column and the mc_clk insertion of 2.1, two
-weaknesses that the release notes listed without a measurement, and the
-release runs that tried the ``tool:`` rows again.
+weaknesses that the release notes listed without a measurement, the release
+runs that tried the ``tool:`` rows again, and a unit bench check for two of
+the mutants that they leave.
 
 The sign-off command's help on closing was revised after its version 1.2. Two
 of its ASAP7 notes concern how a timer with more than one corner loaded reads
@@ -268,3 +269,39 @@ analysis that would set the mutant aside found the change spreading in frame
 0 (``spread23.log``), as the rows explain. The command is unchanged since the
 earlier release runs, so the same answer was expected; the four ``tool:``
 rows stay as they are.
+
+Close look-up survivors M6 and M10
+----------------------------------
+
+Every draw leaves M6 and M10, the two changes to the close look-up that the
+design review's findings T3 and T6 describe, and until now no own check was
+named for them. The coalescer unit bench (``tests/unit/coalescer_tb.sv``)
+now compares, each cycle before the edge, both lines that the close queue
+looks up with the slots that the bench has sent and not yet seen written to a
+bank. The look-up must answer blocked exactly when such a slot of the line is
+held: an answer of free releases the line early, and an answer of blocked
+holds a close back, which is how M6 and M10 move lines and credits at the
+ports. A look-up of a close queue entry never written is unknown in the
+four-state simulator and is not judged.
+
+The bench passes with the check in both structures. ``+mutant_queue_compare``
+and ``+mutant_buffer_valid`` force the two changes as the draws describe
+them, in their one instance each: lane 0's slot queue reads its head line with
+bit 2 set in its look-up (M6), and bank 7's write buffer inverts entry 0's
+valid bit in its look-up (M10). ``tests/unit/coalescer_checks.sh`` runs both
+with and without the grade's define and expects the check's message
+(``make unit-benches``, 35 runs in 29 s, all as expected)::
+
+    coalescer checks: mutant_queue_compare failed as it should: ERROR: ... cycle 62: close look-up 0 of line 10 free with a write of the line held
+    coalescer checks: mutant_queue_compare_grade failed as it should: ERROR: ... cycle 62: close look-up 0 of line 10 free with a write of the line held
+    coalescer checks: mutant_buffer_valid failed as it should: ERROR: ... cycle 64: close look-up 0 of line 10 blocked with no write of the line held
+    coalescer checks: mutant_buffer_valid_grade failed as it should: ERROR: ... cycle 64: close look-up 0 of line 10 blocked with no write of the line held
+
+With the look-up check switched off in a scratch copy of the bench, both
+forced mutants still fail the unit bench, on the RTL's own assertion that no
+line is released with a write in a bank's buffer (``rtl/coalescer.sv``, line
+385). The sign-off command's mutation check reads the RTL without
+assertions, and the unit bench is not one of its benches, so neither changes
+the release count: M6 and M10 stay survivors of the sign-off testbench, which
+checks only what the interface fixes, and the pending rows of the grade and
+the derivative now name the unit bench as the own check for them.
