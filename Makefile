@@ -542,6 +542,8 @@ unit-benches: eco-source
 	        bench -f tests/unit/ctrl_regs_tb.f --top ctrl_regs_tb $$define +bad_carry_reference=1; \
 	    unit row_batcher_tb_$${structure}_bad_flush_reference "ERROR cycle [0-9]*: bins_empty with lines inside the batcher" \
 	        bench -f tests/unit/row_batcher.f --top row_batcher_tb $$define +bad_flush_reference=1; \
+	    unit row_batcher_tb_$${structure}_mutant_index_mask "ERROR cycle [0-9]*: drain address [0-9a-f]*, expected" \
+	        bench -f tests/unit/row_batcher.f --top row_batcher_tb $$define +mutant_index_mask; \
 	    unit dedup_filter_repeat_tb_$${structure}_wrong_newest_insert "ERROR cycle [0-9]*: lane [01] decision [01], model [01]" \
 	        bench -f tests/unit/dedup_filter_repeat.f --top dedup_filter_repeat_tb $$define +wrong_expectation=newest_insert; \
 	    unit stream_state_tb_$${structure}_wrong_latency "decided 4 cycles after its take, expected 3" \

@@ -755,6 +755,16 @@ module row_batcher_tb #(
     end
   end
 
+  // Apply M0 of the sign-off mutation draws on request: +mutant_index_mask builds mask bit 22
+  // from the constant 20, so that regions of 21 and 22 bits keep index bit 22
+  initial begin
+    if ($test$plusargs("mutant_index_mask")) begin
+      $display("row batcher bench: index mask bit 22 kept from a region of 21 bits");
+      force u_batch.u_intake.index_mask = ((24'd1 << u_batch.u_intake.region_size) - 24'd1)
+                                          | ({23'd0, 5'd20 < u_batch.u_intake.region_size} << 22);
+    end
+  end
+
   // Phase tasks
   task automatic set_region(input logic [35:0] base, input logic [4:0] size);
     region_base <= base;
@@ -901,6 +911,23 @@ module row_batcher_tb #(
     squeeze_percent = 0;
     flush_everything();
     report("smallest region");
+
+    // Regions of 21 and 22 bits with random indices, the only sizes where mask bit 22 is cut
+    // while bit 20 is kept, so that a mask built from a wrong constant places lines outside
+    $display("cycle %0d: phase regions of 21 and 22 bits", cycle);
+    for (int size = 21; size <= 22; size++) begin
+      set_region(36'h3_0000_0000, 5'(size));
+      index_mode = INDEX_RANDOM;
+      hot_streams = 8;
+      cold_percent = 20;
+      send_percent = 100;
+      ready_mode = READY_RANDOM;
+      drain_percent = 90;
+      traffic_on = 1;
+      run_cycles(5000);
+      flush_everything();
+    end
+    report("regions of 21 and 22 bits");
 
     // Hot and cold streams with rows in common, so bins wait for cold lines
     $display("cycle %0d: phase line pool pressure, rows in common", cycle);
