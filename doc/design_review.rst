@@ -488,7 +488,9 @@ in the same form. M-numbers are the draw's mutant numbers in
      - minor
      - None in the logic. The index counter sets bit 22 only after 2^22 line
        opens from an mc reset.
-     - not covered
+     - the row batcher unit bench, which drives the indices itself: regions
+       of 21 and 22 bits with random indices, failing on M0 forced with
+       ``+mutant_index_mask`` in both structures
    * - T5
      - The allocator's ready list and the close queue write an entry one place
        above the kept entries when nothing arrives (M91, M95), and the
@@ -516,7 +518,8 @@ in the same form. M-numbers are the draw's mutant numbers in
        (``tests/unit/coalescer_checks.sh``, fails on M11 and with
        ``+bad_release_hold``), lockstep runs and the directed case of run
        record *Mutants of the grade at a release*; M6, M10: the coalescer
-       unit bench's look-up check, as T3; M0 as T4
+       unit bench's look-up check, as T3; M0: the row batcher unit bench,
+       as T4
 
 T1. The gated clocks are internal, so the check needs the bind. The sign-off
 testbench may not reach inside the design, so the bind lives in an extra bench
@@ -618,7 +621,12 @@ groups of up to 128. Full lines at the sustained rate need 16.8 million. At
 the bench's speed of about 50,000 mc_clk cycles a second (169,000 cycles in
 3.3 s over the twelve runs) that is nearly three minutes, against the 40 s
 that all runs together may take, so the case is only long,
-not impossible, and is left to review.
+not impossible, and is left to review at the ports. The row batcher unit bench
+drives the line indices itself, so after release 2.1 it gained a phase with
+regions of 21 and 22 bits and random 24-bit indices. Its reference places
+each line by the mask of the specification, and with M0 forced in the
+intake it reports the first drain address with bit 22 kept, in both
+structures.
 
 T5. M91 and M95 write the arriving value into the first free entry although
 nothing arrives, and the count does not move, so the entry is rewritten by the

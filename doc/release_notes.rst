@@ -424,7 +424,9 @@ What is open in 2.0
        the next two of the draw, the count would be 26 of 30. The other four
        are misses of the sign-off testbench: M11 (the close queue's
        ``release_load`` stuck at 1), M6 and M10 move lane credits and lines
-       within what the interface leaves free, and M0 needs 2^22 line opens.
+       within what the interface leaves free, and M0 needs 2^22 line opens
+       at the ports; the row batcher unit bench catches it since release
+       2.1.
        The coalescer unit bench catches M11, and after release 2.1 also
        M6 and M10 with its look-up check (run records *Mutants of the
        grade at a release*, *Release run of the 1.2 GHz grade* and *Checks
@@ -706,7 +708,11 @@ What is open
        and in control logic the allocator's and close queue's entry writes
        and the coalescer's idle (M91, M95, M97)
      - Reasoned in the design review (section *Mutation survivors*): one
-       needs 8.4 million cycles, the others cannot change an output.
+       needs 8.4 million cycles, the others cannot change an output. The
+       later finding T6 corrects that for M6 and M10, which move lines and
+       credits at the ports within what the interface leaves free. After
+       release 2.1 the unit benches catch M0 (row batcher) and M6 and M10
+       (coalescer look-up check); the sign-off testbench still does not.
    * - SRAM timing and power
      - all SRAM paths, their power and the IR drop
      - Typical-only SRAM views, so these figures are estimates.

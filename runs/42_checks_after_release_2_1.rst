@@ -5,7 +5,7 @@ This record gathers the checks made on the four released layouts after release
 2.1: the flow read against the revised notes on closing, the drain's crossing
 of the eastern coalescer column and the mc_clk insertion of 2.1, two
 weaknesses that the release notes listed without a measurement, the release
-runs that tried the ``tool:`` rows again, and a unit bench check for two of
+runs that tried the ``tool:`` rows again, and unit bench checks for three of
 the mutants that they leave.
 
 The sign-off command's help on closing was revised after its version 1.2. Two
@@ -305,3 +305,25 @@ assertions, and the unit bench is not one of its benches, so neither changes
 the release count: M6 and M10 stay survivors of the sign-off testbench, which
 checks only what the interface fixes, and the pending rows of the grade and
 the derivative now name the unit bench as the own check for them.
+
+Index mask survivor M0
+----------------------
+
+M0 builds bit 22 of the batcher intake's index mask from the constant 20
+instead of 22, which keeps index bit 22 for regions of 21 and 22 bits. At the
+ports it needs 2^22 line opens (design review, finding T4). The row batcher
+unit bench (``tests/unit/row_batcher_tb.sv``) drives the line indices itself
+and places each line by the specification's mask in its reference, but ran
+regions of 5, 6, 20 and 24 bits only. It now runs a phase with regions of 21
+and then 22 bits and random 24-bit indices, 5,000 cycles each, and passes in
+both structures. ``+mutant_index_mask`` forces the mutant's mask in the
+intake, and ``make unit-benches`` expects the bench's address error in both
+structures (37 runs in 30 s, all as expected)::
+
+    unit: row_batcher_tb_released_mutant_index_mask failed as it should in 0 s: ERROR cycle 125852: drain address 30057c60c, expected 30017c60c
+    unit: row_batcher_tb_grade_mutant_index_mask failed as it should in 0 s: ERROR cycle 124250: drain address 300509830, expected 300109830
+
+The new phase moves the bench's closing figure ``mean_burst_lines_all`` from
+1.87 to 1.72 in the grade's structure, since its short regions give short
+bursts; no document quotes that figure. As for M6 and M10, the release count
+of the sign-off command does not change.
