@@ -551,6 +551,8 @@ unit-benches: eco-source
 	    unit egress_compare_$${structure}_bad_ready "ERROR cycle [0-9]*: .* differs from the released structure" \
 	        tests/unit/egress_compare.sh $(UNIT_OUT)/egress $$define +bad_ready_at=5000; \
 	done; \
+	unit ctrl_regs_tb_grade_mutant_snapshot_upper "ERROR snapshot with carry case [0-9]*: counter 5 reads" \
+	    bench -f tests/unit/ctrl_regs_tb.f --top ctrl_regs_tb $(UNIT_GRADE) +mutant_snapshot_upper; \
 	unit stream_state_tb_grade_wrong_skid_history "ERROR cycle [0-9]*: record [0-9]* signature [0-9a-f]*, expected" \
 	    bench -f tests/unit/stream_state.f --top stream_state_tb $(UNIT_GRADE) +wrong_expectation=skid_history; \
 	unit stream_state_tb_grade_wrong_skid_line_state "ERROR cycle [0-9]*: stream [0-9]* slot [0-9]*, expected" \

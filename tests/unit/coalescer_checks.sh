@@ -51,6 +51,12 @@ unit bad_open_lines "open lines shown as 0" +define+CREEK_MSE_G12 +bad_open_line
 unit bad_release_hold "release register changed" +define+CREEK_MSE_G12 +bad_release_hold
 unit bad_buffers_idle "idle with 1 writes" +define+CREEK_MSE_G12 +bad_buffers_idle
 
+# Run the grade's control-logic survivor M99, buffers_empty blind to one bank, for each bank
+for bank in 0 1 2 3 4 5 6 7; do
+    unit "mutant_buffers_empty_bank$bank" "idle with [0-9]* writes in the bank $bank buffer" \
+        +define+CREEK_MSE_G12 "+mutant_buffers_empty_bank=$bank"
+done
+
 # Run the close look-up survivors of the sign-off mutation draws, M6 and M10, in both structures
 unit mutant_queue_compare "free with a write of the line held" +mutant_queue_compare
 unit mutant_queue_compare_grade "free with a write of the line held" +define+CREEK_MSE_G12 +mutant_queue_compare

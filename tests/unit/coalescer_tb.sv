@@ -1054,6 +1054,24 @@ module coalescer_tb;
         $finish;
     end
 
+    // Apply M99 of the grade's draw in control logic on request: +mutant_buffers_empty_bank=B leaves
+    // bank B out of the coalescer's buffers_empty, as the draw's stuck-at-1 compare does for one bank
+    int m99_bank = -1;
+
+    initial begin
+        if ($value$plusargs("mutant_buffers_empty_bank=%d", m99_bank)) begin
+            $display("coalescer bench: bank %0d left out of buffers_empty", m99_bank);
+            force dut.buffers_empty = (m99_bank == 0 || dut.buffer_count[0] == 3'd0)
+                                   && (m99_bank == 1 || dut.buffer_count[1] == 3'd0)
+                                   && (m99_bank == 2 || dut.buffer_count[2] == 3'd0)
+                                   && (m99_bank == 3 || dut.buffer_count[3] == 3'd0)
+                                   && (m99_bank == 4 || dut.buffer_count[4] == 3'd0)
+                                   && (m99_bank == 5 || dut.buffer_count[5] == 3'd0)
+                                   && (m99_bank == 6 || dut.buffer_count[6] == 3'd0)
+                                   && (m99_bank == 7 || dut.buffer_count[7] == 3'd0);
+        end
+    end
+
     // Apply the two survivors of the sign-off mutation draws that a close look-up makes, on request
     // +mutant_queue_compare reads the lane 0 slot queue's head line with bit 2 set in its look-up
     // (M6 of the draws of 1.0, 1.1 and the grade), and +mutant_buffer_valid inverts entry 0's valid

@@ -1176,4 +1176,16 @@ module ctrl_regs_tb;
         end
     end
 
+    // Apply M103 of the grade's sign-off draw in control logic on request
+    // +mutant_snapshot_upper never copies bits 47 to 32 of the burst counter (counter 5) into its
+    // snapshot, which keeps them at their reset value of zero, as the draw's mutant does. No run at
+    // the ports counts 2^32 bursts, so only the carry cases, which put the counters near that
+    // boundary, can see it.
+    initial begin
+        if ($test$plusargs("mutant_snapshot_upper")) begin
+            $display("control register bench: bits 47 to 32 of counter 5 never copied into its snapshot");
+            force dut.u_counters.snapshot[5] = {16'd0, dut.u_counters.snapshot_q[5][31:0]};
+        end
+    end
+
 endmodule
