@@ -728,6 +728,20 @@ order of the draws M32 and M33, which the sign-off testbench catches in
 runs outside the check, and the count would be 26 of 30, the bar, with M0,
 M6, M10 and M11 as the four survivors that it allows.
 
+The draw in control logic passes its bar with 15 of 20 and leaves M93, M96,
+M99, M103 and M106. M93 and M96 are the allocator's and close queue's entry
+writes of T5, M99 holds ``buffers_empty`` true as M97 of T5 does, and M106
+makes M11's change. M103 never copies bits 47 to 32 of the burst counter
+(counter 5) into its snapshot, which matters only past 2^32 bursts, which no
+run at the ports reaches. The control register unit bench puts the counters
+just below such a boundary in its carry cases and fails on M103 forced in
+its one place (``+mutant_snapshot_upper``, run by ``make unit-benches``). The
+coalescer unit bench fails on M106's change (``+bad_release_hold`` forces the
+same ``release_load``) and on M99's, ``buffers_empty`` blind to one bank,
+run for each of the eight banks since the description does not name the bank
+(``+mutant_buffers_empty_bank=B``). M93 and M96 change only entries outside
+the kept count, as T5 says, and no bench checks those entries.
+
 Compact derivative of the 1.2 GHz grade
 ---------------------------------------
 
