@@ -739,7 +739,8 @@ its one place (``+mutant_snapshot_upper``, run by ``make unit-benches``). The
 coalescer unit bench fails on M106's change (``+bad_release_hold`` forces the
 same ``release_load``) and on M99's, ``buffers_empty`` blind to one bank,
 run for each of the eight banks since the description does not name the bank
-(``+mutant_buffers_empty_bank=B``). M93 and M96 change only entries outside
+(``+mutant_buffers_empty_bank=B``), in both structures, so that M97 of 1.0
+and 1.1 is covered too. M93 and M96 change only entries outside
 the kept count, as T5 says, and no bench checks those entries.
 
 Compact derivative of the 1.2 GHz grade

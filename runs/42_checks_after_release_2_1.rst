@@ -343,11 +343,12 @@ benches, and both fail the benches unchanged:
   which holds those snapshot bits at zero, it fails with
   ``ERROR snapshot with carry case 0: counter 5 reads 12, expected
   241407226806284``. ``make unit-benches`` expects that failure.
-- M99 holds ``buffers_empty`` true for one bank. With
+- M99 holds ``buffers_empty`` true for one bank; it is the change of M97 in
+  the draws of 1.0 and 1.1 (finding T5). With
   ``+mutant_buffers_empty_bank=B`` the coalescer unit bench leaves bank B out,
-  and it fails for each of the eight banks with ``idle with N writes in the
-  bank B buffer``, between cycles 35 and 8,971. ``tests/unit/coalescer_checks.sh``
-  runs all eight.
+  and it fails for each of the eight banks in both structures with ``idle
+  with N writes in the bank B buffer``, between cycles 35 and 8,971 in the
+  grade's. ``tests/unit/coalescer_checks.sh`` runs all sixteen.
 
 M106 is the change that ``+bad_release_hold`` already forces. M93 and M96
 write entries outside the kept count (finding T5), which no bench checks.

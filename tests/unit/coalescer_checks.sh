@@ -51,9 +51,12 @@ unit bad_open_lines "open lines shown as 0" +define+CREEK_MSE_G12 +bad_open_line
 unit bad_release_hold "release register changed" +define+CREEK_MSE_G12 +bad_release_hold
 unit bad_buffers_idle "idle with 1 writes" +define+CREEK_MSE_G12 +bad_buffers_idle
 
-# Run the grade's control-logic survivor M99, buffers_empty blind to one bank, for each bank
+# Run the control-logic survivor M99 of the grade's draw (M97 of 1.0's and 1.1's), buffers_empty
+# blind to one bank, for each bank in both structures
 for bank in 0 1 2 3 4 5 6 7; do
     unit "mutant_buffers_empty_bank$bank" "idle with [0-9]* writes in the bank $bank buffer" \
+        "+mutant_buffers_empty_bank=$bank"
+    unit "mutant_buffers_empty_bank${bank}_grade" "idle with [0-9]* writes in the bank $bank buffer" \
         +define+CREEK_MSE_G12 "+mutant_buffers_empty_bank=$bank"
 done
 

@@ -1054,8 +1054,9 @@ module coalescer_tb;
         $finish;
     end
 
-    // Apply M99 of the grade's draw in control logic on request: +mutant_buffers_empty_bank=B leaves
-    // bank B out of the coalescer's buffers_empty, as the draw's stuck-at-1 compare does for one bank
+    // Apply M99 of the grade's draw in control logic (M97 of 1.0's and 1.1's) on request:
+    // +mutant_buffers_empty_bank=B leaves bank B out of the coalescer's buffers_empty, as the draw's
+    // stuck-at-1 compare does for one bank
     int m99_bank = -1;
 
     initial begin
