@@ -634,3 +634,18 @@ them (1.0 placement 29 s, equivalence 11 s, early run 156 s, floorplan check
 early run 150 s, floorplan check 4 s, the derivative's placement 48 s,
 equivalence 20 s, early run 128 s, floorplan check 2 s). The source chain
 still sets the time, so the derivative's flow steps added none.
+
+After the checks that followed release 2.1 (run record *Checks after release
+2.1*), ``.ci/run`` ran twice more in fresh clones with only ``PATH`` and an
+empty ``HOME`` set. At commit ``60a211d``, with the new readings of a routed
+layout (which CI does not run), it took 8 min 55 s (535 s), with only short
+unit bench runs beside it, and ended with ``22 passed, 0 failed``. At commit ``8e3abe1``, with
+the unit benches' new checks and bad inputs, it took 9 min 41 s (581 s) on 7
+of the machine's cores while a clean ``make signoff`` of the same commit took
+the other 8, and ended with ``22 passed, 0 failed``. The source checks ran
+one after another (1.0 218 s, the ECO 15 s, the grade 288 s, the derivative
+25 s, the unit benches 33 s), and the flow chain beside them (1.0 placement
+22 s, equivalence 13 s, early run 134 s, floorplan check 1 s, release
+netlists 34 s, the grade's placement 21 s, equivalence 10 s, early run 127 s,
+floorplan check 3 s, the derivative's placement 43 s, equivalence 17 s,
+early run 132 s, floorplan check 1 s).
