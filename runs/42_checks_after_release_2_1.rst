@@ -39,9 +39,9 @@ Every stage of the flow that times a routed layout loads the slow and fast
 corners in one session and reads the stage's SPEF once, without
 ``-corner``: ``flow/final.tcl``, ``flow/route_timing.tcl``, the ECO stage
 ``flow/eco.tcl``, which repairs the last hold misses from that reading, and
-the report of release 1.1's ECO routing, ``flow/eco_route.tcl``. If the router's timer applied such a reading to
-one corner only, the flow would repair hold at the fast corner against wires
-that it does not see.
+the report of release 1.1's ECO routing, ``flow/eco_route.tcl``. If the
+router's timer applied such a reading to one corner only, the flow would
+repair hold at the fast corner against wires that it does not see.
 
 ``scripts/spef_corners.tcl`` loads a routed stage at both corners with the
 functional constraints against the built tree, reads its SPEF once without a
@@ -90,8 +90,10 @@ The router's timer applies a SPEF read without a corner to both corners, so
 the note's trap is not in this flow, and its fast-corner hold stands within
 1.1 ps of sign-off's on every release. The sign-off figures are those of the
 clean runs named in the README. The flow's setup at 1.0 reads 7.5 ps below
-sign-off's, as the run table's earlier rows of 1.0 show too; at the grade and
-the derivative it is within 0.4 ps.
+sign-off's; the router's timer reads one cell of 1.0's worst path 5.2 ps
+slower than the open timer does (run record *Slack survey of the 1.0 layout
+at the slow corner*), and the rest of the gap was not traced. At the grade
+and the derivative it is within 0.4 ps.
 
 ``make compact-spef-corners-demo`` shows the comparison failing on the trap
 itself, the SPEF read for the slow corner only. The fast corner is then timed
