@@ -5,8 +5,8 @@ This record gathers the checks made on the four released layouts after release
 2.1: the flow read against the revised notes on closing, the drain's crossing
 of the eastern coalescer column and the mc_clk insertion of 2.1, two
 weaknesses that the release notes listed without a measurement, the release
-runs that tried the ``tool:`` rows again, and unit bench checks for the
-mutants that they leave.
+runs that tried the ``tool:`` rows again, unit bench checks for the mutants
+that they leave, and a clean ``make signoff`` of the tree with all of these.
 
 The sign-off command's help on closing was revised after its version 1.2. Two
 of its ASAP7 notes concern how a timer with more than one corner loaded reads
@@ -356,3 +356,32 @@ M106 is the change that ``+bad_release_hold`` already forces. M93 and M96
 write entries outside the kept count (finding T5), which no bench checks.
 ``make unit-benches`` passed 38 runs of 38 as expected after these changes, in
 36 s.
+
+Clean sign-off with these changes
+---------------------------------
+
+A fresh clone of commit ``8e3abe1``, which holds every change above, ran
+``make signoff`` once with an empty build folder and the default ``-j 8``,
+on 8 of the machine's cores while ``.ci/run`` of the same commit took the
+other 7. It rebuilt all four releases from the sources to GDS, ran the whole
+sign-off run of each configuration and the own scripts of each with both
+latency checks, took 98 min 22 s and ended with exit status 0 (excerpt
+``runs/signoff_summary_8e3abe1.txt``)::
+
+    SIGNOFF PASS creek_mse: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS creek_mse-eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    reports: 6 passed, 0 failed
+    reports: 6 passed, 0 failed
+    SIGNOFF PASS creek_mse_g12: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    g12-reports: 6 passed, 0 failed
+    latency: every lane within 9 cycles
+    SIGNOFF PASS creek_mse_g12_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    g12-reports: 6 passed, 0 failed
+    latency: every lane within 9 cycles
+
+The routed DEFs of the four releases equal those of the release commits by
+SHA-256 (``743bc093...``, ``842d5fb8...``, ``a20a3204...``,
+``ff031026...``), and the figures lines give the same setup slack (41.416,
+39.916, 24.529 and 24.253 ps), hold slack (14.183, 14.183, 12.693 and
+13.051 ps) and power (142.03, 142.06, 170.23 and 170.52 mW) as the clean run
+of commit ``641bab5``.

@@ -429,6 +429,42 @@ Area is standard-cell area without macros, taps and fill.
      - 0
      - 0 (0)
      - 12,128
+   * - Clean make signoff at commit 8e3abe1, 1.0
+     - *Checks after release 2.1*
+     - sign-off
+     - +41.4
+     - 0
+     - +14.2
+     - 0
+     - 0 (0)
+     - 11,776
+   * - Clean make signoff at commit 8e3abe1, 1.1 (ECO)
+     - *Checks after release 2.1*
+     - sign-off
+     - +39.9
+     - 0
+     - +14.2
+     -
+     - 0 (0)
+     - 11,800
+   * - Clean make signoff at commit 8e3abe1, 2.0, the 1.2 GHz grade
+     - *Checks after release 2.1*
+     - sign-off
+     - +24.5
+     - 0
+     - +12.7
+     - 0
+     - 0 (0)
+     - 12,145
+   * - Clean make signoff at commit 8e3abe1, 2.1, the compact derivative
+     - *Checks after release 2.1*
+     - sign-off
+     - +24.3
+     - 0
+     - +13.1
+     - 0
+     - 0 (0)
+     - 12,128
 
 The sustained workload run (run record *Sustained workload below the goal*) decided the
 allocator's and close queue's depths and has no layout figures, and the
@@ -532,6 +568,9 @@ that wrote it.
    * - ``signoff_summary_641bab5.txt``
      - all four configurations, the clean ``make signoff`` of commit
        ``641bab5`` (*Clean sign-off of release 2.1*)
+   * - ``signoff_summary_8e3abe1.txt``
+     - all four configurations, the clean ``make signoff`` of commit
+       ``8e3abe1`` (*Checks after release 2.1*)
    * - ``release_runs_summary_5ec361a.txt``
      - the release runs of all four configurations tried again on the
        released layouts (*Checks after release 2.1*)
