@@ -57,3 +57,20 @@ define EQUIVALENCE
 	tools/equiv_job.tcl $(TOP) "$(FLOW_LIBS) $(MACRO_LIBS)" $(THREADS) $(EQUIV_REGISTERS) > $(EQUIV_DIR)/job.yaml
 	cd "$$(realpath $(EQUIV_DIR))" && eqcheck --config job.yaml
 endef
+
+# Equivalence of a changed module with its source, both from reset, behind a wrapper that shows what the
+# module's users read (the proofs of surviving mutants). The exit status is kept in the folder.
+define MUTANT_EQUIVALENCE
+	rm -rf $(MUTANT_DIR) && mkdir -p $(MUTANT_DIR)/in $(MUTANT_DIR)/src
+	$(PYTHON_EXE) -B scripts/mutant_source.py $(MUTANT_CHANGE) $(MUTANT_DIR)/src/$(notdir $(MUTANT_FILE))
+	gatesyn ref --top $(MUTANT_TOP) $(foreach name,$(MUTANT_DEFINES),-D $(name)) --threads $(THREADS) \
+	    -o $(MUTANT_DIR)/in/reference.v $(MUTANT_WRAPPER) $(MUTANT_FILE) > $(MUTANT_DIR)/reference.log 2>&1
+	gatesyn --top $(MUTANT_TOP) $(foreach name,$(MUTANT_DEFINES),-D $(name)) $(foreach lib,$(CELL_LIBS),--lib $(lib)) \
+	    $(foreach cell,$(DONT_USE),--dont-use '$(cell)') --same-polarity --threads $(THREADS) --stages $(MUTANT_DIR)/in/stages \
+	    -o $(MUTANT_DIR)/in/changed.v $(MUTANT_WRAPPER) $(MUTANT_DIR)/src/$(notdir $(MUTANT_FILE)) \
+	    > $(MUTANT_DIR)/synthesis.log 2>&1
+	tools/mutant_job.tcl $(MUTANT_TOP) "$(CELL_LIBS)" $(THREADS) $(MUTANT_WALL) > $(MUTANT_DIR)/job.yaml
+	cd "$$(realpath $(MUTANT_DIR))" && { eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
+	    case $$status in 0) echo equivalent;; 1) echo different;; *) echo "no answer (exit $$status)";; esac > result; }
+	@echo "equivalence: $(MUTANT_TOP) with $(MUTANT_CHANGE): $$(cat $(MUTANT_DIR)/result)"
+endef
