@@ -362,7 +362,8 @@ eco-signoff-quick: eco-source
 # Each step is counted, and a step that fails does not stop the others.
 # The patched 1.1 sources and the grade's description are made first, since both chains read them.
 CI_FIRST_STEPS   ?= check-tools eco-source g12-source compact-source
-CI_SOURCE_STEPS  ?= signoff-quick eco-signoff-quick g12-signoff-quick compact-signoff-quick unit-benches
+CI_SOURCE_STEPS  ?= signoff-quick eco-signoff-quick g12-signoff-quick compact-signoff-quick unit-benches \
+                    mutant-proofs mutant-proofs-demo
 CI_FLOW_STEPS    ?= place equiv early check-floorplan release-netlists g12-place g12-equiv g12-early g12-check-floorplan \
                     compact-place compact-equiv compact-early compact-check-floorplan
 CI_SOURCE_THREADS ?= 8
@@ -564,6 +565,21 @@ unit-benches: eco-source
 	\
 	echo "unit: $$runs runs in $$(( $$(date +%s) - start_all )) s, $$((runs - failed)) ended as expected, $$failed did not"; \
 	test $$failed -eq 0
+
+# Equivalence proofs of the surviving mutants that change only entries outside a queue's count
+# (design review, finding T5): the line allocator's entry 7 and the close queue's entry 4, the close queue
+# with and without the grade's define. The demonstration must find a difference in each bad input, and in
+# each mutant without the wrapper that shows what the module's users read.
+MUTANT_PROOF_OUT     ?= build/mutant_proofs
+MUTANT_PROOF_THREADS ?= 2
+MUTANT_WALL          ?= 900
+.PHONY: mutant-proofs mutant-proofs-demo mutant-equivalence
+mutant-proofs:
+	@scripts/mutant_proofs.sh proofs $(MUTANT_PROOF_OUT)/proofs $(MUTANT_PROOF_THREADS)
+mutant-proofs-demo:
+	@scripts/mutant_proofs.sh demo $(MUTANT_PROOF_OUT)/demo $(MUTANT_PROOF_THREADS)
+mutant-equivalence:
+	$(MUTANT_EQUIVALENCE)
 
 # Show the unit bench runs failing on bad inputs: the grade's runs without the define and with the bad carry reference
 # The good register bench run must then fail, and the skid cases' wrong expectations must pass unnoticed.
