@@ -499,7 +499,11 @@ in the same form. M-numbers are the draw's mutant numbers in
      - None. The extra entry lies outside the count and is overwritten before
        it is counted, and a buffered write always has a close or a slot behind
        it that keeps the coalescer's clock running.
-     - not visible at the ports
+     - M91 and M95 (M93 and M96 of the grade): equivalence proofs from reset
+       of each changed module against its source where its users read it,
+       with bad inputs that fail (``make mutant-proofs``,
+       ``make mutant-proofs-demo``); M97 (M99): the coalescer unit bench
+       (``+mutant_buffers_empty_bank``)
    * - T6
      - At a release the grade's draw leaves six survivors over all modules, 24
        of 30 against a bar of 26. M23 and M26 hold the ``u_cg_stream1`` and
@@ -630,7 +634,11 @@ structures.
 
 T5. M91 and M95 write the arriving value into the first free entry although
 nothing arrives, and the count does not move, so the entry is rewritten by the
-next real arrival before it is counted. M97 lets the coalescer report idle
+next real arrival before it is counted. Each mutated cell is one iteration of
+the unrolled loop, so the change happens only where that entry is the first
+free one: entry 7 of the allocator's ready list and entry 4 of the close
+queue. Equivalence proofs from reset now stand for both (run record
+*Equivalence proofs of the entry-write mutants*). M97 lets the coalescer report idle
 while a write buffer holds a slot of an open line. Its gate can then close
 with the slot buffered, but the slot is written back once the gate opens
 again, and the line cannot leave before that: its close keeps the gate open
@@ -741,7 +749,15 @@ same ``release_load``) and on M99's, ``buffers_empty`` blind to one bank,
 run for each of the eight banks since the description does not name the bank
 (``+mutant_buffers_empty_bank=B``), in both structures, so that M97 of 1.0
 and 1.1 is covered too. M93 and M96 change only entries outside
-the kept count, as T5 says, and no bench checks those entries.
+the kept count, as T5 says, and no bench checks those entries. After release
+2.1 each was proven equivalent to the source from reset, the allocator
+where the stream units read it (a line only with its grant) and the close
+queue where the coalescer and the batcher read it (a look-up as any
+function of the queried line, a presented line only with its valid bit),
+with and without the grade's define, so that M91 and M95 of 1.0 and 1.1
+are covered too. The same proofs find a difference in two bad inputs that
+write counted entries, and in each mutant without those qualifiers (run
+record *Equivalence proofs of the entry-write mutants*).
 
 Compact derivative of the 1.2 GHz grade
 ---------------------------------------

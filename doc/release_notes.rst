@@ -215,6 +215,16 @@ figures of ``make drain-crossing`` on each routed layout (sections *Floorplan*,
 *Routing over the coalescer columns*; run record *Checks after release 2.1*).
 The layouts did not change.
 
+Two survivors of the control-logic draw, M93 and M96, the allocator's and
+close queue's entry writes, had neither a test nor a proof at the release.
+Each writes one entry outside its queue's count. After the release each was
+proven equivalent to the source from reset where the module's users read it,
+with and without the grade's define, which covers M91 and M95 of 1.0 and
+1.1 too. The same proofs find a difference in bad inputs and in each mutant
+without those qualifiers. The sign-off command's count at a release is
+unchanged, since it judges the sign-off testbench alone (run record
+*Equivalence proofs of the entry-write mutants*).
+
 Release 2.0
 -----------
 
@@ -712,7 +722,9 @@ What is open
        later finding T6 corrects that for M6 and M10, which move lines and
        credits at the ports within what the interface leaves free. After
        release 2.1 the unit benches catch M0 (row batcher) and M6 and M10
-       (coalescer look-up check); the sign-off testbench still does not.
+       (coalescer look-up check), and M91 and M95 are proven equivalent to
+       the source where the allocator's and close queue's users read them;
+       the sign-off testbench still catches none of these.
    * - SRAM timing and power
      - all SRAM paths, their power and the IR drop
      - Typical-only SRAM views, so these figures are estimates.

@@ -481,7 +481,9 @@ release*, *Four-state reset at the grade's clocks* and *Hand-off views of the
 grade against the routed design* read the grade's closed layout and sources
 without changing them, and have no rows, as do the readings of the flow's
 corners, the drain's crossing and the mc_clk paths in *Checks after release
-2.1*. The rebuild from the common
+2.1*, and the proofs and lockstep runs in *Equivalence proofs of the
+entry-write mutants*, which read only sources and the sign-off runs'
+mutated netlists. The rebuild from the common
 constraints made no timing run of the routed layouts, so its row has no
 figures. Its netlists and layouts are the same byte for byte as before it.
 
@@ -574,6 +576,9 @@ that wrote it.
    * - ``release_runs_summary_5ec361a.txt``
      - the release runs of all four configurations tried again on the
        released layouts (*Checks after release 2.1*)
+   * - ``entry_mutant_lockstep_summary.txt``
+     - the lockstep runs of M93 and M96 of the grade's draw (*Equivalence
+       proofs of the entry-write mutants*)
    * - ``*.png``
      - the layout pictures (above) and the drop map
        (*Static IR drop after the write port move*)
