@@ -86,18 +86,33 @@ def run_one(binary, root, out, number, plusargs, start, period, extra):
     verdict = "pass" if rc == 0 and "BENCH PASS" in lines and "BENCH FAIL" not in text else "fail"
     if rc == "timeout" or not summary:
         return dict(mutant=number, run=name, start=start, bench="error", ports="", gates="", first="",
-                    note=f"rc {rc}, no summary")
+                    entry_writes="", note=f"rc {rc}, no summary")
     diffs = [l for l in lines if l.startswith("LOCKSTEP DIFF")]
     gates = " ".join(re.sub(r"LOCKSTEP GATE (\S+) gave (\d+) edges, (\d+) in the reference", r"\1:\2/\3", l)
                      for l in lines if l.startswith("LOCKSTEP GATE"))
     ports = [re.match(r"LOCKSTEP DIFF (\S+)", l).group(1) for l in diffs]
     first = diffs[0][len("LOCKSTEP DIFF "):] if diffs else ""
+    probe = next((re.match(r"LOCKSTEP ENTRY WRITES allocator entry 7 at (\d+) edges, close queue entry 4 at (\d+) edges", l)
+                  for l in lines if l.startswith("LOCKSTEP ENTRY WRITES")), None)
+    writes = f"{probe.group(1)} {probe.group(2)}" if probe else ""
     judged = re.search(r"over (\d+) judged edges(.*)", summary[0])
     note = judged.group(2).strip() if judged else "unparsed summary"
     if judged and int(judged.group(1)) == 0:
         note = "nothing judged"
     return dict(mutant=number, run=name, start=start, bench=verdict, ports=" ".join(ports), gates=gates,
-                first=first, note=note)
+                first=first, entry_writes=writes, note=note)
+
+
+def entry_note(rows):
+    """The reference's edges at which the entry-write mutants' cells would write, where the bench reports them"""
+    probed = [r for r in rows if r["entry_writes"]]
+    if not probed:
+        return ""
+    e7 = [int(r["entry_writes"].split()[0]) for r in probed]
+    e4 = [int(r["entry_writes"].split()[1]) for r in probed]
+    return (f"; entry-write cells active in the reference: allocator entry 7 at {sum(e7)} edges in "
+            f"{sum(1 for n in e7 if n)} of {len(probed)} runs, close queue entry 4 at {sum(e4)} edges in "
+            f"{sum(1 for n in e4 if n)} runs")
 
 
 def main():
@@ -155,7 +170,7 @@ def main():
             r["as_control"], r["ports"] = r["ports"], ""
     with open(out / "lockstep.csv", "w", newline="") as f:
         w = csv.DictWriter(f, fieldnames=["mutant", "run", "start", "bench", "ports", "as_control", "gates", "first",
-                                          "note"])
+                                          "entry_writes", "note"])
         w.writeheader()
         w.writerows(rows)
     errors = 0
@@ -171,7 +186,8 @@ def main():
         print(f"mutant {number}{' (unmutated control)' if number == control else ''}: {len(mine)} runs, {len(failed)} failed by the testbench, "
               f"{len(differ)} with an output difference ({', '.join(ports) or 'none'}), "
               f"{len(same)} with only the control's difference, {len(bad)} not judged, "
-              f"gated clock edges differing in {sum(1 for r in mine if r['gates'])} runs ({', '.join(gated) or 'none'})")
+              f"gated clock edges differing in {sum(1 for r in mine if r['gates'])} runs ({', '.join(gated) or 'none'})"
+              + entry_note(mine))
     sys.exit(1 if errors else 0)
 
 

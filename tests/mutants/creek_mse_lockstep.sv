@@ -164,6 +164,21 @@ module creek_mse #(
     always @(posedge u_ref.u_cg_regs.clk_out) if (&reset_done) gate_edges_ref[6]++;
     always @(posedge u_mut.\u_cg_regs.u_cell .GCLK) if (&reset_done) gate_edges_mut[6]++;
 
+    // Edges at which the cells of the entry-write mutants would change an entry, counted on the reference
+    // M93 (M91 of 1.0 and 1.1) writes entry 7 of the allocator's ready list when nothing is appended and
+    // seven entries are kept; M96 (M95) writes entry 4 of the close queue when lane 1 takes no close and
+    // the kept entries and lane 0's close make four. Neither entry is counted then.
+    int entry7_writes = 0;
+    int entry4_writes = 0;
+    always @(posedge u_ref.u_coal.u_allocator.clk)
+        if (&reset_done && !u_ref.u_coal.u_allocator.rst && u_ref.u_coal.u_allocator.kept == 4'd7
+            && u_ref.u_coal.u_allocator.append == 2'b00)
+            entry7_writes++;
+    always @(posedge u_ref.u_coal.u_closes.clk)
+        if (&reset_done && !u_ref.u_coal.u_closes.rst && !u_ref.u_coal.u_closes.close_take[1]
+            && u_ref.u_coal.u_closes.kept + 4'(u_ref.u_coal.u_closes.close_take[0]) == 4'd4)
+            entry4_writes++;
+
     // Each edge is judged 10 ps after it, once both copies have settled: an
     // asynchronous reset that changes on an edge is then seen the same in both.
     task automatic compare(input string clock);
@@ -206,6 +221,8 @@ module creek_mse #(
                  (&reset_done) ? "" : " (the resets never all acted: nothing judged)");
         for (int p = 0; p < PORTS; p++) if (differed[p])
             $display("LOCKSTEP PORT %s differed at %0d edges", port_name[p], count[p]);
+        $display("LOCKSTEP ENTRY WRITES allocator entry 7 at %0d edges, close queue entry 4 at %0d edges",
+                 entry7_writes, entry4_writes);
         for (int g = 0; g < 7; g++) if (gate_edges_ref[g] != gate_edges_mut[g])
             $display("LOCKSTEP GATE %s gave %0d edges, %0d in the reference", gate_name[g], gate_edges_mut[g],
                      gate_edges_ref[g]);
