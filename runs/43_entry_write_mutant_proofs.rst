@@ -136,21 +136,50 @@ Lockstep runs at the ports
 --------------------------
 
 The proofs judge the source at the module's boundary. The sign-off command's
-own mutated netlist of the grade's draw was run beside the RTL by
-``scripts/mutant_lockstep.py``, as in *Mutants of the grade at a release*: the
-twelve runs of the sign-off testbench at the grade's clocks, with the
-default seed and seeds 2 and 3, each from an all-zero and an all-one start,
-72 runs a mutant (summary ``runs/entry_mutant_lockstep_summary.txt``)::
+own mutated netlists were run beside the RTL by ``scripts/mutant_lockstep.py``,
+as in *Mutants of the grade at a release*: the twelve runs of the sign-off
+testbench with the default seed and seeds 2 and 3, each from an all-zero and
+an all-one start, 72 runs a mutant, at the grade's clocks for the grade's
+draw of commit ``c54fb94`` and at 1.0's clocks for 1.0's draw of the release
+run of commit ``5ec361a`` (summary ``runs/entry_mutant_lockstep_summary.txt``)::
 
     scripts/mutant_lockstep.py --mutants build/g12/signoff_pass2/mutants --root . \
-        --design build/g12_mut/config/design_g12.json --out build/mutant_proofs/lockstep_g12 --jobs 4 \
+        --design build/g12_mut/config/design_g12.json --out build/mutant_proofs/lockstep_g12_probe --jobs 4 \
         --verilate "$(VERILATE)" --seeds 2,3 --plusargs "+mc_period_ns=0.833" 93 96
+    scripts/mutant_lockstep.py --mutants OUT/creek_mse/mutants --root . \
+        --out build/mutant_proofs/lockstep_10_probe --jobs 4 --verilate "$(VERILATE)" --seeds 2,3 91 95
 
-M93, M96 and the unmutated control each passed 72 of 72 runs with no port
-difference and no gated clock edge differing. The runs did not record how
-often the mutated entry was written, so they show no difference at the ports
-in these runs, not that the mutants were exercised; the proofs cover every
-input sequence. ``build/g12_mut/eco_src/rtl`` was compared with
+``OUT`` is the folder of the release runs tried again at ``5ec361a`` (run
+record *Checks after release 2.1*). For these runs the lockstep bench (commit ``cc7ef97``) also counts, on the
+reference RTL, the edges of each module's clock at which the mutated cell
+would write: the allocator with seven entries kept and nothing appended, and
+the close queue with no close from lane 1 and four entries kept with lane
+0's close.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Mutants
+     - Runs with a port difference
+     - Allocator entry 7 written
+     - Close queue entry 4 written
+   * - the grade's
+     - M93, M96, and the unmutated control
+     - 0 of 72 each, no gated clock edge differing
+     - 35,520 edges, in 68 of 72 runs
+     - 5,546 edges, in 66 of 72 runs
+   * - 1.0's
+     - M91, M95, and the unmutated control
+     - 0 of 72 each, no gated clock edge differing
+     - 22,490 edges, in 66 of 72 runs
+     - 3,298 edges, in 66 of 72 runs
+
+So the testbench drives both mutated cells thousands of times and no port
+moves, as the proofs say. The counts are the reference's and so the same for
+every mutant of a draw. A first set of 72 runs a mutant of the grade's draw,
+before the count was added, gave the same verdicts. ``build/g12_mut/eco_src/rtl``,
+the grade's sources of the description, was compared with
 ``build/eco/src/rtl`` first and is the same.
 
 What changes
@@ -162,7 +191,11 @@ What changes
   release 2.1*), and the clock-gate enable mutants M104 of 1.0 and M105 of
   1.1 the gate testbench (design review, finding T1).
 - The design review's finding T5 names the proofs, and CI runs both targets
-  in its source chain.
+  in its source chain. ``.ci/run`` in a fresh clone of commit ``5e3dc2c``,
+  with only ``PATH`` and an empty ``HOME`` set and no other run on the
+  machine, took 10 min 59 s and ended with ``24 passed, 0 failed``; the
+  proofs took 104 s and their demonstration 8 s at the end of the source
+  chain (run table, section *CI time*).
 - The sign-off command still counts M93 and M96 as survivors, since it
   judges the sign-off testbench alone. Its count at a release is unchanged,
   24 of 30 over all modules, and the control-logic draw meets its bar in

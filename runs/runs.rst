@@ -577,8 +577,8 @@ that wrote it.
      - the release runs of all four configurations tried again on the
        released layouts (*Checks after release 2.1*)
    * - ``entry_mutant_lockstep_summary.txt``
-     - the lockstep runs of M93 and M96 of the grade's draw (*Equivalence
-       proofs of the entry-write mutants*)
+     - the lockstep runs of M93 and M96 of the grade's draw and M91 and M95
+       of 1.0's (*Equivalence proofs of the entry-write mutants*)
    * - ``*.png``
      - the layout pictures (above) and the drop map
        (*Static IR drop after the write port move*)
@@ -693,3 +693,16 @@ one after another (1.0 218 s, the ECO 15 s, the grade 288 s, the derivative
 netlists 34 s, the grade's placement 21 s, equivalence 10 s, early run 127 s,
 floorplan check 3 s, the derivative's placement 43 s, equivalence 17 s,
 early run 132 s, floorplan check 1 s).
+
+With the equivalence proofs of the entry-write mutants and their
+demonstration added to the source chain (run record *Equivalence proofs of
+the entry-write mutants*), ``.ci/run`` ran in a fresh clone of commit
+``5e3dc2c`` with only ``PATH`` and an empty ``HOME`` set, with no other run
+on the machine. It took 10 min 59 s (659 s) and ended with ``24 passed, 0
+failed``. The source checks ran one after another (1.0 217 s, the ECO 17 s,
+the grade 261 s, the derivative 21 s, the unit benches 29 s, the proofs
+104 s, their demonstration 8 s), and the flow chain beside them (1.0
+placement 21 s, equivalence 13 s, early run 122 s, floorplan check 1 s,
+release netlists 34 s, the grade's placement 21 s, equivalence 11 s, early
+run 127 s, floorplan check 2 s, the derivative's placement 23 s,
+equivalence 12 s, early run 112 s, floorplan check 2 s).
