@@ -18,7 +18,7 @@ GRADE_SOURCES :=
 
 include tools/tools.mk
 
-STAGES := floorplan scan_swap power_grid taps pins global_place scan_stitch detail_place
+STAGES := floorplan scan_swap power_grid taps pins global_place scan_stitch spares detail_place
 floorplan_db    := $(FLOW_DIR)/1_floorplan.odb
 scan_swap_db    := $(FLOW_DIR)/2_scan_swap.odb
 power_grid_db   := $(FLOW_DIR)/3_power_grid.odb
@@ -26,7 +26,10 @@ taps_db         := $(FLOW_DIR)/4_taps.odb
 pins_db         := $(FLOW_DIR)/5_pins.odb
 global_place_db := $(FLOW_DIR)/6_global_place.odb
 scan_stitch_db  := $(FLOW_DIR)/7_scan_stitch.odb
+spares_db       := $(FLOW_DIR)/7_1_spares.odb
 detail_place_db := $(FLOW_DIR)/8_detail_place.odb
+# The stage that detailed placement starts from, spares in a configuration with spare islands
+DETAIL_PLACE_START ?= scan_stitch
 
 .PHONY: all synth place $(STAGES) equiv early timing check-floorplan check-floorplan-demo check-tools signoff-quick ci clean \
         route $(ROUTE_STAGES) route-timing eco gds picture
@@ -74,7 +77,8 @@ $(eval $(call stage_rule,taps,$(power_grid_db)))
 $(eval $(call stage_rule,pins,$(taps_db)))
 $(eval $(call stage_rule,global_place,$(pins_db)))
 $(eval $(call stage_rule,scan_stitch,$(global_place_db)))
-$(eval $(call stage_rule,detail_place,$(scan_stitch_db)))
+$(eval $(call stage_rule,spares,$(scan_stitch_db)))
+$(eval $(call stage_rule,detail_place,$($(DETAIL_PLACE_START)_db)))
 place: detail_place
 
 # Clock tree and routing, each from the database of the one before
@@ -1151,3 +1155,16 @@ COMPACT_TARGETS   := $(addprefix compact-,source synth place gds equiv early che
 .PHONY: $(COMPACT_TARGETS)
 $(COMPACT_TARGETS):
 	@$(MAKE) --no-print-directory $(@:compact-%=g12-%) $(COMPACT_VARIABLES)
+
+# Spare cells: the compact derivative with spare islands (release 2.2)
+# The derivative's rules with its own folder, configuration and names, the spare settings read after the
+# derivative's, and the spare stage between the scan stitch and detailed placement.
+SPARES_VARIABLES := G12_DIR=build/g12_spares G12_GRADE=g12_spares G12_PREFIX=spares G12_TITLE="spare cells" \
+                    G12_SETTINGS="flow/settings_g12.tcl flow/settings_g12_compact.tcl flow/settings_g12_spares.tcl" \
+                    G12_QUICK_CHECKS=lock,design,bench FLOORPLAN_DEMO_UTILIZATION=0.53 DETAIL_PLACE_START=spares
+SPARES_TARGETS   := $(addprefix spares-,source synth place gds equiv early check-floorplan check-floorplan-demo \
+                    signoff-quick clean reports reset-xcheck reset-xcheck-demo reset-xcheck-netlist-demo reset-random latency \
+                    latency-demo picture handoff added-cells spef-corners spef-corners-demo drain-crossing clock-path)
+.PHONY: $(SPARES_TARGETS)
+$(SPARES_TARGETS):
+	@$(MAKE) --no-print-directory $(@:spares-%=g12-%) $(SPARES_VARIABLES)

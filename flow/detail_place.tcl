@@ -2,7 +2,7 @@
 
 source flow/settings.tcl
 source flow/stage.tcl
-load_stage 7_scan_stitch
+load_stage $detail_place_start
 read_checked_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
 

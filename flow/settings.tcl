@@ -98,6 +98,9 @@ set lane1_pin_span {}
 # Global placement
 set place_density 0.60
 
+# Detailed placement
+set detail_place_start 7_scan_stitch
+
 # Scan
 set scan_enable_port scan_en
 set scan_in_port scan_in
@@ -157,13 +160,19 @@ foreach vt {R L SL} {
 
 # Speed grade
 # A grade's settings change the release's, so they are read last.
-# The compact derivative is the grade in another outline, so it reads the grade's settings first.
+# The compact derivative is the grade in another outline, so it reads the grade's settings first, and the spare
+# cells' release is the derivative with spare islands, so it reads both.
 if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""} {
     switch -- $::env(FLOW_GRADE) {
         g12 { source flow/settings_g12.tcl }
         g12_compact {
             source flow/settings_g12.tcl
             source flow/settings_g12_compact.tcl
+        }
+        g12_spares {
+            source flow/settings_g12.tcl
+            source flow/settings_g12_compact.tcl
+            source flow/settings_g12_spares.tcl
         }
         default { error "flow: no settings for the grade $::env(FLOW_GRADE)" }
     }

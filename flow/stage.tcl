@@ -43,6 +43,14 @@ proc check_constraints {} {
     tee -variable messages {
         check_setup -verbose -unconstrained_endpoints -no_output_delay -no_clock -multiple_clock -loops -generated_clocks
     }
+    # Spare flip-flops hold their clock low until a metal-only change uses them, so their clock pins alone are let pass
+    if {[info exists ::spare_prefix]} {
+        set pattern "^Warning: There are (\\d+) unclocked register/latch pins.\\n((?:  $::spare_prefix\\S+/CLK\\n?)+)"
+        if {[regexp $pattern $messages whole count pins] && [llength $pins] == $count} {
+            puts "flow: $count spare flip-flop clock pins held low"
+            set messages [string map [list $whole ""] $messages]
+        }
+    }
     if {[string trim $messages] ne ""} {
         error "flow: check_setup found gaps in the constraints"
     }
