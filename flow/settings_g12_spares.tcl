@@ -30,8 +30,10 @@ set spare_tie_low TIELOx1_ASAP7_75t_L
 set spare_rows 4
 
 # Island grid
-# Six columns and eight rows over the core give a pitch of about 25 um, so that a standard cell in open rows
-# lies within about 25 um (Manhattan) of an island. A grid point over a macro or its halo moves to the nearest
-# rows that take a whole island, and is dropped where an island already stands closer than half a pitch.
-set spare_columns 6
-set spare_grid_rows 8
+# Seven columns and nine rows over the core give a pitch of about 22 um. A grid point over a macro or its halo
+# moves to the nearest rows that take a whole island, and is dropped where an island already stands closer than
+# half a pitch. Six by eight at about 25 um left cells in the channels 27.5 um from the nearest island.
+set spare_columns 7
+set spare_grid_rows 9
+# Every standard cell must have a spare of each master within this distance (Manhattan, centre to centre)
+set spare_reach 25.0
