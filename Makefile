@@ -31,7 +31,7 @@ detail_place_db := $(FLOW_DIR)/8_detail_place.odb
 # The stage that detailed placement starts from, spares in a configuration with spare islands
 DETAIL_PLACE_START ?= scan_stitch
 
-.PHONY: all synth place $(STAGES) equiv early timing check-floorplan check-floorplan-demo check-tools signoff-quick ci clean \
+.PHONY: all synth place $(STAGES) equiv early timing check-floorplan check-floorplan-demo check-floorplan-spares-demo check-tools signoff-quick ci clean \
         route $(ROUTE_STAGES) route-timing eco gds picture
 
 all: place
@@ -215,7 +215,7 @@ ADDED_CELLS_LEFS   := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(v
 ADDED_CELLS        := $(PYTHON_EXE) -B scripts/added_cells.py $(foreach lef,$(ADDED_CELLS_LEFS),--lef $(lef))
 ADDED_CELLS_LABEL  ?= $(notdir $(patsubst %/flow,%,$(FLOW_DIR)))
 ADDED_CELLS_REPORT ?= $(FLOW_DIR)/reports/added_cells.txt
-.PHONY: added-cells added-cells-compare added-cells-demo
+.PHONY: added-cells added-cells-compare added-cells-demo spares-added-cells-compare
 added-cells:
 	@mkdir -p $(dir $(ADDED_CELLS_REPORT))
 	@$(ADDED_CELLS) --layout $(ADDED_CELLS_LABEL) $(FLOW_DIR) $(SYNTH_DIR)/creek_mse.v --report $(ADDED_CELLS_REPORT)
@@ -228,27 +228,60 @@ added-cells-compare:
 	@$(ADDED_CELLS) $(foreach layout,$(ADDED_CELLS_LAYOUTS),--layout $(word 1,$(subst :, ,$(layout))) \
 	    $(word 2,$(subst :, ,$(layout)))/flow $(word 2,$(subst :, ,$(layout)))/synth/creek_mse.v) --report $(ADDED_CELLS_COMPARE)
 
-# Show the count failing on the stage DEFs of FLOW_DIR with 9_clock_tree.def cut in half, and with a hold buffer of
-# 10_post_cts_repair.def renamed to a name that no class takes
-ADDED_CELLS_DEMO := build/added_cells/demo
+# Write the table of 2.1 and 2.2 kept in runs/
+spares-added-cells-compare: ADDED_CELLS_LAYOUTS := 2.1:build/g12_compact 2.2:build/g12_spares
+spares-added-cells-compare: ADDED_CELLS_COMPARE := runs/added_cells_spares.txt
+spares-added-cells-compare: added-cells-compare
+
+# Show the count failing on copies of the stage DEFs: those of FLOW_DIR with 9_clock_tree.def cut in half and with
+# a hold buffer of 10_post_cts_repair.def renamed to a name that no class takes, and those of release 2.2 with one
+# spare left out of 12_detail_route.def and another moved in 15_eco.def.
+# The spare cases always read the 2.2 layout, because no other layout has a spare stage.
+ADDED_CELLS_DEMO        := build/added_cells/demo
+ADDED_CELLS_SPARES_DEMO := build/added_cells/spares_demo
+ADDED_CELLS_SPARES_DIR  ?= build/g12_spares
+ADDED_CELLS_REMOVED_SPARE := spare_21_nand2_0
+ADDED_CELLS_MOVED_SPARE   := spare_43_dffhqn_1
 added-cells-demo:
-	@rm -rf $(ADDED_CELLS_DEMO) && mkdir -p $(ADDED_CELLS_DEMO)/cut $(ADDED_CELLS_DEMO)/unclassed
-	@for folder in cut unclassed; do \
-	    for def in $(FLOW_DIR)/[0-9]*_*.def; do ln -s "$$(realpath $$def)" $(ADDED_CELLS_DEMO)/$$folder/; done; \
+	@rm -rf $(ADDED_CELLS_DEMO) $(ADDED_CELLS_SPARES_DEMO)
+	@mkdir -p $(ADDED_CELLS_DEMO)/cut $(ADDED_CELLS_DEMO)/unclassed $(ADDED_CELLS_SPARES_DEMO)/removed $(ADDED_CELLS_SPARES_DEMO)/moved
+	@for folder in $(ADDED_CELLS_DEMO)/cut $(ADDED_CELLS_DEMO)/unclassed; do \
+	    for def in $(FLOW_DIR)/[0-9]*_*.def; do ln -s "$$(realpath $$def)" $$folder/; done; \
 	done
+	@for folder in $(ADDED_CELLS_SPARES_DEMO)/removed $(ADDED_CELLS_SPARES_DEMO)/moved; do \
+	    for def in $(ADDED_CELLS_SPARES_DIR)/flow/[0-9]*_*.def; do ln -s "$$(realpath $$def)" $$folder/; done; \
+	done
+
+# Cut a DEF and rename a hold buffer
 	@rm $(ADDED_CELLS_DEMO)/cut/9_clock_tree.def $(ADDED_CELLS_DEMO)/unclassed/10_post_cts_repair.def
 	@head -c $$(( $$(stat -c %s $(FLOW_DIR)/9_clock_tree.def) / 2 )) $(FLOW_DIR)/9_clock_tree.def > $(ADDED_CELLS_DEMO)/cut/9_clock_tree.def
 	@sed -E '0,/^( +- )hold([0-9]+) /s//\1spare_cell_\2 /' $(FLOW_DIR)/10_post_cts_repair.def > $(ADDED_CELLS_DEMO)/unclassed/10_post_cts_repair.def
 	@grep -q -m1 "^ *- spare_cell_" $(ADDED_CELLS_DEMO)/unclassed/10_post_cts_repair.def || { echo "demo: no hold buffer to rename"; exit 1; }
+
+# Drop one spare and move another by 1080 database units east
+	@rm $(ADDED_CELLS_SPARES_DEMO)/removed/12_detail_route.def $(ADDED_CELLS_SPARES_DEMO)/moved/15_eco.def
+	@awk '/^COMPONENTS [0-9]+ ;/ { $$2 -= 1 } $$1 == "-" && $$2 == "$(ADDED_CELLS_REMOVED_SPARE)" { found = 1; next } 1; \
+	     END { exit !found }' $(ADDED_CELLS_SPARES_DIR)/flow/12_detail_route.def > $(ADDED_CELLS_SPARES_DEMO)/removed/12_detail_route.def \
+	    || { echo "demo: no $(ADDED_CELLS_REMOVED_SPARE) in 12_detail_route.def"; exit 1; }
+	@awk '$$1 == "-" && $$2 == "$(ADDED_CELLS_MOVED_SPARE)" && $$6 == "(" { $$7 += 1080; found = 1 } 1; \
+	     END { exit !found }' $(ADDED_CELLS_SPARES_DIR)/flow/15_eco.def > $(ADDED_CELLS_SPARES_DEMO)/moved/15_eco.def \
+	    || { echo "demo: no $(ADDED_CELLS_MOVED_SPARE) in 15_eco.def"; exit 1; }
+
 	@failed=0; \
-	demo() { echo "demo: $$1"; local folder=$(ADDED_CELLS_DEMO)/$$2 miss=$$3; \
-	         $(ADDED_CELLS) --layout $$2 $$folder $(SYNTH_DIR)/creek_mse.v > $$folder.log 2>&1; status=$$?; \
+	demo() { echo "demo: $$1"; local folder=$$2 netlist=$$3 miss=$$4; \
+	         $(ADDED_CELLS) --layout $$(basename $$folder) $$folder $$netlist > $$folder.log 2>&1; status=$$?; \
 	         grep -E -- "$$miss" $$folder.log | head -2; \
 	         if [[ $$status -eq 1 ]] && grep -q -E -- "$$miss" $$folder.log; then echo "demo: failed as it should"; \
 	         else echo "demo: did not fail (exit $$status), see $$folder.log"; failed=$$((failed + 1)); fi; }; \
-	demo "9_clock_tree.def cut in half" cut "9_clock_tree.def does not end with END DESIGN"; \
-	demo "a hold buffer renamed spare_cell_" unclassed "cannot class 10_post_cts_repair spare_cell_"; \
-	echo "demo: $$failed of 2 bad inputs passed the count"; \
+	demo "9_clock_tree.def cut in half" $(ADDED_CELLS_DEMO)/cut $(SYNTH_DIR)/creek_mse.v \
+	    "9_clock_tree.def does not end with END DESIGN"; \
+	demo "a hold buffer renamed spare_cell_" $(ADDED_CELLS_DEMO)/unclassed $(SYNTH_DIR)/creek_mse.v \
+	    "cannot class 10_post_cts_repair spare_cell_"; \
+	demo "$(ADDED_CELLS_REMOVED_SPARE) left out of 12_detail_route.def" $(ADDED_CELLS_SPARES_DEMO)/removed \
+	    $(ADDED_CELLS_SPARES_DIR)/synth/creek_mse.v "spare $(ADDED_CELLS_REMOVED_SPARE) is missing from 12_detail_route"; \
+	demo "$(ADDED_CELLS_MOVED_SPARE) moved in 15_eco.def" $(ADDED_CELLS_SPARES_DEMO)/moved \
+	    $(ADDED_CELLS_SPARES_DIR)/synth/creek_mse.v "spare $(ADDED_CELLS_MOVED_SPARE) moved in 15_eco"; \
+	echo "demo: $$failed of 4 bad inputs passed the count"; \
 	test $$failed -eq 0
 
 # Equivalence of the placed netlist with the source
@@ -346,6 +379,37 @@ check-floorplan-demo: $(detail_place_db)
 	echo "demo: $$failed of 3 bad outlines passed the floorplan check"; \
 	test $$failed -eq 0
 
+# Show the spare checks missing on bad layouts, each a copy of the placed layout with one spare fault
+# The good layout must pass, and every fault must raise all of its own misses.
+FLOORPLAN_DEMO_DIR ?= $(patsubst %/flow,%,$(FLOW_DIR))/floorplan_demo
+check-floorplan-spares-demo: $(detail_place_db) $(spares_db)
+	@mkdir -p $(FLOORPLAN_DEMO_DIR)
+	@failed=0; \
+	demo() { fault=$$1; shift; layout=$(FLOORPLAN_DEMO_DIR)/spare_$$fault.odb; log=$(FLOORPLAN_DEMO_DIR)/check_$$fault.log; \
+	         echo "demo: spare fault $$fault"; \
+	         if ! CHECK_SPARE_FAULT=$$fault CHECK_FAULT_DB=$$layout $(PLACE_ROUTE) scripts/check_floorplan.tcl \
+	                 > $(FLOORPLAN_DEMO_DIR)/fault_$$fault.log 2>&1; then \
+	             tail -3 $(FLOORPLAN_DEMO_DIR)/fault_$$fault.log; echo "demo: could not write $$layout"; failed=$$((failed + 1)); return; fi; \
+	         grep "^check: " $(FLOORPLAN_DEMO_DIR)/fault_$$fault.log; \
+	         CHECK_DB=$$layout $(PLACE_ROUTE) scripts/check_floorplan.tcl > $$log 2>&1; status=$$?; \
+	         grep -E "^(miss|Error)" $$log; found=1; \
+	         for pattern in "$$@"; do grep -q "^miss.*$$pattern" $$log || found=0; done; \
+	         if [[ $$status -ne 0 && $$found -eq 1 ]]; then echo "demo: failed as it should"; \
+	         else echo "demo: did not report the miss"; failed=$$((failed + 1)); fi; }; \
+	echo "demo: good layout"; \
+	if $(PLACE_ROUTE) scripts/check_floorplan.tcl > $(FLOORPLAN_DEMO_DIR)/check_good.log 2>&1; then \
+	    echo "demo: $$(grep -c '^ok' $(FLOORPLAN_DEMO_DIR)/check_good.log) ok, passed as it should"; \
+	else grep -E "^(miss|Error)" $(FLOORPLAN_DEMO_DIR)/check_good.log; echo "demo: the good layout missed"; failed=$$((failed + 1)); fi; \
+	demo removed "every island holds" "reach of NAND3x1"; \
+	demo connected "spare outputs open"; \
+	demo chained "no spare on a scan chain"; \
+	demo clocked "clock trees"; \
+	demo enabled "scan-enable tree"; \
+	demo island "spare islands, "; \
+	demo loose "dont_touch"; \
+	echo "demo: $$failed of 8 runs not as they should be"; \
+	test $$failed -eq 0
+
 # Installed tools
 check-tools:
 	@for command in $(TOOL_COMMANDS) $(SIGNOFF) verilator tclsh; do \
@@ -365,11 +429,12 @@ eco-signoff-quick: eco-source
 # The source checks and the flow chain run side by side with their own thread counts, 8 and 6 of the 15 cores.
 # Each step is counted, and a step that fails does not stop the others.
 # The patched 1.1 sources and the grade's description are made first, since both chains read them.
-CI_FIRST_STEPS   ?= check-tools eco-source g12-source compact-source
-CI_SOURCE_STEPS  ?= signoff-quick eco-signoff-quick g12-signoff-quick compact-signoff-quick unit-benches \
-                    mutant-proofs mutant-proofs-demo
+CI_FIRST_STEPS   ?= check-tools eco-source g12-source compact-source spares-source
+CI_SOURCE_STEPS  ?= signoff-quick eco-signoff-quick g12-signoff-quick compact-signoff-quick spares-signoff-quick \
+                    unit-benches mutant-proofs mutant-proofs-demo
 CI_FLOW_STEPS    ?= place equiv early check-floorplan release-netlists g12-place g12-equiv g12-early g12-check-floorplan \
-                    compact-place compact-equiv compact-early compact-check-floorplan
+                    compact-place compact-equiv compact-early compact-check-floorplan \
+                    spares-place spares-equiv spares-early spares-check-floorplan
 CI_SOURCE_THREADS ?= 8
 CI_FLOW_THREADS   ?= 6
 CI_DIR           := build/ci
@@ -675,14 +740,15 @@ $(DEMO_DIR)/unguarded.f: $(RTL_LIST) $(shell grep -v -e '^\s*\#' -e '^\s*//' $(R
 # Give SIGNOFF_OPTIONS="-j 8 --record" to renew runs/signoff.csv after a change that moves the figures
 # Release 1.0 is rebuilt and judged first, then its ECO, release 1.1, on the 1.0 database.
 # The 1.0 reports run beside the ECO's sign-off run, on their own four cores, and print when both are done.
-# The 1.2 GHz grade is rebuilt and judged after them, so that a fault of the grade leaves both releases judged, and its
-# compact derivative last.
+# The 1.2 GHz grade is rebuilt and judged after them, so that a fault of the grade leaves both releases judged, then its
+# compact derivative and last the derivative with spare cells, whose rebuild is compared with its release files.
 SIGNOFF_OPTIONS ?= -j $(THREADS)
 # Give ECO_SIGNOFF_OPTIONS="-j 8 --record" to record the ECO's figures alone, G12_SIGNOFF_OPTIONS the grade's and
-# COMPACT_SIGNOFF_OPTIONS the compact derivative's
+# COMPACT_SIGNOFF_OPTIONS the compact derivative's and SPARES_SIGNOFF_OPTIONS those of release 2.2
 ECO_SIGNOFF_OPTIONS ?= $(SIGNOFF_OPTIONS)
 G12_SIGNOFF_OPTIONS ?= $(SIGNOFF_OPTIONS)
 COMPACT_SIGNOFF_OPTIONS ?= $(SIGNOFF_OPTIONS)
+SPARES_SIGNOFF_OPTIONS ?= $(SIGNOFF_OPTIONS)
 signoff:
 	@$(MAKE) --no-print-directory clean
 	@$(MAKE) --no-print-directory gds
@@ -708,7 +774,108 @@ signoff:
 	echo "signoff: reports of the compact derivative"; \
 	$(MAKE) --no-print-directory compact-reports || status=1; \
 	$(MAKE) --no-print-directory compact-latency || status=1; \
+	echo "signoff: spare cells, release 2.2"; \
+	{ $(MAKE) --no-print-directory spares-clean && $(MAKE) --no-print-directory spares-gds \
+	  && $(SIGNOFF) run signoff/creek_mse_g12_spares.toml $(SPARES_SIGNOFF_OPTIONS); } || status=1; \
+	echo "signoff: reports of release 2.2"; \
+	$(MAKE) --no-print-directory spares-reports || status=1; \
+	$(MAKE) --no-print-directory spares-latency || status=1; \
+	$(MAKE) --no-print-directory spares-check-floorplan || status=1; \
+	$(MAKE) --no-print-directory spares-added-cells || status=1; \
+	echo "signoff: rebuilt releases against their release files"; \
+	$(MAKE) --no-print-directory release-files || status=1; \
+	$(MAKE) --no-print-directory spares-release-compare || status=1; \
 	exit $$status
+
+# Netlists and routed DEFs of every release against the checksums of their release files
+# make signoff rebuilds each release from the sources, so a changed stage or setting that moves a released layout fails here.
+RELEASE_FILES ?= runs/release_files.sha256
+.PHONY: release-files
+release-files:
+	@test -r $(RELEASE_FILES) || { echo "release: cannot read $(RELEASE_FILES)"; exit 1; }
+	@echo "release: $$(grep -c -v '^#' $(RELEASE_FILES)) files against $(RELEASE_FILES)"
+	@grep -v '^#' $(RELEASE_FILES) | sha256sum --strict -c - || { echo "release: a rebuilt file differs from its release"; exit 1; }
+
+# Release checksums of the spare-cell layout (release 2.2)
+# The rules read the routed DEF and GDS as they stand and never build a stage. A missing file fails.
+SPARES_RELEASE_FLOW := build/g12_spares/flow
+SPARES_RELEASE_DEF  := $(SPARES_RELEASE_FLOW)/$(FINAL_STAGE).def
+SPARES_RELEASE_GDS  := $(SPARES_RELEASE_FLOW)/$(FINAL_STAGE).gds
+SPARES_RELEASE_SUMS := runs/spares_release_sums.txt
+GDS_LAYERS_DIR      := build/gds_layers
+GDS_LAYERS          := $(PYTHON_EXE) -B scripts/gds_layers.py
+
+# Signal metals and vias that the router may change in a metal-only change
+ROUTER_LAYERS := M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6
+
+.PHONY: spares-release-sums spares-release-compare spares-release-compare-demo gds-layers-compare
+
+# Write the DEF checksum and the GDS layer digests
+spares-release-sums:
+	@for file in $(SPARES_RELEASE_DEF) $(SPARES_RELEASE_GDS); do \
+	    test -f $$file || { echo "sums: $$file is missing"; exit 1; }; done
+	@echo "sums: $(SPARES_RELEASE_DEF) and the layers of $(SPARES_RELEASE_GDS)"
+	@{ echo "# Generated by scripts/gds_layers.py digest for make spares-release-sums (release 2.2 routed DEF and GDS)"; \
+	    $(GDS_LAYERS) digest $(SPARES_RELEASE_GDS) --def $(SPARES_RELEASE_DEF); } > $(SPARES_RELEASE_SUMS).tmp \
+	    || { rm -f $(SPARES_RELEASE_SUMS).tmp; echo "sums: failed"; exit 1; }
+	@mv $(SPARES_RELEASE_SUMS).tmp $(SPARES_RELEASE_SUMS)
+	@echo "sums: wrote $(SPARES_RELEASE_SUMS) with $$(grep -c '^[0-9]' $(SPARES_RELEASE_SUMS)) layers"
+
+# Check the build against the recorded sums
+spares-release-compare:
+	@test -f $(SPARES_RELEASE_SUMS) || { echo "compare: $(SPARES_RELEASE_SUMS) is missing"; exit 1; }
+	@mkdir -p $(GDS_LAYERS_DIR)
+	@$(GDS_LAYERS) check $(SPARES_RELEASE_SUMS) --def $(SPARES_RELEASE_DEF) --gds $(SPARES_RELEASE_GDS) 2>&1 \
+	    | tee $(GDS_LAYERS_DIR)/release_compare.log; status=$${PIPESTATUS[0]}; \
+	if [[ $$status -ne 0 ]]; then echo "compare: the build differs from $(SPARES_RELEASE_SUMS) (exit $$status)"; exit 1; fi
+
+# Compare two GDS files layer by layer
+# GDS_LAYERS_ALLOW names the layers that may change (M1 or 19/0), for instance $(ROUTER_LAYERS) for a metal-only change.
+GDS_LAYERS_A     ?=
+GDS_LAYERS_B     ?=
+GDS_LAYERS_ALLOW ?=
+gds-layers-compare:
+	@test -n "$(GDS_LAYERS_A)" -a -n "$(GDS_LAYERS_B)" || { echo "compare: give GDS_LAYERS_A and GDS_LAYERS_B"; exit 1; }
+	@echo "compare: A $(GDS_LAYERS_A), B $(GDS_LAYERS_B), allowed to change: $(or $(GDS_LAYERS_ALLOW),none)"
+	@$(GDS_LAYERS) compare $(GDS_LAYERS_A) $(GDS_LAYERS_B) $(if $(strip $(GDS_LAYERS_ALLOW)),--allow $(GDS_LAYERS_ALLOW))
+
+# Show the release check and the layer comparison failing on bad copies of the build
+# The demo writes its own sums of the files as they stand, so it runs whether or not the recorded sums are current.
+# The moved shape is on M8, which a metal-only change must leave alone.
+GDS_LAYERS_DEMO := $(GDS_LAYERS_DIR)/demo
+spares-release-compare-demo:
+	@rm -rf $(GDS_LAYERS_DEMO) && mkdir -p $(GDS_LAYERS_DEMO)
+
+	@echo "demo: sums of $(SPARES_RELEASE_DEF) and $(SPARES_RELEASE_GDS)"
+	@$(GDS_LAYERS) digest $(SPARES_RELEASE_GDS) --def $(SPARES_RELEASE_DEF) > $(GDS_LAYERS_DEMO)/sums.txt
+
+	@echo "demo: moving spare_00_inv_0 one site east in a copy of the DEF"
+	@awk '!moved && $$1 == "-" && $$2 == "spare_00_inv_0" { match($$0, /\( -?[0-9]+ /); \
+	    x = substr($$0, RSTART + 2, RLENGTH - 3); $$0 = substr($$0, 1, RSTART + 1) (x + 54) substr($$0, RSTART + RLENGTH - 1); moved = 1 } \
+	    { print }' $(SPARES_RELEASE_DEF) > $(GDS_LAYERS_DEMO)/moved.def
+	@diff $(SPARES_RELEASE_DEF) $(GDS_LAYERS_DEMO)/moved.def | grep '^[<>]'; \
+	[[ $$(diff $(SPARES_RELEASE_DEF) $(GDS_LAYERS_DEMO)/moved.def | grep -c '^>') -eq 1 ]] \
+	    || { echo "demo: no single placement of spare_00_inv_0 to move"; exit 1; }
+
+	@echo "demo: moving one M8 shape in a copy of the GDS"
+	@$(GDS_LAYERS) move $(SPARES_RELEASE_GDS) $(GDS_LAYERS_DEMO)/moved.gds M8
+
+	@passed=0; \
+	demo() { local name=$$1 pattern=$$2 total=$$3; shift 3; echo "demo: $$name"; \
+	    $(GDS_LAYERS) "$$@" > $(GDS_LAYERS_DEMO)/$$name.log 2>&1; status=$$?; \
+	    if [[ $$status -eq 0 ]]; then tail -1 $(GDS_LAYERS_DEMO)/$$name.log; echo "demo: the comparison passed"; passed=$$((passed + 1)); \
+	    elif [[ $$status -eq 1 ]] && grep -E "$$pattern" $(GDS_LAYERS_DEMO)/$$name.log && grep -E "$$total" $(GDS_LAYERS_DEMO)/$$name.log; then \
+	        echo "demo: failed as it should"; \
+	    else tail -3 $(GDS_LAYERS_DEMO)/$$name.log; echo "demo: failed without naming the one change (exit $$status)"; \
+	        passed=$$((passed + 1)); fi; }; \
+	demo moved_def "^check: DEF .* differs" "^check: 1 difference " check $(GDS_LAYERS_DEMO)/sums.txt \
+	    --def $(GDS_LAYERS_DEMO)/moved.def --gds $(SPARES_RELEASE_GDS); \
+	demo moved_gds "^check: M8 \(80/0\) differs" "^check: 1 difference " check $(GDS_LAYERS_DEMO)/sums.txt \
+	    --def $(SPARES_RELEASE_DEF) --gds $(GDS_LAYERS_DEMO)/moved.gds; \
+	demo metal_only "^compare: M8 \(80/0\) +changed" "^compare: 1 of [0-9]+ layers differ, 1 not allowed" \
+	    compare $(SPARES_RELEASE_GDS) $(GDS_LAYERS_DEMO)/moved.gds --allow $(ROUTER_LAYERS); \
+	echo "demo: $$passed of 3 bad inputs passed"; \
+	test $$passed -eq 0
 
 # Protocol models, outside CI
 .PHONY: model
@@ -932,7 +1099,8 @@ G12_VARIABLES := FLOW_DIR=$(G12_FLOW_DIR) SYNTH_DIR=$(G12_SYNTH_DIR) RTL_LIST=$(
                  POWER_PLUSARGS="+mc_period_ns=0.833 +hclk_period_ns=2.0" POWER_SDC=$(G12_SDC) \
                  GRADE_SOURCES="$(G12_SETTINGS) constraints/creek_mse_g12.sdc $(G12_SDC)" \
                  EARLY_CONFIG=$(G12_CONFIG) EARLY_OUT=$(G12_DIR)/signoff_early ECO_SUBMAKE=1 G12_SUBMAKE=1
-G12_TARGETS   := $(addprefix g12-,source synth place gds equiv early check-floorplan check-floorplan-demo added-cells \
+G12_TARGETS   := $(addprefix g12-,source synth place gds equiv early check-floorplan check-floorplan-demo \
+                 check-floorplan-spares-demo added-cells \
                  spef-corners spef-corners-demo drain-crossing clock-path)
 .PHONY: $(G12_TARGETS) grade-source g12-signoff-quick g12-clean
 
@@ -958,6 +1126,7 @@ G12_GOALS_equiv           := grade-source equiv
 G12_GOALS_early           := grade-source early
 G12_GOALS_check-floorplan := grade-source check-floorplan
 G12_GOALS_check-floorplan-demo := grade-source check-floorplan-demo
+G12_GOALS_check-floorplan-spares-demo := grade-source check-floorplan-spares-demo
 G12_GOALS_added-cells     := added-cells
 G12_GOALS_spef-corners    := spef-corners
 G12_GOALS_spef-corners-demo := spef-corners-demo
@@ -1163,6 +1332,7 @@ SPARES_VARIABLES := G12_DIR=build/g12_spares G12_GRADE=g12_spares G12_PREFIX=spa
                     G12_SETTINGS="flow/settings_g12.tcl flow/settings_g12_compact.tcl flow/settings_g12_spares.tcl" \
                     G12_QUICK_CHECKS=lock,design,bench FLOORPLAN_DEMO_UTILIZATION=0.53 DETAIL_PLACE_START=spares
 SPARES_TARGETS   := $(addprefix spares-,source synth place gds equiv early check-floorplan check-floorplan-demo \
+                    check-floorplan-spares-demo \
                     signoff-quick clean reports reset-xcheck reset-xcheck-demo reset-xcheck-netlist-demo reset-random latency \
                     latency-demo picture handoff added-cells spef-corners spef-corners-demo drain-crossing clock-path)
 .PHONY: $(SPARES_TARGETS)

@@ -58,3 +58,21 @@ puts [format "power: %s total %.4f mW, macros %.4f mW, standard cells %.4f mW" $
 puts [format "POWER %s_cell_mw %.4f" $window [expr {$cells * 1e3}]]
 puts [format "POWER %s_macro_mw %.4f" $window [expr {$macro * 1e3}]]
 puts [format "POWER %s_annotated_pct %.1f" $window $coverage]
+
+# Name the spare cells' share of the standard cells
+# Their inputs are tied, so what they draw is leakage, and it stays in the standard-cell figures above.
+set spares [get_cells -quiet spare_*]
+if {[llength $spares]} {
+    set spare_total 0.0
+    set spare_leakage 0.0
+    foreach cell $spares {
+        lassign [sta::instance_power $cell [sta::cmd_scene]] cell_internal cell_switching cell_leakage cell_total
+        set spare_total [expr {$spare_total + $cell_total}]
+        set spare_leakage [expr {$spare_leakage + $cell_leakage}]
+    }
+    puts [format "power: %s %d spare cells %.4f mW, of it leakage %.4f mW" $window [llength $spares] \
+        [expr {$spare_total * 1e3}] [expr {$spare_leakage * 1e3}]]
+    puts [format "POWER %s_spare_mw %.4f" $window [expr {$spare_total * 1e3}]]
+    puts [format "POWER %s_spare_leakage_mw %.4f" $window [expr {$spare_leakage * 1e3}]]
+    puts [format "POWER %s_spare_cells %d" $window [llength $spares]]
+}
