@@ -71,3 +71,21 @@ creek_mse_g12_compact,setup_slack_ns,0.024253
 creek_mse_g12_compact,synth_cells,66771
 creek_mse_g12_compact,timed_endpoints,66192
 creek_mse_g12_compact,wire_length_um,532845
+creek_mse_g12_spares,bench_idle_end_ns,6139
+creek_mse_g12_spares,bench_idle_start_ns,1969
+creek_mse_g12_spares,bench_records_per_kcycle,2000
+creek_mse_g12_spares,bench_workload_end_ns,20021
+creek_mse_g12_spares,bench_workload_start_ns,2507
+creek_mse_g12_spares,cell_area_um2,12286.7
+creek_mse_g12_spares,core_area_um2,30389.9
+creek_mse_g12_spares,die_area_um2,31927.6
+creek_mse_g12_spares,excepted_endpoints,1348
+creek_mse_g12_spares,exceptions,18
+creek_mse_g12_spares,hold_slack_ns,0.013059
+creek_mse_g12_spares,max_delays_ns,3.233
+creek_mse_g12_spares,period_ns,0.833
+creek_mse_g12_spares,power_mw,170.552
+creek_mse_g12_spares,setup_slack_ns,0.02387
+creek_mse_g12_spares,synth_cells,66771
+creek_mse_g12_spares,timed_endpoints,66192
+creek_mse_g12_spares,wire_length_um,535084
