@@ -837,3 +837,105 @@ a change.
   the clock on the same report, within the limits of 90 and 40 ps but closer
   to them than the grade's 57.6 and 18.8 ps. The derivative's sign-off clock
   report measures both.
+
+Spare cells (release 2.2)
+-------------------------
+
+The plan for spare cells and the rules of the metal-only change that follows
+them were worked through against the budgets and at limits and mode changes:
+island area and reach, ties, what each flow stage does to the spares, clock
+gating, scan, the timing of a change and what the frozen check can compare.
+The ids start with SP, because S1 to S6 already name cases above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SP1
+     - A used spare flip-flop clocked from the nearest leaf net can sit behind
+       the wrong clock gate. A lane 0 register added near the west pins would
+       find a FIFO entry's gated net, clocked one cycle in 16 at full rate, or
+       the lane capture net, held to 90 ps insertion and 20 ps spread. A
+       batcher register on an egress leaf holds a stale value while the
+       egress gate is closed.
+     - serious
+     - The flip-flop takes a leaf driven by the same gate, or the same ungated
+       net, as its register in the patched netlist, never a lane capture net,
+       and the spare is chosen near that branch. The metal-only ECO stage
+       compares each used flip-flop's gate with the patched netlist and fails
+       on a difference.
+     - the ECO stage's gate comparison, seen failing on a change that names
+       the wrong gate (``make spares-metal-eco-demo``); in 2.3, equivalence
+       with the gate proved as an enable and the clock reports of the leaf
+   * - SP2
+     - The frozen check of 2.3 would compare it with a rebuilt 2.2, not the
+       released one. ``make signoff`` rebuilds both from one checkout, so an
+       edit to the spare stage or the 2.2 settings moves the spares, the
+       rebuilt 2.2 follows, and the frozen check still reports no cell moved
+       while the base differs from the masks made for 2.2.
+     - serious
+     - From its release commit on, 2.2 rebuilds byte for byte. Its release
+       record keeps the SHA-256 of its routed DEF and a digest of each GDS
+       layer, and the rebuild is compared with them.
+     - ``make spares-release-compare`` in ``make signoff``, seen failing on a
+       moved spare in the DEF and a moved M8 shape in the GDS
+       (``make spares-release-compare-demo``); ``make release-files`` for
+       the netlists and DEFs of 1.0 to 2.1
+   * - SP3
+     - Dead-logic removal can delete the spare flip-flops. Each island's two
+       flip-flops have an open output and a tied clock and data, and the
+       plan gave dont_touch to the gates and tie nets only.
+     - serious
+     - The flip-flops are dont_touch too, from the spare stage on. The tree
+       builder accepted them, because their clocks are tie nets that it never
+       takes as sinks.
+     - the added-cells count with its spare class on every stage from
+       ``7_1_spares`` to ``15_eco`` (``make spares-added-cells``, seen
+       failing on a spare left out of a stage and a spare moved); the
+       floorplan check's island count and mix
+   * - SP4
+     - A second XOR2 in one change binds to the next island, about 100 um
+       of wire and 100 to 130 ps at 0.833 ns.
+     - minor
+     - Each island holds two of every common master, the ECO stage binds a
+       change island by island for the least wire, and every path through a
+       tapped driver is timed again.
+     - the island mix in the floorplan check; the ECO stage's trial
+   * - SP5
+     - The netlist of the 2.3 layout and the reference of its equivalence
+       could be confused.
+     - minor
+     - The resynthesized netlist guides the mapping and is the reference. The
+       hand-off netlist is written from the routed layout, and a used spare
+       flip-flop takes the name of the patched register.
+     - the rules of section *Spare cells (release 2.2)* of the specification
+   * - SP6
+     - A check in CI that runs before the spare stage never sees the islands.
+     - minor
+     - CI takes 2.2 through the spare stage and detailed placement, with
+       equivalence, the early sign-off run and the floorplan check.
+     - ``make ci``
+   * - SP7
+     - The starting utilization could be read with the spares in it, and the
+       macros' area confused with the fixed cells'.
+     - minor
+     - The starting utilization stays 60.6%, since the spares enter after
+       global placement. The macros take 8,333 um2, and 8,604 um2 is the
+       fixed cells with the taps.
+     - the floorplan check of 2.2
+
+The budgets below were worked out again and hold, with the grid as built.
+
+- The plan's 40 islands at about 23 um hold a 25 um reach only in open area.
+  The grid of 7 by 9 points over the whole core gives 63 islands, and the
+  worst reach is 24.27 um.
+- The 1,512 spare cells take 188.3 um2, 0.62 points of the core.
+- The islands' own 126 tie cells stand where tie repair would have added one
+  tie cell for each of 3,087 spare inputs.
+- The static drop stays near the derivative's, since the spares draw
+  leakage alone.

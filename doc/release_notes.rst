@@ -2,9 +2,8 @@ Creek-MSE release notes
 =======================
 
 Creek-MSE is the metadata spill engine of the temporal prefetcher, a flat
-ASAP7 block for the memory controller. Each release below names its commit,
-because tags do not travel with a branch; the tags ``v1.0`` and ``v1.1`` mark
-the same commits.
+ASAP7 block for the memory controller. Each release below is named by its
+commit alone, since a clone of the main branch carries no tags.
 
 .. list-table::
    :header-rows: 1
@@ -16,7 +15,7 @@ the same commits.
      - Normal run (``make signoff``)
      - Release run (``signoff run --release``)
    * - 1.0
-     - ``95b444e`` (``v1.0``)
+     - ``95b444e``
      - ``8ea1632``, rebuilt with the same figures at ``5f2f439`` and
        ``b216b78``
      - ``f6b9f3c``
@@ -25,7 +24,7 @@ the same commits.
        its ``tool:`` row since commit ``0ba9057``, run at ``f6b9f3c``
        with the repaired testbench and again at ``5ec361a``
    * - 1.1
-     - ``9ffff66`` (``v1.1``)
+     - ``9ffff66``
      - ``5f2f439``, and again ``b216b78``
      - ``f6b9f3c``
      - SIGNOFF PASS, 30 checks, at ``b216b78`` (29 at ``5f2f439``, whose
@@ -592,8 +591,8 @@ Release 1.0 is the first hand-off of Creek-MSE, the metadata spill engine of
 the temporal prefetcher, as a flat ASAP7 block for the memory controller. It
 is built at full size, 73,903 placed cells and 18 SRAMs in a die of 166.32 by
 214.92 um, at 1.0 GHz on mc_clk and the two lane clocks and 500 MHz on hclk.
-The tag ``v1.0`` marks it. Its layout and its release run come from
-commit ``8ea1632``. The tagged commit adds documents, run records and the
+Its release commit is ``95b444e``. Its layout and its release run come from
+commit ``8ea1632``. The release commit adds documents, run records and the
 calibration of the timing models on the sign-off timer, which the release run
 does not read, and its ``make handoff`` built the views from that layout.
 

@@ -1244,3 +1244,255 @@ against the limit of 2.5%. The macros' share does not scale and the grade's
 worst nodes are at the stream tables, so these are upper estimates. They
 rest on typical-only SRAM models, and the derivative's sign-off run measures
 the drop.
+
+Spare cells (release 2.2)
+-------------------------
+
+Release 2.2 is the compact derivative with spare cells in the base layers, so
+that a fix found after tape-out can be made in metal alone. Everything else
+is release 2.1: the same frozen netlist, outline, macro plan, pins, power
+grid, constraints and locked limits, including the die area goal of at most
+32,000 um2. Its sign-off configuration is ``creek_mse_g12_spares``. You build
+it with the ``spares-`` make targets into ``build/g12_spares``, and the flow
+reads ``flow/settings_g12_spares.tcl`` after the derivative's settings. The
+spare stage, ``flow/spares.tcl``, writes ``7_1_spares`` between the scan
+stitch and detailed placement, and detailed placement starts from it.
+
+The spares are physical cells. They are not in the RTL or the synthesized
+netlist, so the testbench, equivalence and the sign-off command's netlist
+checks see no new function. The routed netlist lists them, with every input
+tied and every output open.
+
+Island contents
+~~~~~~~~~~~~~~~
+
+The spares stand in islands of 24 cells. Each island holds two of every
+common gate, so that a change of a few gates can be bound within one island,
+and one each of the less common ones. Every master is the kit's LVT flavour,
+because a late fix most often sits on a path that is already tight.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Master
+     - Count
+     - Inputs tied
+     - Use in a change
+   * - ``INVx2``
+     - 2
+     - low
+     - polarity, and a mux with an AOI22
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - low, high
+     - general logic
+   * - ``AND2x2``, ``OR2x2``
+     - 2 each
+     - low, high
+     - enables and qualifiers without an inversion
+   * - ``XOR2x2``, ``XNOR2x2``
+     - 2, 1
+     - low
+     - check bits, parity and comparisons
+   * - ``AOI21x1``, ``OAI21x1``
+     - 1 each
+     - low, high
+     - and-or terms in one stage
+   * - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - low, high
+     - a 2:1 select with an inverter
+   * - ``NAND3x1``, ``NOR3x1``
+     - 1 each
+     - low, high
+     - three-input terms
+   * - ``BUFx8``
+     - 1
+     - low
+     - a strong driver for a long wire of the change
+   * - ``DFFHQNx1``
+     - 2
+     - low (D and CLK)
+     - a new register, without scan
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+     -
+     - the island's own constants
+
+An island takes 2.99 um2. The stage deals its cells, widest first, to the
+shortest of four rows, so an island is four rows of at most 2.81 um. Cells
+are named after the island and the master, such as ``spare_17_nand2_1``, and
+the tie nets ``spare_17_tie_low`` and ``spare_17_tie_high``.
+
+Inputs and outputs
+~~~~~~~~~~~~~~~~~~
+
+Every spare input is tied to its own island's tie cells, which serve no other
+cell. Gates of the NAND family (inverter, NAND, AND, AOI, XOR, XNOR and the
+buffer) are tied low and gates of the NOR family (NOR, OR, OAI) high, so that
+the series stack of each gate is off, which leaks least. The flip-flops hold
+both D and CLK low, so they never see an edge. Every output, the tie cells'
+aside, has no net.
+
+Grid of islands
+~~~~~~~~~~~~~~~
+
+The stage lays a grid of 7 columns by 9 rows over the core, 21.85 by 22.08 um
+apart, and finds each island's place by query from the database. The rows are
+cut under the macros and their halos, and the taps and placement blockages
+are taken out of them. A grid point over a macro or its halo moves to the
+nearest place where four rows hold a whole island, and a moved point is
+dropped where a kept island stands closer than half a pitch (10.9 um). None
+was dropped in the layout of 2.2, so it has 63 islands.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Islands
+     - Grid columns
+   * - West strip (lanes, stream units and register block)
+     - 14
+     - 0, and 1 moved west off the western filter column
+   * - Band south of the filter and coalescer columns (batcher)
+     - 8
+     - rows 0 and 1
+   * - Band north of the filter columns
+     - 3
+     - 1 and 2, rows 7 and 8
+   * - Filter channel
+     - 7
+     - 2, rows 1 to 7
+   * - Coalescer channel
+     - 15
+     - 3, moved east off the western coalescer column, and 4
+   * - Egress strip
+     - 16
+     - 5, moved east off the eastern coalescer column, and 6
+
+A 6 by 8 grid at about 25 um gave 44 islands, and left cells in the filter
+and coalescer channels 27.5 um from the nearest island. The finer grid keeps
+every standard cell within 25 um (Manhattan, centre to centre) of a spare of
+each master: the worst is 24.27 um, to a tie-high cell, and 22.30 to
+23.95 um for the gates. The floorplan check measures this reach from every
+standard cell of the placed layout.
+
+Count, area and utilization
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 63 islands hold 1,512 cells (1,386 gates and flip-flops and 126 tie
+cells) of 188.3 um2, 0.62% of the core and 1.5% of the standard-cell area
+after the flow. The spares enter after global placement, so the starting
+utilization is the derivative's, 60.6% of the synthesized netlist and macros,
+and the floorplan check holds it. Detailed placement reports 67.4% with the
+spares, against 66.7% in release 2.1.
+
+How the flow treats the spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare stage places every spare with status FIXED and sets dont_touch on
+the cells, flip-flops included, and on the tie nets. Repair then neither
+uses, resizes, splits nor removes them, and tie repair leaves their tie nets
+alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - What it does to the spares
+   * - ``7_1_spares``
+     - Makes, places, ties and protects the islands. The scan chains and the
+       scan-enable tree were built before it, so no spare joins them.
+   * - ``8_detail_place``
+     - Tie repair gives each of the netlist's 869 constant pins its own tie
+       cell, as in 2.1, and leaves the 126 spare tie nets as they are.
+       Legalization moves the other cells off the fixed islands. The
+       constraint check lets pass the unclocked clock pins of the spare
+       flip-flops alone.
+   * - ``9_clock_tree``
+     - The spare flip-flops' clock pins are on tie nets, so the tree builder
+       never takes them as sinks.
+   * - ``10_post_cts_repair``, ``11_global_route``, ``15_eco``
+     - Repair skips every dont_touch cell and net.
+   * - ``12_detail_route``
+     - Routes the tie nets within each island like any signal net.
+   * - ``13_fill``
+     - Fills the gaps around the islands.
+
+The added-cells count (``make spares-added-cells``) classes the spare cells
+and spare tie cells apart, and fails unless every spare of ``7_1_spares``
+reaches each later stage with the same master, place, orientation and status.
+It also reports whether any spare pin has moved to another net.
+
+Leakage
+~~~~~~~
+
+The spares draw leakage alone, since their inputs never switch. The idle
+power report names their share (``power_idle_spare_mw``): 0.0018 mW at the
+typical corner for the 1,512 spares, 0.12% of the 1.46 mW of standard cells
+at idle in the layout of 2.2. It counts in the standard-cell power against
+which the 15% idle limit is held. The spares' pins carry no activity in the
+simulation, so the power report annotates 99.6% of the pins, against 100% in
+release 2.1.
+
+Checks of the islands
+~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan check of 2.2 (``make spares-check-floorplan``, a step of
+``make ci``) adds these items to the derivative's:
+
+- the island count against the spare stage's, and the mix of each island;
+- every spare fixed at its place, orientation and master of ``7_1_spares``;
+- every input on its own island's tie net at its level, and every output open;
+- every spare cell and tie net dont_touch;
+- no spare in a scan chain, on a net of a clock tree or in the scan-enable
+  tree;
+- the largest distance from a standard cell to each master, at most 25 um.
+
+``make spares-check-floorplan-spares-demo`` shows it failing on seven bad
+copies of the placed layout: a spare removed, a spare output given a load, a
+spare flip-flop in a scan chain, a spare clocked from a leaf of the tree, a
+spare input on the scan enable, a whole island removed and a spare without
+dont_touch.
+
+Rules for a metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.3 will be a small functional change made on the routed 2.2
+database by rewiring spare cells and existing nets alone. These rules hold
+for it.
+
+- The reference is the released 2.2 layout. From its release commit on, 2.2
+  rebuilds byte for byte. Its release record keeps the checksum of its routed
+  DEF and a digest of each GDS layer (``runs/spares_release_sums.txt``), and
+  ``make signoff`` compares the rebuilt layout with them
+  (``make spares-release-compare``), so that a changed spare stage or setting
+  cannot move the base under 2.3 unnoticed.
+- Every cell of 2.2, fill and decap included, stays in place with its master.
+  The sign-off configuration of 2.3 has a ``[frozen]`` table that keeps
+  ``base_layers``, ``ports``, ``pins``, ``pin_order`` and ``outline``. Only
+  the signal metals and vias that the router uses (M1 to M7 and V1 to V6)
+  may change. M8, M9 and every layer below M1 must match the GDS of 2.2, and
+  the hand-off notes list the changed masks from a layer-by-layer comparison
+  of the two GDS files (``make gds-layers-compare``).
+- The change is mapped onto spare cells, by hand or by synthesis restricted
+  to the spare masters. Its gates are bound island by island so that the
+  total wire is least. No cell is resized, added or moved, so timing repair
+  can only choose spares and routes. A tap on an existing net adds load to
+  its driver, so every path through a tapped driver is timed again.
+- A spare flip-flop that the change uses takes its clock from a leaf net
+  driven by the same clock gate, or the same ungated net, as its register in
+  the patched netlist, and never from a lane capture net. The spare is chosen
+  near that branch, and the ECO stage fails where a used flip-flop's gate
+  differs from its register's gate in the patched netlist. The flip-flop is
+  not scanned, so the scan check lists it, and the clock reports are read
+  again for that leaf. It takes the name of the patched register that it
+  implements, so that equivalence pairs them.
+- The RTL change is a patch in ``eco/`` applied to a copy of the frozen
+  sources, as for release 1.1, with the matching testbench and model patches.
+  The resynthesized netlist of the patched RTL guides the mapping and is the
+  reference of equivalence. The hand-off netlist is written from the routed
+  2.3 layout.
+- The change's goals are the count of spares used, the nets rerouted, and
+  0 cells added, moved and removed, with every limit of the derivative in a
+  whole sign-off run.

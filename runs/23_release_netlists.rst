@@ -24,11 +24,11 @@ are those of the release:
      - Make call
      - Netlist
    * - 1.0
-     - ``95b444e`` (``v1.0``)
+     - ``95b444e``
      - ``make synth`` in ``build/g12/releases/v1.0/tree``
      - ``tree/build/flow/synth/creek_mse.v``
    * - 1.1
-     - ``9ffff66`` (``v1.1``)
+     - ``9ffff66``
      - ``make eco-source eco-synth`` in ``build/g12/releases/v1.1/tree``
      - ``tree/build/eco/synth/creek_mse.v``
    * - 1.0

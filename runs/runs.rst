@@ -465,6 +465,24 @@ Area is standard-cell area without macros, taps and fill.
      - 0
      - 0 (0)
      - 12,128
+   * - 2.2, spare islands on a 6 by 8 grid (44 islands), commit c2ac506
+     - *Spare islands and closure of release 2.2*
+     - sign-off
+     - +23.8
+     - 0
+     - +13.3
+     - 0
+     - 0 (0)
+     - 12,238
+   * - 2.2, spare islands on a 7 by 9 grid (63 islands), commit dd7a457
+     - *Spare islands and closure of release 2.2*
+     - sign-off
+     - +23.9
+     - 0
+     - +13.1
+     - 0
+     - 0 (0)
+     - 12,287
 
 The sustained workload run (run record *Sustained workload below the goal*) decided the
 allocator's and close queue's depths and has no layout figures, and the
@@ -576,6 +594,13 @@ that wrote it.
    * - ``release_runs_summary_5ec361a.txt``
      - the release runs of all four configurations tried again on the
        released layouts (*Checks after release 2.1*)
+   * - ``spares_signoff_summary_6x8.txt``, ``spares_signoff_summary_dd7a457.txt``,
+       ``added_cells_spares.txt``
+     - the sign-off runs of the two island grids of 2.2 and the added cells of
+       2.1 and 2.2 (*Spare islands and closure of release 2.2*)
+   * - ``release_files.sha256``
+     - checksums of the netlists and routed DEFs of 1.0 to 2.1, which
+       ``make release-files`` checks in ``make signoff``
    * - ``entry_mutant_lockstep_summary.txt``
      - the lockstep runs of M93 and M96 of the grade's draw and M91 and M95
        of 1.0's (*Equivalence proofs of the entry-write mutants*)

@@ -20,6 +20,8 @@ UNITS = [
 ]
 OTHER_COLOUR = 0xbdbdbd
 ADDED_COLOUR = 0x000000
+SPARE_COLOUR = 0x000000
+SPARE_PATTERN = re.compile(r"^spare_(\d+)_")
 MACRO_COLOUR = 0x202020
 WIRE_COLOUR = 0xe4e4e4
 UNIT_PATTERN = re.compile(r"^(%s)(?=[._\\]|$)" % "|".join(f"(?P<{name}>{prefix})" for name, prefix, _ in UNITS))
@@ -141,6 +143,7 @@ def main():
     label_layer = layout.layer(23, 0)
     die_layer = layout.layer(24, 0)
     added_layer = layout.layer(25, 0)
+    spare_layer = layout.layer(26, 0)
     start_names = None
     if start_def:
         start_names = {name for name, *_ in read_components(start_def)[2]}
@@ -170,6 +173,7 @@ def main():
     counts = {unit: 0 for unit, _, _ in UNITS}
     counts["other"] = 0
     macros = 0
+    islands = {}
     die_height = die[3] - die[1]
     for name, master, x, y, orientation in components:
         if master not in sizes or master.startswith(("FILLER", "DECAP", "TAPCELL")):
@@ -190,6 +194,10 @@ def main():
                 add_text(top, label_layer, label, box.center().x, box.center().y, height, cell_height > cell_width)
             macros += 1
             continue
+        island = SPARE_PATTERN.match(name)
+        if island:
+            islands[island.group(1)] = islands.get(island.group(1), db.Box()) + box
+            continue
         unit = units.get(name)
         top.shapes(layers[unit] if unit else other_layer).insert(box)
         counts[unit or "other"] += 1
@@ -202,6 +210,15 @@ def main():
             counts["added"] = counts.get("added", 0) + 1
     top.shapes(die_layer).insert(db.Box(*die))
 
+    # Mark each spare island with a square ring, several times its size, so that it shows at this scale
+    for box in islands.values():
+        ring = die_height // 90
+        centre = box.center()
+        outer = db.Box(centre.x - ring, centre.y - ring, centre.x + ring, centre.y + ring)
+        top.shapes(spare_layer).insert(db.Region(outer) - db.Region(outer.enlarged(-ring // 3)))
+    if islands:
+        counts["spare islands"] = len(islands)
+
     # Put a legend to the east of the die
     legend_x = die[2] + die_height // 25
     swatch = die_height // 30
@@ -211,6 +228,8 @@ def main():
         entries.append(("wiring", wire_layer))
     if start_names is not None:
         entries.append((f"added, {counts.get('added', 0)} cells", added_layer))
+    if islands:
+        entries.append((f"spare islands, {len(islands)}", spare_layer))
     for index, (label, layer) in enumerate(entries):
         y = die[3] - (index + 1) * row
         top.shapes(layer).insert(db.Box(legend_x, y, legend_x + swatch, y + swatch))
@@ -234,7 +253,7 @@ def main():
     view.clear_layers()
     styles = [(layers[unit], colour, 0) for unit, _, colour in UNITS]
     styles += [(other_layer, OTHER_COLOUR, 0), (macro_layer, MACRO_COLOUR, 1), (label_layer, MACRO_COLOUR, 0),
-               (die_layer, MACRO_COLOUR, 1), (added_layer, ADDED_COLOUR, 0)]
+               (die_layer, MACRO_COLOUR, 1), (added_layer, ADDED_COLOUR, 0), (spare_layer, SPARE_COLOUR, 0)]
     if draw_wires:
         styles.insert(0, (wire_layer, WIRE_COLOUR, 0))
     for layer, colour, hollow in styles:
