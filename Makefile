@@ -1338,3 +1338,120 @@ SPARES_TARGETS   := $(addprefix spares-,source synth place gds equiv early check
 .PHONY: $(SPARES_TARGETS)
 $(SPARES_TARGETS):
 	@$(MAKE) --no-print-directory $(@:spares-%=g12-%) $(SPARES_VARIABLES)
+
+# Metal-only ECO on the spare cells' layout
+# A change file maps the change onto spare cells. The stage binds its gates to the islands, checks each used spare
+# flip-flop's clock against the patched netlist and routes the changed nets alone on the released 2.2 database,
+# which it only reads. Give METAL_ECO_DIR a folder of the change's own and METAL_ECO_CHANGE the change file.
+METAL_ECO_START   := build/g12_spares/flow
+METAL_ECO_DIR     ?= build/g12_metal_eco
+METAL_ECO_CHANGE  ?=
+METAL_ECO_NETLIST ?= build/g12_spares/synth/creek_mse.v
+METAL_ECO_FLOW     = $(METAL_ECO_DIR)/flow
+METAL_ECO_SOURCES := flow/settings.tcl flow/stage.tcl flow/corners.tcl flow/settings_g12.tcl flow/settings_g12_compact.tcl \
+                     flow/settings_g12_spares.tcl flow/metal_eco_settings.tcl constraints/creek_mse_g12.sdc \
+                     constraints/creek_mse_g12_func.sdc
+METAL_ECO_RUN      = FLOW_GRADE=g12_spares METAL_ECO_DIR=$(METAL_ECO_FLOW) METAL_ECO_CHANGE=$(METAL_ECO_CHANGE) \
+                     METAL_ECO_NETLIST=$(METAL_ECO_NETLIST) $(PLACE_ROUTE)
+.PHONY: metal-eco spares-metal-eco-trial spares-metal-eco-trial-frozen spares-metal-eco-trial-layers spares-metal-eco-demo
+
+# The stage reads the start from the spare cells' flow folder, and writes only below METAL_ECO_DIR
+$(METAL_ECO_FLOW)/16_metal_patch.odb $(METAL_ECO_FLOW)/16_metal_eco.odb: FLOW_DIR = $(METAL_ECO_START)
+
+metal-eco: $(METAL_ECO_FLOW)/16_metal_eco.gds
+
+# Bind the change to spare cells and strip the changed nets
+$(METAL_ECO_FLOW)/16_metal_patch.odb: flow/metal_eco.tcl $(METAL_ECO_SOURCES) $(METAL_ECO_CHANGE) $(METAL_ECO_NETLIST) \
+                                      $(METAL_ECO_START)/15_eco.odb $(METAL_ECO_START)/15_eco.def
+	@test -n "$(METAL_ECO_CHANGE)" || { echo "layout: give METAL_ECO_CHANGE a change file"; exit 1; }
+	@mkdir -p $(METAL_ECO_FLOW)/logs
+	@echo "layout: metal_eco_patch with $(METAL_ECO_CHANGE)"
+	@start=$$(date +%s); \
+	$(METAL_ECO_RUN) flow/metal_eco.tcl > $(METAL_ECO_FLOW)/logs/metal_eco.log 2>&1 \
+	    || { grep -E "^(flow: |Error)" $(METAL_ECO_FLOW)/logs/metal_eco.log | tail -20; exit 1; }; \
+	grep -E "^flow: (gate|register|SP1|[0-9]+ (islands|changed))|moved to" $(METAL_ECO_FLOW)/logs/metal_eco.log; \
+	echo "layout: metal_eco_patch took $$(( $$(date +%s) - start )) s"
+
+# Route the changed nets, hold the rest to the start, extract and time
+$(METAL_ECO_FLOW)/16_metal_eco.odb: $(METAL_ECO_FLOW)/16_metal_patch.odb flow/metal_eco_route.tcl
+	@mkdir -p $(METAL_ECO_FLOW)/logs
+	@echo "layout: metal_eco_route"
+	@start=$$(date +%s); \
+	$(METAL_ECO_RUN) flow/metal_eco_route.tcl > $(METAL_ECO_FLOW)/logs/metal_eco_route.log 2>&1 \
+	    || { grep -E "^(flow: |Error)" $(METAL_ECO_FLOW)/logs/metal_eco_route.log | tail -20; exit 1; }; \
+	grep -E "^(flow: (loaded|[0-9]+ (routing|antenna|cells|nets outside))|timing: metal_eco)" $(METAL_ECO_FLOW)/logs/metal_eco_route.log; \
+	echo "layout: metal_eco_route took $$(( $$(date +%s) - start )) s"
+
+# Stream the ECO layout
+$(METAL_ECO_FLOW)/16_metal_eco.gds: $(METAL_ECO_FLOW)/16_metal_eco.odb scripts/gds_merge.py
+	@echo "layout: stream 16_metal_eco"
+	@start=$$(date +%s); \
+	$(PYTHON_EXE) scripts/gds_merge.py $(METAL_ECO_FLOW)/16_metal_eco.def $@ > $(METAL_ECO_FLOW)/logs/gds_merge.log 2>&1 \
+	    || { tail -20 $(METAL_ECO_FLOW)/logs/gds_merge.log; exit 1; }; \
+	grep "^gds: wrote" $(METAL_ECO_FLOW)/logs/gds_merge.log; \
+	echo "layout: stream 16_metal_eco took $$(( $$(date +%s) - start )) s"
+
+# Trial of the stage: two spare inverters in series ahead of one load, which keeps the function
+METAL_TRIAL_DIR    := build/g12_metal_trial
+METAL_TRIAL_CONFIG := $(METAL_TRIAL_DIR)/creek_mse_g12_metal_trial.toml
+spares-metal-eco-trial:
+	@$(MAKE) --no-print-directory metal-eco METAL_ECO_DIR=$(METAL_TRIAL_DIR) METAL_ECO_CHANGE=tests/cases/metal_eco_trial.tcl
+
+# Compare the trial with 2.2 in the sign-off command's frozen check, from a copy of the 2.2 configuration
+# The copy takes the trial's layout and keeps 2.2's netlist, since the trial keeps the function.
+spares-metal-eco-trial-frozen: spares-metal-eco-trial
+	@{ echo "# Written by make spares-metal-eco-trial-frozen from signoff/creek_mse_g12_spares.toml"; \
+	   sed -E -e '/^#/d' -e 's/^name = .*/name = "creek_mse_g12_metal_trial"/' \
+	       -e 's#^flow = .*#flow = "$(METAL_TRIAL_DIR)/flow"#' -e 's/^layout = .*/layout = "16_metal_eco"/' \
+	       signoff/creek_mse_g12_spares.toml; \
+	   echo; \
+	   echo '[frozen]'; \
+	   echo 'start = "$(METAL_ECO_START)/15_eco.def"'; \
+	   echo 'keep = ["base_layers", "ports", "pins", "pin_order", "outline"]'; \
+	   echo 'reason = "the trial is a metal-only change on the released 2.2 layout: it rewires two spare inverters and keeps every cell, fill and port of 2.2 in place"'; \
+	 } > $(METAL_TRIAL_CONFIG)
+	@grep -q '^flow = "$(METAL_TRIAL_DIR)/flow"$$' $(METAL_TRIAL_CONFIG) && grep -q '^layout = "16_metal_eco"$$' $(METAL_TRIAL_CONFIG) \
+	    || { echo "frozen: signoff/creek_mse_g12_spares.toml has no flow or layout line to point at the trial"; exit 1; }
+	@echo "frozen: $(METAL_TRIAL_CONFIG) against $(METAL_ECO_START)/15_eco.def"
+	@start=$$(date +%s); \
+	$(SIGNOFF) run $(METAL_TRIAL_CONFIG) -j $(THREADS) --only frozen --out $(METAL_TRIAL_DIR)/signoff_frozen; status=$$?; \
+	echo "frozen: took $$(( $$(date +%s) - start )) s"; \
+	exit $$status
+
+# Compare the trial's GDS with 2.2's layer by layer, where only the router's layers may differ
+spares-metal-eco-trial-layers: spares-metal-eco-trial
+	@$(MAKE) --no-print-directory gds-layers-compare GDS_LAYERS_A=$(METAL_ECO_START)/15_eco.gds \
+	    GDS_LAYERS_B=$(METAL_TRIAL_DIR)/flow/16_metal_eco.gds GDS_LAYERS_ALLOW="$(ROUTER_LAYERS)"
+
+# Show the stage failing on two bad inputs, each in a folder of its own
+# A change that forces one spare flip-flop onto a leaf of another clock gate than its register's and one onto a lane
+# capture net (design review, finding SP1), and the trial's routing with one changed net left off the list, so that
+# its new wires must show against 2.2.
+METAL_DEMO_DIR := $(METAL_TRIAL_DIR)/demo
+spares-metal-eco-demo: spares-metal-eco-trial
+	@rm -rf $(METAL_DEMO_DIR) && mkdir -p $(METAL_DEMO_DIR)/wrong_gate/flow $(METAL_DEMO_DIR)/held/flow
+	@for file in 16_metal_patch.odb spare_cells.txt renamed_cells.txt; do \
+	    ln -s "$$(realpath $(METAL_TRIAL_DIR)/flow/$$file)" $(METAL_DEMO_DIR)/held/flow/; done
+	@sed 1d $(METAL_TRIAL_DIR)/flow/changed_nets.txt > $(METAL_DEMO_DIR)/held/flow/changed_nets.txt
+	@failed=0; \
+	demo() { echo "demo: $$1"; local folder=$(METAL_DEMO_DIR)/$$2; shift 2; \
+	         if $(MAKE) --no-print-directory "$$@" > $$folder/demo.log 2>&1; then \
+	             echo "demo: the stage passed"; failed=$$((failed + 1)); return; fi; \
+	         grep -E "^flow: (SP1|.* differs from|.* is not in)|not clocked as their registers|outside the change differ" $$folder/demo.log; }; \
+	demo "tests/cases/metal_eco_wrong_gate.tcl" wrong_gate $(METAL_DEMO_DIR)/wrong_gate/flow/16_metal_patch.odb \
+	    METAL_ECO_DIR=$(METAL_DEMO_DIR)/wrong_gate METAL_ECO_CHANGE=tests/cases/metal_eco_wrong_gate.tcl; \
+	if grep -q "^flow: SP1 register u_coal.u_allocator.free_map\[39\].* clocked through u_cg_batch.u_cell in the layout" $(METAL_DEMO_DIR)/wrong_gate/demo.log \
+	    && grep -q "^flow: SP1 register u_lane0.write_gray_q\[0\].* on the lane capture net lane0_capture_clock_0_net" $(METAL_DEMO_DIR)/wrong_gate/demo.log \
+	    && grep -q "SP1 2 spare flip-flops are not clocked as their registers" $(METAL_DEMO_DIR)/wrong_gate/demo.log \
+	    && test ! -e $(METAL_DEMO_DIR)/wrong_gate/flow/16_metal_patch.odb; then echo "demo: failed as it should"; \
+	else echo "demo: did not fail with both SP1 messages, see $(METAL_DEMO_DIR)/wrong_gate/demo.log"; failed=$$((failed + 1)); fi; \
+	net=$$(head -1 $(METAL_TRIAL_DIR)/flow/changed_nets.txt); \
+	demo "$$net routed but held to 2.2" held $(METAL_DEMO_DIR)/held/flow/16_metal_eco.odb METAL_ECO_DIR=$(METAL_DEMO_DIR)/held \
+	    -o $(METAL_DEMO_DIR)/held/flow/16_metal_patch.odb; \
+	if grep -F -q "flow: nets $$net " $(METAL_DEMO_DIR)/held/demo.log \
+	    && grep -q "cells or nets outside the change differ from 15_eco" $(METAL_DEMO_DIR)/held/demo.log \
+	    && test ! -e $(METAL_DEMO_DIR)/held/flow/16_metal_eco.odb; then \
+	    echo "demo: failed as it should"; \
+	else echo "demo: did not report the held net, see $(METAL_DEMO_DIR)/held/demo.log"; failed=$$((failed + 1)); fi; \
+	echo "demo: $$failed of 2 bad inputs passed the stage"; \
+	test $$failed -eq 0

@@ -1247,3 +1247,106 @@ polarities: chains 0 to 3 of 2,800 flops, chain 4 of 2,796, chains 5 and 6 of
 2.0 runs on 2.1 unchanged. The scan shift run of ``make compact-reports``
 shifted through all eight chains of the routed netlist (run record *Full pass
 and closure of the compact derivative*).
+
+Release 2.2: spare cells
+------------------------
+
+Release 2.2 is release 2.1 with 63 islands of spare cells in the base layers,
+so that a later fix can be made in metal alone. Its netlist of function, its
+outline, pins, macro plan, supply straps, port budgets, constraints and
+software view are those of 2.1, and everything that section *Release 2.1:
+compact derivative of the grade* gives holds for 2.2 unless this section says
+otherwise. The pins' rectangles and the M8 and M9 straps are the same, shape
+for shape, so a chip floorplan made for 2.1 takes 2.2 unchanged.
+
+The figures of this section come from the layout of commit ``dd7a457``,
+whose whole sign-off run with the configuration ``creek_mse_g12_spares``
+ended in SIGNOFF PASS with 28 checks, and from ``make spares-reports`` and
+``make spares-latency`` on it (run record *Spare islands and closure of
+release 2.2*).
+
+Views
+~~~~~
+
+Build the views of 2.2 from a clean checkout in this order::
+
+    make spares-gds        # the grade's netlist with spare islands, laid out into build/g12_spares/flow
+    make spares-reports    # the own scripts at the grade's clocks into build/g12_spares/checks
+    make spares-handoff    # the views into build/g12_spares/handoff
+
+The views are named ``creek_mse_g12_spares`` in place of
+``creek_mse_g12_compact``. Take every view from one ``make spares-handoff``
+run, because the clock tree, the repair and the SDC's reference registers are
+2.2's own.
+
+Spare cells in the netlist
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The netlist of the views (``creek_mse_g12_spares.v``, written from the routed
+layout) holds the 1,512 spare cells, which the synthesized netlist does not.
+Use that netlist, not the synthesized one, for the chip's LVS, because the
+spares are in the GDS. Each spare is an instance named ``spare_NN_KIND_K``
+(tie cells ``spare_NN_tiehi`` and ``spare_NN_tielo``), with every input on
+one of the island's two nets ``spare_NN_tie_low`` and ``spare_NN_tie_high``
+and every output unconnected. An LVS run that flags floating outputs or
+unused instances will list them. They are intended, and their count is
+exact: 63 islands of 24 cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells of each island
+     - Masters (LVT)
+   * - Two each
+     - ``INVx2``, ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``OR2x2``,
+       ``XOR2x2``, ``DFFHQNx1``
+   * - One each
+     - ``XNOR2x2``, ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``,
+       ``NAND3x1``, ``NOR3x1``, ``BUFx8``, ``TIEHIx1``, ``TIELOx1``
+
+The spare flip-flops are not scanned, and the eight chains, their lengths and
+their clocks are those of 2.1. A test program written for 2.1 runs on 2.2
+unchanged.
+
+Clocks and latency
+~~~~~~~~~~~~~~~~~~
+
+.. csv-table::
+   :header: "Figure at SS", "2.1", "2.2"
+
+   "``mc_clk`` earliest early and latest late arrival", "222.0 and 278.4 ps", "220.8 and 276.1 ps"
+   "``mc_clk`` skew, as the specification measures it", "17.6 ps", "14.9 ps"
+   "Lane capture insertion, lane 0 and lane 1", "54.3 and 63.3 ps", "54.8 and 63.3 ps"
+   "Lane capture spread, worst lane", "2.4 ps", "2.0 ps"
+   "Lane data ahead of the clock, worst lane", "13.8 ps", "13.8 ps"
+   "Lane pin to filter decision, lane 0 and lane 1", "8.08 and 8.10 cycles", "8.08 and 8.09 cycles"
+
+Source: ``build/g12_spares/checks/clock_report.txt`` and ``latency.txt``
+from the run above. At FF the ``mc_clk`` arrivals of 2.2 run from 133.6 to
+167.6 ps.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+.. csv-table::
+   :header: "Condition", "2.2, cells and SRAMs (mW)", "2.1, cells and SRAMs (mW)"
+
+   "Sustained workload, 2,507 to 20,021 ns", "34.37 and 92.85", "34.34 and 92.85"
+   "Idle, 1,969 to 6,139 ns", "1.462 and 2.320", "1.383 and 2.320"
+   "Of the idle cells, the spares", "0.0018", ""
+   "Whole block, the sign-off command's ``power_mw``", "170.55 in all", "170.52 in all"
+
+Idle standard-cell power is 4.25% of the workload's in 2.2, against the
+limit of 15%. The spares draw leakage alone, 1.8 uW at the typical corner,
+and add no switching power until a change uses them. The static IR drop
+stays 1.52% on the worse rail, against the limit of 2.5%. The SRAM power and
+the drop rest on typical-only SRAM views and are estimates.
+
+A later metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fix after tape-out will be release 2.3. It rewires spare cells and existing
+nets on M1 to M7 alone, so the base layers, M8, M9, the pins and the
+outline of 2.2 stay as they are, and its hand-off notes will list the masks
+that change. The rules are in *Creek-MSE specification*, section *Spare
+cells (release 2.2)*.

@@ -483,6 +483,15 @@ Area is standard-cell area without macros, taps and fill.
      - 0
      - 0 (0)
      - 12,287
+   * - Trial of the metal-only ECO stage on 2.2, two spare inverters
+     - *Trial of the metal-only ECO stage*
+     - frozen check
+     - +24.1 (flow)
+     - 0
+     - +13.3 (flow)
+     -
+     - 0
+     - 12,287
 
 The sustained workload run (run record *Sustained workload below the goal*) decided the
 allocator's and close queue's depths and has no layout figures, and the
