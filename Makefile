@@ -380,7 +380,8 @@ check-floorplan-demo: $(detail_place_db)
 	test $$failed -eq 0
 
 # Show the spare checks missing on bad layouts, each a copy of the placed layout with one spare fault
-# The good layout must pass, and every fault must raise all of its own misses.
+# The good layout must pass, and every fault must raise all of its own misses. The reach is shown missing on the good
+# layout held to 20 um.
 FLOORPLAN_DEMO_DIR ?= $(patsubst %/flow,%,$(FLOW_DIR))/floorplan_demo
 check-floorplan-spares-demo: $(detail_place_db) $(spares_db)
 	@mkdir -p $(FLOORPLAN_DEMO_DIR)
@@ -400,14 +401,19 @@ check-floorplan-spares-demo: $(detail_place_db) $(spares_db)
 	if $(PLACE_ROUTE) scripts/check_floorplan.tcl > $(FLOORPLAN_DEMO_DIR)/check_good.log 2>&1; then \
 	    echo "demo: $$(grep -c '^ok' $(FLOORPLAN_DEMO_DIR)/check_good.log) ok, passed as it should"; \
 	else grep -E "^(miss|Error)" $(FLOORPLAN_DEMO_DIR)/check_good.log; echo "demo: the good layout missed"; failed=$$((failed + 1)); fi; \
-	demo removed "every island holds" "reach of NAND3x1"; \
+	demo removed "every island holds"; \
 	demo connected "spare outputs open"; \
 	demo chained "no spare on a scan chain"; \
 	demo clocked "clock trees"; \
 	demo enabled "scan-enable tree"; \
 	demo island "spare islands, "; \
 	demo loose "dont_touch"; \
-	echo "demo: $$failed of 8 runs not as they should be"; \
+	echo "demo: good layout held to a reach of 20 um"; \
+	if CHECK_SPARE_REACH=20 $(PLACE_ROUTE) scripts/check_floorplan.tcl > $(FLOORPLAN_DEMO_DIR)/check_reach.log 2>&1; then \
+	    echo "demo: did not report the miss"; failed=$$((failed + 1)); \
+	elif grep "^miss.*reach of" $(FLOORPLAN_DEMO_DIR)/check_reach.log; then echo "demo: failed as it should"; \
+	else echo "demo: did not report the miss"; failed=$$((failed + 1)); fi; \
+	echo "demo: $$failed of 9 runs not as they should be"; \
 	test $$failed -eq 0
 
 # Installed tools
@@ -1328,7 +1334,7 @@ $(COMPACT_TARGETS):
 # Spare cells: the compact derivative with spare islands (release 2.2)
 # The derivative's rules with its own folder, configuration and names, the spare settings read after the
 # derivative's, and the spare stage between the scan stitch and detailed placement.
-SPARES_VARIABLES := G12_DIR=build/g12_spares G12_GRADE=g12_spares G12_PREFIX=spares G12_TITLE="spare cells" \
+SPARES_VARIABLES := G12_DIR=build/g12_spares G12_GRADE=g12_spares G12_PREFIX=spares G12_TITLE="release 2.2" \
                     G12_SETTINGS="flow/settings_g12.tcl flow/settings_g12_compact.tcl flow/settings_g12_spares.tcl" \
                     G12_QUICK_CHECKS=lock,design,bench FLOORPLAN_DEMO_UTILIZATION=0.53 DETAIL_PLACE_START=spares
 SPARES_TARGETS   := $(addprefix spares-,source synth place gds equiv early check-floorplan check-floorplan-demo \

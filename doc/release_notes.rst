@@ -48,6 +48,13 @@ commit alone, since a clone of the main branch carries no tags.
        record check had no figures yet)
      - SIGNOFF FAIL, mutants: 24 of 30 over all modules, bar 26, at
        ``6e72f1b`` and again at ``5ec361a``; open under its ``tool:`` row
+   * - 2.2 (spare cells)
+     - named after its clean run
+     - ``dd7a457``
+     - ``dd7a457``
+     - SIGNOFF PASS, 28 checks, on the layout of ``dd7a457``
+     - SIGNOFF FAIL, mutants: 24 of 30 over all modules, bar 26, on the
+       layout of ``dd7a457``; open under its ``tool:`` row
 
 The testbench was repaired after both releases, and its last change is
 commit ``f6b9f3c``. The design, the flow and the layouts of 1.0 and 1.1 did
@@ -81,6 +88,127 @@ unchanged. The netlists and routed DEFs of 1.0, 1.1 and 2.0 rebuild byte for
 byte (run record *Common constraints of the releases and the grade*), and the
 row *Constraints repeated from 1.0* under *What is open in 2.0* no longer
 applies.
+
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1 with spare cells in the base layers, so that a fix
+found after tape-out can be made in metal alone. It holds 63 islands of 24
+LVT cells (1,512 cells, 188.3 um2) on a 7 by 9 grid, every input tied to its
+island's own tie cells and every output open. Everything else is 2.1: the
+frozen netlist, outline, macro plan, pins, power grid, constraints and
+locked limits. It is signed off as ``creek_mse_g12_spares`` and built with
+the ``make spares-*`` targets into ``build/g12_spares``.
+
+What changed from 2.1
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Where
+   * - The spare stage ``7_1_spares`` between the scan stitch and detailed
+       placement, which places the islands by query from the grid and
+       protects them (FIXED, dont_touch on cells, flip-flops and tie nets)
+     - ``flow/spares.tcl``, ``flow/settings_g12_spares.tcl``;
+       *Creek-MSE specification*, section *Spare cells (release 2.2)*
+   * - Detailed placement starts from the spare stage, and the constraint
+       check lets pass the spare flip-flops' clock pins, which are held low
+     - ``flow/detail_place.tcl``, ``flow/stage.tcl``, ``flow/settings.tcl``
+   * - Sign-off configuration with the derivative's locked limits
+     - ``signoff/creek_mse_g12_spares.toml``
+   * - The floorplan check's spare items, the added-cells count's spare
+       classes on every stage, the spares' power in the idle report
+     - ``scripts/check_floorplan.tcl``, ``scripts/added_cells.py``,
+       ``scripts/idle_power.tcl``
+   * - Release files: the checksums of every release's netlist and routed
+       DEF, and 2.2's DEF and GDS layer digests, compared in
+       ``make signoff``
+     - ``runs/release_files.sha256``, ``runs/spares_release_sums.txt``,
+       ``scripts/gds_layers.py``
+   * - The metal-only ECO stage for release 2.3, tried once
+     - ``flow/metal_eco.tcl``, ``flow/metal_eco_route.tcl``; run record
+       *Trial of the metal-only ECO stage*
+   * - Integration of 2.2
+     - *Creek-MSE integration guide*, section *Release 2.2: spare cells*
+
+The changes to the shared flow scripts leave the earlier releases as they
+were. Every stage of 1.0, 1.1, 2.0 and 2.1 ran again, and their netlists and
+routed DEFs equal their release files, and 1.0 and 1.1 still synthesize to
+their release netlists byte for byte (run record *Release run and hand-off
+views of release 2.2*).
+
+What is closed in 2.2
+~~~~~~~~~~~~~~~~~~~~~
+
+- The whole sign-off run of commit ``dd7a457``'s layout ended in SIGNOFF PASS
+  with 28 checks, with the die-area goal in: setup +23.9 ps at SS and hold
+  +13.1 ps at FF in both modes, 0 router and 0 DRC violations, 170.55 mW
+  over the workload, static IR drop 1.52% (run record *Spare islands and
+  closure of release 2.2*; excerpt
+  ``runs/spares_signoff_summary_dd7a457.txt``). No repair beyond the flow's
+  scripted ECO stage was needed.
+- The spares pass the sign-off command's equivalence, RTL, structure, LVS
+  and DRC checks with their tied inputs and open outputs.
+- Every own script passes on the same layout: mc_clk insertion 276.1 ps and
+  skew 14.9 ps, lane capture insertion at most 63.3 ps, idle standard-cell
+  power 4.25% of the workload's with the spares' 0.0018 mW named, 0% SLVT,
+  all eight scan chains shift, 15 four-state and 16 random-start reset runs,
+  the floorplan check with the islands, and a pin to decision latency of at
+  most 8.09 cycles.
+- Every standard cell has a spare of each master within 24.27 um, against
+  25 um. Every spare reaches the routed layout with its master, place,
+  status and ties, which the added-cells count checks on every stage.
+- The metal-only ECO stage bound a trial change to two spares of one island
+  and routed its 4 nets with every other net held; the sign-off command's
+  frozen check against 2.2 passed with 0 cells added, removed, moved or
+  resized, and only M1 to M4 and V1 to V3 changed.
+- The hand-off views of 2.2 were each compared once with the routed layout:
+  LEF, netlist, GDS, port limits and written constraints without difference,
+  model timing within 0.52 ps, and the ``mc_clk`` to ``hrdata`` crossing
+  pessimistic in the model by 267.0 ps at SS, as in 2.0 and 2.1 (run record
+  *Release run and hand-off views of release 2.2*).
+
+What is open in 2.2
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Cause
+   * - Release run: mutants over all modules
+     - 24 of 30 by the sign-off testbench alone, bar 26 (80% against 85%);
+       the release run ends in SIGNOFF FAIL on this check
+     - The RTL is the grade's, so the draw and its survivors are those of 2.0
+       and 2.1, and the row ``creek_mse_g12_spares:mutants:all`` in
+       ``signoff/pending`` starts with ``tool:`` for the reasons that *What
+       is open in 2.0* gives (run record *Release run and hand-off views of
+       release 2.2*).
+   * - Size against the first estimate
+     - 77,432 placed cells, 1,512 of them spares, against about 48,000
+     - As in 2.1. The row ``cell-estimate`` covers 2.2 too.
+   * - SRAM timing and power
+     - all SRAM paths, their power and the IR drop
+     - Typical-only SRAM views, so these figures are estimates.
+   * - Island count and area against the plan
+     - 63 islands and 188.3 um2, against about 40 and 120 to 150 um2
+     - The plan's count holds a 25 um reach only in open area. A 6 by 8 grid
+       of 44 islands left cells in the channels 27.5 um from a spare (run
+       record *Spare islands and closure of release 2.2*). This is a
+       departure from the plan's estimate, not from a limit.
+   * - Metal-only ECO stage
+     - tried on one change of two inverters
+     - A used spare flip-flop's rename counts as one cell added and one
+       removed in the frozen check, which 2.3's goals must allow. A register
+       whose nets are all new cannot be bound. A crowded change of 20
+       inverter pairs left 3 violations with the other nets held (run record
+       *Trial of the metal-only ECO stage*).
+
+Only the first two rows stand in ``signoff/pending``. No check fails on the
+others.
 
 Release 2.1
 -----------

@@ -1453,7 +1453,8 @@ The floorplan check of 2.2 (``make spares-check-floorplan``, a step of
 copies of the placed layout: a spare removed, a spare output given a load, a
 spare flip-flop in a scan chain, a spare clocked from a leaf of the tree, a
 spare input on the scan enable, a whole island removed and a spare without
-dont_touch.
+dont_touch. It also holds the good layout to a reach of 20 um, which every
+master misses.
 
 Rules for a metal-only change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

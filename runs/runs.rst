@@ -483,6 +483,15 @@ Area is standard-cell area without macros, taps and fill.
      - 0
      - 0 (0)
      - 12,287
+   * - Release run of 2.2 on the layout of commit dd7a457, mutants open
+     - *Release run and hand-off views of release 2.2*
+     - sign-off
+     - +23.9
+     - 0
+     - +13.1
+     - 0
+     - 0 (0)
+     - 12,287
    * - Trial of the metal-only ECO stage on 2.2, two spare inverters
      - *Trial of the metal-only ECO stage*
      - frozen check
@@ -607,6 +616,11 @@ that wrote it.
        ``added_cells_spares.txt``
      - the sign-off runs of the two island grids of 2.2 and the added cells of
        2.1 and 2.2 (*Spare islands and closure of release 2.2*)
+   * - ``spares_release_summary_dd7a457.txt``
+     - *Release run and hand-off views of release 2.2*
+   * - ``creek_mse_g12_spares_routed.png``, ``_placed.png``, ``_layout.png``
+     - release 2.2 by unit with its spare islands marked, drawn by
+       ``make spares-picture`` from the layout of commit ``dd7a457``
    * - ``release_files.sha256``
      - checksums of the netlists and routed DEFs of 1.0 to 2.1, which
        ``make release-files`` checks in ``make signoff``

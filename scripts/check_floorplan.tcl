@@ -424,7 +424,7 @@ judge [expr {$stitched == $scan_flops}] "$stitched of $scan_flops scan flops in 
 # Spare islands
 # Only a configuration with spare cells sets their prefix.
 if {[info exists spare_prefix]} {
-    set reach_limit $spare_reach
+    set reach_limit [expr {[info exists ::env(CHECK_SPARE_REACH)] ? $::env(CHECK_SPARE_REACH) : $spare_reach}]
 
     # Read the spare cells as the spare stage placed them
     # The tool holds one database at a time, so the stage's DEF stands in for its database.
