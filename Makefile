@@ -802,6 +802,21 @@ release-files:
 	@echo "release: $$(grep -c -v '^#' $(RELEASE_FILES)) files against $(RELEASE_FILES)"
 	@grep -v '^#' $(RELEASE_FILES) | sha256sum --strict -c - || { echo "release: a rebuilt file differs from its release"; exit 1; }
 
+# Show the comparison failing on a copy of the checksums whose 2.1 DEF line has one digit changed
+RELEASE_FILES_DEMO := build/release_files_demo
+.PHONY: release-files-demo
+release-files-demo:
+	@mkdir -p $(RELEASE_FILES_DEMO)
+	@awk '$$2 == "build/g12_compact/flow/15_eco.def" { $$1 = (substr($$1, 1, 1) == "0" ? "1" : "0") substr($$1, 2); $$0 = $$1 "  " $$2 } 1' \
+	    $(RELEASE_FILES) > $(RELEASE_FILES_DEMO)/changed.sha256
+	@[[ $$(diff $(RELEASE_FILES) $(RELEASE_FILES_DEMO)/changed.sha256 | grep -c '^>') -eq 1 ]] \
+	    || { echo "demo: no single 2.1 DEF line to change"; exit 1; }
+	@echo "demo: the 2.1 DEF's checksum changed in a copy"
+	@if $(MAKE) --no-print-directory release-files RELEASE_FILES=$(RELEASE_FILES_DEMO)/changed.sha256 > $(RELEASE_FILES_DEMO)/demo.log 2>&1; then \
+	    cat $(RELEASE_FILES_DEMO)/demo.log; echo "demo: the comparison passed a changed checksum"; exit 1; fi
+	@grep "FAILED\|differs" $(RELEASE_FILES_DEMO)/demo.log
+	@grep -q "^build/g12_compact/flow/15_eco.def: FAILED" $(RELEASE_FILES_DEMO)/demo.log && echo "demo: failed as it should"
+
 # Release checksums of the spare-cell layout (release 2.2)
 # The rules read the routed DEF and GDS as they stand and never build a stage. A missing file fails.
 SPARES_RELEASE_FLOW := build/g12_spares/flow

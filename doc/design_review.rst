@@ -885,7 +885,8 @@ The ids start with SP, because S1 to S6 already name cases above.
      - ``make spares-release-compare`` in ``make signoff``, seen failing on a
        moved spare in the DEF and a moved M8 shape in the GDS
        (``make spares-release-compare-demo``); ``make release-files`` for
-       the netlists and DEFs of 1.0 to 2.1
+       the netlists and DEFs of 1.0 to 2.1, seen failing on a changed
+       checksum (``make release-files-demo``)
    * - SP3
      - Dead-logic removal can delete the spare flip-flops. Each island's two
        flip-flops have an open output and a tied clock and data, and the
