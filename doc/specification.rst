@@ -1497,3 +1497,16 @@ for it.
 - The change's goals are the count of spares used, the nets rerouted, and
   0 cells added, moved and removed, with every limit of the derivative in a
   whole sign-off run.
+
+The stage for such a change is written and was tried once (run record *Trial
+of the metal-only ECO stage*). ``make metal-eco`` takes a change file, which
+lists the change's gates by spare master with the net of each pin, the pins
+of the layout that move to another net, and the registers with the clock gate
+of each in the patched netlist (``tests/cases/metal_eco_trial.tcl`` is the
+trial's). It binds the gates to free spares island by island, takes each
+register's spare flip-flop onto a leaf of its gate and checks that gate,
+routes the changed nets with every other net held, fails where any other net
+or cell differs from 2.2, and writes ``16_metal_eco`` with its DEF, netlist,
+SPEF and GDS in a folder of the change's own. A spare flip-flop renamed to its
+register counts in the frozen check as one cell added and one removed, which
+the goals of 2.3 must allow for.
