@@ -754,3 +754,17 @@ placement 21 s, equivalence 13 s, early run 122 s, floorplan check 1 s,
 release netlists 34 s, the grade's placement 21 s, equivalence 11 s, early
 run 127 s, floorplan check 2 s, the derivative's placement 23 s,
 equivalence 12 s, early run 112 s, floorplan check 2 s).
+
+With release 2.2's steps added to both chains (its description, its quick
+sign-off run, and its placement, equivalence check, early run and floorplan
+check with the islands), ``.ci/run`` ran in a fresh clone of commit
+``cb8062e`` with only ``PATH`` and an empty ``HOME`` set, with no other run on
+the machine. It took 12 min 5 s (725 s) and ended with ``30 passed, 0
+failed``. The source checks ran one after another (1.0 206 s, the ECO 17 s,
+the grade 277 s, the derivative 22 s, 2.2 18 s, the unit benches 33 s, the
+proofs 140 s, their demonstration 8 s), and the flow chain beside them (1.0
+placement 22 s, equivalence 11 s, early run 133 s, floorplan check 1 s,
+release netlists 36 s, the grade's placement 23 s, equivalence 11 s, early
+run 141 s, floorplan check 2 s, the derivative's placement 26 s,
+equivalence 13 s, early run 128 s, floorplan check 2 s, 2.2's placement
+23 s, equivalence 13 s, early run 136 s, floorplan check 2 s).
