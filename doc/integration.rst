@@ -1259,10 +1259,11 @@ compact derivative of the grade* gives holds for 2.2 unless this section says
 otherwise. The pins' rectangles and the M8 and M9 straps are the same, shape
 for shape, so a chip floorplan made for 2.1 takes 2.2 unchanged.
 
-The figures of this section come from the layout of commit ``dd7a457``,
-whose whole sign-off run with the configuration ``creek_mse_g12_spares``
-ended in SIGNOFF PASS with 28 checks, and from ``make spares-reports`` and
-``make spares-latency`` on it (run record *Spare islands and closure of
+The figures of this section come from the clean ``make signoff`` of the
+release commit ``cf027b8``, whose sign-off run with the configuration
+``creek_mse_g12_spares`` ended in SIGNOFF PASS with 29 checks, and from
+``make spares-reports`` and ``make spares-latency`` in it, on the layout of
+commit ``dd7a457`` rebuilt byte for byte (run record *Clean sign-off of
 release 2.2*).
 
 Views
@@ -1321,8 +1322,7 @@ Clocks and latency
    "Lane data ahead of the clock, worst lane", "13.8 ps", "13.8 ps"
    "Lane pin to filter decision, lane 0 and lane 1", "8.08 and 8.10 cycles", "8.08 and 8.09 cycles"
 
-Source: ``build/g12_spares/checks/clock_report.txt`` and ``latency.txt``
-from the run above. At FF the ``mc_clk`` arrivals of 2.2 run from 133.6 to
+Source: ``runs/spares_clock_report.txt`` and ``runs/spares_latency.txt``. At FF the ``mc_clk`` arrivals of 2.2 run from 133.6 to
 167.6 ps.
 
 Power and IR drop

@@ -49,10 +49,11 @@ commit alone, since a clone of the main branch carries no tags.
      - SIGNOFF FAIL, mutants: 24 of 30 over all modules, bar 26, at
        ``6e72f1b`` and again at ``5ec361a``; open under its ``tool:`` row
    * - 2.2 (spare cells)
-     - named after its clean run
-     - ``dd7a457``
-     - ``dd7a457``
-     - SIGNOFF PASS, 28 checks, on the layout of ``dd7a457``
+     - ``cf027b8``
+     - ``cf027b8`` (clean ``make signoff``), the layout of ``dd7a457``
+     - ``cf027b8``
+     - SIGNOFF PASS, 29 checks, at ``cf027b8`` (28 at ``dd7a457``, whose
+       record check had no figures yet)
      - SIGNOFF FAIL, mutants: 24 of 30 over all modules, bar 26, on the
        layout of ``dd7a457``; open under its ``tool:`` row
 
@@ -164,6 +165,12 @@ What is closed in 2.2
   and routed its 4 nets with every other net held; the sign-off command's
   frozen check against 2.2 passed with 0 cells added, removed, moved or
   resized, and only M1 to M4 and V1 to V3 changed.
+- The clean ``make signoff`` of the release commit ``cf027b8`` rebuilt 1.0,
+  1.1, 2.0, 2.1 and 2.2 from the sources and ended in SIGNOFF PASS on all
+  five configurations, with every own script, both latency checks and the
+  spare checks passing. Every rebuilt netlist and routed DEF equals its
+  release file, and every GDS layer of 2.2 its recorded digest (run record
+  *Clean sign-off of release 2.2*).
 - The hand-off views of 2.2 were each compared once with the routed layout:
   LEF, netlist, GDS, port limits and written constraints without difference,
   model timing within 0.52 ps, and the ``mc_clk`` to ``hrdata`` crossing

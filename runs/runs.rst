@@ -492,6 +492,15 @@ Area is standard-cell area without macros, taps and fill.
      - 0
      - 0 (0)
      - 12,287
+   * - Clean make signoff of release 2.2 at commit cf027b8, 2.2 (1.0 to 2.1 as at commit 641bab5)
+     - *Clean sign-off of release 2.2*
+     - sign-off
+     - +23.9
+     - 0
+     - +13.1
+     - 0
+     - 0 (0)
+     - 12,287
    * - Trial of the metal-only ECO stage on 2.2, two spare inverters
      - *Trial of the metal-only ECO stage*
      - frozen check
@@ -621,6 +630,11 @@ that wrote it.
    * - ``creek_mse_g12_spares_routed.png``, ``_placed.png``, ``_layout.png``
      - release 2.2 by unit with its spare islands marked, drawn by
        ``make spares-picture`` from the layout of commit ``dd7a457``
+   * - ``signoff_summary_cf027b8.txt``, ``spares_clock_report.txt``,
+       ``spares_lane_skew_report.txt``, ``spares_idle_power.txt``,
+       ``spares_latency.txt``
+     - all five configurations and 2.2's own reports, the clean ``make
+       signoff`` of commit ``cf027b8`` (*Clean sign-off of release 2.2*)
    * - ``release_files.sha256``
      - checksums of the netlists and routed DEFs of 1.0 to 2.1, which
        ``make release-files`` checks in ``make signoff``
