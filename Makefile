@@ -568,16 +568,36 @@ UNIT_OUT   ?= build/unit
 UNIT_GRADE  = +define+$(G12_DEFINES)
 UNIT_CELLS := $(KIT_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
 UNIT_PLAIN := ctrl_regs_tb:ctrl_regs_tb dedup_filter:dedup_filter_tb dedup_filter_repeat:dedup_filter_repeat_tb \
-              lane_ingress_tb:lane_ingress_tb row_batcher:row_batcher_tb stream_state:stream_state_tb
-UNIT_ECO   := ctrl_regs_tb lane_ingress_tb
+              lane_ingress_tb:lane_ingress_tb row_batcher:row_batcher_tb stream_state:stream_state_tb \
+              ctrl_transfer_tb:ctrl_transfer_tb
+UNIT_ECO   := ctrl_regs_tb lane_ingress_tb ctrl_transfer_tb
+# Last commit before the register flags and the lane clear in the cleared state, whose units are the benches' bad inputs
+UNIT_BEFORE_FLAGS := 47d0df8
 .PHONY: unit-benches
 unit-benches: eco-source
 	@rm -rf $(UNIT_OUT) && mkdir -p $(UNIT_OUT)/lists
 	@for bench in $(UNIT_ECO); do \
 	    sed -E 's#^rtl/#$(ECO_SRC)/rtl/#' $(ECO_SRC)/tests/unit/$$bench.f > $(UNIT_OUT)/lists/$${bench}_1.1.f; \
 	done
+	@for form in released 1.1; do \
+	    source=$$([[ $$form == 1.1 ]] && echo $(ECO_SRC)/)tests/unit/ctrl_regs_tb.sv; \
+	    name=ctrl_regs_tb$$([[ $$form == 1.1 ]] && echo _1.1); \
+	    sed -f tests/unit/ctrl_regs_tb_region.sed $$source > $(UNIT_OUT)/lists/$$name.sv; \
+	    changed=$$(diff $$source $(UNIT_OUT)/lists/$$name.sv | grep -c '^>'); \
+	    [[ $$changed -eq 2 ]] || { echo "unit: $$changed lines of $$source changed for the kept region, not 2"; exit 1; }; \
+	    list=$$([[ $$form == 1.1 ]] && echo $(UNIT_OUT)/lists/$$name.f || echo tests/unit/ctrl_regs_tb.f); \
+	    sed -E 's#^.*tests/unit/ctrl_regs_tb\.sv$$#$(UNIT_OUT)/lists/'$$name'.sv#' $$list > $(UNIT_OUT)/lists/$$name.f.new; \
+	    mv $(UNIT_OUT)/lists/$$name.f.new $(UNIT_OUT)/lists/$$name.f; \
+	    grep -q "^$(UNIT_OUT)/lists/$$name.sv$$" $(UNIT_OUT)/lists/$$name.f || { echo "unit: no bench line in $$list"; exit 1; }; \
+	done
 	@{ echo "$(UNIT_GRADE)"; echo "-f $(RTL_LIST)"; printf '%s\n' $(MACRO_MODELS); echo "-v $(UNIT_CELLS)"; } \
 	    > $(UNIT_OUT)/lists/grade_chip.f
+	@mkdir -p $(UNIT_OUT)/before_flags/rtl && cp rtl/*.sv $(UNIT_OUT)/before_flags/rtl/
+	@for unit in ctrl_ahb ctrl_handshake ctrl_mc_regs ctrl_regs; do \
+	    git show $(UNIT_BEFORE_FLAGS):rtl/$$unit.sv > $(UNIT_OUT)/before_flags/rtl/$$unit.sv \
+	        || { echo "unit: no rtl/$$unit.sv at $(UNIT_BEFORE_FLAGS)"; exit 1; }; \
+	done
+	@sed -E 's#^rtl/#$(UNIT_OUT)/before_flags/rtl/#' tests/unit/ctrl_transfer_tb.f > $(UNIT_OUT)/lists/ctrl_transfer_tb_before_flags.f
 	@export SIMULATE="$(SIMULATE)" SIMULATE_OPTIONS="$(SIMULATE_OPTIONS)"; \
 	runs=0; failed=0; start_all=$$(date +%s); \
 	unit() { \
@@ -599,7 +619,8 @@ unit-benches: eco-source
 	for structure in released grade; do \
 	    define=$$([[ $$structure == grade ]] && echo "$(UNIT_GRADE)"); \
 	    for entry in $(UNIT_PLAIN); do \
-	        unit $${entry#*:}_$$structure "pass:^BENCH PASS$$" bench -f tests/unit/$${entry%%:*}.f --top $${entry#*:} $$define; \
+	        list=tests/unit/$${entry%%:*}.f; [[ -f $(UNIT_OUT)/lists/$${entry%%:*}.f ]] && list=$(UNIT_OUT)/lists/$${entry%%:*}.f; \
+	        unit $${entry#*:}_$$structure "pass:^BENCH PASS$$" bench -f $$list --top $${entry#*:} $$define; \
 	    done; \
 	    for top in $(UNIT_ECO); do \
 	        unit $${top}_1.1_$$structure "pass:^BENCH PASS$$" bench -f $(UNIT_OUT)/lists/$${top}_1.1.f --top $$top $$define; \
@@ -615,7 +636,7 @@ unit-benches: eco-source
 	for structure in released grade; do \
 	    define=$$([[ $$structure == grade ]] && echo "$(UNIT_GRADE)"); \
 	    unit ctrl_regs_tb_$${structure}_bad_carry_reference "ERROR snapshot with carry case" \
-	        bench -f tests/unit/ctrl_regs_tb.f --top ctrl_regs_tb $$define +bad_carry_reference=1; \
+	        bench -f $(UNIT_OUT)/lists/ctrl_regs_tb.f --top ctrl_regs_tb $$define +bad_carry_reference=1; \
 	    unit row_batcher_tb_$${structure}_bad_flush_reference "ERROR cycle [0-9]*: bins_empty with lines inside the batcher" \
 	        bench -f tests/unit/row_batcher.f --top row_batcher_tb $$define +bad_flush_reference=1; \
 	    unit row_batcher_tb_$${structure}_mutant_index_mask "ERROR cycle [0-9]*: drain address [0-9a-f]*, expected" \
@@ -626,9 +647,13 @@ unit-benches: eco-source
 	        bench -f tests/unit/stream_state.f --top stream_state_tb $$define +wrong_expectation=latency; \
 	    unit egress_compare_$${structure}_bad_ready "ERROR cycle [0-9]*: .* differs from the released structure" \
 	        tests/unit/egress_compare.sh $(UNIT_OUT)/egress $$define +bad_ready_at=5000; \
+	    unit ctrl_transfer_tb_$${structure}_before_flags_first_write "ERROR at [0-9]* ps: first write after hresetn, REGION_BASE_LO alone, ctrl_regs: mc region copy" \
+	        bench -f $(UNIT_OUT)/lists/ctrl_transfer_tb_before_flags.f --top ctrl_transfer_tb $$define; \
+	    unit ctrl_transfer_tb_$${structure}_before_flags_cut "ERROR at [0-9]* ps: cut write, .*all written since hresetn, delayed paths: mc" \
+	        bench -f $(UNIT_OUT)/lists/ctrl_transfer_tb_before_flags.f --top ctrl_transfer_tb $$define; \
 	done; \
 	unit ctrl_regs_tb_grade_mutant_snapshot_upper "ERROR snapshot with carry case [0-9]*: counter 5 reads" \
-	    bench -f tests/unit/ctrl_regs_tb.f --top ctrl_regs_tb $(UNIT_GRADE) +mutant_snapshot_upper; \
+	    bench -f $(UNIT_OUT)/lists/ctrl_regs_tb.f --top ctrl_regs_tb $(UNIT_GRADE) +mutant_snapshot_upper; \
 	unit stream_state_tb_grade_wrong_skid_history "ERROR cycle [0-9]*: record [0-9]* signature [0-9a-f]*, expected" \
 	    bench -f tests/unit/stream_state.f --top stream_state_tb $(UNIT_GRADE) +wrong_expectation=skid_history; \
 	unit stream_state_tb_grade_wrong_skid_line_state "ERROR cycle [0-9]*: stream [0-9]* slot [0-9]*, expected" \

@@ -282,13 +282,18 @@ the RTL where it says so.
      - Unused bits read 0, ignore writes and must be written as 0.
      - ``ahb`` (THROTTLE read back with every bit written)
    * - E10
-     - The outcome of an ``hresetn`` that falls while a transfer is on its way
-       was not given.
-     - minor
-     - Specified for every release: the mc-side copies can take old, new,
-       zero or mixed values, which only records read before the mc-side
-       enable clears can meet.
-     - ``make reset-random`` (``hresetn`` swept across a register transfer)
+     - An ``hresetn`` clears the hclk-side registers, which the mc-side copies
+       load from. A transfer that ``hresetn`` cuts, or the first transfers
+       after it, can put reset or mixed values into the region copies while
+       binned lines still take their addresses from them.
+     - serious
+     - The crossing values have no reset, the request's events and flags are
+       kept in flops without reset, and a region register loads its copy only
+       once written after ``hresetn``. The copies hold all old or all new
+       values, and only regions that software wrote.
+     - ``make reset-random`` (``hresetn`` swept across a register transfer);
+       the register transfer bench (``hresetn`` cut across delayed
+       crossings, and the first writes after ``hresetn``)
    * - E11
      - The release level was a subtraction between the mc-side copies and the
        lanes' compare. At the first placement of the ECO the path from the

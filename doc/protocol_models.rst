@@ -78,7 +78,7 @@ follows state for state.
      - it sees stop, clearing the write pointer at that edge (to cleared)
    * - lane
      - cleared
-     - request
+     - request, and clears the write pointer at every edge that sees stop
      - both resets are gone (to release)
    * - lane
      - release

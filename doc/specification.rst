@@ -241,6 +241,13 @@ qualified by them, register writes from hclk to mc_clk by a request and
 acknowledge handshake with held data, counter snapshots from mc_clk to hclk by
 the same kind of handshake, and the resets.
 
+The register values that cross to mc_clk have no reset. A flag for each
+register, cleared by ``hresetn``, marks it as written since, and an unwritten
+register reads its reset value. The events and flags that a request carries
+are kept at the edge where the request rises in flops without reset, so the
+mc side samples steady values even when ``hresetn`` cuts the request. A
+region register loads its mc-side copy only when it is marked as written.
+
 Each clock has its own reset, asserted asynchronously at the pin and released
 through a synchronizer in its own domain. Two ungated flops follow each
 synchronizer, and every synchronous reset and clock-gate enable is taken from

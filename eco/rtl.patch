@@ -1,5 +1,5 @@
 diff --git a/rtl/creek_mse.sv b/rtl/creek_mse.sv
-index 1b5a55c..ce03d3a 100644
+index ab39b40..cbaeef2 100644
 --- a/rtl/creek_mse.sv
 +++ b/rtl/creek_mse.sv
 @@ -157,6 +157,10 @@ module creek_mse #(
@@ -33,7 +33,7 @@ index 1b5a55c..ce03d3a 100644
          .credit              (lane1_credit),
          .rec_valid           (lane1_rec_valid),
          .rec_data            (lane1_rec_data),
-@@ -473,6 +483,9 @@ module creek_mse #(
+@@ -479,6 +489,9 @@ module creek_mse #(
          .read_enable             (read_enable),
          .throttle_level          (throttle_level),
          .throttle_shift          (throttle_shift),
@@ -44,34 +44,34 @@ index 1b5a55c..ce03d3a 100644
          .region_size             (region_size),
          .ecc_inject_request      (ecc_inject_request),
 diff --git a/rtl/ctrl_ahb.sv b/rtl/ctrl_ahb.sv
-index 2fee126..a2407a9 100644
+index 3b88974..b90dcdd 100644
 --- a/rtl/ctrl_ahb.sv
 +++ b/rtl/ctrl_ahb.sv
-@@ -25,6 +25,7 @@ module ctrl_ahb (
+@@ -26,6 +26,7 @@ module ctrl_ahb (
      output logic        host_enable,
      output logic [6:0]  host_throttle_level,
      output logic [2:0]  host_throttle_shift,
 +    output logic [6:0]  host_throttle_hysteresis,
      output logic [35:0] host_region_base,
      output logic [4:0]  host_region_size,
-     output logic [5:0]  host_ecc_bit_a,
-@@ -72,6 +73,7 @@ module ctrl_ahb (
-     logic        enable_q;
+     output logic [2:0]  host_region_load,
+@@ -78,6 +79,7 @@ module ctrl_ahb (
+     logic        ecc_written_q;
      logic [6:0]  throttle_level_q;
      logic [2:0]  throttle_shift_q;
 +    logic [6:0]  throttle_hysteresis_q;
      logic [35:0] region_base_q;
      logic [4:0]  region_size_q;
      logic [5:0]  ecc_bit_a_q;
-@@ -140,6 +142,7 @@ module ctrl_ahb (
-             enable_q         <= 1'b0;
-             throttle_level_q <= '0;
-             throttle_shift_q <= '0;
-+            throttle_hysteresis_q <= '0;
-             region_base_q    <= '0;
-             region_size_q    <= 5'd24;
-             ecc_bit_a_q      <= '0;
-@@ -152,6 +155,7 @@ module ctrl_ahb (
+@@ -113,6 +115,7 @@ module ctrl_ahb (
+     logic        enable_read;
+     logic [6:0]  throttle_level_read;
+     logic [2:0]  throttle_shift_read;
++    logic [6:0]  throttle_hysteresis_read;
+     logic [35:0] region_base_read;
+     logic [4:0]  region_size_read;
+     logic [5:0]  ecc_bit_a_read;
+@@ -178,6 +181,7 @@ module ctrl_ahb (
                  INDEX_THROTTLE: begin
                      throttle_level_q <= hwdata[6:0];
                      throttle_shift_q <= hwdata[10:8];
@@ -79,25 +79,33 @@ index 2fee126..a2407a9 100644
                  end
                  INDEX_BASE_LO: begin
                      region_base_q[31:0] <= hwdata;
-@@ -261,7 +265,7 @@ module ctrl_ahb (
+@@ -347,6 +351,7 @@ module ctrl_ahb (
+     assign enable_read         = ctrl_written_q & enable_q;
+     assign throttle_level_read = throttle_written_q ? throttle_level_q : 7'd0;
+     assign throttle_shift_read = throttle_written_q ? throttle_shift_q : 3'd0;
++    assign throttle_hysteresis_read = throttle_written_q ? throttle_hysteresis_q : 7'd0;
+     assign region_base_read    = {region_written_q[1] ? region_base_q[35:32] : 4'd0,
+                                   region_written_q[0] ? region_base_q[31:0] : 32'd0};
+     assign region_size_read    = region_written_q[2] ? region_size_q : 5'd24;
+@@ -360,7 +365,7 @@ module ctrl_ahb (
              INDEX_ID:         hrdata = ID_VALUE;
-             INDEX_CTRL:       hrdata = {31'd0, enable_q};
+             INDEX_CTRL:       hrdata = {31'd0, enable_read};
              INDEX_STATUS:     hrdata = status;
--            INDEX_THROTTLE:   hrdata = {21'd0, throttle_shift_q, 1'b0, throttle_level_q};
-+            INDEX_THROTTLE:   hrdata = {9'd0, throttle_hysteresis_q, 5'd0, throttle_shift_q, 1'b0, throttle_level_q};
-             INDEX_BASE_LO:    hrdata = region_base_q[31:0];
-             INDEX_BASE_HI:    hrdata = {28'd0, region_base_q[35:32]};
-             INDEX_SIZE:       hrdata = {27'd0, region_size_q};
-@@ -283,6 +287,7 @@ module ctrl_ahb (
-     assign host_enable         = enable_q;
-     assign host_throttle_level = throttle_level_q;
-     assign host_throttle_shift = throttle_shift_q;
-+    assign host_throttle_hysteresis = throttle_hysteresis_q;
+-            INDEX_THROTTLE:   hrdata = {21'd0, throttle_shift_read, 1'b0, throttle_level_read};
++            INDEX_THROTTLE:   hrdata = {9'd0, throttle_hysteresis_read, 5'd0, throttle_shift_read, 1'b0, throttle_level_read};
+             INDEX_BASE_LO:    hrdata = region_base_read[31:0];
+             INDEX_BASE_HI:    hrdata = {28'd0, region_base_read[35:32]};
+             INDEX_SIZE:       hrdata = {27'd0, region_size_read};
+@@ -386,6 +391,7 @@ module ctrl_ahb (
+     assign host_enable         = sent_ctrl_q & enable_q;
+     assign host_throttle_level = sent_throttle_q ? throttle_level_q : 7'd0;
+     assign host_throttle_shift = sent_throttle_q ? throttle_shift_q : 3'd0;
++    assign host_throttle_hysteresis = sent_throttle_q ? throttle_hysteresis_q : 7'd0;
      assign host_region_base    = region_base_q;
      assign host_region_size    = region_size_q;
-     assign host_ecc_bit_a      = ecc_bit_a_q;
+     assign host_region_load    = sent_region_q;
 diff --git a/rtl/ctrl_mc_regs.sv b/rtl/ctrl_mc_regs.sv
-index 880e2fa..7579b6d 100644
+index aa9a736..d691656 100644
 --- a/rtl/ctrl_mc_regs.sv
 +++ b/rtl/ctrl_mc_regs.sv
 @@ -12,6 +12,7 @@ module ctrl_mc_regs (
@@ -107,8 +115,8 @@ index 880e2fa..7579b6d 100644
 +    input  logic [6:0]  host_throttle_hysteresis,
      input  logic [35:0] host_region_base,
      input  logic [4:0]  host_region_size,
-     input  logic [5:0]  host_ecc_bit_a,
-@@ -21,6 +22,7 @@ module ctrl_mc_regs (
+     input  logic [2:0]  host_region_load,
+@@ -22,6 +23,7 @@ module ctrl_mc_regs (
      input  logic        sweep_busy,
      input  logic        flush_busy,
      input  logic        ecc_inject_done,
@@ -116,7 +124,7 @@ index 880e2fa..7579b6d 100644
      output logic        flush_start,
      output logic        enable,
      output logic        sweep_busy_seen,
-@@ -28,6 +30,8 @@ module ctrl_mc_regs (
+@@ -29,6 +31,8 @@ module ctrl_mc_regs (
      output logic        read_enable,
      output logic [6:0]  throttle_level,
      output logic [2:0]  throttle_shift,
@@ -125,7 +133,7 @@ index 880e2fa..7579b6d 100644
      output logic [35:0] region_base,
      output logic [4:0]  region_size,
      output logic        ecc_inject_request,
-@@ -44,6 +48,9 @@ module ctrl_mc_regs (
+@@ -45,6 +49,9 @@ module ctrl_mc_regs (
      logic        ecc_pending_q;
      logic [6:0]  throttle_level_q;
      logic [2:0]  throttle_shift_q;
@@ -135,7 +143,7 @@ index 880e2fa..7579b6d 100644
      logic [35:0] region_base_q;
      logic [4:0]  region_size_q;
      logic [5:0]  ecc_bit_a_q;
-@@ -87,15 +94,22 @@ module ctrl_mc_regs (
+@@ -88,6 +95,11 @@ module ctrl_mc_regs (
      end
  
      // Load the copies
@@ -144,7 +152,10 @@ index 880e2fa..7579b6d 100644
 +    // the occupancy with a register rather than with a subtraction.
 +    assign release_next = (host_throttle_hysteresis < host_throttle_level) ? host_throttle_level - host_throttle_hysteresis : 7'd0;
 +
-     always_ff @(posedge mc_gated_clk) begin
+     // Each region register loads only when the hclk side has it as written
+     // since hresetn, so lines that leave after an hresetn keep the region
+     // that software wrote before it until software writes it again.
+@@ -95,11 +107,13 @@ module ctrl_mc_regs (
          if (rst_mc) begin
              throttle_level_q <= '0;
              throttle_shift_q <= '0;
@@ -155,10 +166,10 @@ index 880e2fa..7579b6d 100644
              throttle_level_q <= host_throttle_level;
              throttle_shift_q <= host_throttle_shift;
 +            throttle_release_q <= release_next;
-             region_base_q    <= host_region_base;
-             region_size_q    <= host_region_size;
-         end
-@@ -109,12 +123,24 @@ module ctrl_mc_regs (
+             if (host_region_load[0]) begin
+                 region_base_q[31:0] <= host_region_base[31:0];
+             end
+@@ -120,12 +134,24 @@ module ctrl_mc_regs (
          end
      end
  
@@ -184,7 +195,7 @@ index 880e2fa..7579b6d 100644
      assign region_size        = region_size_q;
      assign ecc_inject_request = ecc_request_q;
 diff --git a/rtl/ctrl_regs.sv b/rtl/ctrl_regs.sv
-index 395cb70..b050920 100644
+index b98b16c..2978f04 100644
 --- a/rtl/ctrl_regs.sv
 +++ b/rtl/ctrl_regs.sv
 @@ -21,6 +21,9 @@ module ctrl_regs (
@@ -197,31 +208,31 @@ index 395cb70..b050920 100644
      output logic [35:0] region_base,
      output logic [4:0]  region_size,
      output logic        ecc_inject_request,
-@@ -61,6 +64,7 @@ module ctrl_regs (
+@@ -62,6 +65,7 @@ module ctrl_regs (
      logic        host_enable;
      logic [6:0]  host_throttle_level;
      logic [2:0]  host_throttle_shift;
 +    logic [6:0]  host_throttle_hysteresis;
      logic [35:0] host_region_base;
      logic [4:0]  host_region_size;
-     logic [5:0]  host_ecc_bit_a;
-@@ -104,6 +108,7 @@ module ctrl_regs (
+     logic [2:0]  host_region_load;
+@@ -107,6 +111,7 @@ module ctrl_regs (
          .host_enable         (host_enable),
          .host_throttle_level (host_throttle_level),
          .host_throttle_shift (host_throttle_shift),
 +        .host_throttle_hysteresis (host_throttle_hysteresis),
          .host_region_base    (host_region_base),
          .host_region_size    (host_region_size),
-         .host_ecc_bit_a      (host_ecc_bit_a),
-@@ -144,6 +149,7 @@ module ctrl_regs (
+         .host_region_load    (host_region_load),
+@@ -149,6 +154,7 @@ module ctrl_regs (
          .host_enable         (host_enable),
          .host_throttle_level (host_throttle_level),
          .host_throttle_shift (host_throttle_shift),
 +        .host_throttle_hysteresis (host_throttle_hysteresis),
          .host_region_base    (host_region_base),
          .host_region_size    (host_region_size),
-         .host_ecc_bit_a      (host_ecc_bit_a),
-@@ -160,6 +166,9 @@ module ctrl_regs (
+         .host_region_load    (host_region_load),
+@@ -166,6 +172,9 @@ module ctrl_regs (
          .read_enable         (read_enable),
          .throttle_level      (throttle_level),
          .throttle_shift      (throttle_shift),
@@ -232,7 +243,7 @@ index 395cb70..b050920 100644
          .region_size         (region_size),
          .ecc_inject_request  (ecc_inject_request),
 diff --git a/rtl/lane_ingress.sv b/rtl/lane_ingress.sv
-index f3226f1..ab1bb22 100644
+index e2c74ca..ca91171 100644
 --- a/rtl/lane_ingress.sv
 +++ b/rtl/lane_ingress.sv
 @@ -16,6 +16,9 @@ module lane_ingress #(
@@ -253,7 +264,7 @@ index f3226f1..ab1bb22 100644
      logic [6:0]  occupancy_q;
      logic [6:0]  shift_mask;
      logic [15:0] lfsr_q;
-@@ -234,9 +238,16 @@ module lane_ingress #(
+@@ -237,9 +241,16 @@ module lane_ingress #(
          occupancy_q <= sched_occupancy;
      end
  

@@ -6,6 +6,7 @@ module ctrl_handshake (
     input  logic start,
     input  logic abandon,
     output logic idle,
+    output logic launch,
     output logic taken,
     output logic done,
     input  logic mc_clk,
@@ -57,7 +58,8 @@ module ctrl_handshake (
         end
     end
 
-    assign idle  = (send_state_q == SEND_IDLE);
+    assign idle   = (send_state_q == SEND_IDLE);
+    assign launch = !rst_h & (send_state_q == SEND_IDLE) & start & !abandon & !acknowledge_seen;
     assign taken = (send_state_q == SEND_REQUEST) & acknowledge_seen & !abandon;
     assign done  = (send_state_q == SEND_RELEASE) & !acknowledge_seen;
 

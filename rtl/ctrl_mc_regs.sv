@@ -14,6 +14,7 @@ module ctrl_mc_regs (
     input  logic [2:0]  host_throttle_shift,
     input  logic [35:0] host_region_base,
     input  logic [4:0]  host_region_size,
+    input  logic [2:0]  host_region_load,
     input  logic [5:0]  host_ecc_bit_a,
     input  logic [5:0]  host_ecc_bit_b,
     input  logic        host_ecc_flip_a,
@@ -87,6 +88,9 @@ module ctrl_mc_regs (
     end
 
     // Load the copies
+    // Each region register loads only when the hclk side has it as written
+    // since hresetn, so lines that leave after an hresetn keep the region
+    // that software wrote before it until software writes it again.
     always_ff @(posedge mc_gated_clk) begin
         if (rst_mc) begin
             throttle_level_q <= '0;
@@ -96,8 +100,15 @@ module ctrl_mc_regs (
         end else if (load) begin
             throttle_level_q <= host_throttle_level;
             throttle_shift_q <= host_throttle_shift;
-            region_base_q    <= host_region_base;
-            region_size_q    <= host_region_size;
+            if (host_region_load[0]) begin
+                region_base_q[31:0] <= host_region_base[31:0];
+            end
+            if (host_region_load[1]) begin
+                region_base_q[35:32] <= host_region_base[35:32];
+            end
+            if (host_region_load[2]) begin
+                region_size_q <= host_region_size;
+            end
         end
     end
 

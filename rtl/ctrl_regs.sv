@@ -49,6 +49,7 @@ module ctrl_regs (
 );
 
     logic        transfer_idle;
+    logic        transfer_launch;
     logic        transfer_taken;
     logic        transfer_done;
     logic        transfer_start;
@@ -63,6 +64,7 @@ module ctrl_regs (
     logic [2:0]  host_throttle_shift;
     logic [35:0] host_region_base;
     logic [4:0]  host_region_size;
+    logic [2:0]  host_region_load;
     logic [5:0]  host_ecc_bit_a;
     logic [5:0]  host_ecc_bit_b;
     logic        host_ecc_flip_a;
@@ -78,7 +80,7 @@ module ctrl_regs (
     logic        counting;
 
     // Serve the bus on hclk
-    // The hclk side holds about 120 flops and stays on the ungated hclk.
+    // The hclk side holds about 140 flops and stays on the ungated hclk.
     ctrl_ahb u_ahb (
         .hclk                (hclk),
         .rst_h               (rst_h),
@@ -94,6 +96,7 @@ module ctrl_regs (
         .hreadyout           (hreadyout),
         .hresp               (hresp),
         .transfer_idle       (transfer_idle),
+        .transfer_launch     (transfer_launch),
         .transfer_taken      (transfer_taken),
         .transfer_done       (transfer_done),
         .transfer_start      (transfer_start),
@@ -106,6 +109,7 @@ module ctrl_regs (
         .host_throttle_shift (host_throttle_shift),
         .host_region_base    (host_region_base),
         .host_region_size    (host_region_size),
+        .host_region_load    (host_region_load),
         .host_ecc_bit_a      (host_ecc_bit_a),
         .host_ecc_bit_b      (host_ecc_bit_b),
         .host_ecc_flip_a     (host_ecc_flip_a),
@@ -124,6 +128,7 @@ module ctrl_regs (
         .start   (transfer_start),
         .abandon (rst_mc_in_h),
         .idle    (transfer_idle),
+        .launch  (transfer_launch),
         .taken   (transfer_taken),
         .done    (transfer_done),
         .mc_clk  (mc_clk),
@@ -146,6 +151,7 @@ module ctrl_regs (
         .host_throttle_shift (host_throttle_shift),
         .host_region_base    (host_region_base),
         .host_region_size    (host_region_size),
+        .host_region_load    (host_region_load),
         .host_ecc_bit_a      (host_ecc_bit_a),
         .host_ecc_bit_b      (host_ecc_bit_b),
         .host_ecc_flip_a     (host_ecc_flip_a),

@@ -94,7 +94,10 @@ module lane_ingress #(
     // Sequence the lane side of the FIFO clear
     // The write pointer clears only while the mc side has its reads stopped,
     // and writes resume only after the mc side has seen the cleared pointer,
-    // so the mc side never samples a Gray pointer in a multi-bit change.
+    // so the mc side never samples a Gray pointer in a multi-bit change. It
+    // clears in the cleared state as well as in the request, because a
+    // power-up can start the lane side in the cleared state with any pointer,
+    // and the mc side leaves its stop only once it sees the pointer at 0.
     assign clear_trigger = rst_lane | rst_mc_in_lane;
 
     always_ff @(posedge lane_clk) begin
@@ -130,7 +133,7 @@ module lane_ingress #(
 
     // Write the captured record on the next lane edge
     assign write          = capture_valid_q & (lane_state_q == LANE_ACCEPT);
-    assign clear_pointer  = (lane_state_q == LANE_REQUEST) & stop_seen;
+    assign clear_pointer  = lane_state_q[1] & stop_seen;
     assign write_bin_next = write_bin_q + 5'd1;
 
     always_ff @(posedge lane_clk) begin
