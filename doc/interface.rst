@@ -142,8 +142,8 @@ sends a record only while it holds a credit. Each mc_clk cycle in which
 ``laneN_credit`` is high returns one credit. A credit is returned for every
 record read from the FIFO, including records that the throttle drops. The
 credit pulse is registered at the edge that reads the entry, so it leaves
-between 3.2 and 4.2 mc_clk cycles after the record's pin edge when the FIFO
-was empty. To sustain one
+between 3 + d and 4 + d mc_clk cycles after the record's pin edge when the
+FIFO was empty, where d is the write pointer's crossing, at most 0.2. To sustain one
 record a cycle, the sender must be sending again within 10 mc_clk cycles of a
 credit. A record sent without a credit can overrun the FIFO, and its fate is
 undefined.
@@ -492,23 +492,29 @@ Transfers to the mc_clk side
    is held with ``hreadyout`` low until that transfer ends, at most 12 hclk
    cycles. Writes reach the mc_clk side in order and none is lost. A read
    returns the hclk side's value at once. ``SNAPSHOT`` holds ``hreadyout`` low
-   until the snapshot is taken, so a counter read after it returns the
-   snapshot. A read of ``SNAPSHOT`` returns 0.
+   until the snapshot is taken, at most 8 hclk cycles, or 20 when it finds a
+   transfer in flight, so a counter read after it returns the snapshot. A
+   read of ``SNAPSHOT`` returns 0.
 
 Flush
    Writing ``CTRL.flush`` as 1 starts a flush. ``STATUS.flush_busy`` reads 1 in
    every read that follows that write, until every line that was open or
    binned when the flush started has left the write port. FIFO reads wait
-   during the flush, and the records sent meanwhile wait in the FIFO. A second
-   flush write during a flush has no further effect.
+   during the flush, and the records sent meanwhile wait in the FIFO. A flush
+   write whose transfer reaches the mc_clk side before the running flush has
+   ended has no effect.
 
 ECC injection
    Setting ``ECC_INJECT[16]`` flips bit a of the next slot written into a
    coalescer bank buffer after the request reaches the mc_clk side (lane 0's
    slot first when both lanes write in one cycle), and ``ECC_INJECT[17]``
-   flips bits a and b. The register clears both flags once the slot is
-   written, and its bit fields keep their values. With ``[17]`` and a equal to b nothing is flipped. Bits 56 to 63
-   are not stored, so a flip there has no effect and counts nowhere. A
+   flips bits a and b. With ``[16]`` and ``[17]`` both set, bits a and b are
+   flipped. The register clears both flags once the slot is written, and its
+   bit fields keep their values. With ``[17]`` and a equal to b nothing is
+   flipped. A request that reaches the mc_clk side while an earlier one still
+   waits for its slot replaces it. ``mc_rst_n`` drops an injection that has
+   reached the mc_clk side, and ``ECC_INJECT[17:16]`` then read 0. Bits 56 to
+   63 are not stored, so a flip there has no effect and counts nowhere. A
    syndrome that points above position 55 is taken as a double error.
 
 Enable
@@ -521,11 +527,8 @@ Enable
    ``THROTTLE`` may change at any time and applies to the records read after
    the transfer reaches the mc_clk side. In release 1.1 its hysteresis field
    crosses in the same transfer as its level and shift. An ``hresetn`` that
-   falls while a transfer is on its way can leave the mc-side copies with the
-   old values, the new ones, zeros or a mix of them, in every release. Only
-   records read before the mc-side enable clears, 2 to 3 mc_clk cycles after
-   ``hresetn`` falls, can meet these values. After that the reads wait for
-   the next transfer, which carries every register again.
+   falls while a transfer is on its way leaves the mc-side copies with all
+   their old values or all the new ones.
 
 Resets
 ------
@@ -565,23 +568,32 @@ following.
      - from the 20th laneN_clk edge after ``laneN_rst_n`` rises, with 16
        credits
    * - ``hresetn``
-     - hclk-side registers and pending transfers; the mc-side enable, 2 to 3
-       mc_clk cycles later
+     - hclk-side registers and pending transfers; the mc-side enable, at the
+       third mc_clk edge after the second hclk edge that follows the fall (4
+       to 7 mc_clk cycles at 1.0 GHz, 4.4 to 7.8 at the grade), and a FIFO
+       read can still happen at that edge
      - lines, bins, counters, the mc-side throttle and region copies, the
-       throttle's engaged state (release 1.1); records already read finish
-       normally
+       throttle's engaged state (release 1.1), an ECC injection that has
+       reached the mc_clk side, which flips the next slot written; records
+       already read finish normally
      - AHB transfers from the 6th hclk edge after ``hresetn`` rises
 
-After ``hresetn`` alone nothing is replayed. The first write to any mc-side
-register carries every hclk-side register, so program the region and the
-throttle again before the enable.
+Counting the first edge after the rise as the first, the edge in the last
+column is the first that takes a record (an address phase).
+
+After ``hresetn`` alone nothing is replayed, and the registers read their
+reset values. The next transfer carries ``CTRL`` and ``THROTTLE`` as they
+read, so program the throttle again before the enable. A region register
+reaches its mc-side copy only once it has been written after the reset, so
+lines that leave before then keep the region written before it.
 
 While a reset pin is low the sender may only spend the credits it still holds,
 and records sent then are lost, except that records sent in the first two lane
 cycles of a lane reset may still be delivered. From the release of the pin to
 the edge given above the sender must not send, because a record sent then can
-return an extra credit. During ``mc_rst_n`` both credits and ``wr_valid`` are
-0 from the third mc_clk edge. From the second hclk edge after ``hresetn``
+return an extra credit. During ``mc_rst_n`` a beat can still move at the third
+mc_clk edge after the fall, and ``wr_valid`` and the credits are 0 after it,
+so a line can be cut after its first beat. From the second hclk edge after ``hresetn``
 falls until it rises, ``hreadyout`` is 1 and ``hresp`` 0, and no transfer is
 taken. As AHB requires, a manager starts no transfer while ``hresetn`` is low.
 
