@@ -569,10 +569,10 @@ UNIT_GRADE  = +define+$(G12_DEFINES)
 UNIT_CELLS := $(KIT_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
 UNIT_PLAIN := ctrl_regs_tb:ctrl_regs_tb dedup_filter:dedup_filter_tb dedup_filter_repeat:dedup_filter_repeat_tb \
               lane_ingress_tb:lane_ingress_tb row_batcher:row_batcher_tb stream_state:stream_state_tb \
-              ctrl_transfer_tb:ctrl_transfer_tb
-UNIT_ECO   := ctrl_regs_tb lane_ingress_tb ctrl_transfer_tb
+              ctrl_transfer_tb:ctrl_transfer_tb lane_power_up_tb:lane_power_up_tb
+UNIT_ECO   := ctrl_regs_tb lane_ingress_tb ctrl_transfer_tb lane_power_up_tb
 # Last commit before the register flags and the lane clear in the cleared state, whose units are the benches' bad inputs
-UNIT_BEFORE_FLAGS := 47d0df8
+UNIT_BEFORE_MEND := 47d0df8
 .PHONY: unit-benches
 unit-benches: eco-source
 	@rm -rf $(UNIT_OUT) && mkdir -p $(UNIT_OUT)/lists
@@ -592,12 +592,14 @@ unit-benches: eco-source
 	done
 	@{ echo "$(UNIT_GRADE)"; echo "-f $(RTL_LIST)"; printf '%s\n' $(MACRO_MODELS); echo "-v $(UNIT_CELLS)"; } \
 	    > $(UNIT_OUT)/lists/grade_chip.f
-	@mkdir -p $(UNIT_OUT)/before_flags/rtl && cp rtl/*.sv $(UNIT_OUT)/before_flags/rtl/
-	@for unit in ctrl_ahb ctrl_handshake ctrl_mc_regs ctrl_regs; do \
-	    git show $(UNIT_BEFORE_FLAGS):rtl/$$unit.sv > $(UNIT_OUT)/before_flags/rtl/$$unit.sv \
-	        || { echo "unit: no rtl/$$unit.sv at $(UNIT_BEFORE_FLAGS)"; exit 1; }; \
+	@mkdir -p $(UNIT_OUT)/before_mend/rtl && cp rtl/*.sv $(UNIT_OUT)/before_mend/rtl/
+	@for unit in ctrl_ahb ctrl_handshake ctrl_mc_regs ctrl_regs lane_ingress; do \
+	    git show $(UNIT_BEFORE_MEND):rtl/$$unit.sv > $(UNIT_OUT)/before_mend/rtl/$$unit.sv \
+	        || { echo "unit: no rtl/$$unit.sv at $(UNIT_BEFORE_MEND)"; exit 1; }; \
 	done
-	@sed -E 's#^rtl/#$(UNIT_OUT)/before_flags/rtl/#' tests/unit/ctrl_transfer_tb.f > $(UNIT_OUT)/lists/ctrl_transfer_tb_before_flags.f
+	@for bench in ctrl_transfer_tb lane_power_up_tb; do \
+	    sed -E 's#^rtl/#$(UNIT_OUT)/before_mend/rtl/#' tests/unit/$$bench.f > $(UNIT_OUT)/lists/$${bench}_before_mend.f; \
+	done
 	@export SIMULATE="$(SIMULATE)" SIMULATE_OPTIONS="$(SIMULATE_OPTIONS)"; \
 	runs=0; failed=0; start_all=$$(date +%s); \
 	unit() { \
@@ -647,10 +649,12 @@ unit-benches: eco-source
 	        bench -f tests/unit/stream_state.f --top stream_state_tb $$define +wrong_expectation=latency; \
 	    unit egress_compare_$${structure}_bad_ready "ERROR cycle [0-9]*: .* differs from the released structure" \
 	        tests/unit/egress_compare.sh $(UNIT_OUT)/egress $$define +bad_ready_at=5000; \
-	    unit ctrl_transfer_tb_$${structure}_before_flags_first_write "ERROR at [0-9]* ps: first write after hresetn, REGION_BASE_LO alone, ctrl_regs: mc region copy" \
-	        bench -f $(UNIT_OUT)/lists/ctrl_transfer_tb_before_flags.f --top ctrl_transfer_tb $$define; \
-	    unit ctrl_transfer_tb_$${structure}_before_flags_cut "ERROR at [0-9]* ps: cut write, .*all written since hresetn, delayed paths: mc" \
-	        bench -f $(UNIT_OUT)/lists/ctrl_transfer_tb_before_flags.f --top ctrl_transfer_tb $$define; \
+	    unit ctrl_transfer_tb_$${structure}_before_mend_first_write "ERROR at [0-9]* ps: first write after hresetn, REGION_BASE_LO alone, ctrl_regs: mc region copy" \
+	        bench -f $(UNIT_OUT)/lists/ctrl_transfer_tb_before_mend.f --top ctrl_transfer_tb $$define; \
+	    unit ctrl_transfer_tb_$${structure}_before_mend_cut "ERROR at [0-9]* ps: cut write, .*all written since hresetn, delayed paths: mc" \
+	        bench -f $(UNIT_OUT)/lists/ctrl_transfer_tb_before_mend.f --top ctrl_transfer_tb $$define; \
+	    unit lane_power_up_tb_$${structure}_before_mend "ERROR trial [0-9]*: batch 0: 0 of 16 credits returned" \
+	        bench -f $(UNIT_OUT)/lists/lane_power_up_tb_before_mend.f --top lane_power_up_tb $$define; \
 	done; \
 	unit ctrl_regs_tb_grade_mutant_snapshot_upper "ERROR snapshot with carry case [0-9]*: counter 5 reads" \
 	    bench -f $(UNIT_OUT)/lists/ctrl_regs_tb.f --top ctrl_regs_tb $(UNIT_GRADE) +mutant_snapshot_upper; \

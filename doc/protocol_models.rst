@@ -1,20 +1,23 @@
 Protocol models
 ===============
 
-Two Murphi models check the protocols of Creek-MSE at the smallest sizes at
+Three Murphi models check the protocols of Creek-MSE at the smallest sizes at
 which requests collide. The message model (``model/murphi/credit_lines.m``)
 covers one lane's credit loop with both resets and the ownership of lines from
 the free map to the write port. The pipeline model
 (``model/murphi/stream_pipeline.m``) follows the stream-state and filter
 pipeline edge by edge and compares it with an atomic reference that handles
-one record at a time in grant order. What the models found and what they
+one record at a time in grant order. The power-up model
+(``model/murphi/lane_clear_start.m``) starts one lane's FIFO clear in every
+power-up state and checks that ``mc_rst_n`` alone empties the FIFO. What the
+models found and what they
 assume belongs in the specification, and each finding names the testbench run
 that covers it.
 
 Running the models
 ------------------
 
-You run both with ``scripts/run_models.sh``. It needs the ``rumur`` package.
+You run all three with ``scripts/run_models.sh``. It needs the ``rumur`` package.
 For each model the script generates a verifier with two threads, compiles it
 with ``cc -O2 -mcx16``, runs it for at most 300 s and prints the state count
 and the verdict. It exits with 1 when a model finds an error or a deadlock,
@@ -40,6 +43,10 @@ their logs and any error trace are in ``build/murphi``.
      - 1,706,415
      - about 1 min
      - no error, pipeline always drains
+   * - ``lane_clear_start``
+     - 11,443,636
+     - about 80 s
+     - no error, no deadlock, every start clears
 
 The pipeline model is checked with the skid register at S2 of the 1.2 GHz
 grade. The release structure is the same file with ``SKID_AT_S2`` set to
@@ -259,6 +266,29 @@ The model leaves these out:
 - Images older than two edges, whose rows the array already holds when any
   read sees them.
 
+Power-up model
+--------------
+
+Each rule firing is one edge of the lane clock or of mc_clk, and every flop
+of that domain takes its value from the state before the edge. The model
+starts with the lane reset pin high and ``mc_rst_n`` low, in every
+combination of the lane and read states (read state 2'b10 included), write
+pointers with any binary and Gray values, the contents of the stop, request
+and mc reset crossings and of the lane reset synchronizer, and the two flops
+after the mc reset synchronizer. A pointer bit that changed just before an
+mc_clk edge may resolve to its old value. ``mc_rst_n`` rises only once every
+synchronizer has been loaded since power-up and the request has reached the
+mc side, which the minimum reset length gives.
+
+The model checks that the handshake reaches accept and run with every
+pointer at 0 when the sender restarts, that it never deadlocks, and after the
+restart that no entry is overrun or read stale and that credits balance. The
+lane side only moves forward once both resets have ended, so a clear that
+does not end shows as a deadlock. The pointers are scaled to 2 bits with 2
+credits. Only ``mc_rst_n`` alone is modelled, and the lane power-up bench
+(``lane_power_up_tb``) covers the lane reset alone and both resets from
+random starts.
+
 Rules the models depend on
 --------------------------
 
@@ -407,6 +437,10 @@ further rule broken at a time. Every run below stopped with the error shown.
    * - message
      - lane clears its pointer without seeing stop
      - FIFO pointers disagree after reset
+   * - power-up
+     - write pointer cleared in request alone (``CLEAR_IN_CLEARED`` false)
+     - deadlock after 10,144,600 states, the lane side in release and the mc
+       side in stop with the synchronized pointer at 1
    * - pipeline
      - no forward of the entry write to the signature stage or to the queue
      - line state forwarded wrong

@@ -18,7 +18,7 @@ done
 mkdir -p "$build"
 
 status=0
-for model in credit_lines stream_pipeline; do
+for model in credit_lines stream_pipeline lane_clear_start; do
     source="$root/model/murphi/$model.m"
     log="$build/$model.log"
 
@@ -67,7 +67,7 @@ for model in credit_lines stream_pipeline; do
 done
 
 if [ "$status" -eq 0 ]; then
-    echo "run_models: both models PASS"
+    echo "run_models: all models PASS"
 else
     echo "run_models: FAIL"
 fi
