@@ -32,15 +32,16 @@ start = "build/flow/15_eco.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
     "u_regs.u_ahb.throttle_hysteresis_q*", "u_regs.u_mc_regs.throttle_release_q*", "u_regs.u_mc_regs.throttle_held_q*",
-    "_066110_", "_066111_", "_066112_", "_066113_", "_066114_", "_066115_", "_066117_", "_066118_",
-    "_066152_", "_066153_", "_066154_", "_066155_", "_066156_", "_066157_", "_066158_", "_066159_",
-    "_066160_", "_066161_", "_066169_", "_066178_", "_070423_", "_075157_", "_075158_", "_075159_",
-    "_075160_", "_075161_", "_075368_", "_075369_", "_075370_", "_075371_", "_075372_", "_075373_",
-    "_075374_", "_075375_", "_075376_", "_075620_", "_075621_", "_075622_", "_075623_", "_075624_",
-    "_075625_", "_078439_", "_078440_", "_078441_", "_078442_", "_078443_", "_082139_", "_082140_",
-    "_082141_", "_082142_", "_082246_", "_082247_", "_082248_", "_082249_", "_082250_", "_082251_",
-    "_082252_", "_082253_", "_082274_", "_084190_", "_084191_", "_084192_", "_087652_", "_087653_",
-    "_087811_", "_087812_", "_088242_", "_088243_", "_088623_", "_088982_", "_088983_", "_089735_",
+    "_066749_", "_066750_", "_066751_", "_068281_", "_068282_", "_068283_", "_068284_", "_068285_",
+    "_068286_", "_068287_", "_068396_", "_068397_", "_068398_", "_068399_", "_068400_", "_068401_",
+    "_068402_", "_068403_", "_068404_", "_068405_", "_068406_", "_068407_", "_068408_", "_068409_",
+    "_068410_", "_068411_", "_068412_", "_068413_", "_068414_", "_068415_", "_068416_", "_068417_",
+    "_068418_", "_068419_", "_068420_", "_068421_", "_084678_", "_084679_", "_084680_", "_084681_",
+    "_084682_", "_084683_", "_084684_", "_084685_", "_084686_", "_084687_", "_084688_", "_084689_",
+    "_084690_", "_084691_", "_084692_", "_084693_", "_084694_", "_084695_", "_084696_", "_084697_",
+    "_084698_", "_084699_", "_084700_", "_084701_", "_084702_", "_084703_", "_084704_", "_084705_",
+    "_084706_", "_084707_", "_084708_", "_084709_", "_084710_", "_084711_", "_084712_", "_084713_",
+    "_084714_", "_084715_", "_093887_", "_093888_", "_100364_", "_103185_",
 ]
 reason = "release 1.1 is a functional ECO on the signed-off 1.0 database: it adds the release level's registers to the clock tree and removes the gates whose only loads were the cones it rebuilt"
 

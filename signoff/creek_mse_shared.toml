@@ -72,8 +72,8 @@ reason = "request and acknowledge of the register transfer, and the status bits 
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.u_ahb.enable_q", "u_regs.u_ahb.throttle_level_q*", "u_regs.u_ahb.throttle_shift_q*", "u_regs.u_ahb.region_base_q*", "u_regs.u_ahb.region_size_q*", "u_regs.u_ahb.ecc_bit_a_q*", "u_regs.u_ahb.ecc_bit_b_q*", "u_regs.u_ahb.ecc_flip_a_q", "u_regs.u_ahb.ecc_flip_both_q", "u_regs.u_ahb.load_event_q", "u_regs.u_ahb.ecc_event_q", "u_regs.u_ahb.flush_event_q", "u_regs.u_ahb.snapshot_event_q"]
-reason = "register values and event flags held on hclk for the whole transfer; the mc side takes them only on the synchronized request"
+from = ["u_regs.u_ahb.enable_q", "u_regs.u_ahb.throttle_level_q*", "u_regs.u_ahb.throttle_shift_q*", "u_regs.u_ahb.region_base_q*", "u_regs.u_ahb.region_size_q*", "u_regs.u_ahb.ecc_bit_a_q*", "u_regs.u_ahb.ecc_bit_b_q*", "u_regs.u_ahb.sent_load_q", "u_regs.u_ahb.sent_flush_q", "u_regs.u_ahb.sent_ecc_q", "u_regs.u_ahb.sent_snapshot_q", "u_regs.u_ahb.sent_ctrl_q", "u_regs.u_ahb.sent_throttle_q", "u_regs.u_ahb.sent_region_q*", "u_regs.u_ahb.sent_flip_a_q", "u_regs.u_ahb.sent_flip_both_q"]
+reason = "register values, which have no reset and change only while no transfer is out, and the request's events and flags, kept without reset from the edge where the request rises, so both hold on hclk for the whole transfer, hresetn included; the mc side takes them only on the synchronized request"
 
 [[crossing]]
 scheme = "other"
