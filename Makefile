@@ -600,6 +600,20 @@ unit-benches: eco-source
 	@for bench in ctrl_transfer_tb lane_power_up_tb; do \
 	    sed -E 's#^rtl/#$(UNIT_OUT)/before_mend/rtl/#' tests/unit/$$bench.f > $(UNIT_OUT)/lists/$${bench}_before_mend.f; \
 	done
+	@for mutant in sent_ecc region_load; do \
+	    mkdir -p $(UNIT_OUT)/mutant_$$mutant/rtl && cp rtl/*.sv $(UNIT_OUT)/mutant_$$mutant/rtl/; \
+	    sed -E 's#^rtl/#$(UNIT_OUT)/mutant_'$$mutant'/rtl/#' tests/unit/ctrl_transfer_tb.f > $(UNIT_OUT)/lists/ctrl_transfer_tb_mutant_$$mutant.f; \
+	done
+	@sed -E -e '/^ *sent_ecc_q +<= ecc_event_d;$$/d' \
+	    -e "s/^( *)logic( +)sent_ecc_q;$$/&\n\1logic\2sent_ecc_stored;\n\1always_ff @(posedge hclk) sent_ecc_stored <= transfer_launch ? ecc_event_d : sent_ecc_q;\n\1assign sent_ecc_q = sent_ecc_stored ^ 1'b1;/" \
+	    rtl/ctrl_ahb.sv > $(UNIT_OUT)/mutant_sent_ecc/rtl/ctrl_ahb.sv
+	@sed -E '/^ *region_size_q +<= 5/,/^    end$$/{s/^( *end) else if \(load\) begin$$/\1 else begin/; s/^( *)(throttle_(level|shift)_q +<= )/\1if (load) \2/; s/if \(host_region_load\[2\]\)/if (load \&\& host_region_load[2])/}' \
+	    rtl/ctrl_mc_regs.sv > $(UNIT_OUT)/mutant_region_load/rtl/ctrl_mc_regs.sv
+	@for entry in ctrl_ahb:sent_ecc:4 ctrl_mc_regs:region_load:8; do \
+	    unit=$${entry%%:*} mutant=$$(echo $$entry | cut -d: -f2) lines=$${entry##*:}; \
+	    changed=$$(diff rtl/$$unit.sv $(UNIT_OUT)/mutant_$$mutant/rtl/$$unit.sv | grep -c '^[<>]'); \
+	    [[ $$changed -eq $$lines ]] || { echo "unit: $$changed lines of rtl/$$unit.sv changed for mutant $$mutant, not $$lines"; exit 1; }; \
+	done
 	@export SIMULATE="$(SIMULATE)" SIMULATE_OPTIONS="$(SIMULATE_OPTIONS)"; \
 	runs=0; failed=0; start_all=$$(date +%s); \
 	unit() { \
@@ -655,6 +669,10 @@ unit-benches: eco-source
 	        bench -f $(UNIT_OUT)/lists/ctrl_transfer_tb_before_mend.f --top ctrl_transfer_tb $$define; \
 	    unit lane_power_up_tb_$${structure}_before_mend "ERROR trial [0-9]*: batch 0: 0 of 16 credits returned" \
 	        bench -f $(UNIT_OUT)/lists/lane_power_up_tb_before_mend.f --top lane_power_up_tb $$define; \
+	    unit ctrl_transfer_tb_$${structure}_mutant_sent_ecc "ERROR at [0-9]* ps: ECC injection [0-9]*, .*: the write raised no ecc_inject_request" \
+	        bench -f $(UNIT_OUT)/lists/ctrl_transfer_tb_mutant_sent_ecc.f --top ctrl_transfer_tb $$define; \
+	    unit ctrl_transfer_tb_$${structure}_mutant_region_load "ERROR at [0-9]* ps: after ECC injection [0-9]*, REGION_BASE_.. with the gated clock running, .*: mc region base copy changed without a transfer" \
+	        bench -f $(UNIT_OUT)/lists/ctrl_transfer_tb_mutant_region_load.f --top ctrl_transfer_tb $$define; \
 	done; \
 	unit ctrl_regs_tb_grade_mutant_snapshot_upper "ERROR snapshot with carry case [0-9]*: counter 5 reads" \
 	    bench -f $(UNIT_OUT)/lists/ctrl_regs_tb.f --top ctrl_regs_tb $(UNIT_GRADE) +mutant_snapshot_upper; \
@@ -1393,7 +1411,7 @@ $(COMPACT_TARGETS):
 # Spare cells: the compact derivative with spare islands (release 2.2)
 # The derivative's rules with its own folder, configuration and names, the spare settings read after the
 # derivative's, and the spare stage between the scan stitch and detailed placement.
-SPARES_VARIABLES := G12_DIR=build/g12_spares G12_GRADE=g12_spares G12_PREFIX=spares G12_TITLE="release 2.2" \
+SPARES_VARIABLES := G12_DIR=build/g12_spares G12_GRADE=g12_spares G12_PREFIX=spares G12_TITLE="release 2.2.1" \
                     G12_SETTINGS="flow/settings_g12.tcl flow/settings_g12_compact.tcl flow/settings_g12_spares.tcl" \
                     G12_QUICK_CHECKS=lock,design,bench FLOORPLAN_DEMO_UTILIZATION=0.53 DETAIL_PLACE_START=spares
 SPARES_TARGETS   := $(addprefix spares-,source synth place gds equiv early check-floorplan check-floorplan-demo \

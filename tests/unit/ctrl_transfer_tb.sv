@@ -64,11 +64,17 @@ module ctrl_transfer_late #(
     input  logic        rst_h_in_mc,
     input  int          late_draw,
     input  int          late_max_ps,
+    input  logic        gate_open,
     output logic        read_enable,
     output logic [6:0]  throttle_level,
     output logic [2:0]  throttle_shift,
     output logic [35:0] region_base,
-    output logic [4:0]  region_size
+    output logic [4:0]  region_size,
+    output logic        ecc_inject_request,
+    output logic [5:0]  ecc_inject_bit_a,
+    output logic [5:0]  ecc_inject_bit_b,
+    output logic        ecc_inject_double,
+    input  logic        ecc_inject_done
 );
 
     localparam int PATHS = 79;
@@ -88,14 +94,9 @@ module ctrl_transfer_late #(
 
     logic        sweep_busy = 1'b0;
     logic        flush_busy = 1'b0;
-    logic        ecc_inject_done = 1'b0;
     logic        throttle_engaged = 1'b0;
     logic [6:0]  throttle_release;
     logic        throttle_held;
-    logic        ecc_inject_request;
-    logic [5:0]  ecc_inject_bit_a;
-    logic [5:0]  ecc_inject_bit_b;
-    logic        ecc_inject_double;
 
     always_comb begin
         for (int i = 0; i < 8; i++) begin
@@ -192,7 +193,7 @@ module ctrl_transfer_late #(
 
     clock_gate u_gate (
         .clk_in      (mc_clk),
-        .enable      (apply | rst_mc),
+        .enable      (apply | rst_mc | gate_open),
         .test_enable (1'b0),
         .clk_out     (mc_gated_clk)
     );
@@ -218,11 +219,16 @@ module ctrl_transfer_tb;
     localparam logic [11:0] ADDR_BASE_LO  = 12'h010;
     localparam logic [11:0] ADDR_BASE_HI  = 12'h014;
     localparam logic [11:0] ADDR_SIZE     = 12'h018;
+    localparam logic [11:0] ADDR_ECC      = 12'h020;
 
     int h_half;
     int mc_half;
     int late_max_ps;
     int late_draw = 0;
+    int mc_shift = 0;
+    int mc_drift = 0;
+    int mc_half_low;
+    int mc_half_high;
 
     logic hclk     = 1'b0;
     logic mc_clk   = 1'b0;
@@ -246,10 +252,19 @@ module ctrl_transfer_tb;
         end
     end
 
+    // Stretch one half cycle by mc_shift, and walk the period by mc_drift
+    // per cycle between its bounds
     initial begin
         #($urandom_range(999));
         forever begin
-            #(mc_half) mc_clk = ~mc_clk;
+            #(mc_half + mc_shift) mc_clk = ~mc_clk;
+            mc_shift = 0;
+            if (mc_drift != 0 && mc_clk) begin
+                mc_half += mc_drift;
+                if (mc_half <= mc_half_low || mc_half >= mc_half_high) begin
+                    mc_drift = -mc_drift;
+                end
+            end
         end
     end
 
@@ -343,6 +358,10 @@ module ctrl_transfer_tb;
     logic [2:0]  plain_throttle_shift;
     logic [35:0] plain_region_base;
     logic [4:0]  plain_region_size;
+    logic        plain_ecc_request;
+    logic [5:0]  plain_ecc_bit_a;
+    logic [5:0]  plain_ecc_bit_b;
+    logic        plain_ecc_double;
 
     ctrl_transfer_late #(
         .LATE (1'b0)
@@ -363,13 +382,19 @@ module ctrl_transfer_tb;
         .mc_clk         (mc_clk),
         .rst_mc         (rst_mc),
         .rst_h_in_mc    (rst_h_in_mc),
-        .late_draw      (0),
-        .late_max_ps    (0),
-        .read_enable    (plain_read_enable),
-        .throttle_level (plain_throttle_level),
-        .throttle_shift (plain_throttle_shift),
-        .region_base    (plain_region_base),
-        .region_size    (plain_region_size)
+        .late_draw          (0),
+        .late_max_ps        (0),
+        .gate_open          (active),
+        .read_enable        (plain_read_enable),
+        .throttle_level     (plain_throttle_level),
+        .throttle_shift     (plain_throttle_shift),
+        .region_base        (plain_region_base),
+        .region_size        (plain_region_size),
+        .ecc_inject_request (plain_ecc_request),
+        .ecc_inject_bit_a   (plain_ecc_bit_a),
+        .ecc_inject_bit_b   (plain_ecc_bit_b),
+        .ecc_inject_double  (plain_ecc_double),
+        .ecc_inject_done    (ecc_inject_done)
     );
 
     logic        late_hreadyout;
@@ -378,6 +403,10 @@ module ctrl_transfer_tb;
     logic [2:0]  late_throttle_shift;
     logic [35:0] late_region_base;
     logic [4:0]  late_region_size;
+    logic        late_ecc_request;
+    logic [5:0]  late_ecc_bit_a;
+    logic [5:0]  late_ecc_bit_b;
+    logic        late_ecc_double;
 
     ctrl_transfer_late #(
         .LATE (1'b1)
@@ -398,13 +427,19 @@ module ctrl_transfer_tb;
         .mc_clk         (mc_clk),
         .rst_mc         (rst_mc),
         .rst_h_in_mc    (rst_h_in_mc),
-        .late_draw      (late_draw),
-        .late_max_ps    (late_max_ps),
-        .read_enable    (),
-        .throttle_level (late_throttle_level),
-        .throttle_shift (late_throttle_shift),
-        .region_base    (late_region_base),
-        .region_size    (late_region_size)
+        .late_draw          (late_draw),
+        .late_max_ps        (late_max_ps),
+        .gate_open          (active),
+        .read_enable        (),
+        .throttle_level     (late_throttle_level),
+        .throttle_shift     (late_throttle_shift),
+        .region_base        (late_region_base),
+        .region_size        (late_region_size),
+        .ecc_inject_request (late_ecc_request),
+        .ecc_inject_bit_a   (late_ecc_bit_a),
+        .ecc_inject_bit_b   (late_ecc_bit_b),
+        .ecc_inject_double  (late_ecc_double),
+        .ecc_inject_done    (ecc_inject_done)
     );
 
     // Count and print errors
@@ -494,6 +529,120 @@ module ctrl_transfer_tb;
                                throttle_now[i],
                                (throttle_next[i] !== throttle_now[i]) ? $sformatf(" or %h", throttle_next[i]) : ""));
             end
+        end
+    end
+
+    // Let a copy change only where a transfer applies
+    // The apply and the resets are sampled before the edge, the copies just
+    // after it. An hresetn also clears the enable.
+    string       copy_name [5] = '{"region base", "region size", "throttle", "enable", "release level"};
+    logic [35:0] copy_seen [2][5];
+    bit          copies_known = 1'b0;
+
+    function automatic logic [35:0] copy_of(input int i, input int c);
+        case (c)
+            0:       return (i == 0) ? region_base : late_region_base;
+            1:       return (i == 0) ? region_size : late_region_size;
+            2:       return (i == 0) ? {throttle_shift, throttle_level} : {late_throttle_shift, late_throttle_level};
+            3:       return (i == 0) ? dut.mc_enable : u_late.mc_enable;
+            default: return (i == 0) ? throttle_release : u_late.throttle_release;
+        endcase
+    endfunction
+
+    always @(posedge mc_clk) begin
+        bit applied [2];
+        bit mc_reset;
+        bit h_reset;
+        applied[0] = (dut.apply === 1'b1);
+        applied[1] = (u_late.apply === 1'b1);
+        mc_reset   = (rst_mc !== 1'b0);
+        h_reset    = (rst_h_in_mc !== 1'b0);
+        #1;
+        for (int i = 0; i < 2; i++) begin
+            for (int c = 0; c < 5; c++) begin
+                if (copies_known && copy_of(i, c) !== copy_seen[i][c] && !applied[i] && !mc_reset
+                    && !(c == 3 && h_reset)) begin
+                    fail($sformatf("%s, %s: mc %s copy changed without a transfer, %0h to %0h", stage,
+                                   instance_name[i], copy_name[c], copy_seen[i][c], copy_of(i, c)));
+                end
+                copy_seen[i][c] = copy_of(i, c);
+            end
+        end
+        copies_known = powered;
+    end
+
+    // Match each injection request with an ECC_INJECT write
+    // Entries hold {double, bit b, bit a} of the writes with a flag set.
+    logic [12:0] ecc_expected [2][$];
+    int          ecc_requests [2];
+
+    always @(posedge mc_clk) begin
+        logic        request;
+        logic [12:0] seen;
+        logic [12:0] expected;
+        #1;
+        if (powered && {plain_ecc_request, plain_ecc_double, plain_ecc_bit_b, plain_ecc_bit_a}
+                       !== {ecc_inject_request, ecc_inject_double, ecc_inject_bit_b, ecc_inject_bit_a}) begin
+            fail($sformatf("wrapper without delays differs from ctrl_regs in the injection: request %b/%b",
+                           plain_ecc_request, ecc_inject_request));
+        end
+        for (int i = 0; i < 2 && powered; i++) begin
+            request = (i == 0) ? ecc_inject_request : late_ecc_request;
+            seen    = (i == 0) ? {ecc_inject_double, ecc_inject_bit_b, ecc_inject_bit_a}
+                               : {late_ecc_double, late_ecc_bit_b, late_ecc_bit_a};
+            if (request !== 1'b0) begin
+                ecc_requests[i]++;
+                if (ecc_expected[i].size() == 0) begin
+                    fail($sformatf("%s, %s: ecc_inject_request %b with no ECC_INJECT write asking for it, bit a %0d bit b %0d double %b",
+                                   stage, instance_name[i], request, seen[5:0], seen[11:6], seen[12]));
+                end else begin
+                    expected = ecc_expected[i].pop_front();
+                    if (seen !== expected) begin
+                        fail($sformatf("%s, %s: injection of bit a %0d bit b %0d double %b, expected bit a %0d bit b %0d double %b",
+                                       stage, instance_name[i], seen[5:0], seen[11:6], seen[12],
+                                       expected[5:0], expected[11:6], expected[12]));
+                    end
+                end
+            end
+        end
+    end
+
+    // Finish each injection as the coalescer would
+    // done_after counts the mc cycles from the request to the done pulse, and
+    // 0 leaves the injection waiting for its slot.
+    int done_after = 1;
+
+    always @(posedge mc_clk) begin
+        #1;
+        if (ecc_inject_request === 1'b1 && done_after > 0) begin
+            repeat (done_after - 1) @(posedge mc_clk);
+            @(negedge mc_clk);
+            ecc_inject_done = 1'b1;
+            @(negedge mc_clk);
+            ecc_inject_done = 1'b0;
+        end
+    end
+
+    // Count the hclk edges from a launch to its apply
+    // ecc_parity[0] counts the even numbers, ecc_parity[1] the odd ones.
+    int launch_edges = 0;
+    int ecc_parity [2];
+    bit ecc_launched = 1'b0;
+
+    always @(posedge hclk) begin
+        logic was_idle;
+        was_idle = dut.transfer_idle;
+        launch_edges++;
+        #1;
+        if (was_idle === 1'b1 && dut.transfer_idle === 1'b0) begin
+            launch_edges = 0;
+        end
+    end
+
+    always @(posedge mc_clk) begin
+        if (ecc_launched && dut.apply === 1'b1) begin
+            ecc_parity[launch_edges % 2]++;
+            ecc_launched = 1'b0;
         end
     end
 
@@ -664,8 +813,116 @@ module ctrl_transfer_tb;
         mc_cycles(8);
     endtask
 
+    // Inject at drifting clock ratios
+    // The mc period walks between 0.7 and 1.1 times its nominal value and
+    // each write starts at a new phase, so that a request applies both an
+    // odd and an even number of hclk edges after its launch. The delays into
+    // the mc side are drawn again below the shortest period. A register
+    // write follows most injections, mostly while the counters keep the gated
+    // clock running.
+    task automatic inject_writes(input int count);
+        string       kind_name [4] = '{"no flag", "bit 16", "bit 17", "bits 16 and 17"};
+        logic [11:0] target [5] = '{ADDR_BASE_LO, ADDR_BASE_HI, ADDR_SIZE, ADDR_THROTTLE, ADDR_CTRL};
+        string       target_name [5] = '{"REGION_BASE_LO", "REGION_BASE_HI", "REGION_SIZE", "THROTTLE", "CTRL"};
+        logic [31:0] data;
+        logic [1:0]  kind;
+        bit          landed [2];
+        int          flagged = 0;
+        int          gated_writes = 0;
+
+        mc_half_low  = mc_half * 7 / 10;
+        mc_half_high = mc_half * 11 / 10;
+        late_max_ps  = 2 * mc_half_low * 9 / 10;
+        late_draw++;
+        mc_drift     = 1;
+        $display("%0t: ECC injection, mc period walking from %0d to %0d ps, paths into the mc side up to %0d ps",
+                 $time, 2 * mc_half_low, 2 * mc_half_high, late_max_ps);
+
+        checked_write(ADDR_BASE_LO, $urandom, "before the injections, REGION_BASE_LO");
+        checked_write(ADDR_BASE_HI, 32'(1 + $urandom_range(14)), "before the injections, REGION_BASE_HI");
+        checked_write(ADDR_SIZE, 32'(5 + $urandom_range(19)), "before the injections, REGION_SIZE");
+        checked_write(ADDR_THROTTLE, {21'd0, 3'($urandom), 1'b0, 7'(1 + $urandom_range(126))},
+                      "before the injections, THROTTLE");
+        checked_write(ADDR_CTRL, 32'h1, "before the injections, CTRL");
+
+        for (int n = 0; n < count; n++) begin
+            int          pick;
+            logic [31:0] rdata;
+
+            // Shift the phase and choose when the injection is done
+            mc_shift   = $urandom_range(2 * mc_half);
+            done_after = ($urandom_range(3) == 0) ? 0 : 1 + $urandom_range(3);
+            kind       = 2'($urandom);
+            data       = {14'd0, kind, 2'd0, 6'($urandom), 2'd0, 6'($urandom)};
+            @(negedge mc_clk);
+            count_line = ($urandom_range(3) != 0);
+
+            // Write ECC_INJECT and wait for its request
+            expect_write(ADDR_ECC, data, $sformatf("ECC injection %0d, ECC_INJECT %h (%s)%s", n, data,
+                                                   kind_name[kind], (done_after == 0) ? ", done held" : ""));
+            if (kind != 2'd0) begin
+                flagged++;
+                ecc_launched = 1'b1;
+                for (int i = 0; i < 2; i++) begin
+                    ecc_expected[i].push_back({kind[1], data[13:8], data[5:0]});
+                end
+            end
+            write(ADDR_ECC, data);
+            wait_transfer();
+            settle(1'b1, landed);
+            for (int i = 0; i < 2; i++) begin
+                if (ecc_expected[i].size() != 0) begin
+                    fail($sformatf("%s, %s: the write raised no ecc_inject_request", stage, instance_name[i]));
+                    ecc_expected[i].delete();
+                end
+            end
+
+            // Read the flags back, cleared once the injection is done
+            hclk_cycles(4);
+            rdata = data;
+            if (done_after != 0) begin
+                rdata[17:16] = 2'd0;
+            end
+            expect_read(ADDR_ECC, rdata, $sformatf("%s, ECC_INJECT read back", stage));
+
+            // Write a register with a copy
+            pick = $urandom_range(5);
+            if (pick < 5) begin
+                case (target[pick])
+                    ADDR_THROTTLE: data = {21'd0, 3'($urandom), 1'b0, 7'(1 + $urandom_range(126))};
+                    ADDR_BASE_HI:  data = 32'($urandom_range(15));
+                    ADDR_SIZE:     data = 32'(5 + $urandom_range(19));
+                    ADDR_CTRL:     data = 32'h1;
+                    default:       data = $urandom;
+                endcase
+                gated_writes += count_line;
+                checked_write(target[pick], data, $sformatf("after ECC injection %0d, %s with the gated clock %s",
+                                                            n, target_name[pick], count_line ? "running" : "stopped"));
+            end
+        end
+
+        // Finish a held injection
+        @(negedge mc_clk);
+        count_line      = 1'b0;
+        ecc_inject_done = 1'b1;
+        @(negedge mc_clk);
+        ecc_inject_done = 1'b0;
+        mc_drift        = 0;
+        done_after      = 1;
+        mc_cycles(4);
+
+        $display("%0t: ECC injection: %0d writes, %0d with a flag, requests %0d and %0d (ctrl_regs, delayed paths), %0d register writes with the gated clock running",
+                 $time, count, flagged, ecc_requests[0], ecc_requests[1], gated_writes);
+        $display("%0t: ECC injection: %0d requests applied an odd and %0d an even number of hclk edges after the launch",
+                 $time, ecc_parity[1], ecc_parity[0]);
+        if (ecc_parity[0] == 0 || ecc_parity[1] == 0) begin
+            fail("ECC injection: the requests did not apply after both an odd and an even number of hclk edges");
+        end
+    endtask
+
     // Run the sequence
     int draws;
+    int injections;
     int cut_count [2][2];
     int cut_new [2][2];
     int cut_faulty [2][2];
@@ -680,6 +937,9 @@ module ctrl_transfer_tb;
         target_name = '{"THROTTLE", "REGION_BASE_LO", "REGION_BASE_HI", "REGION_SIZE", "CTRL"};
         if (!$value$plusargs("draws=%d", draws)) begin
             draws = 4;
+        end
+        if (!$value$plusargs("injections=%d", injections)) begin
+            injections = 200;
         end
 
         // Start from both resets
@@ -798,6 +1058,8 @@ module ctrl_transfer_tb;
                          cut_count[mode][i] - cut_new[mode][i] - cut_faulty[mode][i], cut_faulty[mode][i]);
             end
         end
+
+        inject_writes(injections);
 
         watching = 1'b0;
         if (errors == 0) begin
