@@ -517,7 +517,8 @@ in the same form. M-numbers are the draw's mutant numbers in
        is not ready (``release_load`` stuck at 1), so that a held release is
        widened to two lines or dropped and formed again. M6, M10 and M11 move
        lane credits and lines on the write port in legal runs, which the
-       sign-off testbench does not check.
+       sign-off testbench does not check. The draw of 2.0.1 to 2.2.1 has the
+       same survivors, with the release register's change as M12.
      - minor
      - None in the logic. M11 never releases a line with a queued or buffered
        write, and changes only which lines are handed over together and when,
@@ -529,6 +530,24 @@ in the same form. M-numbers are the draw's mutant numbers in
        record *Mutants of the grade at a release*; M6, M10: the coalescer
        unit bench's look-up check, as T3; M0: the row batcher unit bench,
        as T4
+   * - T7
+     - In the draws of 1.0.1 and 1.1.1 two survivors sit in the register
+       transfer. M11 inverts the request's kept ECC event, so the mc side
+       takes or drops an injection by the parity of hclk edges between the
+       request's launch and its apply, which the sign-off testbench's fixed
+       clock ratio never changes. M95 loads the region base copy at every
+       gated mc_clk edge, so the copy follows a write a few cycles before its
+       transfer, which shows at no port while the region changes only with
+       no line open or binned. The close queue's entry-write mutant of T5 is
+       M94 in these draws. The grade's draw of 2.0.1 to 2.2.1 has the same
+       region base change as M96 of its control draw.
+     - minor
+     - None in the logic.
+     - the register transfer unit bench, whose injections run at drifting
+       clock ratios and whose copies may change only where a transfer
+       applies; it fails on both mutants, built with ``sed`` in
+       ``make unit-benches`` with and without the grade's define, and on the
+       1.1 sources once by hand
 
 T1. The gated clocks are internal, so the check needs the bind. The sign-off
 testbench may not reach inside the design, so the bind lives in an extra bench

@@ -1350,3 +1350,25 @@ nets on M1 to M7 alone, so the base layers, M8, M9, the pins and the
 outline of 2.2 stay as they are, and its hand-off notes will list the masks
 that change. The rules are in *Creek-MSE specification*, section *Spare
 cells (release 2.2)*.
+
+Releases 1.0.1 to 2.2.1
+-----------------------
+
+Releases 1.0.1, 1.1.1, 2.0.1, 2.1.1 and 2.2.1 take the place of 1.0 to 2.2.
+Each has the pins, outline, macro plan, supply straps, port budgets,
+constraints and targets of the release it follows, so a chip floorplan made
+for that release takes it unchanged, and each is laid out again, so its
+cells, wiring, views and figures are its own. Build its views with the same
+targets as above. The figures of the sections above belong to the layouts
+of 1.0 to 2.2, and those of 1.0.1 to 2.2.1 stand in *Creek-MSE release
+notes*, section *Releases 1.0.1 to 2.2.1*.
+
+Software sees one change. After ``hresetn`` alone the region registers read
+their reset values, but the mc-side region copies keep the region written
+before the reset until each register is written again, so lines binned
+before the reset leave at their right addresses. Write ``THROTTLE`` and
+``CTRL.enable`` again, as before. The rules are in *Creek-MSE interface*,
+section *Resets*.
+
+A later metal-only change, release 2.3, starts from the routed database of
+2.2.1 and uses its spare islands, which stand on the same 7 by 9 grid.

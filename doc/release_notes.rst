@@ -14,6 +14,14 @@ commit alone, since a clone of the main branch carries no tags.
      - Function figures from (testbench of)
      - Normal run (``make signoff``)
      - Release run (``signoff run --release``)
+   * - 1.0.1, 1.1.1, 2.0.1, 2.1.1 and 2.2.1
+     - ``040f409``
+     - ``040f409`` (clean ``make signoff``, and the whole run of 2.2.1 on its release build)
+     - ``040f409``
+     - SIGNOFF PASS for 1.0.1 (29 checks), 1.1.1 (30), 2.0.1 (29) and 2.2.1 (29); 2.1.1 not ended at this writing
+     - not run; the normal runs' mutant tables give 23 of 30 over all
+       modules by the sign-off testbench alone (24 in the grade's draw), bar 26, open under the
+       ``tool:`` rows
    * - 1.0
      - ``95b444e``
      - ``8ea1632``, rebuilt with the same figures at ``5f2f439`` and
@@ -89,6 +97,107 @@ unchanged. The netlists and routed DEFs of 1.0, 1.1 and 2.0 rebuild byte for
 byte (run record *Common constraints of the releases and the grade*), and the
 row *Constraints repeated from 1.0* under *What is open in 2.0* no longer
 applies.
+
+Releases 1.0.1 to 2.2.1
+-----------------------
+
+Releases 1.0.1, 1.1.1, 2.0.1, 2.1.1 and 2.2.1 are releases 1.0 to 2.2 with
+two function faults mended in the RTL that all of them share, each laid out
+again from the sources. Their release commit is ``040f409``. Ports, pins,
+registers, outlines, macro plans, power grids, constraints, locked limits and
+flow settings are those of the release each one follows, and 1.1.1 is again
+a functional ECO on the routed 1.0.1 database. Releases 1.0 to 2.2 carry both
+faults and are replaced by these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault in 1.0 to 2.2
+     - Mend
+   * - After ``hresetn``, the first write of any register with an mc-side
+       copy loaded the reset ``REGION_BASE_HI`` and ``REGION_SIZE`` into the
+       region copies, so binned lines could leave at addresses outside the
+       metadata region. A write cut by ``hresetn`` let the mc side sample the
+       register values and the load event while the hclk side cleared them.
+     - The values that cross have no reset, a flag per register marks it as
+       written since ``hresetn``, and the request's events and flags are
+       kept without reset from the edge where the request rises. A region
+       register loads its copy only once written after ``hresetn``
+       (*Creek-MSE interface*, section *Resets*; *Creek-MSE design review*,
+       finding E10).
+   * - A power-up with ``mc_rst_n`` alone could leave a lane that never
+       returned a credit, when the lane side started in its cleared state
+       with a write pointer other than 0.
+     - The lane side clears its write pointer in the cleared state too
+       (*Protocol models*, handshake table).
+
+1.1.1 was built again as the ECO on 1.0.1's routed database, with its patch
+made again on the mended units. The sign-off configurations follow the RTL
+in two entries: the register transfer's crossing names the kept events and
+flags, and the ECO's frozen check names the 78 gates that the patch stage
+removes from 1.0.1. No limit changed.
+
+What is closed in 1.0.1 to 2.2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The clean ``make signoff`` of ``040f409`` rebuilt the releases from the
+  sources and ended in SIGNOFF PASS on 1.0.1 (29 checks), 1.1.1 (30) and
+  2.0.1 (29), with their own scripts and latency checks passing. 2.2.1's
+  whole run on the release build of the same commit ended in SIGNOFF PASS
+  (29 checks), with its floorplan, spare, latency and own-script checks.
+- Setup at SS is +36.9 ps (1.0.1), +37.8 ps (1.1.1), +25.6 ps (2.0.1)
+  and +24.5 ps (2.2.1), and hold at FF +13.9, +13.2, +12.5 and +12.7 ps.
+  Power over the workload is 142.08, 142.11, 170.42 and 170.19 mW, and
+  the static IR drop 2.07%, 2.07%, 1.77% and 1.52%. Router and sign-off
+  DRC violations are 0.
+- The ECO of 1.1.1 added 283 cells, moved none, removed 78 and rerouted 619
+  nets, within 300, 0, 80 and 700.
+- Every standard cell of 2.2.1 has a spare of each master within 24.19 um,
+  in 63 islands of 24 cells.
+- The register transfer bench and the lane power-up bench fail on the units
+  before the mend and pass on these releases' sources, and the power-up
+  model of the lane clear finds no error from any start.
+- 2.1.1's whole run in the clean ``make signoff`` had not ended when this
+  was written.
+
+What is open in 1.0.1 to 2.2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Cause
+   * - Release run: mutants over all modules
+     - 23 of 30 by the sign-off testbench alone in the draws of 1.0.1 and 1.1.1, 24 of 30 in the grade's, bar 26
+     - The clock-gate enable mutants, which only the gate testbench
+       catches, and misses of the sign-off testbench that a unit bench
+       catches, as in the releases before. The rows ``*:mutants:all`` in
+       ``signoff/pending`` start with ``tool:``. The release runs were not
+       repeated on these layouts, so the counts come from the normal runs'
+       mutant tables.
+   * - Hand-off views
+     - not built for these layouts
+     - The views of 1.0 to 2.2 were each compared once with their routed
+       layouts. Those of 1.0.1 to 2.2.1 are built by the same targets and
+       have not been compared yet.
+   * - Size against the first estimate
+     - 73,468, 73,673, 76,483, the derivative's to come and 77,516 placed cells (1,512 of them spares) against about 48,000
+     - As before. The row ``cell-estimate`` covers these releases.
+   * - The locked release 1.1 test patch
+     - two checks of the register unit bench expect the reset region after
+       ``hresetn``
+     - The patch cannot be mended here. ``make unit-benches`` runs a copy of
+       the bench with the two expectations changed, and the row
+       ``lock:eco/tests.patch`` in ``signoff/pending`` records it.
+   * - SRAM timing and power
+     - all SRAM paths, their power and the IR drop
+     - Typical-only SRAM views, so these figures are estimates.
+   * - The metal-only ECO trial
+     - runs on 2.2's layout at commit ``cf027b8``
+     - Its change file names nets of that layout. ``make metal-eco`` takes
+       any change file on the routed 2.2.1 database.
 
 Release 2.2
 -----------

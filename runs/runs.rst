@@ -510,6 +510,24 @@ Area is standard-cell area without macros, taps and fill.
      -
      - 0
      - 12,287
+   * - Clean make signoff of commit 040f409, 1.0.1 (1.1.1, 2.0.1 beside it)
+     - *Register flags and the lane clear*
+     - sign-off
+     - +36.9 (+37.8, +25.6)
+     - 0
+     - +13.9 (+13.2, +12.5)
+     - 0
+     - 0 (0)
+     - 11,734 (11,757, 12,210)
+   * - Whole run of 2.2.1 on the release build of commit 040f409
+     - *Register flags and the lane clear*
+     - sign-off
+     - +24.5
+     - 0
+     - +12.7
+     - 0
+     - 0 (0)
+     - 12,319
 
 The sustained workload run (run record *Sustained workload below the goal*) decided the
 allocator's and close queue's depths and has no layout figures, and the
@@ -532,20 +550,19 @@ mutated netlists. The rebuild from the common
 constraints made no timing run of the routed layouts, so its row has no
 figures. Its netlists and layouts are the same byte for byte as before it.
 
-The layout pictures (``creek_mse_routed.png`` of 15_eco and
-``creek_mse_placed.png`` of 8_detail_place at 1200 px, ``creek_mse_layout.png``
-at 400 px) were drawn by ``make picture`` from the ``make gds`` run of commit
-``51c9374`` (run record *The wr_ready path*). Registers take the colour of their
-unit's instance name, and gates, which synthesis leaves without one, the unit
-most common among their neighbours. The pictures of the ECO layout
-(``creek_mse_eco_routed.png`` at 1200 px, ``creek_mse_eco_layout.png`` at
-400 px) were drawn by ``make eco-picture`` from the clean ``make signoff``
-run of commit ``5f2f439``, with the cells that the ECO added drawn in black.
-The pictures of the 1.2 GHz grade (``creek_mse_g12_routed.png``,
-``creek_mse_g12_placed.png`` and ``creek_mse_g12_layout.png``) were drawn by
-``make g12-picture`` from the ``make g12-gds`` run of commit ``7b9ea2b``. The layouts of commits ``19ca57d`` and ``d97b4b1``
-have the same DEF byte for byte, so the pictures show the released layout of
-2.0.
+The layout pictures are those of releases 1.0.1 to 2.2.1, drawn from the
+release build of commit ``040f409``, whose layouts the clean ``make signoff``
+of that commit rebuilt byte for byte (run record *Register flags and the
+lane clear*). ``make picture`` drew ``creek_mse_routed.png`` of 15_eco and
+``creek_mse_placed.png`` of 8_detail_place at 1200 px and
+``creek_mse_layout.png`` at 400 px, ``make eco-picture`` the ECO layout's
+``creek_mse_eco_routed.png`` and ``creek_mse_eco_layout.png`` with the cells
+that the ECO added drawn in black, and ``make g12-picture``,
+``make compact-picture`` and ``make spares-picture`` the same three pictures
+of the grade, the compact derivative and 2.2.1, the last with each spare
+island marked. Registers take the colour of their unit's instance name, and
+gates, which synthesis leaves without one, the unit most common among their
+neighbours.
 
 Files
 -----
@@ -628,16 +645,22 @@ that wrote it.
    * - ``spares_release_summary_dd7a457.txt``
      - *Release run and hand-off views of release 2.2*
    * - ``creek_mse_g12_spares_routed.png``, ``_placed.png``, ``_layout.png``
-     - release 2.2 by unit with its spare islands marked, drawn by
-       ``make spares-picture`` from the layout of commit ``dd7a457``
+     - release 2.2.1 by unit with its spare islands marked, drawn by
+       ``make spares-picture`` from the release build of commit ``040f409``
    * - ``signoff_summary_cf027b8.txt``, ``spares_clock_report.txt``,
        ``spares_lane_skew_report.txt``, ``spares_idle_power.txt``,
        ``spares_latency.txt``
      - all five configurations and 2.2's own reports, the clean ``make
        signoff`` of commit ``cf027b8`` (*Clean sign-off of release 2.2*)
-   * - ``release_files.sha256``
-     - checksums of the netlists and routed DEFs of 1.0 to 2.1, which
-       ``make release-files`` checks in ``make signoff``
+   * - ``release_files.sha256``, ``spares_release_sums.txt``
+     - checksums of the netlists and routed DEFs of 1.0.1 to 2.1.1, written
+       by ``make release-files-sums``, and 2.2.1's DEF and GDS layer digests,
+       written by ``make spares-release-sums``, both from the release build
+       of commit ``040f409``; ``make signoff`` checks them
+   * - ``signoff_summary_040f409.txt``
+     - the clean ``make signoff`` of commit ``040f409`` and the whole runs of
+       2.1.1 and 2.2.1 on its release build (*Register flags and the lane
+       clear*)
    * - ``entry_mutant_lockstep_summary.txt``
      - the lockstep runs of M93 and M96 of the grade's draw and M91 and M95
        of 1.0's (*Equivalence proofs of the entry-write mutants*)
