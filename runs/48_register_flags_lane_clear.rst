@@ -153,7 +153,7 @@ with it: the release build's own sign-off runs, CI and the unit benches. A
 sign-off run of 2.1.1 on the release build beside it was stopped when memory
 ran short, and the release runs of 1.0.1 and the grade that were started on
 the release build were stopped to leave the clean run its memory, so no
-release run was repeated on these layouts. The run's 1.0.1, 1.1.1 and 2.0.1 parts ended in SIGNOFF PASS with their own scripts and the grade's latency check, and the run was still in 2.1.1's sign-off run when this record was written, with 2.2.1 and the comparison with the release files after it. 2.2.1's whole run on the release build ended in SIGNOFF PASS, and its floorplan check (worst reach 24.19 um, 63 islands), latency check (8.08 cycles) and own scripts passed there.
+release run was repeated on these layouts. The run's 1.0.1, 1.1.1 and 2.0.1 parts ended in SIGNOFF PASS with their own scripts and the grade's latency check, and its 2.1.1 part ended in SIGNOFF PASS with 29 checks, its own scripts still running when this record was written, with 2.2.1 and the comparison with the release files after them. 2.2.1's whole run on the release build ended in SIGNOFF PASS, and its floorplan check (worst reach 24.19 um, 63 islands), latency check (8.08 cycles) and own scripts passed there.
 
 .. list-table::
    :header-rows: 1
@@ -168,43 +168,43 @@ release run was repeated on these layouts. The run's 1.0.1, 1.1.1 and 2.0.1 part
      - PASS, 29
      - PASS, 30
      - PASS, 29
-     - run not ended
+     - PASS, 29
      - PASS, 29 (release build)
    * - Setup slack at SS, ps
      - +36.9
      - +37.8
      - +25.6
-     - run not ended
+     - +24.1
      - +24.5
    * - Hold slack at FF, ps
      - +13.9
      - +13.2
      - +12.5
-     - run not ended
+     - +12.3
      - +12.7
    * - Power over the workload, mW
      - 142.08
      - 142.11
      - 170.42
-     - run not ended
+     - 170.21
      - 170.19
    * - Static IR drop
      - 2.07%
      - 2.07%
      - 1.77%
-     - run not ended
+     - 1.52%
      - 1.52%
    * - Placed cells
      - 73,468
      - 73,673
      - 76,483
-     - run not ended
+     - 75,939
      - 77,516
    * - Mutants caught with the gate testbench, all and control
      - 26 of 30, 16 of 20
      - 26 of 30, 16 of 20
      - 26 of 30, 14 of 20
-     - run not ended
+     - 26 of 30, 14 of 20
      - 26 of 30, 14 of 20
 
 Against releases 1.0 to 2.2, setup is 2.1 to 4.5 ps lower at 1.0 GHz and
