@@ -579,17 +579,6 @@ unit-benches: eco-source
 	@for bench in $(UNIT_ECO); do \
 	    sed -E 's#^rtl/#$(ECO_SRC)/rtl/#' $(ECO_SRC)/tests/unit/$$bench.f > $(UNIT_OUT)/lists/$${bench}_1.1.f; \
 	done
-	@for form in released 1.1; do \
-	    source=$$([[ $$form == 1.1 ]] && echo $(ECO_SRC)/)tests/unit/ctrl_regs_tb.sv; \
-	    name=ctrl_regs_tb$$([[ $$form == 1.1 ]] && echo _1.1); \
-	    sed -f tests/unit/ctrl_regs_tb_region.sed $$source > $(UNIT_OUT)/lists/$$name.sv; \
-	    changed=$$(diff $$source $(UNIT_OUT)/lists/$$name.sv | grep -c '^>'); \
-	    [[ $$changed -eq 2 ]] || { echo "unit: $$changed lines of $$source changed for the kept region, not 2"; exit 1; }; \
-	    list=$$([[ $$form == 1.1 ]] && echo $(UNIT_OUT)/lists/$$name.f || echo tests/unit/ctrl_regs_tb.f); \
-	    sed -E 's#^.*tests/unit/ctrl_regs_tb\.sv$$#$(UNIT_OUT)/lists/'$$name'.sv#' $$list > $(UNIT_OUT)/lists/$$name.f.new; \
-	    mv $(UNIT_OUT)/lists/$$name.f.new $(UNIT_OUT)/lists/$$name.f; \
-	    grep -q "^$(UNIT_OUT)/lists/$$name.sv$$" $(UNIT_OUT)/lists/$$name.f || { echo "unit: no bench line in $$list"; exit 1; }; \
-	done
 	@{ echo "$(UNIT_GRADE)"; echo "-f $(RTL_LIST)"; printf '%s\n' $(MACRO_MODELS); echo "-v $(UNIT_CELLS)"; } \
 	    > $(UNIT_OUT)/lists/grade_chip.f
 	@mkdir -p $(UNIT_OUT)/before_mend/rtl && cp rtl/*.sv $(UNIT_OUT)/before_mend/rtl/
@@ -652,7 +641,7 @@ unit-benches: eco-source
 	for structure in released grade; do \
 	    define=$$([[ $$structure == grade ]] && echo "$(UNIT_GRADE)"); \
 	    unit ctrl_regs_tb_$${structure}_bad_carry_reference "ERROR snapshot with carry case" \
-	        bench -f $(UNIT_OUT)/lists/ctrl_regs_tb.f --top ctrl_regs_tb $$define +bad_carry_reference=1; \
+	        bench -f tests/unit/ctrl_regs_tb.f --top ctrl_regs_tb $$define +bad_carry_reference=1; \
 	    unit row_batcher_tb_$${structure}_bad_flush_reference "ERROR cycle [0-9]*: bins_empty with lines inside the batcher" \
 	        bench -f tests/unit/row_batcher.f --top row_batcher_tb $$define +bad_flush_reference=1; \
 	    unit row_batcher_tb_$${structure}_mutant_index_mask "ERROR cycle [0-9]*: drain address [0-9a-f]*, expected" \
@@ -675,7 +664,7 @@ unit-benches: eco-source
 	        bench -f $(UNIT_OUT)/lists/ctrl_transfer_tb_mutant_region_load.f --top ctrl_transfer_tb $$define; \
 	done; \
 	unit ctrl_regs_tb_grade_mutant_snapshot_upper "ERROR snapshot with carry case [0-9]*: counter 5 reads" \
-	    bench -f $(UNIT_OUT)/lists/ctrl_regs_tb.f --top ctrl_regs_tb $(UNIT_GRADE) +mutant_snapshot_upper; \
+	    bench -f tests/unit/ctrl_regs_tb.f --top ctrl_regs_tb $(UNIT_GRADE) +mutant_snapshot_upper; \
 	unit stream_state_tb_grade_wrong_skid_history "ERROR cycle [0-9]*: record [0-9]* signature [0-9a-f]*, expected" \
 	    bench -f tests/unit/stream_state.f --top stream_state_tb $(UNIT_GRADE) +wrong_expectation=skid_history; \
 	unit stream_state_tb_grade_wrong_skid_line_state "ERROR cycle [0-9]*: stream [0-9]* slot [0-9]*, expected" \

@@ -185,12 +185,6 @@ What is open in 1.0.1 to 2.2.1
    * - Size against the first estimate
      - 73,468, 73,673, 76,483, 75,939 and 77,516 placed cells (1,512 of them spares) against about 48,000
      - As before. The row ``cell-estimate`` covers these releases.
-   * - The locked release 1.1 test patch
-     - two checks of the register unit bench expect the reset region after
-       ``hresetn``
-     - The patch cannot be mended here. ``make unit-benches`` runs a copy of
-       the bench with the two expectations changed, and the row
-       ``lock:eco/tests.patch`` in ``signoff/pending`` records it.
    * - SRAM timing and power
      - all SRAM paths, their power and the IR drop
      - Typical-only SRAM views, so these figures are estimates.

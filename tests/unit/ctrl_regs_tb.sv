@@ -1127,7 +1127,7 @@ module ctrl_regs_tb;
         expect_read(ADDR_STATUS, 32'd0, "STATUS after hresetn");
         write(ADDR_CTRL, 32'h1);
         wait_transfer();
-        expect_mc(7'd0, 3'd0, 36'd0, 5'd24, "after the first write following hresetn");
+        expect_mc(7'd0, 3'd0, base, 5'd17, "after the first write following hresetn");
         $display("%0t: hresetn alone checked", $time);
 
         // Reset the hclk side during transfers
@@ -1151,7 +1151,7 @@ module ctrl_regs_tb;
             write(ADDR_THROTTLE, 32'h0000_0233);
             write(ADDR_CTRL, 32'h1);
             wait_transfer();
-            expect_mc(7'h33, 3'd2, 36'd0, 5'd24, $sformatf("after hresetn during transfer %0d", trial));
+            expect_mc(7'h33, 3'd2, base, 5'd17, $sformatf("after hresetn during transfer %0d", trial));
             expect_read(ADDR_STATUS, 32'h2, "STATUS after hresetn during a transfer");
         end
         $display("%0t: hresetn during transfers checked", $time);
