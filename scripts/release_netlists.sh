@@ -6,8 +6,8 @@ cd "$(dirname "$0")/.."
 
 out=${RELEASE_DIR:-build/g12/releases}
 threads=${THREADS:-4}
-commit_10=${RELEASE_10_COMMIT:-040f409}
-commit_11=${RELEASE_11_COMMIT:-040f409}
+commit_10=${RELEASE_10_COMMIT:-9835da5}
+commit_11=${RELEASE_11_COMMIT:-9835da5}
 compare_only=${RELEASE_COMPARE_ONLY:-0}
 [[ $out == build/?* ]] || { echo "release: $out is not a folder under build/"; exit 1; }
 
