@@ -15,13 +15,14 @@ commit alone, since a clone of the main branch carries no tags.
      - Normal run (``make signoff``)
      - Release run (``signoff run --release``)
    * - 1.0.1, 1.1.1, 2.0.1, 2.1.1 and 2.2.1
-     - ``040f409``
-     - ``040f409`` (clean ``make signoff``, and the whole run of 2.2.1 on its release build)
-     - ``040f409``
+     - ``9835da5``
+     - ``9835da5`` (clean ``make signoff``)
+     - ``9835da5``
      - SIGNOFF PASS, 29, 30, 29, 29 and 29 checks
-     - not run; the normal runs' mutant tables give 23 of 30 over all
-       modules by the sign-off testbench alone (24 in the grade's draw), bar 26, open under the
-       ``tool:`` rows
+     - 1.0.1 and 2.2.1: SIGNOFF FAIL, mutants alone, 23 and 24 of 30 over
+       all modules, bar 26, open under the ``tool:`` rows; 1.1.1, 2.0.1 and
+       2.1.1 not run, their normal runs' mutant tables giving 23, 24 and 24
+       of 30 by the sign-off testbench alone
    * - 1.0
      - ``95b444e``
      - ``8ea1632``, rebuilt with the same figures at ``5f2f439`` and
@@ -103,7 +104,7 @@ Releases 1.0.1 to 2.2.1
 
 Releases 1.0.1, 1.1.1, 2.0.1, 2.1.1 and 2.2.1 are releases 1.0 to 2.2 with
 two function faults mended in the RTL that all of them share, each laid out
-again from the sources. Their release commit is ``040f409``. Ports, pins,
+again from the sources. Their release commit is ``9835da5``. Ports, pins,
 registers, outlines, macro plans, power grids, constraints, locked limits and
 flow settings are those of the release each one follows, and 1.1.1 is again
 a functional ECO on the routed 1.0.1 database. Releases 1.0 to 2.2 carry both
@@ -140,18 +141,16 @@ removes from 1.0.1. No limit changed.
 What is closed in 1.0.1 to 2.2.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- The clean ``make signoff`` of ``040f409`` rebuilt the releases from the
-  sources and ended in SIGNOFF PASS on 1.0.1 (29 checks), 1.1.1 (30) and
-  2.0.1 (29) and 2.1.1 (29), with the own scripts and latency checks of
-  the first three passing (2.1.1's were still running at this writing). 2.2.1's
-  whole run on the release build of the same commit ended in SIGNOFF PASS
-  (29 checks), with its floorplan, spare, latency and own-script checks.
-- Setup at SS is +36.9 ps (1.0.1), +37.8 ps (1.1.1), +25.6 ps (2.0.1)
-  and +24.5 ps (2.2.1), and hold at FF +13.9, +13.2, +12.5 and +12.7 ps.
-  2.1.1 has setup +24.1 ps, hold +12.3 ps, 170.21 mW and 1.52%.
-  Power over the workload is 142.08, 142.11, 170.42 and 170.19 mW, and
-  the static IR drop 2.07%, 2.07%, 1.77% and 1.52%. Router and sign-off
-  DRC violations are 0.
+- The clean ``make signoff`` of ``9835da5`` rebuilt the releases from the
+  sources and ended in SIGNOFF PASS on 1.0.1 (29 checks), 1.1.1 (30), 2.0.1
+  (29), 2.1.1 (29) and 2.2.1 (29). The own scripts of each passed, with the
+  latency, floorplan and spare checks, and the rebuilt netlists, routed DEFs
+  and 2.2.1's GDS layers equal their release files.
+- Setup at SS is +36.9 ps (1.0.1), +37.8 ps (1.1.1), +25.6 ps (2.0.1),
+  +24.1 ps (2.1.1) and +24.5 ps (2.2.1), and hold at FF +13.9, +13.2,
+  +12.5, +12.3 and +12.7 ps. Power over the workload is 142.08, 142.11,
+  170.42, 170.21 and 170.19 mW, and the static IR drop 2.07%, 2.07%, 1.77%,
+  1.52% and 1.52%. Router and sign-off DRC violations are 0.
 - The ECO of 1.1.1 added 283 cells, moved none, removed 78 and rerouted 619
   nets, within 300, 0, 80 and 700.
 - Every standard cell of 2.2.1 has a spare of each master within 24.19 um,
@@ -174,9 +173,10 @@ What is open in 1.0.1 to 2.2.1
      - The clock-gate enable mutants, which only the gate testbench
        catches, and misses of the sign-off testbench that a unit bench
        catches, as in the releases before. The rows ``*:mutants:all`` in
-       ``signoff/pending`` start with ``tool:``. The release runs were not
-       repeated on these layouts, so the counts come from the normal runs'
-       mutant tables.
+       ``signoff/pending`` start with ``tool:``. The release runs of 1.0.1
+       and 2.2.1 on their released layouts fail on this item alone; those
+       of 1.1.1, 2.0.1 and 2.1.1 were not repeated, and their counts come
+       from the normal runs' mutant tables.
    * - Hand-off views
      - not built for these layouts
      - The views of 1.0 to 2.2 were each compared once with their routed

@@ -70,7 +70,10 @@ mend. The locked release 1.1 test patch rewrites both lines and needs them
 to apply, so the file keeps them, and ``make unit-benches`` runs a copy of
 the bench and of its 1.1 form with the two expectations changed to the kept
 region by ``tests/unit/ctrl_regs_tb_region.sed``. The fault of the locked
-patch is listed in ``signoff/pending`` (row ``lock:eco/tests.patch``).
+patch was listed in ``signoff/pending`` (row ``lock:eco/tests.patch``)
+until the locked patch was corrected: the bench file now expects the kept
+region itself, and the copy is gone (run record *Clean sign-off of releases
+1.0.1 to 2.2.1*).
 
 Lane clear at power-up
 ----------------------
@@ -153,7 +156,8 @@ with it: the release build's own sign-off runs, CI and the unit benches. A
 sign-off run of 2.1.1 on the release build beside it was stopped when memory
 ran short, and the release runs of 1.0.1 and the grade that were started on
 the release build were stopped to leave the clean run its memory, so no
-release run was repeated on these layouts. The run's 1.0.1, 1.1.1 and 2.0.1 parts ended in SIGNOFF PASS with their own scripts and the grade's latency check, and its 2.1.1 part ended in SIGNOFF PASS with 29 checks, its own scripts still running when this record was written, with 2.2.1 and the comparison with the release files after them. 2.2.1's whole run on the release build ended in SIGNOFF PASS, and its floorplan check (worst reach 24.19 um, 63 islands), latency check (8.08 cycles) and own scripts passed there.
+release run was repeated on these layouts. The run's 1.0.1, 1.1.1 and 2.0.1 parts ended in SIGNOFF PASS with their own scripts and the grade's latency check, and its 2.1.1 part ended in SIGNOFF PASS with 29 checks, its own scripts still running when this record was written, with 2.2.1 and the comparison with the release files after them. 2.2.1's whole run on the release build ended in SIGNOFF PASS, and its floorplan check (worst reach 24.19 um, 63 islands), latency check (8.08 cycles) and own scripts passed there. The clean run of commit ``9835da5``, with the same layouts, ran to its end
+(run record *Clean sign-off of releases 1.0.1 to 2.2.1*).
 
 .. list-table::
    :header-rows: 1

@@ -528,6 +528,24 @@ Area is standard-cell area without macros, taps and fill.
      - 0
      - 0 (0)
      - 12,319
+   * - Clean make signoff of commit 9835da5, 1.0.1 (1.1.1, 2.0.1, 2.1.1, 2.2.1)
+     - *Clean sign-off of releases 1.0.1 to 2.2.1*
+     - sign-off
+     - +36.9 (+37.8, +25.6, +24.1, +24.5)
+     - 0
+     - +13.9 (+13.2, +12.5, +12.3, +12.7)
+     - 0
+     - 0 (0)
+     - 11,734 (11,757, 12,210, 12,143, 12,319)
+   * - Release runs of 2.2.1 and 1.0.1 on the release build of commit 040f409
+     - *Clean sign-off of releases 1.0.1 to 2.2.1*
+     - release run, mutants failing
+     - +24.5 (+36.9)
+     - 0
+     - +12.7 (+13.9)
+     - 0
+     - 0 (0)
+     - 12,319 (11,734)
 
 The sustained workload run (run record *Sustained workload below the goal*) decided the
 allocator's and close queue's depths and has no layout figures, and the
@@ -551,9 +569,9 @@ constraints made no timing run of the routed layouts, so its row has no
 figures. Its netlists and layouts are the same byte for byte as before it.
 
 The layout pictures are those of releases 1.0.1 to 2.2.1, drawn from the
-release build of commit ``040f409``, whose layouts the clean ``make signoff``
-of that commit rebuilt byte for byte (run record *Register flags and the
-lane clear*). ``make picture`` drew ``creek_mse_routed.png`` of 15_eco and
+release build of commit ``040f409``, whose routed DEFs the clean ``make
+signoff`` of commit ``9835da5`` rebuilt byte for byte (run record *Clean
+sign-off of releases 1.0.1 to 2.2.1*). ``make picture`` drew ``creek_mse_routed.png`` of 15_eco and
 ``creek_mse_placed.png`` of 8_detail_place at 1200 px and
 ``creek_mse_layout.png`` at 400 px, ``make eco-picture`` the ECO layout's
 ``creek_mse_eco_routed.png`` and ``creek_mse_eco_layout.png`` with the cells
@@ -661,6 +679,10 @@ that wrote it.
      - the clean ``make signoff`` of commit ``040f409`` and the whole runs of
        2.1.1 and 2.2.1 on its release build (*Register flags and the lane
        clear*)
+   * - ``signoff_summary_9835da5.txt``, ``release_runs_summary_9835da5.txt``
+     - the clean ``make signoff`` of commit ``9835da5``, and the release runs
+       of 2.2.1 and 1.0.1 on the release build (*Clean sign-off of releases
+       1.0.1 to 2.2.1*)
    * - ``entry_mutant_lockstep_summary.txt``
      - the lockstep runs of M93 and M96 of the grade's draw and M91 and M95
        of 1.0's (*Equivalence proofs of the entry-write mutants*)
@@ -805,3 +827,11 @@ release netlists 36 s, the grade's placement 23 s, equivalence 11 s, early
 run 141 s, floorplan check 2 s, the derivative's placement 26 s,
 equivalence 13 s, early run 128 s, floorplan check 2 s, 2.2's placement
 23 s, equivalence 13 s, early run 136 s, floorplan check 2 s).
+
+With the register transfer and lane power-up benches and their bad inputs
+in the unit benches, ``.ci/run`` ran in a fresh clone of commit ``9835da5``
+with only ``PATH`` and an empty ``HOME`` set, at 4 threads for the source
+chain and 3 for the flow chain, beside the clean ``make signoff`` of the
+same commit. It took 53 min 19 s (3,194 s) and ended with ``30 passed, 0
+failed``. Its time is not comparable with the runs above, which had the
+machine to themselves.
